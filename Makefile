@@ -26,12 +26,12 @@ model-test: model-build
 	tests/model/run
 	$(MAKE) -C model/perf check
 
-# unit testbenches
+# unit testbenches, each after the model so that no two of them build it at once
 RTL_TESTS := lib net pipeline force_cache force_cache_spec mem ctrl core
-rtl-test:
-	@for unit in $(RTL_TESTS); do \
-	  $(MAKE) -C tests/rtl/$$unit test || exit 1; \
-	done
+rtl-test: $(addprefix rtl-test-,$(RTL_TESTS))
+
+rtl-test-%: model-build
+	$(MAKE) -C tests/rtl/$* test
 
 top-test: model-build
 	$(MAKE) -C tests/top ci
@@ -53,7 +53,8 @@ pincheck: $(BUILD)/synth/$(TOP).json
 	python3 scripts/pincheck.py --netlist $<
 	python3 scripts/pincheck.py --cases
 
-plant:
+# the constraint fault is judged on the synthesized netlist of this tree
+plant: $(BUILD)/synth/$(TOP).json
 	python3 scripts/plant.py run
 
 # outside CI

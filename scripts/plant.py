@@ -12,6 +12,7 @@ import re
 import shutil
 import subprocess
 import sys
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -146,43 +147,52 @@ def run_check(command, copy):
     return result.returncode
 
 
-def run(work, only):
+def run_fault(work, row):
+    copy = fresh_copy(work, f"fault{row['id']}")
+    target = copy / row["file"]
+    lines = target.read_text().splitlines(keepends=True)
+    index = locate(row, lines)
+    if index is None:
+        return False, f"FAIL fault {row['id']}: anchor not found in {row['file']}"
+    mutated = apply(row["operator"], lines[index])
+    if mutated == lines[index]:
+        return False, f"FAIL fault {row['id']}: operator {row['operator']} does not apply"
+    lines[index] = mutated
+    target.write_text("".join(lines))
+    status = run_check(row["check"], copy)
+    shutil.rmtree(copy)
+    if status != 0:
+        return True, f"caught fault {row['id']}: {row['file']} {row['operator']}"
+    return False, f"FAIL fault {row['id']} survived: {row['file']} {row['operator']}: {row['anchor']}"
+
+
+def run_clean(work, number, command):
+    copy = fresh_copy(work, f"clean{number}")
+    status = run_check(command, copy)
+    shutil.rmtree(copy)
+    return status
+
+
+def run(work, only, jobs):
     rows = [r for r in read_table() if not only or r["id"] in only]
     if not rows:
         sys.exit("no planted faults in the table")
 
     # a check that fails on the clean tree would catch every fault
-    for command in sorted({r["check"] for r in rows}):
-        copy = fresh_copy(work, "clean")
-        if run_check(command, copy) != 0:
+    commands = sorted({r["check"] for r in rows})
+    with ThreadPoolExecutor(jobs) as pool:
+        statuses = list(pool.map(lambda item: run_clean(work, *item), enumerate(commands)))
+    for command, status in zip(commands, statuses):
+        if status != 0:
             sys.exit(f"check fails on the clean tree: {command}")
-        shutil.rmtree(copy)
         print(f"clean tree passes: {command}")
 
-    caught = missed = 0
-    for row in rows:
-        copy = fresh_copy(work, f"fault{row['id']}")
-        target = copy / row["file"]
-        lines = target.read_text().splitlines(keepends=True)
-        index = locate(row, lines)
-        if index is None:
-            print(f"FAIL fault {row['id']}: anchor not found in {row['file']}")
-            missed += 1
-            continue
-        mutated = apply(row["operator"], lines[index])
-        if mutated == lines[index]:
-            print(f"FAIL fault {row['id']}: operator {row['operator']} does not apply")
-            missed += 1
-            continue
-        lines[index] = mutated
-        target.write_text("".join(lines))
-        if run_check(row["check"], copy) != 0:
-            print(f"caught fault {row['id']}: {row['file']} {row['operator']}")
-            caught += 1
-        else:
-            print(f"FAIL fault {row['id']} survived: {row['file']} {row['operator']}: {row['anchor']}")
-            missed += 1
-        shutil.rmtree(copy)
+    with ThreadPoolExecutor(jobs) as pool:
+        results = list(pool.map(lambda row: run_fault(work, row), rows))
+    for _, message in results:
+        print(message)
+    caught = sum(1 for found, _ in results if found)
+    missed = len(results) - caught
     print(f"{caught} passed, {missed} failed")
     sys.exit(1 if missed or not caught else 0)
 
@@ -197,11 +207,12 @@ def main():
     running = sub.add_parser("run")
     running.add_argument("--work", default=str(ROOT / "build" / "plant"))
     running.add_argument("--only", nargs="*")
+    running.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args.count, args.seed, args.globs)
     else:
-        run(args.work, args.only)
+        run(args.work, args.only, args.jobs)
 
 
 if __name__ == "__main__":

@@ -49,13 +49,13 @@ FULL := $(SHORT) drift-slow flash systems
 
 test: $(SHORT) fault
 
-# every short test runs; a listed miss is reported, any other failure fails the set
+# every short test runs, JOBS at a time; a listed miss is reported, any other failure fails the set
+JOBS ?= 6
 ci: $(SIM) $(CASE_FILES)
 	@mkdir -p $(BUILD)/runs
-	@for name in $(SHORT) fault; do \
-	  if $(MAKE) --no-print-directory $$name > $(BUILD)/runs/ci-$$name.out 2>&1; then echo "PASS $$name"; \
-	  else echo "FAIL $$name: see $(BUILD)/runs/ci-$$name.out"; fi; \
-	done | tee $(BUILD)/runs/ci.txt
+	@printf '%s\n' $(SHORT) fault | xargs -P $(JOBS) -I{} sh -c \
+	  'if $(MAKE) --no-print-directory {} > $(BUILD)/runs/ci-{}.out 2>&1; then echo "PASS {}"; \
+	   else echo "FAIL {}: see $(BUILD)/runs/ci-{}.out"; fi' | sort -k2 | tee $(BUILD)/runs/ci.txt
 	@python3 $(ROOT)/scripts/test_summary.py --known-misses known_misses.txt $(BUILD)/runs/ci.txt
 
 full: $(FULL) fault

@@ -16,7 +16,7 @@ The reference manual is in `doc/` (start at `doc/index.rst`). Run records are in
 bash .ci/run
 ```
 
-`.ci/run` installs what it needs and calls `make ci`: Verilator lint of the top
+`.ci/run` installs what it needs and calls `make -j6 ci`: Verilator lint of the top
 level, the model tests, the unit testbenches, Yosys synthesis of the whole
 design for the LFE5U-85F, nextpnr packing with the committed LPF, the pin check
 and the planted-fault check. Full-size runs are outside CI:
