@@ -14,7 +14,7 @@ expression[shift_sign]='s/2'"'"'b01: offset = -{1'"'"'b0, box\[axis\]};/2'"'"'b0
 case[shift_sign]=wrap
 
 file[early_home_end]=arbiter_group.sv
-expression[early_home_end]='s/assign end_complete\[tag\] = &(end_seen\[tag\] | end_now\[tag\]);/assign end_complete[tag] = |(end_seen[tag] | end_now[tag]);/'
+expression[early_home_end]='s/assign end_complete = &end_reached;/assign end_complete = |end_reached;/'
 case[early_home_end]=dense
 
 file[row_end_use]=slot_map.sv
