@@ -89,10 +89,6 @@ module sweep_sequencer (
   logic       free_after_copy;
 
   // active home cell
-  logic [13:0][6:0] slots;
-  logic [13:0][5:0] shifts;
-  logic [13:0][3:0] rows;
-  logic [13:0][7:0] last_lanes;
   logic [6:0]       total_rows;
   logic [2:0]       record;
   logic [6:0]       count;
@@ -100,15 +96,25 @@ module sweep_sequencer (
   logic             last;
   logic [6:0]       next_atom;
 
-  // stream position: the entries of the revolution rotate through index 0, so the row being
-  // issued is always read from the first register of each table
-  logic [13:0] own, last_entry;
-  logic [2:0]  position_row;
-  logic        entry_ends;
-  logic [7:0]  lanes;
+  // stream position: the entry being issued and the one after it are held in registers, and the
+  // entry after those is read from the revolution by index, so the read has a whole entry's time
+  typedef struct packed {
+    logic [6:0] slot;
+    logic [5:0] shift;
+    logic [3:0] rows;
+    logic [7:0] last_lanes;
+  } entry_t;
 
-  assign entry_ends = 4'(position_row) + 4'd1 == rows[0];
-  assign lanes = entry_ends ? last_lanes[0] : 8'hff;
+  entry_t [13:0] revolution;
+  entry_t        current, following;
+  logic          current_own, following_own;
+  logic [3:0]    entry_count, follow_index;
+  logic [2:0]    position_row;
+  logic          entry_ends, load_cell, advance;
+  logic [7:0]    lanes;
+
+  assign entry_ends = 4'(position_row) + 4'd1 == current.rows;
+  assign lanes = entry_ends ? current.last_lanes : 8'hff;
 
   // groups
   logic [2:0][1:0]   group_state;
@@ -193,7 +199,7 @@ module sweep_sequencer (
 
   assign window_word = (mode == CLAIM_DONE || mode == CLAIM_FREE)
                      ? {home_slot[0], home_slot[6:1], next_atom[5:3]}
-                     : {slots[0][0], slots[0][6:1], position_row};
+                     : {current.slot[0], current.slot[6:1], position_row};
   assign home_address = {record, next_atom[5:0]};
 
   // issue register
@@ -215,10 +221,10 @@ module sweep_sequencer (
   always_ff @(posedge clk) begin
     issue_tag <= group_tag;
     issue_lanes <= lanes;
-    issue_own <= own[0];
+    issue_own <= current_own;
     issue_row_number <= position_row;
-    issue_slot <= slots[0];
-    issue_shift <= shifts[0];
+    issue_slot <= current.slot;
+    issue_shift <= current.shift;
     issue_end_tag <= group_tag[group_now];
   end
 
@@ -237,17 +243,27 @@ module sweep_sequencer (
       home_far_length <= far_length;
       home_write_tag <= claim_tag_2;
       write_group <= claim_group_2;
-      home_far <= '0;
     end
     if (claim_3) begin
       home_id <= entry_3[95:81];
       home_type <= entry_3[100:96];
       home_charge <= entry_3[116:101];
     end
-    if (capture_2) begin
-      home_far[2*capture_slot_2] <= far_data[0];
-      home_far[2*capture_slot_2 + 1] <= far_data[1];
-    end
+  end
+
+  // far entries are cleared at the claim unless captured in that cycle, written so that the clear
+  // maps onto the flip-flops' own synchronous reset
+  logic [15:0] far_load, far_clear;
+
+  for (genvar entry = 0; entry < 16; entry++) begin : far_entries
+    assign far_load[entry] = capture_2 && capture_slot_2 == 4'(entry / 2);
+    assign far_clear[entry] = claim_2 && !far_load[entry];
+
+    always_ff @(posedge clk)
+      if (far_clear[entry])
+        home_far[entry] <= '0;
+      else if (far_load[entry])
+        home_far[entry] <= far_data[entry % 2];
   end
 
   assign far_index = claim_2 ? home_record[143:133] : far_next;
@@ -346,6 +362,29 @@ module sweep_sequencer (
 
   assign load_atom = claim_atom_3;
 
+  // revolution of the active cell
+  assign load_cell = !restart && !stop && state == NEXT && ready && !take;
+  assign advance = !restart && go && mode == ISSUE && entry_ends;
+
+  always_ff @(posedge clk)
+    if (load_cell) begin
+      for (int e = 0; e < 14; e++)
+        revolution[e] <= {list_slot[e], list_shift[e], list_rows[e], list_last_lanes[e]};
+      entry_count <= list_entries;
+      current <= {list_slot[0], list_shift[0], list_rows[0], list_last_lanes[0]};
+      current_own <= 1'b1;
+      following <= list_entries == 4'd1 ? {list_slot[0], list_shift[0], list_rows[0], list_last_lanes[0]}
+                                        : {list_slot[1], list_shift[1], list_rows[1], list_last_lanes[1]};
+      following_own <= list_entries == 4'd1;
+      follow_index <= list_entries <= 4'd2 ? 4'd0 : 4'd2;
+    end else if (advance) begin
+      current <= following;
+      current_own <= following_own;
+      following <= revolution[follow_index];
+      following_own <= follow_index == 4'd0;
+      follow_index <= follow_index + 4'd1 == entry_count ? 4'd0 : follow_index + 4'd1;
+    end
+
   // sweep state
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -393,12 +432,6 @@ module sweep_sequencer (
             NEXT:
               if (ready && !take) begin
                 take <= 1'b1;
-                slots <= list_slot;
-                shifts <= list_shift;
-                rows <= list_rows;
-                last_lanes <= list_last_lanes;
-                own <= 14'd1;
-                last_entry <= 14'd1 << (list_entries - 4'd1);
                 total_rows <= list_total_rows;
                 record <= list_record;
                 count <= list_count;
@@ -442,16 +475,8 @@ module sweep_sequencer (
         if (go && mode == ISSUE) begin
           if (!entry_ends)
             position_row <= position_row + 3'd1;
-          else begin
+          else
             position_row <= '0;
-            for (int e = 0; e < 14; e++) begin
-              slots[e] <= last_entry[e] ? slots[0] : slots[(e + 1) % 14];
-              shifts[e] <= last_entry[e] ? shifts[0] : shifts[(e + 1) % 14];
-              rows[e] <= last_entry[e] ? rows[0] : rows[(e + 1) % 14];
-              last_lanes[e] <= last_entry[e] ? last_lanes[0] : last_lanes[(e + 1) % 14];
-              own[e] <= last_entry[e] ? own[0] : own[(e + 1) % 14];
-            end
-          end
           for (int g = 0; g < 3; g++)
             if (taking[g]) begin
               rows_left[g] <= rows_left[g] - 7'd1;
