@@ -66,19 +66,20 @@ module arbiter_group #(
   endfunction
 
   logic [7:0] candidates, urgent, upper;
-  logic [7:0] chosen;
-  logic       can_issue, issue;
+  logic [7:0] chosen, chosen_1;
+  logic       can_issue, issue, issue_1;
 
   assign candidates = view_valid & ~view_marker;
   assign urgent = candidates & nearly_full;
 
-  // the pointer moves past the lane served
-  logic [7:0] upper_next;
+  // the pointer moves past the lane served, and is formed from a register of that lane so that it
+  // stays off the pick's own path
+  logic [7:0] served;
 
   always_comb begin
-    upper_next = '0;
+    upper = '0;
     for (int lane = 1; lane < 8; lane++)
-      upper_next[lane] = upper_next[lane - 1] | chosen[lane - 1];
+      upper[lane] = upper[lane - 1] | served[lane - 1];
   end
 
   always_comb begin
@@ -100,8 +101,8 @@ module arbiter_group #(
 
   // the taken pair is read in the next cycle, while it is still at its fifo's head, into a register
   // per fifo that the registered pick holds cleared, so the eight words need only an or
-  logic [7:0]         chosen_1, chosen_2;
-  logic               issue_1, issue_2, home_end_1, home_end_2, drain_1, drain_2;
+  logic [7:0]         chosen_2;
+  logic               issue_2, home_end_1, home_end_2, drain_1, drain_2;
   logic [1:0]         home_end_tag_1, home_end_tag_2;
   logic [7:0][123:0]  staged;
   logic [123:0]       word;
@@ -151,7 +152,7 @@ module arbiter_group #(
     if (rst) begin
       end_ahead <= '0;
       drain_seen <= '0;
-      upper <= '1;
+      served <= '0;
       credits <= COUNT_WIDTH'(CREDITS);
       can_issue <= 1'b1;
       issue_1 <= 1'b0;
@@ -168,7 +169,7 @@ module arbiter_group #(
         end_ahead[lane] <= end_ahead[lane] + 3'(end_take[lane]) - 3'(end_complete);
       drain_seen <= drain_complete ? 8'd0 : drain_seen | drain_take;
       if (issue)
-        upper <= upper_next;
+        served <= chosen;
       credits <= credits + {{(COUNT_WIDTH - 3){credit_change[2]}}, credit_change};
       can_issue <= credits[COUNT_WIDTH-1:2] != '0 || credits_low_enough;
       issue_1 <= issue;
