@@ -217,8 +217,11 @@ and otherwise round-robin among all FIFOs with a pair at the head. The pointer
 moves to the FIFO after the one served. A taken entry leaves its FIFO at the
 next edge, and in the cycle of the pick the arbiter already sees the entry
 behind it, so one FIFO can be served in consecutive cycles. The taken pair is
-read from the FIFO in the next cycle and reaches the pipeline's input through
-a register, and the tokens are delayed to match.
+read from the FIFO in the next cycle into a register of that FIFO. The eight
+registers are held cleared unless their FIFO was picked, so an OR of them gives
+the pair, which reaches the pipeline's input through a further register. A pair
+therefore reaches the pipeline three cycles after its pick, and the tokens are
+delayed to match.
 
 Credits follow :doc:`force_cache` (Update queues and credits): 96 per pipeline,
 one taken for every pair issued, and ``credit_return`` added. The counter takes
@@ -230,7 +233,10 @@ When the end-of-home marker of a tag has been popped from all eight FIFOs, the
 arbiter sends a home-end token for the tag down the pipeline behind the tag's
 last pair, and the force cache closes the tag's accumulator and adds it into
 the home atom's entry. The markers of one group reach every FIFO in the order
-they were pushed, so at most one tag completes in a cycle. When the drain
+they were pushed, so at most one tag completes in a cycle, and the arbiter
+counts per FIFO the end-of-home markers popped ahead of the last completed tag.
+A tag completes in the cycle in which every FIFO has popped its marker, and its
+tag is read from a FIFO that pops the marker with none ahead. When the drain
 marker has been popped from all eight FIFOs, the arbiter sends a drain token in
 the same way. The drain has passed when the force cache reports
 ``drain_done``.
@@ -379,6 +385,8 @@ Port                 Width  Dir   Meaning
                                   ``FORCE_SHIFT`` (12), ``SCALE14_LJ`` (32)
 ``abort_valid``      1      in    drain and clear
 ``finished_status``  8      out   the status below, once per step or abort
+``crossing_held``    1      in    the load or return FIFO is held by a reset
+                                  of either side
 ``table_data``       108    in    select 107:106, entry index 105:96, entry
                                   95:0, as the pipeline's table port takes them
 ``load_data``        128    in    a load stream item
@@ -433,6 +441,14 @@ A reset of ``core_clk`` empties every FIFO and stage, and the force cache and
 the slot map clear themselves after its release, in 1,024 and 512 cycles. Table
 and home-tag contents are kept. The crossings around the core are reset with it,
 so a step in flight is lost and must be started again.
+
+A reset of ``sdram_clk`` alone restarts the message engine and the streamer,
+which then neither abort nor end the step that the core holds. The core sees the
+reset through ``crossing_held`` and drops the step. It stops and clears as for
+an abort, but sends neither the done item nor the finished status, because the
+restarted side expects nothing of that step. A status already waiting to leave
+is withdrawn. The core is idle again once the force cache and the slot map have
+cleared, and the next start is taken as usual.
 
 Memories
 --------

@@ -32,6 +32,7 @@ module core #(
   output logic               finished_valid,
   input  logic               finished_ready,
   output logic [7:0]         finished_status,
+  input  logic               crossing_held,
 
   input  logic               table_valid,
   output logic               table_ready,
@@ -109,6 +110,7 @@ module core #(
     .finished_valid(finished_valid),
     .finished_ready(finished_ready),
     .finished_status(finished_status),
+    .crossing_held(crossing_held),
     .table_valid(table_valid),
     .table_ready(table_ready),
     .table_data(table_data),

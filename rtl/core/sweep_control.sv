@@ -17,6 +17,7 @@ module sweep_control (
   output logic               finished_valid,
   input  logic               finished_ready,
   output logic [7:0]         finished_status,
+  input  logic               crossing_held,
 
   input  logic               table_valid,
   output logic               table_ready,
@@ -108,6 +109,13 @@ module sweep_control (
   logic   aborted, step_fault;
   logic   quiet;
 
+  // A reset of the sdram domain holds the crossings and restarts the message engine, which then
+  // neither aborts nor ends the step held here. The step is dropped as after an abort, and neither
+  // its done item nor its report is sent, so the restarted side receives nothing of it.
+  logic   dropped, drop_now;
+
+  assign drop_now = crossing_held && !dropped && state != IDLE;
+
   assign quiet = !cache_busy && !map_clearing;
 
   // step registers, with the box and grid products formed by repeated addition
@@ -196,7 +204,7 @@ module sweep_control (
   assign free_pending = free_write_pointer != free_read_pointer;
   assign output_free = !return_valid || return_ready;
   assign readout_ready = (state == STOPPING || state == CLEARING) || (output_free && !free_pending);
-  assign send_done = (state == RETURN_DONE || state == CLOSING) && output_free && !free_pending;
+  assign send_done = (state == RETURN_DONE || state == CLOSING) && output_free && !free_pending && !dropped;
 
   logic free_kept;
 
@@ -208,6 +216,8 @@ module sweep_control (
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
+      return_valid <= 1'b0;
+    else if (crossing_held)
       return_valid <= 1'b0;
     else if (output_free)
       return_valid <= (free_pending || readout_valid || send_done)
@@ -242,6 +252,7 @@ module sweep_control (
       state <= IDLE;
       setup_step <= '0;
       aborted <= 1'b0;
+      dropped <= 1'b0;
       step_fault <= 1'b0;
       finished_valid <= 1'b0;
       sweep_start <= 1'b0;
@@ -282,7 +293,27 @@ module sweep_control (
       if (fault_in && state != IDLE)
         step_fault <= 1'b1;
 
-      if (abort_valid && abort_ready) begin
+      if (drop_now) begin
+        dropped <= 1'b1;
+        case (state)
+          SETUP, WAITING: begin
+            cache_clear <= 1'b1;
+            map_clear <= 1'b1;
+            sweep_restart <= 1'b1;
+            state <= CLEARING;
+          end
+          RUNNING, DRAINING, RETURN_DONE: begin
+            sweep_stop <= 1'b1;
+            state <= STOPPING;
+          end
+          REPORT: begin
+            dropped <= 1'b0;
+            finished_valid <= 1'b0;
+            state <= IDLE;
+          end
+          default: ;
+        endcase
+      end else if (abort_valid && abort_ready) begin
         aborted <= 1'b1;
         case (state)
           IDLE:
@@ -342,10 +373,16 @@ module sweep_control (
               state <= CLEARING;
             end
           CLEARING:
-            if (quiet && !cache_clear && readouts_open == 8'd0)
+            if (quiet && !cache_clear && readouts_open == 8'd0 && dropped) begin
+              dropped <= 1'b0;
+              state <= IDLE;
+            end else if (quiet && !cache_clear && readouts_open == 8'd0)
               state <= CLOSING;
           CLOSING:
-            if (send_done)
+            if (dropped) begin
+              dropped <= 1'b0;
+              state <= IDLE;
+            end else if (send_done)
               state <= REPORT;
           REPORT:
             if (!finished_valid)

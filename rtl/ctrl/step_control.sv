@@ -618,9 +618,15 @@ module step_control
   always_ff @(posedge clk) begin
     done_ready <= core_phase == CORE_FINISHED && streamer_done && frames_sent == 16'(frame_total) && !sender_busy;
     abort_done <= core_phase == CORE_NONE && !streamer_busy && !sender_busy;
-    report_ready <= live_attempt && settle == 2'd3 && !tx_held && !(reset_domain == DOMAIN_RX && read_held)
-                 && !(reset_domain == DOMAIN_CORE && core_held);
   end
+
+  // cleared by the reset itself, or its first edge would take the report and end the live attempt
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      report_ready <= 1'b0;
+    else
+      report_ready <= live_attempt && settle == 2'd3 && !tx_held && !(reset_domain == DOMAIN_RX && read_held)
+                   && !(reset_domain == DOMAIN_CORE && core_held);
 
   assign done_now = stage == P_IDLE && !reply_pending && engine == ENGINE_RUN && done_ready;
   assign abort_end_now = stage == P_IDLE && !reply_pending && engine == ENGINE_ABORT && abort_done;

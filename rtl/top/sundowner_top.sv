@@ -431,6 +431,7 @@ module sundowner_top #(
     .finished_valid    (core_finished_valid),
     .finished_ready    (core_finished_ready),
     .finished_status   (core_finished_status),
+    .crossing_held     (load_read_held || return_write_held),
     .table_valid       (core_table_valid),
     .table_ready       (core_table_ready),
     .table_data        (core_table_data),

@@ -29,6 +29,7 @@ module ooc_sequencer (
   output logic               finished_valid,
   input  logic               finished_ready,
   output logic [7:0]         finished_status,
+  input  logic               crossing_held,
 
   input  logic               table_valid,
   output logic               table_ready,
@@ -139,6 +140,7 @@ module ooc_sequencer (
     .finished_valid(finished_valid),
     .finished_ready(finished_ready),
     .finished_status(finished_status),
+    .crossing_held(crossing_held),
     .table_valid(table_valid),
     .table_ready(table_ready),
     .table_data(table_data),
