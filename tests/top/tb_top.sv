@@ -123,7 +123,7 @@ module tb_top #(
 
   // unit states, printed by the bench when it runs verbose
   assign probe = {dut.controller.message_engine.engine, 1'b0, 4'(dut.controller.message_engine.stage), 1'b0,
-                  3'(dut.controller.message_engine.core_phase), 4'(dut.engine.control.state), dut.stream_busy,
+                  3'(dut.controller.message_engine.core_phase), 4'(dut.engine.sweep.control.state), dut.stream_busy,
                   dut.sweep_done, dut.first_missing, dut.controller.start_ready, dut.controller.start_valid,
                   dut.controller.abort_valid, dut.controller.finished_valid, dut.load_write_valid,
                   dut.load_write_ready, dut.return_read_valid, dut.return_read_ready,
@@ -145,7 +145,7 @@ module tb_top #(
 
   always @(posedge dut.core_clk)
     if (dut.engine.claim_valid && any_nearly_full
-        && 10'(dut.engine.sequencer.current_cell) + 10'd1 == dut.engine.cell_count)
+        && 10'(dut.engine.sweep.sequencer.current_cell) + 10'd1 == dut.engine.sweep.cell_count)
       crowded_claims <= crowded_claims + 1;
 
   // the PHY reset hold (10 ms), the PHY start-up wait (50 ms) and the link poll period (10 ms) of

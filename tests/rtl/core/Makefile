@@ -93,7 +93,7 @@ OOC_SEEDS ?= 1 2
 FILTER_FILES := $(addprefix $(ROOT)/rtl/core/,filter_square.sv filter_fifo.sv filter_lane.sv filter_group.sv \
   arbiter_group.sv) $(CURDIR)/ooc_filters.sv
 SEQUENCER_FILES := $(addprefix $(ROOT)/rtl/core/,sweep_control.sv slot_map.sv sweep_prepare.sv sweep_sequencer.sv \
-  window_banks.sv home_store.sv) $(CURDIR)/ooc_sequencer.sv
+  window_banks.sv home_store.sv sweep_side.sv) $(CURDIR)/ooc_sequencer.sv
 
 ooc:
 	for top in ooc_filters ooc_sequencer; do \
@@ -107,7 +107,7 @@ ooc:
 	done; done; exit $$status
 
 # LUT, carry and RAM cells of each unit, synthesized alone
-UNITS := filter_lane arbiter_group window_banks home_store slot_map sweep_prepare sweep_sequencer sweep_control
+UNITS := filter_lane arbiter_group window_banks home_store slot_map sweep_prepare sweep_sequencer sweep_control sweep_side
 
 utilization:
 	mkdir -p $(BUILD)/stat

@@ -326,14 +326,14 @@ void Bench::core_edge() {
     credit_stalls += !root->core__DOT__groups__BRA__0__KET____DOT__arbiter__DOT__can_issue
                    + !root->core__DOT__groups__BRA__1__KET____DOT__arbiter__DOT__can_issue
                    + !root->core__DOT__groups__BRA__2__KET____DOT__arbiter__DOT__can_issue;
-    if (root->core__DOT__sequencer__DOT__state == 2 && root->core__DOT__sequencer__DOT__atoms_left) {
-      int groups = root->core__DOT__sequencer__DOT__group_state;
+    if (root->core__DOT__sweep__DOT__sequencer__DOT__state == 2 && root->core__DOT__sweep__DOT__sequencer__DOT__atoms_left) {
+      int groups = root->core__DOT__sweep__DOT__sequencer__DOT__group_state;
       for (int g = 0; g < 3; g++)
         idle_groups += ((groups >> (2 * g)) & 3) == 0;
     }
-    int mode = root->core__DOT__sequencer__DOT__mode;
-    int state = root->core__DOT__sequencer__DOT__state;
-    bool go = root->core__DOT__sequencer__DOT__go;
+    int mode = root->core__DOT__sweep__DOT__sequencer__DOT__mode;
+    int state = root->core__DOT__sweep__DOT__sequencer__DOT__state;
+    bool go = root->core__DOT__sweep__DOT__sequencer__DOT__go;
     int reason;
     if (state == 1)
       reason = REASON_NEXT_CELL;
@@ -341,7 +341,7 @@ void Bench::core_edge() {
       reason = REASON_TAIL;
     else if (state != 2)
       reason = REASON_OTHER;
-    else if (root->core__DOT__sequencer__DOT__far_stall)
+    else if (root->core__DOT__sweep__DOT__sequencer__DOT__far_stall)
       reason = REASON_FAR;
     else if (mode == 3)
       reason = go ? REASON_ROW : REASON_ROW_BLOCKED;
@@ -349,9 +349,9 @@ void Bench::core_edge() {
       reason = go ? REASON_CLAIM : REASON_CLAIM_BLOCKED;
     else if (mode == 4)
       reason = go ? REASON_DRAIN : REASON_DRAIN_BLOCKED;
-    else if (root->core__DOT__sequencer__DOT__atoms_left)
+    else if (root->core__DOT__sweep__DOT__sequencer__DOT__atoms_left)
       reason = REASON_TAG;
-    else if (root->core__DOT__sequencer__DOT__drain_outstanding)
+    else if (root->core__DOT__sweep__DOT__sequencer__DOT__drain_outstanding)
       reason = REASON_DRAIN_WAIT;
     else
       reason = REASON_OTHER;
