@@ -496,13 +496,15 @@ crowded          three home atoms whose 13 partners all sit in lane 0 of even
                  pipelines within four cycles
 abort            an abort after 30% to 70% of the pairs, then the step again
 reset            a reset of the core in mid-step, then the step again
+crossing-reset   ``crossing_held`` in mid-step, after which the core must become idle
+                 without a done item or a finished word, then the step again
 naive-reload     a streamer that breaks the plane 0 rule, which must be reported
                  as a fault
 ================ ==================================================================
 
-Four planted faults, each built into a copy of the unit's RTL, must each make
+Five planted faults, each built into a copy of the unit's RTL, must each make
 its run fail: a filter that drops lane 3, a shift of the wrong sign, a home-end
-token after the first marker of a tag, and a row-end cell that retires at its
-own home cell. ``make -C tests/rtl/core ooc`` places and routes a filter group
+token after the first marker of a tag, a row-end cell that retires at its own
+home cell, and a core that ignores ``crossing_held``. ``make -C tests/rtl/core ooc`` places and routes a filter group
 with its arbiter, and the sequencer with the window, at 120 MHz on two seeds
 each, and ``make -C tests/rtl/core utilization`` synthesizes each unit alone.

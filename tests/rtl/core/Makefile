@@ -40,9 +40,10 @@ RUNS := \
   crowded:crowded:--crowded-slots \
   abort:dense:--abort:--stall=0.3:--gap=0.2 \
   reset:exclusions:--reset:--stall=0.2 \
+  crossing-reset:dense:--crossing-reset:--stall=0.3:--gap=0.2 \
   naive-reload:dense4:--naive-reload
 
-FAULTS := drop_lane shift_sign early_home_end row_end_use
+FAULTS := drop_lane shift_sign early_home_end row_end_use held_ignored
 
 .PHONY: test bench faults lint ooc utilization clean
 .SECONDARY:

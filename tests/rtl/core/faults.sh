@@ -4,7 +4,7 @@
 set -uo pipefail
 build=$1; root=$2; cases=$3; shift 3
 
-declare -A file expression case
+declare -A file expression case options
 file[drop_lane]=filter_group.sv
 expression[drop_lane]='s/assign candidate\[lane\] = issue_row && issue_take && issue_lanes\[lane\]/& \&\& lane != 3/'
 case[drop_lane]=dense
@@ -20,6 +20,11 @@ case[early_home_end]=dense
 file[row_end_use]=slot_map.sv
 expression[row_end_use]='s/term_b <= cell_x == 4'"'"'d0 ? 10'"'"'(grid\[0\]) - 10'"'"'d1 : 10'"'"'(cell_x);/term_b <= 10'"'"'(cell_x);/'
 case[row_end_use]=dense4
+
+file[held_ignored]=sweep_control.sv
+expression[held_ignored]='s/assign drop_now = crossing_held \&\& /assign drop_now = 1'"'"'b0 \&\& /'
+case[held_ignored]=dense
+options[held_ignored]=--crossing-reset
 
 # the planted copy holds this unit's files, the other units are read from the tree
 own=$(cd "$root/rtl/core" && ls core.sv sweep_*.sv filter_*.sv arbiter_*.sv window_*.sv home_store*.sv slot_map*.sv)
@@ -44,7 +49,8 @@ plant() {
     return 1
   fi
   local system=$cases/${case[$name]}.txt setup=$cases/${case[$name]}.setup
-  if "$dir/obj/Vcore" --system "$system" --setup "$setup" --name "fault-$name" > "$dir/run.log" 2>&1; then
+  if "$dir/obj/Vcore" --system "$system" --setup "$setup" --name "fault-$name" ${options[$name]:-} \
+      > "$dir/run.log" 2>&1; then
     echo "fault $name: the testbench passed on a planted fault"
     return 1
   fi

@@ -52,7 +52,7 @@ enum ReturnKind { RETURN_ENTRY = 0, RETURN_HOME_FREE = 1, RETURN_DONE = 2 };
   std::fprintf(stderr, "tb_core: %s\n", message.c_str());
   std::fprintf(stderr,
                "usage: tb_core --system FILE --setup FILE --name NAME [--seed N] [--stall P] [--gap P]\n"
-               "               [--abort] [--reset] [--naive-reload] [--crowded-slots]\n");
+               "               [--abort] [--reset] [--crossing-reset] [--naive-reload] [--crowded-slots]\n");
   std::exit(2);
 }
 
@@ -129,6 +129,7 @@ class Bench {
   double gap = 0.0;
   bool abort_test = false;
   bool reset_test = false;
+  bool crossing_test = false;
   bool naive_reload = false;
   bool crowded_slots = false;
 
@@ -747,6 +748,33 @@ bool Bench::sweep(bool interrupt) {
           return fail("the core did not become ready after the reset");
         return true;
       }
+      if (crossing_test) {
+        // the crossings to the sdram side are held as a reset of that side holds them, and the core
+        // must drop the step without a done item or a finished word
+        std::printf("%s: crossings held after %llu pairs\n", name.c_str(), (unsigned long long)issued);
+        done_after_abort = false;
+        top->crossing_held = 1;
+        for (int i = 0; i < 12; i++)
+          tick();
+        top->crossing_held = 0;
+        load_queue.clear();
+        table_items.clear();
+        uint64_t limit = core_cycles + 5000;
+        while (!top->start_ready && core_cycles < limit) {
+          tick();
+          if (top->finished_valid)
+            return fail("a finished word was sent for the dropped step");
+        }
+        if (!top->start_ready)
+          return fail("the core did not become idle after its crossings were held");
+        for (int i = 0; i < 200; i++)
+          tick();
+        if (top->finished_valid)
+          return fail("a finished word was sent for the dropped step");
+        if (done_after_abort)
+          return fail("a done item was sent for the dropped step");
+        return true;
+      }
       abort_request = true;
       done_after_abort = false;
       uint32_t status = 0;
@@ -865,7 +893,7 @@ int Bench::run() {
   if (!failed)
     load_tables();
   // the attempt after an abort or a reset must give the same bits
-  if (!failed && (abort_test || reset_test))
+  if (!failed && (abort_test || reset_test || crossing_test))
     sweep(true);
   if (!failed)
     sweep(false);
@@ -884,7 +912,7 @@ int main(int argc, char **argv) {
   std::string system_path, setup_path, name = "core";
   uint32_t seed = 1;
   double stall = 0.0, gap = 0.0;
-  bool abort_test = false, reset_test = false, naive_reload = false, crowded_slots = false;
+  bool abort_test = false, reset_test = false, crossing_test = false, naive_reload = false, crowded_slots = false;
   for (int i = 1; i < argc; i++) {
     std::string option = argv[i];
     auto value = [&]() -> std::string {
@@ -908,6 +936,8 @@ int main(int argc, char **argv) {
       abort_test = true;
     else if (option == "--reset")
       reset_test = true;
+    else if (option == "--crossing-reset")
+      crossing_test = true;
     else if (option == "--naive-reload")
       naive_reload = true;
     else if (option == "--crowded-slots")
@@ -925,6 +955,7 @@ int main(int argc, char **argv) {
     bench.gap = gap;
     bench.abort_test = abort_test;
     bench.reset_test = reset_test;
+    bench.crossing_test = crossing_test;
     bench.naive_reload = naive_reload;
     bench.crowded_slots = crowded_slots;
     return bench.run();
