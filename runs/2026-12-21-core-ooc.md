@@ -1,19 +1,19 @@
 # Core sweep logic out of context
 
-Two parts of the core were synthesized with `synth_ecp5 -nowidelut` and placed and routed alone through `flow/ooc.sh` at 120 MHz, a third above core_clk, on seeds 1 and 2 side by side: one filter group with its arbiter (`tests/rtl/core/ooc_filters.sv`), and the sequencing side with the window (`tests/rtl/core/ooc_sequencer.sv`: control, slot map, preparer, sequencer, window banks and home store). Both wrappers register every input, as the window row, the issue register and the force cache drive them in the core, so only register-to-register paths are timed. The final figures come from `make -C tests/rtl/core ooc`. Every run of the two parts meets 120 MHz.
+Two parts of the core were synthesized with `synth_ecp5 -nowidelut` and placed and routed alone through `flow/ooc.sh` at 120 MHz, a third above core_clk, on seeds 1 and 2 side by side: one filter group with its arbiter (`tests/rtl/core/ooc_filters.sv`), and the sequencing side with the window (`tests/rtl/core/ooc_sequencer.sv` around `sweep_side`, the module the core itself instantiates: control, slot map, preparer, sequencer, window banks and home store). Both wrappers register every input, as the window row, the issue register and the force cache drive them in the core, so only register-to-register paths are timed. The final figures come from `make -C tests/rtl/core ooc`. Every run of the two parts meets 120 MHz. The filter group rows below are those before the arbiter's area cut, whose own figures are in Arbiter and sequencing side area.
 
 | Part | Seed | Fmax | Worst path |
 |---|---|---|---|
 | filter group and arbiter | 1 | 127.5 MHz | a FIFO's kind RAM through the pick to the `popping` flip-flop of another FIFO, 7.84 ns |
 | filter group and arbiter | 2 | 126.5 MHz | a FIFO's kind RAM through the pick to the registered pick `chosen_1`, 7.91 ns |
-| sequencer and window | 1 | 132.4 MHz | registered `tag_free` through the claim choice to `group_tag`, 7.55 ns |
-| sequencer and window | 2 | 141.5 MHz | force cache `busy` through the step state to a control flip-flop, 7.07 ns |
+| sequencer and window | 1 | 133.5 MHz | registered `tag_free` through the claim choice to the enable of the `following` entry register, 7.49 ns |
+| sequencer and window | 2 | 126.7 MHz | `filter_rc2` through the `axis_limit` compare's carry chain to a control flip-flop's enable, 7.89 ns |
 
 ```
 ok clk: achieved 127.5 MHz, target 120.0 MHz
 ok clk: achieved 126.5 MHz, target 120.0 MHz
-ok clk: achieved 132.4 MHz, target 120.0 MHz
-ok clk: achieved 141.5 MHz, target 120.0 MHz
+ok clk: achieved 133.5 MHz, target 120.0 MHz
+ok clk: achieved 126.7 MHz, target 120.0 MHz
 ```
 
 ## Utilization
@@ -23,15 +23,16 @@ Each unit synthesized alone (`make -C tests/rtl/core utilization`), with a carry
 | Unit | Count | LUTs each | LUT RAM | FFs each | EBR | Plan, LUTs each |
 |---|---|---|---|---|---|---|
 | filter (`filter_lane`) | 24 | 867 | 33 | 364 | 0 | 570 |
-| arbiter (`arbiter_group`) | 3 | 928 | 0 | 214 | 0 | 700 |
+| arbiter (`arbiter_group`) | 3 | 593 | 0 | 1,204 | 0 | 700 |
 | window banks | 1 | 8 | 0 | 946 | 56 | 2,000 |
 | home store and far pool | 1 | 48 | 0 | 180 | 6 | |
 | slot map | 1 | 441 | 0 | 175 | 1 | |
 | preparer | 1 | 334 | 0 | 465 | 0 | |
-| sequencer | 1 | 1,892 | 0 | 945 | 0 | |
-| control and streams | 1 | 531 | 0 | 792 | 0 | |
+| sequencer | 1 | 980 | 0 | 978 | 0 | |
+| control and streams | 1 | 550 | 0 | 794 | 0 | |
+| sequencing side (`sweep_side`, all of the above but the filter and arbiter) | 1 | 2,320 | 0 | 4,521 | 63 | |
 
-Placed, one group with its arbiter and the wrapper takes 10,760 TRELLIS_COMB, 4,894 TRELLIS_FF and 264 TRELLIS_RAMW, and the sequencing side 3,400 TRELLIS_COMB, 6,574 TRELLIS_FF and 63 DP16KD. Three groups therefore need about 32,300 LUTs against the 16,780 that the plan gives 24 filters and 3 arbiters. A filter's largest parts are the three 9-bit squares of the bound (about 92 LUTs each), the class-code lookup (two 64:1 selects, about 126), the exact displacement and its negative (six 30-bit carry chains, 180) and the carry-save bound (about 110). The arbiter's is the and-or select of the 125-bit FIFO word (625). The same units synthesized with wide LUT multiplexers are no smaller. The window needs none of the plan's 2,000 LUTs, because the two parity banks of a lane share one 1,024-word memory and no read multiplexer is left, and it stores 117 bits, so it takes 56 EBRs instead of 64.
+Placed, one group with its arbiter and the wrapper takes 10,760 TRELLIS_COMB, 4,894 TRELLIS_FF and 264 TRELLIS_RAMW, and the sequencing side 3,400 TRELLIS_COMB, 6,574 TRELLIS_FF and 63 DP16KD. Three groups therefore need about 32,300 LUTs against the 16,780 that the plan gives 24 filters and 3 arbiters. A filter's largest parts are the three 9-bit squares of the bound (about 92 LUTs each), the class-code lookup (two 64:1 selects, about 126), the exact displacement and its negative (six 30-bit carry chains, 180) and the carry-save bound (about 110). The arbiter's is the OR of the eight staged FIFO words (about 372), see below. The same units synthesized with wide LUT multiplexers are no smaller. The window needs none of the plan's 2,000 LUTs, because the two parity banks of a lane share one 1,024-word memory and no read multiplexer is left, and it stores 117 bits, so it takes 56 EBRs instead of 64.
 
 The whole unit `core`, with its three force pipelines and the force cache of this date, was synthesized and placed once out of context at 120 MHz on seed 1 to see the total.
 
@@ -46,6 +47,46 @@ Info: 	        TRELLIS_RAMW:    1176/  10455    11%
 The core alone fills 81% of the device's LUTs, where the plan gives the whole device about 53,000 (63%). With the MAC, the SDRAM controller, the streamer and the management logic the device would be near 90% full, which is not expected to close. The filters and arbiters are the largest overrun against the plan (about 15,500 LUTs), then the pipelines (about 4,300, in their own record).
 
 After placement nextpnr estimated 59.5 MHz for `clk` against 120 MHz. It names the path only after routing, and the router still had about 230,000 overused wires at iteration 180,000, after 40 minutes, so the run was stopped and the cause of the estimate is not known. A second placement without routing gave the same figure and no path.
+
+## Arbiter and sequencing side area
+
+The three arbiters took 2,784 LUTs against the plan's 2,100, and the sequencer with the slot map, home store, preparer and control 3,246. The targets were at most 1,800 for the arbiters (600 each) and 2,400 for the sequencing side, with both parts still meeting 120 MHz on seeds 1 and 2. Each unit was synthesized alone with `synth_ecp5 -nowidelut -noflatten`, and the cost of each block was found by synthesizing a copy with that block removed. The before figures were measured the same way on the commit before the change and differ from the table above by a few LUTs (the sequencer 1,895 against 1,892, control 532 against 531).
+
+In the arbiter the and-or select of the 125-bit FIFO word took 637 LUTs, five a bit, the end-of-home marker tracking about 122 and the pick about 114. The taken pair is now read into a register of its FIFO, which the registered pick holds cleared through the flip-flops' own synchronous reset, so no LUT gates it and an OR of eight words, three LUTs a bit, gives the pair. The word's marker bit is no longer read, since the kind RAM holds it, so each FIFO's payload RAM loses one TRELLIS_DPR16X4. The end-of-home markers are counted per FIFO in 3 bits, because every FIFO receives them in one order, the round-robin pointer is decoded from a register of the last lane served, and the credit counter is 7 bits wide with its check of 3 taken apart so that it needs no carry chain. A pair now reaches the pipeline three cycles after its pick instead of two, and the tokens follow it, so arrival order at the pipeline changes and forces stay equal to the model by the fixed-point sums. The price is 990 flip-flops per arbiter.
+
+In the sequencer the rotation of the 14 revolution entries through entry 0 took about 640 LUTs, the clear of the 16 far entries at a claim 293 (a gate per bit, because the clear and the capture met in one D input) and the select of the home atom's entry from the window row 228. The entries now stay where they were loaded. The entry being issued and the one after it are held in registers, and the entry after those is read by index a step ahead. The far clear is written so that it maps onto the flip-flops' synchronous reset. The select of the home entry was kept. The control grew by 18 LUTs for the drop of a step on an sdram reset.
+
+| Part | LUTs before | LUTs after | FFs before | FFs after | LUT RAM | EBR | MULT18X18D |
+|---|---|---|---|---|---|---|---|
+| arbiter, each | 928 | 593 | 214 | 1,204 | 0 | 0 | 0 |
+| three arbiters (target 1,800) | 2,784 | 1,779 | 642 | 3,612 | 0 | 0 | 0 |
+| sequencer | 1,895 | 980 | 945 | 978 | 0 | 0 | 0 |
+| control and streams | 532 | 550 | 793 | 794 | 0 | 0 | 0 |
+| slot map, preparer, home store | 823 | 823 | 820 | 820 | 0 | 7 | 0 |
+| sequencing side (target 2,400) | 3,250 | 2,353 | 2,558 | 2,592 | 0 | 7 | 0 |
+| placed: filter group, arbiter and wrapper (TRELLIS_COMB, FF, RAMW) | 10,760 | 10,351 | 4,894 | 5,884 | 264 / 256 | 0 | 0 |
+| placed: sequencing side, window and wrapper | 3,400 | 2,501 | 6,574 | 6,591 | 0 | 63 | 0 |
+
+| Part | Seed | Fmax | Worst path |
+|---|---|---|---|
+| filter group and arbiter | 1 | 128.4 MHz | the group's `home_atom` through the own-cell compare of the candidates to a filter's stage flip-flop, 7.79 ns |
+| filter group and arbiter | 2 | 126.7 MHz | a FIFO's kind RAM through the pick to the registered pick `chosen_1`, 7.89 ns |
+| sequencer and window | 1 | 133.5 MHz | registered `tag_free` through the claim choice to the enable of the `following` entry register, 7.49 ns |
+| sequencer and window | 2 | 126.7 MHz | `filter_rc2` through the `axis_limit` compare's carry chain to a control flip-flop's enable, 7.89 ns |
+
+```
+ooc_filters seed 1
+ok clk: achieved 128.4 MHz, target 120.0 MHz
+ooc_filters seed 2
+ok clk: achieved 126.7 MHz, target 120.0 MHz
+Info: 	          TRELLIS_FF:    5884/  83640     7%
+Info: 	        TRELLIS_COMB:   10351/  83640    12%
+Info: 	        TRELLIS_RAMW:     256/  10455     2%
+```
+
+The first arbiter run formed the next pointer from the pick itself, which put two more LUT levels behind the pick and failed at 118.2 MHz (seed 1) and 110.0 MHz (seed 2), with the worst path from a FIFO's kind RAM through the pick to the pointer. Decoding the pointer from a register of the lane served took it off that path, and both seeds then met 120 MHz.
+
+On the reduced dense system the core testbench now measures a use of 0.820 over 49,836 cycles in the steady case, against 0.825 over 49,552 before, with every force equal to the model. The extra arbiter cycle is the only change in pair timing, and the cause of the 0.5-point loss was not traced further. The arbiters' flip-flops bring the full device from 65,300 to about 68,300 TRELLIS_FF (82%), above the 63% of LUTs that the plan aims for, so flip-flops and LUTs share slices less freely than before. The whole core was not placed again.
 
 ## Runs and fixes
 
@@ -70,8 +111,9 @@ After placement nextpnr estimated 59.5 MHz for `clk` against 120 MHz. It names t
 | 6 | window address registered, last use in two steps | 120.1 (1), 108.0 (2) | last-cell compare of the preparer |
 | 7 | last cell registered | 124.7 (1), 116.1 (2) | readout handshake into the slot map write |
 | final | retirement write from a register | 132.4 (1), 141.5 (2) | registered `tag_free` to `group_tag` |
+| area | revolution read by index, far clear on the flip-flop reset, `sweep_side` shared with the core | 133.5 (1), 126.7 (2) | registered `tag_free` to the `following` enable |
 
-The first filter run failed on the arbiter's pick feeding the FIFOs' pop, which ran on through the committed counter's carry chain, 15.4 ns with 14 LUTs in series and long routes across the group. Each later round removed one such chain behind a wide decision. The bound's pass drove the FIFO write and level, so the push moved to a stage of its own, and the release of candidates that fail on one axis alone was brought forward to stage 2 so the reservations did not grow. The sequencer's worst paths were the claim decision steering the window read address, which reaches 56 EBRs with about 3 ns of routing, and the 14:1 selects of the stream position. Making the claim decision shallower left the route to the EBRs critical at 97 to 116 MHz, so the address is now registered, which adds a cycle to every window read. The revolution rotates through entry 0 so the row is read from fixed registers, at a cost of about 750 LUTs for the rotation. Pipeline use measured in simulation did not drop with the extra read cycle.
+The first filter run failed on the arbiter's pick feeding the FIFOs' pop, which ran on through the committed counter's carry chain, 15.4 ns with 14 LUTs in series and long routes across the group. Each later round removed one such chain behind a wide decision. The bound's pass drove the FIFO write and level, so the push moved to a stage of its own, and the release of candidates that fail on one axis alone was brought forward to stage 2 so the reservations did not grow. The sequencer's worst paths were the claim decision steering the window read address, which reaches 56 EBRs with about 3 ns of routing, and the 14:1 selects of the stream position. Making the claim decision shallower left the route to the EBRs critical at 97 to 116 MHz, so the address is now registered, which adds a cycle to every window read. The revolution rotated through entry 0 so the row was read from fixed registers, at a cost of about 750 LUTs for the rotation, until the area cut above replaced it with two entry registers and a read by index a step ahead. Pipeline use measured in simulation did not drop with the extra read cycle.
 
 ## Pipeline use
 
@@ -93,4 +135,4 @@ At 82.5% a full-size dense step takes about 0.63 + 8.91 / 0.825 + 0.2 = 11.6 ms 
 
 ## Not checked
 
-The whole core was not routed, so the paths that cross the die in the full device, the groups' block bits to the sequencer and the issue register to the 24 filters, were timed only inside their own part. Hold was not reported by this flow. The `sdram_clk` side has no register-to-register path inside these parts and was not timed. The full-size systems were not simulated, and use was measured on the 3 x 3 x 3 and 4 x 4 x 4 systems only. The placement picture is `2026-12-21-core-ooc.png` (seed 1 of each part), drawn by `flow/placement.py` with `rsvg-convert`.
+The whole core was not routed, so the paths that cross the die in the full device, the groups' block bits to the sequencer and the issue register to the 24 filters, were timed only inside their own part. Hold was not reported by this flow. The `sdram_clk` side has no register-to-register path inside these parts and was not timed. The full-size systems were not simulated, and use was measured on the 3 x 3 x 3 and 4 x 4 x 4 systems only. The placement picture is `2026-12-21-core-ooc.png` (seed 1 of each part), drawn by `flow/placement.py` with `rsvg-convert`. The picture was not drawn again after the area cut. The core's drop of a step is exercised in the core testbench only from the running sweep (run `crossing-reset`) and at the top level by `reset-sdram`. A hold that arrives while the core waits for its start item or reports its status was not simulated.
