@@ -505,6 +505,7 @@ naive-reload     a streamer that breaks the plane 0 rule, which must be reported
 Five planted faults, each built into a copy of the unit's RTL, must each make
 its run fail: a filter that drops lane 3, a shift of the wrong sign, a home-end
 token after the first marker of a tag, a row-end cell that retires at its own
-home cell, and a core that ignores ``crossing_held``. ``make -C tests/rtl/core ooc`` places and routes a filter group
-with its arbiter, and the sequencer with the window, at 120 MHz on two seeds
-each, and ``make -C tests/rtl/core utilization`` synthesizes each unit alone.
+home cell, and a core that ignores ``crossing_held``. ``make -C tests/rtl/core
+ooc`` places and routes a filter group with its arbiter, and the sequencer with
+the window, at 120 MHz on two seeds each, and ``make -C tests/rtl/core
+utilization`` synthesizes each unit alone.

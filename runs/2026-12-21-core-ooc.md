@@ -86,7 +86,7 @@ Info: 	        TRELLIS_RAMW:     256/  10455     2%
 
 The first arbiter run formed the next pointer from the pick itself, which put two more LUT levels behind the pick and failed at 118.2 MHz (seed 1) and 110.0 MHz (seed 2), with the worst path from a FIFO's kind RAM through the pick to the pointer. Decoding the pointer from a register of the lane served took it off that path, and both seeds then met 120 MHz.
 
-On the reduced dense system the core testbench now measures a use of 0.820 over 49,836 cycles in the steady case, against 0.825 over 49,552 before, with every force equal to the model. The extra arbiter cycle is the only change in pair timing, and the cause of the 0.5-point loss was not traced further. The arbiters' flip-flops bring the full device from 65,300 to about 68,300 TRELLIS_FF (82%), above the 63% of LUTs that the plan aims for, so flip-flops and LUTs share slices less freely than before. The whole core was not placed again.
+On the reduced dense system the core testbench now measures a use of 0.820 over 49,836 cycles in the steady case, against 0.825 over 49,552 before, with every force equal to the model. The extra arbiter cycle is the only change in pair timing, and the cause of the 0.5-point loss was not traced further. The arbiters' flip-flops bring the full device from 65,300 to about 68,300 TRELLIS_FF (82%), more than the share of LUTs that the plan aims for (63%), so flip-flops rather than LUTs may now set how full the slices are. The whole core was not placed again.
 
 ## Runs and fixes
 
