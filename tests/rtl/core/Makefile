@@ -40,9 +40,10 @@ RUNS := \
   crowded:crowded:--crowded-slots \
   abort:dense:--abort:--stall=0.3:--gap=0.2 \
   reset:exclusions:--reset:--stall=0.2 \
+  crossing-reset:dense:--crossing-reset:--stall=0.3:--gap=0.2 \
   naive-reload:dense4:--naive-reload
 
-FAULTS := drop_lane shift_sign early_home_end row_end_use
+FAULTS := drop_lane shift_sign early_home_end row_end_use held_ignored
 
 .PHONY: test bench faults lint ooc utilization clean
 .SECONDARY:
@@ -93,7 +94,7 @@ OOC_SEEDS ?= 1 2
 FILTER_FILES := $(addprefix $(ROOT)/rtl/core/,filter_square.sv filter_fifo.sv filter_lane.sv filter_group.sv \
   arbiter_group.sv) $(CURDIR)/ooc_filters.sv
 SEQUENCER_FILES := $(addprefix $(ROOT)/rtl/core/,sweep_control.sv slot_map.sv sweep_prepare.sv sweep_sequencer.sv \
-  window_banks.sv home_store.sv) $(CURDIR)/ooc_sequencer.sv
+  window_banks.sv home_store.sv sweep_side.sv) $(CURDIR)/ooc_sequencer.sv
 
 ooc:
 	for top in ooc_filters ooc_sequencer; do \
@@ -107,7 +108,7 @@ ooc:
 	done; done; exit $$status
 
 # LUT, carry and RAM cells of each unit, synthesized alone
-UNITS := filter_lane arbiter_group window_banks home_store slot_map sweep_prepare sweep_sequencer sweep_control
+UNITS := filter_lane arbiter_group window_banks home_store slot_map sweep_prepare sweep_sequencer sweep_control sweep_side
 
 utilization:
 	mkdir -p $(BUILD)/stat
