@@ -68,35 +68,56 @@ module force_pipeline_contrib
 
     // shift {P, 0} in two steps, bit 0 of the result is the rounding bit
     logic [48:0] extended;
+    logic [48:0] by_32;
+    logic [39:0] by_16;
     logic [31:0] coarse;
     logic        upper;
     logic [31:0] coarse_3;
     logic        upper_3;
-    logic [31:0] shifted;
-    logic [23:0] kept_4;
-    logic        round_4, high_4;
 
     // bits at 32 and above after the coarse step end above the result whatever the fine step
     assign extended = {product, 1'b0};
-    assign coarse = 32'(extended >> {shift_2[5:3], 3'b000});
+    assign by_32 = shift_2[5] ? extended >> 32 : extended;
+    assign by_16 = 40'(shift_2[4] ? by_32 >> 16 : by_32);
+    assign coarse = 32'(shift_2[3] ? by_16 >> 8 : by_16);
     assign upper = shift_2[5:3] == 3'd0 ? |extended[48:32]
                  : shift_2[5:3] == 3'd1 ? |extended[48:40]
                  : shift_2[5:3] == 3'd2 && extended[48];
-    assign shifted = coarse_3 >> fine_3;
 
     always_ff @(posedge clk) begin
       coarse_3 <= coarse;
       upper_3 <= upper;
-      kept_4 <= shifted[24:1];
-      round_4 <= shifted[0];
-      high_4 <= upper_3 || |shifted[31:25];
     end
 
-    // round half away from zero on the magnitude, then apply the sign
-    logic [24:0] signed_value;
+    // fine step on the 25 bits that are kept, the sign is applied on the way to the register
+    logic [27:0] by_4;
+    logic [25:0] by_2;
+    logic [24:0] shifted;
+    logic [6:0]  above;
+    logic [23:0] kept_4;
+    logic        round_4, high_4;
 
-    assign saturate[axis] = nonzero_4 && !all_zero_4 && (all_saturate_4 || high_4 || (&kept_4 && round_4));
-    assign signed_value = ({1'b0, kept_4} ^ {25{sign_4}}) + {24'd0, round_4 ^ sign_4};
+    assign by_4 = 28'(fine_3[2] ? coarse_3 >> 4 : coarse_3);
+    assign by_2 = 26'(fine_3[1] ? by_4 >> 2 : by_4);
+    assign shifted = 25'(fine_3[0] ? by_2 >> 1 : by_2);
+
+    for (genvar bit_index = 0; bit_index < 7; bit_index++) begin : bits_above
+      assign above[bit_index] = coarse_3[25 + bit_index] && 3'(bit_index) >= fine_3;
+    end
+
+    always_ff @(posedge clk) begin
+      kept_4 <= shifted[24:1] ^ {24{sign_3}};
+      round_4 <= shifted[0] ^ sign_3;
+      high_4 <= upper_3 || |above;
+    end
+
+    // round half away from zero on the magnitude, kept_4 and round_4 already carry the sign
+    logic [24:0] signed_value;
+    logic        all_ones;
+
+    assign all_ones = &(kept_4 ^ {24{sign_4}});
+    assign saturate[axis] = nonzero_4 && !all_zero_4 && (all_saturate_4 || high_4 || (all_ones && (round_4 ^ sign_4)));
+    assign signed_value = {sign_4, kept_4} + {24'd0, round_4};
 
     always_ff @(posedge clk)
       if (all_zero_4 || !nonzero_4)
