@@ -80,7 +80,7 @@ module fp_add
   always_ff @(posedge clk) begin
     sum_4 <= {1'b0, large_3[23:0], 3'b000} + ({1'b0, aligned_3} ^ {28{subtract_3}}) + 28'(subtract_3);
     sign_4 <= large_3[34];
-    exp_4 <= 12'($signed(large_3[33:24])) + 12'sd1;
+    exp_4 <= 12'($signed(large_3[33:24]));
   end
 
   // leading zeros
@@ -115,14 +115,15 @@ module fp_add
   end
 
   // round to nearest even and check the range
-  logic [24:0] rounded;
-  logic        carry_out;
+  // the carry position of the window adds one to the exponent together with the rounding
+  logic [34:0] rounded;
+  logic        round_up;
   logic        above, below;
 
-  assign rounded = {1'b0, normal_6[27:4]} + {24'd0, normal_6[3] && (|normal_6[2:0] || normal_6[4])};
-  assign carry_out = rounded[24];
-  assign above = carry_out ? exp_6 >= 12'sd511 : exp_6 > 12'sd511;
-  assign below = carry_out ? exp_6 < -12'sd513 : exp_6 < -12'sd512;
+  assign round_up = normal_6[3] && (|normal_6[2:0] || normal_6[4]);
+  assign rounded = {exp_6, normal_6[26:4]} + {12'd1, 22'd0, round_up};
+  assign above = !rounded[34] && rounded[33:32] != 2'b00;
+  assign below = rounded[34] && rounded[33:32] != 2'b11;
 
   always_ff @(posedge clk) begin
     overflow <= !zero_6 && above;
@@ -131,7 +132,7 @@ module fp_add
     else if (above)
       y <= {sign_6, 10'h1ff, 24'hffffff};
     else
-      y <= {sign_6, carry_out ? exp_6[9:0] + 10'd1 : exp_6[9:0], carry_out ? 24'h800000 : rounded[23:0]};
+      y <= {sign_6, rounded[32:23], 1'b1, rounded[22:0]};
   end
 
 endmodule

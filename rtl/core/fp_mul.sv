@@ -28,33 +28,33 @@ module fp_mul
     exp_2 <= exp_1;
   end
 
-  // normalize by one bit
-  logic [23:0] mantissa_3;
+  // normalize by one bit, the exponent step is added with the rounding
+  logic [22:0] fraction_3;
+  logic        step_3;
   logic        round_up_3;
 
   always_ff @(posedge clk) begin
     sign_3 <= sign_2;
     zero_3 <= zero_2;
+    exp_3 <= exp_2;
+    step_3 <= product[47];
     if (product[47]) begin
-      mantissa_3 <= product[47:24];
+      fraction_3 <= product[46:24];
       round_up_3 <= product[23] && (|product[22:0] || product[24]);
-      exp_3 <= exp_2 + 12'sd1;
     end else begin
-      mantissa_3 <= product[46:23];
+      fraction_3 <= product[45:23];
       round_up_3 <= product[22] && (|product[21:0] || product[23]);
-      exp_3 <= exp_2;
     end
   end
 
   // round to nearest even and check the range
-  logic [24:0] rounded;
-  logic        carry_out;
+  // exponent and fraction are added as one word, so a carry out of the fraction raises the exponent
+  logic [34:0] rounded;
   logic        above, below;
 
-  assign rounded = {1'b0, mantissa_3} + {24'd0, round_up_3};
-  assign carry_out = rounded[24];
-  assign above = carry_out ? exp_3 >= 12'sd511 : exp_3 > 12'sd511;
-  assign below = carry_out ? exp_3 < -12'sd513 : exp_3 < -12'sd512;
+  assign rounded = {exp_3, fraction_3} + {11'd0, step_3, 22'd0, round_up_3};
+  assign above = !rounded[34] && rounded[33:32] != 2'b00;
+  assign below = rounded[34] && rounded[33:32] != 2'b11;
 
   always_ff @(posedge clk) begin
     overflow <= !zero_3 && above;
@@ -63,7 +63,7 @@ module fp_mul
     else if (above)
       y <= {sign_3, 10'h1ff, 24'hffffff};
     else
-      y <= {sign_3, carry_out ? exp_3[9:0] + 10'd1 : exp_3[9:0], carry_out ? 24'h800000 : rounded[23:0]};
+      y <= {sign_3, rounded[32:23], 1'b1, rounded[22:0]};
   end
 
 endmodule

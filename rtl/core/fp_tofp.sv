@@ -21,7 +21,7 @@ module fp_tofp
   always_ff @(posedge clk) begin
     magnitude_1 <= n[WIDTH-1] ? -n : n;
     sign_1 <= n[WIDTH-1];
-    exp_1 <= 12'($signed(k)) + 12'(WIDTH - 1);
+    exp_1 <= 12'($signed(k));
   end
 
   // leading zeros
@@ -56,18 +56,17 @@ module fp_tofp
   end
 
   // round to nearest even and check the range
+  // WIDTH - 1 is added with the rounding, and a carry out of the fraction raises the exponent
   logic [23:0] kept;
   logic        round_up;
-  logic [24:0] rounded;
-  logic        carry_out;
+  logic [34:0] rounded;
   logic        above, below;
 
   assign kept = normal_3[WIDTH-1 -: 24];
   assign round_up = normal_3[WIDTH-25] && (|normal_3[WIDTH-26:0] || kept[0]);
-  assign rounded = {1'b0, kept} + {24'd0, round_up};
-  assign carry_out = rounded[24];
-  assign above = carry_out ? exp_3 >= 12'sd511 : exp_3 > 12'sd511;
-  assign below = carry_out ? exp_3 < -12'sd513 : exp_3 < -12'sd512;
+  assign rounded = {exp_3, kept[22:0]} + {12'(WIDTH - 1), 22'd0, round_up};
+  assign above = !rounded[34] && rounded[33:32] != 2'b00;
+  assign below = rounded[34] && rounded[33:32] != 2'b11;
 
   always_ff @(posedge clk) begin
     overflow <= !zero_3 && above;
@@ -76,7 +75,7 @@ module fp_tofp
     else if (above)
       y <= {sign_3, 10'h1ff, 24'hffffff};
     else
-      y <= {sign_3, carry_out ? exp_3[9:0] + 10'd1 : exp_3[9:0], carry_out ? 24'h800000 : rounded[23:0]};
+      y <= {sign_3, rounded[32:23], 1'b1, rounded[22:0]};
   end
 
 endmodule
