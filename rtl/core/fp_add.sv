@@ -68,17 +68,17 @@ module fp_add
 
   always_ff @(posedge clk) begin
     large_3 <= large_2;
-    aligned_3 <= {by_4[26:1], by_4[0] || sticky_by_4};
+    aligned_3 <= {by_4[26:1], by_4[0] || sticky_by_4} ^ {27{subtract_2}};
     subtract_3 <= subtract_2;
   end
 
-  // exact sum in the window
+  // exact sum in the window, aligned_3 is already inverted for a subtraction
   logic [27:0]         sum_4;
   logic                sign_4;
   logic signed [11:0]  exp_4;
 
   always_ff @(posedge clk) begin
-    sum_4 <= {1'b0, large_3[23:0], 3'b000} + ({1'b0, aligned_3} ^ {28{subtract_3}}) + 28'(subtract_3);
+    sum_4 <= {1'b0, large_3[23:0], 3'b000} + {subtract_3, aligned_3} + 28'(subtract_3);
     sign_4 <= large_3[34];
     exp_4 <= 12'($signed(large_3[33:24]));
   end
