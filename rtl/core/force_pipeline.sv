@@ -203,8 +203,13 @@ module force_pipeline
   force_pipeline_delay #(.WIDTH(1), .DEPTH(STAGE_SQUARE - STAGE_HOME)) outside_delay (
     .clk(clk), .d(outside_2), .q(outside_4));
 
+  // the third square enters through bit 0 of the partial sum, as in the Horner unit, for two carry chains
+  logic [49:0] r2_partial;
+
+  assign r2_partial = 50'(square_4[0]) + 50'(square_4[1]);
+
   always_ff @(posedge clk) begin
-    r2_5 <= 50'(square_4[0]) + 50'(square_4[1]) + 50'(square_4[2]);
+    r2_5 <= {r2_partial[49:1], 1'b0} + 50'(square_4[2]) + 50'(r2_partial[0]);
     outside_5 <= outside_4;
     excluded_5 <= excluded_4;
     marker_5 <= marker_4;

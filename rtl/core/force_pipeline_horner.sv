@@ -54,11 +54,15 @@ module force_pipeline_horner (
     t_3 <= t_2;
   end
 
-  // h1
+  // h1, the third term enters through bit 0 of the partial sum
+  // so that synthesis builds two carry chains rather than a carry-save row of LUTs in front of one
   logic signed [24:0] h1;
+  logic [24:0]        h1_partial;
+
+  assign h1_partial = 25'($signed(a1_3)) + 25'(h2_t_high);
 
   always_ff @(posedge clk) begin
-    h1 <= 25'($signed(a1_3)) + 25'(h2_t_high) + {8'd0, h2_t_low};
+    h1 <= {h1_partial[24:1], 1'b0} + {8'd0, h2_t_low} + 25'(h1_partial[0]);
     a0_4 <= a0_3;
     exp_4 <= exp_3;
     t_4 <= t_3;
@@ -78,9 +82,13 @@ module force_pipeline_horner (
     exp_5 <= exp_4;
   end
 
-  // h0
+  // h0, split as h1
+  logic [27:0] h0_partial;
+
+  assign h0_partial = 28'($signed(a0_5)) + 28'(h1_t_high);
+
   always_ff @(posedge clk) begin
-    h0 <= 28'($signed(a0_5)) + 28'(h1_t_high) + {11'd0, h1_t_low};
+    h0 <= {h0_partial[27:1], 1'b0} + {11'd0, h1_t_low} + 28'(h0_partial[0]);
     exponent <= exp_5;
   end
 
