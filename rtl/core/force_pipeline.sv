@@ -148,6 +148,7 @@ module force_pipeline
 
   // far list, compared only beyond the +-32 reach of the class codes, and the first match decides
   logic signed [15:0] offset;
+  logic [15:0]        listed;
   logic [15:0]        hit;
   logic               far_3;
   logic [15:0]        hit_3;
@@ -155,9 +156,10 @@ module force_pipeline
   logic               pair14_3, marker_3;
 
   assign offset = 16'(partner_id_2) - 16'(home_id_2);
+  assign listed = 16'(~(17'h1ffff << far_length_2));
 
   for (genvar k = 0; k < 16; k++) begin : far_entries
-    assign hit[k] = far_2[k][14:0] == partner_id_2 && 5'(k) < far_length_2;
+    assign hit[k] = far_2[k][14:0] == partner_id_2 && listed[k];
 
     always_ff @(posedge clk)
       class_3[k] <= far_2[k][16:15];
@@ -170,21 +172,44 @@ module force_pipeline
     marker_3 <= marker_2;
   end
 
-  logic [15:0] first;
-  logic [15:0] first_excluded, first_scaled;
+  // first match, a tree of pairs in which the lower entry wins
+  for (genvar level = 0; level < 4; level++) begin : earliest
+    localparam int NODES = 8 >> level;
 
-  assign first = hit_3 & ~(hit_3 - 16'd1);
+    logic [NODES-1:0]      any;
+    logic [NODES-1:0][1:0] class_code;
 
-  for (genvar k = 0; k < 16; k++) begin : far_classes
-    assign first_excluded[k] = first[k] && class_3[k] == 2'd1;
-    assign first_scaled[k] = first[k] && class_3[k] == 2'd2;
+    for (genvar node = 0; node < NODES; node++) begin : nodes
+      logic       low_any, high_any;
+      logic [1:0] low_class, high_class;
+
+      if (level == 0) begin : leaf
+        assign low_any = hit_3[2 * node];
+        assign high_any = hit_3[2 * node + 1];
+        assign low_class = class_3[2 * node];
+        assign high_class = class_3[2 * node + 1];
+      end else begin : inner
+        assign low_any = earliest[level - 1].any[2 * node];
+        assign high_any = earliest[level - 1].any[2 * node + 1];
+        assign low_class = earliest[level - 1].class_code[2 * node];
+        assign high_class = earliest[level - 1].class_code[2 * node + 1];
+      end
+
+      assign any[node] = low_any || high_any;
+      assign class_code[node] = low_any ? low_class : high_class;
+    end
   end
 
-  logic excluded_4, scaled_4, marker_4;
+  logic       matched;
+  logic [1:0] matched_class;
+  logic       excluded_4, scaled_4, marker_4;
+
+  assign matched = earliest[3].any[0];
+  assign matched_class = earliest[3].class_code[0];
 
   always_ff @(posedge clk) begin
-    excluded_4 <= far_3 && |first_excluded;
-    scaled_4 <= far_3 ? |first_scaled : pair14_3;
+    excluded_4 <= far_3 && matched && matched_class == 2'd1;
+    scaled_4 <= far_3 ? matched && matched_class == 2'd2 : pair14_3;
     marker_4 <= marker_3;
   end
 

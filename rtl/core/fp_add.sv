@@ -102,13 +102,13 @@ module fp_add
   end
 
   // normalize
-  logic [27:0]         normal_6;
+  logic [26:0]         normal_6;
   logic                zero_6;
   logic                sign_6;
   logic signed [11:0]  exp_6;
 
   always_ff @(posedge clk) begin
-    normal_6 <= sum_5 << zeros_5;
+    normal_6 <= 27'(sum_5 << zeros_5);
     zero_6 <= zero_5;
     sign_6 <= sign_5;
     exp_6 <= exp_5 - 12'($signed({1'b0, zeros_5}));

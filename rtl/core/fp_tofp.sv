@@ -57,14 +57,14 @@ module fp_tofp
 
   // round to nearest even and check the range
   // WIDTH - 1 is added with the rounding, and a carry out of the fraction raises the exponent
-  logic [23:0] kept;
+  logic [22:0] kept;
   logic        round_up;
   logic [34:0] rounded;
   logic        above, below;
 
-  assign kept = normal_3[WIDTH-1 -: 24];
+  assign kept = normal_3[WIDTH-2 -: 23];
   assign round_up = normal_3[WIDTH-25] && (|normal_3[WIDTH-26:0] || kept[0]);
-  assign rounded = {exp_3, kept[22:0]} + {12'(WIDTH - 1), 22'd0, round_up};
+  assign rounded = {exp_3, kept} + {12'(WIDTH - 1), 22'd0, round_up};
   assign above = !rounded[34] && rounded[33:32] != 2'b00;
   assign below = rounded[34] && rounded[33:32] != 2'b11;
 

@@ -59,8 +59,8 @@ plant contrib_ties_to_zero force_pipeline_contrib.sv \
   "{24'd0, round_4 ^ sign_4}" \
   "{24'd0, sign_4 ? 1'b1 : round_4 && |kept_4}"
 plant far_length force_pipeline.sv \
-  "5'(k) < far_length_2" \
-  "5'(k) <= far_length_2"
+  "~(17'h1ffff << far_length_2)" \
+  "~(17'h1fffe << far_length_2)"
 plant far_reach force_pipeline.sv \
   "far_3 <= offset > 16'sd32 || offset < -16'sd32;" \
   "far_3 <= offset > 16'sd31 || offset < -16'sd32;"
