@@ -83,45 +83,74 @@ module fp_add
     exp_4 <= 12'($signed(large_3[33:24]));
   end
 
-  // leading zeros
-  logic [4:0]          zeros;
+  // normalize in steps of 16, 8, 4, 2 and 1, each taken when the bits it shifts out are zero
+  logic                left_16, left_8;
+  logic [27:0]         high_16, high_8;
   logic [27:0]         sum_5;
-  logic [4:0]          zeros_5;
+  logic [1:0]          coarse_5;
   logic                zero_5;
   logic                sign_5;
   logic signed [11:0]  exp_5;
 
-  fp_lzc #(.WIDTH(28)) leading (.x(sum_4), .zeros(zeros));
+  assign left_16 = sum_4[27:12] == 0;
+  assign high_16 = left_16 ? sum_4 << 16 : sum_4;
+  assign left_8 = high_16[27:20] == 0;
+  assign high_8 = left_8 ? high_16 << 8 : high_16;
 
   always_ff @(posedge clk) begin
-    sum_5 <= sum_4;
-    zeros_5 <= zeros;
+    sum_5 <= high_8;
+    coarse_5 <= {left_16, left_8};
     zero_5 <= sum_4 == 0;
     sign_5 <= sign_4;
     exp_5 <= exp_4;
   end
 
-  // normalize
+  logic                left_4, left_2, left_1;
+  logic [27:0]         high_4, high_2;
+  logic [26:0]         high_1;
   logic [26:0]         normal_6;
+  logic [2:0]          fine_6;
   logic                zero_6;
   logic                sign_6;
   logic signed [11:0]  exp_6;
 
+  assign left_4 = sum_5[27:24] == 0;
+  assign high_4 = left_4 ? sum_5 << 4 : sum_5;
+  assign left_2 = high_4[27:26] == 0;
+  assign high_2 = left_2 ? high_4 << 2 : high_4;
+  assign left_1 = !high_2[27];
+  assign high_1 = 27'(left_1 ? high_2 << 1 : high_2);
+
   always_ff @(posedge clk) begin
-    normal_6 <= 27'(sum_5 << zeros_5);
+    normal_6 <= high_1;
+    fine_6 <= {left_4, left_2, left_1};
     zero_6 <= zero_5;
     sign_6 <= sign_5;
-    exp_6 <= exp_5 - 12'($signed({1'b0, zeros_5}));
+    exp_6 <= exp_5 - 12'($signed({1'b0, coarse_5, 3'b000}));
   end
 
   // round to nearest even and check the range
-  // the carry position of the window adds one to the exponent together with the rounding
+  // the fine steps and the carry position of the window (1 - fine_6) are added to the
+  // exponent together with the rounding, so a carry out of the fraction raises it too
+  logic [11:0] exp_step;
   logic [34:0] rounded;
   logic        round_up;
   logic        above, below;
 
+  always_comb
+    case (fine_6)
+      3'd0: exp_step = 12'd1;
+      3'd1: exp_step = 12'd0;
+      3'd2: exp_step = -12'd1;
+      3'd3: exp_step = -12'd2;
+      3'd4: exp_step = -12'd3;
+      3'd5: exp_step = -12'd4;
+      3'd6: exp_step = -12'd5;
+      default: exp_step = -12'd6;
+    endcase
+
   assign round_up = normal_6[3] && (|normal_6[2:0] || normal_6[4]);
-  assign rounded = {exp_6, normal_6[26:4]} + {12'd1, 22'd0, round_up};
+  assign rounded = {exp_6, normal_6[26:4]} + {exp_step, 22'd0, round_up};
   assign above = !rounded[34] && rounded[33:32] != 2'b00;
   assign below = rounded[34] && rounded[33:32] != 2'b11;
 
