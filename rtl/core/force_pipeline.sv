@@ -277,9 +277,9 @@ module force_pipeline
     table_data_q <= table_data;
   end
 
-  logic [94:0] t12_memory [512];
-  logic [94:0] t6_memory [512];
-  logic [94:0] tq_memory [1024];
+  (* no_rw_check *) logic [94:0] t12_memory [512];
+  (* no_rw_check *) logic [94:0] t6_memory [512];
+  (* no_rw_check *) logic [94:0] tq_memory [1024];
   logic [94:0] t12_read, t6_read, tq_read;
 
   always_ff @(posedge clk) begin
@@ -326,7 +326,7 @@ module force_pipeline
   fp_tofp #(.WIDTH(28), .SCALE_WIDTH(8)) tq_tofp (.clk(clk), .n(tq_h0), .k(tq_exp), .y(tq_value), .overflow(tq_overflow));
 
   // type-pair table, read three cycles before the products
-  logic [63:0] lj_memory [1024];
+  (* no_rw_check *) logic [63:0] lj_memory [1024];
   logic [9:0]  lj_address_hold, lj_address;
   logic [63:0] lj_read, lj_entry;
 
