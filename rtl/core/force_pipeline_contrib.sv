@@ -21,13 +21,13 @@ module force_pipeline_contrib
     zero_1 <= !fr[23];
   end
 
-  // n < 0 saturates every nonzero product, n > 48 leaves nothing after rounding
+  // n < 0 saturates every nonzero product, n > 48 leaves nothing after rounding, both as bit tests
   logic       all_saturate_2, all_zero_2;
   logic [5:0] shift_2;
 
   always_ff @(posedge clk) begin
-    all_saturate_2 <= shift_1 < 0;
-    all_zero_2 <= zero_1 || shift_1 > 13'sd48;
+    all_saturate_2 <= shift_1[12];
+    all_zero_2 <= zero_1 || (!shift_1[12] && (|shift_1[11:6] || (&shift_1[5:4] && |shift_1[3:0])));
     shift_2 <= shift_1[5:0];
   end
 

@@ -10,28 +10,26 @@ module fp_add
 
   // order by magnitude, zero below every other value
   logic [33:0]        key_a, key_b;
-  logic signed [11:0] diff_ab, diff_ba;
   logic               swap;
 
   assign key_a = a[23] ? {~a[33], a[32:0]} : 34'd0;
   assign key_b = b[23] ? {~b[33], b[32:0]} : 34'd0;
   assign swap = key_b > key_a;
-  assign diff_ab = 12'($signed(a[33:24])) - 12'($signed(b[33:24]));
-  assign diff_ba = 12'($signed(b[33:24])) - 12'($signed(a[33:24]));
 
   logic [FP_WIDTH-1:0] large_1;
   logic [23:0]         small_1;
-  logic [11:0]         diff_1;
+  logic [9:0]          small_exp_1;
   logic                subtract_1;
 
   always_ff @(posedge clk) begin
     large_1 <= swap ? b : a;
     small_1 <= swap ? a[23:0] : b[23:0];
-    diff_1 <= swap ? diff_ba : diff_ab;
+    small_exp_1 <= swap ? a[33:24] : b[33:24];
     subtract_1 <= a[34] ^ b[34];
   end
 
   // align the smaller operand, guard, round and sticky below its significand
+  logic [11:0]         diff_1;
   logic [FP_WIDTH-1:0] large_2;
   logic [26:0]         aligned_2;
   logic                sticky_2;
@@ -40,6 +38,7 @@ module fp_add
   logic [26:0]         by_8, by_16;
   logic                sticky_by_8, sticky_by_16;
 
+  assign diff_1 = 12'($signed(large_1[33:24])) - 12'($signed(small_exp_1));
   assign by_8 = diff_1[3] ? {small_1, 3'b000} >> 8 : {small_1, 3'b000};
   assign sticky_by_8 = diff_1[3] && small_1[4:0] != 0;
   assign by_16 = diff_1[4] ? by_8 >> 16 : by_8;
