@@ -147,6 +147,7 @@ module force_pipeline
   end
 
   // far list, compared only beyond the +-32 reach of the class codes, and the first match decides
+  // the reach is tested on the bits of the offset to keep it out of carry chains
   logic signed [15:0] offset;
   logic [15:0]        listed;
   logic [15:0]        hit;
@@ -166,7 +167,7 @@ module force_pipeline
   end
 
   always_ff @(posedge clk) begin
-    far_3 <= offset > 16'sd32 || offset < -16'sd32;
+    far_3 <= (!offset[15] && (|offset[14:6] || (offset[5] && |offset[4:0]))) || (offset[15] && !(&offset[14:5]));
     hit_3 <= hit;
     pair14_3 <= pair14_2;
     marker_3 <= marker_2;
@@ -437,8 +438,54 @@ module force_pipeline
   logic [2:0][24:0] c_47;
   logic             saturated_47;
 
-  force_pipeline_delay #(.WIDTH(75), .DEPTH(STAGE_FR - STAGE_HOME)) displacement_delay (
-    .clk(clk), .d({negative_2, magnitude_2}), .q({negative_42, magnitude_42}));
+  // the low 36 bits of the displacement wait in one EBR, the rest in flip-flops
+  localparam int DISPLACEMENT_DEPTH = STAGE_FR - STAGE_HOME;
+
+  logic [74:0] displacement_2;
+  logic [38:0] displacement_high_42;
+  logic [35:0] displacement_low_42;
+
+  assign displacement_2 = {negative_2, magnitude_2};
+  assign {negative_42, magnitude_42} = {displacement_high_42, displacement_low_42};
+
+  force_pipeline_delay #(.WIDTH(39), .DEPTH(DISPLACEMENT_DEPTH)) displacement_delay (
+    .clk(clk), .d(displacement_2[74:36]), .q(displacement_high_42));
+
+  // an entry is read DEPTH - 2 cycles after its write and registered once more, so the EBR
+  // output never drives a multiplier directly, and the two pointers never meet
+  (* ram_style = "block", no_rw_check *) logic [35:0] displacement_memory [64];
+  logic [5:0]  write_pointer, read_pointer;
+  logic [35:0] displacement_read;
+
+  // both pointers step through the same 63-state LFSR sequence, the read pointer DEPTH - 2
+  // states behind, which keeps two counters out of carry chains
+  function automatic logic [5:0] lfsr_step(logic [5:0] state);
+    return {state[4:0], state[5] ^ state[4]};
+  endfunction
+
+  function automatic logic [5:0] lfsr_advance(logic [5:0] state, int steps);
+    for (int i = 0; i < steps; i++)
+      state = lfsr_step(state);
+    return state;
+  endfunction
+
+  localparam logic [5:0] WRITE_START = 6'd1;
+  localparam logic [5:0] READ_START = lfsr_advance(WRITE_START, 63 - (DISPLACEMENT_DEPTH - 2));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_pointer <= WRITE_START;
+      read_pointer <= READ_START;
+    end else begin
+      write_pointer <= lfsr_step(write_pointer);
+      read_pointer <= lfsr_step(read_pointer);
+    end
+
+  always_ff @(posedge clk) begin
+    displacement_memory[write_pointer] <= displacement_2[35:0];
+    displacement_read <= displacement_memory[read_pointer];
+    displacement_low_42 <= displacement_read;
+  end
 
   force_pipeline_contrib contribution (
     .clk(clk), .fr(fr), .magnitude(magnitude_42), .negative(negative_42), .force_shift(force_shift_q),

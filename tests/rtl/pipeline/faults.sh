@@ -62,8 +62,8 @@ plant far_length force_pipeline.sv \
   "~(17'h1ffff << far_length_2)" \
   "~(17'h1fffe << far_length_2)"
 plant far_reach force_pipeline.sv \
-  "far_3 <= offset > 16'sd32 || offset < -16'sd32;" \
-  "far_3 <= offset > 16'sd31 || offset < -16'sd32;"
+  "(!offset[15] && (|offset[14:6] || (offset[5] && |offset[4:0])))" \
+  "(!offset[15] && (|offset[14:6] || offset[5]))"
 plant flag_clear_wins force_pipeline.sv \
   "contrib_sat <= (contrib_sat && !flag_clear) || (write_47 && saturated_47);" \
   "contrib_sat <= !flag_clear && (contrib_sat || (write_47 && saturated_47));"
