@@ -56,8 +56,8 @@ plant add_sticky fp_add.sv \
   "assign sticky_by_4 = sticky_by_2 || (fine_2[2] && by_2[3:0] != 0);" \
   "assign sticky_by_4 = sticky_by_2 || (fine_2[2] && by_2[2:0] != 0);"
 plant contrib_ties_to_zero force_pipeline_contrib.sv \
-  "{24'd0, round_4 ^ sign_4}" \
-  "{24'd0, sign_4 ? 1'b1 : round_4 && |kept_4}"
+  "{24'd0, round_4};" \
+  "{24'd0, sign_4 ? 1'b1 : round_4 && |kept_4};"
 plant far_length force_pipeline.sv \
   "~(17'h1ffff << far_length_2)" \
   "~(17'h1fffe << far_length_2)"
