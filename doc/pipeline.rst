@@ -117,7 +117,10 @@ Tables
 
 The function tables and the type-pair table are loaded through one write port
 while no step runs. The port is registered, so a write takes effect one cycle
-after it is presented. Reads use the other port of each EBR.
+after it is presented. Reads use the other port of each EBR. A read of the
+entry that is written in the same cycle returns an undefined value, and the
+synthesis builds no bypass for that case (``no_rw_check``), because no pair is
+in flight while a table is written.
 
 ====== ========== ======== ============ =====
 Select Table      Entries  Data         EBR
@@ -129,8 +132,9 @@ Select Table      Entries  Data         EBR
                            C6 in 63:32
 ====== ========== ======== ============ =====
 
-Bit 95 of a table entry is zero by definition and is not stored. A pipeline
-therefore uses 16 EBR, and the three pipelines 48 of the 208 on the device.
+Bit 95 of a table entry is zero by definition and is not stored. The tables
+take 16 EBR, and the displacement delay line (below) one more, so a pipeline
+uses 17 EBR and the three pipelines 51 of the 208 on the device.
 The type-pair address is ``32 type_i + type_j``, and a scaled 1-4 pair reads Tq
 at ``512 + segment``.
 
@@ -166,9 +170,16 @@ Stage   Registered result
 
 A multiplication takes four stages (partial products, their sum, one-bit
 normalization with the round and sticky bits, rounding). An addition takes
-seven (order by magnitude, coarse and fine alignment, exact sum, leading zeros,
-normalization, rounding). tofp takes four (magnitude, leading zeros,
-normalization, rounding).
+seven (order by magnitude, coarse and fine alignment, exact sum, normalization
+by 16 and 8, normalization by 4, 2 and 1, rounding). tofp takes four
+(magnitude, normalization by 16 and 8, normalization by 4, 2 and 1, rounding).
+
+The displacement magnitudes and signs wait 40 cycles between stage 2 and the
+contribution. Their low 36 bits are held in one EBR of 64 entries, written
+every cycle at a write pointer and read 38 states behind it, and the read data
+is registered once more before it reaches the multipliers. Both pointers are
+6-bit LFSRs (x^6 + x^5 + 1, period 63) that ``rst`` sets to states 38 steps
+apart, so they never meet. The other 39 bits stay in flip-flops.
 
 Multipliers
 -----------
@@ -199,6 +210,19 @@ can add a tenth (142 in all) and still fit.
 
 Arithmetic
 ----------
+
+mul, add and tofp round by one addition of the 12-bit exponent and the 23
+fraction bits below the leading one, taken as one word. The rounding increment sits at
+bit 0 of the addend, and the exponent adjustment of the unit (the one-bit
+normalization of a product, the carry position of a sum less its fine
+normalization steps, ``WIDTH - 1`` less the fine steps in tofp) sits at the
+exponent position. A carry out of the fraction then raises the exponent and
+leaves the fraction zero, which is the significand 2^23 of the next binade,
+and the range tests read the top three bits of the rounded exponent.
+
+The normalizing shift of an addition and of tofp is taken in steps of 16, 8, 4,
+2 and 1. Each step is taken when the bits it would shift out are all zero, so
+no separate leading-zero count is formed.
 
 The alignment of an addition keeps a guard, a round and a sticky bit below the
 24-bit significand, and the sticky bit collects every bit shifted out. This
@@ -234,8 +258,9 @@ Reset
 
 While ``rst`` is high the valid and token pipelines and the flags are held at
 zero, so nothing in flight reaches the output, and writes to the tables and to
-the home-tag table are refused. Table and home-tag contents are kept. A record
-or a write presented in the first cycle after ``rst`` falls is accepted.
+the home-tag table are refused. Table and home-tag contents are kept, and the
+displacement pointers return to their start states. A record or a write
+presented in the first cycle after ``rst`` falls is accepted.
 
 Verification
 ------------

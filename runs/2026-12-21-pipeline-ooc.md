@@ -1,40 +1,70 @@
 # Force pipeline out of context
 
-The force pipeline (`force_pipeline`, 48 stages) was synthesized with `synth_ecp5 -nowidelut` and placed and routed alone with `nextpnr-ecp5 --out-of-context --placer static` at 120 MHz, a third above core_clk, through `flow/ooc.sh`. The final figures come from `make -C tests/rtl/pipeline ooc SEEDS="1 2 3"`, two seeds at a time, which took 10 min 13 s of wall time beside other jobs. Every seed meets 120 MHz.
+The force pipeline (`force_pipeline`, 48 stages) was synthesized with `synth_ecp5 -nowidelut` and placed and routed alone with `nextpnr-ecp5 --out-of-context --placer static` at 120 MHz, a third above core_clk, through `flow/ooc.sh`. The final figures come from `make -C tests/rtl/pipeline ooc SEEDS="1 2"` after the area cut below, which took 16 min of wall time beside the top-level tests. Both seeds meet 120 MHz. Seed 3 was not run after the cut.
 
 | Seed | Fmax | Worst path |
 |---|---|---|
-| 1 | 135.0 MHz | `scale` to the MULT18X18D of L S, 7.41 ns (3.46 logic, 3.94 routing) |
-| 2 | 148.7 MHz | rounding stage of L = C12 T12 - C6 T6 into the clear of `lj_sub.y`, 6.72 ns |
-| 3 | 149.6 MHz | `c12_value` to the MULT18X18D of C12 T12, 6.68 ns (3.46 logic, 3.22 routing) |
+| 1 | 134.6 MHz | `t_4` of the Horner units to the MULT18X18D of h1 t in T6, 7.43 ns (3.46 logic, 3.97 routing) |
+| 2 | 141.4 MHz | `fr_add.y` to the MULT18X18D of m abs(dz), 7.07 ns (3.46 logic, 3.61 routing) |
 
-Utilization is the same on every seed. The MULT18X18D count is the one in the synthesis report and equals the tiling of the pipeline document.
+Utilization is the same on both seeds. The MULT18X18D count equals the tiling of the pipeline document and did not change.
 
 | Resource | One pipeline | Three pipelines | Device |
 |---|---|---|---|
-| TRELLIS_COMB | 8,442 | 25,326 | 83,640 |
-| TRELLIS_FF | 12,042 | 36,126 | 83,640 |
+| TRELLIS_COMB | 6,899 | 20,697 | 83,640 |
+| TRELLIS_FF | 10,423 | 31,269 | 83,640 |
 | TRELLIS_RAMW (home-tag table) | 79 | 237 | 10,455 |
-| DP16KD | 16 | 48 | 208 |
+| DP16KD | 17 | 51 | 208 |
 | MULT18X18D | 43 | 129 | 156 |
 
 ```
-     1156   CCU2C
-       16   DP16KD
-     5144   LUT4
+     1071   CCU2C
+       17   DP16KD
+     3933   LUT4
        43   MULT18X18D
        79   TRELLIS_DPR16X4
-    12042   TRELLIS_FF
-ok clk: achieved 135.0 MHz, target 120.0 MHz
-ok clk: achieved 148.7 MHz, target 120.0 MHz
-ok clk: achieved 149.6 MHz, target 120.0 MHz
+    10423   TRELLIS_FF
+Info: 	        TRELLIS_COMB:    6899/  83640     8%
+ok clk: achieved 134.6 MHz, target 120.0 MHz
+ok clk: achieved 141.4 MHz, target 120.0 MHz
 ```
 
-The worst paths of seeds 1 and 3 are a register, one MULT18X18D (3.07 ns in the timing model) and a register. Their routing is long because the placer puts the operand register two or three tiles away from the multiplier column. The next fix, if the full device needs one, is to duplicate the operand registers beside each column.
+## Area cut
+
+The pipeline packed to 8,442 TRELLIS_COMB against the 7,000 that the plan gives each of the three. A synthesis that keeps the hierarchy (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`) and `nextpnr-ecp5 --pack-only` on the flat netlist located the cells. Two costs did not show in the earlier estimate. Every carry chain costs two extra CCU2C (four TRELLIS_COMB) when packed, one to feed its carry in and one to bring its carry out, and the 127 chains of the pipeline added 510 cells. The four table reads carried 349 LUTs, because synthesis emulated the read-old-data result of a read that meets a write to the same entry with a bypass mux and an address compare per table.
+
+The changes, each checked against the model by the unit testbenches before the next:
+
+- The tables are declared `no_rw_check`. A table is written only while no step runs, so the bypass never served a pair (-363 COMB, -208 FF).
+- mul, add and tofp round the exponent and the fraction below the leading one as one word, with the exponent adjustment of the unit in the same addend. A carry out of the fraction raises the exponent, and the range tests read three bits of the rounded exponent. This removes the separate exponent increment, the significand mux and the compare chains (-702 COMB together with the contribution shifter below).
+- The contribution shifts in log steps, and its fine step builds only the 25 kept and rounding bits, with the bits above tested against the fine amount.
+- Three-term sums (h1 and h0 of Horner, r2) were mapped by synthesis to a row of carry-save LUTs in front of one chain. Bit 0 of the partial sum now enters the second sum as its carry, which gives two chains and no LUTs (-180).
+- add and tofp normalize in steps of 16, 8, 4, 2 and 1 that each test the bits they would shift out, so the leading-zero trees go (-150).
+- The far-list length is a shifted mask and the first match is a pairwise tree, both without carry chains (-58).
+- The low 36 bits of the displacement delay wait in one EBR addressed by two LFSR pointers, the rest in flip-flops. The far-list reach and the contribution shift range became bit tests, and the adder forms one exponent difference after the swap. Together these gave -40 COMB, -1,390 FF and one more DP16KD.
+
+A one's complement tofp that folds the negation into the rounding was tried and dropped, because the full pipeline packed 11 cells larger with it than without. Removing the range test of tofp, which its 8-bit scale can never reach, saved nothing after ABC and was not kept.
+
+Per part, from the synthesis that keeps the hierarchy (LUT4 plus two per CCU2C, before packing):
+
+| Part | COMB before | COMB after | FF before | FF after | RAMW | EBR | MULT |
+|---|---|---|---|---|---|---|---|
+| contribution (three 24 x 24 products) | 1,542 | 1,448 | 738 | 738 | 0 | 0 | 9 |
+| two adders | 1,498 | 1,254 | 730 | 720 | 0 | 0 | 0 |
+| four mul | 1,550 | 1,304 | 980 | 976 | 0 | 0 | 12 |
+| four tofp | 1,390 | 959 | 645 | 631 | 0 | 0 | 0 |
+| three Horner | 534 | 390 | 1,548 | 1,548 | 0 | 0 | 15 |
+| three squares | 546 | 546 | 360 | 360 | 0 | 0 | 6 |
+| segment | 256 | 256 | 117 | 117 | 0 | 0 | 0 |
+| delay lines | 0 | 0 | 5,226 | 3,786 | 0 | 0 | 0 |
+| top level (tables, home-tag table, far list, r2) | 1,184 | 712 | 1,865 | 1,705 | 79 | 16 to 17 | 1 |
+| packed, whole pipeline | 8,442 | 6,899 | 12,042 | 10,423 | 79 | 16 to 17 | 43 |
+
+The packed figure includes the carry feed cells and the home-tag RAM cells, which the per-part counts leave out.
 
 ## Failed run and fixes
 
-The first run (seed 1) reached 114.1 MHz. Its worst path ran from `r2_5` through 16 LUT4 in series to `segment_unit.zeros_1`. The leading-zero count of r2 had been written as a loop over the bits, and synthesis kept it as a priority chain. The same loop stood in the adder and in tofp. All three now use `fp_lzc`, a tree that merges pairs of groups, with about six LUT levels for 48 bits.
+The first run (seed 1) reached 114.1 MHz. Its worst path ran from `r2_5` through 16 LUT4 in series to `segment_unit.zeros_1`. The leading-zero count of r2 had been written as a loop over the bits, and synthesis kept it as a priority chain. The same loop stood in the adder and in tofp. All three now use `fp_lzc`, a tree that merges pairs of groups, with about six LUT levels for 48 bits. The adder and tofp have since replaced the count by self-deciding shift steps, and only the segment unit keeps `fp_lzc`.
 
 The same round moved the home-tag table from flip-flops with a 4:1 read mux into distributed RAM, made the adder build one carry chain for both signs, and cut the contribution shifter to the 32 bits that reach the result. A third round replaced the carry-save stages in the 24 x 24 products, in Horner and in r2 by two carry chains in series, to save LUTs. It cost no frequency.
 
@@ -43,12 +73,16 @@ The same round moved the home-tag table from flip-flops with a 4:1 read mux into
 | 1 | first RTL | 9,086 | 13,317 | 114.1 (1), failed |
 | 2 | tree leading-zero count, home-tag table in LUT RAM, one adder chain, narrower shifter | 8,534 | 12,021 | 148.9 (1), 145.5 (2) |
 | 3 | carry-save adders replaced by chained carry chains, first far-list match decides, 12-bit `FORCE_SHIFT` | 8,448 | 12,042 | 149.5 (1), 154.2 (2) |
-| final | far-list class registers moved into the generate loop for Icarus | 8,442 | 12,042 | 135.0 (1), 148.7 (2), 149.6 (3) |
+| 4 | far-list class registers moved into the generate loop for Icarus | 8,442 | 12,042 | 135.0 (1), 148.7 (2), 149.6 (3) |
+| 5 | rounding as one word, log contribution shifter, two-chain sums, self-deciding normalization, far list without chains, tables without collision bypass | 6,939 | 11,813 | 150.3 (1), 143.0 (2) |
+| final | displacement delay partly in EBR, bit-test range checks, one exponent difference | 6,899 | 10,423 | 134.6 (1), 141.4 (2) |
 
-The drop on seed 1 between the last two rows comes from the placement of the multiplier operands, not from a change on that path.
+As before, the worst paths of both seeds are a register, one MULT18X18D (3.07 ns in the timing model) and a register, with the operand register placed far from the multiplier column. The fix, if the full device needs one, is still to duplicate the operand registers beside each column.
 
 ## Open points
 
-One pipeline takes 8,442 LUTs against the 7,000 that the plan gives each of the three, so the pipelines need about 4,300 LUTs more than the plan's 21,000. The largest parts are the contribution (three 24 x 24 products with their LUT corners and shifters, about 1,400), the two adders (about 700 each) and the four tofp units (about 330 each). Flip-flops are dominated by the delay lines of the displacement (75 bits over 40 stages) and of the beat fields, which could move into LUT RAM if the full device runs short of flip-flops.
+The cut brings three pipelines to 20,697 TRELLIS_COMB, inside the plan's 21,000 with 101 cells to spare per pipeline. The 6 x 6 corners of the ten 24 x 24 and square products (about 75 COMB each in the full products) and the home-tag table in distributed RAM (474 COMB with its write cells) are the largest parts left that no change here touched. The corners cannot move into multipliers without going above 43 MULT18X18D.
 
-Out of context there are no I/O cells and the register inputs are sampled inside the pipeline, so only register-to-register paths were timed. The third of margin that the full device takes back is an assumption of the plan and was not checked here. Hold was not reported by this flow. The placement picture is `2026-12-21-pipeline-ooc.png` (seed 1), drawn from the placed SVG by `flow/placement.py` with `rsvg-convert`, which came from the Debian package librsvg2-bin installed for this run.
+The tables now rely on the rule that no table is written while a pair is in flight. A read that meets a write to the same entry returns an undefined value in the device and the old entry in simulation, and no testbench drives that case. The displacement EBR holds unknown data for the first 38 cycles after configuration, which only reaches beats that `valid_pipe` has cleared, and the four-state run shows no unknown control output.
+
+Out of context there are no I/O cells and the register inputs are sampled inside the pipeline, so only register-to-register paths were timed. The third of margin that the full device takes back is an assumption of the plan and was not checked here. Hold was not reported by this flow. The full device was not synthesized or packed with the new pipeline in this run. The placement picture is `2026-12-21-pipeline-ooc.png` (seed 1 of the final run), drawn from the placed SVG by `flow/placement.py` with `rsvg-convert`, which came from the Debian package librsvg2-bin.
