@@ -31,7 +31,7 @@ ok clk: achieved 141.4 MHz, target 120.0 MHz
 
 ## Area cut
 
-The pipeline packed to 8,442 TRELLIS_COMB against the 7,000 that the plan gives each of the three. A synthesis that keeps the hierarchy (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`) and `nextpnr-ecp5 --pack-only` on the flat netlist located the cells. Two costs did not show in the earlier estimate. Every carry chain costs two extra CCU2C (four TRELLIS_COMB) when packed, one to feed its carry in and one to bring its carry out, and the 127 chains of the pipeline added 510 cells. The four table reads carried 349 LUTs, because synthesis emulated the read-old-data result of a read that meets a write to the same entry with a bypass mux and an address compare per table.
+The pipeline packed to 8,442 TRELLIS_COMB against the specification's 7,000 for each of the three. A synthesis that keeps the hierarchy (`read_slang --keep-hierarchy`, `synth_ecp5 -noflatten`) and `nextpnr-ecp5 --pack-only` on the flat netlist located the cells. Two costs did not show in the earlier estimate. Every carry chain costs two extra CCU2C (four TRELLIS_COMB) when packed, one to feed its carry in and one to bring its carry out, and the 127 chains of the pipeline added 510 cells. The four table reads carried 349 LUTs, because synthesis emulated the read-old-data result of a read that meets a write to the same entry with a bypass mux and an address compare per table.
 
 The changes, each checked against the model by the unit testbenches before the next:
 
@@ -81,7 +81,7 @@ As before, the worst paths of both seeds are a register, one MULT18X18D (3.07 ns
 
 ## Open points
 
-The cut brings three pipelines to 20,697 TRELLIS_COMB, inside the plan's 21,000 with 101 cells to spare per pipeline. The 6 x 6 corners of the ten 24 x 24 and square products (about 75 COMB each in the full products) and the home-tag table in distributed RAM (474 COMB with its write cells) are the largest parts left that no change here touched. The corners cannot move into multipliers without going above 43 MULT18X18D.
+The cut brings three pipelines to 20,697 TRELLIS_COMB, inside the specification's 21,000 with 101 cells to spare per pipeline. The 6 x 6 corners of the ten 24 x 24 and square products (about 75 COMB each in the full products) and the home-tag table in distributed RAM (474 COMB with its write cells) are the largest parts left that no change here touched. The corners cannot move into multipliers without going above 43 MULT18X18D.
 
 The tables now rely on the rule that no table is written while a pair is in flight. A read that meets a write to the same entry returns an undefined value in the device and the old entry in simulation, and no testbench drives that case. The displacement EBR holds unknown data for the first 38 cycles after configuration, which only reaches beats that `valid_pipe` has cleared, and the four-state run shows no unknown control output.
 
