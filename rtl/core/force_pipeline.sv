@@ -147,7 +147,9 @@ module force_pipeline
   end
 
   // far list, compared only beyond the +-32 reach of the class codes, and the first match decides
+  // the reach is tested on the bits of the offset to keep it out of carry chains
   logic signed [15:0] offset;
+  logic [15:0]        listed;
   logic [15:0]        hit;
   logic               far_3;
   logic [15:0]        hit_3;
@@ -155,36 +157,60 @@ module force_pipeline
   logic               pair14_3, marker_3;
 
   assign offset = 16'(partner_id_2) - 16'(home_id_2);
+  assign listed = 16'(~(17'h1ffff << far_length_2));
 
   for (genvar k = 0; k < 16; k++) begin : far_entries
-    assign hit[k] = far_2[k][14:0] == partner_id_2 && 5'(k) < far_length_2;
+    assign hit[k] = far_2[k][14:0] == partner_id_2 && listed[k];
 
     always_ff @(posedge clk)
       class_3[k] <= far_2[k][16:15];
   end
 
   always_ff @(posedge clk) begin
-    far_3 <= offset > 16'sd32 || offset < -16'sd32;
+    far_3 <= (!offset[15] && (|offset[14:6] || (offset[5] && |offset[4:0]))) || (offset[15] && !(&offset[14:5]));
     hit_3 <= hit;
     pair14_3 <= pair14_2;
     marker_3 <= marker_2;
   end
 
-  logic [15:0] first;
-  logic [15:0] first_excluded, first_scaled;
+  // first match, a tree of pairs in which the lower entry wins
+  for (genvar level = 0; level < 4; level++) begin : earliest
+    localparam int NODES = 8 >> level;
 
-  assign first = hit_3 & ~(hit_3 - 16'd1);
+    logic [NODES-1:0]      any;
+    logic [NODES-1:0][1:0] class_code;
 
-  for (genvar k = 0; k < 16; k++) begin : far_classes
-    assign first_excluded[k] = first[k] && class_3[k] == 2'd1;
-    assign first_scaled[k] = first[k] && class_3[k] == 2'd2;
+    for (genvar node = 0; node < NODES; node++) begin : nodes
+      logic       low_any, high_any;
+      logic [1:0] low_class, high_class;
+
+      if (level == 0) begin : leaf
+        assign low_any = hit_3[2 * node];
+        assign high_any = hit_3[2 * node + 1];
+        assign low_class = class_3[2 * node];
+        assign high_class = class_3[2 * node + 1];
+      end else begin : inner
+        assign low_any = earliest[level - 1].any[2 * node];
+        assign high_any = earliest[level - 1].any[2 * node + 1];
+        assign low_class = earliest[level - 1].class_code[2 * node];
+        assign high_class = earliest[level - 1].class_code[2 * node + 1];
+      end
+
+      assign any[node] = low_any || high_any;
+      assign class_code[node] = low_any ? low_class : high_class;
+    end
   end
 
-  logic excluded_4, scaled_4, marker_4;
+  logic       matched;
+  logic [1:0] matched_class;
+  logic       excluded_4, scaled_4, marker_4;
+
+  assign matched = earliest[3].any[0];
+  assign matched_class = earliest[3].class_code[0];
 
   always_ff @(posedge clk) begin
-    excluded_4 <= far_3 && |first_excluded;
-    scaled_4 <= far_3 ? |first_scaled : pair14_3;
+    excluded_4 <= far_3 && matched && matched_class == 2'd1;
+    scaled_4 <= far_3 ? matched && matched_class == 2'd2 : pair14_3;
     marker_4 <= marker_3;
   end
 
@@ -203,8 +229,13 @@ module force_pipeline
   force_pipeline_delay #(.WIDTH(1), .DEPTH(STAGE_SQUARE - STAGE_HOME)) outside_delay (
     .clk(clk), .d(outside_2), .q(outside_4));
 
+  // the third square enters through bit 0 of the partial sum, as in the Horner unit, for two carry chains
+  logic [49:0] r2_partial;
+
+  assign r2_partial = 50'(square_4[0]) + 50'(square_4[1]);
+
   always_ff @(posedge clk) begin
-    r2_5 <= 50'(square_4[0]) + 50'(square_4[1]) + 50'(square_4[2]);
+    r2_5 <= {r2_partial[49:1], 1'b0} + 50'(square_4[2]) + 50'(r2_partial[0]);
     outside_5 <= outside_4;
     excluded_5 <= excluded_4;
     marker_5 <= marker_4;
@@ -247,9 +278,9 @@ module force_pipeline
     table_data_q <= table_data;
   end
 
-  logic [94:0] t12_memory [512];
-  logic [94:0] t6_memory [512];
-  logic [94:0] tq_memory [1024];
+  (* no_rw_check *) logic [94:0] t12_memory [512];
+  (* no_rw_check *) logic [94:0] t6_memory [512];
+  (* no_rw_check *) logic [94:0] tq_memory [1024];
   logic [94:0] t12_read, t6_read, tq_read;
 
   always_ff @(posedge clk) begin
@@ -296,7 +327,7 @@ module force_pipeline
   fp_tofp #(.WIDTH(28), .SCALE_WIDTH(8)) tq_tofp (.clk(clk), .n(tq_h0), .k(tq_exp), .y(tq_value), .overflow(tq_overflow));
 
   // type-pair table, read three cycles before the products
-  logic [63:0] lj_memory [1024];
+  (* no_rw_check *) logic [63:0] lj_memory [1024];
   logic [9:0]  lj_address_hold, lj_address;
   logic [63:0] lj_read, lj_entry;
 
@@ -407,8 +438,54 @@ module force_pipeline
   logic [2:0][24:0] c_47;
   logic             saturated_47;
 
-  force_pipeline_delay #(.WIDTH(75), .DEPTH(STAGE_FR - STAGE_HOME)) displacement_delay (
-    .clk(clk), .d({negative_2, magnitude_2}), .q({negative_42, magnitude_42}));
+  // the low 36 bits of the displacement wait in one EBR, the rest in flip-flops
+  localparam int DISPLACEMENT_DEPTH = STAGE_FR - STAGE_HOME;
+
+  logic [74:0] displacement_2;
+  logic [38:0] displacement_high_42;
+  logic [35:0] displacement_low_42;
+
+  assign displacement_2 = {negative_2, magnitude_2};
+  assign {negative_42, magnitude_42} = {displacement_high_42, displacement_low_42};
+
+  force_pipeline_delay #(.WIDTH(39), .DEPTH(DISPLACEMENT_DEPTH)) displacement_delay (
+    .clk(clk), .d(displacement_2[74:36]), .q(displacement_high_42));
+
+  // an entry is read DEPTH - 2 cycles after its write and registered once more, so the EBR
+  // output never drives a multiplier directly, and the two pointers never meet
+  (* ram_style = "block", no_rw_check *) logic [35:0] displacement_memory [64];
+  logic [5:0]  write_pointer, read_pointer;
+  logic [35:0] displacement_read;
+
+  // both pointers step through the same 63-state LFSR sequence, the read pointer DEPTH - 2
+  // states behind, which keeps two counters out of carry chains
+  function automatic logic [5:0] lfsr_step(logic [5:0] state);
+    return {state[4:0], state[5] ^ state[4]};
+  endfunction
+
+  function automatic logic [5:0] lfsr_advance(logic [5:0] state, int steps);
+    for (int i = 0; i < steps; i++)
+      state = lfsr_step(state);
+    return state;
+  endfunction
+
+  localparam logic [5:0] WRITE_START = 6'd1;
+  localparam logic [5:0] READ_START = lfsr_advance(WRITE_START, 63 - (DISPLACEMENT_DEPTH - 2));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      write_pointer <= WRITE_START;
+      read_pointer <= READ_START;
+    end else begin
+      write_pointer <= lfsr_step(write_pointer);
+      read_pointer <= lfsr_step(read_pointer);
+    end
+
+  always_ff @(posedge clk) begin
+    displacement_memory[write_pointer] <= displacement_2[35:0];
+    displacement_read <= displacement_memory[read_pointer];
+    displacement_low_42 <= displacement_read;
+  end
 
   force_pipeline_contrib contribution (
     .clk(clk), .fr(fr), .magnitude(magnitude_42), .negative(negative_42), .force_shift(force_shift_q),

@@ -56,14 +56,14 @@ plant add_sticky fp_add.sv \
   "assign sticky_by_4 = sticky_by_2 || (fine_2[2] && by_2[3:0] != 0);" \
   "assign sticky_by_4 = sticky_by_2 || (fine_2[2] && by_2[2:0] != 0);"
 plant contrib_ties_to_zero force_pipeline_contrib.sv \
-  "{24'd0, round_4 ^ sign_4}" \
-  "{24'd0, sign_4 ? 1'b1 : round_4 && |kept_4}"
+  "{24'd0, round_4};" \
+  "{24'd0, sign_4 ? 1'b1 : round_4 && |kept_4};"
 plant far_length force_pipeline.sv \
-  "5'(k) < far_length_2" \
-  "5'(k) <= far_length_2"
+  "~(17'h1ffff << far_length_2)" \
+  "~(17'h1fffe << far_length_2)"
 plant far_reach force_pipeline.sv \
-  "far_3 <= offset > 16'sd32 || offset < -16'sd32;" \
-  "far_3 <= offset > 16'sd31 || offset < -16'sd32;"
+  "(!offset[15] && (|offset[14:6] || (offset[5] && |offset[4:0])))" \
+  "(!offset[15] && (|offset[14:6] || offset[5]))"
 plant flag_clear_wins force_pipeline.sv \
   "contrib_sat <= (contrib_sat && !flag_clear) || (write_47 && saturated_47);" \
   "contrib_sat <= !flag_clear && (contrib_sat || (write_47 && saturated_47));"
