@@ -211,14 +211,21 @@ Port                 Width  Dir   Meaning
 ``cell_edge_x/y/z``  27     in    cell edge, u, read at the start
 ``first_missing``    16     in    ``FIRST_MISSING`` of :doc:`protocol`
 ``step_abort``       1      in    abort the step held
+``load_held``        1      in    the load stream crossing is held by a reset
+``return_held``      1      in    the return stream crossing is held by a reset
 ``busy``             1      out   a step is held
 ``sweep_done``       1      out   pulse, the step ended and every force is
                                   written
 ``cell_final_valid`` 1      out   pulse, the final forces of a cell are written
 ``cell_final``       9      out   that cell
-``cell_mismatch``    1      out   ``CELL_MISMATCH`` of the step
-``out_sat``          1      out   ``OUT_SAT`` of the step
+``cell_mismatch``    1      out   ``CELL_MISMATCH`` of the step, while busy
+``out_sat``          1      out   ``OUT_SAT`` of the step, while busy
 ==================== ====== ===== ==============================================
+
+The two flags are cleared when the step ends and stay low until a flag of
+the next step is found. They are not cleared by the start, because
+``step_control`` takes them from the cycle after it raises ``step_start``,
+before the streamer has seen the start.
 
 The cell table must be written for every cell of the grid before the start,
 with the first record of a cell equal to the sum of the counts before it. The
@@ -338,6 +345,13 @@ done item, which the core sends once its drain and clear are over, and
 ``busy`` then falls without ``sweep_done``. A reset of ``sdram_clk`` ends the
 step in the same way at once, and the next start may come in the first cycle
 after the reset.
+
+A reset of the core domain holds and empties both stream crossings, and the
+core then never sends the done item. When either crossing reports itself held
+while a step is held, the streamer aborts the step as above and no longer
+waits for the done item, so ``busy`` falls once the accesses already taken
+have finished. ``step_control`` keeps the engine in ABORT until the crossings
+are released, so the ``RESET`` status follows the end of the core's reset.
 
 Memories
 ~~~~~~~~

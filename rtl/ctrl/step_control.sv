@@ -617,7 +617,7 @@ module step_control
 
   always_ff @(posedge clk) begin
     done_ready <= core_phase == CORE_FINISHED && streamer_done && frames_sent == 16'(frame_total) && !sender_busy;
-    abort_done <= core_phase == CORE_NONE && !streamer_busy && !sender_busy;
+    abort_done <= core_phase == CORE_NONE && !streamer_busy && !sender_busy && !core_held;
     report_ready <= live_attempt && settle == 2'd3 && !tx_held && !(reset_domain == DOMAIN_RX && read_held)
                  && !(reset_domain == DOMAIN_CORE && core_held);
   end

@@ -17,6 +17,8 @@ module streamer
   input  logic [26:0]  cell_edge_z,
   input  logic [15:0]  first_missing,
   input  logic         step_abort,
+  input  logic         load_held,
+  input  logic         return_held,
   output logic         busy,
   output logic         sweep_done,
   output logic         cell_final_valid,
@@ -71,7 +73,7 @@ module streamer
 );
 
   // step
-  logic        start, aborting, start_pending, halt;
+  logic        start, aborting, start_pending, halt, core_lost;
   logic [26:0] edge_x, edge_y, edge_z;
   logic        loader_idle, home_idle, writer_done;
 
@@ -81,25 +83,32 @@ module streamer
   assign home_request_write = 1'b0;
   assign force_request_write = 1'b1;
 
+  // a reset of the core clears both stream crossings, so the done item will never come. the step
+  // is then aborted here, and the writer stops waiting for the done item
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       busy <= 1'b0;
       aborting <= 1'b0;
+      core_lost <= 1'b0;
       start_pending <= 1'b0;
       sweep_done <= 1'b0;
     end else begin
       sweep_done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
+        core_lost <= 1'b0;
         start_pending <= 1'b1;
       end else if (busy) begin
-        if (step_abort)
+        if (step_abort || load_held || return_held)
           aborting <= 1'b1;
+        if (load_held || return_held)
+          core_lost <= 1'b1;
         if (start_pending && load_ready)
           start_pending <= 1'b0;
         if (writer_done && loader_idle && home_idle) begin
           busy <= 1'b0;
           aborting <= 1'b0;
+          start_pending <= 1'b0;
           sweep_done <= !aborting && !step_abort;
         end
       end
@@ -288,6 +297,7 @@ module streamer
     .rst               (rst),
     .start             (start),
     .stop              (halt),
+    .core_lost         (core_lost),
     .plane_cells       (plane_cells),
     .done              (writer_done),
     .return_valid      (return_valid),
@@ -332,12 +342,13 @@ module streamer
     end
   end
 
-  // flags of the step
+  // flags of the step. they are cleared when the step ends, because step_control takes them from
+  // the cycle after its start, before the start has reached this register
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       cell_mismatch <= 1'b0;
       out_sat <= 1'b0;
-    end else if (start) begin
+    end else if (busy && writer_done && loader_idle && home_idle) begin
       cell_mismatch <= 1'b0;
       out_sat <= 1'b0;
     end else begin

@@ -6,6 +6,7 @@ module streamer_writer
 
   input  logic         start,
   input  logic         stop,
+  input  logic         core_lost,
   input  logic [6:0]   plane_cells,
   output logic         done,
 
@@ -107,7 +108,7 @@ module streamer_writer
           end
         end
       end
-      if (accept && kind == RETURN_DONE)
+      if ((accept && kind == RETURN_DONE) || core_lost)
         done_seen <= 1'b1;
       if (job_done)
         half_full[job_half] <= 1'b0;

@@ -283,6 +283,7 @@ module sundowner_top #(
 
   logic         load_write_valid, load_write_ready, return_read_valid, return_read_ready;
   logic [127:0] load_write_data, return_read_data;
+  logic         load_write_held, load_read_held, return_write_held, return_read_held;
 
   streamer stream (
     .clk                    (sdram_clk),
@@ -300,6 +301,8 @@ module sundowner_top #(
     .cell_edge_z            (step_cell_edge[2]),
     .first_missing          (first_missing),
     .step_abort             (stream_abort),
+    .load_held              (load_write_held),
+    .return_held            (return_read_held),
     .busy                   (stream_busy),
     .sweep_done             (sweep_done),
     .cell_final_valid       (cell_final_valid),
@@ -358,7 +361,6 @@ module sundowner_top #(
   logic         load_valid, load_ready, return_valid, return_ready;
   logic [127:0] load_data, return_data;
 
-  logic load_write_held, load_read_held, return_write_held, return_read_held;
 
   cdc_fifo #(.WIDTH(128), .ADDR_WIDTH(4)) load_stream (
     .write_clk   (sdram_clk),

@@ -102,6 +102,7 @@ streamer-test: $(STREAMER) systems
 	$(STREAMER) --system $(SYSTEMS)/cutoff-full.txt
 	$(STREAMER) --system $(SYSTEMS)/dense-reduced.txt --reset-at 8000
 	$(STREAMER) --system $(SYSTEMS)/dense-reduced.txt --abort-at 8000
+	$(STREAMER) --system $(SYSTEMS)/dense-reduced.txt --core-reset-at 8000
 
 streamer-full: $(STREAMER) systems
 	$(STREAMER) --system $(SYSTEMS)/dense-full.txt --frames

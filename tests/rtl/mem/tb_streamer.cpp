@@ -303,6 +303,8 @@ struct Bench {
   bool done_pushed = false;
   bool started = false;
   bool sweep_done_seen = false;
+  bool mismatch_seen = false;
+  bool saturated_seen = false;
   bool aborted = false;
   int64_t abort_cycle = -1;
 
@@ -354,6 +356,8 @@ struct Bench {
     done_pushed = false;
     started = false;
     sweep_done_seen = false;
+    mismatch_seen = false;
+    saturated_seen = false;
     aborted = false;
     abort_cycle = -1;
     report_checks.clear();
@@ -693,8 +697,8 @@ struct Bench {
     top->host_write_valid = !host_words.empty() && host_pending_frame >= 0;
     if (!host_words.empty())
       top->host_write_data = host_words.front();
-    top->load_ready = random() % 8 != 0;
-    top->return_valid = !returns.empty() && random() % 4 == 0;
+    top->load_ready = !top->core_held && random() % 8 != 0;
+    top->return_valid = !top->core_held && !returns.empty() && random() % 4 == 0;
     if (!returns.empty())
       for (int w = 0; w < 4; w++)
         top->return_data[w] = returns.front()[w];
@@ -768,6 +772,13 @@ struct Bench {
       report_checks.pop_front();
       if (final_written[cell] != 3 * image.count[cell])
         fail("final reports", "cell " + std::to_string(cell) + " reported before its records were written");
+    }
+    // the flags belong to the step held, so a flag left from the step before must never show
+    if (top->busy) {
+      mismatch_seen |= top->cell_mismatch;
+      saturated_seen |= top->out_sat;
+    } else if (top->cell_mismatch || top->out_sat) {
+      fail("flags", "a flag is set while no step is held");
     }
     if (top->sweep_done) {
       if (aborted)
@@ -899,11 +910,11 @@ struct Bench {
         fail("final reports", "cell " + std::to_string(c) + " reported " + std::to_string(final_reports[c]) +
                                   " times");
     }
-    if (top->out_sat != (saturations > 0))
-      fail("flags", "OUT_SAT is " + std::to_string(top->out_sat) + " with " + std::to_string(saturations) +
+    if (saturated_seen != (saturations > 0))
+      fail("flags", "OUT_SAT is " + std::to_string(saturated_seen) + " with " + std::to_string(saturations) +
                         " saturated components");
-    if (top->cell_mismatch != image.mismatch)
-      fail("flags", "CELL_MISMATCH is " + std::to_string(top->cell_mismatch) + ", wanted " +
+    if (mismatch_seen != image.mismatch)
+      fail("flags", "CELL_MISMATCH is " + std::to_string(mismatch_seen) + ", wanted " +
                         std::to_string(image.mismatch));
     if (loads != static_cast<int>(residences.size()))
       fail("residence order", std::to_string(loads) + " loads for " + std::to_string(residences.size()) +
@@ -923,6 +934,7 @@ int main(int argc, char** argv)
   bool frames = false;
   int64_t reset_at = -1;
   int64_t abort_at = -1;
+  int64_t core_reset_at = -1;
   int64_t limit = 4000000;
   int compute = 120;
   for (int i = 1; i < argc; i++) {
@@ -937,6 +949,8 @@ int main(int argc, char** argv)
       reset_at = std::atoll(argv[++i]);
     else if (option == "--abort-at" && i + 1 < argc)
       abort_at = std::atoll(argv[++i]);
+    else if (option == "--core-reset-at" && i + 1 < argc)
+      core_reset_at = std::atoll(argv[++i]);
     else if (option == "--limit" && i + 1 < argc)
       limit = std::atoll(argv[++i]);
     else if (option == "--compute" && i + 1 < argc)
@@ -944,7 +958,7 @@ int main(int argc, char** argv)
     else {
       std::fprintf(stderr,
                    "usage: %s --system FILE [--seed N] [--frames] [--compute CYCLES] [--reset-at CYCLE] "
-                   "[--abort-at CYCLE] [--limit CYCLES]\n",
+                   "[--abort-at CYCLE] [--core-reset-at CYCLE] [--limit CYCLES]\n",
                    argv[0]);
       return 2;
     }
@@ -973,13 +987,30 @@ int main(int argc, char** argv)
   image->load(*bench.model, !frames);
 
   std::string kind = "step";
-  if (abort_at >= 0 || reset_at >= 0) {
-    // a step cut short, by an abort or by a reset of the domain
+  if (abort_at >= 0 || reset_at >= 0 || core_reset_at >= 0) {
+    // a step cut short, by an abort, by a reset of the domain or by a reset of the core
     bench.start_step();
-    int64_t cut = bench.cycle + (abort_at >= 0 ? abort_at : reset_at);
+    int64_t cut = bench.cycle + (abort_at >= 0 ? abort_at : reset_at >= 0 ? reset_at : core_reset_at);
     while (bench.cycle < cut)
       bench.tick();
-    if (abort_at >= 0) {
+    if (core_reset_at >= 0) {
+      // both stream crossings are held and emptied, and the core never sends the done item
+      kind = "core reset";
+      bench.top->core_held = 1;
+      bench.aborted = true;
+      bench.abort_cycle = bench.cycle;
+      bench.returns.clear();
+      bench.return_residence.clear();
+      int64_t until = bench.cycle + 200000;
+      while (bench.top->busy && bench.cycle < until)
+        bench.tick();
+      if (bench.top->busy)
+        fail("core reset", "still busy 200,000 cycles after the crossings were held");
+      int hold = 4 + static_cast<int>(bench.random() % 30);
+      for (int i = 0; i < hold; i++)
+        bench.tick();
+      bench.top->core_held = 0;
+    } else if (abort_at >= 0) {
       kind = "abort";
       bench.top->step_abort = 1;
       bench.aborted = true;
