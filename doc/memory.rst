@@ -267,7 +267,7 @@ Need order
 ~~~~~~~~~~
 
 At the start the streamer forms the plane and cell counts and clears its
-listed bits, in 256 cycles. It then walks the home cells in order and the 14
+listed and loaded bits, in 1,024 cycles. It then walks the home cells in order and the 14
 entries of each in stream order, one entry a cycle, and appends each
 residence to the need order at its first use. A use from the last home plane
 with dz = +1 is residence B of a plane 0 cell, and every other use is the
@@ -288,7 +288,8 @@ and it stops without a load when it meets a residence B whose residence A has
 not yet written its partial forces, when no slot is free, or while the loader
 is busy. The scan then starts again from the head. The slot given back last by
 the force writer is taken first, and when none is waiting the next slot never
-used.
+used. The returned slots are read through a block memory, so the scan also
+stops while a slot was given back or taken in the two cycles before.
 
 Loads
 ~~~~~
@@ -361,14 +362,17 @@ Memory                   Organization                           EBRs
 ======================== ====================================== =====
 cell table               512 x 22                               1
 need order               1,024 x 10, 576 used                   1
+listed bits              1,024 x 1, by residence                1
+loaded bits              1,024 x 1, by residence                1
+returned slots           128 x 7                                1
 slot table               128 x 32                               1
 load staging             512 x 32                               1
 home staging             512 x 32                               1
 force writer staging     512 x 36                               1
 ======================== ====================================== =====
 
-The listed and loaded bits, the partial-forces bits, the returned slots and the
-controller's write buffer are in distributed memory.
+The partial-forces bits and the controller's write buffer are in distributed
+memory.
 
 Differences from the performance model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -34,7 +34,7 @@ module streamer_order (
 
   // geometry and the clear of the listed bits
   logic       setting_up;
-  logic [7:0] setup_step;
+  logic [9:0] setup_step;
   logic [3:0] grid_x_q, grid_y_q, grid_z_q;
   logic [3:0] last_index_x, last_index_y, last_index_z;
 
@@ -64,10 +64,10 @@ module streamer_order (
       last_index_y <= grid_y - 4'd1;
       last_index_z <= grid_z - 4'd1;
     end else if (setting_up) begin
-      setup_step <= setup_step + 8'd1;
-      if (setup_step < 8'(grid_y_q))
+      setup_step <= setup_step + 10'd1;
+      if (setup_step < 10'(grid_y_q))
         plane_cells <= plane_cells + 7'(grid_x_q);
-      if (setup_step >= 8'd16 && setup_step < 8'd16 + 8'(grid_z_q))
+      if (setup_step >= 10'd16 && setup_step < 10'd16 + 10'(grid_z_q))
         cells <= cells + 10'(plane_cells);
       if (&setup_step) begin
         setting_up <= 1'b0;
@@ -81,7 +81,7 @@ module streamer_order (
   logic [2:0] home_x, home_y, home_z;
   logic [3:0] entry;
 
-  logic [15:0] listed [64];
+  (* no_rw_check *) logic listed [1024];
   (* no_rw_check *) logic [9:0] need_list [1024];
   logic [9:0]  list_length;
 
@@ -203,37 +203,42 @@ module streamer_order (
     stage_second <= dz == 2'sd1 && last_z;
   end
 
-  // the listed bits live in distributed memory. a word is read in one cycle and written in the next,
-  // so the read takes in the bit that the probe ahead of it sets in the same cycle
-  logic        check_valid;
-  logic [9:0]  check_index;
-  logic        check_second;
-  logic [8:0]  check_cell;
-  logic [15:0] check_word, read_word, ahead_bit;
-  logic        check_listed, ahead_same;
+  // the listed bits, one a residence, are in block memory and read through a register. a bit is read
+  // two cycles ahead of its check, so the check takes in the bits set by the two checks before it
+  logic        middle_valid, check_valid;
+  logic [9:0]  middle_index, check_index;
+  logic        middle_second, check_second;
+  logic [8:0]  middle_cell, check_cell;
+  logic        middle_ahead, check_ahead;
+  logic        listed_read, check_listed;
   logic        first_use;
 
-  assign first_use = check_valid && !check_listed;
-  assign read_word = listed[probe_index[9:4]];
-  assign ahead_same = first_use && check_index[9:4] == probe_index[9:4];
-  assign ahead_bit = ahead_same ? 16'd1 << check_index[3:0] : 16'd0;
+  assign first_use = check_valid && !check_listed && !check_ahead;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
+      middle_valid <= 1'b0;
       check_valid <= 1'b0;
-    else
-      check_valid <= probe_valid && !start;
+    end else begin
+      middle_valid <= probe_valid && !start;
+      check_valid <= middle_valid && !start;
+    end
 
   always_ff @(posedge clk) begin
-    check_index <= probe_index;
-    check_second <= probe_second;
-    check_cell <= probe_cell;
-    check_word <= read_word | ahead_bit;
-    check_listed <= read_word[probe_index[3:0]] || (ahead_same && check_index[3:0] == probe_index[3:0]);
+    middle_index <= probe_index;
+    middle_second <= probe_second;
+    middle_cell <= probe_cell;
+    middle_ahead <= first_use && check_index == probe_index;
+    check_index <= middle_index;
+    check_second <= middle_second;
+    check_cell <= middle_cell;
+    check_ahead <= middle_ahead || (first_use && check_index == middle_index);
+    listed_read <= listed[probe_index];
+    check_listed <= listed_read;
     if (setting_up)
-      listed[setup_step[5:0]] <= '0;
+      listed[setup_step] <= 1'b0;
     else if (first_use)
-      listed[check_index[9:4]] <= check_word | (16'd1 << check_index[3:0]);
+      listed[check_index] <= 1'b1;
     if (first_use)
       need_list[list_length] <= {check_second, check_cell};
   end
@@ -284,7 +289,9 @@ module streamer_order (
 
   // the slot given back last is handed out first, and slots never used after those, in order
   logic [7:0] fresh;
-  logic [6:0] returned [128];
+  (* no_rw_check, ram_style = "block" *) logic [6:0] returned [128];
+  logic [6:0] returned_top;
+  logic [1:0] stack_moved;
   logic [7:0] returned_count;
   logic [6:0] returned_last;
   logic       reuse;
@@ -293,11 +300,13 @@ module streamer_order (
   logic       partial_written [64];
 
   assign reuse = returned_count != 0;
-  assign slot_found = reuse || !fresh[7];
-  assign found_slot = reuse ? returned[returned_last] : fresh[6:0];
+  // the top of the stack is read through the block memory, so a slot waits two cycles after the
+  // stack moves before it is handed out
+  assign slot_found = reuse ? stack_moved == 2'd0 : !fresh[7];
+  assign found_slot = reuse ? returned_top : fresh[6:0];
 
   // scan of the need order from its head, up to 128 places ahead. the loaded bits are kept by
-  // residence, {second, cell}, four to a word of distributed memory
+  // residence, {second, cell}, in block memory
   typedef enum logic [1:0] {READ, STAGE, LOOKUP, CHECK} scan_t;
 
   scan_t      scan;
@@ -309,8 +318,9 @@ module streamer_order (
   logic       candidate_loaded, candidate_second;
   logic [8:0] candidate_cell;
   logic       candidate_arrived;
-  logic [3:0] loaded [144];
-  logic [3:0] loaded_word;
+  (* no_rw_check *) logic loaded [1024];
+  logic       loaded_read;
+  logic [9:0] list_read;
   logic       partial_done;
 
   assign total = cells + 10'(plane_cells);
@@ -322,23 +332,22 @@ module streamer_order (
   assign take = scan == CHECK && !candidate_loaded && candidate_arrived
              && !(candidate_second && !partial_done)
              && slot_found && loader_idle && !stop;
-  assign candidate_loaded = loaded_word[candidate_cell[1:0]];
 
-  // the distributed memories are read a cycle ahead of the check
+  // the loaded bit is read from the need order word as it leaves its memory, and the partial-forces
+  // bit from the candidate, both a cycle ahead of the check
   always_ff @(posedge clk) begin
-    loaded_word <= loaded[{candidate_second, candidate_cell[8:2]}];
+    loaded_read <= loaded[list_read];
+    candidate_loaded <= loaded_read;
     partial_done <= partial_written[candidate_cell[5:0]];
   end
-
-  logic [9:0] list_read;
 
   always_ff @(posedge clk) begin
     list_read <= need_list[scan_address];
     {candidate_second, candidate_cell} <= list_read;
-    if (setting_up && setup_step < 8'd144)
-      loaded[setup_step] <= '0;
+    if (setting_up)
+      loaded[setup_step] <= 1'b0;
     else if (take)
-      loaded[{candidate_second, candidate_cell[8:2]}] <= loaded_word | (4'd1 << candidate_cell[1:0]);
+      loaded[{candidate_second, candidate_cell}] <= 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -408,9 +417,16 @@ module streamer_order (
       end
     end
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      stack_moved <= '0;
+    else
+      stack_moved <= {stack_moved[0], free_valid || (take && reuse)};
+
   always_ff @(posedge clk) begin
     if (free_valid)
       returned[take && reuse ? returned_last : returned_count[6:0]] <= free_slot;
+    returned_top <= returned[returned_last];
     if (setting_up)
       partial_written[setup_step[5:0]] <= 1'b0;
     else if (free_valid && free_partial)
