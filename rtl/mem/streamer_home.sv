@@ -321,7 +321,10 @@ module streamer_home
       case (home_data_part)
         3'd0: far_length <= stage_data[25:21];
         3'd1: far_pointer <= stage_data[18:0];
-        default: codes[{home_data_part[1:0] - 2'd2, 5'd0} +: 32] <= stage_data;
+        3'd2: codes[31:0] <= stage_data;
+        3'd3: codes[63:32] <= stage_data;
+        3'd4: codes[95:64] <= stage_data;
+        default: codes[127:96] <= stage_data;
       endcase
     if (allocate) begin
       far_pointer_q <= far_pointer;
@@ -343,7 +346,8 @@ module streamer_home
     end
 
   // an atom waits until the pool has room for the longest far list, whatever its own length. the
-  // entries of a freed record are returned to the pool a cycle after its free
+  // entries of a freed record are returned to the pool a cycle after its free. a start leaves the
+  // record counts alone, because each is cleared when its home cell reads the cell table
   logic [2:0]  free_record;
   logic [11:0] pool_same, pool_more;
 
@@ -370,8 +374,6 @@ module streamer_home
       pool_tail <= '0;
       pool_fill <= '0;
       far_write <= 1'b0;
-      for (int r = 0; r < 8; r++)
-        record_far[r] <= '0;
     end else begin
       far_write <= 1'b0;
       if (home_free)
