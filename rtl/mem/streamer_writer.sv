@@ -224,11 +224,11 @@ module streamer_writer
                     && {1'b0, fifo_count} + {1'b0, in_flight} <= 5'd5;
   assign stage_read_address = {job_half_q, atom_base + {6'd0, partial_job ? read_part : 2'd2 - read_part}};
 
-  function automatic logic [31:0] saturate(input logic [35:0] value);
-    if (value[35:31] == 5'b00000 || value[35:31] == 5'b11111)
-      return value[31:0];
-    return value[35] ? 32'h8000_0000 : 32'h7fff_ffff;
-  endfunction
+  // a sum is out of range when its top five bits differ. the flag is taken from them and not from a
+  // compare of the result, which missed a negative sum whose low 32 bits are 0x8000_0000
+  logic in_range;
+
+  assign in_range = stage_data[35:31] == 5'b00000 || stage_data[35:31] == 5'b11111;
 
   always_comb begin
     push = 1'b0;
@@ -240,8 +240,8 @@ module streamer_writer
     end else if (read_back) begin
       push = 1'b1;
       if (!partial_job) begin
-        push_data = saturate(stage_data);
-        push_saturated = push_data != stage_data[31:0];
+        push_data = in_range ? stage_data[31:0] : stage_data[35] ? 32'h8000_0000 : 32'h7fff_ffff;
+        push_saturated = !in_range;
       end else begin
         case (read_back_part)
           2'd0: push_data = stage_data[31:0];
