@@ -235,8 +235,9 @@ writer, in that order of client number after the received-frame writes.
 Stream items
 ~~~~~~~~~~~~
 
-Items are 128 bits with the kind in bits 127:126 and zeros in the bits not
-listed.
+Items are 128 bits with the kind in bits 127:126. A return stream item has
+zeros in the bits not listed. On the load stream those bits have no meaning and
+are not cleared, so a loaded or home item can carry bits of a preload.
 
 ========= ==== =================================================================
 Item      Kind Fields

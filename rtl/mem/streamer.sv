@@ -323,22 +323,18 @@ module streamer
     .saturated         (writer_saturated)
   );
 
-  // load stream: the start item, then loads and home records as they come
+  // load stream: the start item, then loads and home records as they come. only the kind and the
+  // low 24 bits are chosen, because the bits above are read only from a preload
   always_comb begin
-    load_valid = 1'b0;
-    load_data = home_item_data;
-    load_item_ready = 1'b0;
-    home_item_ready = 1'b0;
-    if (start_pending) begin
-      load_valid = 1'b1;
-      load_data = {LOAD_START, 126'd0};
-    end else if (load_item_valid) begin
-      load_valid = 1'b1;
-      load_data = load_item_data;
-      load_item_ready = load_ready;
-    end else if (home_item_valid) begin
-      load_valid = 1'b1;
-      home_item_ready = load_ready;
+    load_valid = start_pending || load_item_valid || home_item_valid;
+    load_item_ready = !start_pending && load_ready;
+    home_item_ready = !start_pending && !load_item_valid && load_ready;
+    load_data = load_item_data;
+    if (start_pending)
+      load_data[127:126] = LOAD_START;
+    else if (!load_item_valid) begin
+      load_data[127:126] = home_item_data[127:126];
+      load_data[23:0] = home_item_data[23:0];
     end
   end
 

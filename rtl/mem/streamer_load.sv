@@ -483,17 +483,14 @@ module streamer_load
   assign all_loaded = ask == ASK_DONE && assembled_last && outstanding == 0
                     && (!second || (preload_index == count && !preload_full && !preload_data));
 
-  // items: a preload in RUN, the loaded event at the end
-  always_comb begin
-    item_valid = 1'b0;
-    item_data = '0;
-    if (phase == RUN && preload_ready_item && !stop) begin
-      item_valid = 1'b1;
-      item_data = {LOAD_PRELOAD, 5'd0, slot, 6'(preload_index - 7'd1), partial};
-    end else if (phase == LOADED && !stop) begin
-      item_valid = 1'b1;
-      item_data = {LOAD_LOADED, 102'd0, count, second, cell_number, slot};
-    end
-  end
+  // items: a preload in RUN, the loaded event at the end. the sum and the window address go out
+  // ungated, because only the low 24 bits of a loaded item have a meaning
+  logic preload_item;
+
+  assign preload_item = phase == RUN && preload_ready_item;
+  assign item_valid = (preload_item || phase == LOADED) && !stop;
+  assign item_data[127:24] = {preload_item ? LOAD_PRELOAD : LOAD_LOADED, 5'd0, slot, 6'(preload_index - 7'd1),
+                              partial[107:24]};
+  assign item_data[23:0] = preload_item ? partial[23:0] : {count, second, cell_number, slot};
 
 endmodule
