@@ -141,6 +141,7 @@ module streamer_home
   logic [10:0]  pool_tail;
   logic [10:0]  pool_fill;
   logic [10:0]  record_far [8];
+  logic [10:0]  gather_far;
   logic [6:0]   atom;
   logic [8:0]   atom_word, atom_end;
   logic [2:0]   home_index;
@@ -346,8 +347,9 @@ module streamer_home
     end
 
   // an atom waits until the pool has room for the longest far list, whatever its own length. the
-  // entries of a freed record are returned to the pool a cycle after its free. a start leaves the
-  // record counts alone, because each is cleared when its home cell reads the cell table
+  // entries of a freed record are returned to the pool a cycle after its free. the entries of the
+  // cell being gathered are counted apart and stored with its home item, which always comes before
+  // the free of its record
   logic [2:0]  free_record;
   logic [11:0] pool_same, pool_more;
 
@@ -381,17 +383,22 @@ module streamer_home
       pool_used <= allocate ? pool_more : pool_same;
       pool_space <= allocate ? pool_more <= 12'd2032 : pool_same <= 12'd2032;
       released <= home_free ? {1'b0, record_far[free_record]} : 12'd0;
-      if (allocate) begin
+      if (allocate)
         pool_tail <= pool_tail + 11'(far_length);
-        record_far[record] <= record_far[record] + 11'(far_length);
-      end else if (phase == TABLE) begin
-        record_far[record] <= '0;
-      end
       if (read_valid && !in_ids && !in_statics && phase != WAIT) begin
         far_write <= 1'b1;
         pool_fill <= pool_fill + 11'd1;
       end
     end
+
+  always_ff @(posedge clk) begin
+    if (phase == TABLE)
+      gather_far <= '0;
+    else if (allocate)
+      gather_far <= gather_far + 11'(far_length);
+    if (item_valid && item_ready)
+      record_far[record] <= gather_far;
+  end
 
   always_ff @(posedge clk)
     if (read_valid) begin
