@@ -253,7 +253,9 @@ module streamer
 
   // home gatherer
   logic         home_item_valid, home_item_ready, home_free;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] home_item_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   streamer_home gatherer (
     .clk             (clk),

@@ -366,8 +366,6 @@ module streamer_home
       pool_tail <= '0;
       pool_fill <= '0;
       far_write <= 1'b0;
-      for (int r = 0; r < 8; r++)
-        record_far[r] <= '0;
     end else if (start) begin
       freed <= '0;
       pool_used <= '0;
