@@ -324,8 +324,9 @@ Force writer
 The force writer stages the entries of one slot while it writes the slot
 before, in two halves of one memory. When a slot's last entry has come, it
 looks the slot up in the slot table. A residence A, the first residence of a
-plane 0 cell, goes to the partial-force region as four words per atom (sum bits
-31:0, 63:32, 95:64 and 107:96). Every other residence goes to the final-force
+plane 0 cell, goes to the partial-force region as four words per atom. The
+first three hold bits 31:0 of the 36-bit components in sum order, and the
+fourth holds their bits 35:32 in bits 3:0, 7:4 and 11:8. Every other residence goes to the final-force
 region as force records, each component saturated to 32 bits, which sets
 ``OUT_SAT``. Entries past the cell's count are not written. Once the last word
 of the slot is taken by the controller, the slot is given back, a residence A

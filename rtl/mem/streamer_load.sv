@@ -465,9 +465,9 @@ module streamer_load
     if (preload_data)
       case (preload_data_part)
         2'd0: partial[31:0] <= stage_data;
-        2'd1: partial[63:32] <= stage_data;
-        2'd2: partial[95:64] <= stage_data;
-        default: partial[107:96] <= stage_data[11:0];
+        2'd1: partial[67:36] <= stage_data;
+        2'd2: partial[103:72] <= stage_data;
+        default: {partial[107:104], partial[71:68], partial[35:32]} <= stage_data[11:0];
       endcase
 
   assign partial_address = 9'd256 + preload_offset;

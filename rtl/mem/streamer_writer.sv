@@ -210,7 +210,7 @@ module streamer_writer
   logic        read_issue, read_wait, read_back;
   logic [1:0]  read_wait_part, read_back_part;
   logic        tail_word, tail_next, tail_ahead;
-  logic [35:24] held;
+  logic [11:0] held;
   logic        pop, push;
   logic [31:0] push_data;
   logic        push_saturated;
@@ -230,27 +230,17 @@ module streamer_writer
 
   assign in_range = stage_data[35:31] == 5'b00000 || stage_data[35:31] == 5'b11111;
 
-  always_comb begin
-    push = 1'b0;
-    push_data = '0;
-    push_saturated = 1'b0;
-    if (tail_word) begin
-      push = 1'b1;
-      push_data = {20'd0, held[35:24]};
-    end else if (read_back) begin
-      push = 1'b1;
-      if (!partial_job) begin
-        push_data = in_range ? stage_data[31:0] : stage_data[35] ? 32'h8000_0000 : 32'h7fff_ffff;
-        push_saturated = !in_range;
-      end else begin
-        case (read_back_part)
-          2'd0: push_data = stage_data[31:0];
-          2'd1: push_data = {stage_data[27:0], held[35:32]};
-          default: push_data = {stage_data[23:0], held[35:28]};
-        endcase
-      end
-    end
-  end
+  // a partial sum goes out as bits 31:0 of each component, then their bits 35:32 in one word
+  assign push = tail_word || read_back;
+  assign push_saturated = read_back && !partial_job && !in_range;
+
+  always_comb
+    if (tail_word)
+      push_data = {20'd0, held};
+    else if (partial_job || in_range)
+      push_data = stage_data[31:0];
+    else
+      push_data = stage_data[35] ? 32'h8000_0000 : 32'h7fff_ffff;
 
   assign pop = write_valid && write_ready;
   assign write_valid = fifo_count != 0;
@@ -303,7 +293,7 @@ module streamer_writer
     if (push)
       fifo[fifo_tail] <= push_data;
     if (read_back)
-      held <= stage_data[35:24];
+      held <= {stage_data[35:32], held[11:4]};
   end
 
   // the slot is free once its last word is taken, and a plane 0 slot of residence A has then written its partial sums

@@ -899,11 +899,14 @@ struct Bench {
           VlWide<4> words;
           for (int w = 0; w < 4; w++)
             words[w] = model->peek(PARTIAL_BASE + 4 * record + w);
-          for (int axis = 0; axis < 3; axis++)
-            if (sign36(static_cast<int64_t>(field(words, 36 * axis, 36))) != partial.axis[axis])
+          // bits 31:0 of each component, then bits 35:32 of the three in the fourth word
+          for (int axis = 0; axis < 3; axis++) {
+            uint64_t value = words[axis] | static_cast<uint64_t>(words[3] >> (4 * axis) & 0xf) << 32;
+            if (sign36(static_cast<int64_t>(value)) != partial.axis[axis])
               fail("force regions", "partial record " + std::to_string(record) + " differs");
+          }
           if (words[3] >> 12)
-            fail("force regions", "partial record " + std::to_string(record) + " has bits above 107");
+            fail("force regions", "partial record " + std::to_string(record) + " has bits above 11 in its fourth word");
         }
       }
       if (final_reports[c] != 1)
