@@ -74,7 +74,7 @@ FAULTS = [
     ("preload", "streamer", [system("dense-reduced")],
      [("streamer_load.sv", "\n                    && (!second || (preload_index == count && !preload_full && !preload_data));", ";")]),
     ("slot reuse", "streamer", [system("cutoff-full")],
-     [("streamer_order.sv", "  assign slot_found = reuse || !fresh[7];", "  assign slot_found = 1'b1;")]),
+     [("streamer_order.sv", "  assign slot_found = reuse ? stack_moved == 2'd0 : !fresh[7];", "  assign slot_found = 1'b1;")]),
     ("final reports", "streamer", [system("dense-reduced")],
      [("streamer_writer.sv", "      final_valid <= job == RELEASE && !stop && !partial_job;",
        "      final_valid <= job == RELEASE && !stop;")]),
