@@ -81,7 +81,7 @@ FAULTS = [
     ("step end", "streamer", [system("dense-reduced")],
      [("streamer_writer.sv", "  assign done = done_seen && idle", "  assign done = idle")]),
     ("load stream", "streamer", [system("dense-reduced")],
-     [("streamer.sv", "      load_data = {LOAD_START, 126'd0};", "      load_data = {LOAD_HOME, 126'd0};")]),
+     [("streamer.sv", "      load_data[127:126] = LOAD_START;", "      load_data[127:126] = LOAD_HOME;")]),
     ("abort", "streamer", [system("dense-reduced", "--abort-at", "8000")],
      [("streamer.sv", "  assign halt = aborting || !busy;", "  assign halt = !busy;")]),
     ("reset", "streamer", [system("dense-reduced", "--reset-at", "8000")],
