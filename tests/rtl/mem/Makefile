@@ -74,8 +74,8 @@ $(STREAMER): $(STREAMER_RTL) $(CURDIR)/tb_streamer_top.sv $(CURDIR)/tb_streamer.
 $(MODEL_LIBRARY):
 	$(MAKE) -C $(ROOT)/model
 
-# test systems from the model tools; the 4 x 4 x 4 grid is cut from the full dense box, and one atom
-# of the dense box is sent in a cell it does not lie in
+# test systems from the model tools; the grids from 4 x 4 x 4 to 7 x 7 x 7 are cut from the full dense
+# box, and one atom of the dense box is sent in a cell it does not lie in
 systems: $(SYSTEMS)/dense-reduced.txt
 
 $(SYSTEMS)/dense-reduced.txt: $(MODEL_LIBRARY)
@@ -84,7 +84,9 @@ $(SYSTEMS)/dense-reduced.txt: $(MODEL_LIBRARY)
 	$(MODEL_BIN)/sdm-sysgen --kind wrap --size reduced --out $(SYSTEMS)/wrap-reduced.txt
 	$(MODEL_BIN)/sdm-sysgen --kind cutoff --size full --out $(SYSTEMS)/cutoff-full.txt
 	$(MODEL_BIN)/sdm-sysgen --kind dense --size full --out $(SYSTEMS)/dense-full.txt
-	python3 $(ROOT)/model/perf/crop.py $(SYSTEMS)/dense-full.txt 4 $(SYSTEMS)/dense-cut4.txt
+	for grid in 4 5 6 7; do \
+	  python3 $(ROOT)/model/perf/crop.py $(SYSTEMS)/dense-full.txt $$grid $(SYSTEMS)/dense-cut$$grid.txt; \
+	done
 	$(MODEL_BIN)/sdm-sysgen --kind dense --size reduced --out $(SYSTEMS)/dense-reduced.tmp
 	awk '/^atom / && !done { print $$0 " 13"; done = 1; next } { print }' $(SYSTEMS)/dense-reduced.tmp \
 	  > $(SYSTEMS)/mismatch.txt
@@ -99,6 +101,9 @@ streamer-test: $(STREAMER) systems
 	$(STREAMER) --system $(SYSTEMS)/mismatch.txt
 	$(STREAMER) --system $(SYSTEMS)/dense-cut4.txt --frames
 	$(STREAMER) --system $(SYSTEMS)/dense-cut4.txt --compute 1500
+	$(STREAMER) --system $(SYSTEMS)/dense-cut5.txt --frames
+	$(STREAMER) --system $(SYSTEMS)/dense-cut6.txt
+	$(STREAMER) --system $(SYSTEMS)/dense-cut7.txt --frames --seed 3
 	$(STREAMER) --system $(SYSTEMS)/cutoff-full.txt
 	$(STREAMER) --system $(SYSTEMS)/dense-reduced.txt --reset-at 8000
 	$(STREAMER) --system $(SYSTEMS)/dense-reduced.txt --abort-at 8000
