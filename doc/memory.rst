@@ -268,8 +268,8 @@ Need order
 ~~~~~~~~~~
 
 At the start the streamer forms the plane and cell counts and clears its
-listed and loaded bits, in 1,024 cycles. It then walks the home cells in order and the 14
-entries of each in stream order, one entry a cycle, and appends each
+listed and loaded bits, in 1,024 cycles. It then walks the home cells in order
+and the 14 entries of each in stream order, one entry a cycle, and appends each
 residence to the need order at its first use. A use from the last home plane
 with dz = +1 is residence B of a plane 0 cell, and every other use is the
 cell's first residence. The list holds CELLS + PLANE entries when the walk
@@ -326,14 +326,14 @@ before, in two halves of one memory. When a slot's last entry has come, it
 looks the slot up in the slot table. A residence A, the first residence of a
 plane 0 cell, goes to the partial-force region as four words per atom. The
 first three hold bits 31:0 of the 36-bit components in sum order, and the
-fourth holds their bits 35:32 in bits 3:0, 7:4 and 11:8. Every other residence goes to the final-force
-region as force records, each component saturated to 32 bits, which sets
-``OUT_SAT``. Entries past the cell's count are not written. Once the last word
-of the slot is taken by the controller, the slot is given back, a residence A
-marks its partial forces written, and any other residence reports its cell on
-``cell_final``. The controller serves accesses in the order it takes them, so
-a later read of those words, by a residence B load or by the transmit reader,
-always sees them.
+fourth holds their bits 35:32 in bits 3:0, 7:4 and 11:8. Every other residence
+goes to the final-force region as force records, each component saturated to
+32 bits, which sets ``OUT_SAT``. Entries past the cell's count are not written.
+Once the last word of the slot is taken by the controller, the slot is given
+back, a residence A marks its partial forces written, and any other residence
+reports its cell on ``cell_final``. The controller serves accesses in the order
+it takes them, so a later read of those words, by a residence B load or by the
+transmit reader, always sees them.
 
 The step ends when the done item has come and every slot has been written, with
 ``sweep_done`` for one cycle.
