@@ -353,6 +353,11 @@ module streamer_home
   logic [2:0]  free_record;
   logic [11:0] pool_same, pool_more;
 
+  // at most 2,032 entries in use, compared bit by bit on 0x7f0 to keep it off a carry chain
+  function automatic logic fits(input logic [11:0] used);
+    return !used[11] && (used[10:4] != 7'h7f || used[3:0] == 4'h0);
+  endfunction
+
   assign free_record = freed[2:0];
   assign pool_same = pool_used - released;
   assign pool_more = pool_same + 12'(far_length);
@@ -379,7 +384,7 @@ module streamer_home
       if (home_free)
         freed <= freed + 10'd1;
       pool_used <= allocate ? pool_more : pool_same;
-      pool_space <= allocate ? pool_more <= 12'd2032 : pool_same <= 12'd2032;
+      pool_space <= allocate ? fits(pool_more) : fits(pool_same);
       released <= home_free ? {1'b0, record_far[free_record]} : 12'd0;
       if (allocate)
         pool_tail <= pool_tail + 11'(far_length);

@@ -68,7 +68,14 @@ module streamer_load
   assign table_request = phase == TABLE && !table_pending;
   assign table_cell = cell_number;
 
-  // cell coordinates by repeated subtraction, and their lower bounds by repeated addition
+  // cell coordinates by repeated subtraction, and their lower bounds by repeated addition. the z and y
+  // places share one subtraction, whose borrow ends each
+  logic [9:0] place_less;
+  logic       place_more;
+
+  assign place_less = {1'b0, remainder} - (phase == PLACE_Z ? 10'(plane_cells) : 10'(grid_x));
+  assign place_more = !place_less[9];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       phase <= IDLE;
@@ -86,10 +93,10 @@ module streamer_load
           if (table_valid)
             phase <= PLACE_Z;
         PLACE_Z:
-          if (remainder < 9'(plane_cells))
+          if (!place_more)
             phase <= PLACE_Y;
         PLACE_Y:
-          if (remainder < 9'(grid_x))
+          if (!place_more)
             phase <= PLACE_X;
         PLACE_X:
           if (steps == remainder[2:0])
@@ -125,12 +132,12 @@ module streamer_load
       count3 <= {1'b0, table_count, 1'b0} + {2'd0, table_count};
       count4 <= {table_count, 2'b00};
     end
-    if (phase == PLACE_Z && remainder >= 9'(plane_cells)) begin
-      remainder <= remainder - 9'(plane_cells);
+    if (phase == PLACE_Z && place_more) begin
+      remainder <= place_less[8:0];
       lower_z <= lower_z + 28'(edge_z);
     end
-    if (phase == PLACE_Y && remainder >= 9'(grid_x)) begin
-      remainder <= remainder - 9'(grid_x);
+    if (phase == PLACE_Y && place_more) begin
+      remainder <= place_less[8:0];
       lower_y <= lower_y + 28'(edge_y);
     end
     if (phase == PLACE_X && steps != remainder[2:0]) begin

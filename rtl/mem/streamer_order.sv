@@ -37,6 +37,7 @@ module streamer_order (
   logic [9:0] setup_step;
   logic [3:0] grid_x_q, grid_y_q, grid_z_q;
   logic [3:0] last_index_x, last_index_y, last_index_z;
+  logic [6:0] plane_less_row;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -44,6 +45,7 @@ module streamer_order (
       setup_step <= '0;
       geometry_ready <= 1'b0;
       plane_cells <= '0;
+      plane_less_row <= '0;
       cells <= '0;
       grid_x_q <= '0;
       grid_y_q <= '0;
@@ -65,8 +67,10 @@ module streamer_order (
       last_index_z <= grid_z - 4'd1;
     end else if (setting_up) begin
       setup_step <= setup_step + 10'd1;
-      if (setup_step < 10'(grid_y_q))
+      if (setup_step < 10'(grid_y_q)) begin
+        plane_less_row <= plane_cells;
         plane_cells <= plane_cells + 7'(grid_x_q);
+      end
       if (setup_step >= 10'd16 && setup_step < 10'd16 + 10'(grid_z_q))
         cells <= cells + 10'(plane_cells);
       if (&setup_step) begin
@@ -117,13 +121,13 @@ module streamer_order (
   always_comb begin
     offset_x = 10'd0;
     if (dx == -2'sd1)
-      offset_x = home_x == 0 ? 10'(grid_x_q) - 10'd1 : 10'h3ff;
+      offset_x = home_x == 0 ? 10'(last_index_x) : 10'h3ff;
     else if (dx == 2'sd1)
       offset_x = last_x ? 10'd1 - 10'(grid_x_q) : 10'd1;
 
     offset_y = 10'd0;
     if (dy == -2'sd1)
-      offset_y = home_y == 0 ? 10'(plane_cells) - 10'(grid_x_q) : -10'(grid_x_q);
+      offset_y = home_y == 0 ? 10'(plane_less_row) : -10'(grid_x_q);
     else if (dy == 2'sd1)
       offset_y = last_y ? 10'(grid_x_q) - 10'(plane_cells) : 10'(grid_x_q);
 
@@ -144,7 +148,10 @@ module streamer_order (
   logic       walk_last;
 
   assign neighbour = stage_home + stage_x + stage_y + stage_z;
-  assign walk_last = 10'(home) == cells - 10'd1 && entry == 4'd13;
+  logic [9:0] home_next;
+
+  assign home_next = 10'(home) + 10'd1;
+  assign walk_last = home_next == cells && entry == 4'd13;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -177,7 +184,7 @@ module streamer_order (
           walking <= 1'b0;
         if (entry == 4'd13) begin
           entry <= '0;
-          home <= home + 9'd1;
+          home <= home_next[8:0];
           if (last_x) begin
             home_x <= '0;
             if (last_y) begin
