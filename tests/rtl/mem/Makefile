@@ -99,6 +99,7 @@ streamer-test: $(STREAMER) systems
 	$(STREAMER) --system $(SYSTEMS)/exclusions-reduced.txt
 	$(STREAMER) --system $(SYSTEMS)/wrap-reduced.txt
 	$(STREAMER) --system $(SYSTEMS)/mismatch.txt
+	$(STREAMER) --system $(SYSTEMS)/dense-reduced.txt --saturation-corner
 	$(STREAMER) --system $(SYSTEMS)/dense-cut4.txt --frames
 	$(STREAMER) --system $(SYSTEMS)/dense-cut4.txt --compute 1500
 	$(STREAMER) --system $(SYSTEMS)/dense-cut5.txt --frames

@@ -244,6 +244,10 @@ struct Bench {
   }
 
   // synthetic force sums, some of them past the 32-bit range
+  // with the corner set, every sum stays in range except one final x of -2^31 - 2^32, whose low 32 bits
+  // equal those of the saturated value, so only a flag taken from the range catches it
+  bool saturation_corner = false;
+
   Sum sum_of(int r, int k) const
   {
     Sum sum;
@@ -252,10 +256,14 @@ struct Bench {
                       0x9e3779b97f4a7c15ull;
       hash ^= hash >> 29;
       int64_t value = static_cast<int64_t>(hash % (uint64_t(1) << 32)) - (int64_t(1) << 31);
-      if ((hash >> 40) % 11 == 0)
+      if (saturation_corner)
+        value /= 2;
+      else if ((hash >> 40) % 11 == 0)
         value *= 5;
       sum.axis[axis] = value;
     }
+    if (saturation_corner && image.plane < image.cells && r == first_residence[image.plane] && k == 0)
+      sum.axis[0] = -(int64_t(3) << 31);
     return sum;
   }
 
@@ -938,6 +946,7 @@ int main(int argc, char** argv)
   int64_t reset_at = -1;
   int64_t abort_at = -1;
   int64_t core_reset_at = -1;
+  bool saturation_corner = false;
   int64_t limit = 4000000;
   int compute = 120;
   for (int i = 1; i < argc; i++) {
@@ -954,6 +963,8 @@ int main(int argc, char** argv)
       abort_at = std::atoll(argv[++i]);
     else if (option == "--core-reset-at" && i + 1 < argc)
       core_reset_at = std::atoll(argv[++i]);
+    else if (option == "--saturation-corner")
+      saturation_corner = true;
     else if (option == "--limit" && i + 1 < argc)
       limit = std::atoll(argv[++i]);
     else if (option == "--compute" && i + 1 < argc)
@@ -961,7 +972,7 @@ int main(int argc, char** argv)
     else {
       std::fprintf(stderr,
                    "usage: %s --system FILE [--seed N] [--frames] [--compute CYCLES] [--reset-at CYCLE] "
-                   "[--abort-at CYCLE] [--core-reset-at CYCLE] [--limit CYCLES]\n",
+                   "[--abort-at CYCLE] [--core-reset-at CYCLE] [--saturation-corner] [--limit CYCLES]\n",
                    argv[0]);
       return 2;
     }
@@ -982,6 +993,7 @@ int main(int argc, char** argv)
   Bench bench(*image, seed, reset_at >= 0);
   bench.frames = frames;
   bench.compute = compute;
+  bench.saturation_corner = saturation_corner;
   bench.top->rst = 1;
   bench.model->controller_reset(true);
   for (int i = 0; i < 5; i++)
