@@ -47,6 +47,16 @@ Info: 1.65 ns logic, 4.96 ns routing
 The critical path of the streamer on seed 1 runs from a loader counter to the
 read address of its staging memory. The controller was not changed.
 
+The whole design with this RTL and the other units as they stood before this
+round was synthesized and packed with `make synth pack`. It still overfills
+the device, with 1,045 cells fewer than the full-device record:
+
+```
+Info: 	              DP16KD:     185/    208    88%
+Info: 	          TRELLIS_FF:   65231/  83640    77%
+Info: 	        TRELLIS_COMB:   85976/  83640   102%
+```
+
 Each part of the streamer was also synthesized on its own
 (`synth_ecp5 -nowidelut -noflatten` after `read_slang --keep-hierarchy`). These
 counts are LUT4 plus two per CCU2C plus six per DPR16X4, and their sum is a
@@ -159,4 +169,4 @@ any tool. The request handshake between the streamer's clients and the
 controller is combinational in both directions (`request_valid` into the
 arbiter and `request_ready` back), and the unit ports cut it here, so it is
 timed only when the whole design is placed, at 100 MHz. Seeds 3 and 4 were not
-run, and the full device was not synthesized or packed with this RTL.
+run, and the full device was packed but not placed.
