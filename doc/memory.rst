@@ -211,14 +211,21 @@ Port                 Width  Dir   Meaning
 ``cell_edge_x/y/z``  27     in    cell edge, u, read at the start
 ``first_missing``    16     in    ``FIRST_MISSING`` of :doc:`protocol`
 ``step_abort``       1      in    abort the step held
+``load_held``        1      in    the load stream crossing is held by a reset
+``return_held``      1      in    the return stream crossing is held by a reset
 ``busy``             1      out   a step is held
 ``sweep_done``       1      out   pulse, the step ended and every force is
                                   written
 ``cell_final_valid`` 1      out   pulse, the final forces of a cell are written
 ``cell_final``       9      out   that cell
-``cell_mismatch``    1      out   ``CELL_MISMATCH`` of the step
-``out_sat``          1      out   ``OUT_SAT`` of the step
+``cell_mismatch``    1      out   ``CELL_MISMATCH`` of the step, while busy
+``out_sat``          1      out   ``OUT_SAT`` of the step, while busy
 ==================== ====== ===== ==============================================
+
+The two flags are cleared when the step ends and stay low until a flag of
+the next step is found. They are not cleared by the start, because
+``step_control`` takes them from the cycle after it raises ``step_start``,
+before the streamer has seen the start.
 
 The cell table must be written for every cell of the grid before the start,
 with the first record of a cell equal to the sum of the counts before it. The
@@ -228,8 +235,9 @@ writer, in that order of client number after the received-frame writes.
 Stream items
 ~~~~~~~~~~~~
 
-Items are 128 bits with the kind in bits 127:126 and zeros in the bits not
-listed.
+Items are 128 bits with the kind in bits 127:126. A return stream item has
+zeros in the bits not listed. On the load stream those bits have no meaning and
+are not cleared, so a loaded or home item can carry bits of a preload.
 
 ========= ==== =================================================================
 Item      Kind Fields
@@ -260,8 +268,8 @@ Need order
 ~~~~~~~~~~
 
 At the start the streamer forms the plane and cell counts and clears its
-listed bits, in 256 cycles. It then walks the home cells in order and the 14
-entries of each in stream order, one entry a cycle, and appends each
+listed and loaded bits, in 1,024 cycles. It then walks the home cells in order
+and the 14 entries of each in stream order, one entry a cycle, and appends each
 residence to the need order at its first use. A use from the last home plane
 with dz = +1 is residence B of a plane 0 cell, and every other use is the
 cell's first residence. The list holds CELLS + PLANE entries when the walk
@@ -281,7 +289,8 @@ and it stops without a load when it meets a residence B whose residence A has
 not yet written its partial forces, when no slot is free, or while the loader
 is busy. The scan then starts again from the head. The slot given back last by
 the force writer is taken first, and when none is waiting the next slot never
-used.
+used. The returned slots are read through a block memory, so the scan also
+stops while a slot was given back or taken in the two cycles before.
 
 Loads
 ~~~~~
@@ -315,15 +324,16 @@ Force writer
 The force writer stages the entries of one slot while it writes the slot
 before, in two halves of one memory. When a slot's last entry has come, it
 looks the slot up in the slot table. A residence A, the first residence of a
-plane 0 cell, goes to the partial-force region as four words per atom (sum bits
-31:0, 63:32, 95:64 and 107:96). Every other residence goes to the final-force
-region as force records, each component saturated to 32 bits, which sets
-``OUT_SAT``. Entries past the cell's count are not written. Once the last word
-of the slot is taken by the controller, the slot is given back, a residence A
-marks its partial forces written, and any other residence reports its cell on
-``cell_final``. The controller serves accesses in the order it takes them, so
-a later read of those words, by a residence B load or by the transmit reader,
-always sees them.
+plane 0 cell, goes to the partial-force region as four words per atom. The
+first three hold bits 31:0 of the 36-bit components in sum order, and the
+fourth holds their bits 35:32 in bits 3:0, 7:4 and 11:8. Every other residence
+goes to the final-force region as force records, each component saturated to
+32 bits, which sets ``OUT_SAT``. Entries past the cell's count are not written.
+Once the last word of the slot is taken by the controller, the slot is given
+back, a residence A marks its partial forces written, and any other residence
+reports its cell on ``cell_final``. The controller serves accesses in the order
+it takes them, so a later read of those words, by a residence B load or by the
+transmit reader, always sees them.
 
 The step ends when the done item has come and every slot has been written, with
 ``sweep_done`` for one cycle.
@@ -339,6 +349,13 @@ done item, which the core sends once its drain and clear are over, and
 step in the same way at once, and the next start may come in the first cycle
 after the reset.
 
+A reset of the core domain holds and empties both stream crossings, and the
+core then never sends the done item. When either crossing reports itself held
+while a step is held, the streamer aborts the step as above and no longer
+waits for the done item, so ``busy`` falls once the accesses already taken
+have finished. ``step_control`` keeps the engine in ABORT until the crossings
+are released, so the ``RESET`` status follows the end of the core's reset.
+
 Memories
 ~~~~~~~~
 
@@ -347,14 +364,17 @@ Memory                   Organization                           EBRs
 ======================== ====================================== =====
 cell table               512 x 22                               1
 need order               1,024 x 10, 576 used                   1
+listed bits              1,024 x 1, by residence                1
+loaded bits              1,024 x 1, by residence                1
+returned slots           128 x 7                                1
 slot table               128 x 32                               1
 load staging             512 x 32                               1
 home staging             512 x 32                               1
 force writer staging     512 x 36                               1
 ======================== ====================================== =====
 
-The listed and loaded bits, the partial-forces bits, the returned slots and the
-controller's write buffer are in distributed memory.
+The partial-forces bits and the controller's write buffer are in distributed
+memory.
 
 Differences from the performance model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

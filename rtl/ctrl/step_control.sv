@@ -617,7 +617,7 @@ module step_control
 
   always_ff @(posedge clk) begin
     done_ready <= core_phase == CORE_FINISHED && streamer_done && frames_sent == 16'(frame_total) && !sender_busy;
-    abort_done <= core_phase == CORE_NONE && !streamer_busy && !sender_busy;
+    abort_done <= core_phase == CORE_NONE && !streamer_busy && !sender_busy && !core_held;
   end
 
   // cleared by the reset itself, or its first edge would take the report and end the live attempt

@@ -17,6 +17,8 @@ module streamer
   input  logic [26:0]  cell_edge_z,
   input  logic [15:0]  first_missing,
   input  logic         step_abort,
+  input  logic         load_held,
+  input  logic         return_held,
   output logic         busy,
   output logic         sweep_done,
   output logic         cell_final_valid,
@@ -71,7 +73,7 @@ module streamer
 );
 
   // step
-  logic        start, aborting, start_pending, halt;
+  logic        start, aborting, start_pending, halt, core_lost;
   logic [26:0] edge_x, edge_y, edge_z;
   logic        loader_idle, home_idle, writer_done;
 
@@ -81,25 +83,32 @@ module streamer
   assign home_request_write = 1'b0;
   assign force_request_write = 1'b1;
 
+  // a reset of the core clears both stream crossings, so the done item will never come. the step
+  // is then aborted here, and the writer stops waiting for the done item
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       busy <= 1'b0;
       aborting <= 1'b0;
+      core_lost <= 1'b0;
       start_pending <= 1'b0;
       sweep_done <= 1'b0;
     end else begin
       sweep_done <= 1'b0;
       if (start) begin
         busy <= 1'b1;
+        core_lost <= 1'b0;
         start_pending <= 1'b1;
       end else if (busy) begin
-        if (step_abort)
+        if (step_abort || load_held || return_held)
           aborting <= 1'b1;
+        if (load_held || return_held)
+          core_lost <= 1'b1;
         if (start_pending && load_ready)
           start_pending <= 1'b0;
         if (writer_done && loader_idle && home_idle) begin
           busy <= 1'b0;
           aborting <= 1'b0;
+          start_pending <= 1'b0;
           sweep_done <= !aborting && !step_abort;
         end
       end
@@ -244,7 +253,9 @@ module streamer
 
   // home gatherer
   logic         home_item_valid, home_item_ready, home_free;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [127:0] home_item_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   streamer_home gatherer (
     .clk             (clk),
@@ -288,6 +299,7 @@ module streamer
     .rst               (rst),
     .start             (start),
     .stop              (halt),
+    .core_lost         (core_lost),
     .plane_cells       (plane_cells),
     .done              (writer_done),
     .return_valid      (return_valid),
@@ -313,31 +325,28 @@ module streamer
     .saturated         (writer_saturated)
   );
 
-  // load stream: the start item, then loads and home records as they come
+  // load stream: the start item, then loads and home records as they come. only the kind and the
+  // low 24 bits are chosen, because the bits above are read only from a preload
   always_comb begin
-    load_valid = 1'b0;
-    load_data = home_item_data;
-    load_item_ready = 1'b0;
-    home_item_ready = 1'b0;
-    if (start_pending) begin
-      load_valid = 1'b1;
-      load_data = {LOAD_START, 126'd0};
-    end else if (load_item_valid) begin
-      load_valid = 1'b1;
-      load_data = load_item_data;
-      load_item_ready = load_ready;
-    end else if (home_item_valid) begin
-      load_valid = 1'b1;
-      home_item_ready = load_ready;
+    load_valid = start_pending || load_item_valid || home_item_valid;
+    load_item_ready = !start_pending && load_ready;
+    home_item_ready = !start_pending && !load_item_valid && load_ready;
+    load_data = load_item_data;
+    if (start_pending)
+      load_data[127:126] = LOAD_START;
+    else if (!load_item_valid) begin
+      load_data[127:126] = home_item_data[127:126];
+      load_data[23:0] = home_item_data[23:0];
     end
   end
 
-  // flags of the step
+  // flags of the step. they are cleared when the step ends, because step_control takes them from
+  // the cycle after its start, before the start has reached this register
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       cell_mismatch <= 1'b0;
       out_sat <= 1'b0;
-    end else if (start) begin
+    end else if (busy && writer_done && loader_idle && home_idle) begin
       cell_mismatch <= 1'b0;
       out_sat <= 1'b0;
     end else begin

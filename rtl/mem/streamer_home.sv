@@ -141,6 +141,7 @@ module streamer_home
   logic [10:0]  pool_tail;
   logic [10:0]  pool_fill;
   logic [10:0]  record_far [8];
+  logic [10:0]  gather_far;
   logic [6:0]   atom;
   logic [8:0]   atom_word, atom_end;
   logic [2:0]   home_index;
@@ -321,7 +322,10 @@ module streamer_home
       case (home_data_part)
         3'd0: far_length <= stage_data[25:21];
         3'd1: far_pointer <= stage_data[18:0];
-        default: codes[{home_data_part[1:0] - 2'd2, 5'd0} +: 32] <= stage_data;
+        3'd2: codes[31:0] <= stage_data;
+        3'd3: codes[63:32] <= stage_data;
+        3'd4: codes[95:64] <= stage_data;
+        default: codes[127:96] <= stage_data;
       endcase
     if (allocate) begin
       far_pointer_q <= far_pointer;
@@ -343,9 +347,16 @@ module streamer_home
     end
 
   // an atom waits until the pool has room for the longest far list, whatever its own length. the
-  // entries of a freed record are returned to the pool a cycle after its free
+  // entries of a freed record are returned to the pool a cycle after its free. the entries of the
+  // cell being gathered are counted apart and stored with its home item, which always comes before
+  // the free of its record
   logic [2:0]  free_record;
   logic [11:0] pool_same, pool_more;
+
+  // at most 2,032 entries in use, compared bit by bit on 0x7f0 to keep it off a carry chain
+  function automatic logic fits(input logic [11:0] used);
+    return !used[11] && (used[10:4] != 7'h7f || used[3:0] == 4'h0);
+  endfunction
 
   assign free_record = freed[2:0];
   assign pool_same = pool_used - released;
@@ -360,8 +371,6 @@ module streamer_home
       pool_tail <= '0;
       pool_fill <= '0;
       far_write <= 1'b0;
-      for (int r = 0; r < 8; r++)
-        record_far[r] <= '0;
     end else if (start) begin
       freed <= '0;
       pool_used <= '0;
@@ -370,26 +379,29 @@ module streamer_home
       pool_tail <= '0;
       pool_fill <= '0;
       far_write <= 1'b0;
-      for (int r = 0; r < 8; r++)
-        record_far[r] <= '0;
     end else begin
       far_write <= 1'b0;
       if (home_free)
         freed <= freed + 10'd1;
       pool_used <= allocate ? pool_more : pool_same;
-      pool_space <= allocate ? pool_more <= 12'd2032 : pool_same <= 12'd2032;
+      pool_space <= allocate ? fits(pool_more) : fits(pool_same);
       released <= home_free ? {1'b0, record_far[free_record]} : 12'd0;
-      if (allocate) begin
+      if (allocate)
         pool_tail <= pool_tail + 11'(far_length);
-        record_far[record] <= record_far[record] + 11'(far_length);
-      end else if (phase == TABLE) begin
-        record_far[record] <= '0;
-      end
       if (read_valid && !in_ids && !in_statics && phase != WAIT) begin
         far_write <= 1'b1;
         pool_fill <= pool_fill + 11'd1;
       end
     end
+
+  always_ff @(posedge clk) begin
+    if (phase == TABLE)
+      gather_far <= '0;
+    else if (allocate)
+      gather_far <= gather_far + 11'(far_length);
+    if (item_valid && item_ready)
+      record_far[record] <= gather_far;
+  end
 
   always_ff @(posedge clk)
     if (read_valid) begin

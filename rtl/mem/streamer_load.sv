@@ -68,7 +68,14 @@ module streamer_load
   assign table_request = phase == TABLE && !table_pending;
   assign table_cell = cell_number;
 
-  // cell coordinates by repeated subtraction, and their lower bounds by repeated addition
+  // cell coordinates by repeated subtraction, and their lower bounds by repeated addition. the z and y
+  // places share one subtraction, whose borrow ends each
+  logic [9:0] place_less;
+  logic       place_more;
+
+  assign place_less = {1'b0, remainder} - (phase == PLACE_Z ? 10'(plane_cells) : 10'(grid_x));
+  assign place_more = !place_less[9];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       phase <= IDLE;
@@ -86,10 +93,10 @@ module streamer_load
           if (table_valid)
             phase <= PLACE_Z;
         PLACE_Z:
-          if (remainder < 9'(plane_cells))
+          if (!place_more)
             phase <= PLACE_Y;
         PLACE_Y:
-          if (remainder < 9'(grid_x))
+          if (!place_more)
             phase <= PLACE_X;
         PLACE_X:
           if (steps == remainder[2:0])
@@ -125,12 +132,12 @@ module streamer_load
       count3 <= {1'b0, table_count, 1'b0} + {2'd0, table_count};
       count4 <= {table_count, 2'b00};
     end
-    if (phase == PLACE_Z && remainder >= 9'(plane_cells)) begin
-      remainder <= remainder - 9'(plane_cells);
+    if (phase == PLACE_Z && place_more) begin
+      remainder <= place_less[8:0];
       lower_z <= lower_z + 28'(edge_z);
     end
-    if (phase == PLACE_Y && remainder >= 9'(grid_x)) begin
-      remainder <= remainder - 9'(grid_x);
+    if (phase == PLACE_Y && place_more) begin
+      remainder <= place_less[8:0];
       lower_y <= lower_y + 28'(edge_y);
     end
     if (phase == PLACE_X && steps != remainder[2:0]) begin
@@ -465,9 +472,9 @@ module streamer_load
     if (preload_data)
       case (preload_data_part)
         2'd0: partial[31:0] <= stage_data;
-        2'd1: partial[63:32] <= stage_data;
-        2'd2: partial[95:64] <= stage_data;
-        default: partial[107:96] <= stage_data[11:0];
+        2'd1: partial[67:36] <= stage_data;
+        2'd2: partial[103:72] <= stage_data;
+        default: {partial[107:104], partial[71:68], partial[35:32]} <= stage_data[11:0];
       endcase
 
   assign partial_address = 9'd256 + preload_offset;
@@ -483,17 +490,14 @@ module streamer_load
   assign all_loaded = ask == ASK_DONE && assembled_last && outstanding == 0
                     && (!second || (preload_index == count && !preload_full && !preload_data));
 
-  // items: a preload in RUN, the loaded event at the end
-  always_comb begin
-    item_valid = 1'b0;
-    item_data = '0;
-    if (phase == RUN && preload_ready_item && !stop) begin
-      item_valid = 1'b1;
-      item_data = {LOAD_PRELOAD, 5'd0, slot, 6'(preload_index - 7'd1), partial};
-    end else if (phase == LOADED && !stop) begin
-      item_valid = 1'b1;
-      item_data = {LOAD_LOADED, 102'd0, count, second, cell_number, slot};
-    end
-  end
+  // items: a preload in RUN, the loaded event at the end. the sum and the window address go out
+  // ungated, because only the low 24 bits of a loaded item have a meaning
+  logic preload_item;
+
+  assign preload_item = phase == RUN && preload_ready_item;
+  assign item_valid = (preload_item || phase == LOADED) && !stop;
+  assign item_data[127:24] = {preload_item ? LOAD_PRELOAD : LOAD_LOADED, 5'd0, slot, 6'(preload_index - 7'd1),
+                              partial[107:24]};
+  assign item_data[23:0] = preload_item ? partial[23:0] : {count, second, cell_number, slot};
 
 endmodule

@@ -6,6 +6,7 @@ module streamer_writer
 
   input  logic         start,
   input  logic         stop,
+  input  logic         core_lost,
   input  logic [6:0]   plane_cells,
   output logic         done,
 
@@ -107,7 +108,7 @@ module streamer_writer
           end
         end
       end
-      if (accept && kind == RETURN_DONE)
+      if ((accept && kind == RETURN_DONE) || core_lost)
         done_seen <= 1'b1;
       if (job_done)
         half_full[job_half] <= 1'b0;
@@ -209,7 +210,7 @@ module streamer_writer
   logic        read_issue, read_wait, read_back;
   logic [1:0]  read_wait_part, read_back_part;
   logic        tail_word, tail_next, tail_ahead;
-  logic [35:24] held;
+  logic [11:0] held;
   logic        pop, push;
   logic [31:0] push_data;
   logic        push_saturated;
@@ -223,33 +224,23 @@ module streamer_writer
                     && {1'b0, fifo_count} + {1'b0, in_flight} <= 5'd5;
   assign stage_read_address = {job_half_q, atom_base + {6'd0, partial_job ? read_part : 2'd2 - read_part}};
 
-  function automatic logic [31:0] saturate(input logic [35:0] value);
-    if (value[35:31] == 5'b00000 || value[35:31] == 5'b11111)
-      return value[31:0];
-    return value[35] ? 32'h8000_0000 : 32'h7fff_ffff;
-  endfunction
+  // a sum is out of range when its top five bits differ. the flag is taken from them and not from a
+  // compare of the result, which missed a negative sum whose low 32 bits are 0x8000_0000
+  logic in_range;
 
-  always_comb begin
-    push = 1'b0;
-    push_data = '0;
-    push_saturated = 1'b0;
-    if (tail_word) begin
-      push = 1'b1;
-      push_data = {20'd0, held[35:24]};
-    end else if (read_back) begin
-      push = 1'b1;
-      if (!partial_job) begin
-        push_data = saturate(stage_data);
-        push_saturated = push_data != stage_data[31:0];
-      end else begin
-        case (read_back_part)
-          2'd0: push_data = stage_data[31:0];
-          2'd1: push_data = {stage_data[27:0], held[35:32]};
-          default: push_data = {stage_data[23:0], held[35:28]};
-        endcase
-      end
-    end
-  end
+  assign in_range = stage_data[35:31] == 5'b00000 || stage_data[35:31] == 5'b11111;
+
+  // a partial sum goes out as bits 31:0 of each component, then their bits 35:32 in one word
+  assign push = tail_word || read_back;
+  assign push_saturated = read_back && !partial_job && !in_range;
+
+  always_comb
+    if (tail_word)
+      push_data = {20'd0, held};
+    else if (partial_job || in_range)
+      push_data = stage_data[31:0];
+    else
+      push_data = stage_data[35] ? 32'h8000_0000 : 32'h7fff_ffff;
 
   assign pop = write_valid && write_ready;
   assign write_valid = fifo_count != 0;
@@ -302,7 +293,7 @@ module streamer_writer
     if (push)
       fifo[fifo_tail] <= push_data;
     if (read_back)
-      held <= stage_data[35:24];
+      held <= {stage_data[35:32], held[11:4]};
   end
 
   // the slot is free once its last word is taken, and a plane 0 slot of residence A has then written its partial sums
