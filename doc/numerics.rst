@@ -41,16 +41,25 @@ decision, because every square and their sum are exact in a 53-bit mantissa.
 Filter bound
 ------------
 
-Each filter forms the exact displacement and the bound
-``a = |d| >> 15`` of each component, so a pair with |d| >= 2^24 on any axis is
-rejected and otherwise a < 2^9. The filter passes a pair when
+Each filter forms the exact displacement d and, for each component, the one's
+complement magnitude m = d for d >= 0 and m = -d - 1 = |d| - 1 for d < 0. A
+pair with m >= 2^24 on any axis is rejected (so d = -2^24 is not, and the
+pipeline finds it out of range), and otherwise a = m >> 15 < 2^9. A pair is
+also rejected when a^2 >= ``FILTER_RC2`` on any one axis. Otherwise it passes
+when
 
-  ax^2 + ay^2 + az^2 < ``FILTER_RC2`` = ceil(``RC2`` / 2^30).
+  s(ax) + s(ay) + s(az) < ``FILTER_RC2`` = ceil(``RC2`` / 2^30),
 
-Because (a 2^15)^2 <= d^2 for each component, the left side times 2^30 is at
-most r2, so every pair with r2 < ``RC2`` passes. A pair farther than the cutoff
-by up to about sqrt(3) x 2^15 u (0.05 Angstrom) may pass, and the pipeline
-removes it.
+where s(a) is the square of a formed from its folded partial products, the bit
+a_i at weight 2^(2i) and a_i a_j at weight 2^(i + j + 1) for i < j, leaving out
+every one of weight below 2^8. So a^2 - 769 <= s(a) <= a^2.
+
+Because (a 2^15)^2 <= d^2 and s(a) <= a^2 for each component, the left side
+times 2^30 is at most r2, so every pair with r2 < ``RC2`` passes. A pair may
+pass up to about sqrt(3) x 2^15 u (0.05 Angstrom) beyond the cutoff from the
+magnitude, and further by the partial products left out, at most 3 x 769 in the
+sum. On the full dense system the filter passes 2.55% more pairs than are in
+range (0.92% with exact squares), and the pipeline removes them.
 
 Extended single precision
 -------------------------

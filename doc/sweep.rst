@@ -166,24 +166,33 @@ that cycle.
 ====== ================================================================================
 Stage  Work
 ====== ================================================================================
-1      d = p_j - (p_i - shift) and its negative on each axis, abs(d) >> 15, the bound
-       abs(d) < 2^24, and the class-code index from the ID offset o and o - 1
-2      the three squares of the bound, the class code of the offset, and the release
-       of a pair whose single axis already reaches ``FILTER_RC2``
-3      the bound of :doc:`numerics`, ax^2 + ay^2 + az^2 < ``FILTER_RC2``
+1      d = p_j - (p_i - shift) on each axis, its one's complement magnitude m and
+       m >> 15, the bound m < 2^24, and the class-code index from the ID offset o
+2      the class code of the offset from the lane's code RAM, the release of a pair
+       whose single axis already reaches ``FILTER_RC2``, and the first half of the
+       sum of squares
+3      the bound of :doc:`numerics`, s(ax) + s(ay) + s(az) < ``FILTER_RC2``
 4      the push of a pair record or a marker into the FIFO
 ====== ================================================================================
 
 A lane is a candidate when it holds an atom and the row is taken by the group,
 except on the own cell an atom whose index is k or less. A candidate is dropped
-when abs(d) reaches 2^24 on an axis, when its ID offset is within +-32 and the
+when m reaches 2^24 on an axis, when its ID offset is within +-32 and the
 class code is excluded, or when it fails the bound. Otherwise a pair record
 (see :doc:`formats`) is pushed with the group's tag, and with ``pair14`` set if
 the class code is scaled 1-4. The single-axis release in stage 2 uses
 ``axis_limit``, the least integer whose square is ``FILTER_RC2`` or more, formed
-at the start of the step. It drops no pair that the bound passes and frees the
+at the start of the step. It is part of the bound of :doc:`numerics`, because the
+truncated squares of stage 3 alone could pass such a pair, and it frees the
 FIFO's reservation a cycle earlier for most candidates of edge and corner
 cells.
+
+Each lane keeps the 64 class codes of its home atom in eight 16 x 4 LUT RAMs,
+of which four words each are used. The group writes 32 code bits a cycle into
+all eight lanes in the cycle of the home load and the three after it, the first
+word straight from the home record. The last lookup for the previous home atom
+is in the cycle of the load and the first for the new one four cycles later,
+so no second buffer is needed.
 
 The FIFO holds 16 entries in LUT RAM. Its word is the pair record without
 address bits 2:0, which equal the lane, so it is 125 bits wide. A marker keeps

@@ -392,16 +392,28 @@ bool Engine::passes(const Atom& home, const Atom& partner, const int64_t shift[3
     int offset = partner.id - home.id;
     if (offset >= -32 && offset <= 32 && system.codes[home.id * 64 + codeIndex(offset)] == 1)
         return false;
+    // the coarse bound of doc/numerics.rst: one's complement magnitude, and squares without their
+    // partial products of weight below 2^8
+    int64_t filterRc2 = (system.rc2 + (int64_t(1) << 30) - 1) >> 30;
     int64_t sum = 0;
     for (int axis = 0; axis < 3; axis++) {
         int64_t d = partner.position[axis] + shift[axis] - home.position[axis];
-        int64_t magnitude = d < 0 ? -d : d;
+        int64_t magnitude = d < 0 ? -d - 1 : d;
         if (magnitude >= (int64_t(1) << 24))
             return false;
         int64_t bound = magnitude >> 15;
-        sum += bound * bound;
+        if (bound * bound >= filterRc2)
+            return false;
+        for (int i = 0; i < 9; i++) {
+            if (!(bound >> i & 1))
+                continue;
+            if (2 * i >= 8)
+                sum += int64_t(1) << (2 * i);
+            for (int j = i + 1; j < 9; j++)
+                if ((bound >> j & 1) && i + j + 1 >= 8)
+                    sum += int64_t(1) << (i + j + 1);
+        }
     }
-    int64_t filterRc2 = (system.rc2 + (int64_t(1) << 30) - 1) >> 30;
     return sum < filterRc2;
 }
 

@@ -271,4 +271,42 @@ int32_t saturate_output(int64_t sum, uint32_t &flags)
     return int32_t(sum);
 }
 
+// one's complement magnitude, |d| - 1 for a negative d, and its coarse part
+uint64_t filter_coarse(int64_t d, bool &near)
+{
+    uint64_t magnitude = uint64_t(d < 0 ? -d - 1 : d);
+    near = magnitude < uint64_t(COMPONENT_LIMIT);
+    return magnitude >> FILTER_SHIFT;
+}
+
+// a^2 from the folded partial products, a_i at 2^(2i) and a_i a_j at 2^(i + j + 1) for i < j, leaving
+// out every one of weight below 2^FILTER_DROP, so never more than a^2
+uint64_t filter_square(uint64_t a)
+{
+    uint64_t square = 0;
+    for (int i = 0; i < 9; i++) {
+        if (!(a >> i & 1))
+            continue;
+        if (2 * i >= FILTER_DROP)
+            square += uint64_t(1) << (2 * i);
+        for (int j = i + 1; j < 9; j++)
+            if ((a >> j & 1) && i + j + 1 >= FILTER_DROP)
+                square += uint64_t(1) << (i + j + 1);
+    }
+    return square;
+}
+
+bool filter_passes(const int64_t d[3], uint64_t filter_rc2)
+{
+    uint64_t bound = 0;
+    for (int axis = 0; axis < 3; axis++) {
+        bool near;
+        uint64_t coarse = filter_coarse(d[axis], near);
+        if (!near || coarse * coarse >= filter_rc2)
+            return false;
+        bound += filter_square(coarse);
+    }
+    return bound < filter_rc2;
+}
+
 }

@@ -207,16 +207,9 @@ ModelResult run_model(const System &system, const Setup &setup, const ModelOptio
             const Atom &home = arrangement.atoms[candidate.home];
             const Atom &partner = arrangement.atoms[candidate.partner];
             int64_t d[3];
-            bool near = true;
-            uint64_t bound = 0;
-            for (int axis = 0; axis < 3; axis++) {
+            for (int axis = 0; axis < 3; axis++)
                 d[axis] = partner.x[axis] + candidate.shift[axis] * arrangement.box[axis] - home.x[axis];
-                int64_t magnitude = d[axis] < 0 ? -d[axis] : d[axis];
-                near &= magnitude < COMPONENT_LIMIT;
-                uint64_t coarse = uint64_t(magnitude) >> 15;
-                bound += coarse * coarse;
-            }
-            if (!near || bound >= setup.filter_rc2)
+            if (!filter_passes(d, setup.filter_rc2))
                 continue;
 
             int offset = partner.id - home.id;

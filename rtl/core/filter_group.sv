@@ -57,6 +57,63 @@ module filter_group #(
       home_atom <= load_atom;
     end
 
+  // class codes into the lanes' code RAMs, 32 bits a cycle from the load on: the first word straight
+  // from the home record, the other three from the register. Slot s of a lane is the ID offset
+  // s mod 64, with slot 0 for -32, and the record holds offset o at index o + 32 below 0 and o + 31 above.
+  logic [2:0]       code_phase;
+  logic [3:0][31:0] code_words;
+  logic [31:0]      code_data;
+  logic [1:0]       code_address;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      code_phase <= '0;
+    else
+      code_phase <= {code_phase[1:0], load_home};
+
+  function automatic int record_index(int slot);
+    if (slot == 0)
+      return 0;
+    else if (slot <= 31)
+      return slot + 31;
+    else if (slot == 32)
+      return 63;
+    else
+      return slot - 32;
+  endfunction
+
+  for (genvar p = 0; p < 4; p++) begin : code_phases
+    for (genvar k = 0; k < 8; k++) begin : rams
+      for (genvar h = 0; h < 2; h++) begin : halves
+        localparam int INDEX = record_index(8 * k + 4 * h + p);
+
+        if (p == 0) begin : direct
+          assign code_words[p][4 * k + 2 * h +: 2] = home_record[2 * INDEX +: 2];
+        end else begin : held
+          assign code_words[p][4 * k + 2 * h +: 2] = codes[2 * INDEX +: 2];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    code_data = '0;
+    for (int p = 0; p < 4; p++)
+      if (p == 0 ? load_home : code_phase[p - 1])
+        code_data |= code_words[p];
+  end
+
+  assign code_address = {code_phase[1] || code_phase[2], code_phase[0] || code_phase[2]};
+
+  // FILTER_RC2 for the truncated bound of filter_square, as the one's complement of (FILTER_RC2 - 1) >> 8
+  logic [12:0] bound_limit;
+  logic [18:0] rc2_less;
+
+  assign rc2_less = filter_rc2 - 19'd1;
+
+  always_ff @(posedge clk)
+    bound_limit <= ~{2'd0, rc2_less[18:8]};
+
   // home position less the row's periodic shift, ready with the row register
   logic [2:0][28:0] home_minus;
   logic [2:0][1:0]  shift;
@@ -124,9 +181,11 @@ module filter_group #(
       .home_minus(home_minus),
       .home_id(home_id),
       .candidate(candidate_2[lane]),
-      .codes(codes),
+      .code_write(load_home || code_phase != 3'd0),
+      .code_address(code_address),
+      .code_data(code_data),
       .axis_limit(axis_limit),
-      .filter_rc2(filter_rc2),
+      .bound_limit(bound_limit),
       .marker(marker[4]),
       .marker_drain(marker_drain[4]),
       .marker_tag(marker_tag[4]),

@@ -11,12 +11,15 @@ module filter_lane #(
   input  logic [14:0]       home_id,
   input  logic              candidate,
 
-  // second stage
-  input  logic [127:0]      codes,
-  input  logic [9:0]        axis_limit,
+  // class codes of the home atom, written into the lane's code RAM in the four cycles after load_home:
+  // word code_address of code RAM k holds the codes of index 8k + code_address and 8k + 4 + code_address
+  input  logic              code_write,
+  input  logic [1:0]        code_address,
+  input  logic [7:0][3:0]   code_data,
 
-  // third stage
-  input  logic [18:0]       filter_rc2,
+  // second stage
+  input  logic [9:0]        axis_limit,
+  input  logic [12:0]       bound_limit,
 
   // fourth stage
   input  logic              marker,
@@ -38,20 +41,20 @@ module filter_lane #(
   output logic              overflow
 );
 
-  // displacement and its coarse magnitude
+  // displacement and its coarse magnitude. The one's complement of a negative d is |d| - 1, a lower
+  // bound of |d|, so one carry chain an axis is enough; d = -2^24 passes as near, and the pipeline
+  // finds it out of range.
   logic [2:0][8:0]  coarse_1;
   logic [2:0][24:0] delta_1;
   logic             near_1, candidate_1;
   logic [2:0]       near_axis;
   logic [2:0][8:0]  coarse_next;
 
-  // d and -d side by side, so the magnitude is one select after the carry chains
   for (genvar axis = 0; axis < 3; axis++) begin : axes
-    logic [29:0] difference, negated, magnitude;
+    logic [29:0] difference, magnitude;
 
     assign difference = {3'd0, partner_position[axis]} - {home_minus[axis][28], home_minus[axis]};
-    assign negated = {home_minus[axis][28], home_minus[axis]} - {3'd0, partner_position[axis]};
-    assign magnitude = difference[29] ? negated : difference;
+    assign magnitude = difference ^ {30{difference[29]}};
     assign coarse_next[axis] = magnitude[23:15];
     assign near_axis[axis] = magnitude[29:24] == 6'd0;
 
@@ -59,59 +62,67 @@ module filter_lane #(
       delta_1[axis] <= difference[24:0];
   end
 
-  // the ID offset o and o - 1 side by side give the class-code index without a further addition
-  logic [15:0] offset, offset_less;
+  // ID offset o, in reach for -32 <= o <= 32 and o != 0. The lane's code RAMs are addressed by o mod 64,
+  // with -32 moved to slot 0, which no pair uses (see filter_group for the order).
+  logic [15:0] offset;
   logic [5:0]  code_index_1;
-  logic        in_reach_1;
+  logic        in_reach_1, low_zero, ones_high, zeros_high;
 
   assign offset = {1'b0, partner_id} - {1'b0, home_id};
-  assign offset_less = {1'b0, partner_id} + {1'b1, ~home_id};
+  assign low_zero = offset[4:0] == 5'd0;
+  assign ones_high = &offset[15:6];
+  assign zeros_high = offset[15:6] == 10'd0;
 
   always_ff @(posedge clk) begin
     coarse_1 <= coarse_next;
     near_1 <= &near_axis;
-    code_index_1 <= offset[15] ? {1'b0, offset[4:0]} : {1'b1, offset_less[4:0]};
-    in_reach_1 <= offset[15] ? &offset[14:5] : offset_less[15:5] == 11'd0;
+    code_index_1 <= {offset[5] && !(offset[15] && low_zero), offset[4:0]};
+    in_reach_1 <= (ones_high && offset[5]) || (zeros_high && offset[5] == low_zero);
   end
 
-  // squares and class code. A pair with one axis alone at or past the bound is released here,
+  // class code from eight 16 x 4 LUT RAMs, four words of each written. The codes of the next home atom
+  // are written from the cycle of its load, after the last lookup of the one before and before the
+  // first of its own.
+  logic [7:0][3:0]  code_word;
+  logic [15:0][1:0] code_choice;
+  logic [1:0]       code;
+
+  for (genvar k = 0; k < 8; k++) begin : code_rams
+    (* no_rw_check, ram_style = "distributed" *)
+    logic [3:0] words [0:15];
+
+    always_ff @(posedge clk)
+      if (code_write)
+        words[{2'd0, code_address}] <= code_data[k];
+
+    assign code_word[k] = words[{2'd0, code_index_1[1:0]}];
+    assign code_choice[2 * k] = code_word[k][1:0];
+    assign code_choice[2 * k + 1] = code_word[k][3:2];
+  end
+
+  assign code = code_choice[code_index_1[5:2]];
+
+  // stage 2: class code, and a pair with one axis alone at or past the bound is released here,
   // a cycle before a failed bound is, which shortens the reservation of most lanes.
-  logic [2:0][17:0] square_2;
   logic [2:0][24:0] delta_2;
   logic             excluded_2, pair14_2, candidate_2, released_2;
   logic             far_axis;
-  logic [1:0]       code;
-  logic [2:0][17:0] square_next;
-
-  for (genvar axis = 0; axis < 3; axis++) begin : squares
-    filter_square multiply (.value(coarse_1[axis]), .square(square_next[axis]));
-  end
 
   assign far_axis = 10'(coarse_1[0]) >= axis_limit || 10'(coarse_1[1]) >= axis_limit
                  || 10'(coarse_1[2]) >= axis_limit;
-  assign code = codes[2*code_index_1 +: 2];
 
   always_ff @(posedge clk) begin
-    square_2 <= square_next;
     delta_2 <= delta_1;
     excluded_2 <= in_reach_1 && code == 2'd1;
     pair14_2 <= in_reach_1 && code == 2'd2;
   end
 
-  // sum of squares less FILTER_RC2 through two carry-save rows and one carry chain, negative on a pass
-  logic [20:0] x, y, z, sum_1, carry_1, sum_2, carry_2, limit, bound, majority_1, majority_2;
-  logic        pass_3, drop_3, pair14_3;
+  // truncated sum of squares against FILTER_RC2, over stages 2 and 3
+  logic             below_3;
+  logic             pass_3, drop_3, pair14_3;
   logic [2:0][24:0] delta_3;
 
-  assign {x, y, z} = {21'(square_2[0]), 21'(square_2[1]), 21'(square_2[2])};
-  assign limit = ~{2'd0, filter_rc2};
-  assign sum_1 = x ^ y ^ z;
-  assign majority_1 = (x & y) | (x & z) | (y & z);
-  assign carry_1 = {majority_1[19:0], 1'b0};
-  assign sum_2 = sum_1 ^ carry_1 ^ limit;
-  assign majority_2 = (sum_1 & carry_1) | (sum_1 & limit) | (carry_1 & limit);
-  assign carry_2 = {majority_2[19:0], 1'b1};
-  assign bound = sum_2 + carry_2;
+  filter_square bound (.clk(clk), .a(coarse_1), .limit(bound_limit), .below(below_3));
 
   always_ff @(posedge clk) begin
     delta_3 <= delta_2;
@@ -165,8 +176,8 @@ module filter_lane #(
       candidate_1 <= candidate;
       candidate_2 <= candidate_1 && near_1 && !far_axis;
       released_2 <= candidate_1 && !(near_1 && !far_axis);
-      pass_3 <= candidate_2 && !excluded_2 && bound[20];
-      drop_3 <= candidate_2 && !(!excluded_2 && bound[20]);
+      pass_3 <= candidate_2 && !excluded_2 && below_3;
+      drop_3 <= candidate_2 && !(!excluded_2 && below_3);
       committed <= committed + {4'd0, reserve} - {4'd0, released_2} - {4'd0, drop_3} - {4'd0, popping};
       block <= committed + {4'd0, reserve} >= 5'd15;
       nearly_full <= committed + {4'd0, reserve} >= 5'(NEARLY_FULL);

@@ -173,10 +173,38 @@ def filter_rc2(rc2):
     return -(-rc2 // (1 << 30))
 
 
-def filter_passes(d, rc2):
-    if any(abs(c) >= 1 << 24 for c in d):
+FILTER_DROP = 8
+
+
+def filter_coarse(c):
+    """|c| >> 15 from the one's complement magnitude, |c| - 1 for a negative c, or None past 2^24"""
+    magnitude = -c - 1 if c < 0 else c
+    return magnitude >> 15 if magnitude < 1 << 24 else None
+
+
+def filter_square(a):
+    """a^2 from the folded partial products, without those of weight below 2^FILTER_DROP"""
+    square = 0
+    for i in range(9):
+        if a >> i & 1:
+            if 2 * i >= FILTER_DROP:
+                square += 1 << (2 * i)
+            for j in range(i + 1, 9):
+                if a >> j & 1 and i + j + 1 >= FILTER_DROP:
+                    square += 1 << (i + j + 1)
+    return square
+
+
+def filter_bound_passes(d, limit):
+    """the coarse filter bound against FILTER_RC2 = limit"""
+    coarse = [filter_coarse(c) for c in d]
+    if any(a is None or a * a >= limit for a in coarse):
         return False
-    return sum((abs(c) >> 15) ** 2 for c in d) < filter_rc2(rc2)
+    return sum(filter_square(a) for a in coarse) < limit
+
+
+def filter_passes(d, rc2):
+    return filter_bound_passes(d, filter_rc2(rc2))
 
 
 def in_range(d, rc2):

@@ -230,16 +230,29 @@ def all_pairs(system):
                 yield i, j, d
 
 
+def sweep_pairs(system):
+    """the candidates of candidate_pairs, each with d from the atom whose half shell holds the other
+
+    The sweep forms d so, and the one's complement magnitude of the filter bound depends on its sign.
+    """
+    atoms = system.cell_order()
+    for i, j, d in candidate_pairs(system):
+        offset = [(b - a + 1) % n - 1 for a, b, n in
+                  zip(system.cell_of(atoms[i]), system.cell_of(atoms[j]), system.grid)]
+        if (offset[2], offset[1], offset[0]) < (0, 0, 0):
+            yield j, i, tuple(-c for c in d)
+        else:
+            yield i, j, d
+
+
 def filter_counts(system, filter_rc2):
     """candidates, and candidates that pass the filter bound and the class codes"""
     atoms = system.cell_order()
     classes = system.classes()
     candidates = passed = 0
-    for i, j, d in candidate_pairs(system):
+    for i, j, d in sweep_pairs(system):
         candidates += 1
-        if any(c >= 1 << 24 or c <= -(1 << 24) for c in d):
-            continue
-        if sum((abs(c) >> 15) ** 2 for c in d) >= filter_rc2:
+        if not numerics.filter_bound_passes(d, filter_rc2):
             continue
         home, partner = atoms[i], atoms[j]
         if abs(partner.id - home.id) <= 32 and classes.get((home.id, partner.id)) == numerics.EXCLUDED:

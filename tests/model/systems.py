@@ -1,6 +1,7 @@
 import math
 import random
 
+import numerics
 from numerics import EXCLUDED, SCALED14
 from system import COORD_LIMIT, Atom, System
 
@@ -407,11 +408,20 @@ def filter_edge(seed=7, grid=(6, 6, 6), pairs_per_cell=1):
     """pairs whose filter bound is exactly FILTER_RC2 - 1, just inside or outside the cutoff"""
     rnd = random.Random(seed)
 
-    # a = |d| >> 15 on every axis, and a.a = M = FILTER_RC2 - 1 with RC2 = M 2^30 + 1
-    target = 45000
-    triples = [(a, b, c) for a in range(213) for b in range(213)
-               for c in [math.isqrt(max(0, target - a * a - b * b))]
-               if a * a + b * b + c * c == target]
+    # a = coarse |d| on every axis and the truncated sum of squares of numerics.filter_bound_passes is
+    # M = FILTER_RC2 - 1 with RC2 = M 2^30 + 1. A pair inside the cutoff reaches it only when no partial
+    # product is left out, so there every a is a multiple of 16 and d = a 2^15 >= 0. A pair outside may
+    # have any a whose truncated squares sum to M, and |d| at the top of its coarse step.
+    target = 194 << 8
+    limit = math.isqrt(target) + 1
+    square = [numerics.filter_square(a) for a in range(limit)]
+    by_square = {}
+    for c in range(limit):
+        by_square.setdefault(square[c], []).append(c)
+    inside_triples = [(16 * a, 16 * b, 16 * c) for a in range(14) for b in range(14) for c in range(14)
+                      if a * a + b * b + c * c == target >> 8]
+    outside_triples = [(a, b, c) for a in range(limit) for b in range(limit)
+                       for c in by_square.get(target - square[a] - square[b], [])]
     system = System()
     system.grid = tuple(grid)
     edge = COORD_LIMIT // max(grid)
@@ -428,12 +438,15 @@ def filter_edge(seed=7, grid=(6, 6, 6), pairs_per_cell=1):
             for x in range(grid[0]):
                 for _ in range(pairs_per_cell):
                     for _ in range(100):
-                        a = rnd.choice(triples)
-                        order = rnd.sample(range(3), 3)
-                        signs = [rnd.choice((-1, 1)) for _ in range(3)]
                         outside = rnd.random() < 0.4
-                        d = [s * ((a[k] << 15) + ((1 << 15) - 1 if outside else 0))
-                             for s, k in zip(signs, order)]
+                        a = rnd.choice(outside_triples if outside else inside_triples)
+                        order = rnd.sample(range(3), 3)
+                        if outside:
+                            signs = [rnd.choice((-1, 1)) for _ in range(3)]
+                            d = [s * ((a[k] << 15) + (1 << 15) - (1 if s > 0 else 0))
+                                 for s, k in zip(signs, order)]
+                        else:
+                            d = [a[k] << 15 for k in order]
                         start = [(c + 0.5) * edge + rnd.randrange(-edge // 4, edge // 4)
                                  for c in (x, y, z)]
                         end = [s + v for s, v in zip(start, d)]

@@ -200,6 +200,9 @@ def test_range_bounds():
     assert n.filter_rc2(1) == 1
     assert n.filter_passes(((1 << 24) - 1, 0, 0), 1 << 48)
     assert not n.filter_passes((1 << 24, 0, 0), 1 << 48)
+    # the one's complement magnitude lets -2^24 through, and the pipeline finds it out of range
+    assert n.filter_passes((-(1 << 24), 0, 0), 1 << 48)
+    assert not n.filter_passes((-(1 << 24) - 1, 0, 0), 1 << 48)
 
 
 def random_rc2(rnd):
@@ -245,6 +248,13 @@ def test_filter_exhaustive_on_small_cutoff():
                 if sum(c * c for c in d) < rc2 and not n.filter_passes(d, rc2):
                     rejected_in_range += 1
     assert rejected_in_range == 0
+
+
+def test_filter_square_is_a_close_lower_bound():
+    # the partial products left out weigh at most 769, and the rest is never more than a^2
+    errors = [a * a - n.filter_square(a) for a in range(512)]
+    assert min(errors) == 0 and max(errors) == 769
+    assert n.filter_square(511) == 511 * 511 - 769
 
 
 def test_filter_check_catches_a_bad_bound():

@@ -58,8 +58,9 @@ def test_filter_edge_system_reaches_the_bound(prepared):
     system, setup = modelrun.load(path, setup_path)
     limit = setup.registers["FILTER_RC2"]
     inside = outside = 0
-    for _, _, d in sysfile.candidate_pairs(system):
-        if sum((abs(c) >> 15) ** 2 for c in d) == limit - 1:
+    for _, _, d in sysfile.sweep_pairs(system):
+        coarse = [n.filter_coarse(c) for c in d]
+        if None not in coarse and sum(n.filter_square(a) for a in coarse) == limit - 1:
             if sum(c * c for c in d) < system.rc2:
                 inside += 1
             else:

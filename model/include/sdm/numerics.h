@@ -110,4 +110,11 @@ PairResult evaluate_pair(const Setup &setup, const int64_t d[3], int home_type, 
                          int home_charge, int partner_charge, int cls);
 int32_t saturate_output(int64_t sum, uint32_t &flags);
 
+// coarse filter bound of doc/numerics.rst, Filter bound: true when the pair passes the filter
+constexpr int FILTER_SHIFT = 15;
+constexpr int FILTER_DROP = 8;
+uint64_t filter_coarse(int64_t d, bool &near);
+uint64_t filter_square(uint64_t a);
+bool filter_passes(const int64_t d[3], uint64_t filter_rc2);
+
 }

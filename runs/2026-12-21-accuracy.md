@@ -1,6 +1,6 @@
 # Accuracy of the bit-exact model at full size
 
-The bit-exact model was compared with the double-precision reference on all five system kinds at full size. The run was `make -C model accuracy-full` from the working tree, built with g++ 12.4 at -O2. It generates each system (seed 1), writes its setup with the force LSB of the kind and runs `sdm-accuracy`, five kinds in parallel. The whole target took 14.9 s of wall time (58 s of CPU).
+The bit-exact model was compared with the double-precision reference on all five system kinds at full size. The run was `make -C model accuracy-full` from the working tree, built with g++ 12.4 at -O2. It generates each system (seed 1), writes its setup with the force LSB of the kind and runs `sdm-accuracy`, five kinds in parallel. The whole target took 14.9 s of wall time (58 s of CPU). It was run again after the filter bound change below, on a machine shared with other jobs, in 73 s (85 s of CPU), with the same figures except the filter passes; the times in the table are those of the first run.
 
 Every kind meets the specification's target of an RMS relative error of at most 2 x 10^-5, and no pair inside the cutoff was rejected. The reference finds its pairs over all atom pairs by the minimum image, independently of the sweep, and the pair sets are equal in every kind.
 
@@ -16,7 +16,7 @@ The time is that of `sdm-accuracy` alone. The exclusions system had 26,799 exclu
 
 ```
 candidates=15179395
-filter_passed=2344416
+filter_passed=2382305
 in_range_reference=2323165
 in_range_rejected=0
 max_contribution=5431561
@@ -24,7 +24,21 @@ rms_rel=3.484e-06
 max_abs_error=1.325e-04
 ```
 
-Of the 15.2 million half-shell candidates, 15.3% are in range. The filter bound passes 0.9% more pairs than that, and the exact cutoff removes them.
+Of the 15.2 million half-shell candidates, 15.3% are in range. The filter bound passes 2.55% more pairs than that, and the exact cutoff removes them.
+
+## Filter bound change
+
+The filter bound now takes the one's complement magnitude of a negative component and leaves out the partial products of its squares below 2^8 (`doc/numerics.rst`, Filter bound), so that the filter RTL is smaller. It stays a lower bound: no pair in range is rejected on any kind, and every other figure of the table is unchanged. The pairs that pass:
+
+| Kind | Pairs in range | Passed before | Passed now | Over the pairs in range |
+|---|---|---|---|---|
+| dense | 2,323,165 | 2,344,416 | 2,382,305 | 2.55% (0.91% before) |
+| full64 | 4,200,747 | 4,222,587 | 4,272,518 | 1.71% (0.52% before) |
+| cutoff | 52 | | 120 | |
+| exclusions | 2,325,100 | 2,346,579 | 2,384,375 | |
+| wrap | 2,147,502 | | 2,202,219 | 2.55% |
+
+The exclusions row counts excluded pairs in range among the pairs in range, and the filter drops those within +-32 of ID, so its ratio is not comparable. The one's complement alone adds 2 pairs on the dense system (2,344,418 with exact squares).
 
 ## Table fit
 

@@ -2,8 +2,11 @@
 
 The cycle-level model in `model/perf` was run on the full-size dense, full64
 and exclusions systems and on two small grids. The dense system meets both
-targets: pipeline use is 90.3% against at least 70%, and a step takes 10.43 ms
-against at most 14.29 ms, 95.9 steps per second.
+targets: pipeline use is 90.7% against at least 70%, and a step takes 10.54 ms
+against at most 14.29 ms, 94.8 steps per second. These figures are from the run
+after the filter bound change (see Filter bound change below), which passes
+1.6% more pairs on the dense system; the analysis and sensitivity sections are
+from the run before it.
 
 Command, from a checkout with the model tools buildable:
 
@@ -41,11 +44,11 @@ little but not the slot and reload behaviour that the case is there for.
 
 | System | Grid | Atoms | Pairs issued | Use | Head ms | Compute ms | Tail ms | Step ms | SDRAM busy |
 |---|---|---|---|---|---|---|---|---|---|
-| dense full | 8x8x8 | 24,000 | 2,344,416 | 90.3% | 0.623 | 9.615 | 0.189 | 10.427 | 54.4% |
-| full64 full | 8x8x8 | 32,768 | 4,222,587 | 84.3% | 0.856 | 18.545 | 0.204 | 19.605 | 42.5% |
-| exclusions full | 8x8x8 | 24,000 | 2,346,579 | 90.2% | 0.623 | 9.635 | 0.204 | 10.462 | 54.0% |
-| dense reduced | 3x3x3 | 1,260 | 122,579 | 89.4% | 0.125 | 0.508 | 0.118 | 0.751 | 44.1% |
-| dense cut | 4x4x4 | 2,975 | 288,486 | 90.3% | 0.174 | 1.183 | 0.130 | 1.487 | 52.3% |
+| dense full | 8x8x8 | 24,000 | 2,382,305 | 90.7% | 0.623 | 9.733 | 0.188 | 10.544 | 53.8% |
+| full64 full | 8x8x8 | 32,768 | 4,272,518 | 84.4% | 0.856 | 18.742 | 0.204 | 19.801 | 42.1% |
+| exclusions full | 8x8x8 | 24,000 | 2,384,375 | 90.6% | 0.623 | 9.753 | 0.203 | 10.579 | 53.4% |
+| dense reduced | 3x3x3 | 1,260 | 124,295 | 89.7% | 0.125 | 0.513 | 0.119 | 0.756 | 43.9% |
+| dense cut | 4x4x4 | 2,975 | 293,007 | 90.6% | 0.174 | 1.197 | 0.130 | 1.501 | 51.9% |
 
 SDRAM busy is over the step in question, so on the dense system it is 5.7 ms,
 40% of a 14.29 ms step, against the bound of 7.7 ms in Rates (SDRAM). The
@@ -54,11 +57,11 @@ of the exclusions system:
 
 ```
 ok candidates=15179395
-ok filter_passed=2344416
+ok filter_passed=2382305
 ok in_range=2323165
 ```
 
-From the dense report:
+From the dense report, before the filter bound change:
 
 ```
 fifo_full_stall_cycles=117689
@@ -112,6 +115,27 @@ Each row changes one parameter of the dense run.
 The FIFO depth stays at 16 and the threshold at 12, since the targets are met
 with margin and deeper FIFOs cost filter LUTs. Deeper FIFOs are the first lever
 if a later change eats the margin.
+
+## Filter bound change
+
+The filter bound now leaves out the partial products of its squares below 2^8
+and takes the one's complement magnitude (`doc/numerics.rst`, Filter bound), in
+`Engine::passes` as in the bit-exact model, whose counts it still equals. The
+dense system passes 2,382,305 pairs instead of 2,344,416 (2.55% over the pairs
+in range, 0.91% before), so full use takes 8.82 ms instead of 8.68 ms. Use rose
+from 90.3% to 90.7%, as the FIFOs run dry less often, and the step grew from
+10.43 ms to 10.54 ms. From the dense report after the change:
+
+```
+fifo_full_stall_cycles=128296
+credit_stall_cycles=0
+idle_stream_advancing=173776
+idle_claim=18398
+idle_fifo_full=14504
+idle_no_home_atom=38869
+engine_conflicts=348703
+sdram_activates=27114
+```
 
 ## Reload rule
 
