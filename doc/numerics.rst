@@ -41,8 +41,10 @@ decision, because every square and their sum are exact in a 53-bit mantissa.
 Filter bound
 ------------
 
-Each filter forms the exact displacement d and, for each component, the one's
-complement magnitude m = d for d >= 0 and m = -d - 1 = |d| - 1 for d < 0. A
+Each filter forms the exact displacement d from the home atom to the partner
+that the sweep pairs it with and, for each component, the one's complement
+magnitude m = d for d >= 0 and m = -d - 1 = |d| - 1 for d < 0, so the bound
+depends on which atom of a pair is the home atom. A
 pair with m >= 2^24 on any axis is rejected (so d = -2^24 is not, and the
 pipeline finds it out of range), and otherwise a = m >> 15 < 2^9. A pair is
 also rejected when a^2 >= ``FILTER_RC2`` on any one axis. Otherwise it passes
@@ -59,7 +61,7 @@ times 2^30 is at most r2, so every pair with r2 < ``RC2`` passes. A pair may
 pass up to about sqrt(3) x 2^15 u (0.05 Angstrom) beyond the cutoff from the
 magnitude, and further by the partial products left out, at most 3 x 769 in the
 sum. On the full dense system the filter passes 2.55% more pairs than are in
-range (0.92% with exact squares), and the pipeline removes them.
+range (0.91% with exact squares), and the pipeline removes them.
 
 Extended single precision
 -------------------------

@@ -4,14 +4,14 @@ Two parts of the core were synthesized with `synth_ecp5 -nowidelut` and placed a
 
 | Part | Seed | Fmax | Worst path |
 |---|---|---|---|
-| filter group and arbiter | 1 | 125.8 MHz | a FIFO's `read_next` and kind RAM through the pick to the registered pick `chosen_1`, 7.95 ns |
-| filter group and arbiter | 2 | 128.8 MHz | `home_atom` through the own-cell candidate compare to a lane's committed count, 7.76 ns |
+| filter group and arbiter | 1 | 129.1 MHz | a FIFO's kind RAM through the pick to the `popping` flip-flop of another FIFO, 7.74 ns |
+| filter group and arbiter | 2 | 127.2 MHz | `home_atom` through the own-cell candidate compare to a lane's committed count, 7.86 ns |
 | sequencer and window | 1 | 132.4 MHz | registered `tag_free` through the claim choice to `group_tag`, 7.55 ns |
 | sequencer and window | 2 | 141.5 MHz | force cache `busy` through the step state to a control flip-flop, 7.07 ns |
 
 ```
-ok clk: achieved 125.8 MHz, target 120.0 MHz
-ok clk: achieved 128.8 MHz, target 120.0 MHz
+ok clk: achieved 129.1 MHz, target 120.0 MHz
+ok clk: achieved 127.2 MHz, target 120.0 MHz
 ok clk: achieved 132.4 MHz, target 120.0 MHz
 ok clk: achieved 141.5 MHz, target 120.0 MHz
 ```
@@ -31,7 +31,7 @@ Each unit synthesized alone (`make -C tests/rtl/core utilization`), with a carry
 | sequencer | 1 | 1,892 | 0 | 945 | 0 | |
 | control and streams | 1 | 531 | 0 | 792 | 0 | |
 
-Placed, one group with its arbiter and the wrapper takes 8,427 TRELLIS_COMB, 4,693 TRELLIS_FF and 328 TRELLIS_RAMW (10,760, 4,894 and 264 before the filter area change below), and the sequencing side 3,400 TRELLIS_COMB, 6,574 TRELLIS_FF and 63 DP16KD. Three groups therefore need about 25,300 LUTs against the 16,780 that the plan gives 24 filters and 3 arbiters (32,300 before the filter area change). A filter's largest parts are now the truncated sum of squares of the bound (`filter_square`, about 210 LUTs), the exact displacement (three 30-bit carry chains, 90), the FIFO's control (about 47), the class-code lookup (eight LUT RAMs and a 16:1 select, about 40 with the ID offset's index and reach) and the single-axis release (three 10-bit compares, 31). Each filter group also holds about 1,040 LUTs of its own (the 8:1 select of the home entry from the row, the periodic shift, the candidate compares and the code write), 130 more than before. The arbiter's is the and-or select of the 125-bit FIFO word (625). The same units synthesized with wide LUT multiplexers are no smaller. The window needs none of the plan's 2,000 LUTs, because the two parity banks of a lane share one 1,024-word memory and no read multiplexer is left, and it stores 117 bits, so it takes 56 EBRs instead of 64.
+Placed, one group with its arbiter and the wrapper takes 8,443 TRELLIS_COMB, 4,693 TRELLIS_FF and 328 TRELLIS_RAMW (10,760, 4,894 and 264 before the filter area change below), and the sequencing side 3,400 TRELLIS_COMB, 6,574 TRELLIS_FF and 63 DP16KD. Three groups therefore need about 25,300 LUTs against the 16,780 that the plan gives 24 filters and 3 arbiters (32,300 before the filter area change). A filter's largest parts are now the truncated sum of squares of the bound (`filter_square`, about 210 LUTs), the exact displacement (three 30-bit carry chains, 90), the FIFO's control (about 47), the class-code lookup (eight LUT RAMs and a 16:1 select, about 40 with the ID offset's index and reach) and the single-axis release (three 10-bit compares, 31). Each filter group also holds about 1,040 LUTs of its own (the 8:1 select of the home entry from the row, the periodic shift, the candidate compares and the code write), 130 more than before. The arbiter's is the and-or select of the 125-bit FIFO word (625). The same units synthesized with wide LUT multiplexers are no smaller. The window needs none of the plan's 2,000 LUTs, because the two parity banks of a lane share one 1,024-word memory and no read multiplexer is left, and it stores 117 bits, so it takes 56 EBRs instead of 64.
 
 The whole unit `core`, with its three force pipelines and the force cache of this date, was synthesized and placed once out of context at 120 MHz on seed 1 to see the total.
 
@@ -59,7 +59,7 @@ After placement nextpnr estimated 59.5 MHz for `clk` against 120 MHz. It names t
 | 6 | issue formed beside the pick | 112.4 (1), 113.7 (2) | pick, data select |
 | 7 | pick registered, the FIFO showing the entry behind a taken one | 115.2 (1), 111.8 (2) | ID offset, class-code index, lookup |
 | final | index from o and o - 1, next pointer formed beside the pick | 127.5 (1), 126.5 (2) | kind RAM, pick, `popping` |
-| area | truncated bound, one's complement magnitude, class codes in LUT RAM, one offset subtractor | 125.8 (1), 128.8 (2) | kind RAM, pick, `chosen_1`; `home_atom`, candidate, committed count |
+| area | truncated bound, one's complement magnitude, class codes in LUT RAM, one offset subtractor | 129.1 (1), 127.2 (2) | kind RAM, pick, `popping`; `home_atom`, candidate, committed count |
 
 | Sequencer run | Change before it | Fmax (seeds) | Worst path |
 |---|---|---|---|
@@ -85,7 +85,7 @@ A filter lane took 867 LUTs (LUT4 plus two per CCU2C, synthesized alone with `sy
 | class code | about 126, two 64:1 selects | about 30 and 8 LUT RAMs | codes written into eight 16 x 4 LUT RAMs per lane, four words each, 32 bits a cycle from the cycle of the home load; the group's write select adds about 100 LUTs (12 a lane) |
 | ID offset | o and o - 1, 32 | o alone, 16 | the code slots are o mod 64, with -32 in slot 0 |
 
-The bound stays a lower bound of the exact coarse sum, so no pair inside the cutoff is rejected (`make -C model accuracy-full`, 0 rejected on every kind). It passes more pairs: on the full dense system 2,382,305 against 2,344,416 before and 2,323,165 in range, 2.55% over the pairs in range (0.92% before), within the about 3% filter margin the rates allow. Leaving out the partial products below 2^7 instead would pass 1.69% over, for about 17 more LUTs a lane. The model (`model/src/numerics.cpp`, `filter_passes`), the performance model and the Python references of `tests/model` use the same rule, and the core testbench checks the pairs issued against the model's count on every system. A displacement of exactly -2^24 now passes the filter as near; the pipeline already marks it out of range (`outside_2`), as `doc/numerics.rst` says.
+The bound stays a lower bound of the exact coarse sum, so no pair inside the cutoff is rejected (`make -C model accuracy-full`, 0 rejected on every kind). It passes more pairs: on the full dense system 2,382,305 against 2,344,416 before and 2,323,165 in range, 2.55% over the pairs in range (0.91% before), within the about 3% filter margin the rates allow. Leaving out the partial products below 2^7 instead would pass 1.69% over, for about 17 more LUTs a lane. The model (`model/src/numerics.cpp`, `filter_passes`), the performance model and the Python references of `tests/model` use the same rule, and the core testbench checks the pairs issued against the model's count on every system. A displacement of exactly -2^24 now passes the filter as near; the pipeline already marks it out of range (`outside_2`), as `doc/numerics.rst` says.
 
 The last class-code lookup of a home atom is in the cycle of the next atom's load, three cycles after the claim, and the first of the new atom four cycles later, so the four write cycles fit between them and no second buffer is needed. The interface of `filter_group` in `core.sv` is unchanged.
 
