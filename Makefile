@@ -17,6 +17,8 @@ ci: lint model-test rtl-test top-test synth pack pincheck plant
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
 	  -Itests/rtl/sim_cells --top-module $(TOP) tests/rtl/sim_cells/*.v $(RTL_ORDERED)
+	python3 model/tools/filter_square_gen.py | diff - rtl/core/filter_square.sv > /dev/null || \
+	  { echo "rtl/core/filter_square.sv differs from its generator"; exit 1; }
 
 # model and its tests
 model-build:
