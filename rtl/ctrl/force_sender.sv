@@ -41,7 +41,8 @@ module force_sender
   logic [22:0] info, info_held;
   logic [8:0]  info_address;
 
-  typedef enum logic [2:0] {EVENT_IDLE, EVENT_READ, EVENT_HOLD, EVENT_SPLIT, EVENT_ADD, EVENT_WRITE} event_t;
+  typedef enum logic [2:0] {EVENT_IDLE, EVENT_READ, EVENT_HOLD, EVENT_SPLIT, EVENT_FETCH, EVENT_LATCH, EVENT_ADD,
+                            EVENT_WRITE} event_t;
 
   event_t     event_state;
   logic [8:0] event_frame;
@@ -65,29 +66,38 @@ module force_sender
     info_held <= info;
   end
 
-  // final records counted per frame, and the frames already sent
-  logic [6:0] final_count [FRAME_SLOTS];
-  logic       frame_sent [FRAME_SLOTS];
-  logic       count_write;
-  logic [6:0] count_event, count_scan, count_sum;
-  logic       sent_write, sent_landing;
-  logic [8:0] scan, sent_frame;
+  // final records counted per frame in block ram, port A for the header pass and the cell events,
+  // port B for the frame scan. A sent frame is marked by a count that no frame can reach.
+  localparam logic [6:0] COUNT_SENT = 7'h7F;
 
+  (* ram_style = "block", no_rw_check *) logic [6:0] final_count [FRAME_SLOTS];
+  logic       count_write, count_clear, sent_landing;
+  logic [8:0] count_address, scan;
+  logic [6:0] count_data, count_read, scan_read;
+  logic [6:0] count_event, count_scan, count_sum;
+
+  assign count_clear = prepared && prepared_frame_slot;
   assign count_write = event_state == EVENT_WRITE;
-  assign count_event = final_count[event_frame];
-  assign count_scan = final_count[scan];
+  assign count_address = prepared ? prepared_index : event_frame;
+  assign count_data = count_clear ? 7'd0 : count_sum;
 
   always_ff @(posedge clk) begin
-    if (prepared && prepared_frame_slot)
-      final_count[prepared_index] <= 7'd0;
-    else if (count_write)
-      final_count[event_frame] <= count_sum;
-    // the sent bit lands a cycle later, while the frame is still being sent
-    sent_frame <= scan;
-    if (prepared && prepared_frame_slot)
-      frame_sent[prepared_index] <= 1'b0;
-    else if (sent_landing)
-      frame_sent[sent_frame] <= 1'b1;
+    if (count_clear || count_write)
+      final_count[count_address] <= count_data;
+    count_read <= final_count[count_address];
+  end
+
+  // the sent mark lands a cycle later, while the frame is still being sent and scan still names it
+  always_ff @(posedge clk) begin
+    if (sent_landing)
+      final_count[scan] <= COUNT_SENT;
+    scan_read <= final_count[scan];
+  end
+
+  // both ram outputs are registered before any logic
+  always_ff @(posedge clk) begin
+    count_event <= count_read;
+    count_scan <= scan_read;
   end
 
   // finished cells wait here, because the streamer does not wait for them
@@ -139,8 +149,12 @@ module force_sender
           event_frame <= info_frame;
           event_part <= first_part;
           event_second <= info_count - first_part;
-          event_state <= EVENT_ADD;
+          event_state <= EVENT_FETCH;
         end
+        EVENT_FETCH:
+          event_state <= EVENT_LATCH;
+        EVENT_LATCH:
+          event_state <= EVENT_ADD;
         EVENT_ADD: begin
           count_sum <= count_event + event_part;
           event_state <= EVENT_WRITE;
@@ -150,7 +164,7 @@ module force_sender
           event_part <= event_second;
           event_second <= '0;
           if (event_second != 0)
-            event_state <= EVENT_ADD;
+            event_state <= EVENT_FETCH;
           else
             event_state <= EVENT_IDLE;
         end
@@ -164,7 +178,8 @@ module force_sender
   logic [14:0] scan_first;
   logic [6:0]  scan_size;
   logic [8:0]  frame_last;
-  logic        scan_hit, scan_check;
+  logic        scan_hit, scan_stale, sent_write;
+  logic [1:0]  scan_phase;
   logic [3:0]  header_word;
   logic [14:0] frame_first;
   logic [6:0]  frame_size;
@@ -173,13 +188,15 @@ module force_sender
   logic [3:0]  chunk;
   logic [31:0] record_buffer [64];
 
-  // a frame is looked up in one cycle and taken in the next
+  // a frame is looked up in four cycles: ram, its output register, the compare, and the decision. A
+  // count written by port A in the cycle of the read can read back as anything, so that look-up is
+  // repeated.
   assign scan_size = scan == frame_last ? last_size : 7'(FRAME_RECORDS);
-  assign sent_write = send_state == SCAN && enable && scan_check && scan_hit;
+  assign sent_write = send_state == SCAN && enable && scan_phase == 2'd3 && scan_hit && !scan_stale;
 
   always_ff @(posedge clk) begin
     frame_last <= frame_total - 9'd1;
-    scan_hit <= scan < frame_total && !frame_sent[scan] && count_scan == scan_size;
+    scan_hit <= scan < frame_total && count_scan == scan_size;
   end
   assign busy = send_state != SCAN;
 
@@ -229,7 +246,8 @@ module force_sender
       sent_landing <= 1'b0;
       request_gap <= 1'b1;
       scan <= '0;
-      scan_check <= 1'b0;
+      scan_phase <= '0;
+      scan_stale <= 1'b0;
       scan_first <= '0;
       frames_sent <= '0;
       header_word <= '0;
@@ -255,13 +273,15 @@ module force_sender
         SCAN:
           if (begin_attempt) begin
             scan <= '0;
-            scan_check <= 1'b0;
+            scan_phase <= '0;
             scan_first <= '0;
             frames_sent <= '0;
-          end else if (!scan_check)
-            scan_check <= 1'b1;
-          else if (sent_write) begin
-            scan_check <= 1'b0;
+          end else if (scan_phase != 2'd3) begin
+            scan_phase <= scan_phase + 2'd1;
+            if (scan_phase == 2'd0)
+              scan_stale <= count_write || count_clear;
+          end else if (sent_write) begin
+            scan_phase <= '0;
             frame_first <= scan_first;
             frame_size <= scan_size;
             header_word <= '0;
@@ -271,13 +291,15 @@ module force_sender
             sent_records <= '0;
             sent_part <= '0;
             send_state <= HEADER;
-          end else if (scan == frame_last) begin
+          end else if (scan_stale)
+            scan_phase <= '0;
+          else if (scan == frame_last) begin
             scan <= '0;
-            scan_check <= 1'b0;
+            scan_phase <= '0;
             scan_first <= '0;
           end else begin
             scan <= scan + 9'd1;
-            scan_check <= 1'b0;
+            scan_phase <= '0;
             scan_first <= scan_first + 15'(FRAME_RECORDS);
           end
         HEADER:

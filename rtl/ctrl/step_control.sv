@@ -354,12 +354,14 @@ module step_control
   assign setup_force_shift = force_shift;
   assign setup_scale14_lj = scale14_lj;
 
-  // arrival map
-  logic       arrival [FRAME_SLOTS];
+  // arrival map in block ram, port A for the writes and the frame being checked, port B for
+  // FIRST_MISSING
+  (* ram_style = "block", no_rw_check *) logic arrival [FRAME_SLOTS];
   logic       arrival_lookup, arrival_missing;
   logic       arrival_landing, arrival_slot, arrival_bit;
   logic [8:0] arrival_target;
-  logic       missing_hit, missing_check;
+  logic       missing_hit, missing_stale;
+  logic [1:0] missing_phase;
   logic       arrival_write, arrival_value;
   logic [8:0] arrival_address;
 
@@ -375,14 +377,17 @@ module step_control
   logic [9:0] position_frame;
   logic       position_seen;
 
-  // two read ports, one for the frame being checked and one for FIRST_MISSING
-  assign arrival_lookup = arrival[position_frame[8:0]];
-  assign arrival_missing = arrival[missing_frame[8:0]];
   assign first_missing = missing_frame >= 10'(frame_total) ? header_records : missing_first;
 
-  always_ff @(posedge clk)
+  // the frame being checked is read in the last cycle of the division, when no write lands
+  always_ff @(posedge clk) begin
     if (arrival_landing && arrival_slot)
       arrival[arrival_target] <= arrival_bit;
+    arrival_lookup <= arrival[arrival_landing ? arrival_target : position_frame[8:0]];
+  end
+
+  always_ff @(posedge clk)
+    arrival_missing <= arrival[missing_frame[8:0]];
 
   // position frame index, FIRST divided by 121 in ten steps
   logic [15:0] divide_remainder;
@@ -727,7 +732,8 @@ module step_control
       pass_room <= '0;
       pass_byte <= '0;
       missing_hit <= 1'b0;
-      missing_check <= 1'b0;
+      missing_phase <= '0;
+      missing_stale <= 1'b0;
       position_seen <= 1'b0;
       multiply_settled <= 1'b0;
       arrival_landing <= 1'b0;
@@ -749,9 +755,12 @@ module step_control
         slot_lost <= 1'b1;
 
       // frame index of FIRST_MISSING
+      // a bit read in the cycle of a write to the map can read back as anything, so that round is repeated
       missing_hit <= missing_frame < 10'(frame_total) && arrival_missing;
-      missing_check <= !missing_check;
-      if (attempt_held && missing_check && missing_hit) begin
+      missing_phase <= missing_phase == 2'd2 ? 2'd0 : missing_phase + 2'd1;
+      if (missing_phase == 2'd0)
+        missing_stale <= arrival_landing && arrival_slot;
+      if (attempt_held && missing_phase == 2'd2 && missing_hit && !missing_stale) begin
         missing_frame <= missing_frame + 10'd1;
         missing_first <= missing_first + 16'(FRAME_RECORDS);
       end
@@ -779,6 +788,7 @@ module step_control
             missing_frame <= '0;
             missing_first <= '0;
             missing_hit <= 1'b0;
+            missing_phase <= '0;
             frames_written <= '0;
             frame_total <= '0;
             if (abort_answer) begin
@@ -1109,6 +1119,7 @@ module step_control
             missing_frame <= '0;
             missing_first <= '0;
             missing_hit <= 1'b0;
+            missing_phase <= '0;
             frames_written <= '0;
             reply_pending <= 1'b1;
             reply_payload[0] <= {ST_ACCEPTED, 24'd0};
