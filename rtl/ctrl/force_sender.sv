@@ -16,7 +16,8 @@ module force_sender
   input  logic [6:0]       last_size,
   input  logic             enable,
   input  logic [23:0]      label,
-  input  logic [3:0][31:0] destination,
+  output logic [1:0]       sender_index,
+  input  logic [31:0]      sender_word,
 
   input  logic             cell_final_valid,
   input  logic [8:0]       cell_final,
@@ -188,6 +189,8 @@ module force_sender
   logic [3:0]  chunk;
   logic [31:0] record_buffer [64];
 
+  assign sender_index = header_word[1:0] - 2'd1;
+
   // a frame is looked up in four cycles: ram, its output register, the compare, and the decision. A
   // count written by port A in the cycle of the read can read back as anything, so that look-up is
   // repeated.
@@ -226,10 +229,10 @@ module force_sender
       source_valid = 1'b1;
       case (header_word)
         4'd0: source_data = 32'd12 + 32'({frame_size, 3'b000}) + 32'({frame_size, 2'b00});
-        4'd1: source_data = destination[0];
-        4'd2: source_data = destination[1];
-        4'd3: source_data = destination[2];
-        4'd4: source_data = destination[3];
+        4'd1,
+        4'd2,
+        4'd3,
+        4'd4: source_data = sender_word;
         4'd5: source_data = {MSG_FORCES, 8'd1, label[23:8]};
         4'd6: source_data = {label[7:0], 24'd0};
         default: source_data = {1'b0, frame_first, 9'd0, frame_size};

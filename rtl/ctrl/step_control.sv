@@ -176,8 +176,8 @@ module step_control
       ring_count <= ring_count + 3'(ring_flight[1]) - 3'(ring_pop);
     end
 
-  // message header and the first body words
-  logic [31:0] head [HEAD_WORDS];
+  // message header and the first body words, with the sender kept apart below
+  logic [31:0] head [SENDER_WORDS:HEAD_WORDS-1];
   logic [7:0]  message_type, message_version;
   logic [23:0] message_label;
   logic [15:0] message_seq;
@@ -196,8 +196,29 @@ module step_control
   logic [8:0]  head_index;
 
   always_ff @(posedge clk)
-    if (stage == P_HEAD && ring_valid)
+    if (stage == P_HEAD && ring_valid && head_index >= 9'(SENDER_WORDS))
       head[head_index[3:0]] <= ring_word;
+
+  // senders in distributed ram, four slots: the message being read, the attempt, the aborter and a
+  // spare. A new message takes a slot that neither the attempt nor the aborter holds, so no
+  // destination is ever copied.
+  logic [31:0] sender_table [16];
+  logic [1:0]  head_slot, live_slot, abort_slot, reply_slot, free_slot;
+  logic [3:0]  sender_address;
+  logic [31:0] sender_word;
+
+  always_comb begin
+    free_slot = 2'd3;
+    for (int k = 2; k >= 0; k--)
+      if (2'(k) != live_slot && 2'(k) != abort_slot)
+        free_slot = 2'(k);
+  end
+
+  always_ff @(posedge clk)
+    if (stage == P_HEAD && ring_valid && head_index < 9'(SENDER_WORDS))
+      sender_table[{head_slot, head_index[1:0]}] <= ring_word;
+
+  assign sender_word = sender_table[sender_address];
 
   logic [15:0] record_count, load_words;
   logic        shape_ok;
@@ -232,7 +253,6 @@ module step_control
   logic        own_label;
   logic        live_attempt;
   logic [23:0] live_label;
-  logic [3:0][31:0] live_destination;
   logic [4:0]  committed;
   logic        update_open;
   logic [7:0]  reset_domain;
@@ -254,7 +274,8 @@ module step_control
   initial begin
     live_attempt = 1'b0;
     live_label = '0;
-    live_destination = '0;
+    live_slot = '0;
+    abort_slot = '0;
   end
 
   // core step handshakes
@@ -380,10 +401,14 @@ module step_control
   assign first_missing = missing_frame >= 10'(frame_total) ? header_records : missing_first;
 
   // the frame being checked is read in the last cycle of the division, when no write lands
+  logic [8:0] arrival_port;
+
+  assign arrival_port = arrival_landing ? arrival_target : position_frame[8:0];
+
   always_ff @(posedge clk) begin
     if (arrival_landing && arrival_slot)
-      arrival[arrival_target] <= arrival_bit;
-    arrival_lookup <= arrival[arrival_landing ? arrival_target : position_frame[8:0]];
+      arrival[arrival_port] <= arrival_bit;
+    arrival_lookup <= arrival[arrival_port];
   end
 
   always_ff @(posedge clk)
@@ -408,7 +433,6 @@ module step_control
   logic [3:0]       reply_index;
   logic [3:0]       reply_last_index;
   logic [31:0]      reply_word;
-  logic [3:0][31:0] abort_destination;
   logic [23:0]      abort_label;
   logic [15:0]      abort_seq;
   logic             abort_answer;
@@ -636,7 +660,7 @@ module step_control
     if (accept_now) begin
       live_attempt <= 1'b1;
       live_label <= message_label;
-      live_destination <= {head[3], head[2], head[1], head[0]};
+      live_slot <= head_slot;
     end else if (done_now || (abort_end_now && reset_domain == 0) || report_now)
       live_attempt <= 1'b0;
 
@@ -676,7 +700,6 @@ module step_control
       cell_edge_x <= '0;
       cell_edge_y <= '0;
       cell_edge_z <= '0;
-      abort_destination <= '0;
       abort_label <= '0;
       abort_seq <= '0;
       cell_total <= '0;
@@ -690,6 +713,7 @@ module step_control
       geometry_index <= '0;
       grid_field <= '0;
       head_index <= '0;
+      head_slot <= '0;
       header_bad <= '0;
       header_cell <= '0;
       header_code <= '0;
@@ -819,6 +843,7 @@ module step_control
             length <= slot_length;
             slot_lost <= 1'b0;
             head_index <= '0;
+            head_slot <= free_slot;
             ring_go <= 1'b1;
             ring_go_word <= '0;
             ring_go_count <= 9'(HEAD_WORDS);
@@ -918,7 +943,7 @@ module step_control
                     reason_set[ABORT_HOST] <= 1'b1;
                     bump_aborts <= 1'b1;
                     abort_answer <= 1'b1;
-                    abort_destination <= {head[3], head[2], head[1], head[0]};
+                    abort_slot <= head_slot;
                     abort_label <= message_label;
                     abort_seq <= message_seq;
                   end
@@ -1370,20 +1395,18 @@ module step_control
     end
 
   // reply words
-  logic [3:0][31:0] reply_destination;
+  logic [1:0] force_word;
 
-  assign reply_destination = reply_to == TO_HOST ? live_destination
-                           : reply_to == TO_ABORTER ? abort_destination
-                           : {head[3], head[2], head[1], head[0]};
+  assign reply_slot = reply_to == TO_HOST ? live_slot : reply_to == TO_ABORTER ? abort_slot : head_slot;
   assign reply_last_index = 4'd6 + 4'((reply_length - 11'd5) >> 2);
 
   always_comb
     case (reply_index)
       4'd0:    reply_word = 32'(reply_length);
-      4'd1:    reply_word = reply_destination[0];
-      4'd2:    reply_word = reply_destination[1];
-      4'd3:    reply_word = reply_destination[2];
-      4'd4:    reply_word = reply_destination[3];
+      4'd1,
+      4'd2,
+      4'd3,
+      4'd4:    reply_word = sender_word;
       4'd5:    reply_word = {reply_type, 8'd1, reply_label[23:8]};
       4'd6:    reply_word = {reply_label[7:0], 8'd0, reply_seq};
       default: reply_word = reply_payload[reply_index[1:0] - 2'd3];
@@ -1401,6 +1424,7 @@ module step_control
   localparam logic [1:0] OWNER_REPLY = 2'd1;
   localparam logic [1:0] OWNER_FORCES = 2'd2;
 
+  assign sender_address = owner == OWNER_REPLY ? {reply_slot, reply_index[1:0] - 2'd1} : {live_slot, force_word};
   assign owner_valid = owner == OWNER_REPLY ? reply_pending : owner == OWNER_FORCES && force_valid;
   assign owner_last = owner == OWNER_REPLY ? reply_index == reply_last_index : force_last;
   assign tx_valid = owner_valid && !dropping && !tx_held;
@@ -1512,7 +1536,8 @@ module step_control
     .last_size        (last_size),
     .enable           (engine == ENGINE_RUN),
     .label            (live_label),
-    .destination      (live_destination),
+    .sender_index     (force_word),
+    .sender_word      (sender_word),
     .cell_final_valid (cell_final_valid),
     .cell_final       (cell_final),
     .request_valid    (sender_request_valid),

@@ -184,7 +184,7 @@ FAULTS = [
     ("no step started by a refused header", "step", "step_control.sv",
      "          if (header_bad)\n", "          if (1'b0)\n"),
     ("force frames go to the host of the attempt", "step", "step_control.sv",
-     ".destination      (live_destination),", ".destination      (abort_destination),"),
+     ": {live_slot, force_word};", ": {abort_slot, force_word};"),
     ("grid registers", "step", "step_control.sv",
      "7'h20: local_value = 32'(grid_x);", "7'h20: local_value = 32'(grid_x) + 32'd1;"),
     ("register access to an unknown address", "step", "step_control.sv",
