@@ -187,7 +187,11 @@ module force_sender
   logic [6:0]  requested, arrived, sent_records;
   logic [1:0]  arrived_part, sent_part;
   logic [3:0]  chunk;
-  logic [31:0] record_buffer [64];
+  (* ram_style = "block", no_rw_check *) logic [31:0] record_buffer [64];
+  logic [31:0] record_word;
+  logic [6:0]  arrived_settled, sent_next;
+  logic [1:0]  part_next;
+  logic        source_fire;
 
   assign sender_index = header_word[1:0] - 2'd1;
 
@@ -220,11 +224,22 @@ module force_sender
     if (read_valid)
       record_buffer[{arrived[3:0], arrived_part}] <= read_data;
 
+  // the buffer is read every cycle at the word to be sent next. A record is offered a cycle after its
+  // last word is written, so that no read meets the write of its own word.
+  assign source_fire = send_state == RECORDS && source_valid && source_ready;
+  assign part_next = !source_fire ? sent_part : sent_part == 2'd2 ? 2'd0 : sent_part + 2'd1;
+  assign sent_next = source_fire && sent_part == 2'd2 ? sent_records + 7'd1 : sent_records;
+
   // records leave most significant word first, which is the last word in sdram
+  always_ff @(posedge clk) begin
+    record_word <= record_buffer[{sent_next[3:0], 2'd2 - part_next}];
+    arrived_settled <= arrived;
+  end
+
   always_comb begin
     source_valid = 1'b0;
     source_last = 1'b0;
-    source_data = record_buffer[{sent_records[3:0], 2'd2 - sent_part}];
+    source_data = record_word;
     if (send_state == HEADER) begin
       source_valid = 1'b1;
       case (header_word)
@@ -238,7 +253,7 @@ module force_sender
         default: source_data = {1'b0, frame_first, 9'd0, frame_size};
       endcase
     end else if (send_state == RECORDS) begin
-      source_valid = arrived > sent_records;
+      source_valid = arrived_settled > sent_records;
       source_last = sent_records == frame_size - 7'd1 && sent_part == 2'd2;
     end
   end
@@ -312,10 +327,9 @@ module force_sender
               send_state <= RECORDS;
           end
         default:
-          if (source_valid && source_ready) begin
-            sent_part <= sent_part == 2'd2 ? 2'd0 : sent_part + 2'd1;
-            if (sent_part == 2'd2)
-              sent_records <= sent_records + 7'd1;
+          if (source_fire) begin
+            sent_part <= part_next;
+            sent_records <= sent_next;
             if (source_last) begin
               frames_sent <= frames_sent + 16'd1;
               send_state <= SCAN;

@@ -195,8 +195,8 @@ FAULTS = [
     ("flash data pushed before its command", "step", "step_control.sv",
      "stage <= P_FLASH_PUSH;", "stage <= P_REQUEST;"),
     ("force frames carry the forces of the attempt", "step", "force_sender.sv",
-     "source_data = record_buffer[{sent_records[3:0], 2'd2 - sent_part}];",
-     "source_data = record_buffer[{sent_records[3:0], sent_part}];"),
+     "record_word <= record_buffer[{sent_next[3:0], 2'd2 - part_next}];",
+     "record_word <= record_buffer[{sent_next[3:0], part_next}];"),
 
     ("phy held in reset after mgmt reset", "mgmt", "mgmt.sv",
      "assign phy_reset = policy == Q_RESET;", "assign phy_reset = 1'b0;"),
