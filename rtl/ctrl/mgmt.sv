@@ -116,6 +116,7 @@ module mgmt
   bus_t        bus;
   logic        request_write;
   logic [15:0] request_address;
+  logic [6:0]  register_address;
   logic [31:0] request_value;
   logic        register_write;
   logic [1:0]  read_code;
@@ -123,6 +124,9 @@ module mgmt
   logic        writable;
 
   assign {request_write, request_address, request_value} = request_data;
+
+  // every register lies below 0x080, so the case decodes bits 6:0 and a higher bit refuses the access
+  assign register_address = request_address[6:0];
   assign request_ready = bus == BUS_ANSWER && answer_ready;
   assign command_valid = bus == BUS_FLASH && request_valid && !command_done;
 
@@ -130,39 +134,42 @@ module mgmt
     read_code = REG_OK;
     writable = 1'b0;
     read_value = '0;
-    case (request_address)
-      16'h000: read_value = 32'h5344_4D44;
-      16'h001: read_value = 32'h0001_0000;
-      16'h010: begin read_value = 32'(control); writable = 1'b1; end
-      16'h011: read_value = {20'd0, domain_resets, 2'd0, rx_clock_present, plls_locked, update_state != 2'd0,
+    case (register_address)
+      7'h00: read_value = 32'h5344_4D44;
+      7'h01: read_value = 32'h0001_0000;
+      7'h10: begin read_value = 32'(control); writable = 1'b1; end
+      7'h11: read_value = {20'd0, domain_resets, 2'd0, rx_clock_present, plls_locked, update_state != 2'd0,
                              link_gigabit, 2'd0};
-      16'h012: read_value = 32'(link_status);
-      16'h040: begin read_value = mac_high; writable = 1'b1; end
-      16'h041: begin read_value = mac_low; writable = 1'b1; end
-      16'h042: begin read_value = ip_address; writable = 1'b1; end
-      16'h043: read_value = 32'(UDP_PORT_NUMBER);
-      16'h050: begin read_value = rx_frames; writable = 1'b1; end
-      16'h051: begin read_value = rx_fcs_error; writable = 1'b1; end
-      16'h052: begin read_value = rx_ignored; writable = 1'b1; end
-      16'h056: begin read_value = rx_full; writable = 1'b1; end
-      16'h060: read_value = 32'(update_state);
-      16'h061: read_value = 32'(update_length);
-      16'h062: read_value = 32'(update_next);
-      16'h063: read_value = 32'(flash_result);
-      16'h064: read_value = 32'(flash_id);
-      16'h070: begin read_value = phy_control; writable = 1'b1; end
-      16'h071: begin read_value = phy_downshift; writable = 1'b1; end
-      16'h072: begin read_value = mdio_command; writable = 1'b1; end
-      16'h073: begin read_value = mdio_data; writable = 1'b1; end
-      16'h074: read_value = mdio_status;
+      7'h12: read_value = 32'(link_status);
+      7'h40: begin read_value = mac_high; writable = 1'b1; end
+      7'h41: begin read_value = mac_low; writable = 1'b1; end
+      7'h42: begin read_value = ip_address; writable = 1'b1; end
+      7'h43: read_value = 32'(UDP_PORT_NUMBER);
+      7'h50: begin read_value = rx_frames; writable = 1'b1; end
+      7'h51: begin read_value = rx_fcs_error; writable = 1'b1; end
+      7'h52: begin read_value = rx_ignored; writable = 1'b1; end
+      7'h56: begin read_value = rx_full; writable = 1'b1; end
+      7'h60: read_value = 32'(update_state);
+      7'h61: read_value = 32'(update_length);
+      7'h62: read_value = 32'(update_next);
+      7'h63: read_value = 32'(flash_result);
+      7'h64: read_value = 32'(flash_id);
+      7'h70: begin read_value = phy_control; writable = 1'b1; end
+      7'h71: begin read_value = phy_downshift; writable = 1'b1; end
+      7'h72: begin read_value = mdio_command; writable = 1'b1; end
+      7'h73: begin read_value = mdio_data; writable = 1'b1; end
+      7'h74: read_value = mdio_status;
       default: read_code = REG_BAD_ADDRESS;
     endcase
+    if (request_address[15:7] != 0) begin
+      read_code = REG_BAD_ADDRESS;
+      read_value = '0;
+    end
     if (request_write && read_code == REG_OK && !writable)
       read_code = REG_READ_ONLY;
   end
 
-  assign register_write = bus == BUS_IDLE && request_valid && request_write && request_address < COMMAND_SPACE
-                        && read_code == REG_OK;
+  assign register_write = bus == BUS_IDLE && request_valid && request_write && read_code == REG_OK;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -178,7 +185,7 @@ module mgmt
             else begin
               // a write answers with the value that was written
               answer_valid <= 1'b1;
-              answer_data <= {read_code, register_write ? request_value & write_mask(request_address) : read_value};
+              answer_data <= {read_code, register_write ? request_value & write_mask(register_address) : read_value};
               bus <= BUS_ANSWER;
             end
           end
@@ -196,14 +203,14 @@ module mgmt
       endcase
 
   // reserved bits read as zero
-  function automatic logic [31:0] write_mask(input logic [15:0] address);
+  function automatic logic [31:0] write_mask(input logic [6:0] address);
     case (address)
-      16'h010: return 32'h0000_000F;
-      16'h040: return 32'h0000_FFFF;
-      16'h070: return 32'h0000_1F03;
-      16'h071: return 32'hFFFF_001F;
-      16'h072: return 32'hFF01_1F1F;
-      16'h073: return 32'h0000_FFFF;
+      7'h10: return 32'h0000_000F;
+      7'h40: return 32'h0000_FFFF;
+      7'h70: return 32'h0000_1F03;
+      7'h71: return 32'hFFFF_001F;
+      7'h72: return 32'hFF01_1F1F;
+      7'h73: return 32'h0000_FFFF;
       default: return 32'hFFFF_FFFF;
     endcase
   endfunction
@@ -229,7 +236,7 @@ module mgmt
         soft_reset <= '0;
         soft_timer <= '0;
       end
-      if (register_write && request_address == 16'h010 && (request_value[3:0] & ~control) != 0) begin
+      if (register_write && register_address == 7'h10 && (request_value[3:0] & ~control) != 0) begin
         soft_pending <= soft_pending | (request_value[3:0] & ~control);
         soft_timer <= '0;
       end
@@ -267,31 +274,31 @@ module mgmt
         rx_full <= rx_full + 32'(counts[7:0]);
       end
       if (register_write)
-        case (request_address)
-          16'h010: control <= request_value[3:0];
-          16'h040: mac_high <= request_value & 32'h0000_FFFF;
-          16'h041: mac_low <= request_value;
-          16'h042: ip_address <= request_value;
-          16'h050: rx_frames <= request_value;
-          16'h051: rx_fcs_error <= request_value;
-          16'h052: rx_ignored <= request_value;
-          16'h056: rx_full <= request_value;
-          16'h070: phy_control <= request_value & 32'h0000_1F03;
-          16'h071: phy_downshift <= request_value & 32'hFFFF_001F;
-          16'h072: begin
+        case (register_address)
+          7'h10: control <= request_value[3:0];
+          7'h40: mac_high <= request_value & 32'h0000_FFFF;
+          7'h41: mac_low <= request_value;
+          7'h42: ip_address <= request_value;
+          7'h50: rx_frames <= request_value;
+          7'h51: rx_fcs_error <= request_value;
+          7'h52: rx_ignored <= request_value;
+          7'h56: rx_full <= request_value;
+          7'h70: phy_control <= request_value & 32'h0000_1F03;
+          7'h71: phy_downshift <= request_value & 32'hFFFF_001F;
+          7'h72: begin
             mdio_command <= request_value & 32'hFF01_1F1F;
             if (request_value[31:24] != mdio_command[31:24])
               mdio_requested <= 1'b1;
           end
-          16'h073: mdio_data <= request_value & 32'h0000_FFFF;
+          7'h73: mdio_data <= request_value & 32'h0000_FFFF;
           default: ;
         endcase
       if (mdio_host_start)
         mdio_requested <= 1'b0;
 
       // the mac takes a new address only after the reply to its write has left from the old one
-      if (register_write && (request_address == 16'h040 || request_address == 16'h041
-                             || request_address == 16'h042)) begin
+      if (register_write && (register_address == 7'h40 || register_address == 7'h41
+                             || register_address == 7'h42)) begin
         address_changed <= 2'd1;
         address_timer <= '0;
       end else if (address_changed != 0) begin

@@ -36,7 +36,7 @@ module region_commit
 );
 
   typedef enum logic [3:0] {IDLE, CRC_REQUEST, CRC_READ, CRC_BYTES, CRC_CHECK, ITEM_REQUEST, ITEM_READ,
-                            SETUP_LIMIT, SETUP_CHECK, RECORD_CHECK, FAR_REQUEST, FAR_READ, ITEM_NEXT, FINISH} state_t;
+                            SETUP_LIMIT, SETUP_CHECK, SETUP_TAKE, RECORD_CHECK, FAR_REQUEST, FAR_READ, ITEM_NEXT, FINISH} state_t;
 
   state_t      state;
   logic [2:0]  job;
@@ -84,7 +84,7 @@ module region_commit
   logic [11:0] new_force_shift;
   logic [31:0] new_scale14_lj;
   logic [15:0] new_atoms;
-  logic        rc2_too_large, rc2_above_table, table_exp_bad, force_shift_bad;
+  logic        rc2_too_large, rc2_above_table, table_exp_bad, force_shift_bad, setup_bad;
   logic [8:0]  table_octave;
   logic [49:0] table_top;
 
@@ -163,6 +163,7 @@ module region_commit
       new_rc2 <= '0;
       new_table_exp <= '0;
       table_exp_bad <= 1'b0;
+      setup_bad <= 1'b0;
       force_shift_bad <= 1'b0;
       new_force_shift <= '0;
       new_scale14_lj <= '0;
@@ -302,7 +303,12 @@ module region_commit
         end
 
         SETUP_CHECK: begin
-          if (rc2_too_large || rc2_above_table || table_exp_bad || force_shift_bad || new_atoms > 16'd32768)
+          setup_bad <= rc2_too_large || rc2_above_table || table_exp_bad || force_shift_bad || new_atoms > 16'd32768;
+          state <= SETUP_TAKE;
+        end
+
+        SETUP_TAKE: begin
+          if (setup_bad)
             code <= LOAD_BAD_SETUP;
           else begin
             rc2 <= new_rc2;

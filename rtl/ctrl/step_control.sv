@@ -336,8 +336,10 @@ module step_control
   logic [31:0] geometry_edge;
   logic [7:0]  geometry_grid;
   logic        multiply_busy;
-  logic [53:0] multiply_a, product;
-  logic [26:0] multiply_b;
+  logic [26:0] multiply_a;
+  logic [53:0] product;
+  logic [4:0]  multiply_count;
+  logic [27:0] multiply_sum;
   logic        header_bad;
   logic [7:0]  header_code;
   logic [15:0] header_cell;
@@ -537,7 +539,7 @@ module step_control
   // message processor
   logic        reply_sent;
   logic [7:0]  load_region;
-  logic [32:0] load_end;
+  logic [20:0] load_end;
   logic [19:0] region_size;
   logic        sender_busy;
   logic        streamer_done;
@@ -557,11 +559,11 @@ module step_control
     endcase
 
   assign load_region = word2[31:24];
-  assign load_end = 33'(word3) + 33'(load_words);
+  assign load_end = 21'(word3[19:0]) + 21'(load_words);
 
   // range checks of the load messages, in two registered steps while the header is decoded
-  logic        load_beyond, commit_beyond;
-  logic [32:0] load_last;
+  logic        load_beyond, commit_beyond, load_high;
+  logic [20:0] load_last;
   logic [19:0] region_limit;
 
   logic region_bad, part_body, part_bad;
@@ -570,11 +572,15 @@ module step_control
     region_bad <= load_region > REGION_TABLE;
     part_body <= word2[31:24] == 8'd1;
     part_bad <= word2[31:24] > 8'd1;
+    // no region reaches 2^20 words, so an offset above that is out of range whatever the length
+    load_high <= word3[31:20] != 0;
     load_last <= load_end;
     region_limit <= region_size;
-    load_beyond <= load_last > 33'(region_limit);
-    commit_beyond <= 33'(word3) > 33'(region_limit);
+    load_beyond <= load_high || load_last > 21'(region_limit);
+    commit_beyond <= load_high || word3[19:0] > region_limit;
   end
+
+  assign multiply_sum = {1'b0, product[53:27]} + (product[0] ? {1'b0, multiply_a} : 28'd0);
 
   // step header checks, registered from the header words and the product of each axis
   logic grid_bad, records_bad, axis_bad, multiply_settled;
@@ -584,7 +590,7 @@ module step_control
              || word3[31:24] < 8'd3 || word3[31:24] > 8'd8;
     records_bad <= word2[31:16] == 0 || word2[31:16] > 16'd32768;
     axis_bad <= geometry_index < 4'd6 && (geometry_edge[31:27] != 0
-                || (!geometry_index[0] && product > 54'h800_0000)
+                || (!geometry_index[0] && (product[53:28] != 0 || (product[27] && product[26:0] != 0)))
                 || (geometry_index[0] && product < 54'(rc2)));
   end
 
@@ -720,7 +726,7 @@ module step_control
       last_size <= '0;
       length <= '0;
       multiply_a <= '0;
-      multiply_b <= '0;
+      multiply_count <= '0;
       pass_cell <= '0;
       pass_frame <= '0;
       pass_lane <= '0;
@@ -1046,21 +1052,20 @@ module step_control
           end else if (!multiply_busy) begin
             // box edge n e, then e squared, on each axis
             multiply_busy <= 1'b1;
-            product <= '0;
-            multiply_a <= 54'(geometry_edge[26:0]);
-            multiply_b <= geometry_index[0] ? geometry_edge[26:0] : 27'(geometry_grid[3:0]);
+            multiply_count <= 5'd27;
+            multiply_a <= geometry_edge[26:0];
+            product <= 54'(geometry_index[0] ? geometry_edge[26:0] : 27'(geometry_grid[3:0]));
             if (geometry_index == 4'd6) begin
-              multiply_a <= 54'(grid_field[0][3:0]);
-              multiply_b <= 27'(grid_field[1][3:0]);
+              multiply_a <= 27'(grid_field[0][3:0]);
+              product <= 54'(grid_field[1][3:0]);
             end else if (geometry_index == 4'd7) begin
-              multiply_a <= 54'(cell_total);
-              multiply_b <= 27'(grid_field[2][3:0]);
+              multiply_a <= 27'(cell_total);
+              product <= 54'(grid_field[2][3:0]);
             end
-          end else if (multiply_b != 0) begin
-            if (multiply_b[0])
-              product <= product + multiply_a;
-            multiply_a <= multiply_a << 1;
-            multiply_b <= multiply_b >> 1;
+          end else if (multiply_count != 0) begin
+            // the multiplier shifts out of the low half as the product shifts in
+            multiply_count <= multiply_count - 5'd1;
+            product <= {multiply_sum, product[26:1]};
           end else if (!multiply_settled)
             multiply_settled <= 1'b1;
           else begin
