@@ -95,10 +95,16 @@ module force_sender
     scan_read <= final_count[scan];
   end
 
-  // both ram outputs are registered before any logic
+  // a count written by port A to the frame that port B reads is passed on, because the ram would
+  // return either value
+  logic       scan_bypass;
+  logic [6:0] scan_bypass_data;
+
   always_ff @(posedge clk) begin
+    scan_bypass <= (count_clear || count_write) && count_address == scan;
+    scan_bypass_data <= count_data;
     count_event <= count_read;
-    count_scan <= scan_read;
+    count_scan <= scan_bypass ? scan_bypass_data : scan_read;
   end
 
   // finished cells wait here, because the streamer does not wait for them
@@ -179,7 +185,7 @@ module force_sender
   logic [14:0] scan_first;
   logic [6:0]  scan_size;
   logic [8:0]  frame_last;
-  logic        scan_hit, scan_stale, sent_write;
+  logic        scan_hit, sent_write;
   logic [1:0]  scan_phase;
   logic [3:0]  header_word;
   logic [14:0] frame_first;
@@ -195,11 +201,9 @@ module force_sender
 
   assign sender_index = header_word[1:0] - 2'd1;
 
-  // a frame is looked up in four cycles: ram, its output register, the compare, and the decision. A
-  // count written by port A in the cycle of the read can read back as anything, so that look-up is
-  // repeated.
+  // a frame is looked up in four cycles: ram, its output register, the compare, and the decision
   assign scan_size = scan == frame_last ? last_size : 7'(FRAME_RECORDS);
-  assign sent_write = send_state == SCAN && enable && scan_phase == 2'd3 && scan_hit && !scan_stale;
+  assign sent_write = send_state == SCAN && enable && scan_phase == 2'd3 && scan_hit;
 
   always_ff @(posedge clk) begin
     frame_last <= frame_total - 9'd1;
@@ -265,7 +269,6 @@ module force_sender
       request_gap <= 1'b1;
       scan <= '0;
       scan_phase <= '0;
-      scan_stale <= 1'b0;
       scan_first <= '0;
       frames_sent <= '0;
       header_word <= '0;
@@ -294,11 +297,9 @@ module force_sender
             scan_phase <= '0;
             scan_first <= '0;
             frames_sent <= '0;
-          end else if (scan_phase != 2'd3) begin
+          end else if (scan_phase != 2'd3)
             scan_phase <= scan_phase + 2'd1;
-            if (scan_phase == 2'd0)
-              scan_stale <= count_write || count_clear;
-          end else if (sent_write) begin
+          else if (sent_write) begin
             scan_phase <= '0;
             frame_first <= scan_first;
             frame_size <= scan_size;
@@ -309,9 +310,7 @@ module force_sender
             sent_records <= '0;
             sent_part <= '0;
             send_state <= HEADER;
-          end else if (scan_stale)
-            scan_phase <= '0;
-          else if (scan == frame_last) begin
+          end else if (scan == frame_last) begin
             scan <= '0;
             scan_phase <= '0;
             scan_first <= '0;

@@ -383,7 +383,7 @@ module step_control
   logic       arrival_lookup, arrival_missing;
   logic       arrival_landing, arrival_slot, arrival_bit;
   logic [8:0] arrival_target;
-  logic       missing_hit, missing_stale;
+  logic       missing_hit, missing_bypass, missing_bypass_bit;
   logic [1:0] missing_phase;
   logic       arrival_write, arrival_value;
   logic [8:0] arrival_address;
@@ -413,8 +413,12 @@ module step_control
     arrival_lookup <= arrival[arrival_port];
   end
 
-  always_ff @(posedge clk)
+  // a write that lands on the frame being read is passed on, because the ram would return either bit
+  always_ff @(posedge clk) begin
     arrival_missing <= arrival[missing_frame[8:0]];
+    missing_bypass <= arrival_landing && arrival_slot && arrival_port == missing_frame[8:0];
+    missing_bypass_bit <= arrival_bit;
+  end
 
   // position frame index, FIRST divided by 121 in ten steps
   logic [15:0] divide_remainder;
@@ -480,7 +484,7 @@ module step_control
   assign request_data = {request_write, request_address, request_value};
 
   // local registers, answered here because their values live in this domain
-  logic        local_write;
+  logic        local_write, count_read_host;
   logic [6:0]  abort_reason;
   logic [6:0]  reason_set;
   logic [31:0] count_value;
@@ -687,6 +691,7 @@ module step_control
       streamer_done <= 1'b0;
       commit_start <= 1'b0;
       local_write <= 1'b0;
+      count_read_host <= 1'b0;
       reason_set <= '0;
       {bump_malformed, bump_stale, bump_busy, bump_duplicate, bump_aborts, bump_reg_busy} <= '0;
       missing_frame <= '0;
@@ -763,7 +768,6 @@ module step_control
       pass_byte <= '0;
       missing_hit <= 1'b0;
       missing_phase <= '0;
-      missing_stale <= 1'b0;
       position_seen <= 1'b0;
       multiply_settled <= 1'b0;
       arrival_landing <= 1'b0;
@@ -775,6 +779,7 @@ module step_control
       begin_attempt <= 1'b0;
       commit_start <= 1'b0;
       local_write <= 1'b0;
+      count_read_host <= 1'b0;
       reason_set <= '0;
       {bump_malformed, bump_stale, bump_busy, bump_duplicate, bump_aborts, bump_reg_busy} <= '0;
       if (settle != 2'd3)
@@ -785,12 +790,9 @@ module step_control
         slot_lost <= 1'b1;
 
       // frame index of FIRST_MISSING
-      // a bit read in the cycle of a write to the map can read back as anything, so that round is repeated
-      missing_hit <= missing_frame < 10'(frame_total) && arrival_missing;
+      missing_hit <= missing_frame < 10'(frame_total) && (missing_bypass ? missing_bypass_bit : arrival_missing);
       missing_phase <= missing_phase == 2'd2 ? 2'd0 : missing_phase + 2'd1;
-      if (missing_phase == 2'd0)
-        missing_stale <= arrival_landing && arrival_slot;
-      if (attempt_held && missing_phase == 2'd2 && missing_hit && !missing_stale) begin
+      if (attempt_held && missing_phase == 2'd2 && missing_hit) begin
         missing_frame <= missing_frame + 10'd1;
         missing_first <= missing_first + 16'(FRAME_RECORDS);
       end
@@ -986,6 +988,7 @@ module step_control
                 reply_length <= 11'd16;
                 request_write <= message_type == MSG_REG_WRITE;
                 request_kind <= KIND_REGISTER;
+                count_read_host <= 1'b1;
                 stage <= P_LOCAL;
               end
 
@@ -1473,8 +1476,9 @@ module step_control
   always_ff @(posedge clk)
     abort_reason <= local_write && request_address == 16'h013 ? request_value[6:0] : abort_reason | reason_set;
 
-  // counters in distributed ram at bits 2:0 of their address plus 5, so 0x053 is entry 0 and entry 3 is
-  // unused. One incrementer serves them, the lowest pending entry first, and a host write takes its turn.
+  // counters in distributed ram at bits 2:0 of their address, so 0x058 is entry 0 and entry 6 is unused.
+  // One incrementer serves them, the lowest pending entry first. A host write takes its turn, and so does
+  // the host read in P_LOCAL, which has the only read port.
   // A second bump of a counter still pending would be lost, but a bump waits at most eight cycles and
   // each counter counts at most one event a message.
   logic [31:0] count [8];
@@ -1491,11 +1495,11 @@ module step_control
     count_serve = '0;
   end
 
-  assign count_bump = {bump_reg_busy, bump_aborts, bump_discarded, bump_duplicate, 1'b0, bump_busy, bump_stale,
-                       bump_malformed};
+  assign count_bump = {bump_duplicate, 1'b0, bump_busy, bump_stale, bump_malformed, bump_reg_busy, bump_aborts,
+                       bump_discarded};
   assign count_host = local_write && request_address[15:4] == 12'h005 && local_writable;
-  assign count_value = count[request_address[2:0] + 3'd5];
-  assign count_next = count[count_serve] + 32'd1;
+  assign count_value = count[count_read_host ? request_address[2:0] : count_serve];
+  assign count_next = count_value + 32'd1;
 
   always_comb begin
     count_lowest = '0;
@@ -1505,15 +1509,15 @@ module step_control
   end
 
   assign count_taken = count_pending != 0 ? 8'd1 << count_lowest : 8'd0;
-  assign count_missed = count_serving && count_host ? 8'd1 << count_serve : 8'd0;
+  assign count_missed = count_serving && (count_host || count_read_host) ? 8'd1 << count_serve : 8'd0;
 
   always_ff @(posedge clk) begin
     count_pending <= (count_pending & ~count_taken) | count_bump | count_missed;
     count_serving <= count_pending != 0;
     count_serve <= count_lowest;
     if (count_host)
-      count[request_address[2:0] + 3'd5] <= request_value;
-    else if (count_serving)
+      count[request_address[2:0]] <= request_value;
+    else if (count_serving && !count_read_host)
       count[count_serve] <= count_next;
   end
 
