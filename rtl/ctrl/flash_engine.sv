@@ -56,6 +56,8 @@ module flash_engine
   logic        byte_done;
   logic [7:0]  byte_received, byte_sent;
   logic [31:0] crc;
+  logic [7:0]  crc_pending;
+  logic [3:0]  crc_bits;
   logic [23:0] last_read;
   logic [23:0] address;
 
@@ -83,9 +85,20 @@ module flash_engine
       bit_step <= '0;
       byte_lane <= '0;
       crc <= '0;
+      crc_pending <= '0;
+      crc_bits <= '0;
       last_read <= '0;
     end else begin
       transaction_done <= 1'b0;
+
+      // crc one bit a cycle, least significant first, in the eight cycles after each byte. The last
+      // byte is done by the end of the gap, when the transaction is reported done.
+      if (crc_bits != 0) begin
+        crc <= {1'b0, crc[31:1]} ^ ((crc[0] ^ crc_pending[0]) ? 32'hEDB88320 : 32'h0);
+        crc_pending <= crc_pending >> 1;
+        crc_bits <= crc_bits - 4'd1;
+      end
+
       case (transaction)
         T_IDLE:
           if (transaction_start) begin
@@ -117,7 +130,8 @@ module flash_engine
                 transaction <= T_DATA;
             end else begin
               data_left <= data_left - 22'd1;
-              crc <= crc32_byte(crc, byte_received);
+              crc_pending <= byte_received;
+              crc_bits <= 4'd8;
               last_read <= {last_read[15:0], byte_received};
               byte_lane <= byte_lane + 2'd1;
               if (data_left == 22'd1)

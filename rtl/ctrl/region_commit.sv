@@ -312,7 +312,7 @@ module region_commit
             code <= LOAD_BAD_SETUP;
           else begin
             rc2 <= new_rc2;
-            filter_rc2 <= 19'((50'(new_rc2) + 50'h3FFF_FFFF) >> 30);
+            filter_rc2 <= new_rc2[48:30] + 19'(new_rc2[29:0] != 0);
             table_exp <= new_table_exp;
             force_shift <= new_force_shift;
             scale14_lj <= new_scale14_lj;

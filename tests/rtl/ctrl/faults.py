@@ -44,7 +44,7 @@ FAULTS = [
     ("function tables copied to the core", "step", "region_commit.sv",
      "table_address = item[10] ? item[9:0] : {1'b0, item[8:0]};", "table_address = item[9:0];"),
     ("setup registers show the committed values", "step", "region_commit.sv",
-     "filter_rc2 <= 19'((50'(new_rc2) + 50'h3FFF_FFFF) >> 30);", "filter_rc2 <= 19'(50'(new_rc2) >> 30);"),
+     "filter_rc2 <= new_rc2[48:30] + 19'(new_rc2[29:0] != 0);", "filter_rc2 <= new_rc2[48:30];"),
     ("header refused BAD_GRID", "step", "step_control.sv",
      "|| word3[31:24] < 8'd3 || word3[31:24] > 8'd8;", "|| word3[31:24] < 8'd3 || word3[31:24] > 8'd9;"),
     ("header refused BAD_GEOMETRY", "step", "step_control.sv",

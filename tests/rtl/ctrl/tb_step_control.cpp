@@ -1064,8 +1064,9 @@ int main(int argc, char **argv) {
         Message m;
         b.send(step_header(sys, 7, 0));
         expect_status(b, 7, 0, ACCEPTED, m);
+        // the abort comes from another host, which alone gets the answer
         b.abort_hold = true;
-        b.send(header(ABORT, 7, 0, 30));
+        b.send(header(ABORT, 7, 0, 30), OTHER_HOST);
         b.run(200);
         auto before = b.counters();
         b.send(step_header(sys, 7, 1));
@@ -1090,7 +1091,8 @@ int main(int argc, char **argv) {
         check("ABORT: FLASH_BEGIN answered BUSY", b.reply(m, FLASH_ACK, 34) && m.code() == 1, "FLASH_CHECK " + hex(m.code()));
         b.abort_hold = false;
         bool got = b.reply(m, STATUS, 30);
-        check("abort answered ABORTED once idle", got && m.code() == ABORTED && m.step() == 7, hex(m.code()));
+        check("abort answered ABORTED once idle", got && m.code() == ABORTED && m.step() == 7
+              && m.destination == OTHER_HOST, hex(m.code()));
         check("abort in RUN stops the core", b.core_aborts >= 1, "no core abort");
         b.read_register(ABORT_REASON, value);
         check("abort reason recorded", value & 1u << 4, "ABORT_REASON " + hex(value));
