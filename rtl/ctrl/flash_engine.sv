@@ -35,7 +35,6 @@ module flash_engine
   localparam logic [1:0] FIRST = 2'd3;
 
   localparam logic [23:0] SECTOR = 24'h01_0000;
-  localparam logic [23:0] SLOT = 24'h20_0000;
 
   // spi transactions: opcode, an optional address, then data bytes in or out
   typedef enum logic [1:0] {T_IDLE, T_HEADER, T_DATA, T_GAP} transaction_t;
@@ -176,8 +175,11 @@ module flash_engine
   localparam logic [1:0] FOR_PROGRAM = 2'd1;
   localparam logic [1:0] FOR_READ = 2'd2;
 
-  logic length_ok;
-  assign length_ok = argument[9:0] == 0 && argument > 32'(SECTOR) && argument <= 32'(SLOT);
+  // bounds against the sector and the slot, both powers of two, taken from the address bits
+  logic length_ok, above_sector, within_slot;
+  assign above_sector = argument[31:17] != 0 || (argument[16] && argument[15:0] != 0);
+  assign within_slot = argument[31:22] == 0 && (!argument[21] || argument[20:0] == 0);
+  assign length_ok = argument[9:0] == 0 && above_sector && within_slot;
 
   assign data_ready = state == S_DRAIN || program_pop;
 
@@ -222,7 +224,7 @@ module flash_engine
         transaction_start = engine_free;
         transaction_opcode = 8'h03;
         transaction_addressed = 1'b1;
-        transaction_count = check_first ? 22'(SECTOR) : 22'(update_length - SECTOR);
+        transaction_count = check_first ? 22'(SECTOR) : 22'({update_length[23:16] - 8'd1, update_length[15:0]});
       end
       default: ;
     endcase
@@ -287,12 +289,12 @@ module flash_engine
                 else if (argument[9:0] != 0)
                   code <= FLASH_ORDER;
                 else if (argument[23:0] == update_next
-                         && (update_state == BODY ? update_next < update_length : update_next < SECTOR)) begin
+                         && (update_state == BODY ? update_next < update_length : update_next[23:16] == 0)) begin
                   address <= update_next;
                   page <= '0;
                   purpose <= FOR_PROGRAM;
                   state <= S_POLL;
-                end else if (!(argument[23:0] < update_next && (update_state == FIRST || argument[23:0] >= SECTOR)))
+                end else if (!(argument[23:0] < update_next && (update_state == FIRST || argument[23:16] != 0)))
                   code <= FLASH_ORDER;
               end
               COMMAND_FLASH_BODY,

@@ -120,16 +120,18 @@ module region_commit
     request_address = item_address;
     request_length = 16'(item_words);
     case (state)
+      // the words of a commit never exceed its region, which the message engine checks, so every offset
+      // lies below the lowest set bit of the region base and is merged by an or
       CRC_REQUEST: begin
         request_valid = 1'b1;
-        request_address = region_base(job) + 24'(crc_done);
+        request_address = region_base(job) | 24'(crc_done);
         request_length = 16'(chunk_words);
       end
       ITEM_REQUEST:
         request_valid = 1'b1;
       FAR_REQUEST: begin
         request_valid = 1'b1;
-        request_address = FAR_BASE + 24'(far_pointer);
+        request_address = FAR_BASE | 24'(far_pointer);
         request_length = 16'(far_length);
       end
       default: ;
