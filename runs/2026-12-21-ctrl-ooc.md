@@ -80,3 +80,64 @@ In run 9 the worst path of seed 1 starts at `far_pointer` in `region_commit`, 7.
 The LUT count stays well above the plan's 1,800. The header and destination registers, the reply builder and the frame tables of `force_sender` are the largest parts left. `mgmt` was not run again, because none of its files changed.
 
 The fault table of the control testbench gained one row for each new check, and the rows whose lines changed were moved with them. Only those rows were planted for this record, and each was caught. No check forces a host counter write into the cycle in which its counter is being served, so that case was not exercised.
+
+## Area cut
+
+In the synthesis of run 9, `step_control` had 4,001 LUT4, 583 CCU2C and 183 TRELLIS_DPR16X4 blocks, and nextpnr packed them into 6,601 cells. Each part was then synthesized alone with `synth_ecp5 -nowidelut -noflatten` to see where they went. The 183 blocks were the largest single cost. `force_sender` alone took 117 of them: the final-record counts of the 272 frames in two copies, because the cell events and the frame scan each had a read port, the sent bits in 17 more, and the 16-record buffer in 32. The arrival map of `step_control` took 34, again two copies for its two read ports, the three 128-bit sender registers needed a three-way select for replies and a copy at every accept and abort, and the seven counters had two read ports as well.
+
+The frame counts, the arrival map and the record buffer now sit in three DP16KD blocks, each port read through a register. A sent frame is marked by a count of 0x7F, which no frame reaches, so the sent bits are gone. The frame scan takes four cycles a frame instead of two and the FIRST_MISSING walk three instead of two. A write on one port to the entry that the other port reads in the same cycle is passed on to the reader, because the block RAM returns either value there (the memories carry `no_rw_check`). The record buffer is read every cycle at the word to be sent next, and a record is offered a cycle after its last word lands. The sender words of the message being read, the attempt and the aborter share one 16 x 32 distributed RAM of four slots. A new message takes a slot that neither the attempt nor the aborter holds, and the transmit owner picks the read address. The counters have one read port, which the host takes in P_LOCAL.
+
+Smaller cuts were made where a carry chain did the work of a few LUTs. The geometry multiply shifts its multiplier out of the low half of the product with a 28-bit adder instead of a 54-bit one, and the box edge bound is tested on the product bits. The load range checks compare 21 bits, FILTER_RC2 is bits 48:30 of RC2 plus one when bits 29:0 are nonzero, and the region offsets of `region_commit` are merged with the base by an or. In `mgmt` the registers are decoded on address bits 6:0 with one test of the higher bits, the flash CRC takes one bit a cycle in the eight cycles after each byte, and the FLASH_BEGIN and sector bounds are tests of address bits. Nothing that the protocol, register, flash or interface chapters describe changed, and no port of `step_control` or `mgmt` changed. The internal ports of `force_sender` lost `destination` and gained `sender_index` and `sender_word`.
+
+| Unit | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD | MULT18X18D |
+|---|---|---|---|---|---|
+| step_control, run 9 | 6,601 | 2,771 | 183 | 1 | 0 |
+| step_control, now | 4,817 | 2,362 | 32 | 4 | 0 |
+| mgmt, run 1 | 2,162 | 938 | 0 | 0 | 0 |
+| mgmt, now | 2,070 | 950 | 0 | 0 | 0 |
+| both, before | 8,763 | 3,709 | 183 | 1 | 0 |
+| both, now | 6,887 | 3,312 | 32 | 4 | 0 |
+| target | 4,000 (2,900 and 1,100) | | | | |
+
+In the table of parts, the rest of each unit is its flattened total less its parts synthesized alone, so logic merged across a boundary is not attributed exactly.
+
+| Part | LUT4 | CCU2C | DPR16X4 | FF | DP16KD |
+|---|---|---|---|---|---|
+| force_sender, before and now | 837, 444 | 106, 106 | 117, 0 | 311, 334 | 1, 3 |
+| region_commit, before and now | 637, 625 | 139, 119 | 8, 8 | 580, 582 | 0, 0 |
+| rest of step_control, before and now | 2,527, 2,170 | 338, 300 | 58, 24 | 1,880, 1,446 | 0, 1 |
+| flash_engine, before and now | 543, 500 | 93, 72 | 0, 0 | 295, 307 | 0, 0 |
+| mdio_master, unchanged | 63 | 10 | 0 | 67 | 0 |
+| rest of mgmt, before and now | 1,014, 1,023 | 115, 115 | 0, 0 | 576, 576 | 0, 0 |
+
+Of the 1,784 cells that `step_control` lost, 762 are LUT4 and 116 carry cells, and the other 906 went with the 151 distributed RAM blocks, about six cells a block. The three new DP16KD blocks bring the EBRs of the control units to five with the flash FIFO of `control.sv`, against the plan's two. The full device had 26 EBRs spare.
+
+| Unit | Seed | Fmax | Worst path |
+|---|---|---|---|
+| step_control | 1 | 136.3 MHz | message processor to a clock enable of the reply registers, 7.34 ns (1.84 logic, 5.50 routing) |
+| step_control | 2 | 144.4 MHz | counter service index through the counter RAM and its incrementer to the RAM write data, 6.93 ns (2.26 logic, 4.67 routing) |
+| mgmt | 1 | 148.6 MHz | `update_next` in `flash_engine` through the FLASH_DATA order checks to the enable of the answer code, 6.73 ns (2.49 logic, 4.23 routing) |
+| mgmt | 2 | 146.8 MHz | registered link report to the enables of the policy state, 6.81 ns (1.84 logic, 4.97 routing) |
+
+```
+ok clk: achieved 136.3 MHz, target 133.0 MHz
+ok clk: achieved 144.4 MHz, target 133.0 MHz
+ok clk: achieved 148.6 MHz, target 67.0 MHz
+ok clk: achieved 146.8 MHz, target 67.0 MHz
+```
+
+### Failed runs and fixes
+
+Yosys refused the first dual-port frame count memory with `no valid mapping found for memory force_sender.final_count`, because each port's read of an entry that the other port writes in the same cycle must return the old value by default, and the DP16KD cannot promise that. The memories were marked `no_rw_check` and the collision is resolved by the bypass. The arrival map first took two DP16KD, because its port A write and read used different address signals. They now share one.
+
+With the senders in distributed RAM and the arrival map in block RAM, both seeds missed (132.2 and 132.7 MHz, 5,271 cells). The worst path of seed 1 ran from `new_table_exp` in `region_commit` through the table-top compare of the SETUP check to the enables of the setup registers. The check is now registered in SETUP_CHECK and taken in SETUP_TAKE, and the next run reached 140.7 and 137.9 MHz. A running SDRAM address for the force reads, kept with the scan instead of formed from the frame and the records requested, grew `force_sender` from 444 to 464 LUT4 and was not kept.
+
+Three plants of the control testbench then went uncaught. FIRST_MISSING walked on only after a look-up without a write in its read cycle, so an arrival bit set early, during P_STORE, stayed hidden until the store ended. The bypass replaced that repeat and the plant is caught again. The testbench sent every message from one host, so a force frame addressed to the aborter went unnoticed once the aborter no longer had a register cleared by reset. The held-abort case now sends its ABORT from a second host and checks that the answer goes there, which catches the plant.
+
+### Target missed
+
+Both units meet their clocks, but the area target is missed. The two units take 6,887 cells against 4,000, `step_control` 4,817 against 2,900 and `mgmt` 2,070 against 1,100. What is left in `step_control` is mostly logic rather than storage. Removing the register read mux alone in a trial synthesis took away 369 LUT4 and 16 RAM blocks (the counters, which nothing else reads), and removing the reply payload as well took away 777 LUT4 in all. `force_sender` and `region_commit` take about 660 and 910 cells. In `mgmt` the register read mux and the state that only the host reads cost about 600 LUT4 and 64 carry cells in the same kind of trial. Moving the counters and the host-written registers of `mgmt` into a distributed RAM was worked out at about 60 cells less after the pending increments and the port sharing that it needs, and was not built. Reaching the target needs a different structure for the reply builder and both register files, for example one register RAM in each unit behind one read port with the live status fields read apart, and it was not attempted here.
+
+### Not checked
+
+Hold is not reported by this flow, and there are no I/O cells, so the paths from `tx_ready` through the sender RAM read address and from the record buffer to `tx_data` were not timed. No check forces a port A write into the cycle of a port B read of the same entry, so the bypasses were exercised only where the testbench happens to make them meet. The longer frame scan and FIRST_MISSING walk were not measured for their effect on the step rate, which the first force frame of a step and the position frame flow can feel by a few cycles a frame.
