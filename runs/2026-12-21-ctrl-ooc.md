@@ -140,4 +140,4 @@ Both units meet their clocks, but the area target is missed. The two units take 
 
 ### Not checked
 
-Hold is not reported by this flow, and there are no I/O cells, so the paths from `tx_ready` through the sender RAM read address and from the record buffer to `tx_data` were not timed. No check forces a port A write into the cycle of a port B read of the same entry, so the bypasses were exercised only where the testbench happens to make them meet. The longer frame scan and FIRST_MISSING walk were not measured for their effect on the step rate, which the first force frame of a step and the position frame flow can feel by a few cycles a frame.
+Hold is not reported by this flow, and there are no I/O cells, so the paths from `tx_ready` through the sender RAM read address and from the record buffer to `tx_data` were not timed. No check forces a port A write into the cycle of a port B read of the same entry. In a count made with a copy of the RTL that prints each bypass, the control testbench made the frame scan bypass 75 times and the FIRST_MISSING bypass 30 times in a read cycle, and it passed, but Verilator returns the old entry where the device may return anything, so the value the bypass replaces was never wrong in simulation. The longer frame scan and FIRST_MISSING walk were not measured for their effect on the step rate, which the first force frame of a step and the position frame flow can feel by a few cycles a frame.
