@@ -304,6 +304,9 @@ FAULTS = [
      "if (commit_code == LOAD_OK && !copy_cut)", "if (commit_code == LOAD_OK)"),
     ("force reads fit the reader's buffer", "step", "force_sender.sv",
      "&& requested - sent_records <= 7'd8;", "&& requested - sent_records <= 7'd9;"),
+    ("unknown address refused", "mgmt", "mgmt.sv",
+     "    if (request_address[15:7] != 0) begin\n      read_code = REG_BAD_ADDRESS;",
+     "    if (1'b0) begin\n      read_code = REG_BAD_ADDRESS;"),
 ]
 
 BENCHES = {"step": "Vstep_control", "mgmt": "Vmgmt"}

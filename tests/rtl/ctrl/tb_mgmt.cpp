@@ -438,8 +438,11 @@ int main(int argc, char **argv) {
               && b.read(0x042) == 0xC0A801C8 && b.read(0x043) == 0x5344, "addresses");
         check("network reset values", dut->local_mac == 0x025344000001ull && dut->local_ip == 0xC0A801C8
               && dut->local_port == 0x5344, "ports");
-        b.read(0x099, &code);
-        check("unknown address refused", code == 2, "code " + std::to_string(code));
+        // an unused address below 0x080, one above it, and one whose bits 6:0 name MAC_LOW
+        for (uint16_t address : {0x005, 0x099, 0x0C1}) {
+            b.read(address, &code);
+            check("unknown address refused", code == 2, hex(address) + " code " + std::to_string(code));
+        }
         check("read-only register refused", b.write(0x000, 1) == 3 && b.write(0x064, 1) == 3, "write to ID");
         check("reserved bits read as zero", b.write(0x040, 0xFFFFFFFF) == 0 && b.read(0x040) == 0xFFFF, "MAC high");
         b.write(0x041, 0x11223344);

@@ -132,7 +132,7 @@ Yosys refused the first dual-port frame count memory with `no valid mapping foun
 
 With the senders in distributed RAM and the arrival map in block RAM, both seeds missed (132.2 and 132.7 MHz, 5,271 cells). The worst path of seed 1 ran from `new_table_exp` in `region_commit` through the table-top compare of the SETUP check to the enables of the setup registers. The check is now registered in SETUP_CHECK and taken in SETUP_TAKE, and the next run reached 140.7 and 137.9 MHz. A running SDRAM address for the force reads, kept with the scan instead of formed from the frame and the records requested, grew `force_sender` from 444 to 464 LUT4 and was not kept.
 
-Three plants of the control testbench then went uncaught. FIRST_MISSING walked on only after a look-up without a write in its read cycle, so an arrival bit set early, during P_STORE, stayed hidden until the store ended. The bypass replaced that repeat and the plant is caught again. The testbench sent every message from one host, so a force frame addressed to the aborter went unnoticed once the aborter no longer had a register cleared by reset. The held-abort case now sends its ABORT from a second host and checks that the answer goes there, which catches the plant.
+Three plants of the control testbench then went uncaught. FIRST_MISSING walked on only after a look-up without a write in its read cycle, so an arrival bit set early, during P_STORE, stayed hidden until the store ended. The bypass replaced that repeat and the plant is caught again. The testbench sent every message from one host, so a force frame addressed to the aborter went unnoticed once the aborter no longer had a register cleared by reset. The held-abort case now sends its ABORT from a second host and checks that the answer goes there, which catches the plant. In the full fault run of the control testbench, 123 of the 124 plants were caught. The one missed was the unknown-address plant of `mgmt`, because its only address (0x099) is now refused by the test of bits 15:7, not by the case. The check now reads 0x005, 0x099 and 0x0C1, whose bits 6:0 name MAC_LOW, and a new plant removes the test of the high bits. Both plants are caught.
 
 ### Target missed
 
