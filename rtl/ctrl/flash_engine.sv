@@ -35,7 +35,6 @@ module flash_engine
   localparam logic [1:0] FIRST = 2'd3;
 
   localparam logic [23:0] SECTOR = 24'h01_0000;
-  localparam logic [23:0] SLOT = 24'h20_0000;
 
   // spi transactions: opcode, an optional address, then data bytes in or out
   typedef enum logic [1:0] {T_IDLE, T_HEADER, T_DATA, T_GAP} transaction_t;
@@ -56,6 +55,8 @@ module flash_engine
   logic        byte_done;
   logic [7:0]  byte_received, byte_sent;
   logic [31:0] crc;
+  logic [7:0]  crc_pending;
+  logic [3:0]  crc_bits;
   logic [23:0] last_read;
   logic [23:0] address;
 
@@ -83,9 +84,20 @@ module flash_engine
       bit_step <= '0;
       byte_lane <= '0;
       crc <= '0;
+      crc_pending <= '0;
+      crc_bits <= '0;
       last_read <= '0;
     end else begin
       transaction_done <= 1'b0;
+
+      // crc one bit a cycle, least significant first, in the eight cycles after each byte. The last
+      // byte is done by the end of the gap, when the transaction is reported done.
+      if (crc_bits != 0) begin
+        crc <= {1'b0, crc[31:1]} ^ ((crc[0] ^ crc_pending[0]) ? 32'hEDB88320 : 32'h0);
+        crc_pending <= crc_pending >> 1;
+        crc_bits <= crc_bits - 4'd1;
+      end
+
       case (transaction)
         T_IDLE:
           if (transaction_start) begin
@@ -117,7 +129,8 @@ module flash_engine
                 transaction <= T_DATA;
             end else begin
               data_left <= data_left - 22'd1;
-              crc <= crc32_byte(crc, byte_received);
+              crc_pending <= byte_received;
+              crc_bits <= 4'd8;
               last_read <= {last_read[15:0], byte_received};
               byte_lane <= byte_lane + 2'd1;
               if (data_left == 22'd1)
@@ -162,8 +175,11 @@ module flash_engine
   localparam logic [1:0] FOR_PROGRAM = 2'd1;
   localparam logic [1:0] FOR_READ = 2'd2;
 
-  logic length_ok;
-  assign length_ok = argument[9:0] == 0 && argument > 32'(SECTOR) && argument <= 32'(SLOT);
+  // bounds against the sector and the slot, both powers of two, taken from the address bits
+  logic length_ok, above_sector, within_slot;
+  assign above_sector = argument[31:17] != 0 || (argument[16] && argument[15:0] != 0);
+  assign within_slot = argument[31:22] == 0 && (!argument[21] || argument[20:0] == 0);
+  assign length_ok = argument[9:0] == 0 && above_sector && within_slot;
 
   assign data_ready = state == S_DRAIN || program_pop;
 
@@ -208,7 +224,7 @@ module flash_engine
         transaction_start = engine_free;
         transaction_opcode = 8'h03;
         transaction_addressed = 1'b1;
-        transaction_count = check_first ? 22'(SECTOR) : 22'(update_length - SECTOR);
+        transaction_count = check_first ? 22'(SECTOR) : 22'({update_length[23:16] - 8'd1, update_length[15:0]});
       end
       default: ;
     endcase
@@ -273,12 +289,12 @@ module flash_engine
                 else if (argument[9:0] != 0)
                   code <= FLASH_ORDER;
                 else if (argument[23:0] == update_next
-                         && (update_state == BODY ? update_next < update_length : update_next < SECTOR)) begin
+                         && (update_state == BODY ? update_next < update_length : update_next[23:16] == 0)) begin
                   address <= update_next;
                   page <= '0;
                   purpose <= FOR_PROGRAM;
                   state <= S_POLL;
-                end else if (!(argument[23:0] < update_next && (update_state == FIRST || argument[23:0] >= SECTOR)))
+                end else if (!(argument[23:0] < update_next && (update_state == FIRST || argument[23:16] != 0)))
                   code <= FLASH_ORDER;
               end
               COMMAND_FLASH_BODY,

@@ -16,7 +16,8 @@ module force_sender
   input  logic [6:0]       last_size,
   input  logic             enable,
   input  logic [23:0]      label,
-  input  logic [3:0][31:0] destination,
+  output logic [1:0]       sender_index,
+  input  logic [31:0]      sender_word,
 
   input  logic             cell_final_valid,
   input  logic [8:0]       cell_final,
@@ -41,7 +42,8 @@ module force_sender
   logic [22:0] info, info_held;
   logic [8:0]  info_address;
 
-  typedef enum logic [2:0] {EVENT_IDLE, EVENT_READ, EVENT_HOLD, EVENT_SPLIT, EVENT_ADD, EVENT_WRITE} event_t;
+  typedef enum logic [2:0] {EVENT_IDLE, EVENT_READ, EVENT_HOLD, EVENT_SPLIT, EVENT_FETCH, EVENT_LATCH, EVENT_ADD,
+                            EVENT_WRITE} event_t;
 
   event_t     event_state;
   logic [8:0] event_frame;
@@ -65,29 +67,44 @@ module force_sender
     info_held <= info;
   end
 
-  // final records counted per frame, and the frames already sent
-  logic [6:0] final_count [FRAME_SLOTS];
-  logic       frame_sent [FRAME_SLOTS];
-  logic       count_write;
-  logic [6:0] count_event, count_scan, count_sum;
-  logic       sent_write, sent_landing;
-  logic [8:0] scan, sent_frame;
+  // final records counted per frame in block ram, port A for the header pass and the cell events,
+  // port B for the frame scan. A sent frame is marked by a count that no frame can reach.
+  localparam logic [6:0] COUNT_SENT = 7'h7F;
 
+  (* ram_style = "block", no_rw_check *) logic [6:0] final_count [FRAME_SLOTS];
+  logic       count_write, count_clear, sent_landing;
+  logic [8:0] count_address, scan;
+  logic [6:0] count_data, count_read, scan_read;
+  logic [6:0] count_event, count_scan, count_sum;
+
+  assign count_clear = prepared && prepared_frame_slot;
   assign count_write = event_state == EVENT_WRITE;
-  assign count_event = final_count[event_frame];
-  assign count_scan = final_count[scan];
+  assign count_address = prepared ? prepared_index : event_frame;
+  assign count_data = count_clear ? 7'd0 : count_sum;
 
   always_ff @(posedge clk) begin
-    if (prepared && prepared_frame_slot)
-      final_count[prepared_index] <= 7'd0;
-    else if (count_write)
-      final_count[event_frame] <= count_sum;
-    // the sent bit lands a cycle later, while the frame is still being sent
-    sent_frame <= scan;
-    if (prepared && prepared_frame_slot)
-      frame_sent[prepared_index] <= 1'b0;
-    else if (sent_landing)
-      frame_sent[sent_frame] <= 1'b1;
+    if (count_clear || count_write)
+      final_count[count_address] <= count_data;
+    count_read <= final_count[count_address];
+  end
+
+  // the sent mark lands a cycle later, while the frame is still being sent and scan still names it
+  always_ff @(posedge clk) begin
+    if (sent_landing)
+      final_count[scan] <= COUNT_SENT;
+    scan_read <= final_count[scan];
+  end
+
+  // a count written by port A to the frame that port B reads is passed on, because the ram would
+  // return either value
+  logic       scan_bypass;
+  logic [6:0] scan_bypass_data;
+
+  always_ff @(posedge clk) begin
+    scan_bypass <= (count_clear || count_write) && count_address == scan;
+    scan_bypass_data <= count_data;
+    count_event <= count_read;
+    count_scan <= scan_bypass ? scan_bypass_data : scan_read;
   end
 
   // finished cells wait here, because the streamer does not wait for them
@@ -139,8 +156,12 @@ module force_sender
           event_frame <= info_frame;
           event_part <= first_part;
           event_second <= info_count - first_part;
-          event_state <= EVENT_ADD;
+          event_state <= EVENT_FETCH;
         end
+        EVENT_FETCH:
+          event_state <= EVENT_LATCH;
+        EVENT_LATCH:
+          event_state <= EVENT_ADD;
         EVENT_ADD: begin
           count_sum <= count_event + event_part;
           event_state <= EVENT_WRITE;
@@ -150,7 +171,7 @@ module force_sender
           event_part <= event_second;
           event_second <= '0;
           if (event_second != 0)
-            event_state <= EVENT_ADD;
+            event_state <= EVENT_FETCH;
           else
             event_state <= EVENT_IDLE;
         end
@@ -164,22 +185,29 @@ module force_sender
   logic [14:0] scan_first;
   logic [6:0]  scan_size;
   logic [8:0]  frame_last;
-  logic        scan_hit, scan_check;
+  logic        scan_hit, sent_write;
+  logic [1:0]  scan_phase;
   logic [3:0]  header_word;
   logic [14:0] frame_first;
   logic [6:0]  frame_size;
   logic [6:0]  requested, arrived, sent_records;
   logic [1:0]  arrived_part, sent_part;
   logic [3:0]  chunk;
-  logic [31:0] record_buffer [64];
+  (* ram_style = "block", no_rw_check *) logic [31:0] record_buffer [64];
+  logic [31:0] record_word;
+  logic [6:0]  arrived_settled, sent_next;
+  logic [1:0]  part_next;
+  logic        source_fire;
 
-  // a frame is looked up in one cycle and taken in the next
+  assign sender_index = header_word[1:0] - 2'd1;
+
+  // a frame is looked up in four cycles: ram, its output register, the compare, and the decision
   assign scan_size = scan == frame_last ? last_size : 7'(FRAME_RECORDS);
-  assign sent_write = send_state == SCAN && enable && scan_check && scan_hit;
+  assign sent_write = send_state == SCAN && enable && scan_phase == 2'd3 && scan_hit;
 
   always_ff @(posedge clk) begin
     frame_last <= frame_total - 9'd1;
-    scan_hit <= scan < frame_total && !frame_sent[scan] && count_scan == scan_size;
+    scan_hit <= scan < frame_total && count_scan == scan_size;
   end
   assign busy = send_state != SCAN;
 
@@ -200,25 +228,36 @@ module force_sender
     if (read_valid)
       record_buffer[{arrived[3:0], arrived_part}] <= read_data;
 
+  // the buffer is read every cycle at the word to be sent next. A record is offered a cycle after its
+  // last word is written, so that no read meets the write of its own word.
+  assign source_fire = send_state == RECORDS && source_valid && source_ready;
+  assign part_next = !source_fire ? sent_part : sent_part == 2'd2 ? 2'd0 : sent_part + 2'd1;
+  assign sent_next = source_fire && sent_part == 2'd2 ? sent_records + 7'd1 : sent_records;
+
   // records leave most significant word first, which is the last word in sdram
+  always_ff @(posedge clk) begin
+    record_word <= record_buffer[{sent_next[3:0], 2'd2 - part_next}];
+    arrived_settled <= arrived;
+  end
+
   always_comb begin
     source_valid = 1'b0;
     source_last = 1'b0;
-    source_data = record_buffer[{sent_records[3:0], 2'd2 - sent_part}];
+    source_data = record_word;
     if (send_state == HEADER) begin
       source_valid = 1'b1;
       case (header_word)
         4'd0: source_data = 32'd12 + 32'({frame_size, 3'b000}) + 32'({frame_size, 2'b00});
-        4'd1: source_data = destination[0];
-        4'd2: source_data = destination[1];
-        4'd3: source_data = destination[2];
-        4'd4: source_data = destination[3];
+        4'd1,
+        4'd2,
+        4'd3,
+        4'd4: source_data = sender_word;
         4'd5: source_data = {MSG_FORCES, 8'd1, label[23:8]};
         4'd6: source_data = {label[7:0], 24'd0};
         default: source_data = {1'b0, frame_first, 9'd0, frame_size};
       endcase
     end else if (send_state == RECORDS) begin
-      source_valid = arrived > sent_records;
+      source_valid = arrived_settled > sent_records;
       source_last = sent_records == frame_size - 7'd1 && sent_part == 2'd2;
     end
   end
@@ -229,7 +268,7 @@ module force_sender
       sent_landing <= 1'b0;
       request_gap <= 1'b1;
       scan <= '0;
-      scan_check <= 1'b0;
+      scan_phase <= '0;
       scan_first <= '0;
       frames_sent <= '0;
       header_word <= '0;
@@ -255,13 +294,13 @@ module force_sender
         SCAN:
           if (begin_attempt) begin
             scan <= '0;
-            scan_check <= 1'b0;
+            scan_phase <= '0;
             scan_first <= '0;
             frames_sent <= '0;
-          end else if (!scan_check)
-            scan_check <= 1'b1;
+          end else if (scan_phase != 2'd3)
+            scan_phase <= scan_phase + 2'd1;
           else if (sent_write) begin
-            scan_check <= 1'b0;
+            scan_phase <= '0;
             frame_first <= scan_first;
             frame_size <= scan_size;
             header_word <= '0;
@@ -273,11 +312,11 @@ module force_sender
             send_state <= HEADER;
           end else if (scan == frame_last) begin
             scan <= '0;
-            scan_check <= 1'b0;
+            scan_phase <= '0;
             scan_first <= '0;
           end else begin
             scan <= scan + 9'd1;
-            scan_check <= 1'b0;
+            scan_phase <= '0;
             scan_first <= scan_first + 15'(FRAME_RECORDS);
           end
         HEADER:
@@ -287,10 +326,9 @@ module force_sender
               send_state <= RECORDS;
           end
         default:
-          if (source_valid && source_ready) begin
-            sent_part <= sent_part == 2'd2 ? 2'd0 : sent_part + 2'd1;
-            if (sent_part == 2'd2)
-              sent_records <= sent_records + 7'd1;
+          if (source_fire) begin
+            sent_part <= part_next;
+            sent_records <= sent_next;
             if (source_last) begin
               frames_sent <= frames_sent + 16'd1;
               send_state <= SCAN;

@@ -36,7 +36,7 @@ module region_commit
 );
 
   typedef enum logic [3:0] {IDLE, CRC_REQUEST, CRC_READ, CRC_BYTES, CRC_CHECK, ITEM_REQUEST, ITEM_READ,
-                            SETUP_LIMIT, SETUP_CHECK, RECORD_CHECK, FAR_REQUEST, FAR_READ, ITEM_NEXT, FINISH} state_t;
+                            SETUP_LIMIT, SETUP_CHECK, SETUP_TAKE, RECORD_CHECK, FAR_REQUEST, FAR_READ, ITEM_NEXT, FINISH} state_t;
 
   state_t      state;
   logic [2:0]  job;
@@ -84,7 +84,7 @@ module region_commit
   logic [11:0] new_force_shift;
   logic [31:0] new_scale14_lj;
   logic [15:0] new_atoms;
-  logic        rc2_too_large, rc2_above_table, table_exp_bad, force_shift_bad;
+  logic        rc2_too_large, rc2_above_table, table_exp_bad, force_shift_bad, setup_bad;
   logic [8:0]  table_octave;
   logic [49:0] table_top;
 
@@ -120,16 +120,18 @@ module region_commit
     request_address = item_address;
     request_length = 16'(item_words);
     case (state)
+      // the words of a commit never exceed its region, which the message engine checks, so every offset
+      // lies below the lowest set bit of the region base and is merged by an or
       CRC_REQUEST: begin
         request_valid = 1'b1;
-        request_address = region_base(job) + 24'(crc_done);
+        request_address = region_base(job) | 24'(crc_done);
         request_length = 16'(chunk_words);
       end
       ITEM_REQUEST:
         request_valid = 1'b1;
       FAR_REQUEST: begin
         request_valid = 1'b1;
-        request_address = FAR_BASE + 24'(far_pointer);
+        request_address = FAR_BASE | 24'(far_pointer);
         request_length = 16'(far_length);
       end
       default: ;
@@ -163,6 +165,7 @@ module region_commit
       new_rc2 <= '0;
       new_table_exp <= '0;
       table_exp_bad <= 1'b0;
+      setup_bad <= 1'b0;
       force_shift_bad <= 1'b0;
       new_force_shift <= '0;
       new_scale14_lj <= '0;
@@ -302,11 +305,16 @@ module region_commit
         end
 
         SETUP_CHECK: begin
-          if (rc2_too_large || rc2_above_table || table_exp_bad || force_shift_bad || new_atoms > 16'd32768)
+          setup_bad <= rc2_too_large || rc2_above_table || table_exp_bad || force_shift_bad || new_atoms > 16'd32768;
+          state <= SETUP_TAKE;
+        end
+
+        SETUP_TAKE: begin
+          if (setup_bad)
             code <= LOAD_BAD_SETUP;
           else begin
             rc2 <= new_rc2;
-            filter_rc2 <= 19'((50'(new_rc2) + 50'h3FFF_FFFF) >> 30);
+            filter_rc2 <= new_rc2[48:30] + 19'(new_rc2[29:0] != 0);
             table_exp <= new_table_exp;
             force_shift <= new_force_shift;
             scale14_lj <= new_scale14_lj;

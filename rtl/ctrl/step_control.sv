@@ -176,8 +176,8 @@ module step_control
       ring_count <= ring_count + 3'(ring_flight[1]) - 3'(ring_pop);
     end
 
-  // message header and the first body words
-  logic [31:0] head [HEAD_WORDS];
+  // message header and the first body words, with the sender kept apart below
+  logic [31:0] head [SENDER_WORDS:HEAD_WORDS-1];
   logic [7:0]  message_type, message_version;
   logic [23:0] message_label;
   logic [15:0] message_seq;
@@ -196,8 +196,29 @@ module step_control
   logic [8:0]  head_index;
 
   always_ff @(posedge clk)
-    if (stage == P_HEAD && ring_valid)
+    if (stage == P_HEAD && ring_valid && head_index >= 9'(SENDER_WORDS))
       head[head_index[3:0]] <= ring_word;
+
+  // senders in distributed ram, four slots: the message being read, the attempt, the aborter and a
+  // spare. A new message takes a slot that neither the attempt nor the aborter holds, so no
+  // destination is ever copied.
+  logic [31:0] sender_table [16];
+  logic [1:0]  head_slot, live_slot, abort_slot, reply_slot, free_slot;
+  logic [3:0]  sender_address;
+  logic [31:0] sender_word;
+
+  always_comb begin
+    free_slot = 2'd3;
+    for (int k = 2; k >= 0; k--)
+      if (2'(k) != live_slot && 2'(k) != abort_slot)
+        free_slot = 2'(k);
+  end
+
+  always_ff @(posedge clk)
+    if (stage == P_HEAD && ring_valid && head_index < 9'(SENDER_WORDS))
+      sender_table[{head_slot, head_index[1:0]}] <= ring_word;
+
+  assign sender_word = sender_table[sender_address];
 
   logic [15:0] record_count, load_words;
   logic        shape_ok;
@@ -232,7 +253,6 @@ module step_control
   logic        own_label;
   logic        live_attempt;
   logic [23:0] live_label;
-  logic [3:0][31:0] live_destination;
   logic [4:0]  committed;
   logic        update_open;
   logic [7:0]  reset_domain;
@@ -254,7 +274,8 @@ module step_control
   initial begin
     live_attempt = 1'b0;
     live_label = '0;
-    live_destination = '0;
+    live_slot = '0;
+    abort_slot = '0;
   end
 
   // core step handshakes
@@ -315,8 +336,10 @@ module step_control
   logic [31:0] geometry_edge;
   logic [7:0]  geometry_grid;
   logic        multiply_busy;
-  logic [53:0] multiply_a, product;
-  logic [26:0] multiply_b;
+  logic [26:0] multiply_a;
+  logic [53:0] product;
+  logic [4:0]  multiply_count;
+  logic [27:0] multiply_sum;
   logic        header_bad;
   logic [7:0]  header_code;
   logic [15:0] header_cell;
@@ -354,12 +377,14 @@ module step_control
   assign setup_force_shift = force_shift;
   assign setup_scale14_lj = scale14_lj;
 
-  // arrival map
-  logic       arrival [FRAME_SLOTS];
+  // arrival map in block ram, port A for the writes and the frame being checked, port B for
+  // FIRST_MISSING
+  (* ram_style = "block", no_rw_check *) logic arrival [FRAME_SLOTS];
   logic       arrival_lookup, arrival_missing;
   logic       arrival_landing, arrival_slot, arrival_bit;
   logic [8:0] arrival_target;
-  logic       missing_hit, missing_check;
+  logic       missing_hit, missing_bypass, missing_bypass_bit;
+  logic [1:0] missing_phase;
   logic       arrival_write, arrival_value;
   logic [8:0] arrival_address;
 
@@ -375,14 +400,25 @@ module step_control
   logic [9:0] position_frame;
   logic       position_seen;
 
-  // two read ports, one for the frame being checked and one for FIRST_MISSING
-  assign arrival_lookup = arrival[position_frame[8:0]];
-  assign arrival_missing = arrival[missing_frame[8:0]];
   assign first_missing = missing_frame >= 10'(frame_total) ? header_records : missing_first;
 
-  always_ff @(posedge clk)
+  // the frame being checked is read in the last cycle of the division, when no write lands
+  logic [8:0] arrival_port;
+
+  assign arrival_port = arrival_landing ? arrival_target : position_frame[8:0];
+
+  always_ff @(posedge clk) begin
     if (arrival_landing && arrival_slot)
-      arrival[arrival_target] <= arrival_bit;
+      arrival[arrival_port] <= arrival_bit;
+    arrival_lookup <= arrival[arrival_port];
+  end
+
+  // a write that lands on the frame being read is passed on, because the ram would return either bit
+  always_ff @(posedge clk) begin
+    arrival_missing <= arrival[missing_frame[8:0]];
+    missing_bypass <= arrival_landing && arrival_slot && arrival_port == missing_frame[8:0];
+    missing_bypass_bit <= arrival_bit;
+  end
 
   // position frame index, FIRST divided by 121 in ten steps
   logic [15:0] divide_remainder;
@@ -403,7 +439,6 @@ module step_control
   logic [3:0]       reply_index;
   logic [3:0]       reply_last_index;
   logic [31:0]      reply_word;
-  logic [3:0][31:0] abort_destination;
   logic [23:0]      abort_label;
   logic [15:0]      abort_seq;
   logic             abort_answer;
@@ -449,7 +484,7 @@ module step_control
   assign request_data = {request_write, request_address, request_value};
 
   // local registers, answered here because their values live in this domain
-  logic        local_write;
+  logic        local_write, count_read_host;
   logic [6:0]  abort_reason;
   logic [6:0]  reason_set;
   logic [31:0] count_value;
@@ -508,7 +543,7 @@ module step_control
   // message processor
   logic        reply_sent;
   logic [7:0]  load_region;
-  logic [32:0] load_end;
+  logic [20:0] load_end;
   logic [19:0] region_size;
   logic        sender_busy;
   logic        streamer_done;
@@ -528,11 +563,11 @@ module step_control
     endcase
 
   assign load_region = word2[31:24];
-  assign load_end = 33'(word3) + 33'(load_words);
+  assign load_end = 21'(word3[19:0]) + 21'(load_words);
 
   // range checks of the load messages, in two registered steps while the header is decoded
-  logic        load_beyond, commit_beyond;
-  logic [32:0] load_last;
+  logic        load_beyond, commit_beyond, load_high;
+  logic [20:0] load_last;
   logic [19:0] region_limit;
 
   logic region_bad, part_body, part_bad;
@@ -541,11 +576,15 @@ module step_control
     region_bad <= load_region > REGION_TABLE;
     part_body <= word2[31:24] == 8'd1;
     part_bad <= word2[31:24] > 8'd1;
+    // no region reaches 2^20 words, so an offset above that is out of range whatever the length
+    load_high <= word3[31:20] != 0;
     load_last <= load_end;
     region_limit <= region_size;
-    load_beyond <= load_last > 33'(region_limit);
-    commit_beyond <= 33'(word3) > 33'(region_limit);
+    load_beyond <= load_high || load_last > 21'(region_limit);
+    commit_beyond <= load_high || word3[19:0] > region_limit;
   end
+
+  assign multiply_sum = {1'b0, product[53:27]} + (product[0] ? {1'b0, multiply_a} : 28'd0);
 
   // step header checks, registered from the header words and the product of each axis
   logic grid_bad, records_bad, axis_bad, multiply_settled;
@@ -555,7 +594,7 @@ module step_control
              || word3[31:24] < 8'd3 || word3[31:24] > 8'd8;
     records_bad <= word2[31:16] == 0 || word2[31:16] > 16'd32768;
     axis_bad <= geometry_index < 4'd6 && (geometry_edge[31:27] != 0
-                || (!geometry_index[0] && product > 54'h800_0000)
+                || (!geometry_index[0] && (product[53:28] != 0 || (product[27] && product[26:0] != 0)))
                 || (geometry_index[0] && product < 54'(rc2)));
   end
 
@@ -637,7 +676,7 @@ module step_control
     if (accept_now) begin
       live_attempt <= 1'b1;
       live_label <= message_label;
-      live_destination <= {head[3], head[2], head[1], head[0]};
+      live_slot <= head_slot;
     end else if (done_now || (abort_end_now && reset_domain == 0) || report_now)
       live_attempt <= 1'b0;
 
@@ -658,6 +697,7 @@ module step_control
       streamer_done <= 1'b0;
       commit_start <= 1'b0;
       local_write <= 1'b0;
+      count_read_host <= 1'b0;
       reason_set <= '0;
       {bump_malformed, bump_stale, bump_busy, bump_duplicate, bump_aborts, bump_reg_busy} <= '0;
       missing_frame <= '0;
@@ -677,7 +717,6 @@ module step_control
       cell_edge_x <= '0;
       cell_edge_y <= '0;
       cell_edge_z <= '0;
-      abort_destination <= '0;
       abort_label <= '0;
       abort_seq <= '0;
       cell_total <= '0;
@@ -691,13 +730,14 @@ module step_control
       geometry_index <= '0;
       grid_field <= '0;
       head_index <= '0;
+      head_slot <= '0;
       header_bad <= '0;
       header_cell <= '0;
       header_code <= '0;
       last_size <= '0;
       length <= '0;
       multiply_a <= '0;
-      multiply_b <= '0;
+      multiply_count <= '0;
       pass_cell <= '0;
       pass_frame <= '0;
       pass_lane <= '0;
@@ -733,7 +773,7 @@ module step_control
       pass_room <= '0;
       pass_byte <= '0;
       missing_hit <= 1'b0;
-      missing_check <= 1'b0;
+      missing_phase <= '0;
       position_seen <= 1'b0;
       multiply_settled <= 1'b0;
       arrival_landing <= 1'b0;
@@ -745,6 +785,7 @@ module step_control
       begin_attempt <= 1'b0;
       commit_start <= 1'b0;
       local_write <= 1'b0;
+      count_read_host <= 1'b0;
       reason_set <= '0;
       {bump_malformed, bump_stale, bump_busy, bump_duplicate, bump_aborts, bump_reg_busy} <= '0;
       if (settle != 2'd3)
@@ -755,9 +796,9 @@ module step_control
         slot_lost <= 1'b1;
 
       // frame index of FIRST_MISSING
-      missing_hit <= missing_frame < 10'(frame_total) && arrival_missing;
-      missing_check <= !missing_check;
-      if (attempt_held && missing_check && missing_hit) begin
+      missing_hit <= missing_frame < 10'(frame_total) && (missing_bypass ? missing_bypass_bit : arrival_missing);
+      missing_phase <= missing_phase == 2'd2 ? 2'd0 : missing_phase + 2'd1;
+      if (attempt_held && missing_phase == 2'd2 && missing_hit) begin
         missing_frame <= missing_frame + 10'd1;
         missing_first <= missing_first + 16'(FRAME_RECORDS);
       end
@@ -785,6 +826,7 @@ module step_control
             missing_frame <= '0;
             missing_first <= '0;
             missing_hit <= 1'b0;
+            missing_phase <= '0;
             frames_written <= '0;
             frame_total <= '0;
             if (abort_answer) begin
@@ -815,6 +857,7 @@ module step_control
             length <= slot_length;
             slot_lost <= 1'b0;
             head_index <= '0;
+            head_slot <= free_slot;
             ring_go <= 1'b1;
             ring_go_word <= '0;
             ring_go_count <= 9'(HEAD_WORDS);
@@ -914,7 +957,7 @@ module step_control
                     reason_set[ABORT_HOST] <= 1'b1;
                     bump_aborts <= 1'b1;
                     abort_answer <= 1'b1;
-                    abort_destination <= {head[3], head[2], head[1], head[0]};
+                    abort_slot <= head_slot;
                     abort_label <= message_label;
                     abort_seq <= message_seq;
                   end
@@ -951,6 +994,7 @@ module step_control
                 reply_length <= 11'd16;
                 request_write <= message_type == MSG_REG_WRITE;
                 request_kind <= KIND_REGISTER;
+                count_read_host <= 1'b1;
                 stage <= P_LOCAL;
               end
 
@@ -1017,21 +1061,20 @@ module step_control
           end else if (!multiply_busy) begin
             // box edge n e, then e squared, on each axis
             multiply_busy <= 1'b1;
-            product <= '0;
-            multiply_a <= 54'(geometry_edge[26:0]);
-            multiply_b <= geometry_index[0] ? geometry_edge[26:0] : 27'(geometry_grid[3:0]);
+            multiply_count <= 5'd27;
+            multiply_a <= geometry_edge[26:0];
+            product <= 54'(geometry_index[0] ? geometry_edge[26:0] : 27'(geometry_grid[3:0]));
             if (geometry_index == 4'd6) begin
-              multiply_a <= 54'(grid_field[0][3:0]);
-              multiply_b <= 27'(grid_field[1][3:0]);
+              multiply_a <= 27'(grid_field[0][3:0]);
+              product <= 54'(grid_field[1][3:0]);
             end else if (geometry_index == 4'd7) begin
-              multiply_a <= 54'(cell_total);
-              multiply_b <= 27'(grid_field[2][3:0]);
+              multiply_a <= 27'(cell_total);
+              product <= 54'(grid_field[2][3:0]);
             end
-          end else if (multiply_b != 0) begin
-            if (multiply_b[0])
-              product <= product + multiply_a;
-            multiply_a <= multiply_a << 1;
-            multiply_b <= multiply_b >> 1;
+          end else if (multiply_count != 0) begin
+            // the multiplier shifts out of the low half as the product shifts in
+            multiply_count <= multiply_count - 5'd1;
+            product <= {multiply_sum, product[26:1]};
           end else if (!multiply_settled)
             multiply_settled <= 1'b1;
           else begin
@@ -1115,6 +1158,7 @@ module step_control
             missing_frame <= '0;
             missing_first <= '0;
             missing_hit <= 1'b0;
+            missing_phase <= '0;
             frames_written <= '0;
             reply_pending <= 1'b1;
             reply_payload[0] <= {ST_ACCEPTED, 24'd0};
@@ -1365,20 +1409,18 @@ module step_control
     end
 
   // reply words
-  logic [3:0][31:0] reply_destination;
+  logic [1:0] force_word;
 
-  assign reply_destination = reply_to == TO_HOST ? live_destination
-                           : reply_to == TO_ABORTER ? abort_destination
-                           : {head[3], head[2], head[1], head[0]};
+  assign reply_slot = reply_to == TO_HOST ? live_slot : reply_to == TO_ABORTER ? abort_slot : head_slot;
   assign reply_last_index = 4'd6 + 4'((reply_length - 11'd5) >> 2);
 
   always_comb
     case (reply_index)
       4'd0:    reply_word = 32'(reply_length);
-      4'd1:    reply_word = reply_destination[0];
-      4'd2:    reply_word = reply_destination[1];
-      4'd3:    reply_word = reply_destination[2];
-      4'd4:    reply_word = reply_destination[3];
+      4'd1,
+      4'd2,
+      4'd3,
+      4'd4:    reply_word = sender_word;
       4'd5:    reply_word = {reply_type, 8'd1, reply_label[23:8]};
       4'd6:    reply_word = {reply_label[7:0], 8'd0, reply_seq};
       default: reply_word = reply_payload[reply_index[1:0] - 2'd3];
@@ -1396,6 +1438,7 @@ module step_control
   localparam logic [1:0] OWNER_REPLY = 2'd1;
   localparam logic [1:0] OWNER_FORCES = 2'd2;
 
+  assign sender_address = owner == OWNER_REPLY ? {reply_slot, reply_index[1:0] - 2'd1} : {live_slot, force_word};
   assign owner_valid = owner == OWNER_REPLY ? reply_pending : owner == OWNER_FORCES && force_valid;
   assign owner_last = owner == OWNER_REPLY ? reply_index == reply_last_index : force_last;
   assign tx_valid = owner_valid && !dropping && !tx_held;
@@ -1439,8 +1482,9 @@ module step_control
   always_ff @(posedge clk)
     abort_reason <= local_write && request_address == 16'h013 ? request_value[6:0] : abort_reason | reason_set;
 
-  // counters in distributed ram at bits 2:0 of their address plus 5, so 0x053 is entry 0 and entry 3 is
-  // unused. One incrementer serves them, the lowest pending entry first, and a host write takes its turn.
+  // counters in distributed ram at bits 2:0 of their address, so 0x058 is entry 0 and entry 6 is unused.
+  // One incrementer serves them, the lowest pending entry first. A host write takes its turn, and so does
+  // the host read in P_LOCAL, which has the only read port.
   // A second bump of a counter still pending would be lost, but a bump waits at most eight cycles and
   // each counter counts at most one event a message.
   logic [31:0] count [8];
@@ -1457,11 +1501,11 @@ module step_control
     count_serve = '0;
   end
 
-  assign count_bump = {bump_reg_busy, bump_aborts, bump_discarded, bump_duplicate, 1'b0, bump_busy, bump_stale,
-                       bump_malformed};
+  assign count_bump = {bump_duplicate, 1'b0, bump_busy, bump_stale, bump_malformed, bump_reg_busy, bump_aborts,
+                       bump_discarded};
   assign count_host = local_write && request_address[15:4] == 12'h005 && local_writable;
-  assign count_value = count[request_address[2:0] + 3'd5];
-  assign count_next = count[count_serve] + 32'd1;
+  assign count_value = count[count_read_host ? request_address[2:0] : count_serve];
+  assign count_next = count_value + 32'd1;
 
   always_comb begin
     count_lowest = '0;
@@ -1471,15 +1515,15 @@ module step_control
   end
 
   assign count_taken = count_pending != 0 ? 8'd1 << count_lowest : 8'd0;
-  assign count_missed = count_serving && count_host ? 8'd1 << count_serve : 8'd0;
+  assign count_missed = count_serving && (count_host || count_read_host) ? 8'd1 << count_serve : 8'd0;
 
   always_ff @(posedge clk) begin
     count_pending <= (count_pending & ~count_taken) | count_bump | count_missed;
     count_serving <= count_pending != 0;
     count_serve <= count_lowest;
     if (count_host)
-      count[request_address[2:0] + 3'd5] <= request_value;
-    else if (count_serving)
+      count[request_address[2:0]] <= request_value;
+    else if (count_serving && !count_read_host)
       count[count_serve] <= count_next;
   end
 
@@ -1507,7 +1551,8 @@ module step_control
     .last_size        (last_size),
     .enable           (engine == ENGINE_RUN),
     .label            (live_label),
-    .destination      (live_destination),
+    .sender_index     (force_word),
+    .sender_word      (sender_word),
     .cell_final_valid (cell_final_valid),
     .cell_final       (cell_final),
     .request_valid    (sender_request_valid),
