@@ -138,13 +138,15 @@ module force_cache #(
                       && !take_s2_valid && !take_s3_valid && !readout_valid;
   assign take_word = {readout_slot_q[0], readout_slot_q[6:1], readout_index[5:3]};
 
-  // lane engines, which take the increments one cycle after the pick
-  logic [224:0] issued_c;
-  logic [107:0] issued_value;
+  // lane engines, which take the increments in S1 of the operation
+  logic [224:0] picked_c, issued_c;
+  logic [107:0] picked_value, issued_value;
 
   always_ff @(posedge clk) begin
-    issued_c <= head_c;
-    issued_value <= wide_value;
+    picked_c <= head_c;
+    picked_value <= wide_value;
+    issued_c <= picked_c;
+    issued_value <= picked_value;
   end
 
   logic [7:0]   lane_busy;

@@ -12,7 +12,7 @@ module force_cache_lane (
   input  logic [2:0]        head_request,
   input  logic [29:0]       head_word,
 
-  // increments of the operations picked in the previous cycle
+  // increments of the operations picked two cycles before
   input  logic [224:0]      issued_c,
   input  logic [107:0]      issued_value,
 
@@ -24,17 +24,14 @@ module force_cache_lane (
   output logic [107:0]      take_data
 );
 
-  logic         s0_valid, s1_valid, s2_valid, s3_valid;
-  logic [9:0]   s0_word, s1_word, s2_word, s3_word;
+  logic         s0_valid, s1_valid, s2_valid;
+  logic [9:0]   s0_word, s1_word, s2_word;
   logic         s0_zero, s1_zero;
   logic         s0_take, s1_take, s2_take;
-  logic [2:0]   s0_head;
-  logic         s0_wide;
-  logic [107:0] s0_increment, s1_increment, s2_increment;
-  logic [107:0] operand, sum;
-  logic         s2_use_sum, s2_use_operand;
+  logic [2:0]   s0_head, s1_head;
+  logic         s0_wide, s1_wide;
   logic [107:0] read_word;
-  logic [107:0] base, sum_next;
+  logic [107:0] base, increment, sum_next;
 
   // pick: sweep, then W, then the head of the pipeline first in the rotating order, then the take
   logic [2:0] head_pick, head_grant;
@@ -74,9 +71,9 @@ module force_cache_lane (
   (* no_rw_check *)
   logic [107:0] memory [0:1023];
 
-  // the read address comes straight from the s0 register, because the route to six block rams is long
+  // the read address comes straight from the s1 register, because the route to six block rams is long
   always_ff @(posedge clk) begin
-    read_word <= memory[s0_word];
+    read_word <= memory[s1_word];
     if (s2_valid)
       memory[s2_word] <= sum_next;
   end
@@ -87,28 +84,23 @@ module force_cache_lane (
       s0_valid <= 1'b0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
     end else begin
       s0_valid <= issue_sweep || issue_wide || issue_head || issue_take;
       s1_valid <= s0_valid;
       s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
     end
 
-  // s0: increment from registered selects, so each bit is a plain and-or
-  always_comb begin
-    s0_increment = {108{s0_wide}} & issued_value;
-    for (int p = 0; p < 3; p++)
-      for (int axis = 0; axis < 3; axis++)
-        s0_increment[36*axis +: 36] |= {36{s0_head[p]}}
-          & {{11{issued_c[75*p + 25*axis + 24]}}, issued_c[75*p + 25*axis +: 25]};
-  end
-
-  // s1: k1 and k2 checks, operand from memory or the sum register
-  logic k1, k2;
+  // s1: k1 check against s2
+  logic k1;
 
   assign k1 = s2_valid && s1_word == s2_word;
-  assign k2 = s3_valid && s1_word == s3_word;
+
+  // each increment source is held in its own register, zeroed unless it was picked, so the s2
+  // increment is a plain or and the registers need no select in front
+  logic [107:0] wide_part;
+  logic [224:0] head_part;
+  logic [107:0] forward;
+  logic         use_forward;
 
   always_ff @(posedge clk) begin
     s0_word <= pick_word;
@@ -120,29 +112,39 @@ module force_cache_lane (
     s1_word <= s0_word;
     s1_zero <= s0_zero;
     s1_take <= s0_take;
-    s1_increment <= s0_increment;
+    s1_head <= s0_head;
+    s1_wide <= s0_wide;
 
     s2_word <= s1_word;
     s2_take <= s1_take;
-    s2_increment <= s1_increment;
-    operand <= k2 ? sum : read_word;
-    s2_use_sum <= k1 && !s1_zero;
-    s2_use_operand <= !k1 && !s1_zero;
 
-    s3_word <= s2_word;
-    sum <= sum_next;
+    wide_part <= s1_wide ? issued_value : '0;
+    for (int p = 0; p < 3; p++)
+      head_part[75*p +: 75] <= s1_head[p] ? issued_c[75*p +: 75] : '0;
+
+    // the sum register is zero unless the next operation takes it (k1), so a take or a clear adds
+    // zero to zero
+    forward <= k1 && !s1_zero ? sum_next : '0;
+    use_forward <= k1 || s1_zero;
   end
 
   // s2: one select and one 36-bit add per axis
-  assign base = ({108{s2_use_sum}} & sum) | ({108{s2_use_operand}} & operand);
+  always_comb
+    for (int axis = 0; axis < 3; axis++) begin
+      increment[36*axis +: 36] = wide_part[36*axis +: 36];
+      for (int p = 0; p < 3; p++)
+        increment[36*axis +: 36] |= {{11{head_part[75*p + 25*axis + 24]}}, head_part[75*p + 25*axis +: 25]};
+    end
+
+  assign base = use_forward ? forward : read_word;
 
   always_comb
     for (int axis = 0; axis < 3; axis++)
-      sum_next[36*axis +: 36] = base[36*axis +: 36] + s2_increment[36*axis +: 36];
+      sum_next[36*axis +: 36] = base[36*axis +: 36] + increment[36*axis +: 36];
 
-  // the read-out value is zero except after a take, so the cache can or the lanes together
+  // a take is never picked behind an operation to its word, so its read needs no forwarding
   always_ff @(posedge clk)
-    take_data <= s2_valid && s2_take ? operand : '0;
+    take_data <= s2_valid && s2_take ? read_word : '0;
 
   assign busy = s0_valid || s1_valid || s2_valid;
 
