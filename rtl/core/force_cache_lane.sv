@@ -31,7 +31,7 @@ module force_cache_lane (
   logic [2:0]   s0_head, s1_head;
   logic         s0_wide, s1_wide;
   logic [107:0] read_word;
-  logic [107:0] base, increment, sum_next;
+  logic [107:0] increment, sum_next;
 
   // pick: sweep, then W, then the head of the pipeline first in the rotating order, then the take
   logic [2:0] head_pick, head_grant;
@@ -136,11 +136,15 @@ module force_cache_lane (
         increment[36*axis +: 36] |= {{11{head_part[75*p + 25*axis + 24]}}, head_part[75*p + 25*axis +: 25]};
     end
 
-  assign base = use_forward ? forward : read_word;
-
-  always_comb
-    for (int axis = 0; axis < 3; axis++)
-      sum_next[36*axis +: 36] = base[36*axis +: 36] + increment[36*axis +: 36];
+  for (genvar axis = 0; axis < 3; axis++) begin : adders
+    force_cache_lane_adder adder (
+      .increment(increment[36*axis +: 36]),
+      .forward(forward[36*axis +: 36]),
+      .use_forward(use_forward),
+      .read_word(read_word[36*axis +: 36]),
+      .sum(sum_next[36*axis +: 36])
+    );
+  end
 
   // a take is never picked behind an operation to its word, so its read needs no forwarding
   always_ff @(posedge clk)
@@ -149,3 +153,61 @@ module force_cache_lane (
   assign busy = s0_valid || s1_valid || s2_valid;
 
 endmodule
+
+// sum = (use_forward ? forward : read_word) + increment
+// For the device the select is placed in the carry cells, whose LUT4 has two inputs spare in an
+// adder: the propagate is increment ^ (use_forward ? forward : read_word), and the generate,
+// taken from INIT[3:0] (C and D low), is the increment bit, which equals the other operand whenever
+// the propagate is 0. The memory output goes to D, the fastest input.
+/* verilator lint_off DECLFILENAME */
+module force_cache_lane_adder (
+  input  logic [35:0] increment,
+  input  logic [35:0] forward,
+  input  logic        use_forward,
+  input  logic [35:0] read_word,
+  output logic [35:0] sum
+);
+/* verilator lint_on DECLFILENAME */
+
+`ifdef SYNTHESIS
+  logic [18:0] carry;
+
+  assign carry[0] = 1'b0;
+
+  for (genvar i = 0; i < 18; i++) begin : cells
+    CCU2C #(
+      .INIT0(16'h656a),
+      .INIT1(16'h656a),
+      .INJECT1_0("NO"),
+      .INJECT1_1("NO")
+    ) slice (
+      .CIN(carry[i]),
+      .A0(increment[2*i]), .B0(forward[2*i]), .C0(use_forward), .D0(read_word[2*i]),
+      .A1(increment[2*i+1]), .B1(forward[2*i+1]), .C1(use_forward), .D1(read_word[2*i+1]),
+      .S0(sum[2*i]), .S1(sum[2*i+1]),
+      .COUT(carry[i+1])
+    );
+  end
+`else
+  assign sum = (use_forward ? forward : read_word) + increment;
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+// ECP5 carry cell, declared for the reader; synthesis takes the library cell
+(* blackbox *)
+module CCU2C #(
+  parameter [15:0] INIT0 = 16'h0000,
+  parameter [15:0] INIT1 = 16'h0000,
+  parameter        INJECT1_0 = "YES",
+  parameter        INJECT1_1 = "YES"
+) (
+  input  CIN,
+  input  A0, B0, C0, D0,
+  input  A1, B1, C1, D1,
+  output S0, S1,
+  output COUT
+);
+endmodule
+`endif

@@ -14,9 +14,9 @@ no_k1_SED := s/assign k1 = s2_valid \&\& s1_word == s2_word;/assign k1 = 0;/
 zero_forward_SED := s/use_forward <= k1 || s1_zero;/use_forward <= k1;/
 early_drain_SED := s/ahead\[10\*p +: 10\] <= outstanding_next\[10\*p +: 10\];/ahead[10*p +: 10] <= 0;/
 
-.PHONY: test bench faults lint ooc clean
+.PHONY: test bench faults lint carry ooc clean
 
-test: lint bench faults
+test: lint carry bench faults
 
 lint:
 	verilator --lint-only -Wall --top-module force_cache $(RTL)
@@ -24,6 +24,25 @@ lint:
 	iverilog -g2012 -Wall -o $(BUILD)/icarus.vvp $(RTL) 2> $(BUILD)/icarus.log; status=$$?; \
 	  cat $(BUILD)/icarus.log; test $$status -eq 0 && ! grep -q . $(BUILD)/icarus.log
 	yosys -q -p "read_slang -D SYNTHESIS $(RTL); hierarchy -check -top force_cache"
+
+# the hand-placed carry cells against the plain adders that the simulators use, with yosys's own
+# model of CCU2C
+CARRY_MODULES := force_cache_lane_adder
+
+carry:
+	mkdir -p $(BUILD)/carry
+	for module in $(CARRY_MODULES); do \
+	  yosys -q -p "read_slang -D SYNTHESIS $(RTL) --top $$module; rename $$module gate; select gate; \
+	    write_rtlil -selected $(BUILD)/carry/$$module-gate.il" && \
+	  yosys -q -p "read_slang -U SYNTHESIS $(RTL) --top $$module; rename $$module gold; \
+	    write_rtlil $(BUILD)/carry/$$module-gold.il" && \
+	  yosys -q -l $(BUILD)/carry/$$module.log -p "read_verilog +/ecp5/common_sim.vh +/ecp5/ccu2c_sim.vh; \
+	    read_rtlil $(BUILD)/carry/$$module-gate.il; hierarchy -top gate; flatten -wb; \
+	    read_rtlil $(BUILD)/carry/$$module-gold.il; miter -equiv -flatten -make_assert gold gate miter; \
+	    hierarchy -top miter; sat -verify -prove-asserts miter" || exit 1; \
+	  grep -q 'SAT proof finished - no model found: SUCCESS' $(BUILD)/carry/$$module.log || exit 1; \
+	  echo "carry $$module: equivalent"; \
+	done
 
 bench: $(BUILD)/good/Vforce_cache
 	$(BUILD)/good/Vforce_cache --seed $(SEED) $(REPLAYS)
