@@ -214,7 +214,7 @@ module force_cache #(
   logic [2:0]   home_written;
   logic [1:0]   written_tag;
   logic [11:0]  home_free, home_closed, home_adding, home_pending_next;
-  logic [2:0]   home_loadable, home_error;
+  logic [2:0]   home_loadable, home_error, load_kept;
   logic         clear_all;
 
   for (g = 0; g < 3; g++) begin : homes
@@ -222,8 +222,6 @@ module force_cache #(
       .clk(clk),
       .rst(rst),
       .clear_all(clear_all),
-      .zero(sweeping && sweep_word[9:2] == 8'd0),
-      .zero_tag(sweep_word[1:0]),
       .claim(claim_group_hit[g]),
       .claim_tag(claim_tag),
       .claim_address(claim_address),
@@ -237,6 +235,7 @@ module force_cache #(
       .load(load_group[g]),
       .load_tag(load_tag[2*g +: 2]),
       .load_sum(load_sum[108*g +: 108]),
+      .load_kept(load_kept[g]),
       .load_address(load_address[13*g +: 13]),
       .written(home_written[g]),
       .written_tag(written_tag),
@@ -275,7 +274,7 @@ module force_cache #(
     wide_value_next = {108{!home_candidate}} & preload_data_q;
     for (int group = 0; group < 3; group++) begin
       wide_address_next |= {13{load_group[group]}} & load_address[13*group +: 13];
-      wide_value_next |= {108{load_group[group]}} & load_sum[108*group +: 108];
+      wide_value_next |= {108{load_group[group] && load_kept[group]}} & load_sum[108*group +: 108];
     end
   end
 

@@ -3,8 +3,6 @@ module force_cache_home (
   input  logic              rst,
 
   input  logic              clear_all,
-  input  logic              zero,
-  input  logic [1:0]        zero_tag,
 
   input  logic              claim,
   input  logic [1:0]        claim_tag,
@@ -22,6 +20,7 @@ module force_cache_home (
   input  logic              load,
   output logic [1:0]        load_tag,
   output logic [107:0]      load_sum,
+  output logic              load_kept,
   output logic [12:0]       load_address,
 
   input  logic              written,
@@ -61,19 +60,36 @@ module force_cache_home (
   assign load_tag = read_tag;
   assign read_sum = sums[read_tag];
 
-  always_comb
-    for (int axis = 0; axis < 3; axis++)
-      new_sum[36*axis +: 36] = read_sum[36*axis +: 36]
-        - {{11{beat_c[25*axis + 24]}}, beat_c[25*axis +: 25]};
+  // a sum whose kept bit is 0 reads as zero, so a load or a clear only clears the bit and the ram
+  // is written by beats alone
+  logic [3:0] kept;
 
-  // a sum is zeroed when it is loaded into w and by the clear sweep, so a free tag always holds zero
+  assign load_kept = kept[read_tag];
+
+  for (genvar axis = 0; axis < 3; axis++) begin : subtractors
+    force_cache_home_subtractor subtractor (
+      .sum(read_sum[36*axis +: 36]),
+      .keep(load_kept),
+      .c(beat_c[25*axis +: 25]),
+      .difference(new_sum[36*axis +: 36])
+    );
+  end
+
   always_ff @(posedge clk)
-    if (zero)
-      sums[zero_tag] <= '0;
-    else if (beat_ok)
+    if (beat_ok)
       sums[beat_tag] <= new_sum;
-    else if (load)
-      sums[load_tag] <= '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      kept <= '0;
+    else if (clear_all)
+      kept <= '0;
+    else begin
+      if (load)
+        kept[load_tag] <= 1'b0;
+      if (beat_ok)
+        kept[beat_tag] <= 1'b1;
+    end
 
   assign load_sum = read_sum;
   assign load_address = address[load_tag];
@@ -143,5 +159,46 @@ module force_cache_home (
   always_ff @(posedge clk)
     if (claim && free[claim_tag])
       address[claim_tag] <= claim_address;
+
+endmodule
+
+// difference = (keep ? sum : 0) - c, c sign-extended
+// The and is placed in the carry cells as in force_cache_lane_adder: the propagate is
+// ~c ^ (keep & sum) with a carry in of 1, and the generate from INIT[3:0] is ~c.
+/* verilator lint_off DECLFILENAME */
+module force_cache_home_subtractor (
+  input  logic [35:0] sum,
+  input  logic        keep,
+  input  logic [24:0] c,
+  output logic [35:0] difference
+);
+/* verilator lint_on DECLFILENAME */
+
+  logic [35:0] subtrahend;
+
+  assign subtrahend = {{11{c[24]}}, c};
+
+`ifdef SYNTHESIS
+  logic [18:0] carry;
+
+  assign carry[0] = 1'b1;
+
+  for (genvar i = 0; i < 18; i++) begin : cells
+    CCU2C #(
+      .INIT0(16'h9595),
+      .INIT1(16'h9595),
+      .INJECT1_0("NO"),
+      .INJECT1_1("NO")
+    ) slice (
+      .CIN(carry[i]),
+      .A0(subtrahend[2*i]), .B0(sum[2*i]), .C0(keep), .D0(1'b1),
+      .A1(subtrahend[2*i+1]), .B1(sum[2*i+1]), .C1(keep), .D1(1'b1),
+      .S0(difference[2*i]), .S1(difference[2*i+1]),
+      .COUT(carry[i+1])
+    );
+  end
+`else
+  assign difference = (keep ? sum : 36'd0) - subtrahend;
+`endif
 
 endmodule

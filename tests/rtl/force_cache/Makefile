@@ -27,7 +27,7 @@ lint:
 
 # the hand-placed carry cells against the plain adders that the simulators use, with yosys's own
 # model of CCU2C
-CARRY_MODULES := force_cache_lane_adder
+CARRY_MODULES := force_cache_lane_adder force_cache_home_subtractor
 
 carry:
 	mkdir -p $(BUILD)/carry
