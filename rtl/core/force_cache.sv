@@ -267,20 +267,25 @@ module force_cache #(
   assign preload_move = preload_held && !home_candidate && !sweeping;
 
   logic [12:0]  wide_address_next;
-  logic [107:0] wide_value_next;
 
   always_comb begin
     wide_address_next = {13{!home_candidate}} & preload_address_q;
-    wide_value_next = {108{!home_candidate}} & preload_data_q;
-    for (int group = 0; group < 3; group++) begin
+    for (int group = 0; group < 3; group++)
       wide_address_next |= {13{load_group[group]}} & load_address[13*group +: 13];
-      wide_value_next |= {108{load_group[group] && load_kept[group]}} & load_sum[108*group +: 108];
-    end
   end
+
+  // the w value is held as one register per source, zero unless that source was loaded, so that
+  // w is their or and no select sits in front of the registers
+  logic [431:0] wide_parts;
+
+  assign wide_value = wide_parts[0 +: 108] | wide_parts[108 +: 108] | wide_parts[216 +: 108]
+                    | wide_parts[324 +: 108];
 
   always_ff @(posedge clk) begin
     wide_word <= lane_word(wide_address_next[12:3]);
-    wide_value <= wide_value_next;
+    for (int group = 0; group < 3; group++)
+      wide_parts[108*group +: 108] <= load_group[group] && load_kept[group] ? load_sum[108*group +: 108] : '0;
+    wide_parts[324 +: 108] <= preload_move ? preload_data_q : '0;
     if (preload_valid && preload_ready) begin
       preload_address_q <= preload_address;
       preload_data_q <= preload_data;

@@ -30,7 +30,7 @@ module force_cache_lane (
   logic         s0_take, s1_take, s2_take;
   logic [2:0]   s0_head, s1_head;
   logic         s0_wide, s1_wide;
-  logic [107:0] read_word;
+  logic [107:0] read_word, operand, sum;
   logic [107:0] increment, sum_next;
 
   // pick: sweep, then W, then the head of the pipeline first in the rotating order, then the take
@@ -71,9 +71,9 @@ module force_cache_lane (
   (* no_rw_check *)
   logic [107:0] memory [0:1023];
 
-  // the read address comes straight from the s1 register, because the route to six block rams is long
+  // the read address comes straight from the s0 register, because the route to six block rams is long
   always_ff @(posedge clk) begin
-    read_word <= memory[s1_word];
+    read_word <= memory[s0_word];
     if (s2_valid)
       memory[s2_word] <= sum_next;
   end
@@ -90,10 +90,12 @@ module force_cache_lane (
       s2_valid <= s1_valid;
     end
 
-  // s1: k1 check against s2
-  logic k1;
+  // k1 and k2 are checked a stage early, in s0 against s1 and s2, so the selects and the sum
+  // register's reset come from flip-flops and not from the word compares
+  logic k1_next, k2_next, k1, k2, forward_load;
 
-  assign k1 = s2_valid && s1_word == s2_word;
+  assign k1_next = s1_valid && s0_word == s1_word;
+  assign k2_next = s2_valid && s0_word == s2_word;
 
   // each increment source is held in its own register, zeroed unless it was picked, so the s2
   // increment is a plain or and the registers need no select in front
@@ -114,18 +116,23 @@ module force_cache_lane (
     s1_take <= s0_take;
     s1_head <= s0_head;
     s1_wide <= s0_wide;
+    k1 <= k1_next;
+    k2 <= k2_next;
+    forward_load <= k1_next && !s0_zero;
 
     s2_word <= s1_word;
     s2_take <= s1_take;
-
+    operand <= k2 ? sum : read_word;
     wide_part <= s1_wide ? issued_value : '0;
     for (int p = 0; p < 3; p++)
       head_part[75*p +: 75] <= s1_head[p] ? issued_c[75*p +: 75] : '0;
 
-    // the sum register is zero unless the next operation takes it (k1), so a take or a clear adds
-    // zero to zero
-    forward <= k1 && !s1_zero ? sum_next : '0;
+    // the k1 copy of the sum is zero unless the next operation takes it, so a take or a clear
+    // adds zero to zero
+    forward <= forward_load ? sum_next : '0;
     use_forward <= k1 || s1_zero;
+
+    sum <= sum_next;
   end
 
   // s2: one select and one 36-bit add per axis
@@ -141,30 +148,30 @@ module force_cache_lane (
       .increment(increment[36*axis +: 36]),
       .forward(forward[36*axis +: 36]),
       .use_forward(use_forward),
-      .read_word(read_word[36*axis +: 36]),
+      .operand(operand[36*axis +: 36]),
       .sum(sum_next[36*axis +: 36])
     );
   end
 
-  // a take is never picked behind an operation to its word, so its read needs no forwarding
+  // the read-out value is zero except after a take, so the cache can or the lanes together
   always_ff @(posedge clk)
-    take_data <= s2_valid && s2_take ? read_word : '0;
+    take_data <= s2_valid && s2_take ? operand : '0;
 
   assign busy = s0_valid || s1_valid || s2_valid;
 
 endmodule
 
-// sum = (use_forward ? forward : read_word) + increment
+// sum = (use_forward ? forward : operand) + increment
 // For the device the select is placed in the carry cells, whose LUT4 has two inputs spare in an
-// adder: the propagate is increment ^ (use_forward ? forward : read_word), and the generate,
+// adder: the propagate is increment ^ (use_forward ? forward : operand), and the generate,
 // taken from INIT[3:0] (C and D low), is the increment bit, which equals the other operand whenever
-// the propagate is 0. The memory output goes to D, the fastest input.
+// the propagate is 0.
 /* verilator lint_off DECLFILENAME */
 module force_cache_lane_adder (
   input  logic [35:0] increment,
   input  logic [35:0] forward,
   input  logic        use_forward,
-  input  logic [35:0] read_word,
+  input  logic [35:0] operand,
   output logic [35:0] sum
 );
 /* verilator lint_on DECLFILENAME */
@@ -182,14 +189,14 @@ module force_cache_lane_adder (
       .INJECT1_1("NO")
     ) slice (
       .CIN(carry[i]),
-      .A0(increment[2*i]), .B0(forward[2*i]), .C0(use_forward), .D0(read_word[2*i]),
-      .A1(increment[2*i+1]), .B1(forward[2*i+1]), .C1(use_forward), .D1(read_word[2*i+1]),
+      .A0(increment[2*i]), .B0(forward[2*i]), .C0(use_forward), .D0(operand[2*i]),
+      .A1(increment[2*i+1]), .B1(forward[2*i+1]), .C1(use_forward), .D1(operand[2*i+1]),
       .S0(sum[2*i]), .S1(sum[2*i+1]),
       .COUT(carry[i+1])
     );
   end
 `else
-  assign sum = (use_forward ? forward : read_word) + increment;
+  assign sum = (use_forward ? forward : operand) + increment;
 `endif
 
 endmodule

@@ -9,8 +9,9 @@ VERILATOR_FLAGS := --cc --exe --build -j 4 -Wall --top-module force_cache -O2 \
   -CFLAGS "-O1 -std=c++17" -CFLAGS -I$(CURDIR)
 
 # each planted fault is a sed script applied to a copy of the rtl, and the bench must fail on it
-FAULTS := no_k1 zero_forward early_drain
-no_k1_SED := s/assign k1 = s2_valid \&\& s1_word == s2_word;/assign k1 = 0;/
+FAULTS := no_k1 no_k2 zero_forward early_drain
+no_k1_SED := s/assign k1_next = s1_valid \&\& s0_word == s1_word;/assign k1_next = 0;/
+no_k2_SED := s/assign k2_next = s2_valid \&\& s0_word == s2_word;/assign k2_next = 0;/
 zero_forward_SED := s/use_forward <= k1 || s1_zero;/use_forward <= k1;/
 early_drain_SED := s/ahead\[10\*p +: 10\] <= outstanding_next\[10\*p +: 10\];/ahead[10*p +: 10] <= 0;/
 
