@@ -100,6 +100,7 @@ module force_cache #(
   logic [23:0]  head_lanes;
   logic [29:0]  occupancy;
   logic [29:0]  head_word;
+  logic [2:0]   head_match;
   logic [224:0] head_c;
 
   for (p = 0; p < 3; p++) begin : queues
@@ -138,6 +139,21 @@ module force_cache #(
                       && !take_s2_valid && !take_s3_valid && !readout_valid;
   assign take_word = {readout_slot_q[0], readout_slot_q[6:1], readout_index[5:3]};
 
+  // words that equal the take word of the next cycle, so that a lane can tell from a register
+  // whether its s0 operation has the word of the take; a take issued now leaves no take pending
+  // in the next cycle, so only the start of a readout changes that word
+  logic [9:0] take_word_next, other_word;
+  logic       other_match;
+
+  assign take_word_next = readout_request_valid && readout_request_ready
+                        ? {readout_slot[0], readout_slot[6:1], 3'b000} : take_word;
+  assign other_word = sweeping ? sweep_word : wide_word;
+  assign other_match = other_word == take_word_next;
+
+  for (p = 0; p < 3; p++) begin : word_matches
+    assign head_match[p] = head_word[10*p +: 10] == take_word_next;
+  end
+
   // lane engines, which take the increments in S1 of the operation
   logic [224:0] picked_c, issued_c;
   logic [107:0] picked_value, issued_value;
@@ -162,12 +178,13 @@ module force_cache #(
       .clk(clk),
       .rst(rst),
       .sweep(sweeping),
-      .sweep_word(sweep_word),
       .wide_request(wide_lanes[l]),
+      .other_word(other_word),
+      .other_match(other_match),
       .head_first(wide_turn),
-      .wide_word(wide_word),
       .head_request(head_request),
       .head_word(head_word),
+      .head_match(head_match),
       .issued_c(issued_c),
       .issued_value(issued_value),
       .take_request(take_pending && readout_index[2:0] == l),

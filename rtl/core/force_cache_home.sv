@@ -34,7 +34,8 @@ module force_cache_home (
 );
 
   logic [3:0]       open;
-  logic [3:0][12:0] address;
+  (* no_rw_check *)
+  logic [12:0]      address [0:3];
 
   // one read port, shared by the beats and the load into w, so a load waits for a cycle without a beat
   (* no_rw_check *)

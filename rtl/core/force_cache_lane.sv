@@ -3,19 +3,21 @@ module force_cache_lane (
   input  logic              rst,
 
   input  logic              sweep,
-  input  logic [9:0]        sweep_word,
-
   input  logic              wide_request,
-  input  logic [9:0]        wide_word,
+  // the sweep word during the sweep, else the word of W
+  input  logic [9:0]        other_word,
+  input  logic              other_match,
 
   input  logic [2:0]        head_first,
   input  logic [2:0]        head_request,
   input  logic [29:0]       head_word,
+  input  logic [2:0]        head_match,
 
   // increments of the operations picked two cycles before
   input  logic [224:0]      issued_c,
   input  logic [107:0]      issued_value,
 
+  // the matches tell which words equal the take word of the next cycle
   input  logic              take_request,
   input  logic [9:0]        take_word,
   output logic              take_grant,
@@ -43,9 +45,9 @@ module force_cache_lane (
   assign head_pick[2] = head_request[2] && (head_first[2] || (head_first[1] && !head_request[1])
                       || (head_first[0] && !head_request[0] && !head_request[1]));
 
-  logic take_ok;
+  logic s0_match, take_ok;
 
-  assign take_ok = take_request && !(s0_valid && s0_word == take_word);
+  assign take_ok = take_request && !(s0_valid && s0_match);
 
   logic issue_sweep, issue_wide, issue_head, issue_take;
 
@@ -57,13 +59,19 @@ module force_cache_lane (
   assign head_grant = issue_head ? head_pick : 3'b000;
   assign take_grant = issue_take;
 
-  logic [9:0] pick_word;
+  // the s0 word is held as one register per source, zero unless that source was picked, so the
+  // pick needs no word select
+  logic [49:0] word_parts;
 
-  always_comb begin
-    pick_word = sweep ? sweep_word : wide_request ? wide_word : take_word;
+  assign s0_word = word_parts[0 +: 10] | word_parts[10 +: 10] | word_parts[20 +: 10]
+                 | word_parts[30 +: 10] | word_parts[40 +: 10];
+
+  always_ff @(posedge clk) begin
+    word_parts[0 +: 10] <= issue_sweep || issue_wide ? other_word : '0;
     for (int p = 0; p < 3; p++)
-      if (head_grant[p])
-        pick_word = head_word[10*p +: 10];
+      word_parts[10 + 10*p +: 10] <= head_grant[p] ? head_word[10*p +: 10] : '0;
+    word_parts[40 +: 10] <= issue_take ? take_word : '0;
+    s0_match <= ((issue_sweep || issue_wide) && other_match) || (head_grant & head_match) != 3'b000;
   end
 
   // lane memory, two banks of 512 words
@@ -105,7 +113,6 @@ module force_cache_lane (
   logic         use_forward;
 
   always_ff @(posedge clk) begin
-    s0_word <= pick_word;
     s0_zero <= issue_sweep || issue_take;
     s0_take <= issue_take;
     s0_head <= head_grant;

@@ -31,7 +31,7 @@ module force_cache_queue #(
   logic             fill, take;
   logic             read;
 
-  assign head_data = slot_data[take];
+  assign head_data = take ? slot_data[1] : slot_data[0];
   assign head_lanes = slot_lanes[take];
 
   // room for one more word once this cycle's pop is counted: the slots and the read in flight
@@ -43,8 +43,10 @@ module force_cache_queue #(
       memory[write_pointer] <= push_data;
     if (read)
       output_word <= memory[read_pointer];
-    if (reading)
-      slot_data[fill] <= output_word;
+    if (reading && !fill)
+      slot_data[0] <= output_word;
+    if (reading && fill)
+      slot_data[1] <= output_word;
   end
 
   logic [9:0] stored_kept, stored_read, occupancy_kept, occupancy_popped;
