@@ -131,7 +131,7 @@ Update queues and credits
 
 Each pipeline has one update queue, a FIFO of 512 entries of 88 bits (the
 partner address and c) in three EBRs, followed by two head slots in
-distributed RAM. Updates leave a queue in the order they entered it. There is
+flip-flops. Updates leave a queue in the order they entered it. There is
 no queue per bank, because a pipeline writes at most one update per cycle and
 one memory per pipeline serves all 16 banks.
 
@@ -202,20 +202,29 @@ clear     0                      0
 ========= ====================== ====================================================
 
 An engine has these registers. The stage registers have a valid bit and hold
-the lane word, the kind and the increment. The cache knows the source of each
-operation (pipeline p, home tag, preload or readout) from its pick cycle,
-because every engine has the same latency.
+the lane word and the kind. The cache knows the source of each operation
+(pipeline p, home tag, preload or readout) from its pick cycle, because every
+engine has the same latency.
 
 ============== ==================================================================
 Register       Contents
 ============== ==================================================================
 S0             operation picked in the previous cycle, whose word is the read
                address
-S1             operation whose memory read is in progress
-S2             operation being added, with its operand register
-S3             lane word and valid bit of the last result, and the sum register
+S1             operation whose memory read is in progress, with its k1 and k2
+               flags
+S2             operation being added, with its operand register, the k1 copy
+               of the sum and four increment registers
+S3             the sum register
 take register  the operand of a take one cycle after its S2, zero otherwise
 ============== ==================================================================
+
+Several of these registers are kept as one register per source, each zero
+unless its source was picked, so that the value is the OR of the copies and no
+select is needed in front of them. The S0 word has five copies (the sweep or
+W, one per pipeline, and the take), and the S2 increment has four (W and one
+per pipeline, c sign-extended to 36 bits). The cache keeps W in the same way,
+with one copy for each group and one for the preload.
 
 An operation picked in cycle n - 1 is in S0 in cycle n. Its memory read is
 taken at the edge that ends cycle n, and its write at the edge that ends cycle
@@ -228,21 +237,34 @@ because the route to the six EBRs of a lane is long.
 ========== ================================================= ===========================
 Name       Condition                                         Operand used in S2
 ========== ================================================= ===========================
-k1         the operation picked one cycle before it is       sum register, selected in
-           valid with the same lane word (checked in S1      S2
-           against S2)
+k1         the operation picked one cycle before it is       k1 copy of the sum,
+           valid with the same lane word (checked in S0      selected in S2
+           against S1)
 k2         the operation picked two cycles before it is      sum register, taken into
-           valid with the same lane word (checked in S1      the operand register at
-           against S3)                                       the end of S1
+           valid with the same lane word (checked in S0      the operand register at
+           against S2)                                       the end of S1
 none                                                         the word read from memory
 ========== ================================================= ===========================
 
 k1 takes precedence over k2, because the sum of the newer operation already
-contains that of the older one. A take or a clear uses a zero operand and a
-zero increment in S2, so the zero that it writes is forwarded like any other
-result. The k1 check is computed in S1 from registers, so the S2 loop is one
-36-bit adder behind one select per bit, and the memory output goes only into
-the operand register.
+contains that of the older one. Both checks are made one stage early and
+registered, so the selects and the reset of the k1 copy come from flip-flops.
+The k1 copy is loaded with the sum at the end of S2 only when the next
+operation is k1 and is not a take or a clear, and is zero otherwise. A take or
+a clear selects the k1 copy and has a zero increment, so it writes zero, and
+the zero is forwarded like any other result.
+
+The select of the k1 copy or the operand register is placed in the LUT4 of the
+carry cells (CCU2C), which an inferred adder leaves with two inputs unused, so
+the S2 loop is one 36-bit carry chain and the memory output goes only into the
+operand register. For the carry cell of bit i the LUT4 computes the propagate
+inc[i] ^ (s ? copy[i] : operand[i]) with the increment on input A, the copy on
+B, the select s on C and the operand on D. The generate is taken from
+INIT[3:0], the half of the table with C and D low, which gives inc[i], and
+that is the value of the other addend whenever the propagate is 0 (INIT is
+0x656A). The home subtractors use the same method for the kept bit (see Home
+accumulators). The simulation models use plain adders, and the unit testbench
+proves them equal to the carry cells with the CCU2C model of yosys.
 
 A take is never picked directly behind an operation to the same word (rule 4
 above), so the value it reads out is always in its operand register and never
@@ -252,9 +274,13 @@ Home accumulators
 -----------------
 
 There are 12 home accumulators, one for each group and tag, each with three
-36-bit sums, a window address and a state. The sums of a group are kept in
-distributed RAM with one write port and one read port, which the group's beats
-and the load into W share. A free accumulator always holds zero.
+36-bit sums, a window address and a state. The sums and addresses of a group
+are kept in distributed RAM with one write port and one read port, which the
+group's beats and the load into W share. Each sum has a kept bit, and a sum
+whose bit is 0 reads as zero, so a free accumulator reads as zero. A load into
+W and the clear sweep clear only the bit, and the RAM is written by beats
+alone. The bit enters the subtractor of a beat as an AND in its carry cells
+(INIT 0x9595, carry in 1), and the W load as part of its group enable.
 
 ========== ======================================================================
 State      Meaning
@@ -269,9 +295,9 @@ adding     in W or in a lane engine as an add
 Event                                       From      To
 =========================================== ========= ==========================
 claim of (g, t) at an edge                  free      open, address stored
-beat in I with ``pipe_write`` 1 and tag t   open      open, sum - c
+beat in I with ``pipe_write`` 1 and tag t   open      open, sum - c, kept bit set
 home-end t in I                             open      closed
-loaded into W, sum zeroed in the same cycle closed    adding
+loaded into W, kept bit cleared             closed    adding
 the add is written (end of S2)              adding    free
 clear sweep starts                          any       free
 =========================================== ========= ==========================
@@ -375,9 +401,9 @@ quiescent in the previous cycle. Quiescent means that every queue, S0, S1, S2
 and W are empty, no accumulator is closed or adding, no drain is outstanding,
 and no beat with ``pipe_write`` 1, token or load of W is processed in that
 cycle. Because nothing new is accepted while ``busy`` is 1, the state is still
-quiescent when the sweep starts. The sweep frees every accumulator in its first
-cycle, clears word w of all eight lane memories in cycle w, for 1,024 cycles,
-and zeroes the sums of tag w of every group in cycles 0 to 3.
+quiescent when the sweep starts. The sweep frees every accumulator and clears every kept bit in its first
+cycle, and clears word w of all eight lane memories in cycle w, for 1,024
+cycles.
 
 After an abort, the sequencer pushes a drain marker as for a retirement, waits
 for its ``drain_done``, and then requests the clear. Open accumulators of the
@@ -385,7 +411,8 @@ aborted attempt are freed without an add, and nothing of that attempt remains in
 the cache when ``busy`` falls.
 
 A reset empties the queues, stages, W and the readout unit, marks every
-accumulator free and clears the drain registers and ``protocol_error``. The
+accumulator free, clears the kept bits, the drain registers and
+``protocol_error``. The
 memories keep their contents, and the sweep that follows the release zeroes
 them. While ``busy`` is 1 the cache accepts no claim, preload or readout
 request, and ``readout_request_ready`` and ``preload_ready`` are 0. The credit
@@ -453,12 +480,15 @@ The three queues take 9 EBRs in addition to the 48 of the lane memories. The
 same 96 entries of 88 bits per pipeline in distributed RAM would take about
 2,500 LUTs.
 
-A lane engine takes about 690 LUTs: 108 for the three 36-bit adders, 128 for
-the k1 select, 116 for the k2 select, 255 for the increment select from three
-queue heads and W, and the rest for the pick and control. The eight engines
-take about 5,500 LUTs, the three home accumulators about 1,050, and the queues,
-W, readout and drain logic the rest, about 8,800 LUTs and 6,400 flip-flops in
-all. This is above the 6,000 LUTs that the plan gives the cache.
+A lane engine takes about 400 LUTs: 108 for the carry cells of the three
+36-bit adders with the k1 select inside them, 108 for the k2 select, 108 for
+the OR of the four increment copies, and the rest for the pick, the OR of the
+S0 word copies and control. The eight engines take about 3,200 LUTs, the three
+home accumulators about 1,100 (186 each in distributed RAM), the queues about
+650, and W, the readout OR of the eight take registers (324), the drain logic
+and the pops the rest, about 5,900 LUTs in all, within the 6,000 that the
+cache is budgeted. The registers per source cost flip-flops in place of
+selects, and the cache takes about 9,500 flip-flops.
 
 Eight lane engines give eight RMWs per cycle against three updates per cycle
 and about one home add per 30 cycles. Each arbiter serves its eight FIFOs in

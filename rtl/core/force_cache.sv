@@ -82,7 +82,7 @@ module force_cache #(
       in_drain <= pipe_drain;
     end
 
-  logic clear_pending, sweeping;
+  logic clear_pending, sweeping, sweep_active;
   logic [9:0] sweep_word;
   logic [2:0] push, beat, home_end, drain_token;
 
@@ -147,7 +147,7 @@ module force_cache #(
 
   assign take_word_next = readout_request_valid && readout_request_ready
                         ? {readout_slot[0], readout_slot[6:1], 3'b000} : take_word;
-  assign other_word = sweeping ? sweep_word : wide_word;
+  assign other_word = sweep_active ? sweep_word : wide_word;
   assign other_match = other_word == take_word_next;
 
   for (p = 0; p < 3; p++) begin : word_matches
@@ -177,7 +177,7 @@ module force_cache #(
     force_cache_lane engine (
       .clk(clk),
       .rst(rst),
-      .sweep(sweeping),
+      .sweep(sweep_active),
       .wide_request(wide_lanes[l]),
       .other_word(other_word),
       .other_match(other_match),
@@ -498,6 +498,9 @@ module force_cache #(
 
   assign clear_all = clear_pending && idle_before && !preload_held && !readout_active && !sweeping;
 
+  // the lanes clear word 0 in the cycle of clear_all, which is the first cycle of the sweep
+  assign sweep_active = sweeping || clear_all;
+
   logic clear_pending_next, sweeping_next;
 
   always_comb begin
@@ -516,7 +519,7 @@ module force_cache #(
     end else begin
       clear_pending <= clear_pending_next;
       sweeping <= sweeping_next;
-      sweep_word <= sweeping ? sweep_word + 10'd1 : 10'd0;
+      sweep_word <= sweep_active ? sweep_word + 10'd1 : 10'd0;
       busy <= clear_pending_next || sweeping_next;
       preload_ready <= !(clear_pending_next || sweeping_next)
                      && !((preload_held && !preload_move) || (preload_valid && preload_ready));

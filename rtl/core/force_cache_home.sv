@@ -96,32 +96,30 @@ module force_cache_home (
   assign load_address = address[load_tag];
 
   // tag states, first without the clear
-  logic       error_next;
-
   always_comb begin
     free_kept = free;
     open_kept = open;
     closed_kept = closed;
     adding_kept = adding;
-    error_next = 1'b0;
+    error = 1'b0;
 
     if (claim) begin
       if (free[claim_tag]) begin
         free_kept[claim_tag] = 1'b0;
         open_kept[claim_tag] = 1'b1;
       end else
-        error_next = 1'b1;
+        error = 1'b1;
     end
 
     if (beat && !open[beat_tag])
-      error_next = 1'b1;
+      error = 1'b1;
 
     if (home_end) begin
       if (open[home_end_tag]) begin
         open_kept[home_end_tag] = 1'b0;
         closed_kept[home_end_tag] = 1'b1;
       end else
-        error_next = 1'b1;
+        error = 1'b1;
     end
 
     if (load) begin
@@ -148,13 +146,11 @@ module force_cache_home (
       open <= '0;
       closed <= '0;
       adding <= '0;
-      error <= 1'b0;
     end else begin
       free <= free_next;
       open <= open_next;
       closed <= closed_next;
       adding <= adding_next;
-      error <= error_next;
     end
 
   always_ff @(posedge clk)
