@@ -119,11 +119,11 @@ P        The lane engine picks the update. The update leaves its queue and its
 S0       The S0 register drives the lane memory's read address.
 S1       The memory word is read. At the end of the cycle the operand register
          takes the read word, or the engine's sum register (k2 forwarding).
-S2       The sum is formed, operand + increment, where the operand is the sum
-         register in place of the operand register for k1 forwarding. The sum
-         is written into the lane memory at the end of the cycle and into the
-         sum register.
-S3       The sum register holds the result for forwarding.
+S2       The sum is formed, operand + increment, where the operand is the k1
+         copy of the sum in place of the operand register for k1 forwarding.
+         The sum is written into the lane memory at the end of the cycle, into
+         the sum register and, for k1, into the k1 copy.
+S3       The sum register and the k1 copy hold the result for forwarding.
 ======== =========================================================================
 
 Update queues and credits
@@ -291,16 +291,16 @@ closed     home-end seen, waits to be loaded into W
 adding     in W or in a lane engine as an add
 ========== ======================================================================
 
-=========================================== ========= ==========================
+=========================================== ========= ============================
 Event                                       From      To
-=========================================== ========= ==========================
+=========================================== ========= ============================
 claim of (g, t) at an edge                  free      open, address stored
 beat in I with ``pipe_write`` 1 and tag t   open      open, sum - c, kept bit set
 home-end t in I                             open      closed
 loaded into W, kept bit cleared             closed    adding
 the add is written (end of S2)              adding    free
 clear sweep starts                          any       free
-=========================================== ========= ==========================
+=========================================== ========= ============================
 
 The cache keeps no count of a tag's pairs in flight. The arbiter sends the
 home-end token after the last marker of the tag has left all eight FIFOs, with
