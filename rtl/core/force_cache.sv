@@ -82,7 +82,7 @@ module force_cache #(
       in_drain <= pipe_drain;
     end
 
-  logic clear_pending, sweeping, sweep_active;
+  logic clear_pending, sweeping, sweep_active, clear_all;
   logic [9:0] sweep_word;
   logic [2:0] push, beat, home_end, drain_token;
 
@@ -177,7 +177,8 @@ module force_cache #(
     force_cache_lane engine (
       .clk(clk),
       .rst(rst),
-      .sweep(sweep_active),
+      .sweep(sweeping),
+      .sweep_start(clear_all),
       .wide_request(wide_lanes[l]),
       .other_word(other_word),
       .other_match(other_match),
@@ -232,7 +233,6 @@ module force_cache #(
   logic [1:0]   written_tag;
   logic [11:0]  home_free, home_closed, home_adding, home_pending_next;
   logic [2:0]   home_loadable, home_error, load_kept;
-  logic         clear_all;
 
   for (g = 0; g < 3; g++) begin : homes
     force_cache_home home (

@@ -2,7 +2,10 @@ module force_cache_lane (
   input  logic              clk,
   input  logic              rst,
 
+  // the first sweep cycle, in which every lane is idle, comes as its own input to keep it out of
+  // the pick priority
   input  logic              sweep,
+  input  logic              sweep_start,
   input  logic              wide_request,
   // the sweep word during the sweep, else the word of W
   input  logic [9:0]        other_word,
@@ -51,7 +54,7 @@ module force_cache_lane (
 
   logic issue_sweep, issue_wide, issue_head, issue_take;
 
-  assign issue_sweep = sweep;
+  assign issue_sweep = sweep || sweep_start;
   assign issue_wide = !sweep && wide_request;
   assign issue_head = !sweep && !wide_request && head_request != 3'b000;
   assign issue_take = !sweep && !wide_request && head_request == 3'b000 && take_ok;
