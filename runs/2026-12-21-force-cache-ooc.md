@@ -1,6 +1,6 @@
 # Force cache out of context
 
-The force cache (`force_cache` with its lane, queue and home submodules) was synthesized and placed alone with `flow/ooc.sh` at a target of 120 MHz, a third above the 90 MHz `core_clk`, so that the full device can take the margin back. Each run used seeds 1 and 2 side by side, and the last design also seed 3. The pass or fail of every run was read with `flow/fmax_check.py REPORT clk 120`. The design passed on the tenth run, on all three seeds.
+The force cache (`force_cache` with its lane, queue and home submodules) was synthesized and placed alone with `flow/ooc.sh` at a target of 120 MHz, a third above the 90 MHz `core_clk`, so that the full device can take the margin back. Each run used seeds 1 and 2 side by side, and the last design of the first series also seed 3. The pass or fail of every run was read with `flow/fmax_check.py REPORT clk 120`. The design passed on the tenth run, on all three seeds, at 8,759 TRELLIS_COMB against a budget of 6,000. Runs 11 to 15 cut it to 5,881 (see Area cut).
 
 ```
 make -C tests/rtl/force_cache ooc SEEDS="1 2"
@@ -22,8 +22,13 @@ The target runs `flow/ooc.sh force_cache 120 build/force_cache/ooc_sN N` on the 
 | 8 | pops formed beside the queues with one rotating priority | 125.5 | 127.4 | 6,310 + 729 | 6,581 |
 | 9 | clear waits on a registered idle flag | 124.9 | 112.0 | 6,293 + 729 | 6,582 |
 | 10 | two head slots per queue, so a pop no longer enables the head data | 129.5 | 131.4 | 6,419 + 729 | 6,360 |
+| 11 | memory read in S1, k2 removed, increments as zeroed per-source registers, k1 select in the carry cells | 114.3 | 114.2 | 3,439 + 729 | 6,701 |
+| 12 | home kept bits, memory read back in S0 with k2 into the operand register, k1 and k2 compares a stage early | 129.7 | 122.0 | 4,074 + 729 | 8,465 |
+| 13 | W as per-source registers, head slots in flip-flops, S0 word as per-source registers, home addresses in LUT RAM | (stopped) | (stopped) | 3,855 + 729 | 9,471 |
+| 14 | tag and claim errors in the stated cycle, sweep from the cycle of `clear_all` | (stopped) | 118.3 | 3,869 + 729 | 9,468 |
+| 15 | `clear_all` kept out of the lane pick | 129.1 | 125.7 | 3,865 + 729 | 9,468 |
 
-Figures are the routed Fmax in MHz from `report.json`, and the cell counts from yosys `stat`. Seed 3 of run 10 reached 123.9 MHz:
+Figures are the routed Fmax in MHz from `report.json`, and the cell counts from yosys `stat` (runs 11, 12, 14 and 15 from the nextpnr log, logic LUTs and CCU2C). Runs 11 and 12 have 147 distributed RAM cells, as before, and runs 14 and 15 have 93. Seed 3 of run 10 reached 123.9 MHz:
 
 ```
 ok clk: achieved 129.5 MHz, target 120.0 MHz      seed 1
@@ -70,10 +75,64 @@ Run 8 formed the pops beside the queues from the head lane registers and one rot
 
 The update loop itself (sum register, select, 36-bit CCU2C chain, sum register and memory write data) was never the worst path, because k1 is selected from registered flags and k2 is resolved into the operand register a cycle earlier.
 
-## Against the plan
+## Area cut
 
-The plan gives the force cache 6,000 LUTs and 48 EBRs. The design takes about 8,760 LUTs and 57 EBRs. Per lane engine the adder takes 108 LUTs, the k1 select 128, the k2 select 116 and the increment select from three queue heads and W 255, about 690 with control, so the eight engines alone take about 5,500. The home accumulators take about 350 per group and the queues about 200 each. The nine queue EBRs replace about 2,500 LUTs of distributed RAM that the credits would otherwise need. Sharing one engine between the two parity banks of a lane already halved the engine count, and eight engines is the least that keeps the head-of-line limit (about 2.64 updates per cycle) above three pipelines at 85% use. The overrun stands as a known issue until the plan is revised.
+Synthesized per module (`synth_ecp5 -nowidelut -noflatten`, `stat`), the first design spent its cells in the lane engines: per engine 255 LUTs for the increment select from three queue heads and W, 116 for the k2 select, 128 for the k1 select and 108 for the adders, and per home accumulator 108 for the select that wrote zero into the sums RAM. The cut takes out selects rather than function. Every entry, bank, forwarding path, accumulator, credit and marker stays, and the entries are still exact 36-bit sums.
+
+- Increments, the S0 word and W are kept as one register per source, zeroed by the flip-flop's own reset unless that source was picked or loaded, so a 4:1 select becomes a 4-input OR and the registers need no select in front. With the head slots below, this adds about 3,100 flip-flops to the cache.
+- The k1 select sits in the LUT4 of the carry cells. An inferred adder uses only inputs A and B of each CCU2C half, so each 36-bit adder is written as 18 CCU2C with the propagate `inc ^ (s ? copy : operand)` (INIT 0x656A). The generate is read from INIT[3:0], where C and D are low, and is the increment bit, which equals the other addend whenever the propagate is 0. The k1 operand is a copy of the sum that is zero unless the next operation takes it, so a take or a clear selects it and writes zero. The home subtractors take the kept bit the same way (INIT 0x9595). The unit's `carry` target proves both cells equal to the plain adders with yosys's CCU2C model (`sat -prove`), and a flipped INIT bit makes it fail.
+- A home sum whose kept bit is 0 reads as zero, so a load into W and the clear sweep clear only that bit and the sums RAM is written by beats alone.
+- The head slots are flip-flops behind a select (88 LUTs) in place of 22 distributed RAM cells (132), and the home addresses sit in four distributed RAM cells in place of a 4:1 select.
+
+Run 11 went further and read the lane memory at the end of S1, so that the sum is formed from the memory output in the same cycle and k2 disappears. Both seeds stopped at 114 MHz on the block RAM's output delay, two long routes and the carry chain:
+
+```
+Info:   clk-to-q  4.26  4.26 Source lanes[7].engine.memory.0.0.DOB3
+Info:    routing  1.42  5.69 Net lanes[7].engine.read_word[3] (13,70) -> (26,71)
+Info:    routing  1.41  8.57 Net lanes[7].engine.sum_next[32] (30,71) -> (15,70)
+Info:      setup  0.18  8.75 Source lanes[7].engine.memory.0.1.DIA14
+```
+
+Seed 2 of run 11 also failed on the k1 compare driving the reset of the 108 flip-flops of the k1 copy (8.76 ns). Run 12 therefore went back to the read at the end of S0 with k2 into the operand register, as the Force cache chapter states, and made both compares a stage early, in S0 against S1 and S2, into registers. It passed on both seeds, and seed 2's worst path was a home path with two 2.3 ns routes across the die (`in_tag` to `beat_ok` to the tag states). Run 13 was stopped unrouted to time the final RTL instead.
+
+The change of run 14 follows the Protocol errors and Clear and reset sections, which the independent testbench checks. The RTL registered the home error once more before `protocol_error`, so a beat or home-end for a tag that was not open, and a claim of a tag that was not free, showed a cycle late, and the lanes began the sweep in the cycle after `clear_all`, so `busy` lasted 1,025 cycles. The home error now enters `protocol_error` directly, and the lanes clear word 0 in the cycle of `clear_all`. In run 14 that brought `clear_all` into the lane pick priority, and seed 2 failed at 118.3 MHz on it (seed 1 was stopped unrouted):
+
+```
+Info:   clk-to-q  0.40  0.40 Source readout_active_next_TRELLIS_FF_DI.Q
+Info:    routing  1.83  6.55 Net lanes[1].engine.head_grant[2] (61,56) -> (76,73)
+Info:    routing  1.44  8.17 Net lanes[1].engine.word_parts_TRELLIS_FF_Q_2_LSR (76,73) -> (80,59)
+Info:      setup  0.29  8.46 Source lanes[1].engine.word_parts_TRELLIS_FF_Q_29.LSR
+```
+
+Every lane is idle in the cycle of `clear_all`, so run 15 gives it to the lanes as a separate input that only issues the sweep operation.
+
+| Part | COMB before | COMB after | FF before | FF after | RAMW before | RAMW after | EBR | MULT |
+|---|---|---|---|---|---|---|---|---|
+| lane engine, each | 690 | 401 | 595 | 856 | 0 | 0 | 6 | 0 |
+| home accumulators, each group | 485 | 366 | 71 | 22 | 27 | 31 | 0 | 0 |
+| update queue, each | 261 | 217 | 60 | 236 | 22 | 0 | 3 | 0 |
+| top level (W, readout, drain, pops, credits) | 1,139 | 981 | 1,207 | 1,864 | 0 | 0 | 0 | 0 |
+| force cache, unflattened | 8,897 | 5,938 | 6,360 | 9,486 | 147 | 93 | 57 | 0 |
+| force cache, flattened and packed (nextpnr) | 8,759 | 5,881 | 6,360 | 9,468 | 147 | 93 | 57 | 0 |
+
+COMB counts a LUT4 as one, a CCU2C as two and a distributed RAM cell (TRELLIS_DPR16X4) as six, as nextpnr packs them. The largest parts left are the readout OR of the eight take registers (324), the k2 select and the increment OR of each engine (108 each), the carry cells (108 per engine and per group) and the distributed RAM of the home sums (162 per group). The EBR count is unchanged at 57, nine above the 48 of the budget, because the three update queues keep their block RAM.
+
+Run 15 passed on both seeds with 5 to 8% margin. Utilization of seed 1 and the pass lines:
+
+```
+Info:     Total LUT4s:      5881/83640     7%
+Info:         logic LUTs:   3865/83640     4%
+Info:         carry LUTs:   1458/83640     1%
+Info:           RAM LUTs:    372/10455     3%
+Info:          RAMW LUTs:    186/20910     0%
+Info:      Total DFFs:      9468/83640    11%
+Info: 	              DP16KD:      57/    208    27%
+ok clk: achieved 129.1 MHz, target 120.0 MHz      seed 1
+ok clk: achieved 125.7 MHz, target 120.0 MHz      seed 2
+```
+
+The worst path of seed 1 is again the take path of run 10 (the take grant into the enable of the readout counter, 7.74 ns), and that of seed 2 runs from a queue's registered pop through the head slot state into the queue's next state (7.95 ns). The update loop is not the worst path on either seed.
 
 ## Not checked
 
-The placement picture is `2026-12-21-force-cache-ooc.png`, made from `placement.svg` of run 10 seed 1 by dropping the empty-tile outlines and converting with `rsvg-convert` (Debian package librsvg2-bin, already on the machine). Timing is out of context only: ports are not timed, and the 120 MHz target is the one margin against the full device. This flow reports no hold figures, so hold was not checked. No full-device placement has been made with this unit. The RTL changed after run 10 only in comments, and `make ooc` on the final text gave the same 129.5 and 131.4 MHz.
+The placement picture is `2026-12-21-force-cache-ooc.png`, made from `placement.svg` of run 10 seed 1 by dropping the empty-tile outlines and converting with `rsvg-convert` (Debian package librsvg2-bin, already on the machine), and it was not redrawn for run 15. Timing is out of context only: ports are not timed, and the 120 MHz target is the one margin against the full device. This flow reports no hold figures, so hold was not checked. No full-device placement has been made with this unit. The carry cells were checked against yosys's CCU2C simulation model, not against the silicon, and the Verilator and Icarus testbenches run the plain adders, so a netlist simulation of the cache with the carry cells has not been run. Seed 3 was not run on run 15.
