@@ -486,9 +486,9 @@ the OR of the four increment copies, and the rest for the pick, the OR of the
 S0 word copies and control. The eight engines take about 3,200 LUTs, the three
 home accumulators about 1,100 (186 each in distributed RAM), the queues about
 650, and W, the readout OR of the eight take registers (324), the drain logic
-and the pops the rest, about 5,900 LUTs in all, within the 6,000 that the
-cache is budgeted. The registers per source cost flip-flops in place of
-selects, and the cache takes about 9,500 flip-flops.
+and the pops the rest, about 5,900 LUTs in all, within the budget of 6,000
+LUTs for the cache. The registers per source trade selects for flip-flops, and
+the cache takes about 9,500 flip-flops.
 
 Eight lane engines give eight RMWs per cycle against three updates per cycle
 and about one home add per 30 cycles. Each arbiter serves its eight FIFOs in
