@@ -82,7 +82,7 @@ module force_cache #(
       in_drain <= pipe_drain;
     end
 
-  logic clear_pending, sweeping;
+  logic clear_pending, sweeping, sweep_active, clear_all;
   logic [9:0] sweep_word;
   logic [2:0] push, beat, home_end, drain_token;
 
@@ -100,6 +100,7 @@ module force_cache #(
   logic [23:0]  head_lanes;
   logic [29:0]  occupancy;
   logic [29:0]  head_word;
+  logic [2:0]   head_match;
   logic [224:0] head_c;
 
   for (p = 0; p < 3; p++) begin : queues
@@ -138,13 +139,30 @@ module force_cache #(
                       && !take_s2_valid && !take_s3_valid && !readout_valid;
   assign take_word = {readout_slot_q[0], readout_slot_q[6:1], readout_index[5:3]};
 
-  // lane engines, which take the increments one cycle after the pick
-  logic [224:0] issued_c;
-  logic [107:0] issued_value;
+  // words that equal the take word of the next cycle, so that a lane can tell from a register
+  // whether its s0 operation has the word of the take; a take issued now leaves no take pending
+  // in the next cycle, so only the start of a readout changes that word
+  logic [9:0] take_word_next, other_word;
+  logic       other_match;
+
+  assign take_word_next = readout_request_valid && readout_request_ready
+                        ? {readout_slot[0], readout_slot[6:1], 3'b000} : take_word;
+  assign other_word = sweep_active ? sweep_word : wide_word;
+  assign other_match = other_word == take_word_next;
+
+  for (p = 0; p < 3; p++) begin : word_matches
+    assign head_match[p] = head_word[10*p +: 10] == take_word_next;
+  end
+
+  // lane engines, which take the increments in S1 of the operation
+  logic [224:0] picked_c, issued_c;
+  logic [107:0] picked_value, issued_value;
 
   always_ff @(posedge clk) begin
-    issued_c <= head_c;
-    issued_value <= wide_value;
+    picked_c <= head_c;
+    picked_value <= wide_value;
+    issued_c <= picked_c;
+    issued_value <= picked_value;
   end
 
   logic [7:0]   lane_busy;
@@ -160,12 +178,14 @@ module force_cache #(
       .clk(clk),
       .rst(rst),
       .sweep(sweeping),
-      .sweep_word(sweep_word),
+      .sweep_start(clear_all),
       .wide_request(wide_lanes[l]),
+      .other_word(other_word),
+      .other_match(other_match),
       .head_first(wide_turn),
-      .wide_word(wide_word),
       .head_request(head_request),
       .head_word(head_word),
+      .head_match(head_match),
       .issued_c(issued_c),
       .issued_value(issued_value),
       .take_request(take_pending && readout_index[2:0] == l),
@@ -212,16 +232,13 @@ module force_cache #(
   logic [2:0]   home_written;
   logic [1:0]   written_tag;
   logic [11:0]  home_free, home_closed, home_adding, home_pending_next;
-  logic [2:0]   home_loadable, home_error;
-  logic         clear_all;
+  logic [2:0]   home_loadable, home_error, load_kept;
 
   for (g = 0; g < 3; g++) begin : homes
     force_cache_home home (
       .clk(clk),
       .rst(rst),
       .clear_all(clear_all),
-      .zero(sweeping && sweep_word[9:2] == 8'd0),
-      .zero_tag(sweep_word[1:0]),
       .claim(claim_group_hit[g]),
       .claim_tag(claim_tag),
       .claim_address(claim_address),
@@ -235,6 +252,7 @@ module force_cache #(
       .load(load_group[g]),
       .load_tag(load_tag[2*g +: 2]),
       .load_sum(load_sum[108*g +: 108]),
+      .load_kept(load_kept[g]),
       .load_address(load_address[13*g +: 13]),
       .written(home_written[g]),
       .written_tag(written_tag),
@@ -266,20 +284,25 @@ module force_cache #(
   assign preload_move = preload_held && !home_candidate && !sweeping;
 
   logic [12:0]  wide_address_next;
-  logic [107:0] wide_value_next;
 
   always_comb begin
     wide_address_next = {13{!home_candidate}} & preload_address_q;
-    wide_value_next = {108{!home_candidate}} & preload_data_q;
-    for (int group = 0; group < 3; group++) begin
+    for (int group = 0; group < 3; group++)
       wide_address_next |= {13{load_group[group]}} & load_address[13*group +: 13];
-      wide_value_next |= {108{load_group[group]}} & load_sum[108*group +: 108];
-    end
   end
+
+  // the w value is held as one register per source, zero unless that source was loaded, so that
+  // w is their or and no select sits in front of the registers
+  logic [431:0] wide_parts;
+
+  assign wide_value = wide_parts[0 +: 108] | wide_parts[108 +: 108] | wide_parts[216 +: 108]
+                    | wide_parts[324 +: 108];
 
   always_ff @(posedge clk) begin
     wide_word <= lane_word(wide_address_next[12:3]);
-    wide_value <= wide_value_next;
+    for (int group = 0; group < 3; group++)
+      wide_parts[108*group +: 108] <= load_group[group] && load_kept[group] ? load_sum[108*group +: 108] : '0;
+    wide_parts[324 +: 108] <= preload_move ? preload_data_q : '0;
     if (preload_valid && preload_ready) begin
       preload_address_q <= preload_address;
       preload_data_q <= preload_data;
@@ -475,6 +498,9 @@ module force_cache #(
 
   assign clear_all = clear_pending && idle_before && !preload_held && !readout_active && !sweeping;
 
+  // the lanes clear word 0 in the cycle of clear_all, which is the first cycle of the sweep
+  assign sweep_active = sweeping || clear_all;
+
   logic clear_pending_next, sweeping_next;
 
   always_comb begin
@@ -493,7 +519,7 @@ module force_cache #(
     end else begin
       clear_pending <= clear_pending_next;
       sweeping <= sweeping_next;
-      sweep_word <= sweeping ? sweep_word + 10'd1 : 10'd0;
+      sweep_word <= sweep_active ? sweep_word + 10'd1 : 10'd0;
       busy <= clear_pending_next || sweeping_next;
       preload_ready <= !(clear_pending_next || sweeping_next)
                      && !((preload_held && !preload_move) || (preload_valid && preload_ready));

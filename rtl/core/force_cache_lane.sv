@@ -2,20 +2,25 @@ module force_cache_lane (
   input  logic              clk,
   input  logic              rst,
 
+  // the first sweep cycle, in which every lane is idle, comes as its own input to keep it out of
+  // the pick priority
   input  logic              sweep,
-  input  logic [9:0]        sweep_word,
-
+  input  logic              sweep_start,
   input  logic              wide_request,
-  input  logic [9:0]        wide_word,
+  // the sweep word during the sweep, else the word of W
+  input  logic [9:0]        other_word,
+  input  logic              other_match,
 
   input  logic [2:0]        head_first,
   input  logic [2:0]        head_request,
   input  logic [29:0]       head_word,
+  input  logic [2:0]        head_match,
 
-  // increments of the operations picked in the previous cycle
+  // increments of the operations picked two cycles before
   input  logic [224:0]      issued_c,
   input  logic [107:0]      issued_value,
 
+  // the matches tell which words equal the take word of the next cycle
   input  logic              take_request,
   input  logic [9:0]        take_word,
   output logic              take_grant,
@@ -24,17 +29,14 @@ module force_cache_lane (
   output logic [107:0]      take_data
 );
 
-  logic         s0_valid, s1_valid, s2_valid, s3_valid;
-  logic [9:0]   s0_word, s1_word, s2_word, s3_word;
+  logic         s0_valid, s1_valid, s2_valid;
+  logic [9:0]   s0_word, s1_word, s2_word;
   logic         s0_zero, s1_zero;
   logic         s0_take, s1_take, s2_take;
-  logic [2:0]   s0_head;
-  logic         s0_wide;
-  logic [107:0] s0_increment, s1_increment, s2_increment;
-  logic [107:0] operand, sum;
-  logic         s2_use_sum, s2_use_operand;
-  logic [107:0] read_word;
-  logic [107:0] base, sum_next;
+  logic [2:0]   s0_head, s1_head;
+  logic         s0_wide, s1_wide;
+  logic [107:0] read_word, operand, sum;
+  logic [107:0] increment, sum_next;
 
   // pick: sweep, then W, then the head of the pipeline first in the rotating order, then the take
   logic [2:0] head_pick, head_grant;
@@ -46,13 +48,13 @@ module force_cache_lane (
   assign head_pick[2] = head_request[2] && (head_first[2] || (head_first[1] && !head_request[1])
                       || (head_first[0] && !head_request[0] && !head_request[1]));
 
-  logic take_ok;
+  logic s0_match, take_ok;
 
-  assign take_ok = take_request && !(s0_valid && s0_word == take_word);
+  assign take_ok = take_request && !(s0_valid && s0_match);
 
   logic issue_sweep, issue_wide, issue_head, issue_take;
 
-  assign issue_sweep = sweep;
+  assign issue_sweep = sweep || sweep_start;
   assign issue_wide = !sweep && wide_request;
   assign issue_head = !sweep && !wide_request && head_request != 3'b000;
   assign issue_take = !sweep && !wide_request && head_request == 3'b000 && take_ok;
@@ -60,13 +62,19 @@ module force_cache_lane (
   assign head_grant = issue_head ? head_pick : 3'b000;
   assign take_grant = issue_take;
 
-  logic [9:0] pick_word;
+  // the s0 word is held as one register per source, zero unless that source was picked, so the
+  // pick needs no word select
+  logic [49:0] word_parts;
 
-  always_comb begin
-    pick_word = sweep ? sweep_word : wide_request ? wide_word : take_word;
+  assign s0_word = word_parts[0 +: 10] | word_parts[10 +: 10] | word_parts[20 +: 10]
+                 | word_parts[30 +: 10] | word_parts[40 +: 10];
+
+  always_ff @(posedge clk) begin
+    word_parts[0 +: 10] <= issue_sweep || issue_wide ? other_word : '0;
     for (int p = 0; p < 3; p++)
-      if (head_grant[p])
-        pick_word = head_word[10*p +: 10];
+      word_parts[10 + 10*p +: 10] <= head_grant[p] ? head_word[10*p +: 10] : '0;
+    word_parts[40 +: 10] <= issue_take ? take_word : '0;
+    s0_match <= ((issue_sweep || issue_wide) && other_match) || (head_grant & head_match) != 3'b000;
   end
 
   // lane memory, two banks of 512 words
@@ -87,31 +95,27 @@ module force_cache_lane (
       s0_valid <= 1'b0;
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
-      s3_valid <= 1'b0;
     end else begin
       s0_valid <= issue_sweep || issue_wide || issue_head || issue_take;
       s1_valid <= s0_valid;
       s2_valid <= s1_valid;
-      s3_valid <= s2_valid;
     end
 
-  // s0: increment from registered selects, so each bit is a plain and-or
-  always_comb begin
-    s0_increment = {108{s0_wide}} & issued_value;
-    for (int p = 0; p < 3; p++)
-      for (int axis = 0; axis < 3; axis++)
-        s0_increment[36*axis +: 36] |= {36{s0_head[p]}}
-          & {{11{issued_c[75*p + 25*axis + 24]}}, issued_c[75*p + 25*axis +: 25]};
-  end
+  // k1 and k2 are checked a stage early, in s0 against s1 and s2, so the selects and the sum
+  // register's reset come from flip-flops and not from the word compares
+  logic k1_next, k2_next, k1, k2, forward_load;
 
-  // s1: k1 and k2 checks, operand from memory or the sum register
-  logic k1, k2;
+  assign k1_next = s1_valid && s0_word == s1_word;
+  assign k2_next = s2_valid && s0_word == s2_word;
 
-  assign k1 = s2_valid && s1_word == s2_word;
-  assign k2 = s3_valid && s1_word == s3_word;
+  // each increment source is held in its own register, zeroed unless it was picked, so the s2
+  // increment is a plain or and the registers need no select in front
+  logic [107:0] wide_part;
+  logic [224:0] head_part;
+  logic [107:0] forward;
+  logic         use_forward;
 
   always_ff @(posedge clk) begin
-    s0_word <= pick_word;
     s0_zero <= issue_sweep || issue_take;
     s0_take <= issue_take;
     s0_head <= head_grant;
@@ -120,25 +124,44 @@ module force_cache_lane (
     s1_word <= s0_word;
     s1_zero <= s0_zero;
     s1_take <= s0_take;
-    s1_increment <= s0_increment;
+    s1_head <= s0_head;
+    s1_wide <= s0_wide;
+    k1 <= k1_next;
+    k2 <= k2_next;
+    forward_load <= k1_next && !s0_zero;
 
     s2_word <= s1_word;
     s2_take <= s1_take;
-    s2_increment <= s1_increment;
     operand <= k2 ? sum : read_word;
-    s2_use_sum <= k1 && !s1_zero;
-    s2_use_operand <= !k1 && !s1_zero;
+    wide_part <= s1_wide ? issued_value : '0;
+    for (int p = 0; p < 3; p++)
+      head_part[75*p +: 75] <= s1_head[p] ? issued_c[75*p +: 75] : '0;
 
-    s3_word <= s2_word;
+    // the k1 copy of the sum is zero unless the next operation takes it, so a take or a clear
+    // adds zero to zero
+    forward <= forward_load ? sum_next : '0;
+    use_forward <= k1 || s1_zero;
+
     sum <= sum_next;
   end
 
   // s2: one select and one 36-bit add per axis
-  assign base = ({108{s2_use_sum}} & sum) | ({108{s2_use_operand}} & operand);
-
   always_comb
-    for (int axis = 0; axis < 3; axis++)
-      sum_next[36*axis +: 36] = base[36*axis +: 36] + s2_increment[36*axis +: 36];
+    for (int axis = 0; axis < 3; axis++) begin
+      increment[36*axis +: 36] = wide_part[36*axis +: 36];
+      for (int p = 0; p < 3; p++)
+        increment[36*axis +: 36] |= {{11{head_part[75*p + 25*axis + 24]}}, head_part[75*p + 25*axis +: 25]};
+    end
+
+  for (genvar axis = 0; axis < 3; axis++) begin : adders
+    force_cache_lane_adder adder (
+      .increment(increment[36*axis +: 36]),
+      .forward(forward[36*axis +: 36]),
+      .use_forward(use_forward),
+      .operand(operand[36*axis +: 36]),
+      .sum(sum_next[36*axis +: 36])
+    );
+  end
 
   // the read-out value is zero except after a take, so the cache can or the lanes together
   always_ff @(posedge clk)
@@ -147,3 +170,61 @@ module force_cache_lane (
   assign busy = s0_valid || s1_valid || s2_valid;
 
 endmodule
+
+// sum = (use_forward ? forward : operand) + increment
+// For the device the select is placed in the carry cells, whose LUT4 has two inputs spare in an
+// adder: the propagate is increment ^ (use_forward ? forward : operand), and the generate,
+// taken from INIT[3:0] (C and D low), is the increment bit, which equals the other operand whenever
+// the propagate is 0.
+/* verilator lint_off DECLFILENAME */
+module force_cache_lane_adder (
+  input  logic [35:0] increment,
+  input  logic [35:0] forward,
+  input  logic        use_forward,
+  input  logic [35:0] operand,
+  output logic [35:0] sum
+);
+/* verilator lint_on DECLFILENAME */
+
+`ifdef SYNTHESIS
+  logic [18:0] carry;
+
+  assign carry[0] = 1'b0;
+
+  for (genvar i = 0; i < 18; i++) begin : cells
+    CCU2C #(
+      .INIT0(16'h656a),
+      .INIT1(16'h656a),
+      .INJECT1_0("NO"),
+      .INJECT1_1("NO")
+    ) slice (
+      .CIN(carry[i]),
+      .A0(increment[2*i]), .B0(forward[2*i]), .C0(use_forward), .D0(operand[2*i]),
+      .A1(increment[2*i+1]), .B1(forward[2*i+1]), .C1(use_forward), .D1(operand[2*i+1]),
+      .S0(sum[2*i]), .S1(sum[2*i+1]),
+      .COUT(carry[i+1])
+    );
+  end
+`else
+  assign sum = (use_forward ? forward : operand) + increment;
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+// ECP5 carry cell, declared for the reader; synthesis takes the library cell
+(* blackbox *)
+module CCU2C #(
+  parameter [15:0] INIT0 = 16'h0000,
+  parameter [15:0] INIT1 = 16'h0000,
+  parameter        INJECT1_0 = "YES",
+  parameter        INJECT1_1 = "YES"
+) (
+  input  CIN,
+  input  A0, B0, C0, D0,
+  input  A1, B1, C1, D1,
+  output S0, S1,
+  output COUT
+);
+endmodule
+`endif
