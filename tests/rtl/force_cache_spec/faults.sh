@@ -68,9 +68,9 @@ launch() {
 }
 
 launch k1_forwarding force_cache_lane.sv \
-  "assign k1 = s2_valid && s1_word == s2_word;" "assign k1 = 1'b0;"
+  "assign k1_next = s1_valid && s0_word == s1_word;" "assign k1_next = 1'b0;"
 launch k2_forwarding force_cache_lane.sv \
-  "assign k2 = s3_valid && s1_word == s3_word;" "assign k2 = 1'b0;"
+  "assign k2_next = s2_valid && s0_word == s2_word;" "assign k2_next = 1'b0;"
 launch credit_twice force_cache.sv \
   "credit_return[p] <= {1'b0, pop[p]} + {1'b0, in_valid[p] && !in_write[p]};" \
   "credit_return[p] <= {pop[p], 1'b0} + {1'b0, in_valid[p] && !in_write[p]};"
@@ -83,7 +83,7 @@ launch rotation force_cache.sv \
   "wide_turn <= sweeping ? 3'b001 : {wide_turn[1:0], wide_turn[2]};" \
   "wide_turn <= sweeping ? 3'b010 : {wide_turn[1:0], wide_turn[2]};"
 launch take_behind_word force_cache_lane.sv \
-  "assign take_ok = take_request && !(s0_valid && s0_word == take_word);" "assign take_ok = take_request;"
+  "assign take_ok = take_request && !(s0_valid && s0_match);" "assign take_ok = take_request;"
 launch pop_under_wide force_cache.sv \
   "assign pop[1] = head_any[1] && !sweeping && !head_wide[1]" "assign pop[1] = head_any[1] && !sweeping"
 launch queue_read force_cache_queue.sv \
