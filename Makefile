@@ -44,7 +44,7 @@ $(BUILD)/synth/$(TOP).json: $(RTL)
 	@mkdir -p $(dir $@)
 	yosys -q -l $(BUILD)/synth/synth.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
 	  read_slang -D SYNTHESIS --empty-blackboxes -v $$(yosys-config --datdir)/ecp5/cells_bb.v $(RTL_ORDERED); \
-	  hierarchy -top $(TOP); synth_ecp5 -top $(TOP) -nowidelut -json $@; tee -o $(BUILD)/synth/stat.txt stat"
+	  hierarchy -top $(TOP); synth_ecp5 -top $(TOP) -nowidelut -cmp2softlogic -json $@; tee -o $(BUILD)/synth/stat.txt stat"
 
 pack: $(BUILD)/synth/$(TOP).json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< \

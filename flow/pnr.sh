@@ -9,11 +9,12 @@ seeds=("${@:-1 2 3 4}")
 seeds=(${seeds[@]})
 [ -f "$json" ] || { echo "missing $json, run make synth first"; exit 1; }
 
-# place and route, one core per seed
+# place and route, two threads a seed for router2. router1 left 86,566 wires overused after
+# two hours on the core alone, where router2 came down to 26,000 in forty minutes.
 for seed in "${seeds[@]}"; do
   mkdir -p "$out/seed$seed"
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" \
-    --lpf constraints/sundowner.lpf --placer static --seed "$seed" \
+    --lpf constraints/sundowner.lpf --placer static --router router2 --threads 2 --seed "$seed" \
     --report "$out/seed$seed/report.json" --log "$out/seed$seed/pnr.log" \
     --placed-svg "$out/seed$seed/placement.svg" \
     --textcfg "$out/seed$seed/sundowner.config" \
