@@ -69,4 +69,13 @@ perf-full: model-build
 pnr: $(BUILD)/synth/$(TOP).json
 	flow/pnr.sh
 
-full: accuracy-full perf-full pnr
+full: accuracy-full perf-full pnr coverage four-state
+
+# release runs outside CI
+.PHONY: coverage four-state
+
+coverage: model-build
+	$(MAKE) -C tests/coverage coverage
+
+four-state:
+	$(MAKE) -C tests/fourstate test
