@@ -10,7 +10,7 @@ RTL_ORDERED := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 .PHONY: ci lint model-build model-test rtl-test top-test synth pack pincheck plant model full \
         accuracy-full perf-full pnr
 
-ci: lint model-test rtl-test top-test synth pack pincheck plant
+ci: lint model-test rtl-test top-test synth pack pincheck plant four-state
 	@echo "ci: every stage passed"
 
 # lint
@@ -69,7 +69,7 @@ perf-full: model-build
 pnr: $(BUILD)/synth/$(TOP).json
 	flow/pnr.sh
 
-full: accuracy-full perf-full pnr coverage four-state
+full: accuracy-full perf-full pnr coverage
 
 # release runs outside CI
 .PHONY: coverage four-state

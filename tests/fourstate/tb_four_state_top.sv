@@ -91,6 +91,13 @@ module tb_four_state_top;
                          flash_io, dut.flash_drive[1:0], led[3:2]};
   assign osc_control = led[0];
 
+  // commands as the part samples them
+  int command_count[8];
+
+  always @(posedge sdram_ck)
+    if (sdram_cs_n === 1'b0 && sdram_command !== 4'b0111 && !$isunknown(sdram_command))
+      command_count[sdram_command[2:0]]++;
+
   // released means a 0 on the domain reset, so an unknown reset never starts the check
   logic [4:0] released, seen_released;
   int         samples[4];
@@ -167,6 +174,9 @@ module tb_four_state_top;
 
     $display("four-state: released at %0t ps, checked for %0d ns, samples sdram %0d tx %0d mgmt %0d osc %0d, sdram command samples %0d",
              released_at, RUN_NS, samples[0], samples[1], samples[2], samples[3], commands);
+    $display("four-state: SDRAM commands: mode %0d, refresh %0d, precharge %0d, active %0d, write %0d, read %0d",
+             command_count[0], command_count[1], command_count[2], command_count[3], command_count[4],
+             command_count[5]);
     $display("four-state: %0d errors", errors);
     $display("four-state: %0d passed, %0d failed", errors == 0 ? 1 : 0, errors == 0 ? 0 : 1);
     $finish;
