@@ -70,7 +70,7 @@ module tb_four_state_top;
   // control outputs by domain. the flash clock has no ball and is taken inside the device
   logic [27:0] sdram_control;
   logic [5:0]  tx_control;
-  logic [13:0] mgmt_control;
+  logic [16:0] mgmt_control;
   logic        osc_control;
 
   assign sdram_control = {sdram_ck, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
@@ -88,7 +88,7 @@ module tb_four_state_top;
   assign sdram_address = {all_banks === 1'b1 ? 2'b00 : sdram_ba, sdram_a};
   assign tx_control = {rgmii_txc, rgmii_tx_ctl, rgmii_txd};
   assign mgmt_control = {phy_reset_n, phy_mdc, phy_mdio, dut.mdio_drive, flash_cs_n, dut.flash_clock,
-                         flash_io, dut.flash_drive[1:0], led[3:2]};
+                         flash_io, dut.flash_drive, led[3:1]};
   assign osc_control = led[0];
 
   // commands as the part samples them
