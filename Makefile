@@ -69,13 +69,16 @@ perf-full: model-build
 pnr: $(BUILD)/synth/$(TOP).json
 	flow/pnr.sh
 
-full: accuracy-full perf-full pnr coverage
+full: accuracy-full perf-full pnr coverage netlist-smoke
 
-# release runs outside CI
-.PHONY: coverage four-state
+# release runs of the testbench
+.PHONY: coverage four-state netlist-smoke
 
 coverage: model-build
 	$(MAKE) -C tests/coverage coverage
 
 four-state:
 	$(MAKE) -C tests/fourstate test
+
+netlist-smoke: model-build
+	$(MAKE) -C tests/netlist smoke

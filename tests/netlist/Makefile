@@ -1,0 +1,108 @@
+SHELL := bash
+ROOT := $(abspath ../..)
+TOP_TESTS := $(ROOT)/tests/top
+BUILD := $(ROOT)/build/netlist
+CASES := $(ROOT)/build/top/cases
+NETLIST := $(BUILD)/sundowner_top.v
+SIM := $(BUILD)/sim/Vtb_top
+MODEL_LIBRARY := $(ROOT)/build/model/lib/libsdm.a
+SEED ?= 1
+TEST ?= clean
+
+RTL_ALL := $(sort $(shell find $(ROOT)/rtl -name '*.sv'))
+RTL := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
+BENCH := $(addprefix $(TOP_TESTS)/,bench.cpp ethernet.cpp flash.cpp host.cpp phy.cpp rgmii.cpp tests.cpp)
+HEADERS := $(wildcard $(TOP_TESTS)/*.h) $(ROOT)/tests/rtl/sim_models/sdram_model.h
+
+# the board reset and SDRAM power-up wait of the testbench, set on the top for the synthesis
+PARAMETERS := $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(TOP_TESTS) --eval='print-parameters: ; @echo $$(PARAMETERS)' print-parameters)
+
+# the tool's own ECP5 library, and the project's models of the cells that it leaves out. The pad
+# model comes first, so that the library's own is the duplicate that Verilator drops
+LIBRARY := $(shell yosys-config --datdir)/ecp5
+CELLS := $(CURDIR)/TRELLIS_IO.v $(LIBRARY)/cells_sim.v $(CURDIR)/MULT18X18D.v \
+  $(addprefix $(ROOT)/tests/rtl/sim_cells/,DELAYG.v EHXPLLL.v IDDRX1F.v ODDRX1F.v USRMCLK.v)
+
+VERILATOR_FLAGS := --cc --exe --build -j 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --top-module tb_netlist --prefix Vtb_top -I$(LIBRARY) \
+  -CFLAGS "-O1 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tests/rtl/sim_models" -LDFLAGS "$(MODEL_LIBRARY)"
+
+.PHONY: smoke netlist bench cases mult-check
+.SECONDARY:
+
+smoke: mult-check $(BUILD)/$(TEST).result
+
+netlist: $(NETLIST)
+
+bench: $(SIM)
+
+# the script of the synth target, with netlist_top as the top
+SYNTH := $(BUILD)/synth.v
+
+$(SYNTH): $(RTL) netlist_top.sv
+	mkdir -p $(BUILD)
+	start=$$(date +%s); \
+	yosys -q -l $(BUILD)/synth.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang -D SYNTHESIS --empty-blackboxes --top netlist_top $(subst -G,-G ,$(PARAMETERS)) \
+	  -v $(LIBRARY)/cells_bb.v $(RTL) $(CURDIR)/netlist_top.sv; \
+	  hierarchy -top netlist_top; synth_ecp5 -top netlist_top -nowidelut; tee -o $(BUILD)/stat.txt stat; \
+	  write_verilog -noattr $@.partial" && mv $@.partial $@; \
+	  status=$$?; echo "synthesis $$(( $$(date +%s) - start )) s" > $(BUILD)/synth-time.txt; exit $$status
+
+# the tool's black boxes give the PLL and DDR cells every parameter at its default, and the
+# project's models of those cells leave out the ones that change nothing in simulation. They are
+# taken off the cells, once the RTL is seen to set none of them
+PLL_DEFAULTS := CLKOP_TRIM_DELAY CLKOP_TRIM_POL CLKOS_TRIM_DELAY CLKOS_TRIM_POL INT_LOCK_STICKY PLL_LOCK_DELAY \
+  PLL_LOCK_MODE REFIN_RESET SYNC_ENABLE
+
+$(NETLIST): $(SYNTH)
+	! grep -n -w -E '$(subst $() ,|,$(strip $(PLL_DEFAULTS) GSR))' $(RTL)
+	yosys -q -l $(BUILD)/unset.log -p "read_verilog $<; setparam $(addprefix -unset ,$(PLL_DEFAULTS)) t:EHXPLLL; \
+	  setparam -unset GSR t:IDDRX1F t:ODDRX1F; write_verilog -noattr $@"
+
+$(SIM): $(NETLIST) tb_netlist.sv MULT18X18D.v TRELLIS_IO.v $(BENCH) $(HEADERS) \
+        $(ROOT)/tests/rtl/sim_models/sdram_model.cpp $(MODEL_LIBRARY)
+	mkdir -p $(dir $(SIM))
+	start=$$(date +%s); \
+	verilator $(VERILATOR_FLAGS) --Mdir $(dir $(SIM)) -o Vtb_top $(CELLS) $(NETLIST) $(CURDIR)/tb_netlist.sv \
+	  $(BENCH) $(ROOT)/tests/rtl/sim_models/sdram_model.cpp > $(dir $(SIM))build.log 2>&1; \
+	  status=$$?; echo "verilator build $$(( $$(date +%s) - start )) s" > $(BUILD)/build-time.txt; \
+	  if [ $$status -ne 0 ]; then tail -30 $(dir $(SIM))build.log; fi; exit $$status
+	grep -q "MODDUP: $(LIBRARY)/common_sim.vh:[0-9:]* Duplicate declaration of module: 'TRELLIS_IO'" $(dir $(SIM))build.log
+
+$(MODEL_LIBRARY):
+	$(MAKE) -C $(ROOT)/model
+
+cases:
+	$(MAKE) -C $(TOP_TESTS) cases
+
+# the forces of the step are compared with the model by the bench, as in the RTL run
+$(BUILD)/$(TEST).result: $(SIM) | cases
+	rm -f $@
+	start=$$(date +%s); \
+	$(SIM) --test $(TEST) --cases $(CASES) --seed $(SEED) > $(BUILD)/$(TEST).log 2>&1; \
+	  status=$$?; echo "$(TEST) $$(( $$(date +%s) - start )) s, exit $$status" > $(BUILD)/run-time.txt; \
+	  tail -n 5 $(BUILD)/$(TEST).log; exit $$status
+	grep -q '^PASS $(TEST):' $(BUILD)/$(TEST).log
+	cp $(BUILD)/run-time.txt $@
+
+# the multiplier model against the products that synth_ecp5 maps onto it, then a copy that drops
+# the sign of A, which must fail
+MULT := $(BUILD)/mult
+
+mult-check: mult_check.sv tb_mult_check.sv MULT18X18D.v
+	mkdir -p $(MULT)
+	yosys -q -l $(MULT)/synth.log -p "read_slang mult_check.sv; synth_ecp5 -top mult_check; write_verilog -noattr $(MULT)/mult_check.v"
+	grep -q '^  MULT18X18D ' $(MULT)/mult_check.v
+	sed 's/SIGNEDA && a\[17\]/1'"'"'b0/' MULT18X18D.v > $(MULT)/planted.v
+	! cmp -s MULT18X18D.v $(MULT)/planted.v
+	for model in $(CURDIR)/MULT18X18D.v $(MULT)/planted.v; do \
+	  name=$$(basename $$model .v); \
+	  verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style -I$(LIBRARY) --top-module tb_mult_check \
+	    --Mdir $(MULT)/$$name $(LIBRARY)/cells_sim.v $$model $(MULT)/mult_check.v tb_mult_check.sv \
+	    > $(MULT)/$$name.build.log 2>&1 || exit 1; \
+	  $(MULT)/$$name/Vtb_mult_check > $(MULT)/$$name.log || exit 1; \
+	done
+	grep -q '^mult-check: 1 passed, 0 failed$$' $(MULT)/MULT18X18D.log
+	grep -q '^mult-check: 0 passed, 1 failed$$' $(MULT)/planted.log
+	@echo "mult-check: the model gives every product, and the planted copy was caught"
