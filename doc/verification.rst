@@ -210,15 +210,152 @@ Test            Result   Reason
                          every start, which made ``repeat`` pass.
 =============== ======== ======================================================
 
+Release runs
+------------
+
+The requirements ask three more things of the testbench at a release: line
+coverage of at least 90% of the RTL, a passing smoke test on the synthesized
+netlist, and no unknown control output after reset in a four-state simulator.
+Each is a target of the top-level makefile. ``make coverage`` and
+``make netlist-smoke`` are part of ``make full``, and ``make four-state``,
+which takes about a minute, is part of ``make ci``.
+
+Line coverage
+~~~~~~~~~~~~~
+
+``make coverage`` builds the bench of ``tests/top`` again with Verilator's
+``--coverage-line``, runs every test of the short set, merges their data with
+``verilator_coverage`` and annotates the RTL with a count on every line that
+holds a line or branch point. A line is reached when its count is above zero.
+A line whose branch was taken one way only is marked partial in the report, and
+it counts as reached. ``scripts/coverage_report.py`` reads the annotated copy of
+every file of ``rtl``, gives each file's figure and the figure of all files, and
+fails below 90%. It also fails when a file's annotated copy does not match its
+source line for line, or when a line has a count where the merged data has no
+point or no count where it has one. The target first runs the script on a copy
+of the annotation with one count cut off, which must fail.
+
+The data comes from the top-level testbench alone, so the figure is that of
+the requirement. A test that fails still gives its data, and the set must fail
+exactly as ``tests/top/known_misses.txt`` lists, or the target fails before the
+report. Files that hold only packages, instances and continuous assignments
+(``eth_mac``, ``control``, ``cdc_reset``, ``fp_csa``, ``rgmii_io``,
+``sdram_io`` and the packages) have no line points and do not count. A line
+of a module with several instances is reached when any instance reaches it.
+
+================ ============ ============ ====================================
+Directory        Lines        Reached      Percent
+================ ============ ============ ====================================
+``rtl/core``     1,490        1,462        98.1
+``rtl/ctrl``     1,824        1,418        77.7
+``rtl/lib``      85           81           95.3
+``rtl/mem``      1,266        1,247        98.5
+``rtl/net``      560          525          93.8
+``rtl/top``      39           39           100.0
+all              5,264        4,772        90.7
+================ ============ ============ ====================================
+
+The short set reaches 90.7%, so the requirement is met with little margin. The
+lines not reached are mostly in ``flash_engine`` (44.1%), ``mgmt`` (67.9%) and
+``step_control`` (81.0%): the flash update, which only the ``flash`` test of
+the full set runs, register reads that the host model never makes, host MDIO
+access, and the refusals and error replies of the message engine. In
+``eth_rx`` (87.3%) the receive error, oversize and bad-header paths are not
+reached, because the PHY model sends no such frame in the short set.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make four-state`` simulates ``sundowner_top`` in Icarus Verilog
+(``iverilog -g2012``) with the cell models of ``tests/rtl/sim_cells`` and the
+bench ``tests/fourstate/tb_four_state_top.sv``. The top level has the board
+reset and SDRAM power-up wait of the simulation settings. The bench holds the
+reset button for 2 us, runs the 25 MHz oscillator and an idle 125 MHz RXC,
+waits at most 200 us for the PLL lock and for every domain reset to be
+released, and then runs 40 us more. It samples every output below each
+nanosecond from the first sample after its domain's reset reads 0, and fails
+on any x or z, on a domain that is not released or goes back into reset, on a
+PLL that does not lock, and on a domain with no samples.
+
+=============== =================================================== ==========================
+Domain          Outputs                                             Checked
+=============== =================================================== ==========================
+sdram           ``sdram_ck``, ``sdram_cke``, ``sdram_cs_n``,        always
+                ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``,
+                ``sdram_dqm``, the DQ output enable
+sdram           ``sdram_ba``, ``sdram_a``                           with a command that the
+                                                                    part samples them with
+tx              ``rgmii_txc``, ``rgmii_tx_ctl``, ``rgmii_txd``      always
+mgmt            ``phy_reset_n``, ``phy_mdc``, ``phy_mdio``, the     always
+                MDIO drive enable, ``flash_cs_n``, the flash clock,
+                ``flash_io``, the flash drive enables, ``led[3:1]``
+oscillator      ``led[0]``                                          after PLL lock
+=============== =================================================== ==========================
+
+``sdram_ba`` and ``sdram_a`` are checked with every command but NOP, inhibit
+and auto refresh, and ``sdram_ba`` is not checked in a precharge of all banks
+(``A10`` high), because the part ignores them then. The run passes with every domain released 12.66 us after power-up and
+one mode register set, one precharge of all banks and ten auto refreshes
+issued. It takes about a minute. The target then removes the reset of the PHY
+policy state from a copy of ``mgmt`` and runs it for 5 us, and it must fail on
+an unknown mgmt output.
+
+The run covers reset release and the first idle microseconds only. The PHY
+reset hold lasts 10 ms, so no MDIO frame, flash access or Ethernet frame is
+sent in it. The SDRAM bank address is unknown on NOP and refresh commands
+until the first access, because the current-access register of ``sdram_ctrl``
+is not reset. The part ignores it then, so the run does not count it, but a
+stricter check of every cycle would fail on it.
+
+Icarus reads the RTL unchanged. It warns that an ``always_comb`` with a
+constant part select is sensitive to the whole vector, which costs only time.
+The target fails on any other compiler message.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-smoke`` synthesizes the design with the script of
+``make synth`` and writes the result as a Verilog netlist with
+``write_verilog``. The top of that synthesis is ``tests/netlist/netlist_top.sv``,
+which holds ``sundowner_top`` with the board reset and SDRAM power-up wait of
+the simulation settings and sets the PHY reset hold, start-up wait and poll
+period of ``mgmt`` to 500, 500 and 1,000 cycles. Those are the cycles that the
+RTL bench leaves when it moves the policy timer on, and the netlist keeps no
+timer under its RTL name to move. The rest of the design is the one the device
+gets. The netlist is simulated by Verilator with the C++ bench of
+``tests/top`` and ``tests/netlist/tb_netlist.sv``, which has the ports, pulls
+and drivers of ``tb_top.sv`` and takes its probes from nets and cells of the
+netlist by name. The ``clean`` test is run, and the bench compares every force
+record and flag with the model as in the RTL run.
+
+The cells are simulated with the tool's own library (``cells_sim.v`` of
+``yosys-config --datdir``, read where it is installed). It has no model of
+``MULT18X18D``, ``EHXPLLL``, ``ODDRX1F``, ``IDDRX1F``, ``DELAYG`` and
+``USRMCLK``, so the project's models of ``tests/rtl/sim_cells`` and
+``tests/netlist/MULT18X18D.v`` are used for those. The multiplier model gives
+the product alone and stops the run on any register or cascade setting. Before
+the smoke test the target synthesizes a small check module with signed,
+unsigned and mixed products, simulates it against the RTL products on 20,000
+inputs, and requires a copy of the model without the sign of ``A`` to fail.
+The library's ``TRELLIS_IO`` compares its ``T`` input with z, which Verilator
+cannot build at a pin, so ``tests/netlist/TRELLIS_IO.v`` is read ahead of the
+library in its place, and the build fails unless Verilator reports the
+library's one as the duplicate it drops. The black-box library gives the PLL and
+DDR cells every parameter at its default value, and the project's models leave
+out nine parameters of ``EHXPLLL`` and ``GSR`` of ``ODDRX1F`` and ``IDDRX1F``.
+These are removed from the cells with ``setparam -unset`` after a check that no
+RTL file names them.
+
+The bench of the netlist cannot request a soft reset or read the unit states,
+the load and return streams or the crowded count, so the reset tests,
+``f1`` and ``crowded`` are not run on the netlist.
+
 Not built
 ---------
 
 These runs of the release are not part of the testbench yet:
 
 - the full-size step of 24,000 atoms at the rate of :doc:`rates`;
-- line coverage of the RTL;
-- the smoke test on the synthesized netlist;
-- the four-state Icarus run after reset;
 - a test with more than 16 far partners refused at load, which the model tests
   cover;
 - a reset of one domain timed so that a transfer meets the first cycle of the
