@@ -23,9 +23,11 @@ LIBRARY := $(shell yosys-config --datdir)/ecp5
 CELLS := $(CURDIR)/TRELLIS_IO.v $(LIBRARY)/cells_sim.v $(CURDIR)/MULT18X18D.v \
   $(addprefix $(ROOT)/tests/rtl/sim_cells/,DELAYG.v EHXPLLL.v IDDRX1F.v ODDRX1F.v USRMCLK.v)
 
+# the model is about 300 MB of C++, so it is compiled without optimization to keep the build short
 VERILATOR_FLAGS := --cc --exe --build -j 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module tb_netlist --prefix Vtb_top -I$(LIBRARY) \
-  -CFLAGS "-O1 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tests/rtl/sim_models" -LDFLAGS "$(MODEL_LIBRARY)"
+  -CFLAGS "-O0 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tests/rtl/sim_models" -LDFLAGS "$(MODEL_LIBRARY)" \
+  -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
 .PHONY: smoke netlist bench cases mult-check
 .SECONDARY:
