@@ -346,6 +346,14 @@ out nine parameters of ``EHXPLLL`` and ``GSR`` of ``ODDRX1F`` and ``IDDRX1F``.
 These are removed from the cells with ``setparam -unset`` after a check that no
 RTL file names them.
 
+The ``clean`` test fails on the netlist, so the requirement is not met. The
+link, the ARP reply and the PHY policy match the RTL, but the read of ``ID``
+over UDP is never answered. The netlist runs at about 1.5 us of simulated time
+per second, so the test takes about 40 minutes, and the build about 40 more.
+The netlist top sizes the policy timer of ``mgmt`` from ``PHY_START_CYCLES``,
+so its poll period of 1,000 cycles is cut to 488, and ``PHY_START_CYCLES``
+must be raised to at least ``POLL_CYCLES`` before the next run.
+
 The bench of the netlist cannot request a soft reset or read the unit states,
 the load and return streams or the crowded count, so the reset tests,
 ``f1`` and ``crowded`` are not run on the netlist.
@@ -353,7 +361,8 @@ the load and return streams or the crowded count, so the reset tests,
 Not built
 ---------
 
-These runs of the release are not part of the testbench yet:
+These runs of the release are not part of the testbench yet, and the netlist
+smoke test above is built but fails:
 
 - the full-size step of 24,000 atoms at the rate of :doc:`rates`;
 - a test with more than 16 far partners refused at load, which the model tests

@@ -1,0 +1,230 @@
+# Release runs of the testbench
+
+The three release runs of the testbench were built and run on the RTL of commit
+ae02e0b, which this branch leaves unchanged: line coverage of the short set,
+the four-state run in Icarus and the smoke test on the synthesized netlist.
+The machine was shared, with a load average of 20 to 50 on 15 cores, so the
+times below are long.
+
+```
+make coverage        # tests/coverage, Verilator 5.046 with --coverage-line
+make four-state      # tests/fourstate, Icarus Verilog 13.0
+make netlist-smoke   # tests/netlist, Yosys 0.69 and Verilator 5.046
+```
+
+| Run | Before | After |
+|---|---|---|
+| line coverage, short set of the top-level testbench | not built | 90.7% of 5,264 lines, passes the 90% minimum |
+| four-state run after reset | not built | passes, no unknown control output, about one minute |
+| netlist smoke test, `clean` | not built | built, fails at bring-up (no reply to the `ID` read) |
+
+## Line coverage
+
+The bench was built again with `--coverage-line` in 2 minutes, and the 15 tests
+of the short set ran two at a time in 9 minutes 44 seconds. They failed as
+`tests/top/known_misses.txt` lists (`f4`, `reset-sdram` and `reset-core`), and
+their data counts too. The report reads the annotation of `verilator_coverage`
+and checks it line for line against the sources and the merged data.
+
+```
+12 passed, 3 failed
+listed miss: f4: the good step after the refusals reports CELL_MISMATCH ...
+all                                          4772   5264    90.7%       96
+PASS line coverage 90.7% meets the minimum of 90%
+```
+
+Only the top-level testbench contributed, so the figure is that of the
+requirement on its own. `verilator_coverage` itself reports 4,749 of 5,345
+points (88%), which counts points rather than lines and includes the bench and
+the cell models. The same run of the `clean` test alone reaches 86.9%.
+
+| File | Lines | Reached | Percent | Partial |
+|---|---|---|---|---|
+| `rtl/core/arbiter_group.sv` | 75 | 75 | 100.0% | 0 |
+| `rtl/core/core.sv` | 7 | 7 | 100.0% | 0 |
+| `rtl/core/filter_fifo.sv` | 33 | 33 | 100.0% | 0 |
+| `rtl/core/filter_group.sv` | 30 | 30 | 100.0% | 0 |
+| `rtl/core/filter_lane.sv` | 39 | 38 | 97.4% | 1 |
+| `rtl/core/filter_square.sv` | 3 | 3 | 100.0% | 0 |
+| `rtl/core/force_cache.sv` | 178 | 177 | 99.4% | 1 |
+| `rtl/core/force_cache_home.sv` | 59 | 56 | 94.9% | 3 |
+| `rtl/core/force_cache_lane.sv` | 49 | 49 | 100.0% | 0 |
+| `rtl/core/force_cache_queue.sv` | 37 | 37 | 100.0% | 0 |
+| `rtl/core/force_pipeline.sv` | 124 | 123 | 99.2% | 1 |
+| `rtl/core/force_pipeline_contrib.sv` | 40 | 40 | 100.0% | 0 |
+| `rtl/core/force_pipeline_delay.sv` | 4 | 4 | 100.0% | 0 |
+| `rtl/core/force_pipeline_horner.sv` | 33 | 33 | 100.0% | 0 |
+| `rtl/core/force_pipeline_segment.sv` | 12 | 12 | 100.0% | 0 |
+| `rtl/core/force_pipeline_square.sv` | 6 | 6 | 100.0% | 0 |
+| `rtl/core/fp_add.sv` | 46 | 45 | 97.8% | 3 |
+| `rtl/core/fp_lzc.sv` | 2 | 2 | 100.0% | 0 |
+| `rtl/core/fp_mul.sv` | 27 | 26 | 96.3% | 3 |
+| `rtl/core/fp_mul24.sv` | 7 | 7 | 100.0% | 0 |
+| `rtl/core/fp_mul6x6.sv` | 3 | 3 | 100.0% | 0 |
+| `rtl/core/fp_tofp.sv` | 24 | 23 | 95.8% | 4 |
+| `rtl/core/home_store.sv` | 18 | 18 | 100.0% | 0 |
+| `rtl/core/slot_map.sv` | 114 | 111 | 97.4% | 3 |
+| `rtl/core/sweep_control.sv` | 162 | 151 | 93.2% | 6 |
+| `rtl/core/sweep_prepare.sv` | 111 | 107 | 96.4% | 2 |
+| `rtl/core/sweep_sequencer.sv` | 238 | 237 | 99.6% | 2 |
+| `rtl/core/window_banks.sv` | 9 | 9 | 100.0% | 0 |
+| `rtl/ctrl/count_relay.sv` | 14 | 13 | 92.9% | 0 |
+| `rtl/ctrl/flash_engine.sv` | 227 | 100 | 44.1% | 4 |
+| `rtl/ctrl/force_sender.sv` | 156 | 156 | 100.0% | 0 |
+| `rtl/ctrl/mdio_master.sv` | 46 | 46 | 100.0% | 0 |
+| `rtl/ctrl/mgmt.sv` | 296 | 201 | 67.9% | 13 |
+| `rtl/ctrl/region_commit.sv` | 221 | 202 | 91.4% | 6 |
+| `rtl/ctrl/step_control.sv` | 864 | 700 | 81.0% | 22 |
+| `rtl/lib/cdc_fifo.sv` | 26 | 25 | 96.2% | 4 |
+| `rtl/lib/cdc_handshake.sv` | 13 | 13 | 100.0% | 0 |
+| `rtl/lib/cdc_reset_side.sv` | 30 | 27 | 90.0% | 0 |
+| `rtl/lib/cdc_sync.sv` | 4 | 4 | 100.0% | 2 |
+| `rtl/lib/reset_sync.sv` | 12 | 12 | 100.0% | 0 |
+| `rtl/mem/sdram_ctrl.sv` | 295 | 295 | 100.0% | 1 |
+| `rtl/mem/streamer.sv` | 74 | 73 | 98.6% | 1 |
+| `rtl/mem/streamer_home.sv` | 231 | 223 | 96.5% | 1 |
+| `rtl/mem/streamer_load.sv` | 266 | 261 | 98.1% | 0 |
+| `rtl/mem/streamer_order.sv` | 236 | 236 | 100.0% | 1 |
+| `rtl/mem/streamer_writer.sv` | 164 | 159 | 97.0% | 2 |
+| `rtl/net/eth_rx.sv` | 268 | 234 | 87.3% | 8 |
+| `rtl/net/eth_tx.sv` | 170 | 169 | 99.4% | 2 |
+| `rtl/net/rgmii_rx.sv` | 9 | 9 | 100.0% | 0 |
+| `rtl/net/rgmii_tx.sv` | 9 | 9 | 100.0% | 0 |
+| `rtl/net/rx_frame_buffer.sv` | 104 | 104 | 100.0% | 0 |
+| `rtl/top/clock_reset.sv` | 29 | 29 | 100.0% | 0 |
+| `rtl/top/ring_sender.sv` | 4 | 4 | 100.0% | 0 |
+| `rtl/top/sundowner_top.sv` | 6 | 6 | 100.0% | 0 |
+
+Files with only packages, instances and continuous assignments have no line
+points and are left out. Partial lines hold a branch taken one way only and
+count as reached. The unreached lines are mostly the flash update, which only
+the `flash` test of the full set runs, the register reads and host MDIO access
+that the host model never makes, the refusals and error replies of the message
+engine, and the receive error and bad-header paths of `eth_rx`.
+
+The report was seen to fail on a copy of the annotation with the count of one
+line of `sdram_ctrl.sv` cut off, with exit status 2:
+
+```
+FAIL .../bad/sdram_ctrl.sv:97: no count where the data has a point
+FAIL coverage: the annotated output could not be read in full
+```
+
+## Four-state run
+
+Icarus read the whole RTL unchanged. It gave 100 warnings that an `always_comb`
+with a constant part select is sensitive to the whole vector, and no other
+message. The run and its planted copy took 53 to 71 seconds together.
+
+```
+four-state: released at 12660000 ps, checked for 40000 ns, samples sdram 40199 tx 40215 mgmt 39999 osc 52000, sdram command samples 20
+four-state: SDRAM commands: mode 1, refresh 10, precharge 1, active 0, write 0, read 0
+four-state: 0 errors
+four-state: 1 passed, 0 failed
+```
+
+The first version of the bench checked `sdram_ba` and `sdram_a` on every cycle
+and failed, because `sdram_ba` is unknown from the release of the sdram reset
+until the first access. It is taken from the current-access register of
+`sdram_ctrl`, which has no reset, and reaches the pins on NOP and refresh
+commands and on the precharge of all banks, where the part ignores it. The bench
+now checks the address pins only with the commands that use them. The RTL was
+not changed, and the finding stays open for the design.
+
+With the reset of the PHY policy state removed from a copy of `mgmt`, the run
+fails from the first sample after the mgmt reset is released:
+
+```
+four-state: unknown mgmt output at 12661500 ps: 000000000000000x0101011101101000
+four-state: 0 passed, 1 failed
+```
+
+## Netlist smoke test
+
+The design was synthesized with `tests/netlist/netlist_top.sv` as the top, with
+the testbench's board reset and SDRAM power-up wait and the PHY times of `mgmt`
+cut to 500, 500 and 1,000 cycles. The netlist has 128,932 cells, against
+129,242 for the device settings of `make synth` in the same session, because
+the shorter counters and waits are narrower.
+
+```
+   128932 cells
+    10729   CCU2C
+      182   DP16KD
+    51003   LUT4
+      129   MULT18X18D
+     1529   TRELLIS_DPR16X4
+    65301   TRELLIS_FF
+       37   TRELLIS_IO
+```
+
+| Step | Time | Result |
+|---|---|---|
+| synthesis and `write_verilog` | 815 s | 82 MB netlist |
+| defaults taken off the PLL and DDR cells | 61 s | same 128,930 cell instances |
+| multiplier model check | about 1 minute | 20,000 products equal, planted copy fails |
+| Verilator, netlist to C++ | 14 min 41 s | 309 MB of C++, 34.5 MB root header |
+| C++ build at -O0, four jobs | 544 s | model built |
+| `clean` on the netlist | 1,550 s for 2.272 ms simulated | fails |
+
+Three builds were stopped before this one, and the target was changed after
+each. Verilator stopped on the parameters that the tool's black boxes
+give the PLL and DDR cells at their defaults (`CLKOP_TRIM_DELAY`, `GSR` and
+eight others), which the project's models leave out. `-Wno-PINNOTFOUND` only
+moved the stop to an internal error in `V3Param`, so the target now removes
+those parameters with `setparam -unset`, after checking that no RTL file names
+them. Verilator then refused the library's `TRELLIS_IO`, because it compares
+its `T` input with z (`Unsupported: tristate in top-level IO: 'T'`), so a
+project model of the pad is read first and the library's one is dropped as a
+duplicate. The third, at -O1, was stopped eight minutes into its C++ build with
+no model file compiled, and the target now compiles at -O0. The -O0 build was
+run from the makefile that Verilator had already written, with the optimization
+variables set on the make command line as the target's `-MAKEFLAGS` now sets
+them, so the 14 minutes of Verilator were not spent again.
+Verilator warns of circular combinational logic through
+`controller.management.flash.update_next`, which is a whole vector that it
+cannot split into bits, and it schedules such logic by iteration.
+
+The `clean` test failed at bring-up, after 2.272 ms of simulated time and 1,550
+seconds, about 1.5 us of simulated time per second or 85 times slower than the
+RTL bench:
+
+```
+FAIL register: ID: no REG_REPLY after eight tries
+FAIL clean: 1 failed checks, 2.272 ms simulated in 1550 s
+```
+
+The netlist got as far as the RTL does in its first 0.7 ms. The gigabit link
+came up, the sdram and rx domains left reset, the engine answered ARP, and the
+PHY policy made the MDIO writes that the bench requires. The read of the `ID`
+register over UDP was never answered, in eight tries. ARP is answered inside
+the MAC, while a register read passes the receive frame buffer, the message
+engine on `sdram_clk` and the reply path of the transmitter, so the fault lies
+on that path or in a cell model that only it uses. The cause was not found
+before the deadline, because each run of the netlist takes about 40 minutes
+from the built model and a rebuild about 40 more.
+
+One fault of the netlist top itself was found while reading the result.
+`mgmt` sizes its policy timer from `PHY_START_CYCLES`, so with 500 the timer has
+9 bits, and the poll period of 1,000 cycles is cut to 488 (1,000 mod 512). The
+poll then comes every 10 us instead of 20 us, which keeps MDIO busy. It changes
+no register path, so it is not taken as the cause, but the next run should set
+`PHY_START_CYCLES` to at least `POLL_CYCLES`. The device values (2,500,000 and
+500,000) are not affected.
+
+Next steps, in order: a netlist bench built with tracing and a VCD of the first
+1 ms, checks of the `DP16KD` and
+`TRELLIS_DPR16X4` models of the tool against the RTL memories in the frame
+buffer, and the poll setting above.
+
+## Not checked
+
+The netlist smoke test does not pass, so the requirement that the smoke test
+pass on the synthesized netlist is not met. Only `clean` was run on it.
+
+The four-state run covers reset release and 40 us of idle operation. No MDIO
+frame, flash access, SDRAM access or Ethernet frame happens in it, because the
+PHY reset hold alone lasts 10 ms. Coverage counts lines and branches only, not
+toggles or expressions, and a line of a module with several instances counts
+as reached when any one instance reaches it. The unit testbenches were not
+added to the coverage figure.
