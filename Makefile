@@ -10,7 +10,7 @@ RTL_ORDERED := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 .PHONY: ci lint model-build model-test rtl-test top-test synth pack pincheck plant model full \
         accuracy-full perf-full pnr
 
-ci: lint model-test rtl-test top-test synth pack pincheck plant
+ci: lint model-test rtl-test top-test synth pack pincheck plant four-state
 	@echo "ci: every stage passed"
 
 # lint
@@ -72,4 +72,16 @@ perf-full: model-build
 pnr: $(BUILD)/synth/$(TOP).json
 	flow/pnr.sh
 
-full: accuracy-full perf-full pnr
+full: accuracy-full perf-full pnr coverage netlist-smoke
+
+# release runs of the testbench
+.PHONY: coverage four-state netlist-smoke
+
+coverage: model-build
+	$(MAKE) -C tests/coverage coverage
+
+four-state:
+	$(MAKE) -C tests/fourstate test
+
+netlist-smoke: model-build
+	$(MAKE) -C tests/netlist smoke
