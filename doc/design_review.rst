@@ -284,7 +284,7 @@ README.
        last home row retires 40 residences, so the tail is longer than
        derived.
      - low
-     - Correct the derivation. The tail stays inside the 1.56 ms allowed.
+     - Correct the derivation. The tail stays inside the 1.49 ms allowed.
      - Performance model (open).
    * - V10
      - The SDRAM I/O timing figures differ between chapters, and one set

@@ -23,15 +23,19 @@ candidates per step                          x 24,000                           
 pairs in range per atom                      n (2 pi / 3), half a cutoff sphere       98.2
 pairs in range per step                      x 24,000                                 2.356 M
 in-range share of neighbour candidates       (2 pi / 3) / 13.5                        15.5%
-filter margin, at most                       3 sqrt(3) 2^15 u / rc                    2.1%
-pairs to the pipelines, at most              2.356 M x 1.021                          2.41 M
+filter margin on the full dense system       measured, see below                      2.55%
+pairs to the pipelines                       2.356 M x 1.0255                         2.42 M
 ============================================ ======================================== ===========
 
 The filter bound of :doc:`numerics` underestimates each displacement component
-by less than 2^15 u, so a pair that passes lies within rc + sqrt(3) 2^15 u
-(0.054 Angstrom) and the extra shell adds at most 2.1% to the pairs. Excluded
-pairs with an ID offset within +-32 are dropped by the filters and reduce the
-count (by one pair per atom for water), so 2.41 M is an upper bound.
+by less than 2^15 u and leaves out at most 3 x 769 of the coarse sum of
+squares, about 3.7% of ``FILTER_RC2`` at this cutoff. The shell of sqrt(3)
+2^15 u (0.054 Angstrom) adds at most 2.1% to the pairs and the dropped partial
+products at most 5.6%, so in the worst case 2.54 M pairs reach the pipelines,
+9.40 ms at full use, which still meets the 14.29 ms step at 70% use. On the full
+dense system the filters pass 2.55% more pairs than are in range, and that
+figure is used below. Excluded pairs with an ID offset within +-32 are dropped
+by the filters and reduce the count (by one pair per atom for water).
 
 Compute phase
 -------------
@@ -39,12 +43,12 @@ Compute phase
 ============================================ ======================================== ===========
 Quantity                                     Derivation                               Value
 ============================================ ======================================== ===========
-pipeline time at full use                    2.41 M / (3 x 90 MHz)                    8.91 ms
+pipeline time at full use                    2.42 M / (3 x 90 MHz)                    8.96 ms
 rows per revolution, R                       14 cells x ceil(47 / 8)                  84
 stream cycles per home cell                  ceil(47 / 3) R + 47 claims + 1 drain     1,392
 filter stream time                           512 x 1,392 / 90 MHz                     7.92 ms
-pairs offered per stream cycle               2.41 M / (512 x 16 x 84)                 3.50
-compute phase at the 70% use target          8.91 ms / 0.70                           12.73 ms
+pairs offered per stream cycle               2.42 M / (512 x 16 x 84)                 3.52
+compute phase at the 70% use target          8.96 ms / 0.70                           12.80 ms
 ============================================ ======================================== ===========
 
 The pipelines, not the filters, set the length of the compute phase, but the
@@ -88,12 +92,12 @@ Step time
 ============================================ ======================================== ===========
 Quantity                                     Derivation                               Value
 ============================================ ======================================== ===========
-step at the 70% use target                   0.63 + 12.73 + 0.2 ms                    13.56 ms
-use needed for a 14.29 ms step               8.91 / (14.29 - 0.63 - 0.2)              66%
-head and tail allowed at 70% use             14.29 - 12.73 ms                         1.56 ms
+step at the 70% use target                   0.63 + 12.80 + 0.2 ms                    13.63 ms
+use needed for a 14.29 ms step               8.96 / (14.29 - 0.63 - 0.2)              67%
+head and tail allowed at 70% use             14.29 - 12.80 ms                         1.49 ms
 ============================================ ======================================== ===========
 
-The target for pipeline use is 70%, which leaves 1.56 ms for head and tail
+The target for pipeline use is 70%, which leaves 1.49 ms for head and tail
 against the 0.83 ms derived here, and the step time must be at most 14.29 ms.
 Both are checked on the full-size dense system by the performance model. The
 host's own time between the last force frame and the next step header is not

@@ -188,21 +188,15 @@ Test            Result   Reason
 ``link-drop``   pass
 ``drift``       pass
 ``f1``          pass
-``f4``          fail     The good step reports the ``CELL_MISMATCH`` flag of the
-                         step before it, while its forces equal the model.
+``f4``          pass
 ``f5``          pass
 ``f6``          pass
 ``f9``          pass
 ``reset-rx``    pass
 ``reset-tx``    pass     The cut frame fails its FCS at the host, as
                          :doc:`clocks` states.
-``reset-sdram`` fail     No ``RESET`` status or ``SDRAM_RESET`` bit follows,
-                         and the commit of ``TYPE_PAIR`` is never answered,
-                         because the core still holds the step that the reset
-                         ended in the sdram domain.
-``reset-core``  fail     The engine stays in ABORT, because the streamer waits
-                         for a return-stream ``done`` that the reset core never
-                         sends.
+``reset-sdram`` pass
+``reset-core``  pass
 ``fault``       pass     The flipped bit is reported on its record.
 ``drift-slow``  pass
 ``flash``       pass
