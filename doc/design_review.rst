@@ -210,8 +210,15 @@ README.
        57 EBRs, against 7,000, 6,000 and 48 in the plan, and the core alone
        fills 78% of the device.
      - high
-     - Open. The full-device run decides whether the fill closes at 90 MHz.
-     - Out-of-context runs; full-device run.
+     - Measured cuts. In the pipeline the carry-chain overhead and a read bypass
+       on each table were found, rounding is done on one word, three-term sums
+       use two chains, normalization decides its own steps and part of the
+       displacement delay is in an EBR, so a pipeline takes 6,899 cells. The
+       force cache uses one zeroed register per source instead of wide selects,
+       puts the forwarding select into the adders' carry cells and clears home
+       sums by a kept bit, so it takes 5,881 cells. The cache keeps 57 EBRs.
+     - Pipeline and force-cache out-of-context records; the cache's ``carry``
+       check proves the carry cells equal to the adders they replace.
    * - S11
      - The 32,768-atom system of full cells has 4.22 M pairs, 15.6 ms at full
        pipeline use, so it cannot run at 70 steps per second.
@@ -234,9 +241,14 @@ README.
        accepts steps that never finish.
      - high
      - Each side treats a reset of its partner's crossing as an abort, and the
-       attempt label and sender are kept outside the reset domain.
-     - Top-level tests ``reset-sdram`` and ``reset-core``, both failing
-       (open).
+       attempt label and sender are kept outside the reset domain. The core
+       drops its step while an sdram reset holds its crossings, the streamer
+       takes a held load or return crossing as an abort and stops waiting for
+       the done item, the abort ends only once the core crossings are
+       released, and the pending ``RESET`` report is cleared by the reset
+       itself so that its first edge cannot take it.
+     - Top-level tests ``reset-sdram`` and ``reset-core``; core testbench run
+       ``crossing-reset``; streamer testbench core-reset case.
    * - V3
      - A core reset during the copy of a committed table leaves a mix of old
        and new entries marked committed, and later steps are silently wrong.
@@ -319,9 +331,10 @@ README.
      - The force-cache RTL raises three protocol errors a cycle after the point
        its document gives, and stays busy one cycle longer after a clear.
      - low
-     - Open. Neither changes a sum, and the document or the RTL is to be
-       brought into line.
-     - Independent force-cache testbench, six listed misses.
+     - The document was right in all six cases. The home error is registered
+       once more before ``protocol_error`` and the sweep starts in the cycle
+       of ``clear_all``.
+     - Independent force-cache testbench, every check passing.
    * - S14
      - In the first cycle after ``busy`` falls the force-cache RTL serves
        group 1 first at the wide add register, where its document says
@@ -350,3 +363,89 @@ README.
      - high
      - Open. The reductions are listed in the full-device run record.
      - Full-device run; fit check in CI, a listed miss.
+   * - S18
+     - A filter lane takes 867 LUTs against 570, half of it in the three
+       9-bit squares of the bound.
+     - high
+     - The squares leave out partial products of weight below 2^8 and share
+       one adder tree with the limit, a negative displacement uses its one's
+       complement, and the class codes sit in LUT RAM written at the claim, so
+       a lane takes 497 LUTs. The bound stays a lower bound of r2 and passes
+       2.55% more pairs than are in range on the full dense system (0.91%
+       before), 7.7% in the worst case, which :doc:`rates` shows still meets
+       the step.
+     - Full-size accuracy run, no pair in range rejected; core testbench pass
+       counts equal to the model; performance model, 10.54 ms.
+   * - S19
+     - The arbiter's and-or select of the 125-bit FIFO word takes five LUTs a
+       bit.
+     - medium
+     - The picked word is taken into a register of its FIFO that the pick
+       holds cleared through the flip-flop reset, and the eight are ORed, so an
+       arbiter takes 593 LUTs. A pair reaches the pipeline a cycle later, and
+       each arbiter has 990 more flip-flops.
+     - Core testbench; filter group out-of-context runs.
+   * - S20
+     - The step after one with an atom outside its cell reports
+       ``CELL_MISMATCH``, because the message engine takes the flags from the
+       cycle after the start, before the streamer clears them.
+     - medium
+     - The streamer clears its step flags when the step ends.
+     - Top-level test ``f4``; streamer testbench check that no flag is set
+       between steps.
+   * - S21
+     - ``OUT_SAT`` is not raised for a final sum of -2^31 - 2^32, whose low 32
+       bits equal the saturated word.
+     - low
+     - The flag is taken from the top five bits of the sum.
+     - Streamer testbench saturation corner, with a planted fault.
+   * - S22
+     - The message engine and management take 8,763 cells against 1,800.
+     - medium
+     - Frame counts, arrival map and force record buffer in block RAM,
+       destinations in one four-slot RAM, one counter read port and narrower
+       arithmetic bring them to 6,887 with 5 EBRs. Open against the target of
+       4,000.
+     - Control out-of-context record.
+   * - S23
+     - The SDRAM controller and streamer take 5,038 LUTs against 2,600.
+     - medium
+     - The need-order memories in block RAM and fewer carry chains bring them to
+       3,942 with 9 EBRs. Open against the target of 3,000.
+     - Memory out-of-context record.
+   * - S24
+     - A read that meets a write to the same entry of a block or LUT RAM
+       returns an undefined value in the device but the old word in
+       simulation.
+     - low
+     - The message engine passes the write to the reader. The pipeline tables
+       rely on being written only while no step is held.
+     - Control testbench counts the bypass in use; no testbench forces a
+       collision on the pipeline tables (open).
+   * - S25
+     - ``sdram_ba`` is unknown on NOP, refresh and precharge-all commands until
+       the first access, because the controller's access register has no
+       reset.
+     - low
+     - None needed, because the SDRAM ignores BA on those commands.
+     - Four-state run, which checks BA and A only with commands that use them.
+   * - S26
+     - The management policy timer is sized from ``PHY_START_CYCLES`` alone,
+       so a larger ``POLL_CYCLES`` is cut short. The device values are not
+       affected.
+     - low
+     - Open.
+     - None yet.
+   * - S27
+     - The synthesized netlist of the whole design never answers the first
+       register read over UDP, where the RTL does.
+     - high
+     - Open.
+     - Netlist smoke run (failing).
+   * - S28
+     - After packing every carry chain costs about four more logic cells, and
+       a compare with a constant takes a chain of its own.
+     - low
+     - Synthesis maps compares with a constant to logic (``-cmp2softlogic``),
+       897 cells fewer on the whole design.
+     - Pack figures in the full-device run record.
