@@ -97,6 +97,7 @@ SEQUENCER_FILES := $(addprefix $(ROOT)/rtl/core/,sweep_control.sv slot_map.sv sw
   window_banks.sv home_store.sv sweep_side.sv) $(CURDIR)/ooc_sequencer.sv
 
 ooc:
+	mkdir -p $(BUILD)
 	for top in ooc_filters ooc_sequencer; do \
 	  files="$(FILTER_FILES)"; [ $$top = ooc_sequencer ] && files="$(SEQUENCER_FILES)"; \
 	  for seed in $(OOC_SEEDS); do \

@@ -165,3 +165,7 @@ At 82.5% a full-size dense step takes about 0.63 + 8.91 / 0.825 + 0.2 = 11.6 ms 
 ## Not checked
 
 The whole core was not routed, so the paths that cross the die in the full device, the groups' block bits to the sequencer and the issue register to the 24 filters, were timed only inside their own part. Hold was not reported by this flow. The `sdram_clk` side has no register-to-register path inside these parts and was not timed. The full-size systems were not simulated, and use was measured on the 3 x 3 x 3 and 4 x 4 x 4 systems only. The placement picture is `2026-12-21-core-ooc.png` (seed 1 of each part), drawn by `flow/placement.py` with `rsvg-convert`. The picture was not drawn again after the area cut. The core's drop of a step is exercised in the core testbench only from the running sweep (run `crossing-reset`) and at the top level by `reset-sdram`. A hold that arrives while the core waits for its start item or reports its status was not simulated.
+
+## Shared home entry select, not taken
+
+Each filter group selected its home atom's entry from the window row, about 589 LUTs when the group is synthesized alone, and the sequencer makes the same selection. A change that gives the groups the sequencer's selected entry was built and passed the core and top-level testbenches with logs identical to the tree before it. Flattened, the whole core fell only from 30,958 to 30,800 LUT4, because Yosys had already merged the three groups' selects with the sequencer's into one, and the sequencing side lost margin (120.5 MHz on seed 2 against 126.7). The change was not taken. Gains quoted unit by unit in this record count a select that the groups share once per group, so they overstate what the device pays for it.
