@@ -541,7 +541,9 @@ CODE   Name         Meaning
 
 The host may keep up to eight LOAD_DATA messages unacknowledged, resends one
 after 4 ms without its acknowledge, and sends LOAD_COMMIT only when every
-LOAD_DATA of the region is acknowledged. A delayed copy of a LOAD_DATA that
+LOAD_DATA of the region is acknowledged. A commit reads the region back and
+walks it at about 0.7 us a static record, so the host waits 4 ms plus 0.2 us a
+word for LOAD_ACK before it sends LOAD_COMMIT again. A delayed copy of a LOAD_DATA that
 arrives after the commit marks the region not committed again. The next step
 header is then refused with ``NOT_READY``, and the host commits again.
 

@@ -293,7 +293,9 @@ int Host::commit_region(uint8_t region, const std::vector<uint32_t>& words, uint
   for (uint32_t word : words)
     put32(data, word);
   put32(body, crc32(data));
-  auto answer = exchange(LOAD_COMMIT, body, LOAD_ACK, timers.commit, 3);
+  // the walk takes about 0.7 us a static record, so a large region needs more than the 4 ms
+  uint64_t wait = timers.commit + uint64_t(words.size()) * US / 5;
+  auto answer = exchange(LOAD_COMMIT, body, LOAD_ACK, wait, 3);
   if (!answer)
     return -1;
   if (answer->bytes.size() < 12 || answer->bytes[9] != region) {
