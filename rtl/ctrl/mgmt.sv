@@ -66,10 +66,10 @@ module mgmt
   logic        mdio_host_start;
   logic [7:0]  host_tag;
 
-  // registers
+  // registers kept in flops, for the logic that uses them
   logic [3:0]  control;
-  logic [31:0] mac_high, mac_low, ip_address;
-  logic [31:0] rx_frames, rx_fcs_error, rx_ignored, rx_full;
+  logic [15:0] mac_high;
+  logic [31:0] mac_low, ip_address;
   logic [31:0] phy_control, phy_downshift, mdio_command, mdio_data, mdio_status;
   logic [7:0]  link_status;
 
@@ -119,9 +119,26 @@ module mgmt
   logic [6:0]  register_address;
   logic [31:0] request_value;
   logic        register_write;
+  logic        bus_access;
   logic [1:0]  read_code;
   logic [31:0] read_value;
-  logic        writable;
+  logic        writable, stored;
+
+  // register words
+  logic [31:0] words [16];
+  logic [3:0]  word_read_index, word_write_index;
+  logic [31:0] word, word_sum, word_write_data;
+  logic        word_write;
+  logic        filling;
+  logic [3:0]  fill_index;
+
+  // receive counters, frames, fcs errors, ignored and full in counts byte order 3 to 0
+  logic [3:0][7:0]  increment;
+  logic [3:0][12:0] pending;
+  logic [1:0]       service, counter;
+  logic [12:0]      addend;
+  logic             serve;
+  logic [3:0]       counter_cleared;
 
   assign {request_write, request_address, request_value} = request_data;
 
@@ -130,9 +147,13 @@ module mgmt
   assign request_ready = bus == BUS_ANSWER && answer_ready;
   assign command_valid = bus == BUS_FLASH && request_valid && !command_done;
 
+  // a request waits while the register words are filled after a reset
+  assign bus_access = bus == BUS_IDLE && request_valid && !filling;
+
   always_comb begin
     read_code = REG_OK;
     writable = 1'b0;
+    stored = 1'b0;
     read_value = '0;
     case (register_address)
       7'h00: read_value = 32'h5344_4D44;
@@ -141,26 +162,21 @@ module mgmt
       7'h11: read_value = {20'd0, domain_resets, 2'd0, rx_clock_present, plls_locked, update_state != 2'd0,
                              link_gigabit, 2'd0};
       7'h12: read_value = 32'(link_status);
-      7'h40: begin read_value = mac_high; writable = 1'b1; end
-      7'h41: begin read_value = mac_low; writable = 1'b1; end
-      7'h42: begin read_value = ip_address; writable = 1'b1; end
+      7'h40, 7'h41, 7'h42, 7'h50, 7'h51, 7'h52, 7'h56, 7'h70, 7'h71, 7'h72, 7'h73: begin
+        stored = 1'b1;
+        writable = 1'b1;
+      end
       7'h43: read_value = 32'(UDP_PORT_NUMBER);
-      7'h50: begin read_value = rx_frames; writable = 1'b1; end
-      7'h51: begin read_value = rx_fcs_error; writable = 1'b1; end
-      7'h52: begin read_value = rx_ignored; writable = 1'b1; end
-      7'h56: begin read_value = rx_full; writable = 1'b1; end
       7'h60: read_value = 32'(update_state);
       7'h61: read_value = 32'(update_length);
       7'h62: read_value = 32'(update_next);
       7'h63: read_value = 32'(flash_result);
       7'h64: read_value = 32'(flash_id);
-      7'h70: begin read_value = phy_control; writable = 1'b1; end
-      7'h71: begin read_value = phy_downshift; writable = 1'b1; end
-      7'h72: begin read_value = mdio_command; writable = 1'b1; end
-      7'h73: begin read_value = mdio_data; writable = 1'b1; end
       7'h74: read_value = mdio_status;
       default: read_code = REG_BAD_ADDRESS;
     endcase
+    if (stored)
+      read_value = word_sum;
     if (request_address[15:7] != 0) begin
       read_code = REG_BAD_ADDRESS;
       read_value = '0;
@@ -169,7 +185,7 @@ module mgmt
       read_code = REG_READ_ONLY;
   end
 
-  assign register_write = bus == BUS_IDLE && request_valid && request_write && read_code == REG_OK;
+  assign register_write = bus_access && request_write && read_code == REG_OK;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -179,15 +195,13 @@ module mgmt
     end else
       case (bus)
         BUS_IDLE:
-          if (request_valid) begin
-            if (request_address >= COMMAND_SPACE)
-              bus <= BUS_FLASH;
-            else begin
-              // a write answers with the value that was written
-              answer_valid <= 1'b1;
-              answer_data <= {read_code, register_write ? request_value & write_mask(register_address) : read_value};
-              bus <= BUS_ANSWER;
-            end
+          if (request_valid && request_address >= COMMAND_SPACE)
+            bus <= BUS_FLASH;
+          else if (bus_access) begin
+            // a write answers with the value that was written
+            answer_valid <= 1'b1;
+            answer_data <= {read_code, register_write ? request_value & write_mask(register_address) : read_value};
+            bus <= BUS_ANSWER;
           end
         BUS_FLASH:
           if (command_done) begin
@@ -214,6 +228,88 @@ module mgmt
       default: return 32'hFFFF_FFFF;
     endcase
   endfunction
+
+  // word 0 to 2 network, 4 to 7 phy and mdio, 8 to 10 and 14 counters
+  function automatic logic [3:0] word_index(input logic [6:0] address);
+    return {address[4] && !address[5], address[2] || address[5], address[1:0]};
+  endfunction
+
+  function automatic logic [31:0] reset_word(input logic [3:0] index);
+    case (index)
+      4'd0: return 32'h0000_0253;
+      4'd1: return 32'h4400_0001;
+      4'd2: return 32'hC0A8_01C8;
+      4'd4: return {19'd0, PHY_ADDRESS, 8'h02};
+      4'd5: return {DOWNSHIFT_MASK, 11'd0, DOWNSHIFT_REGISTER};
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic logic [6:0] counter_address(input logic [1:0] number);
+    case (number)
+      2'd3: return 7'h50;
+      2'd2: return 7'h51;
+      2'd1: return 7'h52;
+      default: return 7'h56;
+    endcase
+  endfunction
+
+  // register words in distributed ram, one write and one read a cycle
+  assign word_read_index = bus_access ? word_index(register_address) : word_index(counter_address(service));
+  assign word = words[word_read_index];
+
+  // a counter reads with its pending increments added, as the service would write it
+  assign counter = !bus_access ? service : register_address[2] ? 2'd0 : ~register_address[1:0];
+  assign addend = bus_access && register_address[6:4] != 3'h5 ? 13'd0 : pending[counter];
+  assign word_sum = word + 32'(addend);
+
+  // counters are served in turn whenever the bus leaves the ports free
+  assign serve = !filling && !bus_access;
+  assign word_write = filling || (register_write && stored) || serve;
+  assign word_write_index = filling ? fill_index : word_read_index;
+  assign word_write_data = filling ? reset_word(fill_index)
+                         : bus_access ? request_value & write_mask(register_address)
+                         : word_sum;
+
+  always_ff @(posedge clk)
+    if (word_write)
+      words[word_write_index] <= word_write_data;
+
+  // reset values written one word a cycle
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      filling <= 1'b1;
+      fill_index <= '0;
+    end else if (filling) begin
+      fill_index <= fill_index + 4'd1;
+      if (fill_index == 4'd15)
+        filling <= 1'b0;
+    end
+
+  // increments wait in pending sums until their counter is served. Each counter is served at
+  // least once in eight cycles after the fill, because a bus access takes at most every other
+  // cycle, so 13 bits hold the 24 largest increments of a fill and a wait.
+  assign increment = counts_valid ? counts : '0;
+
+  always_comb
+    for (int k = 0; k < 4; k++)
+      counter_cleared[k] = register_write && register_address == counter_address(2'(k));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      pending <= '0;
+      service <= '0;
+    end else begin
+      if (serve)
+        service <= service + 2'd1;
+
+      // a host write wins over the increments that wait and those of its cycle
+      for (int k = 0; k < 4; k++)
+        if (counter_cleared[k])
+          pending[k] <= '0;
+        else
+          pending[k] <= (serve && service == 2'(k) ? 13'd0 : pending[k]) + 13'(increment[k]);
+    end
 
   // soft resets, once per bit that is set and only after the reply has left
   logic [3:0]  soft_pending;
@@ -242,7 +338,7 @@ module mgmt
       end
     end
 
-  // stored registers and counters
+  // flop copies of the words that the logic uses
   logic [1:0] address_changed;
   logic [$clog2(ADDRESS_DELAY + 1)-1:0] address_timer;
   logic       mdio_requested;
@@ -250,13 +346,9 @@ module mgmt
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       control <= '0;
-      mac_high <= 32'h0000_0253;
+      mac_high <= 16'h0253;
       mac_low <= 32'h4400_0001;
       ip_address <= 32'hC0A8_01C8;
-      rx_frames <= '0;
-      rx_fcs_error <= '0;
-      rx_ignored <= '0;
-      rx_full <= '0;
       phy_control <= {19'd0, PHY_ADDRESS, 8'h02};
       phy_downshift <= {DOWNSHIFT_MASK, 11'd0, DOWNSHIFT_REGISTER};
       mdio_command <= '0;
@@ -267,22 +359,12 @@ module mgmt
       local_mac <= 48'h02_53_44_00_00_01;
       local_ip <= 32'hC0A8_01C8;
     end else begin
-      if (counts_valid) begin
-        rx_frames <= rx_frames + 32'(counts[31:24]);
-        rx_fcs_error <= rx_fcs_error + 32'(counts[23:16]);
-        rx_ignored <= rx_ignored + 32'(counts[15:8]);
-        rx_full <= rx_full + 32'(counts[7:0]);
-      end
       if (register_write)
         case (register_address)
           7'h10: control <= request_value[3:0];
-          7'h40: mac_high <= request_value & 32'h0000_FFFF;
+          7'h40: mac_high <= request_value[15:0];
           7'h41: mac_low <= request_value;
           7'h42: ip_address <= request_value;
-          7'h50: rx_frames <= request_value;
-          7'h51: rx_fcs_error <= request_value;
-          7'h52: rx_ignored <= request_value;
-          7'h56: rx_full <= request_value;
           7'h70: phy_control <= request_value & 32'h0000_1F03;
           7'h71: phy_downshift <= request_value & 32'hFFFF_001F;
           7'h72: begin
@@ -304,7 +386,7 @@ module mgmt
       end else if (address_changed != 0) begin
         address_timer <= address_timer + 1'b1;
         if (address_timer == $bits(address_timer)'(ADDRESS_DELAY)) begin
-          local_mac <= {mac_high[15:0], mac_low};
+          local_mac <= {mac_high, mac_low};
           local_ip <= ip_address;
           address_changed <= '0;
         end

@@ -240,11 +240,11 @@ FAULTS = [
     ("read-only register refused", "mgmt", "mgmt.sv",
      "if (request_write && read_code == REG_OK && !writable)", "if (1'b0)"),
     ("reserved bits read as zero", "mgmt", "mgmt.sv",
-     "7'h40: mac_high <= request_value & 32'h0000_FFFF;", "7'h40: mac_high <= request_value;"),
+     "7'h40: return 32'h0000_FFFF;", "7'h40: return 32'hFFFF_FFFF;"),
     ("address reaches the mac after the reply", "mgmt", "mgmt.sv",
      "if (address_timer == $bits(address_timer)'(ADDRESS_DELAY)) begin", "if (1'b1) begin"),
     ("receive counters count", "mgmt", "mgmt.sv",
-     "rx_full <= rx_full + 32'(counts[7:0]);", "rx_full <= rx_full + 32'(counts[15:8]);"),
+     "assign increment = counts_valid ? counts : '0;", "assign increment = counts_valid ? {counts[31:8], counts[15:8]} : '0;"),
     ("status shows the domain resets", "mgmt", "mgmt.sv",
      "7'h11: read_value = {20'd0, domain_resets,", "7'h11: read_value = {20'd0, 4'd0,"),
     ("soft reset pulses once", "mgmt", "mgmt.sv",
@@ -307,6 +307,10 @@ FAULTS = [
     ("unknown address refused", "mgmt", "mgmt.sv",
      "    if (request_address[15:7] != 0) begin\n      read_code = REG_BAD_ADDRESS;",
      "    if (1'b0) begin\n      read_code = REG_BAD_ADDRESS;"),
+    ("read in the first cycle after reset", "mgmt", "mgmt.sv",
+     "      filling <= 1'b1;", "      filling <= 1'b0;"),
+    ("counter write wins over the increment of its cycle", "mgmt", "mgmt.sv",
+     "        if (counter_cleared[k])\n          pending[k] <= '0;\n        else\n", ""),
 ]
 
 BENCHES = {"step": "Vstep_control", "mgmt": "Vmgmt"}

@@ -369,9 +369,13 @@ int main(int argc, char **argv) {
 
     // phy policy after the mgmt reset
     check("phy held in reset after mgmt reset", dut->phy_reset, "reset pin");
-    b.run(20);
     uint8_t code = 0;
-    uint32_t value = b.read(0x012, &code);
+    uint32_t value = b.read(0x041, &code);
+    check("read in the first cycle after reset", code == 0 && value == 0x44000001, "MAC_ADDRESS_LOW " + hex(value));
+    value = b.read(0x070, &code);
+    check("read in the first cycle after reset", code == 0 && value == (PHY_ADDRESS << 8 | 2), "PHY_CONTROL " + hex(value));
+    b.run(20);
+    value = b.read(0x012, &code);
     check("link status reason while the policy runs", code == 0 && (value >> 4 & 15) == 1, "LINK_STATUS " + hex(value));
     bool linked = b.run_until([&] { return dut->link_gigabit; }, 200000);
     check("gigabit link reported", linked, "no gigabit link");
@@ -462,6 +466,13 @@ int main(int argc, char **argv) {
               && b.read(0x056) == 5, "counters");
         b.write(0x050, 0);
         check("receive counters count", b.read(0x050) == 0 && b.read(0x056) == 5, "clear by writing zero");
+        // the write is taken in the first cycle of the access, with the increment
+        dut->counts_valid = 1;
+        dut->counts = 0x07070707;
+        b.write(0x056, 0x100);
+        value = b.read(0x056);
+        check("counter write wins over the increment of its cycle", value == 0x100 && b.read(0x052) == 8,
+              "RX_FULL " + hex(value));
         dut->domain_resets = 0xA;
         b.run(4);
         value = b.read(0x011);
@@ -563,7 +574,8 @@ int main(int argc, char **argv) {
         "100 Mb/s partner gives reason 4 under the policy", "100 Mb/s link without the policy gives reason 6",
         "no partner gives reason 2", "gigabit link without RXC gives reason 7", "phy held in reset by HOLD_RESET",
         "host mdio write", "host mdio read", "same tag starts no access", "identification registers",
-        "network reset values", "unknown address refused", "read-only register refused", "reserved bits read as zero",
+        "network reset values", "read in the first cycle after reset",
+        "counter write wins over the increment of its cycle", "unknown address refused", "read-only register refused", "reserved bits read as zero",
         "address reaches the mac after the reply", "receive counters count", "status shows the domain resets",
         "soft reset pulses once", "flash id read after configuration", "no update after configuration",
         "length out of range refused", "update erases first", "data refused while erasing",
