@@ -17,9 +17,9 @@ MGMT_TIMES = -GPHY_RESET_CYCLES=200 -GPHY_START_CYCLES=300 -GPOLL_CYCLES=2000 -G
 WARNINGS = -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-SYNCASYNCNET
 VERILATE = verilator --cc --exe --build -j 2 $(WARNINGS) -CFLAGS "-std=c++17 -O1"
 
-.PHONY: test lint faults
+.PHONY: test lint faults four-state
 
-test: $(BUILD)/step/Vstep_control $(BUILD)/mgmt/Vmgmt
+test: $(BUILD)/step/Vstep_control $(BUILD)/mgmt/Vmgmt four-state
 	$(BUILD)/step/Vstep_control
 	$(BUILD)/mgmt/Vmgmt
 
@@ -31,6 +31,26 @@ $(BUILD)/step/Vstep_control: $(STEP_SOURCES) tb_step_control.cpp ../common/check
 $(BUILD)/mgmt/Vmgmt: $(MGMT_SOURCES) tb_mgmt.cpp ../common/checks.h
 	mkdir -p $(BUILD)/mgmt
 	$(VERILATE) --top-module mgmt -Mdir $(BUILD)/mgmt -o Vmgmt $(MGMT_TIMES) $(MGMT_SOURCES) $(CURDIR)/tb_mgmt.cpp
+
+# register answers and outputs of mgmt in icarus, which keeps the register ram unknown until it is filled.
+# A copy that skips the fill must fail.
+FOUR_STATE := $(BUILD)/four_state
+MGMT_FILL := $(FOUR_STATE)/no_fill
+
+four-state: $(MGMT_SOURCES) tb_mgmt_four_state.sv
+	mkdir -p $(MGMT_FILL)
+	iverilog -g2012 -o $(FOUR_STATE)/mgmt.vvp -s tb_mgmt_four_state $(MGMT_SOURCES) tb_mgmt_four_state.sv
+	vvp -n $(FOUR_STATE)/mgmt.vvp > $(FOUR_STATE)/mgmt.log
+	tail -n 2 $(FOUR_STATE)/mgmt.log
+	grep -q '^mgmt four-state: passed$$' $(FOUR_STATE)/mgmt.log
+	sed "s/^      filling <= 1'b1;$$/      filling <= 1'b0;/" $(RTL)/mgmt.sv > $(MGMT_FILL)/mgmt.sv
+	test $$(diff $(RTL)/mgmt.sv $(MGMT_FILL)/mgmt.sv | grep -c '^<') -eq 1
+	iverilog -g2012 -o $(MGMT_FILL)/mgmt.vvp -s tb_mgmt_four_state $(filter-out %/mgmt.sv,$(MGMT_SOURCES)) \
+	  $(MGMT_FILL)/mgmt.sv tb_mgmt_four_state.sv
+	vvp -n $(MGMT_FILL)/mgmt.vvp > $(MGMT_FILL)/mgmt.log
+	grep -q '^mgmt four-state: unknown answer' $(MGMT_FILL)/mgmt.log
+	! grep -q '^mgmt four-state: passed$$' $(MGMT_FILL)/mgmt.log
+	@echo "four-state: the unfilled register ram was caught"
 
 lint:
 	mkdir -p $(BUILD)
