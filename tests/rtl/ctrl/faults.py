@@ -311,6 +311,8 @@ FAULTS = [
      "      filling <= 1'b1;", "      filling <= 1'b0;"),
     ("counter write wins over the increment of its cycle", "mgmt", "mgmt.sv",
      "        if (counter_cleared[k])\n          pending[k] <= '0;\n        else\n", ""),
+    ("counters take an increment every cycle from reset", "mgmt", "mgmt.sv",
+     "(serve && service == 2'(k) ? 13'd0 : pending[k])", "(serve && service == 2'(k) ? 13'd0 : 13'(pending[k][7:0]))"),
 ]
 
 BENCHES = {"step": "Vstep_control", "mgmt": "Vmgmt"}

@@ -246,6 +246,7 @@ struct Bench {
     std::mt19937 rng{7};
     int soft_pulses[4] = {}, soft_length[4] = {};
     bool last_soft[4] = {};
+    int increment_cycles = 0;
 
     explicit Bench(Vmgmt *d) : dut(d) {}
 
@@ -276,7 +277,11 @@ struct Bench {
                 soft_length[d]++;
             last_soft[d] = level;
         }
-        dut->counts_valid = 0;
+        // the largest increments in every cycle while increment_cycles runs down
+        dut->counts_valid = increment_cycles > 0;
+        dut->counts = increment_cycles > 0 ? 0xFFFFFFFF : dut->counts;
+        if (increment_cycles > 0)
+            increment_cycles--;
     }
 
     void run(int n) {
@@ -567,6 +572,29 @@ int main(int argc, char **argv) {
               std::to_string(b.flash.refused_while_busy) + " refused");
     }
 
+    // increments in every cycle from the first cycle after a reset, through the fill and host reads
+    {
+        dut->rst = 1;
+        b.run(3);
+        dut->rst = 0;
+        dut->counts_valid = 1;
+        dut->counts = 0xFFFFFFFF;
+        b.increment_cycles = 59;
+        bool steady = true;
+        uint32_t last = 0;
+        while (b.increment_cycles > 0) {
+            value = b.read(0x056);
+            steady &= value % 255 == 0 && value >= last && value <= 60 * 255;
+            last = value;
+        }
+        b.run(20);
+        bool counted = true;
+        for (uint16_t address : {0x050, 0x051, 0x052, 0x056})
+            counted &= b.read(address) == 60 * 255;
+        check("counters take an increment every cycle from reset", steady && counted,
+              "RX_FULL " + hex(b.read(0x056)));
+    }
+
     int result = report({
         "phy held in reset after mgmt reset", "link status reason while the policy runs", "gigabit link reported",
         "policy advertises 1000BASE-T full duplex only", "policy turns downshift off", "policy restarts auto-negotiation",
@@ -582,7 +610,8 @@ int main(int argc, char **argv) {
         "repeated begin answered with NEXT", "data out of order refused", "body programmed in order",
         "repeated data is not programmed again", "body read back checked", "check of the wrong part refused",
         "first sector programmed last", "update completes", "check after the update gives its result",
-        "closed update leaves no image", "golden image never addressed", "no command while the flash is busy"});
+        "closed update leaves no image", "golden image never addressed", "no command while the flash is busy",
+        "counters take an increment every cycle from reset"});
     printf("cycles %llu\n", (unsigned long long)b.cycle);
     delete dut;
     return result;
