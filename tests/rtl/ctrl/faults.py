@@ -125,7 +125,7 @@ FAULTS = [
      "if (engine == ENGINE_ABORT)\n                  bump_busy <= 1'b1;\n                else begin",
      "if (engine == ENGINE_ABORT)\n                  bump_stale <= 1'b1;\n                else begin"),
     ("ABORT: no answer before the engine is idle", "step", "step_control.sv",
-     "&& !streamer_busy && !sender_busy;", "&& !sender_busy;"),
+     "&& !streamer_busy && !sender_busy && !core_held;", "&& !sender_busy && !core_held;"),
     ("abort answered ABORTED once idle", "step", "step_control.sv",
      "if (abort_answer) begin", "if (1'b0) begin"),
     ("abort in RUN stops the core", "step", "step_control.sv",
