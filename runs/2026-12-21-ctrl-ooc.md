@@ -141,3 +141,63 @@ Both units meet their clocks, but the area target is missed. The two units take 
 ### Not checked
 
 Hold is not reported by this flow, and there are no I/O cells, so the paths from `tx_ready` through the sender RAM read address and from the record buffer to `tx_data` were not timed. No check forces a port A write into the cycle of a port B read of the same entry. In a count made with a copy of the RTL that prints each bypass, the control testbench made the frame scan bypass 75 times and the FIRST_MISSING bypass 30 times in a read cycle, and it passed, but Verilator returns the old entry where the device may return anything, so the value the bypass replaces was never wrong in simulation. The longer frame scan and FIRST_MISSING walk were not measured for their effect on the step rate, which the first force frame of a step and the position frame flow can feel by a few cycles a frame.
+
+## Register RAM of mgmt
+
+The register file of `mgmt` was rebuilt around one 16 x 32 distributed RAM with one read port. It holds the seven host-written words (`MAC_ADDRESS_HIGH`, `MAC_ADDRESS_LOW`, `IP_ADDRESS`, `PHY_CONTROL`, `PHY_DOWNSHIFT`, `MDIO_COMMAND`, `MDIO_DATA`) and the four receive counters, at an entry formed from bits 5, 4, 2, 1 and 0 of the address. The flops that the PHY policy, the host MDIO access and the delayed address copy to the MAC use are kept beside the RAM and written with it, so the RAM replaces the read mux and the four counter registers, not the flops. The RAM is read asynchronously, so the answer still leaves in the cycle after the request is taken, as before.
+
+After every reset of the mgmt domain the RAM is filled with the reset values, one word a cycle, and register requests wait in the crossing for those 16 cycles. Flash commands are not held. Counter increments go into a 13-bit pending sum per counter, and one 32-bit adder folds one sum a cycle into its word whenever no request holds the port. A bus access takes the port in at most every other cycle, so each counter is served at least once in eight cycles after the fill, and 13 bits hold the largest increments of the 24 cycles of a fill and a wait. A read of a counter adds its pending sum through the same adder, and a host write clears the sum together with the increment of its own cycle, so every read and write answers with the value and code that the flops gave.
+
+The testbench now reads `MAC_ADDRESS_LOW` and `PHY_CONTROL` from the first cycle after reset, writes `RX_FULL` in the cycle of an increment, and drives the largest increments in every cycle for 60 cycles from a reset while it reads `RX_FULL`, so that a pending sum that wrapped would show. The fault table has a row for each, the last one cutting the sums to 8 bits. The rows of the masked `MAC_ADDRESS_HIGH` write and of the `RX_FULL` byte follow their rewritten lines into `write_mask` and the increment assignment. A new Icarus check in the control tests reads every address of the mgmt map from the first cycle after reset and again after increments and a write, and it fails on any unknown answer or output. A copy of `mgmt` that skips the fill must fail it, and does.
+
+`step_control` was not changed. Trial syntheses of its current RTL with `-cmp2softlogic` show where its cells are:
+
+| Trial | TRELLIS_COMB | Saved |
+|---|---|---|
+| as committed | 4,642 | |
+| counters never read by the host | 4,436 | 206 |
+| no local register read at all | 4,123 | 313 more |
+| no reply payload in the transmit words | 3,743 | 380 more |
+
+Its local registers are not host-written words. They are the grid, cell edges and setup values that the engine drives to the core on parallel ports and checks messages against, so a RAM copy needs a write path about as wide as the read mux it replaces. A count for the setup and geometry values, in two banks so that a refused header or commit keeps the old ones, gave about 60 cells saved, and it was not built. The payload words are captured when a reply is built because `frames_sent` and the register answer change before the reply leaves, so building the reply from a template at transmit time would move the mux rather than remove it. Reaching 2,900 needs a different split between the message engine and the core, not a new register file.
+
+| Unit | Synthesis | LUT4 | CCU2C | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|---|---|---|
+| mgmt, before | `-cmp2softlogic` | 1,578 | 182 | 2,020 | 950 | 0 |
+| mgmt, now | `-cmp2softlogic` | 1,404 | 162 | 1,858 | 881 | 8 |
+| mgmt, before | out of context | 1,586 | 197 | 2,070 | 950 | 0 |
+| mgmt, now | out of context | 1,364 | 177 | 1,860 | 881 | 8 |
+| step_control, unchanged | `-cmp2softlogic` | 3,264 | 457 | 4,642 | 2,362 | 32 |
+| step_control, unchanged | out of context | 3,256 | 527 | 4,842 | 2,362 | 32 |
+| both, now | out of context | 4,620 | 704 | 6,702 | 3,243 | 40 |
+| target | | | | 4,000 (2,900 and 1,100) | | |
+
+The out-of-context flow synthesizes without `-cmp2softlogic`, unlike the `synth` target, which is why the two rows of each unit differ. The 4,842 cells of `step_control` are 25 more than the area cut recorded, because the fix that lets the core drop its step when an sdram reset holds its crossings was merged into its RTL after that run. Of the 210 cells that `mgmt` lost out of context, the four counter adders (64 carry cells) and their load muxes gave way to one 32-bit adder and four 13-bit pending sums (44 carry cells), and the read mux lost eleven 32-bit words. The eight TRELLIS_DPR16X4 of the RAM, the write data select and the fill took part of the saving back.
+
+| Unit | Seed | Fmax | Worst path |
+|---|---|---|---|
+| mgmt | 1 | 131.3 MHz | `filling` through the bus access and the pending-sum select into the counter adder, then the read mux to `answer_data`, 7.61 ns (2.22 logic, 5.00 routing) |
+| mgmt | 2 | 135.6 MHz | `update_next` in `flash_engine` to the answer code, 7.37 ns (1.62 logic, 5.36 routing) |
+| step_control | 1 | 136.8 MHz | message processor through the `DONE` emission conditions to a clock enable of the transmit words, 7.31 ns (1.48 logic, 5.84 routing) |
+| step_control | 2 | 141.2 MHz | counter service index through the counter RAM and its incrementer to the RAM write data, 7.08 ns (2.37 logic, 4.71 routing) |
+
+```
+ok clk: achieved 131.3 MHz, target 67.0 MHz
+ok clk: achieved 135.6 MHz, target 67.0 MHz
+ok clk: achieved 136.8 MHz, target 133.0 MHz
+ok clk: achieved 141.2 MHz, target 133.0 MHz
+```
+
+### Failed runs and fixes
+
+The first RAM version failed `receive counters count` in the mgmt testbench. It read `RX_FRAMES` a few cycles after two increments and got 3 instead of 4, because the second increment still waited in its pending sum. The read now adds the pending sum of the counter it names, through the adder that the service uses, and the check passes without a change to the testbench.
+
+In the full fault run of the control testbench, 126 of the first 127 rows were caught and every check was seen failing. The other row, the abort end that waits for the streamer, no longer found its line, because the core-reset fix had added `core_held` to it. The row now follows the line and is caught, and so is the row added afterwards for the increments in every cycle, so all 128 rows are caught.
+
+### Target missed
+
+Both units meet their clocks, and the area target is missed again. The two units take 6,702 cells against 4,000 out of context, `mgmt` 1,860 against 1,100 and `step_control` 4,842 against 2,900. The rest of `mgmt` is the flash engine (500 LUT4 and 72 carry cells alone), the PHY policy and link report, four timers and the read mux of `MDIO_STATUS` and the flash registers, which are flops of the flash engine that it uses itself. Taking the flash and MDIO status words out of the read mux in a trial saved 73 cells, less than a second RAM would cost.
+
+### Not checked
+
+The path from `request_data` through the RAM and the adder to `answer_data` starts at a port, so it was not timed out of context. In the device it starts at the held word of the register crossing, which is stable before the request is seen. The four-state run of the top level makes no register access, so the fill is shown only by the Icarus check of `mgmt` alone and the Verilator testbench. The interface chapter gives no outcome for a counter write in the cycle of an event that it counts. `mgmt` keeps the written value and drops that cycle's increment, as the flops did, while the counters of `step_control` apply a bump after a write in its service cycle.
