@@ -246,6 +246,7 @@ struct Bench {
     std::mt19937 rng{7};
     int soft_pulses[4] = {}, soft_length[4] = {};
     bool last_soft[4] = {};
+    int increment_cycles = 0;
 
     explicit Bench(Vmgmt *d) : dut(d) {}
 
@@ -276,7 +277,11 @@ struct Bench {
                 soft_length[d]++;
             last_soft[d] = level;
         }
-        dut->counts_valid = 0;
+        // the largest increments in every cycle while increment_cycles runs down
+        dut->counts_valid = increment_cycles > 0;
+        dut->counts = increment_cycles > 0 ? 0xFFFFFFFF : dut->counts;
+        if (increment_cycles > 0)
+            increment_cycles--;
     }
 
     void run(int n) {
@@ -369,9 +374,13 @@ int main(int argc, char **argv) {
 
     // phy policy after the mgmt reset
     check("phy held in reset after mgmt reset", dut->phy_reset, "reset pin");
-    b.run(20);
     uint8_t code = 0;
-    uint32_t value = b.read(0x012, &code);
+    uint32_t value = b.read(0x041, &code);
+    check("read in the first cycle after reset", code == 0 && value == 0x44000001, "MAC_ADDRESS_LOW " + hex(value));
+    value = b.read(0x070, &code);
+    check("read in the first cycle after reset", code == 0 && value == (PHY_ADDRESS << 8 | 2), "PHY_CONTROL " + hex(value));
+    b.run(20);
+    value = b.read(0x012, &code);
     check("link status reason while the policy runs", code == 0 && (value >> 4 & 15) == 1, "LINK_STATUS " + hex(value));
     bool linked = b.run_until([&] { return dut->link_gigabit; }, 200000);
     check("gigabit link reported", linked, "no gigabit link");
@@ -462,6 +471,13 @@ int main(int argc, char **argv) {
               && b.read(0x056) == 5, "counters");
         b.write(0x050, 0);
         check("receive counters count", b.read(0x050) == 0 && b.read(0x056) == 5, "clear by writing zero");
+        // the write is taken in the first cycle of the access, with the increment
+        dut->counts_valid = 1;
+        dut->counts = 0x07070707;
+        b.write(0x056, 0x100);
+        value = b.read(0x056);
+        check("counter write wins over the increment of its cycle", value == 0x100 && b.read(0x052) == 8,
+              "RX_FULL " + hex(value));
         dut->domain_resets = 0xA;
         b.run(4);
         value = b.read(0x011);
@@ -556,6 +572,29 @@ int main(int argc, char **argv) {
               std::to_string(b.flash.refused_while_busy) + " refused");
     }
 
+    // increments in every cycle from the first cycle after a reset, through the fill and host reads
+    {
+        dut->rst = 1;
+        b.run(3);
+        dut->rst = 0;
+        dut->counts_valid = 1;
+        dut->counts = 0xFFFFFFFF;
+        b.increment_cycles = 59;
+        bool steady = true;
+        uint32_t last = 0;
+        while (b.increment_cycles > 0) {
+            value = b.read(0x056);
+            steady &= value % 255 == 0 && value >= last && value <= 60 * 255;
+            last = value;
+        }
+        b.run(20);
+        bool counted = true;
+        for (uint16_t address : {0x050, 0x051, 0x052, 0x056})
+            counted &= b.read(address) == 60 * 255;
+        check("counters take an increment every cycle from reset", steady && counted,
+              "RX_FULL " + hex(b.read(0x056)));
+    }
+
     int result = report({
         "phy held in reset after mgmt reset", "link status reason while the policy runs", "gigabit link reported",
         "policy advertises 1000BASE-T full duplex only", "policy turns downshift off", "policy restarts auto-negotiation",
@@ -563,14 +602,16 @@ int main(int argc, char **argv) {
         "100 Mb/s partner gives reason 4 under the policy", "100 Mb/s link without the policy gives reason 6",
         "no partner gives reason 2", "gigabit link without RXC gives reason 7", "phy held in reset by HOLD_RESET",
         "host mdio write", "host mdio read", "same tag starts no access", "identification registers",
-        "network reset values", "unknown address refused", "read-only register refused", "reserved bits read as zero",
+        "network reset values", "read in the first cycle after reset",
+        "counter write wins over the increment of its cycle", "unknown address refused", "read-only register refused", "reserved bits read as zero",
         "address reaches the mac after the reply", "receive counters count", "status shows the domain resets",
         "soft reset pulses once", "flash id read after configuration", "no update after configuration",
         "length out of range refused", "update erases first", "data refused while erasing",
         "repeated begin answered with NEXT", "data out of order refused", "body programmed in order",
         "repeated data is not programmed again", "body read back checked", "check of the wrong part refused",
         "first sector programmed last", "update completes", "check after the update gives its result",
-        "closed update leaves no image", "golden image never addressed", "no command while the flash is busy"});
+        "closed update leaves no image", "golden image never addressed", "no command while the flash is busy",
+        "counters take an increment every cycle from reset"});
     printf("cycles %llu\n", (unsigned long long)b.cycle);
     delete dut;
     return result;
