@@ -4,7 +4,7 @@ set -euo pipefail
 top=$1; mhz=$2; out=$3; seed=$4; shift 4
 mkdir -p "$out"
 
-yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $*; synth_ecp5 -top $top -nowidelut -json $out/$top.json; tee -o $out/stat.txt stat"
+yosys -q -l "$out/synth.log" -p "read_slang -D SYNTHESIS $*; synth_ecp5 -top $top -nowidelut -cmp2softlogic -json $out/$top.json; tee -o $out/stat.txt stat"
 
 # out of context the ports get no I/O cells, so the unit is timed register to register.
 # a timing miss must still leave a report, so the pass or fail is decided by fmax_check.py
