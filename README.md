@@ -27,13 +27,20 @@ and the planted-fault check. Full-size runs are outside CI:
 | `make accuracy-full` | bit-exact model against the double reference, five system kinds at full size |
 | `make perf-full` | cycle-level performance model on the full-size systems |
 | `make pnr` | place and route of the whole design on four seeds, then the bitstream |
+| `make coverage` | line coverage of the RTL from the top-level testbench's short set |
+| `make netlist-smoke` | the `clean` top-level test on the synthesized netlist |
 | `make full` | all of the above |
+
+`make four-state`, an Icarus run of the top level that fails on any unknown
+control output after reset, is part of CI.
 
 ## Status
 
-The figures below are those of the run records in `runs/` and of the test
-runs on commit 24630d8, the last commit that changed RTL or tests before this
-status was written.
+The figures below are those of the run records in `runs/`, each of which names
+the commit or tree it was made on. The whole-design synthesis, packing and
+place and route are those of commit 8a8c6f2. The tests were run on commit
+10ad898, whose CI dry run on a clean clone with an empty home directory passed
+in 16.5 minutes.
 
 ### Met
 
@@ -41,43 +48,42 @@ status was written.
 |---|---|---|
 | RMS relative force error at most 2e-5, every system kind at full size | 4.1e-7 to 3.5e-6 | accuracy |
 | no pair inside the cutoff rejected | 0 of 2.3 M in range on the dense system | accuracy |
-| pipeline use at least 70% on the full-size dense system (model) | 90.3% | perf-model |
-| step time at most 14.29 ms (model) | 10.43 ms | perf-model |
+| pipeline use at least 70% on the full-size dense system (model) | 90.7% | perf-model |
+| step time at most 14.29 ms (model) | 10.54 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
-| each core_clk unit at least 120 MHz out of context | pipeline 135.0 to 149.6, force cache 123.9 to 131.4, filters with arbiter 126.5 to 127.5, sequencer 132.4 to 141.5 MHz | pipeline-ooc, force-cache-ooc, core-ooc |
+| the whole design fits the device after packing | 66,819 logic cells (80%), 65,821 flip-flops (79%), 191 of 208 EBRs | full-pnr |
+| each core_clk unit at least 120 MHz out of context | pipeline 134.6 and 141.4, force cache 129.1 and 125.7, filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz | pipeline-ooc, force-cache-ooc, core-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
-| SDRAM units at least 133 MHz out of context | 145.5 to 156.8 MHz | mem-ooc |
-| control units out of context | step_control 134.0 to 136.0 MHz (133), mgmt 130.8 MHz (67) | ctrl-ooc |
+| SDRAM units at least 133 MHz out of context | controller 146.0 and 146.5, streamer 151.4 and 152.4 MHz | mem-ooc |
+| control units out of context | step_control 136.8 and 141.2 MHz (133), mgmt 131.3 and 135.6 MHz (67) | ctrl-ooc |
 | pin and bank plan, every port with ball and I/O standard | 84 port bits, pin check in CI | (CI) |
-| bit-exact RTL against the model, core level | every sum and flag of five reduced systems | core testbench |
-| bit-exact RTL against the model through the RGMII pins | 13 of 16 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift | `doc/verification.rst` |
+| bit-exact RTL against the model, core level | every sum and flag of the reduced systems | core testbench |
+| bit-exact RTL against the model through the RGMII pins | all 16 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift and a reset of each domain alone; `systems`, `flash` and `drift-slow` of the full set | `doc/verification.rst` |
+| line coverage of the RTL by the top-level testbench at least 90% | 90.5% of 5,479 lines (commit 10ad898) | verification-runs |
+| no unknown control output after reset (Icarus) | pass | verification-runs |
 | step protocol and force-cache loop model-checked | no error, every planted fault caught | model-step-protocol, model-force-cache |
 
 ### Open
 
-- **Device fill.** The whole design packs to 87,021 logic cells, 104% of the
-  device, and placement fails (`runs/2026-12-21-full-pnr.md`). The core alone
-  fills 78% and did not route (`runs/2026-12-21-core-pnr.md`). No clock of
-  the full device is met yet, and the bitstream is not built. The reductions
-  that follow are listed in the full-device record. CI checks the packed
-  utilization and carries this as a listed miss (`flow/known_fit_misses.txt`).
-- **Top-level tests.** Three of the short set fail and are listed with their
-  reasons in `tests/top/known_misses.txt`: `f4` (a good step keeps the
-  `CELL_MISMATCH` flag of the step before), and `reset-sdram` and `reset-core`
-  (a reset of one of those domains alone leaves the other side holding the
-  step, design review V2).
-- **Force-cache timing details.** Six checks of the independent force-cache
-  testbench fail: the RTL raises three protocol errors a cycle later than its
-  document says and stays busy one cycle longer after a clear. They run in CI
-  as listed misses (`tests/rtl/force_cache_spec/known_misses.txt`).
+- **Place and route of the whole device.** PNR_RESULT
+- **Netlist smoke test.** The synthesized netlist of the whole design never
+  answers the first register read over UDP, where the RTL does (design review
+  S27). The cause is not found yet.
+- **Unit area targets missed.** The message engine takes 4,842 logic cells
+  against 2,900 and management 1,860 against 1,100, and the SDRAM controller
+  and streamer 3,942 LUTs against 3,000 (design review S22, S23). The force
+  cache keeps 57 EBRs against 48.
 - **Design-review rows** marked open in `doc/design_review.rst`, among them
-  the energy and virial release not fitting in a tenth more multipliers (V5)
-  and a lost `DONE` costing a new attempt (V12).
-- **Pipeline use in RTL simulation** is 82.5% on the reduced dense system
-  against 89.4% in the performance model (design review S12). No full-length
-  Verilator step has been run.
-- Coverage, the netlist smoke test, the four-state run of the top level, the
-  routed-delay check of the crossings and the hold check are not built.
+  the energy and virial release not fitting in a tenth more multipliers (V5),
+  a lost `DONE` costing a new attempt (V12) and the pipeline tables relying on
+  no write during a step (S24).
+- **Pipeline use in RTL simulation** is 84.5% on the reduced dense system
+  against about 90% in the performance model (design review S12). No
+  full-length Verilator step has been run.
+- Line coverage passes by 0.5 points. The short set never runs the flash
+  update or most error and refusal paths, so `flash_engine`, `mgmt` and
+  `step_control` are the least covered files.
+- The routed-delay check of the crossings and the hold check are not built.
 - The assembled Ethernet MAC misses 166 MHz on one of eight seeds (150.4 MHz
   on `rx_clk`), on a path inside a crossing.
 - The SDRAM part's timing figures and the PHY's delay straps are assumed and

@@ -18,6 +18,17 @@ make netlist-smoke   # tests/netlist, Yosys 0.69 and Verilator 5.046
 | four-state run after reset | not built | passes, no unknown control output, about one minute |
 | netlist smoke test, `clean` | not built | built, fails at bring-up (no reply to the `ID` read) |
 
+## Line coverage after the area cuts
+
+`make coverage` was run again on commit 10ad898, after the area cuts and the
+reset fixes, with every test of the short set passing. The line count grew with
+the new RTL and the figure fell by 0.2 points.
+
+```
+all                                          4960   5479    90.5%       99
+PASS line coverage 90.5% meets the minimum of 90%
+```
+
 ## Line coverage
 
 The bench was built again with `--coverage-line` in 2 minutes, and the 15 tests
