@@ -17,10 +17,11 @@ HEADERS := $(wildcard $(TOP_TESTS)/*.h) $(ROOT)/tests/rtl/sim_models/sdram_model
 # the board reset and SDRAM power-up wait of the testbench, set on the top for the synthesis
 PARAMETERS := $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(TOP_TESTS) --eval='print-parameters: ; @echo $$(PARAMETERS)' print-parameters)
 
-# the tool's own ECP5 library, and the project's models of the cells that it leaves out. The pad
-# model comes first, so that the library's own is the duplicate that Verilator drops
+# the tool's own ECP5 library, and the project's models of the cells that it leaves out or declares
+# only as a black box. The pad and block ram models come first, so that the library's own are the
+# duplicates that Verilator drops
 LIBRARY := $(shell yosys-config --datdir)/ecp5
-CELLS := $(CURDIR)/TRELLIS_IO.v $(LIBRARY)/cells_sim.v $(CURDIR)/MULT18X18D.v \
+CELLS := $(CURDIR)/TRELLIS_IO.v $(CURDIR)/DP16KD.v $(LIBRARY)/cells_sim.v $(CURDIR)/MULT18X18D.v \
   $(addprefix $(ROOT)/tests/rtl/sim_cells/,DELAYG.v EHXPLLL.v IDDRX1F.v ODDRX1F.v USRMCLK.v)
 
 # the model is about 300 MB of C++, so it is compiled without optimization to keep the build short
@@ -47,7 +48,7 @@ $(SYNTH): $(RTL) netlist_top.sv
 	yosys -q -l $(BUILD)/synth.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
 	  read_slang -D SYNTHESIS --empty-blackboxes --top netlist_top $(subst -G,-G ,$(PARAMETERS)) \
 	  -v $(LIBRARY)/cells_bb.v $(RTL) $(CURDIR)/netlist_top.sv; \
-	  hierarchy -top netlist_top; synth_ecp5 -top netlist_top -nowidelut; tee -o $(BUILD)/stat.txt stat; \
+	  hierarchy -top netlist_top; synth_ecp5 -top netlist_top -nowidelut -cmp2softlogic; tee -o $(BUILD)/stat.txt stat; \
 	  write_verilog -noattr $@.partial" && mv $@.partial $@; \
 	  status=$$?; echo "synthesis $$(( $$(date +%s) - start )) s" > $(BUILD)/synth-time.txt; exit $$status
 
@@ -62,7 +63,7 @@ $(NETLIST): $(SYNTH)
 	yosys -q -l $(BUILD)/unset.log -p "read_verilog $<; setparam $(addprefix -unset ,$(PLL_DEFAULTS)) t:EHXPLLL; \
 	  setparam -unset GSR t:IDDRX1F t:ODDRX1F; write_verilog -noattr $@"
 
-$(SIM): $(NETLIST) tb_netlist.sv MULT18X18D.v TRELLIS_IO.v $(BENCH) $(HEADERS) \
+$(SIM): $(NETLIST) tb_netlist.sv MULT18X18D.v TRELLIS_IO.v DP16KD.v $(BENCH) $(HEADERS) \
         $(ROOT)/tests/rtl/sim_models/sdram_model.cpp $(MODEL_LIBRARY)
 	mkdir -p $(dir $(SIM))
 	start=$$(date +%s); \
@@ -71,6 +72,7 @@ $(SIM): $(NETLIST) tb_netlist.sv MULT18X18D.v TRELLIS_IO.v $(BENCH) $(HEADERS) \
 	  status=$$?; echo "verilator build $$(( $$(date +%s) - start )) s" > $(BUILD)/build-time.txt; \
 	  if [ $$status -ne 0 ]; then tail -30 $(dir $(SIM))build.log; fi; exit $$status
 	grep -q "MODDUP: $(LIBRARY)/common_sim.vh:[0-9:]* Duplicate declaration of module: 'TRELLIS_IO'" $(dir $(SIM))build.log
+	grep -q "MODDUP: $(LIBRARY)/cells_sim.v:[0-9:]* Duplicate declaration of module: 'DP16KD'" $(dir $(SIM))build.log
 
 $(MODEL_LIBRARY):
 	$(MAKE) -C $(ROOT)/model
