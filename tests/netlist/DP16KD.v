@@ -176,73 +176,104 @@ module DP16KD #(
     return result;
   endfunction
 
+  // The device leaves undefined a read of the word that the other port writes at the same instant,
+  // so such a read returns the old word with the bytes being written inverted, and the first one of
+  // each port is reported. A write with no byte enabled is none. Both ports stamp their accesses, so
+  // whichever port is evaluated second sees the collision. A read found late is spoiled through a
+  // mask kept apart for odd and even reads, so that the data of the previous read does not change at
+  // the edge.
+  longint            write_time_a = -1, write_time_b = -1, read_time_a = -1, read_time_b = -1;
+  logic [13-SHIFT:0] write_word_a, write_word_b, read_word_a, read_word_b;
+  int unsigned       serial_a = 0, serial_b = 0;
+  int unsigned       spoiled_a [2] = '{1, 0}, spoiled_b [2] = '{1, 0};
+  logic [WIDTH-1:0]  spoil_a [2], spoil_b [2];
+  logic [WIDTH-1:0]  write_lanes_a, write_lanes_b;
+  bit                reported_a = 0, reported_b = 0;
+
+  function automatic logic [WIDTH-1:0] lanes(input logic [BYTES-1:0] enables);
+    logic [WIDTH-1:0] result;
+    for (int i = 0; i < BYTES; i++)
+      result[i * LANE +: LANE] = {LANE{enables[i]}};
+    return result;
+  endfunction
+
   // port A
   always @(posedge clock_a or posedge RSTA)
-    if (RSTA)
+    if (RSTA) begin
       read_a <= '0;
-    else if (writing_a) begin
+      serial_a <= serial_a + 1;
+    end else if (writing_a) begin
       memory[word_a] <= merge(memory[word_a], write_a, bytes_a);
       if (WRITEMODE_A == "WRITETHROUGH")
         read_a <= merge(memory[word_a], write_a, bytes_a);
       else if (WRITEMODE_A == "READBEFOREWRITE")
         read_a <= memory[word_a];
-    end else if (enable_a && WIDTH != 36)
-      read_a <= memory[word_a];
+      if (bytes_a != 0) begin
+        write_time_a = $time;
+        write_word_a = word_a;
+        write_lanes_a = lanes(bytes_a);
+      end
+      if (bytes_a != 0 && read_time_b == $time && read_word_b == word_a) begin
+        spoiled_b[~serial_b[0]] = serial_b + 1;
+        spoil_b[~serial_b[0]] = lanes(bytes_a);
+        if (!reported_a)
+          $display("DP16KD collision: %m word %0d at %0t ps", word_a, $time);
+        reported_a = 1;
+      end
+    end else if (enable_a && WIDTH != 36) begin
+      read_a <= write_time_b == $time && write_word_b == word_a ? memory[word_a] ^ write_lanes_b : memory[word_a];
+      serial_a <= serial_a + 1;
+      read_time_a = $time;
+      read_word_a = word_a;
+      if (write_time_b == $time && write_word_b == word_a) begin
+        if (!reported_a)
+          $display("DP16KD collision: %m word %0d at %0t ps", word_a, $time);
+        reported_a = 1;
+      end
+    end
 
   // port B
   always @(posedge clock_b or posedge RSTB)
-    if (RSTB)
+    if (RSTB) begin
       read_b <= '0;
-    else if (writing_b) begin
+      serial_b <= serial_b + 1;
+    end else if (writing_b) begin
       memory[word_b] <= merge(memory[word_b], write_b, bytes_b);
       if (WRITEMODE_B == "WRITETHROUGH")
         read_b <= merge(memory[word_b], write_b, bytes_b);
       else if (WRITEMODE_B == "READBEFOREWRITE")
         read_b <= memory[word_b];
-    end else if (enable_b)
-      read_b <= memory[word_b];
-
-  logic [35:0] read_wide;
-
-  assign read_wide = WIDTH == 36 ? 36'(read_b) : {18'(read_b), 18'(read_a)};
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = read_wide[17:0];
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = read_wide[35:18];
-
-  // The device leaves undefined a read of the word that the other port writes at the same instant,
-  // and this model returns the old word, so the first such read of each port is reported. Both ports
-  // stamp their accesses, so the port that is evaluated second sees the collision.
-  longint            write_time_a = -1, write_time_b = -1, read_time_a = -1, read_time_b = -1;
-  logic [13-SHIFT:0] write_word_a, write_word_b, read_word_a, read_word_b;
-  bit                reported_a = 0, reported_b = 0;
-
-  always @(posedge clock_a) begin
-    if (writing_a) begin
-      write_time_a = $time;
-      write_word_a = word_a;
-    end else if (enable_a && WIDTH != 36) begin
-      read_time_a = $time;
-      read_word_a = word_a;
-    end
-    if (!reported_a && ((writing_a && read_time_b == $time && read_word_b == word_a)
-                      || (enable_a && !writing_a && write_time_b == $time && write_word_b == word_a))) begin
-      $display("DP16KD collision: %m word %0d at %0t ps", word_a, $time);
-      reported_a = 1;
-    end
-  end
-
-  always @(posedge clock_b) begin
-    if (writing_b) begin
-      write_time_b = $time;
-      write_word_b = word_b;
+      if (bytes_b != 0) begin
+        write_time_b = $time;
+        write_word_b = word_b;
+        write_lanes_b = lanes(bytes_b);
+      end
+      if (bytes_b != 0 && read_time_a == $time && read_word_a == word_b) begin
+        spoiled_a[~serial_a[0]] = serial_a + 1;
+        spoil_a[~serial_a[0]] = lanes(bytes_b);
+        if (!reported_b)
+          $display("DP16KD collision: %m word %0d at %0t ps", word_b, $time);
+        reported_b = 1;
+      end
     end else if (enable_b) begin
+      read_b <= write_time_a == $time && write_word_a == word_b ? memory[word_b] ^ write_lanes_a : memory[word_b];
+      serial_b <= serial_b + 1;
       read_time_b = $time;
       read_word_b = word_b;
+      if (write_time_a == $time && write_word_a == word_b) begin
+        if (!reported_b)
+          $display("DP16KD collision: %m word %0d at %0t ps", word_b, $time);
+        reported_b = 1;
+      end
     end
-    if (!reported_b && ((writing_b && read_time_a == $time && read_word_a == word_b)
-                      || (enable_b && !writing_b && write_time_a == $time && write_word_a == word_b))) begin
-      $display("DP16KD collision: %m word %0d at %0t ps", word_b, $time);
-      reported_b = 1;
-    end
-  end
+
+  logic [WIDTH-1:0] out_a, out_b;
+  logic [35:0]      read_wide;
+
+  assign out_a = spoiled_a[serial_a[0]] == serial_a ? read_a ^ spoil_a[serial_a[0]] : read_a;
+  assign out_b = spoiled_b[serial_b[0]] == serial_b ? read_b ^ spoil_b[serial_b[0]] : read_b;
+  assign read_wide = WIDTH == 36 ? 36'(out_b) : {18'(out_b), 18'(out_a)};
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = read_wide[17:0];
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = read_wide[35:18];
 
 endmodule

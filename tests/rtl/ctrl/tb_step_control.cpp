@@ -409,9 +409,12 @@ struct Bench {
 
     void tick() {
         drive();
+        // the time moves on with each edge, which the block ram model of the netlist run needs
+        Verilated::threadContextp()->timeInc(1);
         dut->clk = 0;
         dut->eval();
         sample();
+        Verilated::threadContextp()->timeInc(1);
         dut->clk = 1;
         dut->eval();
         cycle++;

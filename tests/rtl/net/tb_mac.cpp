@@ -192,6 +192,8 @@ class Bench {
     void step() {
         uint64_t t = std::min({rx_clock.next, tx_clock.next, read_clock.next});
         now = t;
+        // the block ram model of the netlist run tells collisions apart by time
+        Verilated::threadContextp()->time(now);
         bool rx_rise = false, tx_rise = false, read_rise = false;
         for (auto [clock, rise] : {std::pair{&rx_clock, &rx_rise}, {&tx_clock, &tx_rise}, {&read_clock, &read_rise}})
             if (clock->next == t) {
