@@ -72,16 +72,19 @@ perf-full: model-build
 pnr: $(BUILD)/synth/$(TOP).json
 	flow/pnr.sh
 
-full: accuracy-full perf-full pnr coverage netlist-smoke
+full: accuracy-full perf-full pnr coverage netlist-units netlist-smoke
 
 # release runs of the testbench
-.PHONY: coverage four-state netlist-smoke
+.PHONY: coverage four-state netlist-units netlist-smoke
 
 coverage: model-build
 	$(MAKE) -C tests/coverage coverage
 
 four-state:
 	$(MAKE) -C tests/fourstate test
+
+netlist-units:
+	$(MAKE) -C tests/netlist bram-check units
 
 netlist-smoke: model-build
 	$(MAKE) -C tests/netlist smoke

@@ -30,10 +30,10 @@ VERILATOR_FLAGS := --cc --exe --build -j 4 --timing -Wno-fatal -Wno-lint -Wno-st
   -CFLAGS "-O0 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tests/rtl/sim_models" -LDFLAGS "$(MODEL_LIBRARY)" \
   -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
-.PHONY: smoke netlist bench cases mult-check
+.PHONY: smoke netlist bench cases mult-check bram-check units unit-net unit-step unit-mgmt
 .SECONDARY:
 
-smoke: mult-check $(BUILD)/$(TEST).result
+smoke: mult-check bram-check $(BUILD)/$(TEST).result
 
 netlist: $(NETLIST)
 
@@ -110,3 +110,82 @@ mult-check: mult_check.sv tb_mult_check.sv MULT18X18D.v
 	grep -q '^mult-check: 1 passed, 0 failed$$' $(MULT)/MULT18X18D.log
 	grep -q '^mult-check: 0 passed, 1 failed$$' $(MULT)/planted.log
 	@echo "mult-check: the model gives every product, and the planted copy was caught"
+
+# the block ram model against the memories that synth_ecp5 maps onto it, at every width and in
+# read-before-write, then a copy whose read-before-write port keeps its output, which must fail
+BRAM := $(BUILD)/bram
+
+bram-check: bram_check.sv tb_bram_check.sv DP16KD.v
+	mkdir -p $(BRAM)
+	yosys -q -l $(BRAM)/synth.log -p "read_slang bram_check.sv; synth_ecp5 -top bram_check -nowidelut -cmp2softlogic; \
+	  rename bram_check bram_check_netlist; write_verilog -noattr $(BRAM)/bram_check_netlist.v"
+	test $$(grep -c '^  DP16KD ' $(BRAM)/bram_check_netlist.v) -eq 5
+	sed 's/WRITEMODE_A == "READBEFOREWRITE")/WRITEMODE_A == "NORMAL")/' DP16KD.v > $(BRAM)/planted.v
+	! cmp -s DP16KD.v $(BRAM)/planted.v
+	for model in $(CURDIR)/DP16KD.v $(BRAM)/planted.v; do \
+	  name=$$(basename $$model .v); \
+	  verilator --binary -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -I$(LIBRARY) --top-module tb_bram_check \
+	    --Mdir $(BRAM)/$$name $$model $(LIBRARY)/cells_sim.v bram_check.sv $(BRAM)/bram_check_netlist.v \
+	    tb_bram_check.sv > $(BRAM)/$$name.build.log 2>&1 || exit 1; \
+	  $(BRAM)/$$name/Vtb_bram_check > $(BRAM)/$$name.log || exit 1; \
+	done
+	grep -q '^bram-check: 1 passed, 0 failed$$' $(BRAM)/DP16KD.log
+	grep -q '^bram-check: 0 passed, 1 failed$$' $(BRAM)/planted.log
+	@echo "bram-check: the model gives every read, and the planted copy was caught"
+
+# unit netlists, each run on its own testbench in minutes. Every unit with a block ram runs a
+# second time with the library alone, where the ram is a black box, and that run must fail
+UNIT := $(BUILD)/unit
+NET_TESTS := $(ROOT)/tests/rtl/net
+CTRL_TESTS := $(ROOT)/tests/rtl/ctrl
+read = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(1) --eval='print-$(2): ; @echo $$($(2))' print-$(2))
+
+net_TOP := eth_mac
+net_SOURCES := $(call read,$(NET_TESTS),SOURCES)
+net_BENCH := $(NET_TESTS)/tb_mac.cpp
+net_HEADERS := $(NET_TESTS)/frames.h
+step_TOP := step_control
+step_SOURCES := $(call read,$(CTRL_TESTS),STEP_SOURCES)
+step_BENCH := $(CTRL_TESTS)/tb_step_control.cpp
+mgmt_TOP := mgmt
+mgmt_SOURCES := $(call read,$(CTRL_TESTS),MGMT_SOURCES)
+mgmt_PARAMETERS := $(call read,$(CTRL_TESTS),MGMT_TIMES)
+mgmt_BENCH := $(CTRL_TESTS)/tb_mgmt.cpp
+
+UNIT_FLAGS := --cc --exe --build -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -I$(LIBRARY) \
+  -CFLAGS "-std=c++17 -O1"
+
+units: unit-net unit-step unit-mgmt
+
+unit-net unit-step unit-mgmt: unit-%: $(UNIT)/%/result
+	@cat $<
+
+.SECONDEXPANSION:
+$(UNIT)/%/netlist.v: $$($$*_SOURCES)
+	mkdir -p $(dir $@)
+	yosys -q -l $(dir $@)synth.log -p "read_verilog -lib +/ecp5/cells_sim.v; \
+	  read_slang -D SYNTHESIS --empty-blackboxes --top $($*_TOP) $(subst -G,-G ,$($*_PARAMETERS)) \
+	  -v $(LIBRARY)/cells_bb.v $($*_SOURCES); \
+	  hierarchy -top $($*_TOP); synth_ecp5 -top $($*_TOP) -nowidelut -cmp2softlogic; tee -o $(dir $@)stat.txt stat; \
+	  write_verilog -noattr $@.partial"
+	mv $@.partial $@
+
+$(UNIT)/%/result: $(UNIT)/%/netlist.v DP16KD.v $$($$*_BENCH) $$($$*_HEADERS) $(ROOT)/tests/rtl/common/checks.h
+	rm -f $@
+	verilator $(UNIT_FLAGS) --top-module $($*_TOP) -Mdir $(UNIT)/$*/model -o bench \
+	  $(CURDIR)/DP16KD.v $(LIBRARY)/cells_sim.v $< $($*_BENCH) > $(UNIT)/$*/model.build.log 2>&1 || \
+	  { tail -20 $(UNIT)/$*/model.build.log; exit 1; }
+	$(UNIT)/$*/model/bench > $(UNIT)/$*/model.log 2>&1 || { grep -v '^ok' $(UNIT)/$*/model.log | head -20; exit 1; }
+	grep -q '^all checks passed' $(UNIT)/$*/model.log
+	if grep -q '^ *[0-9]* *DP16KD$$' $(UNIT)/$*/stat.txt; then \
+	  grep -q "MODDUP: $(LIBRARY)/cells_sim.v:[0-9:]* Duplicate declaration of module: 'DP16KD'" \
+	    $(UNIT)/$*/model.build.log || exit 1; \
+	  verilator $(UNIT_FLAGS) --top-module $($*_TOP) -Mdir $(UNIT)/$*/library -o bench \
+	    $(LIBRARY)/cells_sim.v $< $($*_BENCH) > $(UNIT)/$*/library.build.log 2>&1 || exit 1; \
+	  ! $(UNIT)/$*/library/bench > $(UNIT)/$*/library.log 2>&1 || exit 1; \
+	  echo "unit-$*: $($*_TOP) netlist passes its testbench, and fails it with the library's black box ram" > $@.partial; \
+	else \
+	  echo "unit-$*: $($*_TOP) netlist passes its testbench, and has no block ram" > $@.partial; \
+	fi
+	grep -h '^DP16KD collision' $(UNIT)/$*/model.log >> $@.partial || true
+	mv $@.partial $@
