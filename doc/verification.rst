@@ -325,20 +325,77 @@ record and flag with the model as in the RTL run.
 The cells are simulated with the tool's own library (``cells_sim.v`` of
 ``yosys-config --datdir``, read where it is installed). It has no model of
 ``MULT18X18D``, ``EHXPLLL``, ``ODDRX1F``, ``IDDRX1F``, ``DELAYG`` and
-``USRMCLK``, so the project's models of ``tests/rtl/sim_cells`` and
-``tests/netlist/MULT18X18D.v`` are used for those. The multiplier model gives
-the product alone and stops the run on any register or cascade setting. Before
-the smoke test the target synthesizes a small check module with signed,
-unsigned and mixed products, simulates it against the RTL products on 20,000
-inputs, and requires a copy of the model without the sign of ``A`` to fail.
+``USRMCLK``, and it declares ``DP16KD`` only as a black box, whose outputs
+Verilator leaves at zero. The project's models of ``tests/rtl/sim_cells``,
+``tests/netlist/MULT18X18D.v`` and ``tests/netlist/DP16KD.v`` are used for
+those. The multiplier model gives the product alone and stops the run on any
+register or cascade setting. Before the smoke test the target synthesizes a
+small check module with signed, unsigned and mixed products, simulates it
+against the RTL products on 20,000 inputs, and requires a copy of the model
+without the sign of ``A`` to fail.
 The library's ``TRELLIS_IO`` compares its ``T`` input with z, which Verilator
 cannot build at a pin, so ``tests/netlist/TRELLIS_IO.v`` is read ahead of the
-library in its place, and the build fails unless Verilator reports the
-library's one as the duplicate it drops. The black-box library gives the PLL and
+library in its place. The block ram model is read ahead of the library in the
+same way, and the build fails unless Verilator reports the library's pad and
+block ram as the duplicates it drops. The black-box library gives the PLL and
 DDR cells every parameter at its default value, and the project's models leave
 out nine parameters of ``EHXPLLL`` and ``GSR`` of ``ODDRX1F`` and ``IDDRX1F``.
 These are removed from the cells with ``setparam -unset`` after a check that no
 RTL file names them.
+
+The block ram model covers the settings that ``synth_ecp5`` gives the cell and
+stops the run on any other:
+
+- both ports of one width, 1, 2, 4, 9, 18 or 36 bits;
+- byte enables on the low address bits at 18 and 36 bits, where port A only
+  writes and port B only reads;
+- the write modes ``NORMAL``, ``WRITETHROUGH`` and ``READBEFOREWRITE``;
+- no output register, no initial contents, and an asynchronous output reset.
+
+A read of the word that the other port writes at the same instant is undefined
+in the device. The model returns the old word with the written bytes inverted
+and reports the first such read of each port with the instance name. The bytes
+that are not written are read correctly, because Yosys relies on that when it
+gives a memory without ``no_rw_check`` the read-old behaviour of the RTL. It
+delays the write by a cycle and bypasses the written bytes, so a colliding read
+must still return the others. Collisions are told apart by simulation time, so
+a bench must advance the time between edges. Edges of different clocks that
+are close but not equal are not treated as a collision.
+
+``make -C tests/netlist bram-check`` runs before the smoke test. It
+synthesizes ``tests/netlist/bram_check.sv``, which holds a memory of 512 x 36
+and 1,024 x 18 bits with byte enables, 2,048 x 9 and 16,384 x 1 bits, and a
+single port read before write, and runs the netlist beside the RTL for 40,000
+cycles of random writes and reads that often meet. Every output must match
+the RTL, and a copy of the model whose read-before-write port keeps its output
+must fail.
+
+Unit netlist runs
+~~~~~~~~~~~~~~~~~
+
+``make netlist-units`` (``make -C tests/netlist bram-check units``) synthesizes
+single units with the script of ``make synth`` and runs each unit's own
+testbench on the netlist with the same cell models. The sources, the testbench
+and the shortened mgmt times are read from the makefiles of the unit tests. A
+unit whose netlist holds a ``DP16KD`` is also built with the library alone,
+and that run must fail, so the target shows that it would catch a block ram
+that reads zero. The bench must print ``all checks passed``, and any collision
+that the block ram model reports is copied into the result.
+
+============== ================ ========================= ======== ===============
+Target         Top              Testbench                 DP16KD   Time
+============== ================ ========================= ======== ===============
+``unit-net``   ``eth_mac``      ``tb_mac.cpp``            6        about 7 minutes
+``unit-step``  ``step_control`` ``tb_step_control.cpp``   4        about 7 minutes
+``unit-mgmt``  ``mgmt``         ``tb_mgmt.cpp``           none     about 2 minutes
+============== ================ ========================= ======== ===============
+
+The whole target takes about 16 minutes on a loaded machine. Most of it is the
+run with the library alone, about 5 minutes for ``unit-net`` and 4 for
+``unit-step``, because those benches wait for their time-outs once the rams
+read zero. The other units, among them the streamer, the SDRAM controller, the
+core and ``control`` with its crossings, are covered only by the smoke test of
+the whole design.
 
 The ``clean`` test fails on the netlist, so the requirement is not met. The
 link, the ARP reply and the PHY policy match the RTL, but the read of ``ID``

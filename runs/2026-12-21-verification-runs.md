@@ -239,3 +239,94 @@ PHY reset hold alone lasts 10 ms. Coverage counts lines and branches only, not
 toggles or expressions, and a line of a module with several instances counts
 as reached when any one instance reaches it. The unit testbenches were not
 added to the coverage figure.
+
+## Netlist fault found by unit
+
+The whole-design netlist takes about 50 minutes a try, so the fault was looked
+for one unit at a time. `eth_mac`, `step_control` (with `force_sender` and
+`region_commit`) and `mgmt` were each synthesized on their own with the script
+of `make synth`, written with `write_verilog -noattr`, and run on the unit's
+own testbench with the cell library of the smoke test. Each unit took 13 to 34
+seconds to synthesize.
+
+| Unit | Cells | DP16KD | TRELLIS_DPR16X4 |
+|---|---|---|---|
+| `eth_mac` | 4,057 | 6 | 19 |
+| `step_control` | 6,112 | 4 | 32 |
+| `mgmt` | 2,622 | 0 | 0 |
+
+The `eth_mac` netlist failed 12 of the 41 checks of its bench at once, while
+ARP and every drop check passed:
+
+```
+FAIL rx good frames intact: 850839 of 850842 failed, first: payload  expected 65
+FAIL rx sender kept: 1 of 1 failed, first: sender of a 0-byte payload
+FAIL tx ethernet header: 80 of 80 failed, first: 0000000000000253440000010800...
+```
+
+The receive frame buffer returned a zero header, so the payload had no length
+and the sender no address. The cause is the cell library, not the RTL. The
+`DP16KD` of the tool's `cells_sim.v` is declared `(* blackbox *)` and has no
+body, and Verilator builds it as a module with undriven outputs, which read
+zero. Every block ram of the netlist therefore reads zero. ARP is answered from
+registers inside the MAC, but a register read passes the receive frame buffer
+(four `DP16KD`), so the `ID` read of the smoke test was dropped as malformed.
+The warning that would have shown the undriven outputs is among those that
+`-Wno-lint` turns off.
+
+The fix is in the bench. `tests/netlist/DP16KD.v` models the cell for the
+settings that `synth_ecp5` gives it (a survey of the 191 block rams of
+`make synth` found widths of 1, 9, 18 and 36 bits, both ports of one width,
+`READBEFOREWRITE` or the default write mode, no output register, zero initial
+values and an asynchronous reset) and stops on any other setting. It is read
+ahead of the library, and the build checks that Verilator drops the library's
+one as the duplicate. A read that meets a write of the other port at the same
+instant returns the old word with the written bytes inverted, and the first
+one of each port is reported.
+
+The model was changed twice on the way. The first version returned the old
+word on a collision and only reported it. The second inverted the whole word,
+and it counted a write with every byte enable low as a write. The 36-bit
+mapping issues such a write on every idle cycle, because it holds the write
+enable high and carries the write on the byte enables, so `step_control`
+failed 18 checks on reads that met no write at all. With that fixed, the check
+module of `bram-check` still failed 224 of 40,000 cycles with the whole word
+inverted. For a memory without `no_rw_check`, Yosys delays the write by a cycle
+and bypasses only the written bytes, so it takes the other bytes of a colliding
+read as correct. The module passes with only the written bytes inverted, which
+is the model kept. Whether the device keeps the other bytes in a collision is
+not known from any document read here.
+
+| Run | Library only | With `DP16KD.v` |
+|---|---|---|
+| `eth_mac` netlist, `tb_mac` | 12 of 41 checks fail | all pass, 8 s |
+| `step_control` netlist, `tb_step_control` | 23 checks fail, among them FIRST_MISSING and step done | all pass, 25 s |
+| `mgmt` netlist, `tb_mgmt` | all pass, no block ram | all pass |
+| `bram-check`, 40,000 cycles | not built | 0 errors, planted copy fails |
+
+Four memories of `step_control` and the two payload halves of `eth_tx` meet a
+write of the other port during their benches, and both benches pass with the
+written bytes spoiled. The arrival map and `final_count` pass on a collision
+through their own bypasses, `cell_info` and the `eth_tx` slots through the
+bypass that Yosys adds, and `record_buffer` discards the read, because a record
+is offered a cycle after its last word is written.
+
+```
+DP16KD collision: TOP.step_control.arrival.0.0 word 0 at 228978 ps
+DP16KD collision: TOP.step_control.sender.cell_info.0.0 word 0 at 228980 ps
+DP16KD collision: TOP.step_control.sender.final_count.0.0 word 194 at 230946 ps
+DP16KD collision: TOP.step_control.sender.record_buffer.0.0 word 2 at 239618 ps
+```
+
+The unit benches advance the simulation time between edges now, because the
+model tells collisions apart by time. The RTL runs of both benches pass with
+that change. No RTL file was changed. The netlist synthesis of the smoke test
+now passes `-cmp2softlogic`, as `make synth` does since the constant compares
+were moved to logic, so the netlist is the one the device gets.
+
+`make netlist-units` runs the three units and `bram-check`, and each unit with
+a block ram must also fail with the library alone. The other suspects of the
+first smoke run were read and not needed: the power-up values of
+`cdc_reset_side` reach `TRELLIS_FF` as its `REGSET`, which the library applies
+with an `initial`, and the project's PLL, DDR and pad models are unchanged
+since the link, ARP and MDIO worked on the first run.
