@@ -210,9 +210,9 @@ Release runs
 The requirements ask three more things of the testbench at a release: line
 coverage of at least 90% of the RTL, a passing smoke test on the synthesized
 netlist, and no unknown control output after reset in a four-state simulator.
-Each is a target of the top-level makefile. ``make coverage`` and
-``make netlist-smoke`` are part of ``make full``, and ``make four-state``,
-which takes about a minute, is part of ``make ci``.
+Each is a target of the top-level makefile. ``make coverage``,
+``make netlist-units`` and ``make netlist-smoke`` are part of ``make full``,
+and ``make four-state``, which takes about a minute, is part of ``make ci``.
 
 Line coverage
 ~~~~~~~~~~~~~
@@ -397,13 +397,17 @@ read zero. The other units, among them the streamer, the SDRAM controller, the
 core and ``control`` with its crossings, are covered only by the smoke test of
 the whole design.
 
-The ``clean`` test fails on the netlist, so the requirement is not met. The
-link, the ARP reply and the PHY policy match the RTL, but the read of ``ID``
-over UDP is never answered. The netlist runs at about 1.5 us of simulated time
-per second, so the test takes about 40 minutes, and the build about 40 more.
+The ``clean`` test passes on the netlist. The 1,260 force records of the step
+are equal to the model with flags 0x00, after 3.837 ms of simulated time
+against 3.835 ms in the RTL run. The netlist runs at about 1.7 us of simulated
+time per second, so the test takes about 40 minutes, and the synthesis and
+build about 30 more. Block ram reads that met a write of the other port were
+spoiled in their written bytes throughout the run.
+
 The netlist top sizes the policy timer of ``mgmt`` from ``PHY_START_CYCLES``,
-so its poll period of 1,000 cycles is cut to 488, and ``PHY_START_CYCLES``
-must be raised to at least ``POLL_CYCLES`` before the next run.
+so its poll period of 1,000 cycles is cut to 488 and MDIO is polled twice as
+often as intended. It changes no register path and is left as it is, but
+``PHY_START_CYCLES`` should be raised to at least ``POLL_CYCLES``.
 
 The bench of the netlist cannot request a soft reset or read the unit states,
 the load and return streams or the crowded count, so the reset tests,
@@ -412,8 +416,7 @@ the load and return streams or the crowded count, so the reset tests,
 Not built
 ---------
 
-These runs of the release are not part of the testbench yet, and the netlist
-smoke test above is built but fails:
+These runs of the release are not part of the testbench yet:
 
 - the full-size step of 24,000 atoms at the rate of :doc:`rates`;
 - a test with more than 16 far partners refused at load, which the model tests

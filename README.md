@@ -28,6 +28,7 @@ and the planted-fault check. Full-size runs are outside CI:
 | `make perf-full` | cycle-level performance model on the full-size systems |
 | `make pnr` | place and route of the whole design on four seeds, then the bitstream |
 | `make coverage` | line coverage of the RTL from the top-level testbench's short set |
+| `make netlist-units` | unit testbenches of the Ethernet path, the message engine and mgmt on their netlists |
 | `make netlist-smoke` | the `clean` top-level test on the synthesized netlist |
 | `make full` | all of the above |
 
@@ -66,9 +67,10 @@ in 16.5 minutes.
 ### Open
 
 - **Place and route of the whole device.** PNR_RESULT
-- **Netlist smoke test.** The synthesized netlist of the whole design never
-  answers the first register read over UDP, where the RTL does (design review
-  S27). The cause is not found yet.
+- **Netlist smoke test.** `clean` passes on the synthesized netlist with the
+  project's block ram model, but it was run on the tree before the management
+  register file moved to distributed RAM (design review S27). The reset tests,
+  `f1` and `crowded` are not run on the netlist.
 - **Unit area targets missed.** The message engine takes 4,842 logic cells
   against 2,900 and management 1,860 against 1,100, and the SDRAM controller
   and streamer 3,942 LUTs against 3,000 (design review S22, S23). The force

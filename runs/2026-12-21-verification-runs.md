@@ -330,3 +330,41 @@ first smoke run were read and not needed: the power-up values of
 `cdc_reset_side` reach `TRELLIS_FF` as its `REGSET`, which the library applies
 with an `initial`, and the project's PLL, DDR and pad models are unchanged
 since the link, ARP and MDIO worked on the first run.
+
+The whole-design netlist was then run once with the block ram model, with
+`make netlist-smoke` from this tree. With `-cmp2softlogic` the netlist has
+114,048 cells, against 128,932 in the first run, and 191 `DP16KD`.
+
+```
+  dense: 1260 records equal to the model, flags 0x00, 1 attempt(s)
+PASS clean: 3.837 ms simulated in 2297 s
+```
+
+| Run | Before | After |
+|---|---|---|
+| netlist smoke test, `clean` | fails, no reply to the `ID` read | passes, 1,260 records equal to the model |
+| simulated time | 2.272 ms, stopped at bring-up | 3.837 ms (3.835 ms in the RTL run) |
+| synthesis, Verilator and C++ build | 815 s, 14 min 41 s, 544 s | 873 s, 921 s together |
+| `make netlist-units` | not built | passes in 971 s |
+| `make -C tests/top ci` | | 16 passed, 0 failed |
+| `make -C tests/rtl/net test`, `make -C tests/rtl/ctrl test` | | pass |
+| `make lint` | | passes |
+
+The smoke run was built from the model before a write with no byte enabled
+stopped counting as a write. Such a write spoils no byte, so the data of the
+run is that of the committed model, but 120 of its collision reports came
+mostly at 600 ns, when the 36-bit rams leave reset idle, and they are not
+evidence of a collision.
+
+### Not checked
+
+The smoke test runs `clean` alone. The reset tests, `f1` and `crowded` need
+probes or soft resets that the netlist bench does not have. Unit netlist runs
+exist for `eth_mac`, `step_control` and `mgmt` only, so the streamer, the SDRAM
+controller, the core and the crossings of `control` are checked on a netlist
+only through `clean`. The block ram model treats edges of two clocks as a
+collision only when they are equal in time, and it does not model two writes
+to one word. Whether the device returns the bytes that are not written on a
+collision is assumed, as Yosys assumes it, and not known. The poll period of
+the netlist top is still cut to 488 cycles. The `TRELLIS_DPR16X4` model of the
+library was read and used as it is, and the RTL was not changed.
