@@ -344,17 +344,19 @@ PASS clean: 3.837 ms simulated in 2297 s
 |---|---|---|
 | netlist smoke test, `clean` | fails, no reply to the `ID` read | passes, 1,260 records equal to the model |
 | simulated time | 2.272 ms, stopped at bring-up | 3.837 ms (3.835 ms in the RTL run) |
-| synthesis, Verilator and C++ build | 815 s, 14 min 41 s, 544 s | 873 s, 921 s together |
+| synthesis | 815 s | 873 s |
+| Verilator and C++ build | 1,425 s | 921 s |
 | `make netlist-units` | not built | passes in 971 s |
-| `make -C tests/top ci` | | 16 passed, 0 failed |
-| `make -C tests/rtl/net test`, `make -C tests/rtl/ctrl test` | | pass |
-| `make lint` | | passes |
+
+On the same tree `make -C tests/top ci` passed all 16 tests, `make lint`
+passed, and `make -C tests/rtl/net test` and `make -C tests/rtl/ctrl test`
+passed with the benches that now advance the time.
 
 The smoke run was built from the model before a write with no byte enabled
 stopped counting as a write. Such a write spoils no byte, so the data of the
-run is that of the committed model, but 120 of its collision reports came
-mostly at 600 ns, when the 36-bit rams leave reset idle, and they are not
-evidence of a collision.
+run is that of the committed model, which was not run again on the whole
+design. Most of the 120 collision reports of the run came at 600 ns, when the
+rams are idle after reset, and are taken to be of that kind.
 
 ### Not checked
 
