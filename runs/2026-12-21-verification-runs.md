@@ -332,7 +332,8 @@ with an `initial`, and the project's PLL, DDR and pad models are unchanged
 since the link, ARP and MDIO worked on the first run.
 
 The whole-design netlist was then run once with the block ram model, with
-`make netlist-smoke` from this tree. With `-cmp2softlogic` the netlist has
+`make netlist-smoke` on the RTL of commit 595d595, before the management
+register file moved to distributed RAM. With `-cmp2softlogic` the netlist has
 114,048 cells, against 128,932 in the first run, and 191 `DP16KD`.
 
 ```
@@ -348,9 +349,14 @@ PASS clean: 3.837 ms simulated in 2297 s
 | Verilator and C++ build | 1,425 s | 921 s |
 | `make netlist-units` | not built | passes in 971 s |
 
-On the same tree `make -C tests/top ci` passed all 16 tests, `make lint`
-passed, and `make -C tests/rtl/net test` and `make -C tests/rtl/ctrl test`
-passed with the benches that now advance the time.
+The branch was then moved onto commit 1abb3c8, which has the new register
+file of `mgmt`, and the short runs were repeated there. `make netlist-units`
+passed again in 1,009 s, now with a `mgmt` netlist of 2,322 cells that holds
+eight `TRELLIS_DPR16X4`, and `eth_mac` and `step_control` gave the same cell
+counts and collision reports as before. On that tree `make -C tests/top ci`
+passed all 16 tests, `make lint` passed, and `make -C tests/rtl/net test` and
+`make -C tests/rtl/ctrl test` passed with the benches that now advance the
+time. The whole-design netlist was not run again on it.
 
 The smoke run was built from the model before a write with no byte enabled
 stopped counting as a write. Such a write spoils no byte, so the data of the
@@ -360,7 +366,8 @@ rams are idle after reset, and are taken to be of that kind.
 
 ### Not checked
 
-The smoke test runs `clean` alone. The reset tests, `f1` and `crowded` need
+The smoke test passed on commit 595d595 and was not repeated on the tree with
+the new register file of `mgmt`. It runs `clean` alone. The reset tests, `f1` and `crowded` need
 probes or soft resets that the netlist bench does not have. Unit netlist runs
 exist for `eth_mac`, `step_control` and `mgmt` only, so the streamer, the SDRAM
 controller, the core and the crossings of `control` are checked on a netlist
