@@ -397,14 +397,13 @@ read zero. The other units, among them the streamer, the SDRAM controller, the
 core and ``control`` with its crossings, are covered only by the smoke test of
 the whole design.
 
-The ``clean`` test passed on the netlist of the design before the register
-file of ``mgmt`` moved to distributed RAM, and it has not been run since. The
-1,260 force records of the step
-are equal to the model with flags 0x00, after 3.837 ms of simulated time
-against 3.835 ms in the RTL run. The netlist runs at about 1.7 us of simulated
-time per second, so the test takes about 40 minutes, and the synthesis and
-build about 30 more. Block ram reads that met a write of the other port were
-spoiled in their written bytes throughout the run.
+The ``clean`` test passed on the netlist of the design before the register file
+of ``mgmt`` moved to distributed RAM, and it has not been run since. The 1,260
+force records of the step are equal to the model with flags 0x00, after 3.837
+ms of simulated time against 3.835 ms in the RTL run. The netlist runs at about
+1.7 us of simulated time per second, so the test takes about 40 minutes, and
+the synthesis and build about 30 more. Block ram reads that met a write of the
+other port were spoiled in their written bytes throughout the run.
 
 The netlist top sizes the policy timer of ``mgmt`` from ``PHY_START_CYCLES``,
 so its poll period of 1,000 cycles is cut to 488 and MDIO is polled twice as
