@@ -440,8 +440,13 @@ README.
      - The synthesized netlist of the whole design never answers the first
        register read over UDP, where the RTL does.
      - high
-     - Open.
-     - Netlist smoke run (failing).
+     - The tool's ECP5 library declares ``DP16KD`` as a black box, so every
+       block RAM of the netlist read zero. The netlist runs read the project's
+       own model of the cell first, which inverts the written bytes on a read
+       that meets a write of the other port. No RTL change.
+     - Netlist smoke run ``clean``; unit netlist runs of the MAC and the
+       message engine, which fail with the library alone; ``bram-check``
+       with a planted copy of the model.
    * - S28
      - After packing every carry chain costs about four more logic cells, and
        a compare with a constant takes a chain of its own.
