@@ -278,36 +278,111 @@ module force_pipeline
     table_data_q <= table_data;
   end
 
-  (* no_rw_check *) logic [94:0] t12_memory [512];
-  (* no_rw_check *) logic [94:0] t6_memory [512];
-  (* no_rw_check *) logic [94:0] tq_memory [1024];
-  logic [94:0] t12_read, t6_read, tq_read;
+  // each entry is read in three parts, a3 and a2 first, a1 three cycles and a0 with the
+  // exponent five cycles later, when Horner takes them. the later parts are addressed from
+  // a delayed segment, so no coefficient waits in flip-flops
+  localparam int A1_WAIT = 3;
+  localparam int A0_WAIT = 5;
+
+  logic [9:0] address_8, address_11, address_13;
+
+  assign address_8 = {scaled_8, segment_8};
+
+  force_pipeline_delay #(.WIDTH(10), .DEPTH(A1_WAIT)) a1_address_delay (
+    .clk(clk), .d(address_8), .q(address_11));
+
+  force_pipeline_delay #(.WIDTH(10), .DEPTH(A0_WAIT - A1_WAIT)) a0_address_delay (
+    .clk(clk), .d(address_11), .q(address_13));
+
+  logic t12_write, t6_write, tq_write;
+
+  assign t12_write = table_write_q && table_select_q == 2'(TABLE_SELECT_T12);
+  assign t6_write = table_write_q && table_select_q == 2'(TABLE_SELECT_T6);
+  assign tq_write = table_write_q && table_select_q == 2'(TABLE_SELECT_TQ);
+
+  (* no_rw_check *) logic [35:0] t12_upper_memory [512];
+  (* no_rw_check *) logic [23:0] t12_a1_memory [512];
+  (* no_rw_check *) logic [34:0] t12_a0_memory [512];
+  (* no_rw_check *) logic [35:0] t6_upper_memory [512];
+  (* no_rw_check *) logic [23:0] t6_a1_memory [512];
+  (* no_rw_check *) logic [34:0] t6_a0_memory [512];
+  (* no_rw_check *) logic [35:0] tq_upper_memory [1024];
+  (* no_rw_check *) logic [23:0] tq_a1_memory [1024];
+  (* no_rw_check *) logic [34:0] tq_a0_memory [1024];
+
+  logic [35:0] t12_upper_read, t6_upper_read, tq_upper_read;
+  logic [23:0] t12_a1_read, t6_a1_read, tq_a1_read;
+  logic [34:0] t12_a0_read, t6_a0_read, tq_a0_read;
 
   always_ff @(posedge clk) begin
-    if (table_write_q && table_select_q == 2'(TABLE_SELECT_T12))
-      t12_memory[table_address_q[8:0]] <= table_data_q;
-    t12_read <= t12_memory[segment_8];
+    if (t12_write)
+      t12_upper_memory[table_address_q[8:0]] <= table_data_q[35:0];
+    t12_upper_read <= t12_upper_memory[address_8[8:0]];
   end
 
   always_ff @(posedge clk) begin
-    if (table_write_q && table_select_q == 2'(TABLE_SELECT_T6))
-      t6_memory[table_address_q[8:0]] <= table_data_q;
-    t6_read <= t6_memory[segment_8];
+    if (t12_write)
+      t12_a1_memory[table_address_q[8:0]] <= table_data_q[59:36];
+    t12_a1_read <= t12_a1_memory[address_11[8:0]];
   end
 
   always_ff @(posedge clk) begin
-    if (table_write_q && table_select_q == 2'(TABLE_SELECT_TQ))
-      tq_memory[table_address_q] <= table_data_q;
-    tq_read <= tq_memory[{scaled_8, segment_8}];
+    if (t12_write)
+      t12_a0_memory[table_address_q[8:0]] <= table_data_q[94:60];
+    t12_a0_read <= t12_a0_memory[address_13[8:0]];
   end
 
-  logic [94:0] t12_entry, t6_entry, tq_entry;
+  always_ff @(posedge clk) begin
+    if (t6_write)
+      t6_upper_memory[table_address_q[8:0]] <= table_data_q[35:0];
+    t6_upper_read <= t6_upper_memory[address_8[8:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (t6_write)
+      t6_a1_memory[table_address_q[8:0]] <= table_data_q[59:36];
+    t6_a1_read <= t6_a1_memory[address_11[8:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (t6_write)
+      t6_a0_memory[table_address_q[8:0]] <= table_data_q[94:60];
+    t6_a0_read <= t6_a0_memory[address_13[8:0]];
+  end
+
+  always_ff @(posedge clk) begin
+    if (tq_write)
+      tq_upper_memory[table_address_q] <= table_data_q[35:0];
+    tq_upper_read <= tq_upper_memory[address_8];
+  end
+
+  always_ff @(posedge clk) begin
+    if (tq_write)
+      tq_a1_memory[table_address_q] <= table_data_q[59:36];
+    tq_a1_read <= tq_a1_memory[address_11];
+  end
+
+  always_ff @(posedge clk) begin
+    if (tq_write)
+      tq_a0_memory[table_address_q] <= table_data_q[94:60];
+    tq_a0_read <= tq_a0_memory[address_13];
+  end
+
+  logic [35:0] t12_upper, t6_upper, tq_upper;
+  logic [23:0] t12_a1, t6_a1, tq_a1;
+  logic [34:0] t12_a0, t6_a0, tq_a0;
   logic [16:0] t_9, t_10;
 
   always_ff @(posedge clk) begin
-    t12_entry <= t12_read;
-    t6_entry <= t6_read;
-    tq_entry <= tq_read;
+    t12_upper <= t12_upper_read;
+    t6_upper <= t6_upper_read;
+    tq_upper <= tq_upper_read;
+    t12_a1 <= t12_a1_read;
+    t6_a1 <= t6_a1_read;
+    tq_a1 <= tq_a1_read;
+    t12_a0 <= t12_a0_read;
+    t6_a0 <= t6_a0_read;
+    tq_a0 <= tq_a0_read;
     t_9 <= t_8;
     t_10 <= t_9;
   end
@@ -318,9 +393,12 @@ module force_pipeline
   logic [FP_WIDTH-1:0] t12_value, t6_value, tq_value;
   logic                t12_overflow, t6_overflow, tq_overflow;
 
-  force_pipeline_horner t12_horner (.clk(clk), .entry(t12_entry), .t(t_10), .h0(t12_h0), .exponent(t12_exp));
-  force_pipeline_horner t6_horner (.clk(clk), .entry(t6_entry), .t(t_10), .h0(t6_h0), .exponent(t6_exp));
-  force_pipeline_horner tq_horner (.clk(clk), .entry(tq_entry), .t(t_10), .h0(tq_h0), .exponent(tq_exp));
+  force_pipeline_horner t12_horner (
+    .clk(clk), .upper(t12_upper), .a1(t12_a1), .a0(t12_a0), .t(t_10), .h0(t12_h0), .exponent(t12_exp));
+  force_pipeline_horner t6_horner (
+    .clk(clk), .upper(t6_upper), .a1(t6_a1), .a0(t6_a0), .t(t_10), .h0(t6_h0), .exponent(t6_exp));
+  force_pipeline_horner tq_horner (
+    .clk(clk), .upper(tq_upper), .a1(tq_a1), .a0(tq_a0), .t(t_10), .h0(tq_h0), .exponent(tq_exp));
 
   fp_tofp #(.WIDTH(28), .SCALE_WIDTH(8)) t12_tofp (.clk(clk), .n(t12_h0), .k(t12_exp), .y(t12_value), .overflow(t12_overflow));
   fp_tofp #(.WIDTH(28), .SCALE_WIDTH(8)) t6_tofp (.clk(clk), .n(t6_h0), .k(t6_exp), .y(t6_value), .overflow(t6_overflow));

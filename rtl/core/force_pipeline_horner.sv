@@ -1,11 +1,14 @@
 module force_pipeline_horner (
   input  logic        clk,
-  input  logic [94:0] entry,
+  input  logic [35:0] upper,
+  input  logic [23:0] a1,
+  input  logic [34:0] a0,
   input  logic [16:0] t,
   output logic [27:0] h0,
   output logic [7:0]  exponent
 );
 
+  // a1 is taken three cycles and a0 with the exponent five cycles after a3 and a2
   logic signed [17:0] t_signed;
 
   assign t_signed = {1'b0, t};
@@ -13,17 +16,11 @@ module force_pipeline_horner (
   // a3 t
   logic signed [33:0] a3_t;
   logic [19:0]        a2_1;
-  logic [23:0]        a1_1, a1_2, a1_3;
-  logic [26:0]        a0_1, a0_2, a0_3, a0_4, a0_5;
-  logic [7:0]         exp_1, exp_2, exp_3, exp_4, exp_5;
   logic [16:0]        t_1, t_2, t_3, t_4;
 
   always_ff @(posedge clk) begin
-    a3_t <= 34'($signed(entry[15:0])) * 34'(t_signed);
-    a2_1 <= entry[35:16];
-    a1_1 <= entry[59:36];
-    a0_1 <= entry[86:60];
-    exp_1 <= entry[94:87];
+    a3_t <= 34'($signed(upper[15:0])) * 34'(t_signed);
+    a2_1 <= upper[35:16];
     t_1 <= t;
   end
 
@@ -32,9 +29,6 @@ module force_pipeline_horner (
 
   always_ff @(posedge clk) begin
     h2 <= 21'($signed(a2_1)) + 21'(a3_t >>> 17);
-    a1_2 <= a1_1;
-    a0_2 <= a0_1;
-    exp_2 <= exp_1;
     t_2 <= t_1;
   end
 
@@ -48,9 +42,6 @@ module force_pipeline_horner (
   always_ff @(posedge clk) begin
     h2_t_low <= 17'((34'(h2[16:0]) * 34'(t_2)) >> 17);
     h2_t_high <= 22'($signed(h2[20:17])) * 22'(t_2_signed);
-    a1_3 <= a1_2;
-    a0_3 <= a0_2;
-    exp_3 <= exp_2;
     t_3 <= t_2;
   end
 
@@ -59,12 +50,10 @@ module force_pipeline_horner (
   logic signed [24:0] h1;
   logic [24:0]        h1_partial;
 
-  assign h1_partial = 25'($signed(a1_3)) + 25'(h2_t_high);
+  assign h1_partial = 25'($signed(a1)) + 25'(h2_t_high);
 
   always_ff @(posedge clk) begin
     h1 <= {h1_partial[24:1], 1'b0} + {8'd0, h2_t_low} + 25'(h1_partial[0]);
-    a0_4 <= a0_3;
-    exp_4 <= exp_3;
     t_4 <= t_3;
   end
 
@@ -78,18 +67,16 @@ module force_pipeline_horner (
   always_ff @(posedge clk) begin
     h1_t_low <= 17'((34'(h1[16:0]) * 34'(t_4)) >> 17);
     h1_t_high <= 26'($signed(h1[24:17])) * 26'(t_4_signed);
-    a0_5 <= a0_4;
-    exp_5 <= exp_4;
   end
 
   // h0, split as h1
   logic [27:0] h0_partial;
 
-  assign h0_partial = 28'($signed(a0_5)) + 28'(h1_t_high);
+  assign h0_partial = 28'($signed(a0[26:0])) + 28'(h1_t_high);
 
   always_ff @(posedge clk) begin
     h0 <= {h0_partial[27:1], 1'b0} + {11'd0, h1_t_low} + 28'(h0_partial[0]);
-    exponent <= exp_5;
+    exponent <= a0[34:27];
   end
 
 endmodule
