@@ -81,6 +81,17 @@ module force_pipeline
       drain_pipe <= {drain_pipe[LATENCY-2:1], in_drain};
     end
 
+  // pointers of the RAM delay lines, one per length, a line delays by its pointer period plus one
+  localparam int STAGE_CHARGE = STAGE_VALUE - TOFP_LATENCY - 1;
+  localparam int STAGE_PASS_FIRST = STAGE_HOME + 16;
+  localparam int STAGE_PASS_SECOND = STAGE_PASS_FIRST + 16;
+
+  logic [3:0] delay16_pointer, delay13_pointer;
+
+  force_pipeline_pointer #(.LENGTH(15)) delay16_pointer_unit (.clk(clk), .rst(rst), .pointer(delay16_pointer));
+  force_pipeline_pointer #(.LENGTH(STAGE_CHARGE - STAGE_HOME - 1)) delay13_pointer_unit (
+    .clk(clk), .rst(rst), .pointer(delay13_pointer));
+
   // entry
   logic [127:0]              pair_1;
   logic [1:0]                home_end_tag_1;
@@ -409,8 +420,16 @@ module force_pipeline
   logic [9:0]  lj_address_hold, lj_address;
   logic [63:0] lj_read, lj_entry;
 
-  force_pipeline_delay #(.WIDTH(10), .DEPTH(STAGE_VALUE - 4 - STAGE_HOME)) type_delay (
-    .clk(clk), .d({home_type_2, partner_type_2}), .q(lj_address_hold));
+  // charges and types wait together in distributed RAM, the types one cycle longer
+  logic [31:0] charges_hold;
+  logic [9:0]  types_15;
+
+  force_pipeline_ram_delay #(.WIDTH(42)) charge_type_delay (
+    .clk(clk), .pointer(delay13_pointer),
+    .d({home_charge_2, partner_charge_2, home_type_2, partner_type_2}), .q({charges_hold, types_15}));
+
+  always_ff @(posedge clk)
+    lj_address_hold <= types_15;
 
   always_ff @(posedge clk) begin
     if (table_write_q && table_select_q == 2'(TABLE_SELECT_LJ))
@@ -434,13 +453,9 @@ module force_pipeline
   end
 
   // charge product
-  logic [31:0]         charges_hold;
   logic signed [31:0]  qq;
   logic [FP_WIDTH-1:0] qq_value;
   logic                qq_overflow;
-
-  force_pipeline_delay #(.WIDTH(32), .DEPTH(STAGE_VALUE - TOFP_LATENCY - 1 - STAGE_HOME)) charge_delay (
-    .clk(clk), .d({home_charge_2, partner_charge_2}), .q(charges_hold));
 
   always_ff @(posedge clk)
     qq <= 32'($signed(charges_hold[31:16])) * 32'($signed(charges_hold[15:0]));
@@ -516,24 +531,14 @@ module force_pipeline
   logic [2:0][24:0] c_47;
   logic             saturated_47;
 
-  // the low 36 bits of the displacement wait in one EBR, the rest in flip-flops
+  // the magnitudes wait in two EBR, the signs with the side band in distributed RAM
   localparam int DISPLACEMENT_DEPTH = STAGE_FR - STAGE_HOME;
-
-  logic [74:0] displacement_2;
-  logic [38:0] displacement_high_42;
-  logic [35:0] displacement_low_42;
-
-  assign displacement_2 = {negative_2, magnitude_2};
-  assign {negative_42, magnitude_42} = {displacement_high_42, displacement_low_42};
-
-  force_pipeline_delay #(.WIDTH(39), .DEPTH(DISPLACEMENT_DEPTH)) displacement_delay (
-    .clk(clk), .d(displacement_2[74:36]), .q(displacement_high_42));
 
   // an entry is read DEPTH - 2 cycles after its write and registered once more, so the EBR
   // output never drives a multiplier directly, and the two pointers never meet
-  (* ram_style = "block", no_rw_check *) logic [35:0] displacement_memory [64];
+  (* ram_style = "block", no_rw_check *) logic [71:0] displacement_memory [64];
   logic [5:0]  write_pointer, read_pointer;
-  logic [35:0] displacement_read;
+  logic [71:0] displacement_read;
 
   // both pointers step through the same 63-state LFSR sequence, the read pointer DEPTH - 2
   // states behind, which keeps two counters out of carry chains
@@ -560,9 +565,9 @@ module force_pipeline
     end
 
   always_ff @(posedge clk) begin
-    displacement_memory[write_pointer] <= displacement_2[35:0];
+    displacement_memory[write_pointer] <= magnitude_2;
     displacement_read <= displacement_memory[read_pointer];
-    displacement_low_42 <= displacement_read;
+    magnitude_42 <= displacement_read;
   end
 
   force_pipeline_contrib contribution (
@@ -576,19 +581,41 @@ module force_pipeline
   logic [1:0]                home_end_tag_47;
   logic [DRAIN_ID_WIDTH-1:0] drain_id_47;
 
-  force_pipeline_delay #(.WIDTH(1), .DEPTH(STAGE_CONTRIB - STAGE_RANGE)) contributes_delay (
-    .clk(clk), .d(contributes_6), .q(contributes_47));
-
-  force_pipeline_delay #(.WIDTH(1), .DEPTH(STAGE_CONTRIB - STAGE_SEGMENT)) close_delay (
-    .clk(clk), .d(close_8), .q(close_47));
-
   force_pipeline_delay #(.WIDTH(1), .DEPTH(STAGE_CONTRIB - STAGE_FR)) overflow_42_delay (
     .clk(clk), .d(overflow_42), .q(overflow_47));
 
-  force_pipeline_delay #(.WIDTH(17 + DRAIN_ID_WIDTH), .DEPTH(STAGE_CONTRIB - STAGE_ENTRY)) pass_delay (
-    .clk(clk),
-    .d({pair_1[126:125], pair_1[108:96], home_end_tag_1, drain_id_1}),
-    .q({tag_47, address_47, home_end_tag_47, drain_id_47}));
+  // side band in three RAM delays of 16, 16 and 13 cycles, from stage 2 to 18, 34 and 47.
+  // the signs leave at 34, the range decision and close contact join at 18. the third line
+  // shares the 13-cycle pointer with the charges, which holds while STAGE_CONTRIB - 34 equals
+  // STAGE_CHARGE - STAGE_HOME
+  localparam int PASS_WIDTH = 17 + DRAIN_ID_WIDTH;
+
+  logic [PASS_WIDTH-1:0] pass_2, pass_18, pass_34;
+  logic [2:0]            negative_18, negative_34;
+  logic                  contributes_18, close_18, contributes_34, close_34;
+
+  force_pipeline_delay #(.WIDTH(PASS_WIDTH), .DEPTH(STAGE_HOME - STAGE_ENTRY)) pass_entry_delay (
+    .clk(clk), .d({pair_1[126:125], pair_1[108:96], home_end_tag_1, drain_id_1}), .q(pass_2));
+
+  force_pipeline_ram_delay #(.WIDTH(PASS_WIDTH + 3)) pass_first_delay (
+    .clk(clk), .pointer(delay16_pointer), .d({pass_2, negative_2}), .q({pass_18, negative_18}));
+
+  force_pipeline_delay #(.WIDTH(1), .DEPTH(STAGE_PASS_FIRST - STAGE_RANGE)) contributes_delay (
+    .clk(clk), .d(contributes_6), .q(contributes_18));
+
+  force_pipeline_delay #(.WIDTH(1), .DEPTH(STAGE_PASS_FIRST - STAGE_SEGMENT)) close_delay (
+    .clk(clk), .d(close_8), .q(close_18));
+
+  force_pipeline_ram_delay #(.WIDTH(PASS_WIDTH + 5)) pass_second_delay (
+    .clk(clk), .pointer(delay16_pointer),
+    .d({pass_18, negative_18, contributes_18, close_18}), .q({pass_34, negative_34, contributes_34, close_34}));
+
+  force_pipeline_delay #(.WIDTH(3), .DEPTH(STAGE_FR - STAGE_PASS_SECOND)) negative_delay (
+    .clk(clk), .d(negative_34), .q(negative_42));
+
+  force_pipeline_ram_delay #(.WIDTH(PASS_WIDTH + 2)) pass_third_delay (
+    .clk(clk), .pointer(delay13_pointer),
+    .d({pass_34, contributes_34, close_34}), .q({tag_47, address_47, home_end_tag_47, drain_id_47, contributes_47, close_47}));
 
   // output beat
   logic write_47;

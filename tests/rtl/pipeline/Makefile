@@ -5,7 +5,7 @@ MODEL_BIN := $(ROOT)/build/model/bin
 
 RTL := $(addprefix $(ROOT)/rtl/core/, \
   force_pipeline_pkg.sv fp_csa.sv fp_lzc.sv fp_mul6x6.sv fp_mul24.sv fp_mul.sv fp_add.sv fp_tofp.sv \
-  force_pipeline_delay.sv force_pipeline_square.sv force_pipeline_segment.sv \
+  force_pipeline_delay.sv force_pipeline_pointer.sv force_pipeline_ram_delay.sv force_pipeline_square.sv force_pipeline_segment.sv \
   force_pipeline_horner.sv force_pipeline_contrib.sv force_pipeline.sv)
 
 # must equal force_pipeline_pkg::LATENCY, the testbench checks every beat against it
@@ -28,7 +28,7 @@ MODEL_LIBRARY := $(ROOT)/build/model/lib/libsdm.a
 # the model tools are brought up to date first, so the vectors follow them
 test:
 	$(MAKE) -C $(ROOT)/model
-	$(MAKE) run
+	$(MAKE) run four-state
 
 run: $(SIM) $(UNITS) $(CASES)/pairs-$(SEED).txt
 	$(UNITS) 200000 $(SEED)

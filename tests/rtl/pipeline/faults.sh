@@ -73,6 +73,12 @@ plant table_write_in_reset force_pipeline.sv \
 plant home_write_in_reset force_pipeline.sv \
   "if (home_write && !rst)" \
   "if (home_write)"
+plant side_band_early force_pipeline.sv \
+  "force_pipeline_pointer #(.LENGTH(15))" \
+  "force_pipeline_pointer #(.LENGTH(14))"
+plant a0_read_early force_pipeline.sv \
+  "localparam int A0_WAIT = 5;" \
+  "localparam int A0_WAIT = 4;"
 
 if [ "$missed" -ne 0 ]; then
   echo "faults: $missed planted faults went unseen"
