@@ -132,9 +132,13 @@ Select Table      Entries  Data         EBR
                            C6 in 63:32
 ====== ========== ======== ============ =====
 
-Bit 95 of a table entry is zero by definition and is not stored. The tables
-take 16 EBR, and the displacement delay line (below) one more, so a pipeline
-uses 17 EBR and the three pipelines 51 of the 208 on the device.
+Bit 95 of a table entry is zero by definition and is not stored. A function
+table is held as three memories that are read at different stages (below):
+a3 and a2 in bits 35:0, a1 in bits 59:36, and a0 with the exponent in bits
+94:60. A record reads its three parts over five cycles, which is safe under
+the rule that no pair is in flight while a table is written. The tables take
+16 EBR, and the displacement delay line (below) two more, so a pipeline uses
+18 EBR and the three pipelines 54 of the 208 on the device.
 The type-pair address is ``32 type_i + type_j``, and a scaled 1-4 pair reads Tq
 at ``512 + segment``.
 
@@ -155,9 +159,11 @@ Stage   Registered result
 6       in-range decision; leading zeros of r2
 7       octave above ``TABLE_EXP``; first half of the normalizing shift
 8       segment, t and close contact
-9       EBR read of T12, T6 and Tq
-10      table entries
-11-16   Horner (a3 t, h2, h2 t, h1, h1 t, h0)
+9       EBR read of a3 and a2 of T12, T6 and Tq
+10      a3 and a2
+11-16   Horner (a3 t, h2, h2 t, h1, h1 t, h0); EBR read of a1 (12),
+        a1 (13), EBR read of a0 and the exponent (14), a0 and the
+        exponent (15)
 17-20   tofp of h0 for each function; type-pair read and binary32
         decode; charge product (16) and its tofp
 21-24   C12 T12, C6 T6 and qq Tq
@@ -174,12 +180,47 @@ seven (order by magnitude, coarse and fine alignment, exact sum, normalization
 by 16 and 8, normalization by 4, 2 and 1, rounding). tofp takes four
 (magnitude, normalization by 16 and 8, normalization by 4, 2 and 1, rounding).
 
-The displacement magnitudes and signs wait 40 cycles between stage 2 and the
-contribution. Their low 36 bits are held in one EBR of 64 entries, written
+Delay lines
+~~~~~~~~~~~
+
+Fields that pass unchanged alongside the arithmetic wait in RAM wherever the
+wait is long. The three displacement magnitudes (72 bits) wait 40 cycles
+between stage 2 and the contribution in two EBR of 64 entries. They are written
 every cycle at a write pointer and read 38 states behind it, and the read data
 is registered once more before it reaches the multipliers. Both pointers are
 6-bit LFSRs (x^6 + x^5 + 1, period 63) that ``rst`` sets to states 38 steps
-apart, so they never meet. The other 39 bits stay in flip-flops.
+apart, so they never meet.
+
+The other long lines are held in distributed RAM (``TRELLIS_DPR16X4``, 16 x 4
+bits). Each is written and read every cycle at one 4-bit pointer, and its read
+is registered. A read therefore returns the entry written one pointer period
+earlier, and a line delays by its pointer period plus one. Lines of equal
+length share a pointer, and ``rst`` clears both pointers.
+
+=============================== ==== ======== ====== =======
+Line                            Bits Stages   Period DPR16X4
+=============================== ==== ======== ====== =======
+side band, signs                28   2 to 18  15     7
+side band, signs, range, close  30   18 to 34 15     8
+side band, range, close         27   34 to 47 12     7
+charges, types                  42   2 to 15  12     11
+=============================== ==== ======== ====== =======
+
+The side band is the tag, the force-cache address, the home-end tag and the
+drain ID (25 bits with the default 8-bit drain ID). The signs leave at stage
+34 and wait eight more cycles in flip-flops, and the types wait one cycle more
+than the charges. The in-range decision (range) and close contact (close) join
+at stage 18 from flip-flops.
+Lines shorter than 12 cycles, the Coulomb term between its product and ``Fr``
+(11 cycles, 35 bits) and every valid, home-end and drain strobe stay in
+flip-flops. The strobes keep their reset.
+
+The RAM contents are undefined after configuration, and ``rst`` does not
+clear them. After a reset a line returns such entries for one period, and the
+two EBR for 38 cycles, but only on beats whose strobes ``rst`` has cleared. The
+RAM fields reach the ports only as data that a strobe qualifies, and the write
+and the sticky flags are gated by the valid strobe, so no unknown value
+reaches a control output.
 
 Multipliers
 -----------
