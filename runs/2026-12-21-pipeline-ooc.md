@@ -86,3 +86,66 @@ The cut brings three pipelines to 20,697 TRELLIS_COMB, inside the specification'
 The tables now rely on the rule that no table is written while a pair is in flight. A read that meets a write to the same entry returns an undefined value in the device and the old entry in simulation, and no testbench drives that case. The displacement EBR holds unknown data for the first 38 cycles after configuration, which only reaches beats that `valid_pipe` has cleared, and the four-state run shows no unknown control output.
 
 Out of context there are no I/O cells and the register inputs are sampled inside the pipeline, so only register-to-register paths were timed. The third of margin that the full device takes back is an assumption of the plan and was not checked here. Hold was not reported by this flow. The full device was not synthesized or packed with the new pipeline in this run. The placement picture is `2026-12-21-pipeline-ooc.png` (seed 1 of the final run), drawn from the placed SVG by `flow/placement.py` with `rsvg-convert`, which came from the Debian package librsvg2-bin.
+
+## Delay lines in RAM
+
+The whole design packed to 65,821 TRELLIS_FF (79%), and the static placer spent over an hour legalizing it. Each pipeline took 10,423 TRELLIS_FF against 6,899 TRELLIS_COMB. The synthesis that keeps the hierarchy put 3,786 of them in delay lines and 1,548 in the three Horner units, where a1, a0 and the exponent of each table entry waited up to five cycles for their step. The targets were at most 7,000 TRELLIS_FF per pipeline, at most 300 more TRELLIS_COMB, at most one more DP16KD, no more MULT18X18D, forces bit for bit as before, and 120 MHz out of context on seeds 1 and 2.
+
+Two changes, each checked by the pipeline and unit testbenches and the four-state run before the next:
+
+- Each function table is held as three memories (a3 and a2, a1, a0 with the exponent) that are read when Horner takes them, from the segment address delayed by three and five cycles. The parts fill the same 512 x 36 and 1024 x 18 blocks as the whole entry did, so the tables still take 16 EBR (-696 FF, +18 COMB).
+- All 72 displacement magnitude bits wait in two EBR on the existing LFSR pointers. The side band with the signs, the in-range decision and close contact, and the charges with the types wait in distributed RAM. Each such line is written and read at one shared 4-bit pointer, so it delays by the pointer period plus one. Two pointers serve the four lines (period 15 for stages 2 to 18 and 18 to 34, period 12 for 34 to 47 and for the charges, 2 to 15). The 33 TRELLIS_DPR16X4 cost about six TRELLIS_COMB each, four for the RAM and two beside the write cell (-3,092 FF, +184 COMB, +33 RAMW, +1 DP16KD).
+
+Valid, home-end and drain strobes, the pointers and the flags keep their reset in flip-flops. The RAM contents are undefined after configuration and `rst` does not clear them. They reach only beats that `rst` has cleared from `valid_pipe`, and at the ports only as data under a strobe, and the four-state run shows no unknown control output. The Coulomb term (35 bits, 11 cycles) stays in flip-flops. It is the largest line left, at about 350 FF for about 54 COMB in RAM.
+
+The synthesis installed now packs the unchanged pipeline to 6,871 TRELLIS_COMB (3,905 LUT4, against 3,933 in the runs above), so the changes are measured against that.
+
+| Resource, one pipeline | Before | After | Change | Target |
+|---|---|---|---|---|
+| TRELLIS_COMB | 6,871 | 7,073 | +202 | +300 at most |
+| TRELLIS_FF | 10,423 | 6,635 | -3,788 | 7,000 at most |
+| TRELLIS_RAMW | 79 | 112 | +33 | |
+| DP16KD | 17 | 18 | +1 | +1 at most |
+| MULT18X18D | 43 | 43 | 0 | 0 |
+
+| Step | COMB | FF | RAMW | EBR |
+|---|---|---|---|---|
+| before | 6,871 | 10,423 | 79 | 17 |
+| tables read in three parts | 6,889 | 9,727 | 79 | 17 |
+| delay lines in RAM | 7,073 | 6,635 | 112 | 18 |
+
+Per part, from the synthesis that keeps the hierarchy (LUT4 plus two per CCU2C, before packing), only the parts that changed:
+
+| Part | COMB before | COMB after | FF before | FF after | RAMW |
+|---|---|---|---|---|---|
+| three Horner | 390 | 390 | 1,548 | 807 | 0 |
+| delay lines and pointers | 0 | 8 | 3,786 | 696 | 33 |
+| top level | 712 | 694 | 1,705 | 1,751 | 79 |
+
+```
+     1071   CCU2C
+       18   DP16KD
+     3909   LUT4
+       43   MULT18X18D
+      112   TRELLIS_DPR16X4
+     6635   TRELLIS_FF
+Info: 	        TRELLIS_COMB:    7073/  83640     8%
+ok clk: achieved 136.8 MHz, target 120.0 MHz
+FAIL clk: achieved 115.9 MHz, target 120.0 MHz
+ok clk: achieved 145.0 MHz, target 120.0 MHz
+```
+
+| Seed | Run | Fmax | Worst path |
+|---|---|---|---|
+| 1 | `flow/ooc.sh` on copies of the RTL | 136.8 MHz | `t12_tofp.y` to the MULT18X18D of C12 T12, 7.31 ns (3.46 logic, 3.85 routing) |
+| 1 | `make -C tests/rtl/pipeline ooc` | 115.9 MHz, failed | `scale` to the MULT18X18D of L S, 8.63 ns (3.46 logic, 5.17 routing) |
+| 2 | both | 145.0 MHz | `t6_horner.h1` to the MULT18X18D of h1 t, 6.90 ns (3.46 logic, 3.44 routing) |
+| 3 | `make -C tests/rtl/pipeline ooc SEEDS=3` | 133.9 MHz | `c6_value` to the MULT18X18D of C6 T6, 7.47 ns (3.46 logic, 4.01 routing) |
+
+## Failed run
+
+Seed 1 of the make target reached 115.9 MHz. The two seed 1 netlists have the same cells and connections in the same order and differ only in the source paths of their attributes, which changed the placer's checksum and its start. The failing path is the known one: a register, one MULT18X18D and a register, all in the multiplier row but placed 58 and 37 columns apart. The fix named above, a copy of each operand register beside its multiplier column, was not made in this change. The 120 MHz target on seed 1 is therefore not met by the committed RTL, while seeds 2 and 3 meet it.
+
+## Not checked
+
+The full device was not synthesized, packed or placed with the new pipeline, so the 11,364 fewer TRELLIS_FF and 606 more TRELLIS_COMB for three pipelines are estimates, and the device count of DP16KD rises by 3. Hold was not reported. A netlist of the pipeline alone, simulated with the tool's cell library and the project's MULT18X18D model, failed the pipeline testbench in the same 91,137 cases before and after the change, so it shows nothing about the RAM mapping, and the cause of those failures was not found.
