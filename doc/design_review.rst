@@ -361,8 +361,13 @@ README.
      - The whole design packs to 87,021 logic cells, 104% of the device, and
        placement fails.
      - high
-     - Open. The reductions are listed in the full-device run record.
-     - Full-device run; fit check in CI, a listed miss.
+     - Area cuts in every unit bring it to 66,819 cells (80%) and 65,821
+       flip-flops (79%), so it fits, but the static placer does not finish
+       legalizing it in 1 hour 47 minutes, because every tile's eight
+       flip-flops share one clock and LSR and the flip-flop fill leaves no room
+       to move. The pipeline delay lines then moved to RAM, about 11,400
+       flip-flops fewer. Open until a full run places and routes.
+     - Full-device run records; fit check in CI.
    * - S18
      - A filter lane takes 867 LUTs against 570, half of it in the three
        9-bit squares of the bound.
