@@ -459,3 +459,28 @@ README.
      - Synthesis maps compares with a constant to logic (``-cmp2softlogic``),
        897 cells fewer on the whole design.
      - Pack figures in the full-device run record.
+   * - S29
+     - After a reset or configuration the pipeline's delay lines in LUT RAM
+       return stale or unknown entries for one pointer period (13 or 16
+       cycles), and its displacement EBR for 38 cycles.
+     - low
+     - None needed. The valid, home-end and drain strobes stay in flip-flops
+       with their reset, and the RAM fields reach the ports only under them.
+     - Four-state runs of the pipeline and the top level; reset tests of the
+       top-level testbench.
+   * - S30
+     - With its register file in LUT RAM, management cannot answer a register
+       request in the 16 cycles after its reset, while the RAM is filled with
+       the reset values.
+     - medium
+     - Requests wait in the crossing until the fill ends.
+     - Management testbench read in the first cycle after reset; Icarus check
+       of every address after reset, with a planted copy that skips the fill.
+   * - S31
+     - The interface chapter gives no outcome for a host write to a counter in
+       the cycle of an event it counts. Management keeps the write and drops
+       that increment, the message engine applies the increment after the
+       write.
+     - low
+     - Open. The chapter is to state one outcome for both units.
+     - Management testbench check of its own outcome.
