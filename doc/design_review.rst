@@ -365,8 +365,9 @@ README.
        flip-flops (79%), so it fits, but the static placer does not finish
        legalizing it in 1 hour 47 minutes, because every tile's eight
        flip-flops share one clock and LSR and the flip-flop fill leaves no room
-       to move. The pipeline delay lines then moved to RAM, about 11,400
-       flip-flops fewer. Open until a full run places and routes.
+       to move. The pipeline delay lines then moved to RAM, 10,681
+       flip-flops fewer after packing, and the second run had not finished
+       legalizing after 30 minutes. Open until a full run places and routes.
      - Full-device run records; fit check in CI.
    * - S18
      - A filter lane takes 867 LUTs against 570, half of it in the three

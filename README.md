@@ -38,10 +38,10 @@ control output after reset, is part of CI.
 ## Status
 
 The figures below are those of the run records in `runs/`, each of which names
-the commit or tree it was made on. The whole-design synthesis, packing and
-place and route are those of commit 8a8c6f2. The tests were run on commit
-10ad898, whose CI dry run on a clean clone with an empty home directory passed
-in 16.5 minutes.
+the commit or tree it was made on. The whole-design packing figures are those
+of commit 7e64893. The tests were run on commit 10ad898, whose CI dry run on a
+clean clone with an empty home directory passed in 16.5 minutes, and the
+top-level set again on the last commit that changed RTL, 7e64893.
 
 ### Met
 
@@ -52,8 +52,8 @@ in 16.5 minutes.
 | pipeline use at least 70% on the full-size dense system (model) | 90.7% | perf-model |
 | step time at most 14.29 ms (model) | 10.54 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
-| the whole design fits the device after packing | 66,819 logic cells (80%), 65,821 flip-flops (79%), 191 of 208 EBRs | full-pnr |
-| each core_clk unit at least 120 MHz out of context | pipeline 134.6 and 141.4, force cache 129.1 and 125.7, filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz | pipeline-ooc, force-cache-ooc, core-ooc |
+| the whole design fits the device after packing | 67,313 logic cells (80%), 55,140 flip-flops (66%), 194 of 208 EBRs | full-pnr-after-cuts |
+| each core_clk unit at least 120 MHz out of context | force cache 129.1 and 125.7, filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline on seeds 2 and 3 (145.0 and 133.9 MHz) | force-cache-ooc, core-ooc, pipeline-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
 | SDRAM units at least 133 MHz out of context | controller 146.0 and 146.5, streamer 151.4 and 152.4 MHz | mem-ooc |
 | control units out of context | step_control 136.8 and 141.2 MHz (133), mgmt 131.3 and 135.6 MHz (67) | ctrl-ooc |
@@ -66,7 +66,19 @@ in 16.5 minutes.
 
 ### Open
 
-- **Place and route of the whole device.** PNR_RESULT
+- **Place and route of the whole device.** The design fits after packing,
+  but placement does not finish. On commit 8a8c6f2 the static placer's strict
+  legalisation ran 1 hour 47 minutes on four seeds without finishing, and on
+  commit 7e64893, with 10,681 fewer flip-flops, 30 minutes when the record was
+  written (`runs/2026-12-21-full-pnr-after-cuts.md`). No clock of the full
+  device is timed, and the bitstream is not built. The logic at 80% of the
+  device must come down toward the plan's 63%.
+- **Pipeline timing on seed 1.** After its delay lines moved to RAM the
+  pipeline reaches 115.9 MHz on seed 1 against 120 MHz, on a path from a
+  register through a MULT18X18D to a register placed 58 columns away. The same
+  netlist placed from another start reached 136.8 MHz. Copies of the operand
+  registers beside each multiplier column are the fix named in the pipeline
+  record.
 - **Netlist smoke test.** `clean` passes on the synthesized netlist with the
   project's block ram model, but it was run on the tree before the management
   register file moved to distributed RAM (design review S27). The reset tests,

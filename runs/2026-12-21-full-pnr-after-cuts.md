@@ -116,3 +116,31 @@ No clock of the full device was timed after placement, so no achieved
 frequency, worst path or hold figure exists for this run, and the bitstream was
 not packed. No placement picture exists, because no seed finished placement. The routed-delay bounds of the crossings and the I/O timing were
 not reached.
+
+## Second run, pipeline delay lines in RAM
+
+The same flow was started again on commit 7e64893, after the pipeline delay
+lines moved to RAM. The flip-flops fell by 10,681 and the logic cells rose by
+494:
+
+```
+Info: 	              DP16KD:     194/    208    93%
+Info: 	          MULT18X18D:     129/    156    82%
+Info: 	          TRELLIS_FF:   55140/  83640    65%
+Info: 	        TRELLIS_COMB:   67313/  83640    80%
+Info: 	        TRELLIS_RAMW:    1560/  10455    14%
+```
+
+The flip-flops now need at least 7,133 tiles (68%) by clock and LSR and 27,826
+slices (67%) once the clock enable is added, against 8,469 and 33,167 before.
+The static placer reached the same overlap as in the first run (10.0% of the
+logic cells, 4.3% of the flip-flops) and began strict legalisation of 70,273
+cells at 17:23 on all four seeds. At 17:53, when this record was written, none
+had finished it, so the lower flip-flop fill alone has not made the placement
+legal in 30 minutes. The logic cells at 80% of the device are therefore the
+next limit, and the plan's 63% remains the target. The largest parts left above
+their plan are the message engine and management (about 6,700 cells against
+1,800), the filters with their groups (about 15,000 against 13,680) and the
+memory units (3,942 LUTs against 2,600).
+
+The runs were left going, and this record does not say how they ended.
