@@ -79,10 +79,10 @@ top-level set again on the last commit that changed RTL, 7e64893.
   netlist placed from another start reached 136.8 MHz. Copies of the operand
   registers beside each multiplier column are the fix named in the pipeline
   record.
-- **Netlist smoke test.** `clean` passes on the synthesized netlist with the
-  project's block ram model, but it was run on the tree before the management
-  register file moved to distributed RAM (design review S27). The reset tests,
-  `f1` and `crowded` are not run on the netlist.
+- **Netlist smoke test.** `clean` passes on the synthesized netlist of commit
+  9c1a2fb with the project's block RAM model (design review S27), but the
+  pipeline delay lines in RAM came after that run. The reset tests, `f1` and
+  `crowded` are not run on the netlist.
 - **Unit area targets missed.** The message engine takes 4,842 logic cells
   against 2,900 and management 1,860 against 1,100, and the SDRAM controller
   and streamer 3,942 LUTs against 3,000 (design review S22, S23). The force

@@ -377,3 +377,17 @@ to one word. Whether the device returns the bytes that are not written on a
 collision is assumed, as Yosys assumes it, and not known. The poll period of
 the netlist top is still cut to 488 cycles. The `TRELLIS_DPR16X4` model of the
 library was read and used as it is, and the RTL was not changed.
+
+## Netlist smoke test after the management register file
+
+`make netlist-smoke` was run again on commit 9c1a2fb, which carries the
+management register file in distributed RAM and the block RAM model, and
+`clean` passes. The pipeline delay lines in RAM (commit 7e64893) came after
+this run and are not in it.
+
+```
+synthesis 910 s
+verilator build 917 s
+  dense: 1260 records equal to the model, flags 0x00, 1 attempt(s)
+PASS clean: 3.837 ms simulated in 2219 s
+```
