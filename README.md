@@ -39,9 +39,9 @@ control output after reset, is part of CI.
 
 The figures below are those of the run records in `runs/`, each of which names
 the commit or tree it was made on. The whole-design packing figures are those
-of commit 7e64893. The tests were run on commit 10ad898, whose CI dry run on a
-clean clone with an empty home directory passed in 16.5 minutes, and the
-top-level set again on the last commit that changed RTL, 7e64893.
+of commit 7e64893. The tests are those of the CI dry run on commit 13447fe,
+the last commit that changed RTL or tests, which passed on a clean clone with
+an empty home directory in 15.1 minutes.
 
 ### Met
 
