@@ -40,8 +40,8 @@ control output after reset, is part of CI.
 The figures below are those of the run records in `runs/`, each of which names
 the commit or tree it was made on. The whole-design packing figures are those
 of commit 7e64893. The tests are those of the CI dry run on commit 13447fe,
-the last commit that changed RTL or tests, which passed on a clean clone with
-an empty home directory in 15.1 minutes.
+which passed on a clean clone with an empty home directory in 15.1 minutes.
+Later commits change only documents.
 
 ### Met
 
