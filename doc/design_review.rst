@@ -367,7 +367,7 @@ README.
        flip-flops share one clock and LSR and the flip-flop fill leaves no room
        to move. The pipeline delay lines then moved to RAM, 10,681
        flip-flops fewer after packing, and the second run had not finished
-       legalizing after 30 minutes. Open until a full run places and routes.
+       legalizing after 55 minutes. Open until a full run places and routes.
      - Full-device run records; fit check in CI.
    * - S18
      - A filter lane takes 867 LUTs against 570, half of it in the three

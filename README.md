@@ -69,8 +69,8 @@ Later commits change only documents.
 - **Place and route of the whole device.** The design fits after packing,
   but placement does not finish. On commit 8a8c6f2 the static placer's strict
   legalisation ran 1 hour 47 minutes on four seeds without finishing, and on
-  commit 7e64893, with 10,681 fewer flip-flops, 30 minutes when the record was
-  written (`runs/2026-12-21-full-pnr-after-cuts.md`). No clock of the full
+  commit 7e64893, with 10,681 fewer flip-flops, 55 minutes when the record was
+  last written (`runs/2026-12-21-full-pnr-after-cuts.md`). No clock of the full
   device is timed, and the bitstream is not built. The logic at 80% of the
   device must come down toward the plan's 63%.
 - **Pipeline timing on seed 1.** After its delay lines moved to RAM the

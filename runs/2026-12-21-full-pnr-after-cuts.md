@@ -135,9 +135,8 @@ The flip-flops now need at least 7,133 tiles (68%) by clock and LSR and 27,826
 slices (67%) once the clock enable is added, against 8,469 and 33,167 before.
 The static placer reached the same overlap as in the first run (10.0% of the
 logic cells, 4.3% of the flip-flops) and began strict legalisation of 70,273
-cells at 17:23 on all four seeds. At 17:53, when this record was written, none
-had finished it, so the lower flip-flop fill alone has not made the placement
-legal in 30 minutes. The logic cells at 80% of the device are therefore the
+cells at 17:23 on all four seeds. At 18:18 none had finished it, so the lower
+flip-flop fill alone has not made the placement legal in 55 minutes. The logic cells at 80% of the device are therefore the
 next limit, and the plan's 63% remains the target. The largest parts left above
 their plan are the message engine and management (about 6,700 cells against
 1,800), the filters with their groups (about 15,000 against 13,680) and the
