@@ -373,11 +373,10 @@ module sweep_control (
               state <= CLEARING;
             end
           CLEARING:
-            if (quiet && !cache_clear && readouts_open == 8'd0 && dropped) begin
+            if (quiet && !cache_clear && readouts_open == 8'd0) begin
               dropped <= 1'b0;
-              state <= IDLE;
-            end else if (quiet && !cache_clear && readouts_open == 8'd0)
-              state <= CLOSING;
+              state <= dropped ? IDLE : CLOSING;
+            end
           CLOSING:
             if (dropped) begin
               dropped <= 1'b0;

@@ -73,7 +73,7 @@ module streamer
 );
 
   // step
-  logic        start, aborting, start_pending, halt, core_lost;
+  logic        start, aborting, start_pending, halt, core_lost, step_end;
   logic [26:0] edge_x, edge_y, edge_z;
   logic        loader_idle, home_idle, writer_done;
 
@@ -82,6 +82,8 @@ module streamer
   assign window_request_write = 1'b0;
   assign home_request_write = 1'b0;
   assign force_request_write = 1'b1;
+
+  assign step_end = busy && writer_done && loader_idle && home_idle;
 
   // a reset of the core clears both stream crossings, so the done item will never come. the step
   // is then aborted here, and the writer stops waiting for the done item
@@ -105,7 +107,7 @@ module streamer
           core_lost <= 1'b1;
         if (start_pending && load_ready)
           start_pending <= 1'b0;
-        if (writer_done && loader_idle && home_idle) begin
+        if (step_end) begin
           busy <= 1'b0;
           aborting <= 1'b0;
           start_pending <= 1'b0;
@@ -346,7 +348,7 @@ module streamer
     if (rst) begin
       cell_mismatch <= 1'b0;
       out_sat <= 1'b0;
-    end else if (busy && writer_done && loader_idle && home_idle) begin
+    end else if (step_end) begin
       cell_mismatch <= 1'b0;
       out_sat <= 1'b0;
     end else begin

@@ -361,7 +361,6 @@ module sundowner_top #(
   logic         load_valid, load_ready, return_valid, return_ready;
   logic [127:0] load_data, return_data;
 
-
   cdc_fifo #(.WIDTH(128), .ADDR_WIDTH(4)) load_stream (
     .write_clk   (sdram_clk),
     .write_rst   (sdram_reset),
