@@ -375,7 +375,10 @@ module sweep_control (
           CLEARING:
             if (quiet && !cache_clear && readouts_open == 8'd0) begin
               dropped <= 1'b0;
-              state <= dropped ? IDLE : CLOSING;
+              if (dropped)
+                state <= IDLE;
+              else
+                state <= CLOSING;
             end
           CLOSING:
             if (dropped) begin
