@@ -71,11 +71,12 @@ last cell of plane 1 written and loaded      363 words, then 141 words and 47
                                              gathers at 100 MHz                       about 7 us
 head                                                                                  0.63 ms
 pipeline and force cache drain               50 + about 10 core cycles                0.7 us
-readout of the last retired cell             64 takes x 4 core cycles                 2.8 us
-frames of the cells of the last home row     about 1,500 records, 13 frames
-                                             x 12.24 us                               0.16 ms
+readout of one residence                     64 takes x 6 core cycles                 4.27 us
+residences retired in the last home row      16 of the last plane, 24 of plane 0      40
+readout of all of them after the last drain  40 x 4.27 us                             171 us
+frames holding records of those cells        19 frames x 12.24 us                     0.23 ms
 status message                               88 bytes x 8 ns                          0.7 us
-tail                                                                                  about 0.2 ms
+tail, at most                                                                         0.41 ms
 ============================================ ======================================== ===========
 
 Home cell 0 needs row 7 of plane 1, so the sweep starts only when the first two
@@ -83,8 +84,19 @@ planes have arrived. After that the positions arrive four times faster than the
 sweep consumes them (0.31 ms per plane against 1.1 ms), so the sweep does not
 wait for a frame. Cells retire row by row as the sweep passes, and their force
 frames leave while later planes are computed, so the tail holds only the cells
-of the last home row: rows 7 and 0 of the last plane, and rows 6 and 7 of plane
-0, which finish last because their final uses come from the last home row.
+whose last use lies in the last home row. These are rows 7 and 0 of the last
+plane (16 residences) and the residence B of rows 6, 7 and 0 of plane 0 (24),
+because the last home row has them among its upper neighbours. A take
+leaves the readout register at most every six cycles (see :doc:`force_cache`),
+so one residence takes 384 cycles.
+
+The tail above is a bound that reads out all 40 residences after the last drain
+and then sends every frame that holds one of their records. In the sweep 26 of
+them retire during the row, and only the 14 whose last use is home cell (7, 7, 7)
+wait for the final drain, 60 us of readout. A residence of 47 atoms is read out
+in 4.27 us and its records take 4.8 us on the link, so the readout and the
+frames overlap, and the bound counts both in full. The performance model
+measures the tail.
 
 Step time
 ---------
@@ -92,13 +104,13 @@ Step time
 ============================================ ======================================== ===========
 Quantity                                     Derivation                               Value
 ============================================ ======================================== ===========
-step at the 70% use target                   0.63 + 12.80 + 0.2 ms                    13.63 ms
-use needed for a 14.29 ms step               8.96 / (14.29 - 0.63 - 0.2)              67%
+step at the 70% use target                   0.63 + 12.80 + 0.41 ms                   13.84 ms
+use needed for a 14.29 ms step               8.96 / (14.29 - 0.63 - 0.41)             68%
 head and tail allowed at 70% use             14.29 - 12.80 ms                         1.49 ms
 ============================================ ======================================== ===========
 
 The target for pipeline use is 70%, which leaves 1.49 ms for head and tail
-against the 0.83 ms derived here, and the step time must be at most 14.29 ms.
+against at most 1.04 ms derived here, and the step time must be at most 14.29 ms.
 Both are checked on the full-size dense system by the performance model. The
 host's own time between the last force frame and the next step header is not
 part of the step.

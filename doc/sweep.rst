@@ -347,7 +347,7 @@ When the drain of home cell h has passed, each residence whose last use is h
 or earlier retires. A scanner reads the slot map one cell per free cycle and
 requests the readout of the first retired residence it finds, and clears its
 entry in the cycle after the force cache accepts the request. The force cache reads out and
-clears the 64 entries in idle cycles of its lane engines, at least 4 cycles
+clears the 64 entries in idle cycles of its lane engines, at least 6 cycles
 each (see :doc:`force_cache`), and each entry goes on the return stream. The
 force writer puts the sums of a residence A in the partial-force region of
 SDRAM as 128-bit records, and the other residences' sums, saturated to 32

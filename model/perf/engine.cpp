@@ -284,6 +284,10 @@ private:
     int readoutAtom = 0;
     int64_t nextTake = 0;
     size_t readoutBacklogMax = 0;
+    int lastRowRetirements = 0;
+    int finalDrainRetirements = 0;
+    int64_t finalDrainDone = -1;
+    int64_t lastTake = -1;
 
     // sequencer
     int home = 0;
@@ -385,6 +389,8 @@ void Engine::buildSweep()
     for (size_t r = 0; r < residences.size(); r++)
         if (residences[r].lastUse >= 0)
             retiring[residences[r].lastUse].push_back(static_cast<int>(r));
+    for (int h = cells - n[0]; h < cells; h++)
+        lastRowRetirements += static_cast<int>(retiring[h].size());
 }
 
 bool Engine::passes(const Atom& home, const Atom& partner, const int64_t shift[3]) const
@@ -766,6 +772,10 @@ void Engine::cacheDrain()
             return;
     drainActive = false;
     drainFreeAt = coreNow + 1;
+    if (drainHome == cells - 1) {
+        finalDrainRetirements = static_cast<int>(retiring[drainHome].size());
+        finalDrainDone = coreNow;
+    }
     for (int index : retiring[drainHome]) {
         residences[index].state = stateRetired;
         readoutRequests.push_back(index);
@@ -821,6 +831,7 @@ void Engine::laneEngines()
         used[readoutAtom % lanes] = true;
         readoutAtom++;
         nextTake = coreNow + params.takeCycles;
+        lastTake = coreNow;
         if (readoutAtom == 64) {
             int index = readoutResidence;
             at(coreTime() + params.takeCycles * corePeriod, [this, index]() { readoutDone(index); });
@@ -1300,6 +1311,10 @@ int Engine::report(const std::string& name)
     line("idle_no_home_atom", idle[3]);
     line("engine_conflicts", engineConflicts);
     line("readout_backlog_max", static_cast<long long>(readoutBacklogMax));
+    line("take_cycles", params.takeCycles);
+    line("last_row_retirements", lastRowRetirements);
+    line("final_drain_retirements", finalDrainRetirements);
+    std::printf("final_readout_ms=%.3f\n", ms((lastTake + params.takeCycles - finalDrainDone) * corePeriod));
     std::printf("sdram_busy=%.4f\n", static_cast<double>(sdram.busyCycles) / stepSdram);
     std::printf("sdram_data=%.4f\n", static_cast<double>(sdram.dataCycles) / stepSdram);
     line("sdram_activates", sdram.activates);

@@ -19,7 +19,7 @@ struct Params {
     int credits = 96;
     int queueReady = 3;
     int creditReturn = 2;
-    int takeCycles = 4;
+    int takeCycles = 6;
     int tags = 4;
     int slots = 128;
     int homeRing = 8;
