@@ -296,8 +296,13 @@ README.
        last home row retires 40 residences, so the tail is longer than
        derived.
      - low
-     - Correct the derivation. The tail stays inside the 1.49 ms allowed.
-     - Performance model (open).
+     - Rates derives the tail again with 384 cycles a residence and all 40
+       residences, at most 0.41 ms. The performance model takes 6 cycles a
+       take and measures a tail of 0.199 ms and a step of 10.555 ms on the
+       dense system (commit c2975d2), so head and tail take 0.82 ms of the
+       1.49 ms allowed.
+     - Performance model, ``make perf-full``, which reports the 40
+       retirements of the last row and the 14 of the final drain.
    * - V10
      - The SDRAM I/O timing figures differ between chapters, and one set
        leaves no hold margin.

@@ -173,3 +173,41 @@ in the model.
 - A heavy far-list load. The exclusions system has far lists on 12 atoms, 24
   entries in all, so the far copy cycles were exercised only lightly and the
   far pool never filled.
+
+## Readout at six cycles a take
+
+The model read out a retired residence at one take every 4 cycles, while the
+force cache offers an entry at most every 6 cycles, because a take is picked
+only when no take is in its stages and the readout register is empty. Rates
+also counted one residence in the tail, where the last home row retires 40
+(rows 7 and 0 of the last plane, and residence B of rows 6, 7 and 0 of plane
+0), 14 of them at the final drain. The model now takes 6 cycles a take, and
+reports the retirements. It always took them from the last uses, so the count
+was right before and only the readout time changed.
+
+`make perf-full` on commit c2975d2 passed. From the dense report:
+
+```
+tail_ms=0.199
+step_ms=10.555
+readout_backlog_max=17
+take_cycles=6
+last_row_retirements=40
+final_drain_retirements=14
+final_readout_ms=0.073
+```
+
+| System | Tail ms, 4 cycles | Tail ms, 6 cycles | Step ms, 4 cycles | Step ms, 6 cycles |
+|---|---|---|---|---|
+| dense full | 0.188 | 0.199 | 10.544 | 10.555 |
+| full64 full | 0.204 | 0.207 | 19.801 | 19.805 |
+| exclusions full | 0.203 | 0.216 | 10.579 | 10.592 |
+| dense reduced | 0.119 | 0.123 | 0.756 | 0.761 |
+| dense cut | 0.130 | 0.139 | 1.501 | 1.510 |
+
+The readout of the 14 residences of the final drain ends 73 us after it, and
+the force frames of the last cells take the rest of the tail. With the head
+of 0.623 ms, head and tail take 0.82 ms of the 1.49 ms that Rates allows at
+70% use, and the bound derived there is 1.04 ms. Use and the compute phase
+are unchanged, since the readout uses only idle lane-engine cycles. The
+sensitivity table above was not run again.
