@@ -39,6 +39,36 @@ expect 0 "cell_mismatch=1" mismatch --system "$work/mismatch.sys"
 sed 's/^grid 3 3 3$/grid 2 3 3/' "$systems/dense-reduced.sys" > "$work/grid2.sys"
 expect 1 "grid outside 3 to 8" grid2 --system "$work/grid2.sys"
 
+# pipeline use on the reduced dense system against the core testbench's dense-steady run (0.845 on
+# commit b886271). The run without the filter stages must fall outside the band, or the check could
+# not see them removed.
+rtl_use=0.845
+band=0.012
+
+use_near() {
+    local name=$1 want=$2
+    shift 2
+    "$perf" --system "$systems/dense-reduced.sys" --no-planes "$@" > "$work/$name.out" 2> "$work/$name.err"
+    local use
+    use=$(sed -n 's/^pipeline_use=//p' "$work/$name.out")
+    if [ -z "$use" ]; then
+        echo "FAIL $name: no pipeline_use in the report"
+        failed=1
+        return
+    fi
+    local near
+    near=$(awk -v u="$use" -v r="$rtl_use" -v b="$band" 'BEGIN { d = u - r; if (d < 0) d = -d; print (d <= b) ? "yes" : "no" }')
+    if [ "$near" = "$want" ]; then
+        echo "ok $name: use $use, core testbench $rtl_use"
+    else
+        echo "FAIL $name: use $use against $rtl_use +- $band, wanted near=$want"
+        failed=1
+    fi
+}
+
+use_near rtl-use yes
+use_near rtl-use-no-stages no --no-filter-stages
+
 { cat "$systems/dense-reduced.sys"; echo "garbage"; } > "$work/garbage.sys"
 expect 2 "cannot parse" garbage --system "$work/garbage.sys"
 

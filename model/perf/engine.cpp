@@ -15,6 +15,13 @@ constexpr int entries = 14;
 constexpr int lanes = 8;
 constexpr int groupCount = 3;
 
+// filter stage delays after the sequencer cycle of a row or marker
+constexpr int reserveDelay = 1;
+constexpr int earlyReleaseDelay = 5;
+constexpr int lateReleaseDelay = 6;
+constexpr int pushDelay = 6;
+constexpr int stageSlots = 8;
+
 const int halfShell[entries][3] = {
     {0, 0, 0},
     {1, 0, 0}, {-1, 1, 0}, {0, 1, 0}, {1, 1, 0},
@@ -88,8 +95,9 @@ enum AccumulatorState { accumulatorFree, accumulatorOpen, accumulatorClosed, acc
 
 struct Accumulator {
     AccumulatorState state = accumulatorFree;
-    bool fresh = false;
     int lane = 0;
+    int64_t loadableFrom = 0;
+    int64_t claimableFrom = 0;
 };
 
 struct Update {
@@ -97,8 +105,17 @@ struct Update {
     int64_t ready;
 };
 
+struct StageSlot {
+    uint8_t reserve[lanes] = {};
+    uint8_t release[lanes] = {};
+    uint8_t popping[lanes] = {};
+    bool push[lanes] = {};
+    Entry entry[lanes];
+};
+
 struct Group {
     bool active = false;
+    int64_t activeFrom = 0;
     bool finished = false;
     int atom = -1;
     int tag = -1;
@@ -107,6 +124,12 @@ struct Group {
     int markers[4] = {0, 0, 0, 0};
     int drainMarkers = 0;
     Fifo fifos[lanes];
+
+    // filter lane counts and registered flags
+    int committed[lanes] = {};
+    bool block = false;
+    bool nearly[lanes] = {};
+    StageSlot stages[stageSlots];
 };
 
 struct RowRef {
@@ -149,6 +172,7 @@ private:
     void buildSweep();
     void countPairs();
     bool passes(const Atom& home, const Atom& partner, const int64_t shift[3]) const;
+    bool axisFar(const Atom& home, const Atom& partner, const int64_t shift[3]) const;
     bool inRangePair(const Atom& home, const Atom& partner, const int64_t shift[3]) const;
 
     void at(int64_t time, std::function<void()> action);
@@ -181,8 +205,14 @@ private:
     bool claim(int group);
     void freeHome(int cell);
     void filterRow(int group, const RowRef& row);
+    void filterStages();
+    void pushMarkers(int group, const Entry& marker);
+    void popped(int group, int lane);
     bool groupFull(int group) const;
     bool anyFull() const;
+    bool groupBlocked(int group) const;
+    bool issueBlocked() const;
+    bool drainBlocked() const;
     void pushDrain(PlaneFigures& plane);
 
     const System& system;
@@ -270,7 +300,7 @@ private:
     int wideGroup = 0;
     int wideTag = 0;
     int wideResidence = -1;
-    int wideLastGroup = groupCount - 1;
+    bool beatWrite[groupCount] = {};
     std::deque<std::pair<int, int>> preloads;
     std::vector<int> preloadsLeft;
     bool drainActive = false;
@@ -288,6 +318,7 @@ private:
     int finalDrainRetirements = 0;
     int64_t finalDrainDone = -1;
     int64_t lastTake = -1;
+    int committedMax = 0;
 
     // sequencer
     int home = 0;
@@ -296,6 +327,7 @@ private:
     int position = 0;
     int nextAtom = 0;
     int claimExtra = 0;
+    int64_t lastClaim = -10;
 
     // figures
     std::vector<PlaneFigures> planes;
@@ -303,6 +335,7 @@ private:
     int64_t idle[4] = {};
     int sequencerState = 0;
     int64_t creditStalls = 0;
+    int64_t idleGroupCycles = 0;
     int64_t engineConflicts = 0;
     int64_t headWait = 0;
     int64_t firstStream = -1;
@@ -421,6 +454,20 @@ bool Engine::passes(const Atom& home, const Atom& partner, const int64_t shift[3
         }
     }
     return sum < filterRc2;
+}
+
+// one axis alone at or past the bound, which the filter drops a stage early
+bool Engine::axisFar(const Atom& home, const Atom& partner, const int64_t shift[3]) const
+{
+    int64_t filterRc2 = (system.rc2 + (int64_t(1) << 30) - 1) >> 30;
+    for (int axis = 0; axis < 3; axis++) {
+        int64_t d = partner.position[axis] + shift[axis] - home.position[axis];
+        int64_t magnitude = d < 0 ? -d - 1 : d;
+        int64_t bound = magnitude >> 15;
+        if (magnitude >= (int64_t(1) << 24) || bound * bound >= filterRc2)
+            return true;
+    }
+    return false;
 }
 
 bool Engine::inRangePair(const Atom& home, const Atom& partner, const int64_t shift[3]) const
@@ -696,6 +743,7 @@ void Engine::transmitReader()
 
 void Engine::coreCycle()
 {
+    filterStages();
     cacheInput();
     cacheCompletions();
     cacheDrain();
@@ -708,6 +756,8 @@ void Engine::coreCycle()
 void Engine::cacheInput()
 {
     for (int p = 0; p < groupCount; p++)
+        beatWrite[p] = false;
+    for (int p = 0; p < groupCount; p++)
         while (!pipes[p].empty() && pipes[p].front().stage <= coreNow) {
             const Flight& flight = pipes[p].front();
             Accumulator& accumulator = accumulators[p][flight.tag];
@@ -715,12 +765,14 @@ void Engine::cacheInput()
                 if (flight.write) {
                     queues[p].push_back({flight.lane, coreNow + params.queueReady});
                     queued[p]++;
-                    accumulator.fresh = false;
+                    beatWrite[p] = true;
                 } else {
                     creditBack.push_back({coreNow + params.creditReturn, p});
                 }
             } else if (flight.kind == flightEnd) {
-                accumulator.state = accumulator.fresh ? accumulatorFree : accumulatorClosed;
+                // a tag without a written pair still goes through W with a zero sum
+                accumulator.state = accumulatorClosed;
+                accumulator.loadableFrom = coreNow + 1;
             } else {
                 if (!drainActive || seen[p])
                     throw Failure("drain token without an outstanding drain");
@@ -748,6 +800,7 @@ void Engine::cacheCompletions()
         int g = addsDone.front().second / 4;
         int t = addsDone.front().second % 4;
         accumulators[g][t].state = accumulatorFree;
+        accumulators[g][t].claimableFrom = coreNow + 1;
         homePending[g] &= ~(1u << t);
         addsDone.pop_front();
     }
@@ -790,10 +843,11 @@ void Engine::laneEngines()
 
     if (wideValid) {
         used[wideLane] = true;
+        // an add picked now is written at the end of S2, three cycles on, and frees its tag at that edge
         if (wideResidence >= 0)
             preloadsDone.push_back({coreNow + 2, wideResidence});
         else
-            addsDone.push_back({coreNow + 2, wideGroup * 4 + wideTag});
+            addsDone.push_back({coreNow + 4, wideGroup * 4 + wideTag});
         wideValid = false;
     }
 
@@ -840,20 +894,19 @@ void Engine::laneEngines()
         readoutResidence = -1;
     }
 
-    // the wide register takes a closed accumulator first, then a preload
-    for (int i = 1; i <= groupCount && !wideValid; i++) {
-        int g = (wideLastGroup + i) % groupCount;
-        for (int t = 0; t < params.tags; t++)
-            if (accumulators[g][t].state == accumulatorClosed) {
-                accumulators[g][t].state = accumulatorAdding;
-                wideValid = true;
-                wideLane = accumulators[g][t].lane;
-                wideGroup = g;
-                wideTag = t;
-                wideResidence = -1;
-                wideLastGroup = g;
-                break;
-            }
+    // the group of this cycle's turn loads its lowest closed tag into the wide register, unless a beat
+    // of the group holds its RAM port, and otherwise a preload goes in
+    int turn = static_cast<int>(coreNow % groupCount);
+    for (int t = 0; t < params.tags && !beatWrite[turn] && !wideValid; t++) {
+        Accumulator& accumulator = accumulators[turn][t];
+        if (accumulator.state != accumulatorClosed || accumulator.loadableFrom > coreNow)
+            continue;
+        accumulator.state = accumulatorAdding;
+        wideValid = true;
+        wideLane = accumulator.lane;
+        wideGroup = turn;
+        wideTag = t;
+        wideResidence = -1;
     }
     if (!wideValid && !preloads.empty()) {
         wideValid = true;
@@ -912,7 +965,7 @@ void Engine::arbiters()
     int plane = std::min(home, cells - 1) / planeCells;
     for (int g = 0; g < groupCount; g++) {
         Group& group = groups[g];
-        bool popped[lanes] = {};
+        bool poppedNow[lanes] = {};
         bool endToken[4] = {};
         bool drainToken = false;
 
@@ -932,7 +985,8 @@ void Engine::arbiters()
                 drainToken = true;
             }
             fifo.pop();
-            popped[l] = true;
+            popped(g, l);
+            poppedNow[l] = true;
         }
 
         int chosen = -1;
@@ -941,10 +995,11 @@ void Engine::arbiters()
             for (int step = 0; step < lanes; step++) {
                 int l = (group.pointer + step) % lanes;
                 const Fifo& fifo = group.fifos[l];
-                if (popped[l] || fifo.size == 0 || fifo.front().kind != entryPair)
+                if (poppedNow[l] || fifo.size == 0 || fifo.front().kind != entryPair)
                     continue;
                 waiting = true;
-                if (pass == 0 && fifo.size < params.nearlyFull)
+                bool nearly = params.filterStages ? group.nearly[l] : fifo.size >= params.nearlyFull;
+                if (pass == 0 && !nearly)
                     continue;
                 if (credits[g] > 0) {
                     chosen = l;
@@ -961,6 +1016,7 @@ void Engine::arbiters()
             planes[entry.home / planeCells].pairs++;
             planes[plane].issuedInSpan++;
             fifo.pop();
+            popped(g, chosen);
             group.pointer = (chosen + 1) % lanes;
             issued++;
             lastIssue = coreNow;
@@ -994,21 +1050,98 @@ bool Engine::anyFull() const
     return false;
 }
 
+bool Engine::groupBlocked(int g) const
+{
+    return params.filterStages ? groups[g].block : groupFull(g);
+}
+
+// a row waits only for the groups that take it
+bool Engine::issueBlocked() const
+{
+    if (!params.filterStages)
+        return anyFull();
+    for (const Group& group : groups)
+        if (group.active && coreNow >= group.activeFrom && group.block)
+            return true;
+    return false;
+}
+
+bool Engine::drainBlocked() const
+{
+    if (!params.filterStages)
+        return anyFull();
+    for (const Group& group : groups)
+        if (group.block)
+            return true;
+    return false;
+}
+
+// edge at the end of the previous cycle
+void Engine::filterStages()
+{
+    if (!params.filterStages)
+        return;
+    int64_t last = coreNow - 1;
+    for (int g = 0; g < groupCount; g++) {
+        Group& group = groups[g];
+        StageSlot& slot = group.stages[last & (stageSlots - 1)];
+        bool block = false;
+        for (int l = 0; l < lanes; l++) {
+            int held = group.committed[l] + slot.reserve[l];
+            group.nearly[l] = held >= params.nearlyFull;
+            block = block || held >= params.fifoDepth - 1;
+            group.committed[l] = held - slot.release[l] - slot.popping[l];
+            if (group.committed[l] < 0 || group.committed[l] > params.fifoDepth)
+                throw Failure("filter lane holds " + std::to_string(group.committed[l]) + " entries");
+            committedMax = std::max(committedMax, group.committed[l]);
+            if (slot.push[l]) {
+                if (group.fifos[l].full())
+                    throw Failure("filter FIFO overflow");
+                group.fifos[l].push(slot.entry[l]);
+            }
+        }
+        group.block = block;
+        slot = StageSlot();
+    }
+}
+
+void Engine::popped(int g, int lane)
+{
+    if (params.filterStages)
+        groups[g].stages[(coreNow + 1) & (stageSlots - 1)].popping[lane]++;
+}
+
+void Engine::pushMarkers(int g, const Entry& marker)
+{
+    Group& group = groups[g];
+    for (int l = 0; l < lanes; l++) {
+        if (!params.filterStages) {
+            group.fifos[l].push(marker);
+            continue;
+        }
+        group.stages[(coreNow + reserveDelay) & (stageSlots - 1)].reserve[l]++;
+        StageSlot& slot = group.stages[(coreNow + pushDelay) & (stageSlots - 1)];
+        slot.push[l] = true;
+        slot.entry[l] = marker;
+    }
+}
+
 bool Engine::claim(int g)
 {
     Group& group = groups[g];
     int t = -1;
     for (int i = 0; i < params.tags && t < 0; i++)
-        if (accumulators[g][i].state == accumulatorFree)
+        if (accumulators[g][i].state == accumulatorFree && accumulators[g][i].claimableFrom <= coreNow)
             t = i;
     if (t < 0)
         return false;
 
     int k = nextAtom++;
     accumulators[g][t].state = accumulatorOpen;
-    accumulators[g][t].fresh = true;
     accumulators[g][t].lane = k % lanes;
     group.active = true;
+    group.activeFrom = coreNow + params.claimDelay;
+    lastClaim = coreNow;
     group.finished = false;
     group.atom = k;
     group.tag = t;
@@ -1042,10 +1175,26 @@ void Engine::filterRow(int g, const RowRef& row)
         if (row.entry == 0 && j <= group.atom)
             continue;
         const Atom& partner = system.atoms[system.first[use.cell] + j];
-        if (!passes(homeAtom, partner, use.shift))
+        bool pass = passes(homeAtom, partner, use.shift);
+        if (params.filterStages) {
+            group.stages[(coreNow + reserveDelay) & (stageSlots - 1)].reserve[l]++;
+            if (!pass) {
+                int delay = axisFar(homeAtom, partner, use.shift) ? earlyReleaseDelay : lateReleaseDelay;
+                group.stages[(coreNow + delay) & (stageSlots - 1)].release[l]++;
+                continue;
+            }
+        } else if (!pass) {
             continue;
+        }
         bool write = inRangePair(homeAtom, partner, use.shift);
-        group.fifos[l].push({entryPair, static_cast<uint8_t>(l), write, static_cast<uint8_t>(group.tag), home});
+        Entry entry{entryPair, static_cast<uint8_t>(l), write, static_cast<uint8_t>(group.tag), home};
+        if (params.filterStages) {
+            StageSlot& slot = group.stages[(coreNow + pushDelay) & (stageSlots - 1)];
+            slot.push[l] = true;
+            slot.entry[l] = entry;
+        } else {
+            group.fifos[l].push(entry);
+        }
         pushed++;
     }
 }
@@ -1053,9 +1202,8 @@ void Engine::filterRow(int g, const RowRef& row)
 // only one drain may be outstanding in the force cache
 void Engine::pushDrain(PlaneFigures& plane)
 {
-    for (Group& group : groups)
-        for (Fifo& fifo : group.fifos)
-            fifo.push({entryDrain, 0, false, 0, home});
+    for (int g = 0; g < groupCount; g++)
+        pushMarkers(g, {entryDrain, 0, false, 0, home});
     drainActive = true;
     drainHome = home;
     for (int p = 0; p < groupCount; p++) {
@@ -1114,7 +1262,7 @@ void Engine::sequence(PlaneFigures& plane)
                 plane.drainWait++;
                 return;
             }
-            if (anyFull()) {
+            if (drainBlocked()) {
                 plane.fifoFull++;
                 return;
             }
@@ -1140,17 +1288,18 @@ void Engine::sequence(PlaneFigures& plane)
         return;
     }
 
+    bool guard = params.claimDelay > 1 && lastClaim == coreNow - 1;
+
     // a finished group pushes its end-of-home markers and claims again in one cycle
-    for (int g = 0; g < groupCount; g++) {
+    for (int g = 0; g < groupCount && !guard; g++) {
         Group& group = groups[g];
         if (!group.finished)
             continue;
-        if (groupFull(g)) {
+        if (groupBlocked(g)) {
             plane.fifoFull++;
             return;
         }
-        for (Fifo& fifo : group.fifos)
-            fifo.push({entryEnd, 0, false, static_cast<uint8_t>(group.tag), home});
+        pushMarkers(g, {entryEnd, 0, false, static_cast<uint8_t>(group.tag), home});
         group.finished = false;
         group.active = false;
         if (nextAtom < system.count[home])
@@ -1159,7 +1308,7 @@ void Engine::sequence(PlaneFigures& plane)
         lastProgress = coreNow;
         return;
     }
-    for (int g = 0; g < groupCount; g++) {
+    for (int g = 0; g < groupCount && !guard; g++) {
         if (groups[g].active || nextAtom >= system.count[home])
             continue;
         if (claim(g)) {
@@ -1170,8 +1319,11 @@ void Engine::sequence(PlaneFigures& plane)
     }
 
     bool anyActive = false;
-    for (const Group& group : groups)
+    for (const Group& group : groups) {
         anyActive = anyActive || group.active;
+        if (!group.active && !group.finished && nextAtom < system.count[home])
+            idleGroupCycles++;
+    }
 
     if (!anyActive) {
         if (nextAtom < system.count[home]) {
@@ -1182,7 +1334,7 @@ void Engine::sequence(PlaneFigures& plane)
             plane.drainWait++;
             return;
         }
-        if (anyFull()) {
+        if (drainBlocked()) {
             plane.fifoFull++;
             return;
         }
@@ -1190,7 +1342,15 @@ void Engine::sequence(PlaneFigures& plane)
         return;
     }
 
-    if (anyFull()) {
+    bool anyTaking = false;
+    for (const Group& group : groups)
+        anyTaking = anyTaking || (group.active && coreNow >= group.activeFrom);
+    if (!anyTaking) {
+        plane.claim++;
+        return;
+    }
+
+    if (issueBlocked()) {
         plane.fifoFull++;
         return;
     }
@@ -1198,7 +1358,7 @@ void Engine::sequence(PlaneFigures& plane)
     const RowRef& row = revolution[position];
     for (int g = 0; g < groupCount; g++) {
         Group& group = groups[g];
-        if (!group.active)
+        if (!group.active || coreNow < group.activeFrom)
             continue;
         filterRow(g, row);
         if (++group.rowsSeen == static_cast<int>(revolution.size())) {
@@ -1310,6 +1470,8 @@ int Engine::report(const std::string& name)
     line("idle_fifo_full", idle[2]);
     line("idle_no_home_atom", idle[3]);
     line("engine_conflicts", engineConflicts);
+    line("idle_group_cycles", idleGroupCycles);
+    line("filter_committed_max", committedMax);
     line("readout_backlog_max", static_cast<long long>(readoutBacklogMax));
     line("take_cycles", params.takeCycles);
     line("last_row_retirements", lastRowRetirements);

@@ -12,7 +12,7 @@ void usage()
                  "usage: sdm-perf --system FILE [--name NAME] [--latency CYCLES] [--credits N]\n"
                  "                [--fifo-depth N] [--nearly-full N] [--tags N] [--cas-latency N]\n"
                  "                [--require-use FRACTION] [--require-step-ms MS]\n"
-                 "                [--naive-reload] [--early-free] [--no-planes]\n");
+                 "                [--naive-reload] [--early-free] [--no-filter-stages] [--no-planes]\n");
     std::exit(2);
 }
 
@@ -69,6 +69,10 @@ int main(int argc, char** argv)
             params.naiveReload = true;
         else if (option == "--early-free")
             params.earlyFree = true;
+        else if (option == "--claim-delay" && hasValue)
+            params.claimDelay = number(argv[++i]);
+        else if (option == "--no-filter-stages")
+            params.filterStages = false;
         else if (option == "--no-planes")
             params.planes = false;
         else

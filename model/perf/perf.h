@@ -21,6 +21,7 @@ struct Params {
     int creditReturn = 2;
     int takeCycles = 6;
     int tags = 4;
+    int claimDelay = 3;
     int slots = 128;
     int homeRing = 8;
     int farPool = 2048;
@@ -44,6 +45,7 @@ struct Params {
     int rxBufferFrames = 4;
     int txBufferFrames = 2;
 
+    bool filterStages = true;
     bool naiveReload = false;
     bool earlyFree = false;
     double requireUse = 0.0;

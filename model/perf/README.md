@@ -4,11 +4,21 @@
 through a cycle-level model of the engine: the Ethernet frames in and out at
 line rate, the SDRAM controller at 100 MHz with the receive writes, window
 loads, home gathers, force writes and transmit reads, and at 90 MHz the
-sequencer, the 24 filters and their FIFOs, the three arbiters and pipelines,
-and the force cache with its update queues, lane engines, accumulators, drain
-and readout. The sweep follows the Sweep specification and the force cache the
-Force cache specification. Which pairs pass a filter is computed from the
-positions with the filter bound of Numerics.
+sequencer, the 24 filters with their stages and FIFOs, the three arbiters and
+pipelines, and the force cache with its update queues, lane engines,
+accumulators, drain and readout. The sweep follows the Sweep specification and
+the force cache the Force cache specification. Which pairs pass a filter is
+computed from the positions with the filter bound of Numerics.
+
+The filter stages follow `filter_lane`. A candidate reserves an entry of its
+lane from the issue register on, a drop gives it back four or five cycles
+later, and a pass is pushed five cycles after the issue register. A pop gives
+the entry back a cycle after the take. The lane blocks the rows of its group
+when its held and reserved entries reach 15, and its nearly full flag is set
+at 12, both through a register. A group takes rows from the third cycle after
+its claim, and no claim follows a claim. A closed home tag is loaded into W
+only in its group's turn and in a cycle without a beat of that group, and the
+sequencer can claim it again six cycles after the load.
 
 `make -C model/perf` builds `build/perf/sdm-perf`. `make -C model/perf
 run-full` runs the full-size systems and the small grids, and `make -C
@@ -22,6 +32,8 @@ model/perf check` runs the cases that must fail.
 | `--credits N` | credits per pipeline, 96 |
 | `--fifo-depth N`, `--nearly-full N` | filter FIFO entries and the nearly full level, 16 and 12 |
 | `--tags N` | home tags per group, 1 to 4 |
+| `--claim-delay CYCLES` | claim to the group's first row, 3 |
+| `--no-filter-stages` | push a pass in the cycle of its row and stall on full FIFOs, as the model did before it had the stages |
 | `--cas-latency N` | SDRAM CAS latency, 3 |
 | `--require-use F`, `--require-step-ms MS` | fail unless the use is at least F and the step at most MS |
 | `--naive-reload` | load plane 0 again as soon as a slot is free |
@@ -49,6 +61,10 @@ The report is a list of `key=value` lines and a table per home plane.
 | `credit_stall_cycles` | arbiter cycles with a pair waiting and no credit |
 | `idle_*` | pipeline slots without a pair, by what the stream did in the cycle before |
 | `engine_conflicts` | ready queue heads that a lane engine turned away |
+| `idle_group_cycles` | group cycles without a home atom while the cell has atoms left, as in the core testbench |
+| `filter_committed_max` | most entries held and reserved in one filter lane |
+| `last_row_retirements`, `final_drain_retirements` | residences whose last use is in the last home row, and at its last cell |
+| `final_readout_ms` | from the final drain to the end of the last take |
 | `sdram_busy`, `sdram_data` | cycles with an access in hand, and cycles with data on the bus, over the step |
 | `sdram_words_*` | words moved for each source |
 | `write_queue_max_frames`, `slots_max` | largest write queue and slot use |
@@ -58,4 +74,5 @@ or the step would be refused, 2 for a usage error or a file that cannot be read
 or parsed, and 3 when an internal check fails: a cell in two slots, a plane 0
 reload before its partial forces are written, a pair count that differs from
 the direct count, a cell that never retires, an overflowing write queue, or a
-sweep that stops making progress.
+sweep that stops making progress, or a filter lane that holds more entries than
+its FIFO.
