@@ -328,10 +328,16 @@ README.
        the filter stages count against their FIFO and home tags are freed
        later than modelled.
      - medium
-     - None needed for the rate. At 82.5% a full-size dense step takes about
-       11.6 ms against 14.29 ms. The performance model is to gain the filter
-       stages.
-     - Core testbench use figure; full-length run (open).
+     - None needed for the rate. The performance model now reserves a lane
+       entry for every candidate until it is dropped or popped, blocks a
+       group at 15 entries, frees a tag only through its turn at W, and starts
+       a claimed group in the third cycle. On the reduced dense system it
+       gives 85.2% (commit d661285) against 84.5% in the core testbench
+       (commit b886271, same RTL), and on the full dense system 85.6% and a
+       step of 11.126 ms against 14.29 ms.
+     - ``make -C model/perf check`` fails unless the model's use lies within
+       0.012 of the core testbench figure, and fails the model without the
+       filter stages. Full-length Verilator run (open).
    * - S13
      - The force-cache RTL raises three protocol errors a cycle after the point
        its document gives, and stays busy one cycle longer after a clear.

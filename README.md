@@ -49,8 +49,8 @@ Later commits change only documents.
 |---|---|---|
 | RMS relative force error at most 2e-5, every system kind at full size | 4.1e-7 to 3.5e-6 | accuracy |
 | no pair inside the cutoff rejected | 0 of 2.3 M in range on the dense system | accuracy |
-| pipeline use at least 70% on the full-size dense system (model) | 90.7% | perf-model |
-| step time at most 14.29 ms (model) | 10.54 ms | perf-model |
+| pipeline use at least 70% on the full-size dense system (model, commit d661285) | 85.6% | perf-model |
+| step time at most 14.29 ms (model, commit d661285) | 11.13 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
 | the whole design fits the device after packing | 67,313 logic cells (80%), 55,140 flip-flops (66%), 194 of 208 EBRs | full-pnr-after-cuts |
 | each core_clk unit at least 120 MHz out of context | force cache 129.1 and 125.7, filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline on seeds 2 and 3 (145.0 and 133.9 MHz) | force-cache-ooc, core-ooc, pipeline-ooc |
@@ -91,9 +91,10 @@ Later commits change only documents.
   the energy and virial release not fitting in a tenth more multipliers (V5),
   a lost `DONE` costing a new attempt (V12) and the pipeline tables relying on
   no write during a step (S24).
-- **Pipeline use in RTL simulation** is 84.5% on the reduced dense system
-  against about 90% in the performance model (design review S12). No
-  full-length Verilator step has been run.
+- **No full-length Verilator step** has been run, so the full-size rates rest
+  on the performance model. With the filter stages it gives 85.2% use on the
+  reduced dense system against 84.5% in the core testbench (design review
+  S12).
 - Line coverage passes by 0.5 points. The short set never runs the flash
   update or most error and refusal paths, so `flash_engine`, `mgmt` and
   `step_control` are the least covered files.

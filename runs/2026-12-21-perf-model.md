@@ -6,7 +6,8 @@ targets: pipeline use is 90.7% against at least 70%, and a step takes 10.54 ms
 against at most 14.29 ms, 94.8 steps per second. These figures are from the run
 after the filter bound change (see Filter bound change below), which passes
 1.6% more pairs on the dense system; the analysis and sensitivity sections are
-from the run before it.
+from the run before it. The last two sections give the figures of later
+commits, which replace these: 85.6% and 11.126 ms on commit d661285.
 
 Command, from a checkout with the model tools buildable:
 
@@ -211,3 +212,67 @@ of 0.623 ms, head and tail take 0.82 ms of the 1.49 ms that Rates allows at
 70% use, and the bound derived there is 1.04 ms. Use and the compute phase
 are unchanged, since the readout uses only idle lane-engine cycles. The
 sensitivity table above was not run again.
+
+## Filter stages, claim pipeline and tag freeing
+
+The core testbench reached 84.5% pipeline use on the reduced dense system
+(`dense-steady`, no return stalls) where the model gave 89.7%. Three things of
+the RTL were missing from the model. A candidate holds an entry of its filter
+lane from the issue register until it is dropped four or five cycles later, or
+until its pass is popped, and the lane blocks its group at 15 such entries, so
+about five of the sixteen entries are taken by rows in flight. A home tag
+ends in W only in its group's turn and in a cycle without a beat of that
+group, and is claimable six cycles after that, where the model freed it two
+cycles after its end token, or at once when no pair of the tag was written. A
+claimed group takes rows from the third cycle after its claim. The model now
+has all three, and `--no-filter-stages` and `--claim-delay 1` take the first
+and the last out again. `check.sh` fails unless the reduced dense use lies
+within 0.012 of the core testbench figure, and fails the run without the
+filter stages.
+
+The core testbench was run with `make -C tests/rtl/core test` on commit
+b886271, whose RTL and testbench are those of d661285. `make perf-full` and
+`make -C model/perf check` passed on commit d661285.
+
+```
+dense-steady: 1260 atoms equal to the model, flags 0, 124295 pairs issued, model 124295, use 0.845 over 49041 cycles
+dense-steady: sequencer cycles row=72.3% row_blocked=14.8% claim=2.5% claim_blocked=0.2% far_copy=0.0% tag_wait=0.1% drain=0.0% drain_blocked=0.0% drain_wait=0.0% next_cell=0.0% tail=10.1% other=0.0% credit_stall_cycles=202 idle_group_cycles=3565
+ok rtl-use: use 0.8515, core testbench 0.845
+ok rtl-use-no-stages: use 0.8683, core testbench 0.845
+```
+
+| System | Core testbench (b886271) | Model c2975d2 | Model d661285 |
+|---|---|---|---|
+| dense reduced | 84.5% (`dense-steady`) | 89.7% | 85.2% |
+| dense cut 4 x 4 x 4 | 85.3% (`dense4`, with return stalls) | 90.6% | 85.4% |
+| full64 reduced | 80.0% (`full64`, with return stalls) | 84.6% | 80.2% |
+
+| Model on the dense system | Reduced use | Full use | Full step ms |
+|---|---|---|---|
+| c2975d2 | 89.7% | 90.7% | 10.555 |
+| tag freeing only (`--no-filter-stages --claim-delay 1`) | 87.1% | 88.2% | 10.825 |
+| and filter stages (`--claim-delay 1`) | 84.8% | 85.9% | 11.093 |
+| and claim pipeline (d661285) | 85.2% | 85.6% | 11.126 |
+
+The full dense step now takes 11.126 ms, 89.9 steps per second, with a head of
+0.623 ms, a compute phase of 10.309 ms and a tail of 0.194 ms, so both targets
+are still met. Exclusions gives 85.6% and 11.150 ms, full64 80.2% and
+20.801 ms. The filter lanes hold at most 16 entries, so the block level of 15
+leaves no FIFO overflow. The model spends 149,103 cycles of the full dense
+sweep with a row held by a blocked lane, against 163,872 with the filter stages
+and no claim pipeline, and 55,355 group cycles without a home atom.
+
+The band of 0.012 is wide enough for what the model still leaves out. With the
+filter stages taken out of a copy of the model (its default set to off),
+`check.sh` failed with
+
+```
+FAIL rtl-use: use 0.8683 against 0.845 +- 0.012, wanted near=yes
+```
+
+Still not modelled: the far-list copy cycles beyond the claim, which the
+dense systems never need, the axis limit of the filter, taken here as the
+square of one axis bound against `FILTER_RC2`, the arbiter's two-cycle pick
+and credit check, and the group order of the lane engines' queue heads. The
+full-length Verilator step is still not run, so the full-size figures rest on
+the model alone, and the sensitivity table above was not run again.
