@@ -351,8 +351,14 @@ README.
        group 1 first at the wide add register, where its document says
        group 0.
      - low
-     - Open. The order of home adds never changes a sum.
-     - Force-cache loop model replays (follow the document).
+     - None needed. Driven directly, the RTL gives group 0 in the first cycle
+       with ``busy`` 0, as its document does, on the current RTL and on that
+       of the finding. The Force cache chapter now states that the turn is set
+       to group 0 in the last cycle of the clear sweep. The loop model starts
+       with turn 0 and lets inputs wait any number of cycles, so its checks do
+       not depend on the phase.
+     - Force-cache unit test ``turns``, with the planted fault ``turn_phase``
+       that it catches; ``make -C formal force-cache`` run again, no error.
    * - S15
      - In the step protocol a late ``NOT_RUNNING`` can reach the host after it
        has taken a result, an abort could clear the arrival map under a write

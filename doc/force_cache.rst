@@ -309,12 +309,17 @@ pipeline before the token, or in the same cycle, and is added in stage I first.
 A tag that ends without any pair is added like any other, with a zero sum.
 
 The groups take turns at W, group n mod 3 in cycle n, where cycle 0 is the
-first cycle after ``busy`` falls. In its turn a group loads its lowest closed
-tag into W, unless it has a beat with ``pipe_write`` 1 in stage I in that cycle,
-because the beat needs the group's RAM port. In a cycle in which no accumulator
-is loaded, W takes the preload register if that is valid. W is picked in the
-cycle after it is loaded, because an add is never refused by its lane engine.
-The turn restarts with group 0 after every clear sweep, and during the sweep W
+first cycle in which ``busy`` is 0 after a clear or a reset. The turn register
+is set to group 0 in the last cycle of the clear sweep, so in cycle 0 group 0
+may load W and the head of pipeline 0 comes first at the lane engines.
+
+In its turn a group loads its lowest closed tag into W, unless it has a beat
+with ``pipe_write`` 1 in stage I in that cycle, because the beat needs the
+group's RAM port. A tag whose home-end token is in stage I in cycle n can be
+loaded from cycle n + 1, and it becomes free at the end of the fourth cycle
+after its load. In a cycle in which no accumulator is loaded, W takes the
+preload register if that is valid. W is picked in the cycle after it is
+loaded, because an add is never refused by its lane engine. During the sweep W
 is not loaded.
 
 A home add therefore needs no queue entry and no credit. It waits in its own

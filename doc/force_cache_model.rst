@@ -124,9 +124,13 @@ Findings
 The clean runs find no error in the loop as the chapter states it. Two points
 came up against the RTL and its testbench.
 
-- The RTL loads W from group 1 in the first cycle after ``busy`` falls, where
-  the chapter gives group 0, so its turns run one cycle ahead of the chapter.
-  The replays follow the chapter.
+- The model's run record had the RTL loading W from group 1 in the first
+  cycle after ``busy`` falls. Driven directly, the RTL gives group 0 in that
+  cycle, as the chapter does, and so did the RTL of that run. The unit test
+  ``turns`` of the force-cache testbench now checks the order. The model
+  starts with turn 0 and lets any number of idle cycles pass before each
+  input, so it explores every phase of the turns against the inputs and its
+  checks do not depend on the turn of the first cycle.
 - With a partner in the entry of its own home atom, an RTL copy without k2
   forwarding passed a replay, because it lost both the update and the home add
   of one pair in one entry. The model has excluded such pairs since.

@@ -287,6 +287,34 @@ bool test_errors(uint32_t seed) {
   return ok;
 }
 
+// W turns go to group n mod 3 in cycle n, cycle 0 being the first with busy low. Tags of all three groups
+// closed in one cycle are loaded in turn order, each freed five cycles after its load.
+bool test_turns(uint32_t seed) {
+  Bench bench(CREDITS, 0, seed);
+  bench.replay = true;
+  for (int g = 0; g < PIPELINES; g++) {
+    bench.forced_claims.push_back({uint64_t(g), g, 0, address_of(g, 0)});
+    Beat end;
+    end.home_end = true;
+    bench.replay_beats[g].push_back({3, end});
+  }
+
+  // end tokens in stage I in cycle 4, closed from cycle 5, loads in cycles 5, 6 and 7
+  const uint64_t expected[PIPELINES] = {11, 12, 10};
+  uint64_t freed[PIPELINES] = {0, 0, 0};
+  while (bench.cycle < 20 && bench.failure.empty()) {
+    for (int g = 0; g < PIPELINES; g++)
+      if (bench.cycle > 3 && !freed[g] && (bench.dut->tag_free >> (4 * g) & 1)) freed[g] = bench.cycle;
+    bench.step();
+  }
+  for (int g = 0; g < PIPELINES; g++)
+    if (freed[g] != expected[g])
+      bench.fail("tag 0 of group " + std::to_string(g) + " free in cycle " + std::to_string(freed[g]) +
+                 ", expected " + std::to_string(expected[g]));
+  if (!bench.failure.empty()) fprintf(stderr, "turns: %s\n", bench.failure.c_str());
+  return bench.failure.empty();
+}
+
 // replay files: header, credits, then events by cycle
 bool test_replay(const char *path) {
   std::ifstream file(path);
@@ -418,6 +446,7 @@ int main(int argc, char **argv) {
       {"abort", [&] { return test_abort(seed); }},
       {"reset", [&] { return test_reset(seed); }},
       {"errors", [&] { return test_errors(seed); }},
+      {"turns", [&] { return test_turns(seed); }},
   };
   for (const char *path : replays) cases.push_back({path, [path] { return test_replay(path); }});
 

@@ -45,3 +45,37 @@ The RTL's turns run one cycle ahead of the chapter: in the first cycle after `bu
 ## Not checked
 
 Beats with `pipe_write` 0, the clear sweep, reset and busy, more than one lane, tag reuse after an add, and claims after the first beat are not modelled. No configuration has every feature at once. The replays were run on the RTL as it stood and are not part of this target; the force-cache testbench runs them with every file `tests/cases/force_cache_*.txt`.
+
+## Order of the turns after busy falls
+
+The paragraph above had the RTL loading W from group 1 in the first cycle after
+`busy` falls. The cache driven directly in Icarus gives group 0 in the first
+cycle in which `busy` is 0, then groups 1 and 2, on commit b886271 and on the
+RTL of commit 6aad582 that this record was made with. Three tags closed in
+stage I in cycle 4 are loaded in cycles 5, 6 and 7 by groups 2, 0 and 1, as the
+chapter gives. The force-cache testbench now has a unit test `turns` that
+checks the cycle in which each of the three tags is free again (10 for group
+2, 11 for group 0, 12 for group 1). `make -C tests/rtl/force_cache test` passed
+with it, 18 cases and five planted faults, and the new fault `turn_phase`,
+which sets the turn to group 1 at the end of the sweep, fails `turns` with
+
+```
+turns: cycle 20: tag 0 of group 0 free in cycle 10, expected 11
+```
+
+The model was not changed. Its turn starts at 0 in the start state, and every
+input may follow any number of idle cycles, so each phase of the turns is
+reached against each input and no check depends on the turn of the first
+cycle. `make -C formal force-cache` was run again on commit b886271, whose
+`formal/` is that of this record, and gave the same state counts:
+
+```
+ok   force_cache_crowd: no error, 261177 states, 829725 rules fired in 74s, 74 s
+ok   force_cache_queue: no error, 197356 states, 640193 rules fired in 51s, 51 s
+ok   force_cache_tags: no error, 116805 states, 362833 rules fired in 39s, 39 s
+ok   force_cache_drain: no error, 171042 states, 638943 rules fired in 48s, 48 s
+ok   force_cache_readout: no error, 169444 states, 451868 rules fired in 47s, 47 s
+ok   force_cache_fault5: caught "the cache does not drain once its inputs stop", 4970 states, 7525 rules fired in 1s, 1 s
+```
+
+All five planted faults were caught. The replays were not written again.
