@@ -320,8 +320,15 @@ README.
    * - V12
      - A lost ``DONE`` or force frame costs a whole new attempt, about 30 ms.
      - low
-     - Open. A query for the last finished label could answer ``DONE``.
-     - Protocol model (open).
+     - Open, not built. The engine keeps no label after ``DONE``, a QUERY for
+       it is answered ``NOT_RUNNING``, and no message resends a force frame. A
+       lost force frame costs one new attempt (11.1 ms on the full dense
+       system), a lost ``DONE`` the 20 ms query timer and a new attempt, about
+       31 ms. The Protocol chapter states both costs and that a query for the
+       last finished label does not exist.
+     - The step protocol model checks that the ``NOT_RUNNING`` path reaches a
+       new attempt and a result. No test measures the cost, and no test of a
+       last-label query exists, because the query does not.
    * - S12
      - The core in simulation reaches 82.5% pipeline use on the reduced dense
        system against 89.4% in the performance model, because candidates in

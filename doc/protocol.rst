@@ -402,6 +402,27 @@ none, and ``DONE`` can arrive before the last force frame.
 A new attempt sends a new step header with the next attempt number and the same
 content, and forgets every force frame and status of the old one.
 
+The engine keeps no label once it has sent ``DONE``, and there is no query for
+the last finished label. A QUERY for that label is answered ``NOT_RUNNING``,
+as for any label that the engine does not hold, and no message resends a force
+frame. A lost force frame or ``DONE`` therefore costs a whole new attempt:
+
+============== ============================================= ===============
+Loss           Recovery                                      Cost
+============== ============================================= ===============
+a force frame  ``DONE`` with a frame missing starts a new    one step,
+               attempt at once                               11.1 ms
+``DONE``       20 ms without a message, QUERY,               about 31 ms
+               ``NOT_RUNNING``, then a new attempt
+============== ============================================= ===============
+
+The step is that of the full dense system in the performance model, and it is
+at most 14.29 ms. A lost ``DONE`` thus takes about two step budgets. The
+forces of the last step stay in the final-force region of SDRAM until the next
+step writes them, so a query that answered ``DONE`` again for the last
+finished label, or a resend of one force frame, could save the new attempt.
+Neither is built.
+
 Before ``ACCEPTED``, no other message of the host's own label can arrive, and
 the host reports one as a protocol error. Once the host has taken the result of
 a step, every later message of that label, including a late ``NOT_RUNNING`` that
