@@ -296,8 +296,13 @@ README.
        last home row retires 40 residences, so the tail is longer than
        derived.
      - low
-     - Correct the derivation. The tail stays inside the 1.49 ms allowed.
-     - Performance model (open).
+     - Rates derives the tail again with 384 cycles a residence and all 40
+       residences, at most 0.41 ms. The performance model takes 6 cycles a
+       take and measures a tail of 0.199 ms and a step of 10.555 ms on the
+       dense system (commit c2975d2), so head and tail take 0.82 ms of the
+       1.49 ms allowed.
+     - Performance model, ``make perf-full``, which reports the 40
+       retirements of the last row and the 14 of the final drain.
    * - V10
      - The SDRAM I/O timing figures differ between chapters, and one set
        leaves no hold margin.
@@ -315,18 +320,31 @@ README.
    * - V12
      - A lost ``DONE`` or force frame costs a whole new attempt, about 30 ms.
      - low
-     - Open. A query for the last finished label could answer ``DONE``.
-     - Protocol model (open).
+     - Open, not built. The engine keeps no label after ``DONE``, a QUERY for
+       it is answered ``NOT_RUNNING``, and no message resends a force frame. A
+       lost force frame costs one new attempt (11.1 ms on the full dense
+       system), a lost ``DONE`` the 20 ms query timer and a new attempt, about
+       31 ms. The Protocol chapter states both costs and that a query for the
+       last finished label does not exist.
+     - The step protocol model checks that the ``NOT_RUNNING`` path reaches a
+       new attempt and a result. No test measures the cost, and no test of a
+       last-label query exists, because the query does not.
    * - S12
      - The core in simulation reaches 82.5% pipeline use on the reduced dense
        system against 89.4% in the performance model, because candidates in
        the filter stages count against their FIFO and home tags are freed
        later than modelled.
      - medium
-     - None needed for the rate. At 82.5% a full-size dense step takes about
-       11.6 ms against 14.29 ms. The performance model is to gain the filter
-       stages.
-     - Core testbench use figure; full-length run (open).
+     - None needed for the rate. The performance model now reserves a lane
+       entry for every candidate until it is dropped or popped, blocks a
+       group at 15 entries, frees a tag only through its turn at W, and starts
+       a claimed group in the third cycle. On the reduced dense system it
+       gives 85.2% (commit d661285) against 84.5% in the core testbench
+       (commit b886271, same RTL), and on the full dense system 85.6% and a
+       step of 11.126 ms against 14.29 ms.
+     - ``make -C model/perf check`` fails unless the model's use lies within
+       0.012 of the core testbench figure, and fails the model without the
+       filter stages. Full-length Verilator run (open).
    * - S13
      - The force-cache RTL raises three protocol errors a cycle after the point
        its document gives, and stays busy one cycle longer after a clear.
@@ -340,8 +358,14 @@ README.
        group 1 first at the wide add register, where its document says
        group 0.
      - low
-     - Open. The order of home adds never changes a sum.
-     - Force-cache loop model replays (follow the document).
+     - None needed. Driven directly, the RTL gives group 0 in the first cycle
+       with ``busy`` 0, as its document does, on the current RTL and on that
+       of the finding. The Force cache chapter now states that the turn is set
+       to group 0 in the last cycle of the clear sweep. The loop model starts
+       with turn 0 and lets inputs wait any number of cycles, so its checks do
+       not depend on the phase.
+     - Force-cache unit test ``turns``, with the planted fault ``turn_phase``
+       that it catches; ``make -C formal force-cache`` run again, no error.
    * - S15
      - In the step protocol a late ``NOT_RUNNING`` can reach the host after it
        has taken a result, an abort could clear the arrival map under a write
