@@ -1,11 +1,11 @@
 module cdc_fifo #(
-  parameter int WIDTH        = 32,
-  parameter int ADDR_WIDTH   = 4,
-  parameter bit BLOCK_RAM    = 1'b0,
-  parameter int TIMEOUT_LOG2 = 10
+  parameter int WIDTH      = 32,
+  parameter int ADDR_WIDTH = 4,
+  parameter bit BLOCK_RAM  = 1'b0
 ) (
   input  logic             write_clk,
   input  logic             write_rst,
+  input  logic             write_tick,
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
@@ -13,6 +13,7 @@ module cdc_fifo #(
 
   input  logic             read_clk,
   input  logic             read_rst,
+  input  logic             read_tick,
   output logic             read_valid,
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data,
@@ -32,13 +33,15 @@ module cdc_fifo #(
 
   logic [ADDR_WIDTH:0] read_gray_synced, write_gray_synced;
 
-  cdc_reset #(.TIMEOUT_LOG2(TIMEOUT_LOG2)) reset_control (
+  cdc_reset reset_control (
     .clk_a   (write_clk),
     .rst_a   (write_rst),
+    .tick_a  (write_tick),
     .block_a (block_write),
     .clear_a (clear_write),
     .clk_b   (read_clk),
     .rst_b   (read_rst),
+    .tick_b  (read_tick),
     .block_b (block_read),
     .clear_b (clear_read)
   );

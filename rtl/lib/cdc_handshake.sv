@@ -1,9 +1,9 @@
 module cdc_handshake #(
-  parameter int WIDTH        = 1,
-  parameter int TIMEOUT_LOG2 = 10
+  parameter int WIDTH = 1
 ) (
   input  logic             source_clk,
   input  logic             source_rst,
+  input  logic             source_tick,
   input  logic             source_valid,
   output logic             source_ready,
   input  logic [WIDTH-1:0] source_data,
@@ -11,6 +11,7 @@ module cdc_handshake #(
 
   input  logic             destination_clk,
   input  logic             destination_rst,
+  input  logic             destination_tick,
   output logic             destination_valid,
   input  logic             destination_ready,
   output logic [WIDTH-1:0] destination_data,
@@ -26,13 +27,15 @@ module cdc_handshake #(
 
   logic request_synced, acknowledge_synced;
 
-  cdc_reset #(.TIMEOUT_LOG2(TIMEOUT_LOG2)) reset_control (
+  cdc_reset reset_control (
     .clk_a   (source_clk),
     .rst_a   (source_rst),
+    .tick_a  (source_tick),
     .block_a (block_source),
     .clear_a (clear_source),
     .clk_b   (destination_clk),
     .rst_b   (destination_rst),
+    .tick_b  (destination_tick),
     .block_b (block_destination),
     .clear_b (clear_destination)
   );

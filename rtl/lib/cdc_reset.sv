@@ -1,22 +1,23 @@
-module cdc_reset #(
-  parameter int TIMEOUT_LOG2 = 10
-) (
+module cdc_reset (
   input  logic clk_a,
   input  logic rst_a,
+  input  logic tick_a,
   output logic block_a,
   output logic clear_a,
 
   input  logic clk_b,
   input  logic rst_b,
+  input  logic tick_b,
   output logic block_b,
   output logic clear_b
 );
 
   logic [1:0] count_a, count_b;
 
-  cdc_reset_side #(.TIMEOUT_LOG2(TIMEOUT_LOG2)) side_a (
+  cdc_reset_side side_a (
     .clk       (clk_a),
     .rst       (rst_a),
+    .tick      (tick_a),
     .far_count (count_b),
     .far_rst   (rst_b),
     .count     (count_a),
@@ -24,9 +25,10 @@ module cdc_reset #(
     .clear     (clear_a)
   );
 
-  cdc_reset_side #(.TIMEOUT_LOG2(TIMEOUT_LOG2)) side_b (
+  cdc_reset_side side_b (
     .clk       (clk_b),
     .rst       (rst_b),
+    .tick      (tick_b),
     .far_count (count_a),
     .far_rst   (rst_a),
     .count     (count_b),

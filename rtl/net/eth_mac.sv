@@ -1,6 +1,7 @@
 module eth_mac (
   input  logic        rx_clk,
   input  logic        rx_rst,
+  input  logic        rx_tick,
   input  logic [3:0]  rxd_rise,
   input  logic [3:0]  rxd_fall,
   input  logic        rxctl_rise,
@@ -8,6 +9,7 @@ module eth_mac (
 
   input  logic        tx_clk,
   input  logic        tx_rst,
+  input  logic        tx_tick,
   output logic [3:0]  txd_rise,
   output logic [3:0]  txd_fall,
   output logic        txctl_rise,
@@ -19,6 +21,7 @@ module eth_mac (
 
   input  logic        read_clk,
   input  logic        read_rst,
+  input  logic        read_tick,
   output logic        slot_ready,
   output logic [10:0] slot_length,
   output logic [47:0] slot_mac,
@@ -31,6 +34,7 @@ module eth_mac (
 
   input  logic        source_clk,
   input  logic        source_rst,
+  input  logic        source_tick,
   input  logic        source_valid,
   output logic        source_ready,
   input  logic [31:0] source_data,
@@ -83,11 +87,11 @@ module eth_mac (
   );
 
   rx_frame_buffer rx_frame_buffer (
-    .write_clk(rx_clk), .write_rst(rx_rst),
+    .write_clk(rx_clk), .write_rst(rx_rst), .write_tick(rx_tick),
     .frame_start, .payload_valid, .payload_data, .payload_last,
     .space, .lost, .commit, .commit_length,
     .commit_mac(sender_mac), .commit_ip(sender_ip), .commit_port(sender_port),
-    .read_clk, .read_rst, .slot_ready, .slot_length, .slot_mac, .slot_ip, .slot_port,
+    .read_clk, .read_rst, .read_tick, .slot_ready, .slot_length, .slot_mac, .slot_ip, .slot_port,
     .read_address, .read_data, .release_slot, .read_held
   );
 
@@ -100,10 +104,10 @@ module eth_mac (
   logic        arp_done;
 
   cdc_handshake #(.WIDTH(80)) arp_crossing (
-    .source_clk(rx_clk), .source_rst(rx_rst),
+    .source_clk(rx_clk), .source_rst(rx_rst), .source_tick(rx_tick),
     .source_valid(arp_request), .source_ready(arp_ready), .source_data({arp_request_mac, arp_request_ip}),
     .source_held(arp_source_held),
-    .destination_clk(tx_clk), .destination_rst(tx_rst),
+    .destination_clk(tx_clk), .destination_rst(tx_rst), .destination_tick(tx_tick),
     .destination_valid(arp_pending), .destination_ready(arp_done), .destination_data({arp_mac, arp_ip}),
     .destination_held(arp_destination_held)
   );
@@ -115,9 +119,9 @@ module eth_mac (
   logic        request_held;
 
   cdc_fifo #(.WIDTH(32), .ADDR_WIDTH(4)) source_crossing (
-    .write_clk(source_clk), .write_rst(source_rst),
+    .write_clk(source_clk), .write_rst(source_rst), .write_tick(source_tick),
     .write_valid(source_valid), .write_ready(source_ready), .write_data(source_data), .write_held(source_held),
-    .read_clk(tx_clk), .read_rst(tx_rst),
+    .read_clk(tx_clk), .read_rst(tx_rst), .read_tick(tx_tick),
     .read_valid(request_valid), .read_ready(request_ready), .read_data(request_data), .read_held(request_held)
   );
 

@@ -3,6 +3,7 @@ module rx_frame_buffer #(
 ) (
   input  logic        write_clk,
   input  logic        write_rst,
+  input  logic        write_tick,
   input  logic        frame_start,
   input  logic        payload_valid,
   input  logic [7:0]  payload_data,
@@ -17,6 +18,7 @@ module rx_frame_buffer #(
 
   input  logic        read_clk,
   input  logic        read_rst,
+  input  logic        read_tick,
   output logic        slot_ready,
   output logic [10:0] slot_length,
   output logic [47:0] slot_mac,
@@ -74,19 +76,19 @@ module rx_frame_buffer #(
   assign read_clear = publish_destination_held || return_source_held;
 
   cdc_handshake #(.WIDTH(BITS + 1)) publish_crossing (
-    .source_clk(write_clk), .source_rst(write_rst),
+    .source_clk(write_clk), .source_rst(write_rst), .source_tick(write_tick),
     .source_valid(publish_valid), .source_ready(publish_ready), .source_data(commit_pointer),
     .source_held(publish_source_held),
-    .destination_clk(read_clk), .destination_rst(read_rst),
+    .destination_clk(read_clk), .destination_rst(read_rst), .destination_tick(read_tick),
     .destination_valid(arrived), .destination_ready(!read_clear), .destination_data(arrived_pointer),
     .destination_held(publish_destination_held)
   );
 
   cdc_handshake #(.WIDTH(BITS + 1)) return_crossing (
-    .source_clk(read_clk), .source_rst(read_rst),
+    .source_clk(read_clk), .source_rst(read_rst), .source_tick(read_tick),
     .source_valid(return_valid), .source_ready(return_ready), .source_data(read_pointer),
     .source_held(return_source_held),
-    .destination_clk(write_clk), .destination_rst(write_rst),
+    .destination_clk(write_clk), .destination_rst(write_rst), .destination_tick(write_tick),
     .destination_valid(freed), .destination_ready(!write_clear), .destination_data(freed_value),
     .destination_held(return_destination_held)
   );

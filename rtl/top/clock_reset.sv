@@ -18,6 +18,12 @@ module clock_reset #(
   output logic       core_reset,
   output logic       mgmt_reset,
 
+  output logic       rx_tick,
+  output logic       tx_tick,
+  output logic       sdram_tick,
+  output logic       core_tick,
+  output logic       mgmt_tick,
+
   output logic       plls_locked,
   output logic       rx_clock_present
 );
@@ -208,5 +214,12 @@ module clock_reset #(
     .request (board_reset || !lock_synced[0]),
     .reset   (mgmt_reset)
   );
+
+  // crossing time-out ticks, one per domain
+  cdc_tick rx_ticker    (.clk(rx_clk),    .tick(rx_tick));
+  cdc_tick tx_ticker    (.clk(tx_clk),    .tick(tx_tick));
+  cdc_tick sdram_ticker (.clk(sdram_clk), .tick(sdram_tick));
+  cdc_tick core_ticker  (.clk(core_clk),  .tick(core_tick));
+  cdc_tick mgmt_ticker  (.clk(mgmt_clk),  .tick(mgmt_tick));
 
 endmodule

@@ -35,6 +35,7 @@ module sundowner_top #(
   // clocks and resets
   logic rx_clk, tx_clk, tx_clk_shifted, sdram_clk, core_clk, mgmt_clk;
   logic rx_reset, tx_reset, sdram_reset, core_reset, mgmt_reset;
+  logic rx_tick, tx_tick, sdram_tick, core_tick, mgmt_tick;
   logic plls_locked, rx_clock_present;
   logic [3:0] soft_reset;
 
@@ -55,6 +56,11 @@ module sundowner_top #(
     .sdram_reset      (sdram_reset),
     .core_reset       (core_reset),
     .mgmt_reset       (mgmt_reset),
+    .rx_tick          (rx_tick),
+    .tx_tick          (tx_tick),
+    .sdram_tick       (sdram_tick),
+    .core_tick        (core_tick),
+    .mgmt_tick        (mgmt_tick),
     .plls_locked      (plls_locked),
     .rx_clock_present (rx_clock_present)
   );
@@ -117,12 +123,14 @@ module sundowner_top #(
   eth_mac mac (
     .rx_clk          (rx_clk),
     .rx_rst          (rx_reset),
+    .rx_tick         (rx_tick),
     .rxd_rise        (rxd_rise),
     .rxd_fall        (rxd_fall),
     .rxctl_rise      (rxctl_rise && rx_link),
     .rxctl_fall      (rxctl_fall && rx_link),
     .tx_clk          (tx_clk),
     .tx_rst          (tx_reset),
+    .tx_tick         (tx_tick),
     .txd_rise        (txd_rise),
     .txd_fall        (txd_fall),
     .txctl_rise      (txctl_rise),
@@ -132,6 +140,7 @@ module sundowner_top #(
     .local_port      (local_port),
     .read_clk        (sdram_clk),
     .read_rst        (sdram_reset),
+    .read_tick       (sdram_tick),
     .slot_ready      (mac_slot_ready),
     .slot_length     (mac_slot_length),
     .slot_mac        (mac_slot_mac),
@@ -143,6 +152,7 @@ module sundowner_top #(
     .read_held       (mac_read_held),
     .source_clk      (sdram_clk),
     .source_rst      (sdram_reset),
+    .source_tick     (sdram_tick),
     .source_valid    (payload_valid),
     .source_ready    (payload_ready),
     .source_data     (payload_data),
@@ -364,12 +374,14 @@ module sundowner_top #(
   cdc_fifo #(.WIDTH(128), .ADDR_WIDTH(4)) load_stream (
     .write_clk   (sdram_clk),
     .write_rst   (sdram_reset),
+    .write_tick  (sdram_tick),
     .write_valid (load_write_valid),
     .write_ready (load_write_ready),
     .write_data  (load_write_data),
     .write_held  (load_write_held),
     .read_clk    (core_clk),
     .read_rst    (core_reset),
+    .read_tick   (core_tick),
     .read_valid  (load_valid),
     .read_ready  (load_ready),
     .read_data   (load_data),
@@ -379,12 +391,14 @@ module sundowner_top #(
   cdc_fifo #(.WIDTH(128), .ADDR_WIDTH(4)) return_stream (
     .write_clk   (core_clk),
     .write_rst   (core_reset),
+    .write_tick  (core_tick),
     .write_valid (return_valid),
     .write_ready (return_ready),
     .write_data  (return_data),
     .write_held  (return_write_held),
     .read_clk    (sdram_clk),
     .read_rst    (sdram_reset),
+    .read_tick   (sdram_tick),
     .read_valid  (return_read_valid),
     .read_ready  (return_read_ready),
     .read_data   (return_read_data),
@@ -488,6 +502,7 @@ module sundowner_top #(
   control controller (
     .sdram_clk              (sdram_clk),
     .sdram_rst              (sdram_reset),
+    .sdram_tick             (sdram_tick),
     .slot_ready             (slot_ready),
     .slot_length            (slot_length),
     .read_address           (ring_address),
@@ -536,6 +551,7 @@ module sundowner_top #(
     .out_sat                (out_sat),
     .core_clk               (core_clk),
     .core_rst               (core_reset),
+    .core_tick              (core_tick),
     .core_start_valid       (core_start_valid),
     .core_start_ready       (core_start_ready),
     .core_start_grid        (core_start_grid),
@@ -555,10 +571,12 @@ module sundowner_top #(
     .core_table_data        (core_table_data),
     .rx_clk                 (rx_clk),
     .rx_rst                 (rx_reset),
+    .rx_tick                (rx_tick),
     .outcome_valid          (outcome_valid),
     .outcome                (outcome),
     .mgmt_clk               (mgmt_clk),
     .mgmt_rst               (mgmt_reset),
+    .mgmt_tick              (mgmt_tick),
     .plls_locked            (status_synced[5]),
     .rx_clock_present       (status_synced[4]),
     .domain_resets          (status_synced[3:0]),

@@ -31,15 +31,23 @@ module tb_cdc_fifo #(
   reset_sync #(.HOLD_LOG2(2)) write_reset (.clk(write_clk), .request(write_request), .reset(write_rst));
   reset_sync #(.HOLD_LOG2(2)) read_reset (.clk(read_clk), .request(read_request), .reset(read_rst));
 
-  cdc_fifo #(.WIDTH(WIDTH), .ADDR_WIDTH(3), .TIMEOUT_LOG2(6)) dut (
+  // time-out after 49 to 64 edges
+  logic write_tick, read_tick;
+
+  cdc_tick #(.PERIOD_LOG2(4)) write_ticker (.clk(write_clk), .tick(write_tick));
+  cdc_tick #(.PERIOD_LOG2(4)) read_ticker (.clk(read_clk), .tick(read_tick));
+
+  cdc_fifo #(.WIDTH(WIDTH), .ADDR_WIDTH(3)) dut (
     .write_clk   (write_clk),
     .write_rst   (write_rst),
+    .write_tick  (write_tick),
     .write_valid (write_offer),
     .write_ready (write_ready),
     .write_data  (write_data),
     .write_held  (write_held),
     .read_clk    (read_clk),
     .read_rst    (read_rst),
+    .read_tick   (read_tick),
     .read_valid  (read_valid),
     .read_ready  (read_take),
     .read_data   (read_data),

@@ -31,15 +31,23 @@ module tb_cdc_handshake #(
   reset_sync #(.HOLD_LOG2(2)) write_reset (.clk(write_clk), .request(write_request), .reset(write_rst));
   reset_sync #(.HOLD_LOG2(2)) read_reset (.clk(read_clk), .request(read_request), .reset(read_rst));
 
-  cdc_handshake #(.WIDTH(WIDTH), .TIMEOUT_LOG2(6)) dut (
+  // time-out after 49 to 64 edges
+  logic write_tick, read_tick;
+
+  cdc_tick #(.PERIOD_LOG2(4)) write_ticker (.clk(write_clk), .tick(write_tick));
+  cdc_tick #(.PERIOD_LOG2(4)) read_ticker (.clk(read_clk), .tick(read_tick));
+
+  cdc_handshake #(.WIDTH(WIDTH)) dut (
     .source_clk        (write_clk),
     .source_rst        (write_rst),
+    .source_tick       (write_tick),
     .source_valid      (write_offer),
     .source_ready      (write_ready),
     .source_data       (write_data),
     .source_held       (write_held),
     .destination_clk   (read_clk),
     .destination_rst   (read_rst),
+    .destination_tick  (read_tick),
     .destination_valid (read_valid),
     .destination_ready (read_take),
     .destination_data  (read_data),

@@ -127,6 +127,7 @@ class Bench {
         uint64_t half;
         uint64_t next;
         bool level;
+        uint64_t edges = 0;
     };
     Clock rx_clock{4000, 4000, false};
     Clock tx_clock{4001, 4001, false};
@@ -206,6 +207,15 @@ class Bench {
         dut->read_clk = read_clock.level;
         dut->source_clk = read_clock.level;
         dut->eval();
+
+        // crossing ticks, one edge in 256 as the top level makes them
+        if (rx_rise)
+            dut->rx_tick = ++rx_clock.edges % 256 == 0;
+        if (tx_rise)
+            dut->tx_tick = ++tx_clock.edges % 256 == 0;
+        if (read_rise)
+            dut->read_tick = dut->source_tick = ++read_clock.edges % 256 == 0;
+
         if (rx_rise)
             rx_edge();
         if (tx_rise)

@@ -16,6 +16,12 @@ module tb_xcheck;
   always #4.001 tx_clk = !tx_clk;
   always #5.000 read_clk = !read_clk;
 
+  logic rx_tick, tx_tick, read_tick;
+
+  cdc_tick rx_ticker (.clk(rx_clk), .tick(rx_tick));
+  cdc_tick tx_ticker (.clk(tx_clk), .tick(tx_tick));
+  cdc_tick read_ticker (.clk(read_clk), .tick(read_tick));
+
   logic [3:0]  txd_rise;
   logic [3:0]  txd_fall;
   logic        txctl_rise;
@@ -33,12 +39,12 @@ module tb_xcheck;
   logic        tx_length_error;
 
   eth_mac dut (
-    .rx_clk, .rx_rst, .rxd_rise(4'd0), .rxd_fall(4'd0), .rxctl_rise(1'b0), .rxctl_fall(1'b0),
-    .tx_clk, .tx_rst, .txd_rise, .txd_fall, .txctl_rise, .txctl_fall,
+    .rx_clk, .rx_rst, .rx_tick, .rxd_rise(4'd0), .rxd_fall(4'd0), .rxctl_rise(1'b0), .rxctl_fall(1'b0),
+    .tx_clk, .tx_rst, .tx_tick, .txd_rise, .txd_fall, .txctl_rise, .txctl_fall,
     .local_mac(48'h02_53_44_00_00_01), .local_ip(32'hc0a8_01c8), .local_port(16'h5344),
-    .read_clk, .read_rst, .slot_ready, .slot_length, .read_address(9'd0), .read_data, .release_slot(1'b0),
+    .read_clk, .read_rst, .read_tick, .slot_ready, .slot_length, .read_address(9'd0), .read_data, .release_slot(1'b0),
     .read_held,
-    .source_clk(read_clk), .source_rst, .source_valid(1'b0), .source_ready, .source_data(32'd0), .source_held,
+    .source_clk(read_clk), .source_rst, .source_tick(read_tick), .source_valid(1'b0), .source_ready, .source_data(32'd0), .source_held,
     .outcome_valid, .outcome, .counter_select(4'd0), .counter_value, .tx_frames, .tx_length_error
   );
 
