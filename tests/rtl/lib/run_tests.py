@@ -41,6 +41,18 @@ FAULTS = [
     ("tb_cdc_handshake", "cdc_handshake.sv",
      [("    if (clear_source)\n", "    if (source_rst)\n")],
      "request toggle reset by its own domain instead of the crossing reset"),
+    ("tb_cdc_reset", "cdc_reset_side.sv",
+     [("  assign timed_out = &wait_count && tick;", "  assign timed_out = 1'b0;")],
+     "no time-out when the far clock is stopped"),
+    ("tb_cdc_reset", "cdc_reset_side.sv",
+     [("    else if ((clear || tick) && !(&wait_count))", "    else if (!(&wait_count))")],
+     "time-out counted in clock edges instead of ticks"),
+    ("tb_cdc_reset", "cdc_tick.sv",
+     [("  parameter int PERIOD_LOG2 = 8", "  parameter int PERIOD_LOG2 = 4")],
+     "tick period too short for the slowest far clock"),
+    ("tb_cdc_reset", "cdc_reset_side.sv",
+     [("      go_live = same && own_running && far_running;", "      go_live = own_running && far_running;")],
+     "half released before the far half is cleared, against the reset monitor"),
     ("tb_cdc_sync", "cdc_sync.sv",
      [("      chain <= {chain[STAGES-2:0], d};", "      chain <= {STAGES{d}};")],
      "single flop instead of two"),
@@ -103,7 +115,7 @@ def main():
     out = Path(arguments.out)
     passed = failed = 0
 
-    for bench in ("tb_cdc_sync", "tb_cdc_handshake", "tb_cdc_fifo"):
+    for bench in ("tb_cdc_sync", "tb_cdc_handshake", "tb_cdc_fifo", "tb_cdc_reset"):
         binary = build(bench, bench_sources(bench, LIBRARY), out / bench)
         for seed in range(1, arguments.seeds + 1):
             if binary is None:
