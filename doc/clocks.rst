@@ -227,12 +227,32 @@ the third edge of its own clock after either reset reaches its synchronizer (the
 fourth if a synchronizer stage resolves late). It accepts again only once both
 halves are cleared and both resets have been released for three edges.
 
-A stopped clock counts as blocked. If A has waited 2^``TIMEOUT_LOG2`` edges in
-step 4 without seeing B's odd count, it clears its own half anyway. Its count
-stays odd, so neither side releases until B's clock runs again and B has passed
-through steps 3 and 4. The default of 1,024 edges (8.2 us at 125 MHz) must
-exceed the far side's response of about 7 of its own edges, which is 2.8 us for
-RXC at 2.5 MHz.
+A stopped clock counts as blocked. Each domain has one ``cdc_tick`` in
+``clock_reset``, which pulses once every 256 edges of the domain's clock, and
+every crossing side in the domain takes that tick. A side counts ticks from the
+edge on which its count turns odd. If A has seen four ticks in step 4 without
+seeing B's odd count, it clears its own half anyway. Its count stays odd, so
+neither side releases until B's clock runs again and B has passed through steps
+3 and 4.
+
+The time-out has the granularity of a tick. Because the tick runs freely, it
+fires between 769 and 1,024 edges after the count turns odd (6.2 to 8.2 us at
+125 MHz), where a per-side counter gave 1,023 edges exactly. The shortest
+time-out must exceed the far side's response of about 7 of its own edges, which
+is 2.8 us for RXC at 2.5 MHz. The tick counter has no reset, because a side
+must still time out while its own domain is held in reset.
+
+A receive clock between about 0.2 and 1.1 MHz is not reported lost by the RXC
+monitor, yet it answers too slowly for the shortest time-out, so a crossing to
+rx could clear one half before the other has blocked. RGMII never runs RXC in
+that range, and the per-side counter left the same gap below 0.86 MHz.
+
+A tick shared by many sides cannot release a half. The time-out only lets a
+side clear its own half while its count stays odd, and a release still needs
+both counts even and equal. Sides that time out on the same tick belong to
+different crossings, and each still waits for its own far side. The tick is a
+register of the side's own clock and must never be taken from another domain,
+because a side samples it without a synchronizer.
 
 When a stopped clock restarts, its synchronizers hold values from before the
 stop for up to three edges. In that time the half can still complete a transfer
@@ -264,7 +284,14 @@ Module             Use                                        Reset rule
                    ``WIDTH`` by 2^``ADDR_WIDTH``, LUT RAM or  synchronizers are never cleared
                    EBR by ``BLOCK_RAM``
 ``cdc_reset``      the crossing reset of the two above        none, starts from its power-up value
+``cdc_tick``       time-out tick of a domain, one pulse       none, starts from its power-up value
+                   every 2^``PERIOD_LOG2`` edges (256 by
+                   default)
 =================  =========================================  ========================================
+
+Each half of a ``cdc_fifo`` or ``cdc_handshake`` takes the tick of its own
+domain on ``write_tick``, ``read_tick``, ``source_tick`` or
+``destination_tick``.
 
 A pulse is a ``cdc_handshake`` word with ``destination_ready`` tied high. Its
 ``destination_data`` comes straight from the source's data register, which holds
@@ -329,8 +356,10 @@ Verification
 ------------
 
 ``tests/rtl/lib/run_tests.py`` builds a Verilator testbench for ``cdc_sync``,
-``cdc_handshake`` and ``cdc_fifo`` and runs each on four seeds. The two clocks
-of each bench drift at random between 4 and 16 ns. Each seed applies 300
+``cdc_handshake``, ``cdc_fifo`` and ``cdc_reset`` and runs each on four seeds.
+The two clocks of the handshake and FIFO benches drift at random between 4 and
+16 ns, and their ticks come every 16 edges, so a time-out falls between 49 and
+64 edges. Each seed applies 300
 disturbances in mid-traffic: a reset of either side alone, a stop of either
 clock with and without its reset, and a reset of one side while the other's
 clock is stopped. The source offers
@@ -343,8 +372,26 @@ The benches fail on any word that is lost without a clear of the source half,
 duplicated, reordered or invented, and on a word taken after a clear of the
 source half more than three edges after the destination clock restarts. They
 also fail on a port that accepts while either domain has been in reset for more
-than four edges. The runner then plants faults in copies of the library, and
-each must make its bench fail.
+than four edges.
+
+The ``cdc_reset`` bench runs two controllers at the library's own tick period,
+and their a sides share one tick at 125 MHz. The far side b of the first runs
+at 2.5 MHz, as the slowest RXC. The far clock c of the second drifts between 4
+and 16 ns and is stopped at times. Each seed resets a or b 40 times with every
+clock running, then resets a 8 times while c is stopped. The bench fails on:
+
+- a side that clears its half by time-out while its far clock runs;
+- no time-out of the a side of the second controller while c is stopped, or a
+  time-out outside 3T + 1 to 4T edges after its count turns odd, where T is
+  the tick period measured in the bench;
+- a release of that side while c is stopped, or a crossing to b that does not
+  release while c is stopped;
+- a side that releases before the far half has been held cleared on one of its
+  edges since the side last blocked;
+- a crossing still blocked 200,000 edges after a reset.
+
+The runner then plants faults in copies of the library, and each must make its
+bench fail.
 
 =====================================================================  =================
 Planted fault                                                          Caught by
@@ -360,6 +407,10 @@ handshake acknowledge toggle reset by its own domain                   ``cdc_han
 handshake request toggle reset by its own domain                       ``cdc_handshake``
 synchronizer with one flop                                             ``cdc_sync``
 synchronizer output not reset                                          ``cdc_sync``
+no time-out when the far clock is stopped                              ``cdc_reset``
+time-out counted in clock edges instead of ticks                       ``cdc_reset``
+tick period of 16 edges, too short for the slowest far clock           ``cdc_reset``
+half released before the far half is cleared                           ``cdc_reset``
 =====================================================================  =================
 
 The fault that clears a half before the acknowledgement shows on one seed of
