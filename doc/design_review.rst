@@ -485,3 +485,19 @@ README.
      - low
      - Open. The chapter is to state one outcome for both units.
      - Management testbench check of its own outcome.
+   * - S32
+     - Each of the 28 crossing reset sides kept its own 10-bit time-out
+       counter, and a side alone packed to 62 logic cells and 22 flip-flops,
+       while the device sits at 80% of its logic cells and placement does not
+       legalize.
+     - medium
+     - One free-running ``cdc_tick`` per domain pulses every 256 edges, and
+       each side counts four ticks in two bits. A side alone packs to 21
+       logic cells and 14 flip-flops, and the whole design to 711 fewer logic
+       cells and 179 fewer flip-flops (commit 788f4ae). The time-out now falls
+       anywhere from 769 to 1,024 edges after the count turns odd, still above
+       the far response at 2.5 MHz.
+     - ``cdc_reset`` bench (time-out with the far clock stopped, no time-out
+       at 2.5 MHz, release rule with a shared tick) and its four planted
+       faults; crossing-library and top-level reset tests; pack figures in
+       the crossing-reset run record.
