@@ -26,15 +26,13 @@ FAULTS = [
        "      write_gray    <= write_pointer + 1'b1;")],
      "write pointer crosses in binary"),
     ("tb_cdc_handshake", "cdc_reset_side.sv",
-     [("      if (!clear && (same || ahead || &timer)) begin", "      if (!clear) begin")],
+     [("      start_clear = !clear && (same || ahead || timed_out);", "      start_clear = !clear;")],
      "half cleared before the far side acknowledges the block"),
     ("tb_cdc_fifo", "cdc_reset_side.sv",
-     [("    end else if (same && own_running && far_running) begin",
-       "    end else if (own_running && far_running) begin")],
+     [("      go_live = same && own_running && far_running;", "      go_live = own_running && far_running;")],
      "half released before the far half is cleared"),
     ("tb_cdc_fifo", "cdc_reset_side.sv",
-     [("    end else if (same && own_running && far_running) begin",
-       "    end else if (same && own_running) begin"),
+     [("      go_live = same && own_running && far_running;", "      go_live = same && own_running;"),
       ("  assign block = !live || ahead || !far_running || !own_running;", "  assign block = !live || ahead || !own_running;")],
      "far domain reset ignored"),
     ("tb_cdc_handshake", "cdc_handshake.sv",
@@ -43,6 +41,18 @@ FAULTS = [
     ("tb_cdc_handshake", "cdc_handshake.sv",
      [("    if (clear_source)\n", "    if (source_rst)\n")],
      "request toggle reset by its own domain instead of the crossing reset"),
+    ("tb_cdc_reset", "cdc_reset_side.sv",
+     [("  assign timed_out = &wait_count && tick;", "  assign timed_out = 1'b0;")],
+     "no time-out when the far clock is stopped"),
+    ("tb_cdc_reset", "cdc_reset_side.sv",
+     [("    else if ((clear || tick) && !(&wait_count))", "    else if (!(&wait_count))")],
+     "time-out counted in clock edges instead of ticks"),
+    ("tb_cdc_reset", "cdc_tick.sv",
+     [("  parameter int PERIOD_LOG2 = 8", "  parameter int PERIOD_LOG2 = 4")],
+     "tick period too short for the slowest far clock"),
+    ("tb_cdc_reset", "cdc_reset_side.sv",
+     [("      go_live = same && own_running && far_running;", "      go_live = own_running && far_running;")],
+     "half released before the far half is cleared, against the reset monitor"),
     ("tb_cdc_sync", "cdc_sync.sv",
      [("      chain <= {chain[STAGES-2:0], d};", "      chain <= {STAGES{d}};")],
      "single flop instead of two"),
@@ -105,7 +115,7 @@ def main():
     out = Path(arguments.out)
     passed = failed = 0
 
-    for bench in ("tb_cdc_sync", "tb_cdc_handshake", "tb_cdc_fifo"):
+    for bench in ("tb_cdc_sync", "tb_cdc_handshake", "tb_cdc_fifo", "tb_cdc_reset"):
         binary = build(bench, bench_sources(bench, LIBRARY), out / bench)
         for seed in range(1, arguments.seeds + 1):
             if binary is None:
