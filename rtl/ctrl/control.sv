@@ -258,7 +258,7 @@ module control #(
   // receive outcome counts, rx_clk to mgmt_clk
   logic        count_valid, count_ready;
   logic [31:0] count_data;
-  logic        counts_valid;
+  logic        counts_valid, counts_ready;
   logic [31:0] counts;
 
   count_relay relay (
@@ -281,7 +281,7 @@ module control #(
     .destination_clk    (mgmt_clk),
     .destination_rst    (mgmt_rst),
     .destination_valid  (counts_valid),
-    .destination_ready  (1'b1),
+    .destination_ready  (counts_ready),
     .destination_data   (counts),
     .destination_held   (unused_held[8])
   );
@@ -381,6 +381,7 @@ module control #(
     .flash_ready      (mgmt_flash_ready),
     .flash_data       (mgmt_flash_data),
     .counts_valid     (counts_valid),
+    .counts_ready     (counts_ready),
     .counts           (counts),
     .plls_locked      (plls_locked),
     .rx_clock_present (rx_clock_present),

@@ -58,7 +58,14 @@ module flash_engine
   logic [7:0]  crc_pending;
   logic [3:0]  crc_bits;
   logic [23:0] last_read;
-  logic [23:0] address;
+
+  // LENGTH and NEXT are multiples of 1 KiB within the 2 MiB slot, and program addresses multiples of a
+  // page, so only those bits are kept
+  logic [11:0] length_blocks, next_blocks;
+  logic [12:0] page_address;
+
+  assign update_length = {2'b00, length_blocks, 10'd0};
+  assign update_next = {2'b00, next_blocks, 10'd0};
 
   // one bit every two cycles, MOSI set while SCK is low and MISO taken as SCK rises
   assign byte_done = bit_step == 4'd15;
@@ -68,7 +75,7 @@ module flash_engine
 
   // no address can leave the 2 MiB primary slot, which keeps the golden image out of reach
   logic [23:0] slot_address;
-  assign slot_address = {3'b000, address[20:0]};
+  assign slot_address = {3'b000, page_address, 8'd0};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -224,7 +231,7 @@ module flash_engine
         transaction_start = engine_free;
         transaction_opcode = 8'h03;
         transaction_addressed = 1'b1;
-        transaction_count = check_first ? 22'(SECTOR) : 22'({update_length[23:16] - 8'd1, update_length[15:0]});
+        transaction_count = check_first ? 22'(SECTOR) : {length_blocks - 12'd64, 10'd0};
       end
       default: ;
     endcase
@@ -234,8 +241,8 @@ module flash_engine
     if (rst) begin
       state <= S_IDENT;
       update_state <= CLOSED;
-      update_length <= '0;
-      update_next <= '0;
+      length_blocks <= '0;
+      next_blocks <= '0;
       result <= FLASH_NO_UPDATE;
       flash_id <= '0;
       command_done <= 1'b0;
@@ -245,7 +252,7 @@ module flash_engine
       code <= '0;
       drain_left <= '0;
       page <= '0;
-      address <= '0;
+      page_address <= '0;
       expected_crc <= '0;
       check_first <= 1'b0;
       pending_command <= '0;
@@ -272,10 +279,10 @@ module flash_engine
                   code <= FLASH_BAD_LENGTH;
                 else if (update_state == ERASING)
                   code <= FLASH_ERASING;
-                else if (update_state == CLOSED || argument[23:0] != update_length) begin
+                else if (update_state == CLOSED || argument[21:10] != length_blocks) begin
                   update_state <= ERASING;
-                  update_length <= argument[23:0];
-                  update_next <= '0;
+                  length_blocks <= argument[21:10];
+                  next_blocks <= '0;
                   erase_sector <= '0;
                   code <= FLASH_ERASING;
                 end
@@ -288,26 +295,26 @@ module flash_engine
                   code <= FLASH_ERASING;
                 else if (argument[9:0] != 0)
                   code <= FLASH_ORDER;
-                else if (argument[23:0] == update_next
-                         && (update_state == BODY ? update_next < update_length : update_next[23:16] == 0)) begin
-                  address <= update_next;
+                else if (argument[23:10] == {2'b00, next_blocks}
+                         && (update_state == BODY ? next_blocks < length_blocks : next_blocks[11:6] == 0)) begin
+                  page_address <= {next_blocks[10:0], 2'b00};
                   page <= '0;
                   purpose <= FOR_PROGRAM;
                   state <= S_POLL;
-                end else if (!(argument[23:0] < update_next && (update_state == FIRST || argument[23:16] != 0)))
+                end else if (!(argument[23:10] < {2'b00, next_blocks} && (update_state == FIRST || argument[23:16] != 0)))
                   code <= FLASH_ORDER;
               end
               COMMAND_FLASH_BODY,
               COMMAND_FLASH_FIRST: begin
                 check_first <= command == COMMAND_FLASH_FIRST;
                 expected_crc <= argument;
-                address <= command == COMMAND_FLASH_FIRST ? 24'd0 : SECTOR;
+                page_address <= command == COMMAND_FLASH_FIRST ? 13'd0 : 13'h100;
                 if (update_state == CLOSED)
                   code <= result;
                 else if (update_state == ERASING)
                   code <= FLASH_ERASING;
                 else if ((command == COMMAND_FLASH_FIRST) != (update_state == FIRST)
-                         || update_next != (update_state == FIRST ? SECTOR : update_length))
+                         || next_blocks != (update_state == FIRST ? 12'd64 : length_blocks))
                   code <= FLASH_ORDER;
                 else begin
                   purpose <= FOR_READ;
@@ -322,7 +329,7 @@ module flash_engine
           end else if (update_state == ERASING) begin
             // the erase runs between commands, sector 0 first
             purpose <= FOR_ERASE;
-            address <= {2'd0, erase_sector, 16'd0};
+            page_address <= {erase_sector[4:0], 8'd0};
             state <= S_POLL;
           end
 
@@ -332,12 +339,12 @@ module flash_engine
               // an erase that is still running lets the next message in
               if (purpose == FOR_ERASE)
                 state <= S_IDLE;
-            end else if (purpose == FOR_ERASE && {erase_sector, 16'd0} >= 22'(update_length)) begin
+            end else if (purpose == FOR_ERASE && {erase_sector, 6'd0} >= length_blocks) begin
               update_state <= BODY;
-              update_next <= SECTOR;
+              next_blocks <= 12'd64;
               state <= S_IDLE;
-            end else if (purpose == FOR_PROGRAM && page == 2'd0 && address != update_next) begin
-              update_next <= update_next + 24'd1024;
+            end else if (purpose == FOR_PROGRAM && page == 2'd0 && page_address[12:2] != next_blocks[10:0]) begin
+              next_blocks <= next_blocks + 12'd1;
               state <= S_ANSWER;
             end else if (purpose == FOR_READ)
               state <= S_READ;
@@ -361,7 +368,7 @@ module flash_engine
 
         S_PROGRAM:
           if (transaction_done) begin
-            address <= address + 24'd256;
+            page_address <= page_address + 13'd1;
             page <= page + 2'd1;
             state <= S_POLL;
           end
@@ -374,7 +381,7 @@ module flash_engine
               update_state <= CLOSED;
             end else if (~crc == expected_crc) begin
               update_state <= FIRST;
-              update_next <= '0;
+              next_blocks <= '0;
             end else
               code <= FLASH_BAD_CRC;
             state <= S_ANSWER;

@@ -32,6 +32,7 @@ module mgmt
 
   // receive outcome counts: good frames, fcs errors, ignored and refused, 8 bits each
   input  logic        counts_valid,
+  output logic        counts_ready,
   input  logic [31:0] counts,
 
   input  logic        plls_locked,
@@ -134,9 +135,9 @@ module mgmt
 
   // receive counters, frames, fcs errors, ignored and full in counts byte order 3 to 0
   logic [3:0][7:0]  increment;
-  logic [3:0][12:0] pending;
+  logic [3:0]       lane_open, lane_done;
   logic [1:0]       service, counter;
-  logic [12:0]      addend;
+  logic [7:0]       addend;
   logic             serve;
   logic [3:0]       counter_cleared;
 
@@ -258,13 +259,13 @@ module mgmt
   assign word_read_index = bus_access ? word_index(register_address) : word_index(counter_address(service));
   assign word = words[word_read_index];
 
-  // a counter reads with its pending increments added, as the service would write it
+  // a counter reads with the increment that waits for it added, as the service would write it
   assign counter = !bus_access ? service : register_address[2] ? 2'd0 : ~register_address[1:0];
-  assign addend = bus_access && register_address[6:4] != 3'h5 ? 13'd0 : pending[counter];
+  assign addend = (bus_access && register_address[6:4] != 3'h5) || !lane_open[counter] ? 8'd0 : increment[counter];
   assign word_sum = word + 32'(addend);
 
-  // counters are served in turn whenever the bus leaves the ports free
-  assign serve = !filling && !bus_access;
+  // one lane is added in each cycle that the bus leaves the ports free
+  assign serve = !filling && !bus_access && lane_open != 0;
   assign word_write = filling || (register_write && stored) || serve;
   assign word_write_index = filling ? fill_index : word_read_index;
   assign word_write_data = filling ? reset_word(fill_index)
@@ -286,30 +287,30 @@ module mgmt
         filling <= 1'b0;
     end
 
-  // increments wait in pending sums until their counter is served. Each counter is served at
-  // least once in eight cycles after the fill, because a bus access takes at most every other
-  // cycle, so 13 bits hold the 24 largest increments of a fill and a wait.
-  assign increment = counts_valid ? counts : '0;
+  // the word of increments stays in the crossing until each nonzero lane has been added or dropped. The
+  // receive side keeps counting meanwhile, so no increment waits here.
+  assign increment = counts;
+  assign counts_ready = counts_valid && lane_open == 0;
 
-  always_comb
-    for (int k = 0; k < 4; k++)
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lane_open[k] = counts_valid && increment[k] != 0 && !lane_done[k];
       counter_cleared[k] = register_write && register_address == counter_address(2'(k));
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      pending <= '0;
-      service <= '0;
-    end else begin
-      if (serve)
-        service <= service + 2'd1;
-
-      // a host write wins over the increments that wait and those of its cycle
-      for (int k = 0; k < 4; k++)
-        if (counter_cleared[k])
-          pending[k] <= '0;
-        else
-          pending[k] <= (serve && service == 2'(k) ? 13'd0 : pending[k]) + 13'(increment[k]);
     end
+    service = 2'd0;
+    for (int k = 3; k >= 0; k--)
+      if (lane_open[k])
+        service = 2'(k);
+  end
+
+  // a host write wins over the increment that waits for its counter, which is dropped
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      lane_done <= '0;
+    else if (!counts_valid || counts_ready)
+      lane_done <= '0;
+    else
+      lane_done <= lane_done | counter_cleared | (serve ? 4'd1 << service : 4'd0);
 
   // soft resets, once per bit that is set and only after the reply has left
   logic [3:0]  soft_pending;
@@ -420,7 +421,12 @@ module mgmt
   policy_t     policy;
   logic [2:0]  policy_step;
   logic [2:0]  poll_index;
-  logic [$clog2(PHY_START_CYCLES + 1)-1:0] policy_timer;
+  // the timer counts the reset hold, the start wait and the poll period, so it takes the widest
+  localparam int POLICY_CYCLES = PHY_START_CYCLES > POLL_CYCLES
+                                 ? (PHY_START_CYCLES > PHY_RESET_CYCLES ? PHY_START_CYCLES : PHY_RESET_CYCLES)
+                                 : (POLL_CYCLES > PHY_RESET_CYCLES ? POLL_CYCLES : PHY_RESET_CYCLES);
+
+  logic [$clog2(POLICY_CYCLES + 1)-1:0] policy_timer;
   logic [15:0] read_back;
   logic [15:0] status_1, status_4, status_5, status_9, status_10;
   logic        polled;

@@ -86,12 +86,19 @@ module region_commit
   logic [15:0] new_atoms;
   logic        rc2_too_large, rc2_above_table, table_exp_bad, force_shift_bad, setup_bad;
   logic [8:0]  table_octave;
-  logic [49:0] table_top;
 
-  // the top of the table is formed a cycle before the comparison
+  // RC2 is above the top of the table, 2^octave, when a bit above the octave is set or the octave bit
+  // and one below it are. The bits are looked at one a cycle, lowest first.
+  logic [5:0]  limit_bit;
+  logic        limit_here, limit_passed, limit_at, limit_lower, limit_upper, rc2_bit;
+  logic [63:0] rc2_bits;
+
   assign table_octave = 9'($signed(new_table_exp)) + 9'd8;
   assign rc2_too_large = new_rc2[48] && new_rc2[47:0] != 0;
-  assign rc2_above_table = table_octave[8] || (table_octave < 9'd49 && {1'b0, new_rc2} > table_top);
+  assign rc2_bits = 64'(new_rc2);
+  assign rc2_bit = rc2_bits[limit_bit];
+  assign limit_here = table_octave[8:6] == 3'd0 && limit_bit == table_octave[5:0];
+  assign rc2_above_table = table_octave[8] || limit_upper || (limit_at && limit_lower);
 
   // table entries: T12, T6 and Tq in the function region, C12 and C6 in the type-pair region
   logic [1:0] table_select;
@@ -176,7 +183,11 @@ module region_commit
       force_shift <= '0;
       scale14_lj <= '0;
       setup_atoms <= '0;
-      table_top <= '0;
+      limit_bit <= '0;
+      limit_passed <= 1'b0;
+      limit_at <= 1'b0;
+      limit_lower <= 1'b0;
+      limit_upper <= 1'b0;
     end else begin
       done <= 1'b0;
       case (state)
@@ -220,6 +231,11 @@ module region_commit
           item_received <= '0;
           codes_bad <= 1'b0;
           far_bad <= 1'b0;
+          limit_bit <= '0;
+          limit_passed <= 1'b0;
+          limit_at <= 1'b0;
+          limit_lower <= 1'b0;
+          limit_upper <= 1'b0;
           case (job)
             3'(REGION_SETUP): begin
               item_address <= SETUP_BASE;
@@ -300,8 +316,16 @@ module region_commit
           end
 
         SETUP_LIMIT: begin
-          table_top <= 50'd1 << table_octave[5:0];
-          state <= SETUP_CHECK;
+          limit_bit <= limit_bit + 6'd1;
+          if (limit_passed)
+            limit_upper <= limit_upper || rc2_bit;
+          else if (limit_here) begin
+            limit_at <= rc2_bit;
+            limit_passed <= 1'b1;
+          end else
+            limit_lower <= limit_lower || rc2_bit;
+          if (limit_bit == 6'd48)
+            state <= SETUP_CHECK;
         end
 
         SETUP_CHECK: begin

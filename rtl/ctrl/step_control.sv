@@ -100,7 +100,7 @@ module step_control
 
   typedef enum logic [4:0] {
     P_IDLE, P_HEAD, P_LENGTH, P_CHECK, P_DECODE, P_GEOMETRY, P_PASS, P_PASS_END, P_START, P_DIVIDE, P_LOOKUP, P_POSITION,
-    P_LOAD, P_STORE, P_STORE_END, P_COMMIT, P_COMMIT_WAIT, P_LOCAL, P_REGISTER, P_FLASH_PUSH, P_REQUEST, P_ANSWER,
+    P_LOAD, P_STORE, P_STORE_END, P_COMMIT, P_COMMIT_WAIT, P_LOCAL, P_LOCAL_READ, P_REGISTER, P_FLASH_PUSH, P_REQUEST, P_ANSWER,
     P_RELEASE
   } stage_t;
 
@@ -435,7 +435,8 @@ module step_control
   logic [23:0]      reply_label;
   logic [15:0]      reply_seq;
   logic [1:0]       reply_to;
-  logic [3:0][31:0] reply_payload;
+  logic [1:0][31:0] reply_payload;
+  logic             reply_progress;
   logic [3:0]       reply_index;
   logic [3:0]       reply_last_index;
   logic [31:0]      reply_word;
@@ -496,7 +497,8 @@ module step_control
 
   assign engine_status = {13'd0, engine, 14'd0, committed[1] && committed[2], attempt_held};
 
-  // the local register is looked up a cycle before the reply is formed
+  // the local register is looked up a cycle before the reply is formed, and the counter ram a cycle
+  // before that
   logic        local_known;
   logic [31:0] local_read;
 
@@ -749,6 +751,7 @@ module step_control
       reply_label <= '0;
       reply_length <= '0;
       reply_payload <= '0;
+      reply_progress <= 1'b0;
       reply_seq <= '0;
       reply_to <= '0;
       reply_type <= '0;
@@ -818,8 +821,8 @@ module step_control
             reply_label <= live_label;
             reply_seq <= '0;
             reply_to <= TO_HOST;
-            reply_payload <= {{frames_sent, 16'd0}, {first_missing, frames_written}, 32'(step_flags),
-                              {ST_DONE, 24'd0}};
+            reply_payload <= {32'd0, ST_DONE, 24'd0};
+            reply_progress <= 1'b1;
             engine <= ENGINE_IDLE;
           end else if (abort_end_now) begin
             engine <= link_up ? ENGINE_IDLE : ENGINE_DOWN;
@@ -837,7 +840,8 @@ module step_control
               reply_label <= abort_label;
               reply_seq <= abort_seq;
               reply_to <= TO_ABORTER;
-              reply_payload <= {96'd0, ST_ABORTED, 24'd0};
+              reply_payload <= {32'd0, ST_ABORTED, 24'd0};
+              reply_progress <= 1'b0;
             end
           end else if (report_now) begin
             // a reset of this domain leaves the attempt marked live with reset_domain cleared
@@ -847,7 +851,8 @@ module step_control
             reply_label <= live_label;
             reply_seq <= '0;
             reply_to <= TO_HOST;
-            reply_payload <= {96'd0, ST_RESET, reset_domain == 0 ? DOMAIN_SDRAM : reset_domain, 16'd0};
+            reply_payload <= {32'd0, ST_RESET, reset_domain == 0 ? DOMAIN_SDRAM : reset_domain, 16'd0};
+            reply_progress <= 1'b0;
             reset_domain <= '0;
             if (reset_domain == 0) begin
               reason_set[2] <= 1'b1;
@@ -886,6 +891,7 @@ module step_control
           reply_type <= MSG_STATUS;
           reply_length <= 11'd22;
           reply_payload <= '0;
+          reply_progress <= 1'b0;
           request_address <= word2[31:16];
           request_value <= word3;
           if (read_held || slot_lost)
@@ -943,10 +949,10 @@ module step_control
                   bump_busy <= 1'b1;
                 else begin
                   reply_pending <= 1'b1;
-                  if (own_label)
-                    reply_payload <= {{frames_sent, 16'd0}, {first_missing, frames_written}, 32'(live_flags),
-                                      {ST_PROGRESS, 24'd0}};
-                  else
+                  if (own_label) begin
+                    reply_payload[0] <= {ST_PROGRESS, 24'd0};
+                    reply_progress <= 1'b1;
+                  end else
                     reply_payload[0] <= {ST_NOT_RUNNING, 24'd0};
                 end
 
@@ -1301,6 +1307,9 @@ module step_control
 
         // register requests
         P_LOCAL:
+          stage <= P_LOCAL_READ;
+
+        P_LOCAL_READ:
           stage <= P_REGISTER;
 
         P_REGISTER: begin
@@ -1408,8 +1417,12 @@ module step_control
         engine <= update_open ? ENGINE_UPDATE : ENGINE_IDLE;
     end
 
-  // reply words
+  // reply words. The progress fields of DONE and PROGRESS are read as the words leave, which is safe
+  // because no message is taken and no attempt starts or ends while a reply waits.
   logic [1:0] force_word;
+  logic [5:0] progress_flags;
+
+  assign progress_flags = engine == ENGINE_RUN ? live_flags : step_flags;
 
   assign reply_slot = reply_to == TO_HOST ? live_slot : reply_to == TO_ABORTER ? abort_slot : head_slot;
   assign reply_last_index = 4'd6 + 4'((reply_length - 11'd5) >> 2);
@@ -1423,7 +1436,10 @@ module step_control
       4'd4:    reply_word = sender_word;
       4'd5:    reply_word = {reply_type, 8'd1, reply_label[23:8]};
       4'd6:    reply_word = {reply_label[7:0], 8'd0, reply_seq};
-      default: reply_word = reply_payload[reply_index[1:0] - 2'd3];
+      4'd7:    reply_word = reply_payload[0];
+      4'd8:    reply_word = reply_progress ? 32'(progress_flags) : reply_payload[1];
+      4'd9:    reply_word = reply_progress ? {first_missing, frames_written} : 32'd0;
+      default: reply_word = reply_progress ? {frames_sent, 16'd0} : 32'd0;
     endcase
 
   // transmit, one message at a time and replies first. While the link is down or the fifo is
@@ -1482,50 +1498,23 @@ module step_control
   always_ff @(posedge clk)
     abort_reason <= local_write && request_address == 16'h013 ? request_value[6:0] : abort_reason | reason_set;
 
-  // counters in distributed ram at bits 2:0 of their address, so 0x058 is entry 0 and entry 6 is unused.
-  // One incrementer serves them, the lowest pending entry first. A host write takes its turn, and so does
-  // the host read in P_LOCAL, which has the only read port.
-  // A second bump of a counter still pending would be lost, but a bump waits at most eight cycles and
-  // each counter counts at most one event a message.
-  logic [31:0] count [8];
-  logic [7:0]  count_bump, count_pending, count_taken, count_missed;
-  logic [2:0]  count_serve, count_lowest;
-  logic        count_serving, count_host;
-  logic [31:0] count_next;
-
-  initial begin
-    for (int i = 0; i < 8; i++)
-      count[i] = '0;
-    count_pending = '0;
-    count_serving = 1'b0;
-    count_serve = '0;
-  end
+  // counters at bits 2:0 of their address, so 0x058 is entry 0 and entry 6 is unused
+  logic [7:0] count_bump;
+  logic       count_host;
 
   assign count_bump = {bump_duplicate, 1'b0, bump_busy, bump_stale, bump_malformed, bump_reg_busy, bump_aborts,
                        bump_discarded};
   assign count_host = local_write && request_address[15:4] == 12'h005 && local_writable;
-  assign count_value = count[count_read_host ? request_address[2:0] : count_serve];
-  assign count_next = count_value + 32'd1;
 
-  always_comb begin
-    count_lowest = '0;
-    for (int i = 7; i >= 0; i--)
-      if (count_pending[i])
-        count_lowest = 3'(i);
-  end
-
-  assign count_taken = count_pending != 0 ? 8'd1 << count_lowest : 8'd0;
-  assign count_missed = count_serving && (count_host || count_read_host) ? 8'd1 << count_serve : 8'd0;
-
-  always_ff @(posedge clk) begin
-    count_pending <= (count_pending & ~count_taken) | count_bump | count_missed;
-    count_serving <= count_pending != 0;
-    count_serve <= count_lowest;
-    if (count_host)
-      count[request_address[2:0]] <= request_value;
-    else if (count_serving && !count_read_host)
-      count[count_serve] <= count_next;
-  end
+  event_counters counters (
+    .clk        (clk),
+    .bump       (count_bump),
+    .host_read  (count_read_host),
+    .host_write (count_host),
+    .host_index (request_address[2:0]),
+    .host_value (request_value),
+    .read_value (count_value)
+  );
 
   // read client, shared by the commit read-back and the force frames
   logic        commit_request_valid, sender_request_valid;

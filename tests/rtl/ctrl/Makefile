@@ -2,15 +2,17 @@ ROOT := $(abspath ../../..)
 BUILD ?= $(ROOT)/build/ctrl
 RTL ?= $(ROOT)/rtl/ctrl
 LIB := $(ROOT)/rtl/lib
-STEP_SOURCES = $(RTL)/ctrl_pkg.sv $(LIB)/cdc_sync.sv $(RTL)/force_sender.sv $(RTL)/region_commit.sv \
-  $(RTL)/step_control.sv
+STEP_SOURCES = $(RTL)/ctrl_pkg.sv $(LIB)/cdc_sync.sv $(RTL)/event_counters.sv $(RTL)/force_sender.sv \
+  $(RTL)/region_commit.sv $(RTL)/step_control.sv
 MGMT_SOURCES = $(RTL)/ctrl_pkg.sv $(RTL)/mdio_master.sv $(RTL)/flash_engine.sv $(RTL)/mgmt.sv
 CONTROL_SOURCES = $(RTL)/ctrl_pkg.sv $(LIB)/cdc_sync.sv $(LIB)/cdc_reset_side.sv $(LIB)/cdc_reset.sv \
-  $(LIB)/cdc_handshake.sv $(LIB)/cdc_fifo.sv $(RTL)/count_relay.sv $(RTL)/force_sender.sv $(RTL)/region_commit.sv \
+  $(LIB)/cdc_handshake.sv $(LIB)/cdc_fifo.sv $(RTL)/count_relay.sv $(RTL)/event_counters.sv $(RTL)/force_sender.sv $(RTL)/region_commit.sv \
   $(RTL)/step_control.sv $(RTL)/mdio_master.sv $(RTL)/flash_engine.sv $(RTL)/mgmt.sv $(RTL)/control.sv
 
-# times of the mgmt unit shortened for simulation
-MGMT_TIMES = -GPHY_RESET_CYCLES=200 -GPHY_START_CYCLES=300 -GPOLL_CYCLES=2000 -GMDC_DIVIDE=4 \
+# times of the mgmt unit shortened for simulation. The poll period is longer than the start wait, which
+# the testbench checks.
+MGMT_POLL = 2000
+MGMT_TIMES = -GPHY_RESET_CYCLES=200 -GPHY_START_CYCLES=300 -GPOLL_CYCLES=$(MGMT_POLL) -GMDC_DIVIDE=4 \
   -GSOFT_RESET_DELAY=50 -GSOFT_RESET_CYCLES=100 -GADDRESS_DELAY=100 -GACTIVITY_CYCLES=100
 
 # the crossing library samples the domain resets it is given
@@ -19,8 +21,9 @@ VERILATE = verilator --cc --exe --build -j 2 $(WARNINGS) -CFLAGS "-std=c++17 -O1
 
 .PHONY: test lint faults four-state
 
-test: $(BUILD)/step/Vstep_control $(BUILD)/mgmt/Vmgmt four-state
+test: $(BUILD)/step/Vstep_control $(BUILD)/counters/Vevent_counters $(BUILD)/mgmt/Vmgmt four-state
 	$(BUILD)/step/Vstep_control
+	$(BUILD)/counters/Vevent_counters
 	$(BUILD)/mgmt/Vmgmt
 
 $(BUILD)/step/Vstep_control: $(STEP_SOURCES) tb_step_control.cpp ../common/checks.h
@@ -28,9 +31,16 @@ $(BUILD)/step/Vstep_control: $(STEP_SOURCES) tb_step_control.cpp ../common/check
 	$(VERILATE) --top-module step_control -Mdir $(BUILD)/step -o Vstep_control $(STEP_SOURCES) \
 	  $(CURDIR)/tb_step_control.cpp
 
+# the message engine's counters alone, because the step messages cannot meet a counter write with a bump
+$(BUILD)/counters/Vevent_counters: $(RTL)/event_counters.sv tb_event_counters.cpp ../common/checks.h
+	mkdir -p $(BUILD)/counters
+	$(VERILATE) --top-module event_counters -Mdir $(BUILD)/counters -o Vevent_counters $(RTL)/event_counters.sv \
+	  $(CURDIR)/tb_event_counters.cpp
+
 $(BUILD)/mgmt/Vmgmt: $(MGMT_SOURCES) tb_mgmt.cpp ../common/checks.h
 	mkdir -p $(BUILD)/mgmt
-	$(VERILATE) --top-module mgmt -Mdir $(BUILD)/mgmt -o Vmgmt $(MGMT_TIMES) $(MGMT_SOURCES) $(CURDIR)/tb_mgmt.cpp
+	$(VERILATE) --top-module mgmt -Mdir $(BUILD)/mgmt -o Vmgmt $(MGMT_TIMES) -CFLAGS -DPOLL_CYCLES=$(MGMT_POLL) \
+	  $(MGMT_SOURCES) $(CURDIR)/tb_mgmt.cpp
 
 # register answers and outputs of mgmt in icarus, which keeps the register ram unknown until it is filled.
 # A copy that skips the fill must fail.

@@ -246,13 +246,16 @@ struct Bench {
     std::mt19937 rng{7};
     int soft_pulses[4] = {}, soft_length[4] = {};
     bool last_soft[4] = {};
-    int increment_cycles = 0;
+    // words of receive increments, offered through the word handshake in order
+    std::deque<uint32_t> counts_queue;
 
     explicit Bench(Vmgmt *d) : dut(d) {}
 
     void tick() {
         dut->flash_valid = !flash_fifo.empty();
         dut->flash_data = flash_fifo.empty() ? 0 : flash_fifo.front();
+        dut->counts_valid = !counts_queue.empty();
+        dut->counts = counts_queue.empty() ? 0 : counts_queue.front();
         bool line = phy.drive ? phy.out : dut->mdio_drive ? dut->mdio_out : true;
         dut->mdio_in = line;
         dut->flash_in = flash.out ? 2 : 0;
@@ -260,6 +263,8 @@ struct Bench {
         dut->eval();
         if (dut->flash_valid && dut->flash_ready)
             flash_fifo.pop_front();
+        if (dut->counts_valid && dut->counts_ready)
+            counts_queue.pop_front();
         dut->clk = 1;
         dut->eval();
         cycle++;
@@ -277,11 +282,6 @@ struct Bench {
                 soft_length[d]++;
             last_soft[d] = level;
         }
-        // the largest increments in every cycle while increment_cycles runs down
-        dut->counts_valid = increment_cycles > 0;
-        dut->counts = increment_cycles > 0 ? 0xFFFFFFFF : dut->counts;
-        if (increment_cycles > 0)
-            increment_cycles--;
     }
 
     void run(int n) {
@@ -399,6 +399,26 @@ int main(int argc, char **argv) {
     value = b.read(0x011);
     check("gigabit link reported", (value & 0x3C) == 0x34, "STATUS " + hex(value));
 
+    // a poll period longer than the start wait must not be cut short by a narrow timer
+    {
+        std::vector<uint64_t> starts;
+        int seen = b.phy.register_accesses[1];
+        b.run_until([&] {
+            if (b.phy.register_accesses[1] != seen) {
+                seen = b.phy.register_accesses[1];
+                starts.push_back(b.cycle);
+            }
+            return starts.size() == 4;
+        }, 8 * POLL_CYCLES);
+        bool spaced = starts.size() == 4;
+        uint64_t shortest = ~0ull;
+        for (size_t k = 1; k < starts.size(); k++)
+            shortest = std::min(shortest, starts[k] - starts[k - 1]);
+        spaced &= shortest >= uint64_t(POLL_CYCLES) && shortest <= uint64_t(POLL_CYCLES) + 2000;
+        check("poll period from POLL_CYCLES", spaced,
+              std::to_string(starts.size()) + " polls, shortest gap " + std::to_string(shortest));
+    }
+
     // no gigabit link: each reason
     struct LinkCase { const char *name; Phy::Partner partner; bool policy; bool rxc; uint32_t status; };
     LinkCase cases[] = {
@@ -461,19 +481,14 @@ int main(int argc, char **argv) {
         check("address reaches the mac after the reply", dut->local_mac == 0xFFFF11223344ull
               && dut->local_ip == 0x0A000001, "mac " + hex(dut->local_mac));
         b.write(0x040, 0x0253);
-        dut->counts_valid = 1;
-        dut->counts = 0x03020105;
-        b.tick();
-        dut->counts_valid = 1;
-        dut->counts = 0x01000000;
-        b.tick();
+        b.counts_queue = {0x03020105, 0x01000000};
+        b.run(20);
         check("receive counters count", b.read(0x050) == 4 && b.read(0x051) == 2 && b.read(0x052) == 1
               && b.read(0x056) == 5, "counters");
         b.write(0x050, 0);
         check("receive counters count", b.read(0x050) == 0 && b.read(0x056) == 5, "clear by writing zero");
-        // the write is taken in the first cycle of the access, with the increment
-        dut->counts_valid = 1;
-        dut->counts = 0x07070707;
+        // the write is taken in the first cycle of the access, when the increments are offered
+        b.counts_queue = {0x07070707};
         b.write(0x056, 0x100);
         value = b.read(0x056);
         check("counter write wins over the increment of its cycle", value == 0x100 && b.read(0x052) == 8,
@@ -572,17 +587,16 @@ int main(int argc, char **argv) {
               std::to_string(b.flash.refused_while_busy) + " refused");
     }
 
-    // increments in every cycle from the first cycle after a reset, through the fill and host reads
+    // the largest increments offered in every cycle from the first cycle after a reset, through the fill
+    // and host reads
     {
         dut->rst = 1;
         b.run(3);
         dut->rst = 0;
-        dut->counts_valid = 1;
-        dut->counts = 0xFFFFFFFF;
-        b.increment_cycles = 59;
+        b.counts_queue.assign(60, 0xFFFFFFFF);
         bool steady = true;
         uint32_t last = 0;
-        while (b.increment_cycles > 0) {
+        for (int reads = 0; !b.counts_queue.empty() && reads < 200; reads++) {
             value = b.read(0x056);
             steady &= value % 255 == 0 && value >= last && value <= 60 * 255;
             last = value;
@@ -598,7 +612,7 @@ int main(int argc, char **argv) {
     int result = report({
         "phy held in reset after mgmt reset", "link status reason while the policy runs", "gigabit link reported",
         "policy advertises 1000BASE-T full duplex only", "policy turns downshift off", "policy restarts auto-negotiation",
-        "mdio frames well formed", "100 Mb/s port without negotiation gives reason 6",
+        "mdio frames well formed", "poll period from POLL_CYCLES", "100 Mb/s port without negotiation gives reason 6",
         "100 Mb/s partner gives reason 4 under the policy", "100 Mb/s link without the policy gives reason 6",
         "no partner gives reason 2", "gigabit link without RXC gives reason 7", "phy held in reset by HOLD_RESET",
         "host mdio write", "host mdio read", "same tag starts no access", "identification registers",

@@ -12,6 +12,7 @@ module tb_mgmt_four_state;
   logic [33:0] answer_data;
   logic        flash_ready;
   logic        counts_valid = 1'b0;
+  logic        counts_ready;
   logic [31:0] counts = '0;
   logic [3:0]  soft_reset;
   logic        link_gigabit;
@@ -45,6 +46,7 @@ module tb_mgmt_four_state;
     .flash_ready      (flash_ready),
     .flash_data       (32'd0),
     .counts_valid     (counts_valid),
+    .counts_ready     (counts_ready),
     .counts           (counts),
     .plls_locked      (1'b1),
     .rx_clock_present (1'b1),
@@ -123,6 +125,8 @@ module tb_mgmt_four_state;
     counts <= 32'h0102_0304;
     counts_valid <= 1'b1;
     @(posedge clk);
+    while (counts_ready !== 1'b1)
+      @(posedge clk);
     counts_valid <= 1'b0;
     access(1'b1, 16'h051, 32'h0000_0010, answer);
     expect_known(16'h051, answer);

@@ -783,6 +783,16 @@ int main(int argc, char **argv) {
         r = load_region(b, 0, bad.words());
         check("setup checked at its commit", r.code == LOAD_BAD_SETUP, "rc2 above the table " + hex(r.code));
 
+        // the top of the table itself is allowed, and a single bit above it is not
+        bad = setup;
+        bad.rc2 = 64;
+        bad.table_exp = 0xFFFFFFFE;
+        r = load_region(b, 0, bad.words());
+        check("setup checked at its commit", r.code == LOAD_OK, "rc2 at the top of the table " + hex(r.code));
+        bad.rc2 = 128;
+        r = load_region(b, 0, bad.words());
+        check("setup checked at its commit", r.code == LOAD_BAD_SETUP, "rc2 twice the top of the table " + hex(r.code));
+
         // TABLE_EXP and FORCE_SHIFT are two's complement words, held to the range of the model
         bad = setup;
         bad.rc2 = 60;
