@@ -410,8 +410,11 @@ README.
      - medium
      - Frame counts, arrival map and force record buffer in block RAM,
        destinations in one four-slot RAM, one counter read port and narrower
-       arithmetic bring them to 6,887 with 5 EBRs. Open against the target of
-       4,000.
+       arithmetic bring them to 6,887 with 5 EBRs. The management register
+       file in LUT RAM, receive increments held in their crossing until they
+       are added, flash offsets in 1 KiB blocks, a serial table bound and
+       status words read as they leave bring them to 6,023. Open against the
+       target of 4,000.
      - Control out-of-context record.
    * - S23
      - The SDRAM controller and streamer take 5,038 LUTs against 2,600.
@@ -440,8 +443,11 @@ README.
        so a larger ``POLL_CYCLES`` is cut short. The device values are not
        affected.
      - low
-     - Open.
-     - None yet.
+     - The timer is sized from the longest of ``PHY_RESET_CYCLES``,
+       ``PHY_START_CYCLES`` and ``POLL_CYCLES``.
+     - Management testbench check of the poll period, whose times have
+       ``POLL_CYCLES`` above ``PHY_START_CYCLES``, with a planted copy of the
+       old sizing.
    * - S27
      - The synthesized netlist of the whole design never answers the first
        register read over UDP, where the RTL does.
@@ -483,5 +489,11 @@ README.
        that increment, the message engine applies the increment after the
        write.
      - low
-     - Open. The chapter is to state one outcome for both units.
-     - Management testbench check of its own outcome.
+     - The write wins and the increment is dropped in both units, as the
+       interface chapter now states. The message engine clears the waiting
+       bump of the written counter and no longer queues its service again.
+       Step messages are handled one at a time, so in the message engine the
+       case arises only between the counters and their incrementer.
+     - Management testbench check; a testbench of the message engine's
+       counters alone, because no sequence of messages makes the write and
+       the bump meet. Each has a planted copy of the other outcome.

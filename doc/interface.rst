@@ -83,6 +83,13 @@ Requests that meet
    * - A register read at any time
      - Answered with the current value. Reads have no side effect.
      - free
+   * - A host write to a counter in the cycle of an event that it counts
+     - The counter holds the written value and the event is not counted. An
+       increment that has reached the unit but is not yet added when the
+       write lands is dropped the same way. A host that clears a counter
+       then counts only events after its write, which is the usual rule for
+       counters cleared by a write.
+     - the write wins
    * - A ``LOAD_DATA`` copy that arrives after its region was committed
      - The region is marked not committed, and the next step header is
        refused with ``NOT_READY`` until the host commits again.

@@ -181,6 +181,8 @@ bit 2, ``CLOSE_CONTACT`` in bit 3, ``CELL_MISMATCH`` in bit 4 and
 ``CORE_FAULT`` in bit 5. ``CORE_FAULT`` is set when the core finds its own
 sequencing broken, and the forces of such a step must not be used. FLAGS and
 the last three fields are valid in ``PROGRESS`` and ``DONE`` and zero otherwise.
+They are read as the message leaves, so a ``PROGRESS`` answer that waits behind
+a force frame counts that frame.
 In ``PROGRESS`` the flags of the core appear only once its sweep has ended.
 
 ====== ================ =====================================================

@@ -405,10 +405,11 @@ ms of simulated time against 3.835 ms in the RTL run. The netlist runs at about
 the synthesis and build about 30 more. Block ram reads that met a write of the
 other port were spoiled in their written bytes throughout the run.
 
-The netlist top sizes the policy timer of ``mgmt`` from ``PHY_START_CYCLES``,
-so its poll period of 1,000 cycles is cut to 488 and MDIO is polled twice as
-often as intended. It changes no register path and is left as it is, but
-``PHY_START_CYCLES`` should be raised to at least ``POLL_CYCLES``.
+In that run the policy timer of ``mgmt`` was still sized from
+``PHY_START_CYCLES``, so the netlist top's poll period of 1,000 cycles was cut
+to 488 and MDIO was polled twice as often as intended. The timer now takes the
+width of the longest of its three times (design review S26), and the netlist
+run has not been repeated since.
 
 The bench of the netlist cannot request a soft reset or read the unit states,
 the load and return streams or the crowded count, so the reset tests,

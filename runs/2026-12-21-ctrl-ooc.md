@@ -201,3 +201,63 @@ Both units meet their clocks, and the area target is missed again. The two units
 ### Not checked
 
 The path from `request_data` through the RAM and the adder to `answer_data` starts at a port, so it was not timed out of context. In the device it starts at the held word of the register crossing, which is stable before the request is seen. The four-state run of the top level makes no register access, so the fill is shown only by the Icarus check of `mgmt` alone and the Verilator testbench. The interface chapter gives no outcome for a counter write in the cycle of an event that it counts. `mgmt` keeps the written value and drops that cycle's increment, as the flops did, while the counters of `step_control` apply a bump after a write in its service cycle.
+
+## Counter handshake, narrower flash offsets and a serial table bound
+
+The two units were first synthesized alone again with the flow of `flow/ooc.sh`, which now maps constant compares to logic, and packed with nextpnr. At the tree of b886271 they take 4,642 and 1,858 cells, 6,500 in all. Trial syntheses, each removing one part, showed where the cells were. In `mgmt` the four 13-bit pending sums of the receive counters and their adders took 202 cells, and the 24-bit offset compares and adders of `flash_engine` about 190 in separate trials. In `step_control` the geometry checks took 292, the SETUP bound against the top of the table 236, the local register read 505 with the counters behind it, the byte CRC of the commit read-back 169 and the status progress words 166.
+
+These were cut:
+
+- The receive increments now stay in their crossing until `mgmt` has added each nonzero lane to its counter, one lane in every cycle that the bus leaves the RAM free. `count_relay` on the rx side already keeps counting while a word waits, so the pending sums of `mgmt` were a second copy of the same counters. `mgmt` gained the `counts_ready` port, which `control.sv` gives to the crossing.
+- `flash_engine` keeps LENGTH and NEXT in 1 KiB blocks within the 2 MiB slot (12 bits) and its program address in pages (13 bits). Every compare and adder of the update uses those bits. FLASH_LENGTH, FLASH_NEXT and the flash answer read as before.
+- `region_commit` tests RC2 against 2^(k0 + 8) one bit a cycle, 49 cycles at a SETUP commit, instead of forming the power of two and a 50-bit compare.
+- The status words of `DONE` and `PROGRESS` after the code are read from the live counts and flags as the message leaves, so the reply holds two payload words instead of four. The protocol chapter says so. No message is taken and no attempt starts or ends while a reply waits, so only `FRAMES_SENT` of a `PROGRESS` answer can differ, by the force frame it waited behind.
+- The counters of the message engine moved into `event_counters` without a change of cost, for the counter rule below. Their host read now leaves through a register, and the register read takes one more cycle (`P_LOCAL_READ`), because seed 1 missed 133 MHz by 0.1 MHz on the path from the register address through the counter RAM to `local_read` without it.
+
+The figures below come from `make -C tests/rtl/ctrl -j4 ooc SEEDS="1 2"` on commit c7027e3.
+
+| Unit | Synthesis | LUT4 | CCU2C | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|---|---|
+| step_control, b886271 | out of context | 3,264 | 457 | 4,642 | 2,362 | 32 | 4 |
+| step_control, now | out of context | 3,148 | 435 | 4,482 | 2,307 | 32 | 4 |
+| mgmt, b886271 | out of context | 1,404 | 162 | 1,858 | 881 | 8 | 0 |
+| mgmt, now | out of context | 1,195 | 116 | 1,541 | 808 | 8 | 0 |
+| both, b886271 | | 4,668 | 619 | 6,500 | 3,243 | 40 | 4 |
+| both, now | | 4,343 | 551 | 6,023 | 3,115 | 40 | 4 |
+| target | | | | 4,000 | | | |
+
+The pack-only steps on the way, with the same synthesis, were 1,858 to 1,746 cells for the flash offsets and 1,746 to 1,541 for the counter handshake in `mgmt`, and 4,642 to 4,536 for the serial bound with `event_counters`, 4,484 with the live progress words and 4,482 with the registered counter read in `step_control`.
+
+| Unit | Seed | Fmax | Worst path |
+|---|---|---|---|
+| step_control | 1 | 135.0 MHz | register address through the local register read mux to `local_read`, 7.41 ns (1.65 logic, 5.75 routing) |
+| step_control | 2 | 137.9 MHz | registered `axis_bad` through the message processor to a clock enable of the reply registers, 7.25 ns (1.84 logic, 5.42 routing) |
+| mgmt | 1 | 111.8 MHz | a lane of the counts word through the RAM address to the RAM write data, 8.94 ns (2.71 logic, 6.24 routing) |
+| mgmt | 2 | 112.5 MHz | registered link report through the policy to a flop enable, 8.89 ns (2.38 logic, 6.51 routing) |
+
+```
+ok clk: achieved 135.0 MHz, target 133.0 MHz
+ok clk: achieved 137.9 MHz, target 133.0 MHz
+ok clk: achieved 111.8 MHz, target 67.0 MHz
+ok clk: achieved 112.5 MHz, target 67.0 MHz
+```
+
+`mgmt` lost about 20 MHz against its last run, because the lane select of the counts word now feeds the RAM address in the cycle it is served. It keeps 45 MHz over its target.
+
+### Review rows closed
+
+The policy timer of `mgmt` was sized from `PHY_START_CYCLES`, so the shortened times of the testbench, with `POLL_CYCLES` at 2,000, polled every 464 cycles of wait instead of 2,000. It now takes the width of the longest of the reset hold, the start wait and the poll period. The testbench measures the gap between reads of register 1, and a plant of the old sizing fails it (design review S26).
+
+A host write to a counter in the cycle of an event that it counts now keeps the written value in both units, and the event is not counted (design review S31). The interface chapter states it. The message engine handles step messages one at a time, and no register write is taken while an attempt is held, so no sequence of messages makes a write meet a bump at its ports. The collision can only happen between the counters and their single incrementer, so it is checked by a testbench of `event_counters` alone, which writes a counter in the cycle of its bump and in the cycle after. A plant that queues the bump again after the write fails it, as does one that keeps the bump of the write's own cycle.
+
+### Failed runs and fixes
+
+The first run of this round missed 133 MHz on seed 1 of `step_control` at 132.9 MHz, on the path from `request_data` through the read address of the counter RAM and the local read mux to `local_read`, 7.53 ns. The counter read now has its own register, and the next run reached 135.0 and 137.9 MHz. Icarus refused a bit select of a concatenation in the serial bound, which was then written through a named 64-bit vector.
+
+### Target missed
+
+Both units meet their clocks, and the area target is missed a third time: 6,023 cells against 4,000, `step_control` 4,482 and `mgmt` 1,541. The cuts of this round saved 477 cells (7%). The largest parts left in `step_control` are the geometry checks (about 290 cells in a trial), the local register read (about 190 for the setup and geometry words alone), the commit CRC (about 170), the force frame header words (about 125), the cell count pass (about 110) and the division of FIRST by 121 (about 100). Nothing in these can go without moving work out of the message engine, for example the geometry checks to the host or the core, or building the engine around a narrow serial datapath. In `mgmt` the flash engine keeps about 570 cells and the read mux of the live registers about 100.
+
+### Not checked
+
+The full fault run of the control testbench was started with this record, see the commit message for its result. The top-level netlist runs and the full-device pack were not repeated. Sharing the header generator of force frames and replies, a serial counter incrementer and a search for the frame index were worked out but not built, at an estimated 70, 65 and 50 cells.
