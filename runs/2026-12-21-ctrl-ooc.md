@@ -260,4 +260,4 @@ Both units meet their clocks, and the area target is missed a third time: 6,023 
 
 ### Not checked
 
-The full fault run of the control testbench was started with this record, see the commit message for its result. The top-level netlist runs and the full-device pack were not repeated. Sharing the header generator of force frames and replies, a serial counter incrementer and a search for the frame index were worked out but not built, at an estimated 70, 65 and 50 cells.
+In the full fault run of the control testbench, rows 0 to 39 were caught except rows 23 and 40, whose anchors had not followed the rewritten lines of the `DONE` and `PROGRESS` payloads. Both now follow those lines and are caught when planted alone. The rows of the changed lines and the new rows (the `mgmt` counter and flash rows, the serial bound, the poll period and the `event_counters` rows) were planted alone and caught. Rows 41 to 134 of the full run had not finished when this record was written. After the last RTL change, the unit testbenches, `make lint`, `make four-state` and the 16 short top-level tests passed. `make plant`, the top-level netlist runs and the full-device pack were not run. Sharing the header generator of force frames and replies, a serial counter incrementer and a search for the frame index were worked out but not built, at an estimated 70, 65 and 50 cells.
