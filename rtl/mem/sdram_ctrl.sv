@@ -47,6 +47,7 @@ module sdram_ctrl #(
 );
 
   localparam int CLIENT_BITS = CLIENTS > 1 ? $clog2(CLIENTS) : 1;
+  localparam int LENGTH_BITS = 10;
   localparam int MARK = 2 + CAPTURE_DELAY - CAS_LATENCY;
   localparam logic [12:0] MODE_WORD = {3'd0, 1'b0, 2'd0, 3'(CAS_LATENCY), 1'b0, 3'b011};
 
@@ -54,24 +55,30 @@ module sdram_ctrl #(
     logic [CLIENT_BITS-1:0] client;
     logic                   write;
     logic [23:0]            address;
-    logic [15:0]            length;
+    logic [LENGTH_BITS-1:0] length;
   } access_t;
 
-  // a short request is a stream that fits one burst, so both are served alike
+  // a short request is a stream that fits one burst, so both are served alike. no client asks for more
+  // than 1,023 words, so the upper bits of the length are left unread
   /* verilator lint_off UNUSEDSIGNAL */
   logic [CLIENTS-1:0] stream_unused;
+  logic [CLIENTS-1:0][15:0] length_unused;
   /* verilator lint_on UNUSEDSIGNAL */
   assign stream_unused = request_stream;
+  assign length_unused = request_length;
 
   // initialization
   typedef enum logic [2:0] {
     POWER_WAIT, INIT_REFRESH, INIT_MODE, MODE_WAIT, RUN
   } state_t;
 
-  state_t      state;
-  logic [15:0] wait_count;
-  logic [3:0]  refresh_owed;
-  logic [9:0]  refresh_timer;
+  // one down counter times the power-up wait, tMRD and then the refresh interval
+  localparam int TIMER_BITS = $clog2((POWER_UP_WAIT > REFRESH_INTERVAL ? POWER_UP_WAIT : REFRESH_INTERVAL) + 1);
+
+  state_t                state;
+  logic [TIMER_BITS-1:0] timer;
+  logic                  timer_end;
+  logic [3:0]            refresh_owed;
 
   assign ready = state == RUN;
 
@@ -135,13 +142,14 @@ module sdram_ctrl #(
   logic [3:0]             buffer_head, buffer_tail;
   logic [4:0]             buffer_count;
   logic [CLIENT_BITS-1:0] pull_list_client [4];
-  logic [15:0]            pull_list_length [4];
+  logic [LENGTH_BITS-1:0] pull_list_length [4];
   logic [1:0]             pull_list_head, pull_list_tail;
   logic [2:0]             pull_list_count;
   logic                   pull_valid;
   logic [CLIENT_BITS-1:0] pull_client;
-  logic [15:0]            pull_left;
+  logic [LENGTH_BITS-1:0] pull_left;
   logic                   pull_one;
+  logic                   pull_adds;
   logic                   take;
 
   // command choice. the candidates of the current access and of the lookahead are formed side by
@@ -243,7 +251,7 @@ module sdram_ctrl #(
       if (grant[c]) begin
         incoming.write = request_write[c];
         incoming.address = request_address[c];
-        incoming.length = request_length[c];
+        incoming.length = request_length[c][LENGTH_BITS-1:0];
       end
   end
 
@@ -255,8 +263,8 @@ module sdram_ctrl #(
         after_last[c] <= c > int'(grant_index);
 
   // queue and current access
-  function automatic logic [3:0] first_segment(input logic [2:0] column, input logic [15:0] length);
-    return length < 16'(4'd8 - column) ? length[3:0] : 4'd8 - {1'b0, column};
+  function automatic logic [3:0] first_segment(input logic [2:0] column, input logic [LENGTH_BITS-1:0] length);
+    return length < LENGTH_BITS'(4'd8 - column) ? length[3:0] : 4'd8 - {1'b0, column};
   endfunction
 
   // rows are compared in every bank before the bank is chosen
@@ -268,12 +276,12 @@ module sdram_ctrl #(
   endfunction
 
   logic [23:0] moved_address;
-  logic [15:0] moved_length;
+  logic [LENGTH_BITS-1:0] moved_length;
   logic [3:0]  moved_segment;
 
   assign moved_address = current.address + 24'(segment);
-  assign moved_length = current.length - 16'(segment);
-  assign moved_segment = moved_length < 16'd8 ? moved_length[3:0] : 4'd8;
+  assign moved_length = current.length - LENGTH_BITS'(segment);
+  assign moved_segment = moved_length < LENGTH_BITS'(8) ? moved_length[3:0] : 4'd8;
 
   // the hits are formed from registers and only chosen late, to keep the choice off the row compare.
   // a stream that moves into the next row is recompared in the following cycle
@@ -305,13 +313,13 @@ module sdram_ctrl #(
     if (advance) begin
       current <= queue[0];
       segment <= first_segment(next_access.address[2:0], next_access.length);
-      current_last <= next_access.length == 16'(first_segment(next_access.address[2:0], next_access.length));
+      current_last <= next_access.length == LENGTH_BITS'(first_segment(next_access.address[2:0], next_access.length));
       current_hit <= hit_next;
     end else if (issue_read || issue_write) begin
       current.address <= moved_address;
       current.length <= moved_length;
       segment <= moved_segment;
-      current_last <= moved_length <= 16'd8;
+      current_last <= moved_length <= LENGTH_BITS'(8);
     end else begin
       current_hit <= hit_same;
     end
@@ -335,12 +343,12 @@ module sdram_ctrl #(
         current_valid <= 1'b1;
       else if (finishing)
         current_valid <= 1'b0;
-      queue_count <= queue_count + {1'b0, accepted} - {1'b0, advance};
+      queue_count <= queue_count + {advance && !accepted, accepted != advance};
     end
 
   // write data pull
   logic                   pull_load;
-  logic [15:0]            pull_left_next;
+  logic [LENGTH_BITS-1:0] pull_left_next;
   logic                   pull_valid_next;
   logic [CLIENT_BITS-1:0] pull_client_next;
   logic [4:0]             buffer_count_next;
@@ -350,7 +358,8 @@ module sdram_ctrl #(
   // pull_one marks the last word of the access being pulled, so the end is known without a subtraction
   logic pull_ends;
 
-  assign pull_left_next = pull_left - {15'd0, take};
+  assign pull_left_next = pull_left - LENGTH_BITS'(take);
+  assign pull_adds = accepted && incoming.write;
   assign pull_ends = take && pull_one;
   assign pull_load = (!pull_valid || pull_ends) && pull_list_count != 0;
   assign pull_valid_next = pull_load || (pull_valid && !pull_ends);
@@ -368,7 +377,8 @@ module sdram_ctrl #(
     for (int k = 1; k < 18; k++)
       kept[k] = at_least[k] || (take && at_least[k - 1]);
 
-  assign buffer_count_next = buffer_count + {4'd0, take} - {4'd0, buffer_pop};
+  // each count that goes up and down adds +1, -1 or 0, so it takes one adder
+  assign buffer_count_next = buffer_count + {{4{buffer_pop && !take}}, take != buffer_pop};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -388,10 +398,10 @@ module sdram_ctrl #(
       pull_valid <= pull_valid_next;
       pull_client <= pull_client_next;
       pull_left <= pull_load ? pull_list_length[pull_list_head] : pull_left_next;
-      pull_one <= pull_load ? pull_list_length[pull_list_head] == 16'd1 : pull_left_next == 16'd1;
+      pull_one <= pull_load ? pull_list_length[pull_list_head] == LENGTH_BITS'(1) : pull_left_next == LENGTH_BITS'(1);
       pull_list_head <= pull_list_head + {1'b0, pull_load};
-      pull_list_tail <= pull_list_tail + {1'b0, accepted && incoming.write};
-      pull_list_count <= pull_list_count + {2'd0, accepted && incoming.write} - {2'd0, pull_load};
+      pull_list_tail <= pull_list_tail + {1'b0, pull_adds};
+      pull_list_count <= pull_list_count + {{2{pull_load && !pull_adds}}, pull_adds != pull_load};
 
       // registered ready, so it asks for room for one more word than the count shows
       for (int c = 0; c < CLIENTS; c++)
@@ -406,7 +416,7 @@ module sdram_ctrl #(
     end
 
   always_ff @(posedge clk) begin
-    if (accepted && incoming.write) begin
+    if (pull_adds) begin
       pull_list_client[pull_list_tail] <= incoming.client;
       pull_list_length[pull_list_tail] <= incoming.length;
     end
@@ -541,17 +551,18 @@ module sdram_ctrl #(
   end
 
   // initialization and refresh
+  assign timer_end = timer == 0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= POWER_WAIT;
-      wait_count <= 16'(POWER_UP_WAIT);
+      timer <= TIMER_BITS'(POWER_UP_WAIT);
       refresh_owed <= '0;
-      refresh_timer <= '0;
     end else begin
       case (state)
         POWER_WAIT: begin
-          wait_count <= wait_count - 16'd1;
-          if (wait_count == 0) begin
+          timer <= timer - 1'b1;
+          if (timer_end) begin
             state <= INIT_REFRESH;
             refresh_owed <= 4'(INIT_REFRESHES);
           end
@@ -562,21 +573,23 @@ module sdram_ctrl #(
         INIT_MODE:
           if (issue_mode) begin
             state <= MODE_WAIT;
-            wait_count <= 16'(T_MRD - 2);
+            timer <= TIMER_BITS'(T_MRD - 2);
           end
         MODE_WAIT: begin
-          wait_count <= wait_count - 16'd1;
-          if (wait_count == 0)
+          timer <= timer - 1'b1;
+          if (timer_end) begin
             state <= RUN;
+            timer <= TIMER_BITS'(REFRESH_INTERVAL - 1);
+          end
         end
-        default: ;
+        default:
+          timer <= timer_end ? TIMER_BITS'(REFRESH_INTERVAL - 1) : timer - 1'b1;
       endcase
 
       if (state == RUN) begin
-        refresh_timer <= refresh_timer == 10'(REFRESH_INTERVAL - 1) ? '0 : refresh_timer + 10'd1;
-        if (refresh_timer == 10'(REFRESH_INTERVAL - 1) && !issue_refresh)
+        if (timer_end && !issue_refresh)
           refresh_owed <= refresh_owed + 4'd1;
-        else if (issue_refresh && refresh_timer != 10'(REFRESH_INTERVAL - 1))
+        else if (issue_refresh && !timer_end)
           refresh_owed <= refresh_owed - 4'd1;
       end else if (issue_refresh) begin
         refresh_owed <= refresh_owed - 4'd1;
