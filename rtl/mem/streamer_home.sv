@@ -149,6 +149,7 @@ module streamer_home
   logic         home_data_valid;
   logic [2:0]   home_data_part;
   logic [127:0] codes;
+  logic [10:0]  home_pool;
   logic         home_ready;
   logic         far_asked;
   logic [4:0]   far_length;
@@ -161,8 +162,9 @@ module streamer_home
   assign allocate = phase == HOMES && home_ready && !far_asked && pool_space;
   assign start_atom = phase == HOMES && !reading && !home_ready && home_index == 3'd0 && atom != count
                     && statics_received >= atom_end;
+  // the static requests never pass the IDs that have arrived, so inequality is enough
   assign id_pending = phase == STATICS && !id_loaded && !id_capture && ask_index != count
-                    && ids_received > ask_index;
+                    && ids_received != ask_index;
 
   always_comb begin
     request_valid = 1'b0;
@@ -231,7 +233,7 @@ module streamer_home
 
       case (phase)
         WAIT:
-          if (geometry_ready && home_cell != cells && home_cell < arrived && home_cell - freed < 10'd8 && !stop)
+          if (geometry_ready && home_cell != cells && home_cell != arrived && home_cell - freed < 10'd8 && !stop)
             phase <= TABLE;
         TABLE:
           if (table_valid) begin
@@ -343,8 +345,12 @@ module streamer_home
   always_ff @(posedge clk)
     if (allocate) begin
       home_address <= {record, atom[5:0]};
-      home_data <= {pool_tail, far_length, codes};
+      home_pool <= pool_tail;
     end
+
+  // the codes and the list length go out straight from their registers. the words of the next atom are
+  // stored from the cycle after the home write on
+  assign home_data = {home_pool, far_length, codes};
 
   // an atom waits until the pool has room for the longest far list, whatever its own length. the
   // entries of a freed record are returned to the pool a cycle after its free. the entries of the

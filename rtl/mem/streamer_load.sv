@@ -165,7 +165,8 @@ module streamer_load
   end
 
   // read words arrive in request order: positions, then gathers, then partial sums
-  logic [8:0] positions_received;
+  logic [6:0] ids_received;
+  logic [1:0] position_part;
   logic [6:0] gathers_received;
   logic [8:0] partials_received;
   logic       in_positions, in_gathers;
@@ -173,29 +174,32 @@ module streamer_load
 
   // the staging address of the next word is a register that jumps to the next area after the last word
   // of each kind, and the kind is a register as well
+  assign positions_last = position_part == 2'd2 && ids_received == count;
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      positions_received <= '0;
+      ids_received <= '0;
+      position_part <= '0;
       gathers_received <= '0;
       partials_received <= '0;
       stage_write_address <= '0;
       in_positions <= 1'b1;
       in_gathers <= 1'b0;
-      positions_last <= 1'b0;
       gathers_last <= 1'b0;
     end else if (phase != RUN && phase != LOADED && phase != DRAIN) begin
-      positions_received <= '0;
+      ids_received <= '0;
+      position_part <= '0;
       gathers_received <= '0;
       partials_received <= '0;
       stage_write_address <= '0;
       in_positions <= 1'b1;
       in_gathers <= 1'b0;
-      positions_last <= count3 == 9'd1;
       gathers_last <= count == 7'd1;
     end else if (read_valid) begin
       if (in_positions) begin
-        positions_received <= positions_received + 9'd1;
-        positions_last <= positions_received + 9'd2 == count3;
+        if (position_part == 2'd0)
+          ids_received <= ids_received + 7'd1;
+        position_part <= position_part == 2'd2 ? 2'd0 : position_part + 2'd1;
         stage_write_address <= positions_last ? 9'd192 : stage_write_address + 9'd1;
         if (positions_last) begin
           in_positions <= 1'b0;
@@ -252,12 +256,11 @@ module streamer_load
 
   assign id_read = ask == ASK_WAIT && gather_index != count && id_available;
 
-  logic [8:0] next_gather_word;
-  logic       this_id_in, next_id_in;
+  logic this_id_in, next_id_in;
 
-  assign next_gather_word = gather_word + 9'd3;
-  assign this_id_in = positions_received > gather_word;
-  assign next_id_in = positions_received > next_gather_word;
+  // no consumer index below passes the count of words that have arrived, so each test is an inequality
+  assign this_id_in = ids_received != gather_index;
+  assign next_id_in = ids_received != gather_index + 7'd1;
 
   always_ff @(posedge clk)
     id_available <= phase == RUN && (ask == ASK_GATHER && requested ? next_id_in : this_id_in);
@@ -323,6 +326,7 @@ module streamer_load
   logic        assemble_read, assemble_data;
   logic [1:0]  assemble_data_part;
   logic [95:0] record;
+  logic [20:0] window_static;
   logic        assembled_last;
   logic [27:0] atom_x, atom_y, atom_z;
 
@@ -337,17 +341,21 @@ module streamer_load
   logic this_gather_in, next_gather_in;
 
   assign assemble_read = phase == RUN && !id_read && assemble_index != count && gather_arrived;
-  assign this_gather_in = gathers_received > assemble_index;
-  assign next_gather_in = gathers_received > assemble_index + 7'd1;
+  assign this_gather_in = gathers_received != assemble_index;
+  assign next_gather_in = gathers_received != assemble_index + 7'd1;
 
   logic [8:0] assemble_address, assemble_next;
+
+  assign static_address = {3'b011, assemble_index[5:0]};
+
+  always_ff @(posedge clk)
+    if (assemble_read && assemble_part == 2'd2)
+      assemble_next <= assemble_address + 9'd1;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       assemble_index <= '0;
-      assemble_next <= 9'd3;
       assemble_address <= '0;
-      static_address <= 9'd192;
       assemble_part <= '0;
       assemble_data <= 1'b0;
       assemble_data_part <= '0;
@@ -362,9 +370,7 @@ module streamer_load
       mismatch <= 1'b0;
       if (phase != RUN) begin
         assemble_index <= '0;
-        assemble_next <= 9'd3;
         assemble_address <= '0;
-        static_address <= 9'd192;
         assemble_part <= '0;
       end else if (assemble_read) begin
         assemble_part <= assemble_part + 2'd1;
@@ -373,11 +379,8 @@ module streamer_load
           2'd3: assemble_address <= assemble_next;
           default: assemble_address <= assemble_address + 9'd1;
         endcase
-        if (assemble_part == 2'd3) begin
-          static_address <= static_address + 9'd1;
+        if (assemble_part == 2'd3)
           assemble_index <= assemble_index + 7'd1;
-          assemble_next <= assemble_next + 9'd3;
-        end
       end
       if (assemble_data && assemble_data_part == 2'd3) begin
         window_write <= 1'b1;
@@ -395,11 +398,14 @@ module streamer_load
         2'd2: record[95:64] <= stage_data;
         default: begin
           window_address <= {slot, 6'(assemble_index - 7'd1)};
-          window_data <= {11'd0, stage_data[15:0], stage_data[20:16], record[14:0], record[41:15], record[68:42],
-                          record[95:69]};
+          window_static <= {stage_data[15:0], stage_data[20:16]};
         end
       endcase
   end
+
+  // the position bits go out straight from the record. the first word of the next atom is stored at the
+  // earliest on the edge that takes the window write
+  assign window_data = {11'd0, window_static, record[14:0], record[41:15], record[68:42], record[95:69]};
 
   assign assembled_last = assemble_index == count && !assemble_data && !window_write;
 
@@ -420,8 +426,8 @@ module streamer_load
 
   logic this_partial_in, next_partial_in;
 
-  assign this_partial_in = partials_received > preload_offset;
-  assign next_partial_in = partials_received > preload_offset + 9'd1;
+  assign this_partial_in = partials_received != preload_offset;
+  assign next_partial_in = partials_received != preload_offset + 9'd1;
 
   always_ff @(posedge clk)
     partial_available <= phase == RUN && (preload_read ? next_partial_in : this_partial_in);
@@ -477,7 +483,7 @@ module streamer_load
         default: {partial[107:104], partial[71:68], partial[35:32]} <= stage_data[11:0];
       endcase
 
-  assign partial_address = 9'd256 + preload_offset;
+  assign partial_address = {1'b1, preload_offset[7:0]};
 
   always_comb
     if (id_read)

@@ -301,7 +301,7 @@ module streamer_order (
   logic [1:0] stack_moved;
   logic [7:0] returned_count;
   logic [6:0] returned_last;
-  logic       reuse;
+  logic       reuse, popped;
   logic       slot_found;
   logic [6:0] found_slot;
   logic       partial_written [64];
@@ -339,6 +339,7 @@ module streamer_order (
   assign take = scan == CHECK && !candidate_loaded && candidate_arrived
              && !(candidate_second && !partial_done)
              && slot_found && loader_idle && !stop;
+  assign popped = take && reuse;
 
   // the loaded bit is read from the need order word as it leaves its memory, and the partial-forces
   // bit from the candidate, both a cycle ahead of the check
@@ -415,24 +416,19 @@ module streamer_order (
     end else begin
       if (take && !reuse)
         fresh <= fresh + 8'd1;
-      if (free_valid && !(take && reuse)) begin
-        returned_count <= returned_count + 8'd1;
-        returned_last <= returned_last + 7'd1;
-      end else if (!free_valid && take && reuse) begin
-        returned_count <= returned_count - 8'd1;
-        returned_last <= returned_last - 7'd1;
-      end
+      returned_count <= returned_count + {{7{popped && !free_valid}}, free_valid != popped};
+      returned_last <= returned_last + {{6{popped && !free_valid}}, free_valid != popped};
     end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       stack_moved <= '0;
     else
-      stack_moved <= {stack_moved[0], free_valid || (take && reuse)};
+      stack_moved <= {stack_moved[0], free_valid || popped};
 
   always_ff @(posedge clk) begin
     if (free_valid)
-      returned[take && reuse ? returned_last : returned_count[6:0]] <= free_slot;
+      returned[popped ? returned_last : returned_count[6:0]] <= free_slot;
     returned_top <= returned[returned_last];
     if (setting_up)
       partial_written[setup_step[5:0]] <= 1'b0;

@@ -204,7 +204,9 @@ module streamer_writer
   logic [31:0] fifo [8];
   logic [2:0]  fifo_head, fifo_tail;
   logic [3:0]  fifo_count;
-  logic [3:0]  in_flight;
+  logic [3:0]  reserved;
+  logic [1:0]  issued;
+  logic [3:0]  reserved_step;
   logic [6:0]  read_atom;
   logic [1:0]  read_part;
   logic        read_issue, read_wait, read_back;
@@ -220,8 +222,10 @@ module streamer_writer
   // return then
   assign tail_next = read_back && partial_job && read_back_part == 2'd2;
   assign tail_ahead = read_wait && partial_job && read_wait_part == 2'd2;
-  assign read_issue = job == SEND && read_atom != count && !tail_ahead
-                    && {1'b0, fifo_count} + {1'b0, in_flight} <= 5'd5;
+  // reserved counts the words in the fifo or on their way to it
+  assign read_issue = job == SEND && read_atom != count && !tail_ahead && reserved <= 4'd5;
+  assign issued = {read_issue && partial_job && read_part == 2'd2, read_issue && !(partial_job && read_part == 2'd2)};
+  assign reserved_step = !pop ? {2'd0, issued} : issued == 2'd0 ? 4'b1111 : {3'd0, issued[1]};
   assign stage_read_address = {job_half_q, atom_base + {6'd0, partial_job ? read_part : 2'd2 - read_part}};
 
   // a sum is out of range when its top five bits differ. the flag is taken from them and not from a
@@ -251,7 +255,7 @@ module streamer_writer
       fifo_head <= '0;
       fifo_tail <= '0;
       fifo_count <= '0;
-      in_flight <= '0;
+      reserved <= '0;
       read_wait <= 1'b0;
       read_wait_part <= '0;
       read_atom <= '0;
@@ -270,9 +274,8 @@ module streamer_writer
       saturated <= push && push_saturated;
       fifo_head <= fifo_head + {2'd0, pop};
       fifo_tail <= fifo_tail + {2'd0, push};
-      fifo_count <= fifo_count + {3'd0, push} - {3'd0, pop};
-      in_flight <= in_flight + {3'd0, read_issue} + {3'd0, read_issue && partial_job && read_part == 2'd2}
-                 - {3'd0, push};
+      fifo_count <= fifo_count + {{3{pop && !push}}, push != pop};
+      reserved <= reserved + reserved_step;
       words_sent <= words_sent + {8'd0, pop};
       tail_word <= tail_next;
       if (job != SEND) begin
