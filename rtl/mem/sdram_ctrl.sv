@@ -48,6 +48,13 @@ module sdram_ctrl #(
 
   localparam int CLIENT_BITS = CLIENTS > 1 ? $clog2(CLIENTS) : 1;
   localparam int LENGTH_BITS = 10;
+
+  // timing counters saturate once every limit they serve is met
+  localparam int ACT_LIMIT = T_RC > T_RAS ? (T_RC > T_RCD ? T_RC : T_RCD) : (T_RAS > T_RCD ? T_RAS : T_RCD);
+  localparam int ACT_BITS = ACT_LIMIT > 2 ? $clog2(ACT_LIMIT) : 1;
+  localparam int PRE_BITS = T_RP > 2 ? $clog2(T_RP) : 1;
+  localparam int RRD_BITS = T_RRD > 2 ? $clog2(T_RRD) : 1;
+  localparam int RFC_BITS = T_RFC > 2 ? $clog2(T_RFC) : 1;
   localparam int MARK = 2 + CAPTURE_DELAY - CAS_LATENCY;
   localparam logic [12:0] MODE_WORD = {3'd0, 1'b0, 2'd0, 3'(CAS_LATENCY), 1'b0, 3'b011};
 
@@ -87,11 +94,11 @@ module sdram_ctrl #(
   logic [51:0]      bank_rows;
   logic [3:0]       row_pending;
   logic [12:0]      pending_row;
-  logic [3:0]       act_count [4];
-  logic [2:0]       pre_count [4];
+  logic [ACT_BITS-1:0] act_count [4];
+  logic [PRE_BITS-1:0] pre_count [4];
   logic [3:0]       pre_block [4];
-  logic [2:0]       rrd_count;
-  logic [3:0]       rfc_count;
+  logic [RRD_BITS-1:0] rrd_count;
+  logic [RFC_BITS-1:0] rfc_count;
   logic [3:0]       read_wait;
   logic [3:0]       write_wait;
 
@@ -251,7 +258,7 @@ module sdram_ctrl #(
       if (grant[c]) begin
         incoming.write = request_write[c];
         incoming.address = request_address[c];
-        incoming.length = request_length[c][LENGTH_BITS-1:0];
+        incoming.length = LENGTH_BITS'(request_length[c]);
       end
   end
 
@@ -474,8 +481,8 @@ module sdram_ctrl #(
     if (rst) begin
       bank_open <= 4'hf;
       for (int b = 0; b < 4; b++) begin
-        act_count[b] <= 4'hf;
-        pre_count[b] <= 3'h7;
+        act_count[b] <= '1;
+        pre_count[b] <= '1;
         pre_block[b] <= '0;
       end
       rcd_ok <= 4'hf;
@@ -483,8 +490,8 @@ module sdram_ctrl #(
       rc_ok <= 4'hf;
       rp_ok <= 4'hf;
       unblocked <= 4'hf;
-      rrd_count <= 3'h7;
-      rfc_count <= 4'hf;
+      rrd_count <= '1;
+      rfc_count <= '1;
       rrd_ok <= 1'b1;
       rfc_ok <= 1'b1;
       read_wait <= '0;
@@ -493,33 +500,33 @@ module sdram_ctrl #(
       for (int b = 0; b < 4; b++) begin
         if (act_bank[b])
           bank_open[b] <= 1'b1;
-        act_count[b] <= act_bank[b] ? 4'd1 : act_count[b] + {3'd0, act_count[b] != 4'hf};
+        act_count[b] <= act_bank[b] ? ACT_BITS'(1) : act_count[b] + ACT_BITS'(act_count[b] != '1);
         if (pre_bank[b]) begin
           bank_open[b] <= 1'b0;
-          pre_count[b] <= 3'd1;
-        end else if (pre_count[b] != 3'h7) begin
-          pre_count[b] <= pre_count[b] + 3'd1;
+          pre_count[b] <= PRE_BITS'(1);
+        end else if (pre_count[b] != '1) begin
+          pre_count[b] <= pre_count[b] + PRE_BITS'(1);
         end
         pre_block[b] <= block_next[b];
 
-        rcd_ok[b] <= act_bank[b] ? T_RCD <= 1 : act_count[b] >= 4'(T_RCD - 1);
-        ras_ok[b] <= act_bank[b] ? T_RAS <= 1 : act_count[b] >= 4'(T_RAS - 1);
-        rc_ok[b] <= act_bank[b] ? T_RC <= 1 : act_count[b] >= 4'(T_RC - 1);
-        rp_ok[b] <= pre_bank[b] ? T_RP <= 1 : pre_count[b] >= 3'(T_RP - 1);
+        rcd_ok[b] <= act_bank[b] ? T_RCD <= 1 : act_count[b] >= ACT_BITS'(T_RCD - 1);
+        ras_ok[b] <= act_bank[b] ? T_RAS <= 1 : act_count[b] >= ACT_BITS'(T_RAS - 1);
+        rc_ok[b] <= act_bank[b] ? T_RC <= 1 : act_count[b] >= ACT_BITS'(T_RC - 1);
+        rp_ok[b] <= pre_bank[b] ? T_RP <= 1 : pre_count[b] >= PRE_BITS'(T_RP - 1);
         unblocked[b] <= block_next[b] == 0;
       end
 
       if (issue_act)
-        rrd_count <= 3'd1;
-      else if (rrd_count != 3'h7)
-        rrd_count <= rrd_count + 3'd1;
-      rrd_ok <= issue_act ? T_RRD <= 1 : rrd_count >= 3'(T_RRD - 1);
+        rrd_count <= RRD_BITS'(1);
+      else if (rrd_count != '1)
+        rrd_count <= rrd_count + RRD_BITS'(1);
+      rrd_ok <= issue_act ? T_RRD <= 1 : rrd_count >= RRD_BITS'(T_RRD - 1);
 
       if (issue_refresh)
-        rfc_count <= 4'd1;
-      else if (rfc_count != 4'hf)
-        rfc_count <= rfc_count + 4'd1;
-      rfc_ok <= issue_refresh ? T_RFC <= 1 : rfc_count >= 4'(T_RFC - 1);
+        rfc_count <= RFC_BITS'(1);
+      else if (rfc_count != '1)
+        rfc_count <= rfc_count + RFC_BITS'(1);
+      rfc_ok <= issue_refresh ? T_RFC <= 1 : rfc_count >= RFC_BITS'(T_RFC - 1);
 
       if (issue_read) begin
         read_wait <= segment - 4'd1;

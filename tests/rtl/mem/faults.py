@@ -22,8 +22,8 @@ def system(name, *more):
 # replacement)
 FAULTS = [
     ("sdram timing", "controller", [CONTROLLER_RUN],
-     [("sdram_ctrl.sv", "        ras_ok[b] <= act_bank[b] ? T_RAS <= 1 : act_count[b] >= 4'(T_RAS - 1);",
-       "        ras_ok[b] <= act_bank[b] ? T_RAS <= 1 : act_count[b] >= 4'(T_RAS - 3);")]),
+     [("sdram_ctrl.sv", "        ras_ok[b] <= act_bank[b] ? T_RAS <= 1 : act_count[b] >= ACT_BITS'(T_RAS - 1);",
+       "        ras_ok[b] <= act_bank[b] ? T_RAS <= 1 : act_count[b] >= ACT_BITS'(T_RAS - 3);")]),
     (("data", "latency"), "controller", [CONTROLLER_RUN],
      [("sdram_ctrl.sv", "localparam int MARK = 2 + CAPTURE_DELAY - CAS_LATENCY;",
        "localparam int MARK = 1 + CAPTURE_DELAY - CAS_LATENCY;")]),
@@ -50,8 +50,8 @@ FAULTS = [
        "write_ready[c] <= pull_valid_next")]),
 
     ("sdram timing", "streamer", [system("dense-reduced")],
-     [("sdram_ctrl.sv", "      rrd_ok <= issue_act ? T_RRD <= 1 : rrd_count >= 3'(T_RRD - 1);",
-       "      rrd_ok <= issue_act ? 1'b1 : rrd_count >= 3'(T_RRD - 1);")]),
+     [("sdram_ctrl.sv", "      rrd_ok <= issue_act ? T_RRD <= 1 : rrd_count >= RRD_BITS'(T_RRD - 1);",
+       "      rrd_ok <= issue_act ? 1'b1 : rrd_count >= RRD_BITS'(T_RRD - 1);")]),
     ("plane 0 rule", "streamer", [system("dense-reduced", "--compute", "3000")],
      [("streamer_order.sv", "             && !(candidate_second && !partial_done)\n", "")]),
     ("residence order", "streamer", [system("dense-reduced")],
