@@ -65,10 +65,17 @@ module streamer_home
   logic [8:0]  stage_read_address;
   logic [8:0]  stage_write_address;
   logic [31:0] stage_data;
-  logic [6:0]  ids_received;
-  logic [8:0]  statics_received;
-  logic [8:0]  count6;
+  logic [6:0]  ids_received, ids_next;
+  logic [2:0]  static_part;
+  logic [6:0]  statics_done, statics_next;
   logic        in_ids, in_statics, ids_last, statics_last;
+
+  assign ids_next = ids_received + 7'd1;
+  assign ids_last = ids_next == count;
+
+  // statics_done counts the atoms whose six static words have all arrived
+  assign statics_next = statics_done + 7'd1;
+  assign statics_last = static_part == 3'd5 && statics_next == count;
 
   always_ff @(posedge clk) begin
     if (read_valid && (in_ids || in_statics))
@@ -79,37 +86,33 @@ module streamer_home
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       ids_received <= '0;
-      statics_received <= '0;
+      static_part <= '0;
+      statics_done <= '0;
       stage_write_address <= 9'd384;
       in_ids <= 1'b0;
       in_statics <= 1'b0;
-      ids_last <= 1'b0;
-      statics_last <= 1'b0;
     end else if (phase == WAIT || phase == TABLE) begin
       ids_received <= '0;
-      statics_received <= '0;
+      static_part <= '0;
+      statics_done <= '0;
       stage_write_address <= 9'd384;
       in_ids <= 1'b1;
       in_statics <= 1'b0;
-      ids_last <= 1'b0;
-      statics_last <= 1'b0;
     end else if (phase == IDS && ask_index == 7'd0 && !read_valid) begin
       // the count is known from here on; a cell without atoms reads nothing
       in_ids <= count != 0;
-      ids_last <= count == 7'd1;
-      statics_last <= count6 == 9'd1;
     end else if (read_valid) begin
       if (in_ids) begin
-        ids_received <= ids_received + 7'd1;
-        ids_last <= ids_received + 7'd2 == count;
+        ids_received <= ids_next;
         stage_write_address <= ids_last ? 9'd0 : stage_write_address + 9'd1;
         if (ids_last) begin
           in_ids <= 1'b0;
           in_statics <= 1'b1;
         end
       end else if (in_statics) begin
-        statics_received <= statics_received + 9'd1;
-        statics_last <= statics_received + 9'd2 == count6;
+        static_part <= static_part == 3'd5 ? 3'd0 : static_part + 3'd1;
+        if (static_part == 3'd5)
+          statics_done <= statics_next;
         stage_write_address <= stage_write_address + 9'd1;
         if (statics_last)
           in_statics <= 1'b0;
@@ -143,7 +146,7 @@ module streamer_home
   logic [10:0]  record_far [8];
   logic [10:0]  gather_far;
   logic [6:0]   atom;
-  logic [8:0]   atom_word, atom_end;
+  logic [8:0]   home_read;
   logic [2:0]   home_index;
   logic         reading, start_atom;
   logic         home_data_valid;
@@ -161,7 +164,7 @@ module streamer_home
 
   assign allocate = phase == HOMES && home_ready && !far_asked && pool_space;
   assign start_atom = phase == HOMES && !reading && !home_ready && home_index == 3'd0 && atom != count
-                    && statics_received >= atom_end;
+                    && statics_done != atom;
   // the static requests never pass the IDs that have arrived, so inequality is enough
   assign id_pending = phase == STATICS && !id_loaded && !id_capture && ask_index != count
                     && ids_received != ask_index;
@@ -190,9 +193,9 @@ module streamer_home
 
   always_comb
     if (phase == STATICS)
-      stage_read_address = 9'd384 + {2'd0, ask_index};
+      stage_read_address = {2'b11, ask_index};
     else
-      stage_read_address = atom_word + {6'd0, home_index};
+      stage_read_address = home_read;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -204,8 +207,7 @@ module streamer_home
       id_loaded <= 1'b0;
       id_capture <= 1'b0;
       atom <= '0;
-      atom_word <= '0;
-      atom_end <= 9'd6;
+      home_read <= '0;
       home_index <= '0;
       reading <= 1'b0;
       home_ready <= 1'b0;
@@ -263,12 +265,13 @@ module streamer_home
           else if (ask_index == count && !id_capture) begin
             phase <= HOMES;
             atom <= '0;
-            atom_word <= '0;
-            atom_end <= 9'd6;
+            home_read <= '0;
             home_index <= '0;
           end
         end
         HOMES: begin
+          if (start_atom || reading)
+            home_read <= home_read + 9'd1;
           if (start_atom) begin
             reading <= 1'b1;
             home_index <= 3'd1;
@@ -285,8 +288,6 @@ module streamer_home
             home_index <= '0;
             far_asked <= far_length != 0;
             atom <= atom + 7'd1;
-            atom_word <= atom_end;
-            atom_end <= atom_end + 9'd6;
           end
           if (stop)
             phase <= DRAIN;
@@ -314,10 +315,8 @@ module streamer_home
     end
 
   always_ff @(posedge clk) begin
-    if (table_valid) begin
+    if (table_valid)
       count <= table_count;
-      count6 <= {table_count, 2'b00} + {1'b0, table_count, 1'b0};
-    end
     if (id_capture)
       id <= stage_data[14:0];
     if (home_data_valid)

@@ -167,7 +167,7 @@ module streamer_load
   // read words arrive in request order: positions, then gathers, then partial sums
   logic [6:0] ids_received;
   logic [1:0] position_part;
-  logic [6:0] gathers_received;
+  logic [6:0] gathers_received, gathers_next;
   logic [8:0] partials_received;
   logic       in_positions, in_gathers;
   logic       positions_last, gathers_last;
@@ -175,6 +175,8 @@ module streamer_load
   // the staging address of the next word is a register that jumps to the next area after the last word
   // of each kind, and the kind is a register as well
   assign positions_last = position_part == 2'd2 && ids_received == count;
+  assign gathers_next = gathers_received + 7'd1;
+  assign gathers_last = gathers_next == count;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -185,7 +187,6 @@ module streamer_load
       stage_write_address <= '0;
       in_positions <= 1'b1;
       in_gathers <= 1'b0;
-      gathers_last <= 1'b0;
     end else if (phase != RUN && phase != LOADED && phase != DRAIN) begin
       ids_received <= '0;
       position_part <= '0;
@@ -194,7 +195,6 @@ module streamer_load
       stage_write_address <= '0;
       in_positions <= 1'b1;
       in_gathers <= 1'b0;
-      gathers_last <= count == 7'd1;
     end else if (read_valid) begin
       if (in_positions) begin
         if (position_part == 2'd0)
@@ -206,8 +206,7 @@ module streamer_load
           in_gathers <= 1'b1;
         end
       end else if (in_gathers) begin
-        gathers_received <= gathers_received + 7'd1;
-        gathers_last <= gathers_received + 7'd2 == count;
+        gathers_received <= gathers_next;
         stage_write_address <= gathers_last ? 9'd256 : stage_write_address + 9'd1;
         if (gathers_last)
           in_gathers <= 1'b0;

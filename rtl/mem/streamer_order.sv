@@ -67,11 +67,11 @@ module streamer_order (
       last_index_z <= grid_z - 4'd1;
     end else if (setting_up) begin
       setup_step <= setup_step + 10'd1;
-      if (setup_step < 10'(grid_y_q)) begin
+      if (setup_step[9:4] == 6'd0 && setup_step[3:0] < grid_y_q) begin
         plane_less_row <= plane_cells;
         plane_cells <= plane_cells + 7'(grid_x_q);
       end
-      if (setup_step >= 10'd16 && setup_step < 10'd16 + 10'(grid_z_q))
+      if (setup_step[9:4] == 6'd1 && setup_step[3:0] < grid_z_q)
         cells <= cells + 10'(plane_cells);
       if (&setup_step) begin
         setting_up <= 1'b0;
