@@ -417,7 +417,11 @@ README.
      - The SDRAM controller and streamer take 5,038 LUTs against 2,600.
      - medium
      - The need-order memories in block RAM and fewer carry chains bring them to
-       3,942 with 9 EBRs. Open against the target of 3,000.
+       3,942 with 9 EBRs. A second round (10-bit access lengths, timing
+       counters no wider than their limits, inequality tests where a reader
+       never passes its count, output words taken from their assembly
+       registers) brings them to 3,593 with 2,127 flip-flops, at the same
+       cycle counts. Open against the target of 3,000.
      - Memory out-of-context record.
    * - S24
      - A read that meets a write to the same entry of a block or LUT RAM

@@ -117,15 +117,16 @@ NOP          1 1 1
 Accesses and arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two taken accesses wait behind the current one, and the controller serves
-them in the order it took them. The arbiter takes a request whenever fewer than
-two are waiting. ``request_ready`` follows ``request_valid`` through the
-arbiter in the same cycle, so a client must not make its request depend on
+Two taken accesses wait behind the current one, and the controller serves them
+in the order it took them. An access keeps 10 bits of its length, the limit
+given in :doc:`units` (SDRAM client port). The arbiter takes a request whenever
+fewer than two are waiting. ``request_ready`` follows ``request_valid`` through
+the arbiter in the same cycle, so a client must not make its request depend on
 ``request_ready``, and the path from a client's state through the arbiter and
-back is timed only with the whole design. Client 0 carries the received-frame writes and is taken first
-whenever it asks. The other clients are taken round-robin, starting with the
-client after the one taken last, so a waiting client is passed over at most
-once by each of the others.
+back is timed only with the whole design. Client 0 carries the received-frame
+writes and is taken first whenever it asks. The other clients are taken
+round-robin, starting with the client after the one taken last, so a waiting
+client is passed over at most once by each of the others.
 
 A client's write words are pulled into a 16-word buffer in the order the
 accesses were taken, through a registered ``write_ready``. A client may hold
@@ -456,7 +457,7 @@ streamer bench        the streamer with the controller and the SDRAM model again
                       far pool against the system file, need order, the plane 0 rule,
                       slot reuse, preloads, force regions, reports, flags, an abort and
                       a reset in mid-step
-planted faults        27 faults, each in a copy of the RTL, each caught by the check it
+planted faults        28 faults, each in a copy of the RTL, each caught by the check it
                       is aimed at; every named check of both benches catches one
 ===================== ==============================================================
 

@@ -54,7 +54,9 @@ Port                Width  Dir   Meaning
 =================== ====== ===== =============================================
 
 A client must take read words in the cycle they are offered, so it must hold
-room for every word it has requested.
+room for every word it has requested. The controller reads only bits 9:0 of
+``request_length``, so no request may be longer than 1,023 words. The longest
+in the design is a frame of 121 position records, 363 words.
 
 Window and home store
 ---------------------
@@ -80,6 +82,9 @@ Port (sdram side)   Width  Dir   Meaning
 ``far_address``     11     in    far pool index
 ``far_data``        18     in    far entry ID, class and a valid bit
 =================== ====== ===== =============================================
+
+The address and data of a write are valid only in the cycle in which its
+strobe is high.
 
 Load stream
 -----------

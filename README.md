@@ -55,7 +55,7 @@ Later commits change only documents.
 | the whole design fits the device after packing | 67,313 logic cells (80%), 55,140 flip-flops (66%), 194 of 208 EBRs | full-pnr-after-cuts |
 | each core_clk unit at least 120 MHz out of context | force cache 129.1 and 125.7, filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline on seeds 2 and 3 (145.0 and 133.9 MHz) | force-cache-ooc, core-ooc, pipeline-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
-| SDRAM units at least 133 MHz out of context | controller 146.0 and 146.5, streamer 151.4 and 152.4 MHz | mem-ooc |
+| SDRAM units at least 133 MHz out of context | controller 140.3 to 145.2, streamer 149.7 to 157.3 MHz on seeds 1 to 3 (commit 02c6501) | mem-ooc |
 | control units out of context | step_control 136.8 and 141.2 MHz (133), mgmt 131.3 and 135.6 MHz (67) | ctrl-ooc |
 | pin and bank plan, every port with ball and I/O standard | 84 port bits, pin check in CI | (CI) |
 | bit-exact RTL against the model, core level | every sum and flag of the reduced systems | core testbench |
@@ -85,7 +85,7 @@ Later commits change only documents.
   `crowded` are not run on the netlist.
 - **Unit area targets missed.** The message engine takes 4,842 logic cells
   against 2,900 and management 1,860 against 1,100, and the SDRAM controller
-  and streamer 3,942 LUTs against 3,000 (design review S22, S23). The force
+  and streamer 3,593 LUTs against 3,000 (design review S22, S23). The force
   cache keeps 57 EBRs against 48.
 - **Design-review rows** marked open in `doc/design_review.rst`, among them
   the energy and virial release not fitting in a tenth more multipliers (V5),
