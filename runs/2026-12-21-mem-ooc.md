@@ -170,3 +170,187 @@ controller is combinational in both directions (`request_valid` into the
 arbiter and `request_ready` back), and the unit ports cut it here, so it is
 timed only when the whole design is placed, at 100 MHz. Seeds 3 and 4 were not
 run, and the full device was packed but not placed.
+
+## Second area round
+
+The target is unchanged, at most 3,000 LUT4 for the two units with no loss of
+function or rate. At commit b886271, where this round started, the units took
+3,934 LUT4, eight fewer than above, from the streamer's step-end change and the
+compare mapping that `flow/ooc.sh` now applies. After the round, at commit
+02c6501, they take 3,593. The target is still missed, by 593.
+
+Both commits were placed with `flow/ooc.sh` at 133 MHz on seeds 1, 2 and 3,
+the six runs of a commit side by side, and checked with `flow/fmax_check.py`.
+The unit files and their order are those of `make -C tests/rtl/mem ooc`.
+
+```
+flow/ooc.sh sdram_ctrl 133 OUT SEED rtl/mem/sdram_ctrl.sv
+flow/ooc.sh streamer 133 OUT SEED rtl/mem/streamer_pkg.sv rtl/mem/streamer.sv \
+  rtl/mem/streamer_order.sv rtl/mem/streamer_load.sv rtl/mem/streamer_home.sv rtl/mem/streamer_writer.sv
+python3 flow/fmax_check.py OUT/report.json clk 133
+```
+
+| Unit | LUT4 (logic, carry, RAM) | TRELLIS_COMB | FF | RAMW | EBR |
+|---|---|---|---|---|---|
+| sdram_ctrl, b886271 | 1,273 (1,091, 104, 78) | 1,303 | 539 | 13 | 0 |
+| sdram_ctrl, 02c6501 | 1,132 (984, 76, 72) | 1,158 | 489 | 12 | 0 |
+| streamer, b886271 | 2,661 (1,513, 1,046, 102) | 3,035 | 1,890 | 17 | 9 |
+| streamer, 02c6501 | 2,461 (1,483, 876, 102) | 2,751 | 1,638 | 17 | 9 |
+| both, b886271 | 3,934 | 4,338 | 2,429 | 30 | 9 |
+| both, 02c6501, against the target | 3,593 against 3,000 | 3,909 | 2,127 | 29 | 9 |
+
+| Unit | Seed | b886271 | 02c6501 | Target |
+|---|---|---|---|---|
+| sdram_ctrl | 1 | 134.3 MHz | 140.3 MHz | 133 MHz |
+| sdram_ctrl | 2 | 140.0 MHz | 140.9 MHz | 133 MHz |
+| sdram_ctrl | 3 | 135.4 MHz | 145.2 MHz | 133 MHz |
+| streamer | 1 | 148.5 MHz | 152.2 MHz | 133 MHz |
+| streamer | 2 | 138.9 MHz | 149.7 MHz | 133 MHz |
+| streamer | 3 | 149.9 MHz | 157.3 MHz | 133 MHz |
+
+```
+sdram_ctrl 02c6501 seed 1: ok clk: achieved 140.3 MHz, target 133.0 MHz
+sdram_ctrl 02c6501 seed 2: ok clk: achieved 140.9 MHz, target 133.0 MHz
+sdram_ctrl 02c6501 seed 3: ok clk: achieved 145.2 MHz, target 133.0 MHz
+streamer 02c6501 seed 1: ok clk: achieved 152.2 MHz, target 133.0 MHz
+streamer 02c6501 seed 2: ok clk: achieved 149.7 MHz, target 133.0 MHz
+streamer 02c6501 seed 3: ok clk: achieved 157.3 MHz, target 133.0 MHz
+Info:     Total LUT4s:      2461/83640     2%
+Info:         logic LUTs:   1483/83640     1%
+Info:         carry LUTs:    876/83640     1%
+Info:     Total LUT4s:      1132/83640     1%
+Info:         logic LUTs:    984/83640     1%
+Info:         carry LUTs:     76/83640     0%
+```
+
+On b886271 the controller met 133 MHz by 1.3 MHz on seed 1, less than the
+earlier figures above, with the same RTL apart from the compare mapping. On
+02c6501 its worst path, on seed 1, runs from a bank's timing register through
+the command choice to another bank's timing register (7.13 ns, 5.29 ns of it
+routing). The streamer's, on seed 2, runs from the cell table's output register
+to an enable in the need-order scan (6.68 ns). The placements of seed 1 are in
+`2026-12-21-mem-ooc.png`, drawn by `flow/placement.py`.
+
+The parts of the streamer, synthesized as in the first round with
+`-cmp2softlogic` added:
+
+| Part | LUT4 b886271 | LUT4 02c6501 | FF b886271 | FF 02c6501 |
+|---|---|---|---|---|
+| streamer_order | 688 | 651 | 274 | 274 |
+| streamer_home | 622 | 569 | 564 | 419 |
+| streamer_load | 913 | 791 | 638 | 531 |
+| streamer_writer | 418 | 412 | 294 | 294 |
+| streamer, own logic | 63 | 63 | 120 | 120 |
+
+### Cause and fix
+
+The cells were located by synthesizing each module alone and tallying its carry
+cells by source line, and by synthesizing copies with one block removed. Every
+cut keeps the cycle-by-cycle behaviour, so the benches could compare whole
+runs. The controller bench prints the same request, word, activate and refresh
+counts on both seeds as before the round, and every streamer bench run the same
+load and step cycle counts.
+
+In the controller, each access carried a 16-bit length through the client
+multiplexer, the two queue entries, the current access, the pull list and the
+burst arithmetic. No client asks for more than 363 words, so an access now
+keeps 10 bits, and Units and interfaces (SDRAM client port) gives the limit
+(74 LUT4 and 24 flip-flops). The power-up wait, tMRD and the refresh interval are timed by one
+down counter instead of a 16-bit and a 10-bit one, and the queue, pull list
+and write buffer levels, which went up and down through an adder and a
+subtractor each, now add +1, -1 or 0 through one adder (34 LUT4 and 11
+flip-flops for the two). The bank timing counters were 3 and 4 bits wide, and
+now saturate at the smallest width that reaches their largest limit, 3 bits
+for tRC and tRFC and 1 bit for tRP and tRRD (33 LUT4 and 15 flip-flops).
+
+In the streamer, many tests of the form "count of words arrived > index of the
+word wanted" were magnitude compares on carry chains. Where the reader can
+never pass the count, inequality gives the same answer in plain logic, and
+that holds for the loader's IDs, gathers and partial words and the home
+gatherer's IDs and cells. The loader now counts arrived IDs instead of
+position words, and finds the last position word from the ID count and the word
+in the record. Its static and partial staging addresses are the atom index and
+the word offset with a constant top, and the restart of the position reads is
+the incrementer's result saved at the third word, so three adders went. The
+home gatherer counts the atoms whose six static words have arrived, instead of
+words against a running multiple of six, and reads its staging through a
+running pointer. The last ID and gather words are found from the incrementer
+each counter already has. The geometry setup compares only the low four bits
+of its step, and the slot stack and the force writer's fifo level move through
+one adder each.
+
+The home word and the position bits of the window entry were copied into output
+registers in the cycle before their write strobe. They now come straight from
+the registers they are assembled in, which the next atom's words reach no
+earlier than the edge that takes the write (229 flip-flops). Units and
+interfaces (Window and home store) now states that the address and data of
+these writes are valid only with their strobe.
+
+### Whole design
+
+The whole design was synthesized and packed with `make synth pack` on 02c6501,
+and with the same Yosys and nextpnr commands on b886271. No file outside
+`rtl/mem` differs between the two, so the differences are this round's cuts in
+context. They are close to the unit figures: 321 LUT4 (counting a CCU2C as two
+and a DPR16X4 as six) against 341 out of context, 409 logic cells after packing
+against 429, and 308 flip-flops against 302.
+
+| Whole design | b886271 | 02c6501 |
+|---|---|---|
+| LUT4 | 38,312 | 38,201 |
+| CCU2C | 7,998 | 7,896 |
+| TRELLIS_DPR16X4 | 1,560 | 1,559 |
+| TRELLIS_COMB after packing | 67,276 | 66,867 |
+| TRELLIS_FF | 55,140 | 54,832 |
+
+```
+Info: 	              DP16KD:     194/    208    93%
+Info: 	          TRELLIS_FF:   54832/  83640    65%
+Info: 	        TRELLIS_COMB:   66867/  83640    79%
+Info: 	        TRELLIS_RAMW:    1559/  10455    14%
+```
+
+### Where the rest goes
+
+The remaining 593 LUT4 over the target are not in any one block. In the
+streamer the cell-bound check is still about 250 LUT4 (nine 28-bit carry
+chains, three of them the lower-bound accumulators), for the reason given in
+What failed above. In the controller, a copy without the request multiplexer of
+the five clients was 156 LUT4 smaller before the lengths were cut, and one
+without the write data multiplexer 113 smaller. The row compares of the current
+and the next access in every bank are the largest block left by gate count.
+The window and home clients never write, so in the whole design synthesis
+removes part of the write multiplexer, and the unit figure overstates the
+controller's share of the device. The need order keeps ten-bit counters and
+compares for its walk, scan and arrival count, and the far pool accounting of
+the home gatherer keeps five 11- and 12-bit chains. No change was found for any
+of these that was estimated to save more than about 30 LUT4, so they were left.
+
+### Runs and checks
+
+`make -C tests/rtl/mem test` passed on 02c6501: the model tests, both
+controller seeds, the 16 streamer runs and all 28 planted faults. The two
+planted timing faults and the home-records fault were moved onto the lines that
+replaced theirs, with the same change. `make -C tests/rtl/mem lint`, `make
+lint` and `make four-state` passed. The full-size dense box
+(`make -C tests/rtl/mem streamer-full`) was run on both commits:
+
+```
+b886271: step: grid 8x8x8, 24000 atoms, 576 residences, 576 loads of 713 cycles on average, 639304 cycles, 30976 activates
+02c6501: step: grid 8x8x8, 24000 atoms, 576 residences, 576 loads of 713 cycles on average, 639304 cycles, 30976 activates
+```
+
+The step and load times are the same, so the SDRAM budget of Rates and the
+streamer's figures in Memory controller and streamer hold as before. `make top-test`
+passed all 16 short top-level tests on 02c6501.
+
+`make plant` passed on the synthesized netlist of 02c6501, its four planted
+faults each caught. Those faults lie outside `rtl/mem`.
+
+Hold is not reported by this flow, and the full device was synthesized and
+packed but not placed. The first controller commit, 435e316, does not
+elaborate in Icarus (a part select of a loop-indexed port), which f5ce255
+fixes. The area of each cut was measured with Yosys alone. Besides the two
+commits above, the tree of 4fa838c was placed on seeds 1 to 3 before its
+comments were written, at 1,165 and 2,542 LUT4: the controller reached 138.0,
+154.8 and 144.3 MHz and the streamer 154.1, 151.5 and 156.9 MHz.
