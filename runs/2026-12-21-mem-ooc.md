@@ -224,7 +224,8 @@ Info:         carry LUTs:     76/83640     0%
 ```
 
 On b886271 the controller met 133 MHz by 1.3 MHz on seed 1, less than the
-earlier figures above, with the same RTL apart from the compare mapping. On
+earlier figures above on the same RTL, because the flow now maps compares with
+a constant to logic and the placement moved. On
 02c6501 its worst path, on seed 1, runs from a bank's timing register through
 the command choice to another bank's timing register (7.13 ns, 5.29 ns of it
 routing). The streamer's, on seed 2, runs from the cell table's output register
