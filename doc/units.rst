@@ -56,7 +56,9 @@ Port                Width  Dir   Meaning
 A client must take read words in the cycle they are offered, so it must hold
 room for every word it has requested. The controller reads only bits 9:0 of
 ``request_length``, so no request may be longer than 1,023 words. The longest
-in the design is a frame of 121 position records, 363 words.
+in the design is a frame of 121 position records, 363 words. In simulation the
+controller stops with an error on any longer request, and the controller
+testbench checks once that a 1,024-word read is stopped.
 
 Window and home store
 ---------------------

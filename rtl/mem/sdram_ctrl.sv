@@ -696,4 +696,13 @@ module sdram_ctrl #(
     read_data <= dq_in_q;
   end
 
+`ifndef SYNTHESIS
+  // the controller reads bits 9:0 of a length, so a longer request would be served short
+  for (genvar c = 0; c < CLIENTS; c++) begin : length_checks
+    always @(posedge clk or posedge rst)
+      if (!rst && request_valid[c] && request_length[c][15:10] != 6'd0)
+        $fatal(1, "sdram_ctrl: client %0d requests %0d words, above 1,023", c, request_length[c]);
+  end
+`endif
+
 endmodule

@@ -61,6 +61,11 @@ $(CONTROLLER): $(CONTROLLER_RTL) $(CURDIR)/tb_sdram_ctrl.cpp $(MODEL_SOURCES)
 controller-test: $(CONTROLLER)
 	$(CONTROLLER) --seed 1 --cycles 200000 --resets 4
 	$(CONTROLLER) --seed 2 --cycles 200000 --resets 4
+	@if $(CONTROLLER) --long-request > $(OBJ)/long-request.log 2>&1; then \
+	  cat $(OBJ)/long-request.log; echo "FAIL length check: a 1,024-word request ran"; exit 1; fi
+	@grep -q "requests 1024 words, above 1,023" $(OBJ)/long-request.log \
+	  || { cat $(OBJ)/long-request.log; echo "FAIL length check: no length error"; exit 1; }
+	@echo "ok   length check stops a 1,024-word request"
 
 # streamer with the controller and the part model, against a core that sweeps at its own pace
 streamer-bench: $(STREAMER)

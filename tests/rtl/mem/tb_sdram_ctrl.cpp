@@ -315,6 +315,7 @@ int main(int argc, char** argv)
   uint32_t seed = 1;
   int64_t cycles = 150000;
   int resets = 4;
+  bool long_request = false;
   for (int i = 1; i < argc; i++) {
     if (!std::strcmp(argv[i], "--seed") && i + 1 < argc)
       seed = static_cast<uint32_t>(std::atoi(argv[++i]));
@@ -322,6 +323,8 @@ int main(int argc, char** argv)
       cycles = std::atoll(argv[++i]);
     else if (!std::strcmp(argv[i], "--resets") && i + 1 < argc)
       resets = std::atoi(argv[++i]);
+    else if (!std::strcmp(argv[i], "--long-request"))
+      long_request = true;
   }
 
   Bench bench(seed, false);
@@ -345,6 +348,18 @@ int main(int argc, char** argv)
     std::printf("read latency %s row: %lld cycles\n", probe ? "open" : "closed", static_cast<long long>(latency));
     if (latency != wanted[probe])
       fail("latency", "read latency " + std::to_string(latency) + ", wanted " + std::to_string(wanted[probe]));
+  }
+
+  // one read of 1,024 words, which the controller's length check must stop
+  if (long_request) {
+    Request read;
+    read.address = 0x2b0000;
+    read.length = 1024;
+    bench.clients[1].pending.push_back(read);
+    for (int i = 0; i < 200; i++)
+      bench.tick(false);
+    std::printf("FAIL controller bench: a 1,024-word request was not stopped\n");
+    return 1;
   }
 
   // random traffic, with resets of the domain at random points

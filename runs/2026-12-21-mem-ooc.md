@@ -348,6 +348,12 @@ passed all 16 short top-level tests on 02c6501.
 `make plant` passed on the synthesized netlist of 02c6501, its four planted
 faults each caught. Those faults lie outside `rtl/mem`.
 
+After the merge a simulation-only check was added to the controller: a
+request longer than 1,023 words stops the simulation with an error. Every bench
+that runs the controller carries it (memory benches and the top-level tests),
+and the controller test runs one 1,024-word read that must be stopped. No
+bench raised it in its normal runs.
+
 Hold is not reported by this flow, and the full device was synthesized and
 packed but not placed. The first controller commit, 435e316, does not
 elaborate in Icarus (a part select of a loop-indexed port), which f5ce255
