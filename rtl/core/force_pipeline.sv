@@ -457,8 +457,8 @@ module force_pipeline
   logic [FP_WIDTH-1:0] qq_value;
   logic                qq_overflow;
 
-  always_ff @(posedge clk)
-    qq <= 32'($signed(charges_hold[31:16])) * 32'($signed(charges_hold[15:0]));
+  fp_mul18 #(.A_SIGNED(1'b1), .B_SIGNED(1'b1), .WIDTH(32)) qq_tile (
+    .clk(clk), .a(18'($signed(charges_hold[31:16]))), .b(18'($signed(charges_hold[15:0]))), .p(qq));
 
   fp_tofp #(.WIDTH(32), .SCALE_WIDTH(8)) qq_tofp (.clk(clk), .n(qq), .k(8'd0), .y(qq_value), .overflow(qq_overflow));
 

@@ -18,8 +18,9 @@ module force_pipeline_horner (
   logic [19:0]        a2_1;
   logic [16:0]        t_1, t_2, t_3, t_4;
 
+  fp_mul18 #(.A_SIGNED(1'b1), .WIDTH(34)) a3_t_tile (.clk(clk), .a(18'($signed(upper[15:0]))), .b(t_signed), .p(a3_t));
+
   always_ff @(posedge clk) begin
-    a3_t <= 34'($signed(upper[15:0])) * 34'(t_signed);
     a2_1 <= upper[35:16];
     t_1 <= t;
   end
@@ -39,11 +40,12 @@ module force_pipeline_horner (
 
   assign t_2_signed = {1'b0, t_2};
 
-  always_ff @(posedge clk) begin
-    h2_t_low <= 17'((34'(h2[16:0]) * 34'(t_2)) >> 17);
-    h2_t_high <= 22'($signed(h2[20:17])) * 22'(t_2_signed);
+  fp_mul18 #(.LOW(17), .WIDTH(17)) h2_t_low_tile (.clk(clk), .a({1'b0, h2[16:0]}), .b(t_2_signed), .p(h2_t_low));
+  fp_mul18 #(.A_SIGNED(1'b1), .WIDTH(22)) h2_t_high_tile (
+    .clk(clk), .a(18'($signed(h2[20:17]))), .b(t_2_signed), .p(h2_t_high));
+
+  always_ff @(posedge clk)
     t_3 <= t_2;
-  end
 
   // h1, the third term enters through bit 0 of the partial sum
   // so that synthesis builds two carry chains rather than a carry-save row of LUTs in front of one
@@ -64,10 +66,9 @@ module force_pipeline_horner (
 
   assign t_4_signed = {1'b0, t_4};
 
-  always_ff @(posedge clk) begin
-    h1_t_low <= 17'((34'(h1[16:0]) * 34'(t_4)) >> 17);
-    h1_t_high <= 26'($signed(h1[24:17])) * 26'(t_4_signed);
-  end
+  fp_mul18 #(.LOW(17), .WIDTH(17)) h1_t_low_tile (.clk(clk), .a({1'b0, h1[16:0]}), .b(t_4_signed), .p(h1_t_low));
+  fp_mul18 #(.A_SIGNED(1'b1), .WIDTH(26)) h1_t_high_tile (
+    .clk(clk), .a(18'($signed(h1[24:17]))), .b(t_4_signed), .p(h1_t_high));
 
   // h0, split as h1
   logic [27:0] h0_partial;

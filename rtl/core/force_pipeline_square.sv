@@ -10,13 +10,12 @@ module force_pipeline_square (
   logic [11:0] low;
   logic [11:0] low_next;
 
+  fp_mul18 high_tile (.clk(clk), .a(magnitude[23:6]), .b(magnitude[23:6]), .p(high));
+  fp_mul18 #(.WIDTH(24)) middle_tile (.clk(clk), .a(magnitude[23:6]), .b(18'(magnitude[5:0])), .p(middle));
   fp_mul6x6 corner (.a(magnitude[5:0]), .b(magnitude[5:0]), .p(low_next));
 
-  always_ff @(posedge clk) begin
-    high <= 36'(magnitude[23:6]) * 36'(magnitude[23:6]);
-    middle <= 24'(magnitude[23:6]) * 24'(magnitude[5:0]);
+  always_ff @(posedge clk)
     low <= low_next;
-  end
 
   always_ff @(posedge clk)
     square <= {high, low} + {17'd0, middle, 7'd0};

@@ -12,14 +12,13 @@ module fp_mul24 (
   logic [11:0] low;
   logic [11:0] low_next;
 
+  fp_mul18 high_tile (.clk(clk), .a(a[23:6]), .b(b[23:6]), .p(high));
+  fp_mul18 #(.WIDTH(24)) middle_a_tile (.clk(clk), .a(a[23:6]), .b(18'(b[5:0])), .p(middle_a));
+  fp_mul18 #(.WIDTH(24)) middle_b_tile (.clk(clk), .a(18'(a[5:0])), .b(b[23:6]), .p(middle_b));
   fp_mul6x6 corner (.a(a[5:0]), .b(b[5:0]), .p(low_next));
 
-  always_ff @(posedge clk) begin
-    high <= 36'(a[23:6]) * 36'(b[23:6]);
-    middle_a <= 24'(a[23:6]) * 24'(b[5:0]);
-    middle_b <= 24'(a[5:0]) * 24'(b[23:6]);
+  always_ff @(posedge clk)
     low <= low_next;
-  end
 
   logic [24:0] middle;
 

@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build/pipeline
 MODEL_BIN := $(ROOT)/build/model/bin
 
 RTL := $(addprefix $(ROOT)/rtl/core/, \
-  force_pipeline_pkg.sv fp_csa.sv fp_lzc.sv fp_mul6x6.sv fp_mul24.sv fp_mul.sv fp_add.sv fp_tofp.sv \
+  force_pipeline_pkg.sv fp_csa.sv fp_lzc.sv fp_mul6x6.sv fp_mul18.sv fp_mul24.sv fp_mul.sv fp_add.sv fp_tofp.sv \
   force_pipeline_delay.sv force_pipeline_pointer.sv force_pipeline_ram_delay.sv force_pipeline_square.sv force_pipeline_segment.sv \
   force_pipeline_horner.sv force_pipeline_contrib.sv force_pipeline.sv)
 

@@ -1,0 +1,74 @@
+module fp_mul18 #(
+  parameter bit A_SIGNED = 1'b0,
+  parameter bit B_SIGNED = 1'b0,
+  // bits LOW to LOW + WIDTH - 1 of the 36-bit product are kept
+  parameter int LOW = 0,
+  parameter int WIDTH = 36
+) (
+  input  logic             clk,
+  input  logic [17:0]      a,
+  input  logic [17:0]      b,
+  output logic [WIDTH-1:0] p
+);
+
+`ifdef SYNTHESIS
+  // The product register is the output register of the MULT18X18D, so that the path from the
+  // operand register ends at the block and no route leaves it within the cycle. synth_ecp5 never
+  // packs a fabric register into the block, so the cell is placed by hand.
+  logic [35:0] product;
+
+  assign p = product[LOW +: WIDTH];
+
+  MULT18X18D #(
+    .REG_OUTPUT_CLK("CLK0"),
+    .REG_OUTPUT_CE("CE0"),
+    .REG_OUTPUT_RST("RST0"),
+    .GSR("DISABLED"),
+    .RESETMODE("SYNC")
+  ) block (
+    .A0(a[0]), .A1(a[1]), .A2(a[2]), .A3(a[3]), .A4(a[4]), .A5(a[5]), .A6(a[6]), .A7(a[7]), .A8(a[8]),
+    .A9(a[9]), .A10(a[10]), .A11(a[11]), .A12(a[12]), .A13(a[13]), .A14(a[14]), .A15(a[15]), .A16(a[16]),
+    .A17(a[17]),
+    .B0(b[0]), .B1(b[1]), .B2(b[2]), .B3(b[3]), .B4(b[4]), .B5(b[5]), .B6(b[6]), .B7(b[7]), .B8(b[8]),
+    .B9(b[9]), .B10(b[10]), .B11(b[11]), .B12(b[12]), .B13(b[13]), .B14(b[14]), .B15(b[15]), .B16(b[16]),
+    .B17(b[17]),
+    .C0(1'b0), .C1(1'b0), .C2(1'b0), .C3(1'b0), .C4(1'b0), .C5(1'b0), .C6(1'b0), .C7(1'b0), .C8(1'b0),
+    .C9(1'b0), .C10(1'b0), .C11(1'b0), .C12(1'b0), .C13(1'b0), .C14(1'b0), .C15(1'b0), .C16(1'b0),
+    .C17(1'b0),
+    .SIGNEDA(A_SIGNED), .SIGNEDB(B_SIGNED), .SOURCEA(1'b0), .SOURCEB(1'b0),
+    .CLK0(clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
+    .CE0(1'b1), .CE1(1'b0), .CE2(1'b0), .CE3(1'b0),
+    .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+    .P0(product[0]), .P1(product[1]), .P2(product[2]), .P3(product[3]), .P4(product[4]), .P5(product[5]), .P6(product[6]), .P7(product[7]), .P8(product[8]),
+    .P9(product[9]), .P10(product[10]), .P11(product[11]), .P12(product[12]), .P13(product[13]), .P14(product[14]), .P15(product[15]), .P16(product[16]),
+    .P17(product[17]), .P18(product[18]), .P19(product[19]), .P20(product[20]), .P21(product[21]), .P22(product[22]), .P23(product[23]), .P24(product[24]),
+    .P25(product[25]), .P26(product[26]), .P27(product[27]), .P28(product[28]), .P29(product[29]), .P30(product[30]), .P31(product[31]), .P32(product[32]),
+    .P33(product[33]), .P34(product[34]), .P35(product[35])
+  );
+`else
+  always_ff @(posedge clk)
+    p <= WIDTH'((36'($signed({A_SIGNED && a[17], a})) * 36'($signed({B_SIGNED && b[17], b}))) >> LOW);
+`endif
+
+endmodule
+
+`ifdef SYNTHESIS
+// ECP5 multiplier, declared for the reader; synthesis takes the library cell
+(* blackbox *)
+module MULT18X18D #(
+  parameter REG_OUTPUT_CLK = "NONE",
+  parameter REG_OUTPUT_CE = "CE0",
+  parameter REG_OUTPUT_RST = "RST0",
+  parameter GSR = "ENABLED",
+  parameter RESETMODE = "SYNC"
+) (
+  input  A0, A1, A2, A3, A4, A5, A6, A7, A8, A9, A10, A11, A12, A13, A14, A15, A16, A17,
+  input  B0, B1, B2, B3, B4, B5, B6, B7, B8, B9, B10, B11, B12, B13, B14, B15, B16, B17,
+  input  C0, C1, C2, C3, C4, C5, C6, C7, C8, C9, C10, C11, C12, C13, C14, C15, C16, C17,
+  input  SIGNEDA, SIGNEDB, SOURCEA, SOURCEB,
+  input  CLK0, CLK1, CLK2, CLK3, CE0, CE1, CE2, CE3, RST0, RST1, RST2, RST3,
+  output P0, P1, P2, P3, P4, P5, P6, P7, P8, P9, P10, P11, P12, P13, P14, P15, P16, P17,
+  output P18, P19, P20, P21, P22, P23, P24, P25, P26, P27, P28, P29, P30, P31, P32, P33, P34, P35
+);
+endmodule
+`endif
