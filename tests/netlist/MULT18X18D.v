@@ -1,7 +1,8 @@
 `timescale 1ps/1ps
 
-// the product alone, as synth_ecp5 maps a multiplication. the ECP5 library of the tool has no model
-// of this cell, so the netlist run uses this one, and a register or bypass setting stops it
+// the product, as synth_ecp5 maps a multiplication, and the output register on CLK0 that fp_mul18
+// sets. the ECP5 library of the tool has no model of this cell, so the netlist run uses this one,
+// and any other register or bypass setting stops it
 module MULT18X18D #(
   parameter REG_INPUTA_CLK = "NONE",
   parameter REG_INPUTA_CE = "CE0",
@@ -47,11 +48,14 @@ module MULT18X18D #(
                P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0, SIGNEDP
 );
 
+  localparam bit OUTPUT_REGISTER = REG_OUTPUT_CLK == "CLK0";
+
   initial
     if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE"
-        || REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE" || MULT_BYPASS != "DISABLED"
-        || SOURCEB_MODE != "B_SHIFT")
-      $fatal(1, "MULT18X18D: only the combinational product is modelled");
+        || REG_PIPELINE_CLK != "NONE" || !(REG_OUTPUT_CLK == "NONE" || OUTPUT_REGISTER)
+        || (OUTPUT_REGISTER && (REG_OUTPUT_CE != "CE0" || REG_OUTPUT_RST != "RST0" || RESETMODE != "SYNC"))
+        || MULT_BYPASS != "DISABLED" || SOURCEB_MODE != "B_SHIFT")
+      $fatal(1, "MULT18X18D: only the product and its output register on CLK0 are modelled");
 
   logic [17:0] a, b;
   logic signed [18:0] a_extended, b_extended;
@@ -63,8 +67,17 @@ module MULT18X18D #(
   assign b_extended = {SIGNEDB && b[17], b};
   assign product = a_extended * b_extended;
 
+  logic [35:0] registered;
+
+  always @(posedge CLK0)
+    if (RST0)
+      registered <= '0;
+    else if (CE0)
+      registered <= product[35:0];
+
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18, P17, P16,
-          P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product[35:0];
+          P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0}
+    = OUTPUT_REGISTER ? registered : product[35:0];
   assign SIGNEDP = SIGNEDA || SIGNEDB;
 
   // no cascade, so the shift outputs stay low

@@ -30,10 +30,10 @@ VERILATOR_FLAGS := --cc --exe --build -j 4 --timing -Wno-fatal -Wno-lint -Wno-st
   -CFLAGS "-O0 -std=c++17 -I$(ROOT)/model/include -I$(ROOT)/tests/rtl/sim_models" -LDFLAGS "$(MODEL_LIBRARY)" \
   -MAKEFLAGS OPT_FAST=-O0 -MAKEFLAGS OPT_SLOW=-O0 -MAKEFLAGS OPT_GLOBAL=-O0
 
-.PHONY: smoke netlist bench cases mult-check bram-check units unit-net unit-step unit-mgmt
+.PHONY: smoke netlist bench cases mult-check tile-check bram-check units unit-net unit-step unit-mgmt
 .SECONDARY:
 
-smoke: mult-check bram-check $(BUILD)/$(TEST).result
+smoke: mult-check tile-check bram-check $(BUILD)/$(TEST).result
 
 netlist: $(NETLIST)
 
@@ -110,6 +110,29 @@ mult-check: mult_check.sv tb_mult_check.sv MULT18X18D.v
 	grep -q '^mult-check: 1 passed, 0 failed$$' $(MULT)/MULT18X18D.log
 	grep -q '^mult-check: 0 passed, 1 failed$$' $(MULT)/planted.log
 	@echo "mult-check: the model gives every product, and the planted copy was caught"
+
+# fp_mul18 on the device cell with its output register against its own RTL, then a copy that
+# drops the sign of A, which must fail
+TILE := $(BUILD)/tile
+TILE_RTL := $(ROOT)/rtl/core/fp_mul18.sv
+
+tile-check: tile_check.sv tb_tile_check.sv MULT18X18D.v $(TILE_RTL)
+	mkdir -p $(TILE)
+	sed 's/\.SIGNEDA(A_SIGNED)/.SIGNEDA(1'"'"'b0)/' $(TILE_RTL) > $(TILE)/planted.sv
+	! cmp -s $(TILE_RTL) $(TILE)/planted.sv
+	for source in $(TILE_RTL) $(TILE)/planted.sv; do \
+	  name=$$(basename $$source .sv); \
+	  yosys -q -l $(TILE)/$$name.synth.log -p "read_slang -D SYNTHESIS $$source $(CURDIR)/tile_check.sv; \
+	    synth_ecp5 -top tile_check; rename tile_check tile_check_netlist; write_verilog -noattr $(TILE)/$$name.v" || exit 1; \
+	  test $$(grep -c '.REG_OUTPUT_CLK("CLK0")' $(TILE)/$$name.v) -eq 4 || exit 1; \
+	  verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style -I$(LIBRARY) --top-module tb_tile_check \
+	    --Mdir $(TILE)/$$name $(LIBRARY)/cells_sim.v MULT18X18D.v $(TILE)/$$name.v $(TILE_RTL) tile_check.sv \
+	    tb_tile_check.sv > $(TILE)/$$name.build.log 2>&1 || exit 1; \
+	  $(TILE)/$$name/Vtb_tile_check > $(TILE)/$$name.log || exit 1; \
+	done
+	grep -q '^tile-check: 1 passed, 0 failed$$' $(TILE)/fp_mul18.log
+	grep -q '^tile-check: 0 passed, 1 failed$$' $(TILE)/planted.log
+	@echo "tile-check: every product of the cell equals the RTL, and the planted copy was caught"
 
 # the block ram model against the memories that synth_ecp5 maps onto it, at every width and in
 # read-before-write, then a copy whose read-before-write port keeps its output, which must fail
