@@ -122,7 +122,8 @@ tile-check: tile_check.sv tb_tile_check.sv MULT18X18D.v $(TILE_RTL)
 	! cmp -s $(TILE_RTL) $(TILE)/planted.sv
 	for source in $(TILE_RTL) $(TILE)/planted.sv; do \
 	  name=$$(basename $$source .sv); \
-	  yosys -q -l $(TILE)/$$name.synth.log -p "read_slang -D SYNTHESIS $$source $(CURDIR)/tile_check.sv; \
+	  yosys -q -l $(TILE)/$$name.synth.log -p "read_slang -D SYNTHESIS --empty-blackboxes \
+	    -v $(LIBRARY)/cells_bb.v $$source $(CURDIR)/tile_check.sv; \
 	    synth_ecp5 -top tile_check; rename tile_check tile_check_netlist; write_verilog -noattr $(TILE)/$$name.v" || exit 1; \
 	  test $$(grep -c '.REG_OUTPUT_CLK("CLK0")' $(TILE)/$$name.v) -eq 4 || exit 1; \
 	  verilator --binary -j 4 --timing -Wno-fatal -Wno-lint -Wno-style -I$(LIBRARY) --top-module tb_tile_check \
