@@ -425,9 +425,18 @@ README.
        simulation.
      - low
      - The message engine passes the write to the reader. The pipeline tables
-       rely on being written only while no step is held.
-     - Control testbench counts the bypass in use; no testbench forces a
-       collision on the pipeline tables (open).
+       are written only while no step is held. ``LOAD_DATA`` and
+       ``LOAD_COMMIT`` are answered ``BUSY`` while a step is held or an abort
+       runs (:doc:`interface`, Requests that meet), and the core takes table
+       words only while idle. A start that reached the core ahead of the last
+       words of a commit in the table crossing would still be taken first.
+       The acknowledge must cross the link and a header come back before a
+       start, so this is not reached, and no test drives it.
+     - Control testbench counts the bypass in use; top-level test
+       ``load-busy`` sends table loads twice during a step and requires
+       ``BUSY``, no pipeline table write, forces equal to the model and
+       ``REGIONS`` 0x1F afterwards. Every top-level test fails on a pipeline
+       table write while that pipeline holds a pair.
    * - S25
      - ``sdram_ba`` is unknown on NOP, refresh and precharge-all commands until
        the first access, because the controller's access register has no

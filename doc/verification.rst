@@ -138,6 +138,13 @@ Test            What it checks
                 ``LINK_STATUS`` with ``LINK_UP``, ``SPEED`` 0 and ``REASON`` 6.
                 A gigabit partner then brings the engine up, with
                 ``LINK_STATUS`` 0x0F.
+``load-busy``   ``LOAD_DATA`` and ``LOAD_COMMIT`` of ``TABLE`` and
+                ``TYPE_PAIR``, with every word inverted, sent once after three
+                position frames and once after the first force frame. All
+                eight must be answered ``BUSY`` before the step ends, no
+                pipeline table may be written during the step, the step must
+                equal the model, ``REGIONS`` must read 0x1F, and a second step
+                must equal the model.
 ``reset-rx``    RXC stops after five position frames, so the RXC monitor
                 resets the rx domain. A ``QUERY`` starts on the wire in the
                 first RXC period after the release.
@@ -167,8 +174,9 @@ Every reset test requires a ``RESET`` status naming the domain, the domain's
 bit in ``ABORT_REASON`` and a step equal to the model afterwards. Every test
 also fails on an SDRAM timing or refresh violation, a flash command out of
 sequence or outside the primary slot, an MDIO framing error, a pin driven from
-both ends, a gap below 12 bytes, a malformed frame or message, and a message
-that no exchange expected.
+both ends, a gap below 12 bytes, a malformed frame or message, a message that
+no exchange expected, and a write to a pipeline table in a cycle in which that
+pipeline holds a pair.
 
 Status
 ------
@@ -192,6 +200,7 @@ Test            Result   Reason
 ``f5``          pass
 ``f6``          pass
 ``f9``          pass
+``load-busy``   pass
 ``reset-rx``    pass
 ``reset-tx``    pass     The cut frame fails its FCS at the host, as
                          :doc:`clocks` states.
@@ -328,11 +337,16 @@ The cells are simulated with the tool's own library (``cells_sim.v`` of
 ``USRMCLK``, and it declares ``DP16KD`` only as a black box, whose outputs
 Verilator leaves at zero. The project's models of ``tests/rtl/sim_cells``,
 ``tests/netlist/MULT18X18D.v`` and ``tests/netlist/DP16KD.v`` are used for
-those. The multiplier model gives the product alone and stops the run on any
-register or cascade setting. Before the smoke test the target synthesizes a
-small check module with signed, unsigned and mixed products, simulates it
-against the RTL products on 20,000 inputs, and requires a copy of the model
-without the sign of ``A`` to fail.
+those. The multiplier model gives the product and the output register on
+``CLK0`` that ``fp_mul18`` sets, and stops the run on any other register or
+cascade setting. Before the smoke test the target synthesizes a small check
+module with signed, unsigned and mixed products, simulates it against the RTL
+products on 20,000 inputs, and requires a copy of the model without the sign of
+``A`` to fail. ``tile-check`` then synthesizes the four settings of
+``fp_mul18`` that the pipeline uses (unsigned, both signed, signed times 17
+bits, and bits 33:17 kept) with ``SYNTHESIS`` defined, runs the netlist beside
+the RTL of ``fp_mul18`` for 20,000 clocked products, and requires a copy of
+``fp_mul18`` that ties ``SIGNEDA`` low to fail.
 The library's ``TRELLIS_IO`` compares its ``T`` input with z, which Verilator
 cannot build at a pin, so ``tests/netlist/TRELLIS_IO.v`` is read ahead of the
 library in its place. The block ram model is read ahead of the library in the

@@ -41,7 +41,8 @@ SETUPS := dense dense-fine full64 cutoff exclusions wrap dense4 crowded outside
 CASE_FILES := $(foreach s,$(SETUPS),$(CASES)/$(s).forces)
 
 # the short set runs in CI, one make target each
-SHORT := clean repeat stalls crowded link-drop drift f1 f4 f5 f6 f9 reset-rx reset-tx reset-sdram reset-core
+SHORT := clean repeat stalls crowded link-drop drift f1 f4 f5 f6 f9 load-busy reset-rx reset-tx reset-sdram \
+  reset-core
 FULL := $(SHORT) drift-slow flash systems
 
 .PHONY: test ci full bench cases fault $(FULL)

@@ -476,6 +476,17 @@ std::optional<Status> Host::abort_step()
   return std::nullopt;
 }
 
+std::optional<Message> Host::take_answer(uint8_t type, uint16_t seq, uint64_t timeout)
+{
+  for (auto it = unexpected.begin(); it != unexpected.end(); ++it)
+    if (it->type == type && it->seq == seq) {
+      Message message = *it;
+      unexpected.erase(it);
+      return message;
+    }
+  return wait_for([&](const Message& m) { return m.type == type && m.seq == seq; }, timeout);
+}
+
 StepResult Host::run_step(const StepInput& input, int max_attempts)
 {
   StepResult result;

@@ -144,6 +144,8 @@ class Host {
   std::optional<Status> send_header(const StepInput& input, uint16_t step, uint8_t attempt);
   std::optional<Status> query(uint16_t step, uint8_t attempt);
   std::optional<Status> abort_step();
+  // the answer of a message that a test sent on its own, kept aside if it came during a step
+  std::optional<Message> take_answer(uint8_t type, uint16_t seq, uint64_t timeout);
 
   // flash update of one image, returning the FLASH_ACK code of the last check, -1 when the engine
   // stops answering, or -2 when the update is cut at byte cut_at of the first sector

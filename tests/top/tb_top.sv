@@ -53,7 +53,9 @@ module tb_top #(
   output logic [127:0] load_item,
   output logic        return_fire,
   output logic [127:0] return_item,
-  output logic [31:0] crowded_claims
+  output logic [31:0] crowded_claims,
+  output logic [31:0] table_writes,
+  output logic [31:0] table_writes_in_flight
 );
 
   wire        phy_mdio;
@@ -147,6 +149,26 @@ module tb_top #(
     if (dut.engine.claim_valid && any_nearly_full
         && 10'(dut.engine.sweep.sequencer.current_cell) + 10'd1 == dut.engine.sweep.cell_count)
       crowded_claims <= crowded_claims + 1;
+
+  // pipeline table writes, and those made while the pipeline holds a pair
+  logic [2:0] table_write_now, pairs_in_flight;
+
+  for (genvar g = 0; g < 3; g++) begin : table_watch
+    assign table_write_now[g] = dut.engine.groups[g].pipeline.table_write_q;
+    assign pairs_in_flight[g] = |dut.engine.groups[g].pipeline.valid_pipe || dut.engine.groups[g].pipeline.in_valid;
+  end
+
+  initial begin
+    table_writes = 0;
+    table_writes_in_flight = 0;
+  end
+
+  always @(posedge dut.core_clk) begin
+    if (|table_write_now)
+      table_writes <= table_writes + 1;
+    if (|(table_write_now & pairs_in_flight))
+      table_writes_in_flight <= table_writes_in_flight + 1;
+  end
 
   // the PHY reset hold (10 ms), the PHY start-up wait (50 ms) and the link poll period (10 ms) of
   // mgmt are moved on to shortly before their ends, because the top level has no parameter for them

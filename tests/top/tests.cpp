@@ -175,6 +175,9 @@ void final_checks(Bench& bench, Host& host, uint64_t allowed_fcs_errors)
     fail("frame", std::to_string(host.frames_bad) + " frames from the engine refused");
   for (const Message& message : host.unexpected)
     fail("message", "unexpected message of type " + flags_text(message.type));
+  if (bench.top->table_writes_in_flight)
+    fail("tables", std::to_string(bench.top->table_writes_in_flight) +
+                       " pipeline table writes while the pipeline held a pair");
 }
 
 // tests
@@ -367,6 +370,99 @@ int test_f6(Bench& bench, Host& host)
     fail("saturation", std::to_string(saturated) + " saturated attempts, wanted 1");
   compare(coarse, result, "the attempt repeated with a coarser FORCE_SHIFT");
   expect_reply(host.reg_read(REG_FORCE_SHIFT), uint32_t(int32_t(coarse.setup.force_shift)), "FORCE_SHIFT");
+  return 0;
+}
+
+// loads of the pipeline tables while a step is held are refused with BUSY and change nothing
+int test_load_busy(Bench& bench, Host& host)
+{
+  constexpr uint8_t LOAD_BUSY = 0x01;
+  Case c = load_case("dense");
+  if (!bring_up(bench, host) || !load(host, c))
+    return 1;
+
+  // every word differs from the loaded one, so a load taken in mid-step would change the forces
+  std::vector<uint32_t> table, pairs;
+  for (const std::vector<sdm::u128>* entries : {&c.setup.t12, &c.setup.t6, &c.setup.tq})
+    for (sdm::u128 entry : *entries)
+      for (int word = 0; word < 3; word++)
+        table.push_back(~uint32_t(entry >> (32 * word)));
+  for (int k = 0; k < 1024; k++) {
+    pairs.push_back(~c.setup.c12[k]);
+    pairs.push_back(~c.setup.c6[k]);
+  }
+
+  struct Sent {
+    uint8_t type, region;
+    uint16_t seq;
+  };
+  std::vector<Sent> sent;
+  uint16_t seq = 0x7000;
+  auto send_loads = [&](const std::string& when) {
+    for (auto [region, words] : {std::pair{TABLE, &table}, std::pair{TYPE_PAIR, &pairs}}) {
+      Bytes data{uint8_t(region), 0};
+      put16(data, 360);
+      put32(data, 0);
+      for (int i = 0; i < 360; i++)
+        put32(data, (*words)[i]);
+      host.send(LOAD_DATA, 0x5a5a, 7, seq, data);
+      sent.push_back({LOAD_DATA, uint8_t(region), seq++});
+
+      Bytes all;
+      for (uint32_t word : *words)
+        put32(all, word);
+      Bytes commit{uint8_t(region), 0};
+      put16(commit, 0);
+      put32(commit, uint32_t(words->size()));
+      put32(commit, crc32(all));
+      host.send(LOAD_COMMIT, 0x5a5a, 7, seq, commit);
+      sent.push_back({LOAD_COMMIT, uint8_t(region), seq++});
+    }
+    note("LOAD_DATA and LOAD_COMMIT of TABLE and TYPE_PAIR sent " + when + " at " +
+         std::to_string(bench.now() / NS) + " ns");
+  };
+
+  // once while the positions arrive, and once the core has finished a cell and still computes
+  int phase = 0;
+  host.on_wait = [&] {
+    if (phase == 0 && host.positions_on_wire() > 2) {
+      phase = 1;
+      send_loads("while the positions arrive");
+    } else if (phase == 1 && host.forces_received > 0) {
+      phase = 2;
+      send_loads("after the first force frame");
+    }
+  };
+  uint32_t writes_before = bench.top->table_writes;
+  StepResult result = host.run_step(c.input);
+  uint64_t finished = bench.now();
+  host.on_wait = nullptr;
+  if (phase < 2)
+    fail("load-busy", "the step ended before both sets of loads were sent");
+  if (bench.top->table_writes != writes_before)
+    fail("load-busy", std::to_string(bench.top->table_writes - writes_before) +
+                          " pipeline table writes during the step");
+  compare(c, result, "dense with table loads during the step");
+
+  int refused = 0;
+  for (const Sent& load : sent) {
+    std::string what = std::string(load.type == LOAD_DATA ? "LOAD_DATA" : "LOAD_COMMIT") + " to region " +
+                       std::to_string(load.region) + " (seq " + std::to_string(load.seq) + ")";
+    auto answer = host.take_answer(LOAD_ACK, load.seq, host.timers.answer);
+    if (!answer)
+      fail("load-busy", what + ": no LOAD_ACK");
+    else if (answer->bytes.size() < 12 || answer->bytes[8] != LOAD_BUSY || answer->bytes[9] != load.region)
+      fail("load-busy", what + ": LOAD_ACK code " + flags_text(answer->bytes.size() > 8 ? answer->bytes[8] : 0xff) +
+                            ", wanted BUSY");
+    else if (answer->time > finished)
+      fail("load-busy", what + ": answered after the step had finished");
+    else
+      refused++;
+  }
+  note(std::to_string(refused) + " of " + std::to_string(sent.size()) + " loads answered BUSY during the step");
+
+  expect_reply(host.reg_read(REG_REGIONS), 0x1f, "REGIONS after the refused loads");
+  compare(c, host.run_step(c.input), "dense, the step after the refused loads");
   return 0;
 }
 
@@ -608,6 +704,7 @@ int main(int argc, char** argv)
       {"f5", test_f5},
       {"f6", test_f6},
       {"f9", test_f9},
+      {"load-busy", test_load_busy},
       {"reset-rx", [](Bench& b, Host& h) { return test_reset(b, h, DOMAIN_RX); }},
       {"reset-tx", [](Bench& b, Host& h) { return test_reset(b, h, DOMAIN_TX); }},
       {"reset-sdram", [](Bench& b, Host& h) { return test_reset(b, h, DOMAIN_SDRAM); }},
