@@ -120,7 +120,9 @@ while no step runs. The port is registered, so a write takes effect one cycle
 after it is presented. Reads use the other port of each EBR. A read of the
 entry that is written in the same cycle returns an undefined value, and the
 synthesis builds no bypass for that case (``no_rw_check``), because no pair is
-in flight while a table is written.
+in flight while a table is written. Loads are refused while a step is held
+(:doc:`interface`, Requests that meet), and every top-level test fails on a
+table write made while the pipeline holds a pair.
 
 ====== ========== ======== ============ =====
 Select Table      Entries  Data         EBR
@@ -229,6 +231,16 @@ Every product is written as explicit tiles, so the synthesis tool maps each
 tile to one MULT18X18D and never chooses a tiling of its own. A 24-bit
 magnitude is split into its top 18 bits H and its low 6 bits L. The 6 x 6 tile
 L L is built in LUTs from carry-save rows.
+
+Each tile is an instance of ``fp_mul18``, whose product register is the output
+register of the MULT18X18D (``REG_OUTPUT_CLK`` on ``CLK0``, clock enable high,
+no reset). Synthesis never moves a fabric register into the block, so the RTL
+instantiates the cell when ``SYNTHESIS`` is defined and registers the same
+36-bit product in fabric otherwise. A path through a multiplier therefore ends
+at the block, and only the route from the operand register shares its cycle
+with the multiplier's 2.63 ns setup. The register was in the fabric before, and
+the latency is the same. ``make -C tests/netlist tile-check`` compares the
+synthesized cell with the RTL of ``fp_mul18`` (see :doc:`verification`).
 
 ========================== ============================================= =======
 Product                    Tiles in MULT18X18D                           Blocks

@@ -41,7 +41,10 @@ The figures below are those of the run records in `runs/`, each of which names
 the commit or tree it was made on. The whole-design packing figures are those
 of commit 7e64893. The tests are those of the CI dry run on commit 13447fe,
 which passed on a clean clone with an empty home directory in 15.1 minutes.
-Later commits change only documents.
+The product registers of the pipeline moved into the multipliers at commit
+9bc362c, and the pipeline timing, the 17 short top-level tests, the pipeline
+and core testbenches, lint and the four-state run were repeated on that change
+(commit 6d63354 for the tests), not in a CI dry run.
 
 ### Met
 
@@ -53,13 +56,13 @@ Later commits change only documents.
 | step time at most 14.29 ms (model) | 10.54 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
 | the whole design fits the device after packing | 67,313 logic cells (80%), 55,140 flip-flops (66%), 194 of 208 EBRs | full-pnr-after-cuts |
-| each core_clk unit at least 120 MHz out of context | force cache 129.1 and 125.7, filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline on seeds 2 and 3 (145.0 and 133.9 MHz) | force-cache-ooc, core-ooc, pipeline-ooc |
+| each core_clk unit at least 120 MHz out of context | force cache 129.1 and 125.7, filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline 158.3, 161.1 and 158.9 MHz on seeds 1 to 3 (commit 9bc362c) | force-cache-ooc, core-ooc, pipeline-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
 | SDRAM units at least 133 MHz out of context | controller 146.0 and 146.5, streamer 151.4 and 152.4 MHz | mem-ooc |
 | control units out of context | step_control 136.8 and 141.2 MHz (133), mgmt 131.3 and 135.6 MHz (67) | ctrl-ooc |
 | pin and bank plan, every port with ball and I/O standard | 84 port bits, pin check in CI | (CI) |
 | bit-exact RTL against the model, core level | every sum and flag of the reduced systems | core testbench |
-| bit-exact RTL against the model through the RGMII pins | all 16 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift and a reset of each domain alone; `systems`, `flash` and `drift-slow` of the full set | `doc/verification.rst` |
+| bit-exact RTL against the model through the RGMII pins | all 17 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift and a reset of each domain alone; `systems`, `flash` and `drift-slow` of the full set | `doc/verification.rst` |
 | line coverage of the RTL by the top-level testbench at least 90% | 90.5% of 5,479 lines (commit 10ad898) | verification-runs |
 | no unknown control output after reset (Icarus) | pass | verification-runs |
 | step protocol and force-cache loop model-checked | no error, every planted fault caught | model-step-protocol, model-force-cache |
@@ -73,24 +76,19 @@ Later commits change only documents.
   last written (`runs/2026-12-21-full-pnr-after-cuts.md`). No clock of the full
   device is timed, and the bitstream is not built. The logic at 80% of the
   device must come down toward the plan's 63%.
-- **Pipeline timing on seed 1.** After its delay lines moved to RAM the
-  pipeline reaches 115.9 MHz on seed 1 against 120 MHz, on a path from a
-  register through a MULT18X18D to a register placed 58 columns away. The same
-  netlist placed from another start reached 136.8 MHz. Copies of the operand
-  registers beside each multiplier column are the fix named in the pipeline
-  record.
 - **Netlist smoke test.** `clean` passes on the synthesized netlist of commit
   9c1a2fb with the project's block RAM model (design review S27), but the
-  pipeline delay lines in RAM came after that run. The reset tests, `f1` and
-  `crowded` are not run on the netlist.
+  pipeline delay lines in RAM and the product registers in the multipliers
+  (commit 9bc362c) came after that run. `tile-check` compares the multiplier
+  cell with its output register against the RTL of `fp_mul18`. The reset
+  tests, `f1` and `crowded` are not run on the netlist.
 - **Unit area targets missed.** The message engine takes 4,842 logic cells
   against 2,900 and management 1,860 against 1,100, and the SDRAM controller
   and streamer 3,942 LUTs against 3,000 (design review S22, S23). The force
   cache keeps 57 EBRs against 48.
 - **Design-review rows** marked open in `doc/design_review.rst`, among them
-  the energy and virial release not fitting in a tenth more multipliers (V5),
-  a lost `DONE` costing a new attempt (V12) and the pipeline tables relying on
-  no write during a step (S24).
+  the energy and virial release not fitting in a tenth more multipliers (V5)
+  and a lost `DONE` costing a new attempt (V12).
 - **Pipeline use in RTL simulation** is 84.5% on the reduced dense system
   against about 90% in the performance model (design review S12). No
   full-length Verilator step has been run.

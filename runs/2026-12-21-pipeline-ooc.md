@@ -149,3 +149,56 @@ Seed 1 of the make target reached 115.9 MHz. The two seed 1 netlists have the sa
 ## Not checked
 
 The full device was not synthesized, packed or placed with the new pipeline, so the 11,364 fewer TRELLIS_FF and 606 more TRELLIS_COMB for three pipelines are estimates, and the device count of DP16KD rises by 3. Hold was not reported. A netlist of the pipeline alone, simulated with the tool's cell library and the project's MULT18X18D model, failed the pipeline testbench in the same 91,137 cases before and after the change, so it shows nothing about the RAM mapping, and the cause of those failures was not found.
+
+## Product registers in the multipliers
+
+The seed 1 miss of the make target could not be repeated on this checkout. `flow/ooc.sh` run side by side on seeds 1, 2 and 3 with the sources of commit b886271 gave 136.8, 145.0 and 133.9 MHz, and copies of the same sources on seeds 4, 5 and 6 gave 149.3, 150.2 and 157.5 MHz. The placer start depends on the source paths written into the netlist, so the spread of one netlist runs from 115.9 to 157.5 MHz. On every seed but 4 the worst path was the known one, an operand register, one MULT18X18D and the product register behind it:
+
+```
+Info:   clk-to-q  0.40  0.40 Source c6_value_TRELLIS_FF_Q.Q
+Info:    routing  2.59  2.99 Net c6_value[0] (74,41) -> (63,10)
+Info:      logic  3.07  6.05 Source lj6_mul.significand.middle_b_TRELLIS_FF_Q_DI_MULT18X18D_P9.P0
+Info:    routing  1.42  7.47 Net lj6_mul.significand.middle_b_TRELLIS_FF_Q_DI[0] (63,10) -> (63,23)
+Info: 3.46 ns logic, 4.01 ns routing
+```
+
+The multiplier was combinational, so the route into the block and the route out to a fabric register shared one cycle with its 3.07 ns. The block is legalized onto a DSP site that can lie far from both registers, and at 120 MHz two routes had 4.87 ns between them. The failed run of the make target spent 5.17 ns.
+
+Every product register now sits in its MULT18X18D. `fp_mul18` instantiates the cell with `REG_OUTPUT_CLK` on `CLK0` when `SYNTHESIS` is defined and registers the same 36-bit product otherwise, and the 43 tiles of the pipeline use it. The path through a multiplier ends at the block with a 2.63 ns setup, and the route out starts a new cycle. The latency stays 48 and the arithmetic is unchanged. Copies of the operand registers beside each column were not made, because they add flip-flops to every product and still leave the route out of the block in the cycle.
+
+The first version declared the cell in `fp_mul18.sv`, which passed out of context but broke `make synth`, because the whole-design read takes the cell from the tool's `cells_bb.v` and slang refused the second definition. Commit 9bc362c reads `cells_bb.v` in `flow/ooc.sh` and in `tile-check` as `make synth` does, and drops the declaration.
+
+| Seed | Before (b886271) | After (9bc362c) | Worst path after |
+|---|---|---|---|
+| 1 | 136.8 MHz | 158.3 MHz | `fr_add.large_1` to `fr_add.sticky_2`, 6.32 ns (2.18 logic, 4.14 routing) |
+| 2 | 145.0 MHz | 161.1 MHz | `fr_add.large_1` to `fr_add.sticky_2`, 6.21 ns (2.12 logic, 4.09 routing) |
+| 3 | 133.9 MHz | 158.9 MHz | `fr_add.y` to the corner of m abs(dx), 6.29 ns (1.93 logic, 4.36 routing) |
+
+Copies of the commit 34e436a sources, which differ only in that declaration, gave 158.0, 160.2 and 148.9 MHz on seeds 1, 2 and 3, with the worst paths in the rounding and alignment of `fr_add`. No multiplier path was the worst on any of the six runs after the change.
+
+| Resource, one pipeline | Before (b886271) | After (9bc362c) | Change |
+|---|---|---|---|
+| TRELLIS_COMB | 7,073 | 7,101 | +28 (+0.4%) |
+| TRELLIS_FF | 6,635 | 5,538 | -1,097 (-16.5%) |
+| TRELLIS_RAMW | 112 | 112 | 0 |
+| DP16KD | 18 | 18 | 0 |
+| MULT18X18D | 43 | 43 | 0 |
+
+The flip-flops fall by the 1,097 product bits that moved into the blocks, which is more than the 2% the change was meant to stay within, but in the direction that the full device needs.
+
+```
+     1071   CCU2C
+       18   DP16KD
+     3937   LUT4
+       43   MULT18X18D
+      112   TRELLIS_DPR16X4
+     5538   TRELLIS_FF
+Info: 	        TRELLIS_COMB:    7101/  83640     8%
+ok clk: achieved 158.3 MHz, target 120.0 MHz
+ok clk: achieved 161.1 MHz, target 120.0 MHz
+ok clk: achieved 158.9 MHz, target 120.0 MHz
+```
+
+The placement picture is `2026-12-21-pipeline-ooc-product-registers.png`, seed 1 before and after, drawn by `flow/placement.py`.
+
+The pipeline and unit testbenches and the pipeline four-state run pass on the fabric register of `fp_mul18`, and `make -C tests/netlist tile-check` shows that the synthesized cell with the project's MULT18X18D model gives the same products as that register for the four settings that the pipeline uses. The model's output register was written from the cell's parameter names and is not checked against the device. nextpnr accepted the cells and reported 43 remappings each of the unused `CLK2`, `CLK3`, `CE2`, `CE3` and `RST1` to `RST3` inputs. The full device was synthesized with the change but not packed or placed, the pipeline netlist was not simulated, and hold was not reported.
