@@ -12,10 +12,10 @@ module fp_mul18 #(
 );
 
 `ifdef SYNTHESIS
-  // The product register is the output register of the MULT18X18D, so that the path from the
-  // operand register ends at the block and no route leaves it within the cycle. synth_ecp5 never
-  // packs a fabric register into the block, so the cell is placed by hand. Synthesis reads the
-  // declaration of the cell from the tool's cells_bb.v.
+  // the product register is the output register of the MULT18X18D, so a path through the
+  // multiplier ends at the block and the route out of it starts a new cycle. synth_ecp5 never
+  // packs a fabric register into the block, so the cell is instantiated here. Its declaration
+  // comes from the tool's cells_bb.v
   logic [35:0] product;
 
   assign p = product[LOW +: WIDTH];
