@@ -50,7 +50,9 @@ module tb_netlist (
   output logic [127:0] load_item,
   output logic        return_fire,
   output logic [127:0] return_item,
-  output logic [31:0] crowded_claims
+  output logic [31:0] crowded_claims,
+  output logic [31:0] table_writes,
+  output logic [31:0] table_writes_in_flight
 );
 
   wire        phy_mdio;
@@ -116,13 +118,16 @@ module tb_netlist (
   assign link_status = dut.\dut.controller.management.link_status ;
 
   // unit states and stream items are gone from the netlist, so the verbose and stream printouts
-  // show zeros, and the crowded count that f1 and crowded need reads zero
+  // show zeros, and the crowded count that f1 and crowded need and the table write counts that
+  // load-busy needs read zero
   assign probe = '0;
   assign load_fire = 1'b0;
   assign load_item = '0;
   assign return_fire = 1'b0;
   assign return_item = '0;
   assign crowded_claims = '0;
+  assign table_writes = '0;
+  assign table_writes_in_flight = '0;
 
   // a soft reset request has no path into the netlist
   logic unused_request;
