@@ -39,7 +39,7 @@ control output after reset, is part of CI.
 
 The figures below are those of the run records in `runs/`, each of which names
 the commit or tree it was made on. The whole-design packing figures are those
-of commit 7e64893. The tests are those of the CI dry run on commit 13447fe,
+of commit 88db3ef. The tests are those of the CI dry run on commit 13447fe,
 which passed on a clean clone with an empty home directory in 15.1 minutes.
 The product registers of the pipeline moved into the multipliers at commit
 9bc362c, and the pipeline timing, the 17 short top-level tests, the pipeline
@@ -55,7 +55,7 @@ and core testbenches, lint and the four-state run were repeated on that change
 | pipeline use at least 70% on the full-size dense system (model) | 90.7% | perf-model |
 | step time at most 14.29 ms (model) | 10.54 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
-| the whole design fits the device after packing | 67,313 logic cells (80%), 55,140 flip-flops (66%), 194 of 208 EBRs | full-pnr-after-cuts |
+| the whole design fits the device after packing | 67,273 logic cells (80%), 51,849 flip-flops (62%), 194 of 208 EBRs | full-pnr-after-cuts, pipeline-ooc |
 | each core_clk unit at least 120 MHz out of context | force cache 129.1 and 125.7, filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline 158.3, 161.1 and 158.9 MHz on seeds 1 to 3 (commit 9bc362c) | force-cache-ooc, core-ooc, pipeline-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
 | SDRAM units at least 133 MHz out of context | controller 146.0 and 146.5, streamer 151.4 and 152.4 MHz | mem-ooc |
@@ -73,7 +73,8 @@ and core testbenches, lint and the four-state run were repeated on that change
   but placement does not finish. On commit 8a8c6f2 the static placer's strict
   legalisation ran 1 hour 47 minutes on four seeds without finishing, and on
   commit 7e64893, with 10,681 fewer flip-flops, 55 minutes when the record was
-  last written (`runs/2026-12-21-full-pnr-after-cuts.md`). No clock of the full
+  last written (`runs/2026-12-21-full-pnr-after-cuts.md`). Commit 88db3ef packs
+  3,291 fewer flip-flops again, and its placement was not tried. No clock of the full
   device is timed, and the bitstream is not built. The logic at 80% of the
   device must come down toward the plan's 63%.
 - **Netlist smoke test.** `clean` passes on the synthesized netlist of commit

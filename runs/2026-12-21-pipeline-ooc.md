@@ -184,7 +184,7 @@ Copies of the commit 34e436a sources, which differ only in that declaration, gav
 | DP16KD | 18 | 18 | 0 |
 | MULT18X18D | 43 | 43 | 0 |
 
-The flip-flops fall by the 1,097 product bits that moved into the blocks, which is more than the 2% the change was meant to stay within, but in the direction that the full device needs.
+The flip-flops fall by the 1,097 product bits that moved into the blocks, which is more than the 2% the change was meant to stay within, but in the direction that the full device needs. `make synth pack` on commit 88db3ef, whose RTL differs from 9bc362c only in a comment, packs the whole design to 51,849 TRELLIS_FF against 55,140 at commit 7e64893, and 67,273 TRELLIS_COMB against 67,313, with 129 MULT18X18D and 194 DP16KD as before.
 
 ```
      1071   CCU2C
@@ -201,4 +201,4 @@ ok clk: achieved 158.9 MHz, target 120.0 MHz
 
 The placement picture is `2026-12-21-pipeline-ooc-product-registers.png`, seed 1 before and after, drawn by `flow/placement.py`.
 
-The pipeline and unit testbenches and the pipeline four-state run pass on the fabric register of `fp_mul18`, and `make -C tests/netlist tile-check` shows that the synthesized cell with the project's MULT18X18D model gives the same products as that register for the four settings that the pipeline uses. The model's output register was written from the cell's parameter names and is not checked against the device. nextpnr accepted the cells and reported 43 remappings each of the unused `CLK2`, `CLK3`, `CE2`, `CE3` and `RST1` to `RST3` inputs. The full device was synthesized with the change but not packed or placed, the pipeline netlist was not simulated, and hold was not reported.
+The pipeline and unit testbenches and the pipeline four-state run pass on the fabric register of `fp_mul18`, and `make -C tests/netlist tile-check` shows that the synthesized cell with the project's MULT18X18D model gives the same products as that register for the four settings that the pipeline uses. The model's output register was written from the cell's parameter names and is not checked against the device. nextpnr accepted the cells and reported 43 remappings each of the unused `CLK2`, `CLK3`, `CE2`, `CE3` and `RST1` to `RST3` inputs. The full device was packed with the change but not placed, the pipeline netlist was not simulated, and hold was not reported.
