@@ -184,7 +184,7 @@ Copies of the commit 34e436a sources, which differ only in that declaration, gav
 | DP16KD | 18 | 18 | 0 |
 | MULT18X18D | 43 | 43 | 0 |
 
-The flip-flops fall by the 1,097 product bits that moved into the blocks, which is more than the 2% the change was meant to stay within, but in the direction that the full device needs. `make synth pack` on commit 88db3ef, whose RTL differs from 9bc362c only in a comment, packs the whole design to 51,849 TRELLIS_FF against 55,140 at commit 7e64893, and 67,273 TRELLIS_COMB against 67,313, with 129 MULT18X18D and 194 DP16KD as before.
+The flip-flops fall by the 1,097 product bits that moved into the blocks, which is more than the 2% the change was meant to stay within, but in the direction that the full device needs. Commit 88db3ef changes only a comment of `fp_mul18`, and its out-of-context netlist is byte for byte that of 9bc362c. `make synth pack` on 88db3ef packs the whole design to 51,849 TRELLIS_FF against 55,140 at commit 7e64893, and 67,273 TRELLIS_COMB against 67,313, with 129 MULT18X18D and 194 DP16KD as before.
 
 ```
      1071   CCU2C
