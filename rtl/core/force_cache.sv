@@ -95,28 +95,31 @@ module force_cache #(
   logic [2:0]   pop;
   // the lane bits of the heads travel as head_lanes instead
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [263:0] head_data;
+  logic [38:0]  head_address;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [23:0]  head_lanes;
-  logic [29:0]  occupancy;
+  logic [26:0]  occupancy, write_pointer_next, pop_pointer;
   logic [29:0]  head_word;
   logic [2:0]   head_match;
-  logic [224:0] head_c;
+  logic [224:0] picked_c;
 
   for (p = 0; p < 3; p++) begin : queues
-    force_cache_queue #(.WIDTH(88)) queue (
+    force_cache_queue queue (
       .clk(clk),
       .rst(rst),
       .push(push[p]),
-      .push_data({in_address[13*p +: 13], in_c[75*p +: 75]}),
+      .push_address(in_address[13*p +: 13]),
+      .push_c(in_c[75*p +: 75]),
       .pop(pop[p]),
-      .head_data(head_data[88*p +: 88]),
+      .head_address(head_address[13*p +: 13]),
       .head_lanes(head_lanes[8*p +: 8]),
-      .occupancy(occupancy[10*p +: 10])
+      .picked_c(picked_c[75*p +: 75]),
+      .write_pointer_next(write_pointer_next[9*p +: 9]),
+      .pop_pointer(pop_pointer[9*p +: 9]),
+      .occupancy(occupancy[9*p +: 9])
     );
 
-    assign head_word[10*p +: 10] = lane_word(head_data[88*p + 78 +: 10]);
-    assign head_c[75*p +: 75] = head_data[88*p +: 75];
+    assign head_word[10*p +: 10] = lane_word(head_address[13*p + 3 +: 10]);
   end
 
   // wide operation register
@@ -155,11 +158,10 @@ module force_cache #(
   end
 
   // lane engines, which take the increments in S1 of the operation
-  logic [224:0] picked_c, issued_c;
+  logic [224:0] issued_c;
   logic [107:0] picked_value, issued_value;
 
   always_ff @(posedge clk) begin
-    picked_c <= head_c;
     picked_value <= wide_value;
     issued_c <= picked_c;
     issued_value <= picked_value;
@@ -228,7 +230,7 @@ module force_cache #(
   logic [2:0]   claim_group_hit, load_group;
   logic [5:0]   load_tag;
   logic [323:0] load_sum;
-  logic [38:0]  load_address;
+  logic [5:0]   load_tag_next;
   logic [2:0]   home_written;
   logic [1:0]   written_tag;
   logic [11:0]  home_free, home_closed, home_adding, home_pending_next;
@@ -241,7 +243,6 @@ module force_cache #(
       .clear_all(clear_all),
       .claim(claim_group_hit[g]),
       .claim_tag(claim_tag),
-      .claim_address(claim_address),
       .beat(beat[g]),
       .beat_tag(in_tag[2*g +: 2]),
       .beat_c(in_c[75*g +: 75]),
@@ -253,7 +254,7 @@ module force_cache #(
       .load_tag(load_tag[2*g +: 2]),
       .load_sum(load_sum[108*g +: 108]),
       .load_kept(load_kept[g]),
-      .load_address(load_address[13*g +: 13]),
+      .load_tag_next(load_tag_next[2*g +: 2]),
       .written(home_written[g]),
       .written_tag(written_tag),
       .free(home_free[4*g +: 4]),
@@ -283,13 +284,24 @@ module force_cache #(
 
   assign preload_move = preload_held && !home_candidate && !sweeping;
 
+  // the home addresses of all groups share one distributed ram, because claims come one at a time
+  // and only the group whose turn it is can load w; its read index is registered a cycle ahead
+  (* no_rw_check *)
+  logic [12:0]  home_address [0:15];
+  logic [3:0]   home_address_index;
+  logic [2:0]   turn_next;
   logic [12:0]  wide_address_next;
 
-  always_comb begin
-    wide_address_next = {13{!home_candidate}} & preload_address_q;
-    for (int group = 0; group < 3; group++)
-      wide_address_next |= {13{load_group[group]}} & load_address[13*group +: 13];
+  assign turn_next = sweeping ? 3'b001 : {wide_turn[1:0], wide_turn[2]};
+
+  always_ff @(posedge clk) begin
+    if (claim_valid && !busy && claim_group != 2'd3 && home_free[{claim_group, claim_tag}])
+      home_address[{claim_group, claim_tag}] <= claim_address;
+    home_address_index <= {turn_next[2], turn_next[1],
+                           turn_next[2] ? load_tag_next[5:4] : turn_next[1] ? load_tag_next[3:2] : load_tag_next[1:0]};
   end
+
+  assign wide_address_next = home_candidate ? home_address[home_address_index] : preload_address_q;
 
   // the w value is held as one register per source, zero unless that source was loaded, so that
   // w is their or and no select sits in front of the registers
@@ -323,7 +335,7 @@ module force_cache #(
       wide_valid <= home_candidate || preload_move;
       wide_lanes <= '0;
       wide_lanes[wide_address_next[2:0]] <= home_candidate || preload_move;
-      wide_turn <= sweeping ? 3'b001 : {wide_turn[1:0], wide_turn[2]};
+      wide_turn <= turn_next;
       preload_held <= (preload_held && !preload_move) || (preload_valid && preload_ready);
       home_pick_valid <= home_candidate;
       home_s0_valid <= home_pick_valid;
@@ -345,20 +357,6 @@ module force_cache #(
 
   assign written_tag = home_s2_tag;
 
-  // updates written three cycles after their pop
-  logic [2:0] pop_s0, pop_s1, pop_s2;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      pop_s0 <= '0;
-      pop_s1 <= '0;
-      pop_s2 <= '0;
-    end else begin
-      pop_s0 <= pop;
-      pop_s1 <= pop_s0;
-      pop_s2 <= pop_s1;
-    end
-
   // credits
   for (p = 0; p < 3; p++) begin : credits
     always_ff @(posedge clk or posedge rst)
@@ -369,8 +367,10 @@ module force_cache #(
   end
 
   // drain
-  logic [29:0] outstanding, outstanding_next, ahead;
-  logic [2:0]  seen, ahead_zero;
+  // the updates of pipeline p written to memory are the pops of three cycles before, so the drain
+  // waits until that count reaches the pushes counted at its token
+  logic [26:0] pop_pointer_s0, pop_pointer_s1, written_pointer, drain_target;
+  logic [2:0]  seen, ahead_zero, drain_reached, drain_met;
   logic [11:0] home_pending;
   logic [7:0]  drain_id;
   logic        drain_passed;
@@ -384,30 +384,36 @@ module force_cache #(
   assign drain_error = (drain_token & (seen | id_mismatch)) != 3'b000;
   assign drain_passed = seen == 3'b111 && ahead_zero == 3'b111 && home_pending == 12'd0;
 
+  always_ff @(posedge clk) begin
+    pop_pointer_s0 <= pop_pointer;
+    pop_pointer_s1 <= pop_pointer_s0;
+    written_pointer <= pop_pointer_s1;
+  end
+
   for (p = 0; p < 3; p++) begin : drains
-    assign outstanding_next[10*p +: 10] = outstanding[10*p +: 10] + {9'd0, push[p]} - {9'd0, pop_s2[p]};
     assign id_mismatch[p] = in_drain_id[8*p +: 8] != reference_id;
-    assign ahead_zero[p] = ahead[10*p +: 10] == 10'd0;
+    assign drain_met[p] = written_pointer[9*p +: 9] == drain_target[9*p +: 9];
+    assign ahead_zero[p] = drain_met[p] || drain_reached[p];
+
+    always_ff @(posedge clk)
+      if (drain_token[p] && !seen[p]) begin
+        drain_target[9*p +: 9] <= write_pointer_next[9*p +: 9];
+        drain_reached[p] <= 1'b0;
+      end else
+        drain_reached[p] <= ahead_zero[p];
 
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
-        outstanding[10*p +: 10] <= '0;
         seen[p] <= 1'b0;
-        ahead[10*p +: 10] <= '0;
         home_pending[4*p +: 4] <= '0;
       end else begin
-        outstanding[10*p +: 10] <= outstanding_next[10*p +: 10];
         if (drain_passed) begin
           seen[p] <= 1'b0;
         end else if (drain_token[p] && !seen[p]) begin
           seen[p] <= 1'b1;
-          ahead[10*p +: 10] <= outstanding_next[10*p +: 10];
           home_pending[4*p +: 4] <= home_pending_next[4*p +: 4];
-        end else begin
-          if (seen[p] && pop_s2[p] && !ahead_zero[p])
-            ahead[10*p +: 10] <= ahead[10*p +: 10] - 10'd1;
+        end else
           home_pending[4*p +: 4] <= home_pending[4*p +: 4] & home_pending_next[4*p +: 4];
-        end
       end
   end
 
@@ -492,7 +498,7 @@ module force_cache #(
       idle_before <= 1'b0;
     else
       idle_before <= !wide_valid && !home_candidate && !preload_move && seen == 3'b000
-                   && lane_busy == 8'd0 && occupancy == 30'd0 && home_closed == 12'd0
+                   && lane_busy == 8'd0 && occupancy == 27'd0 && home_closed == 12'd0
                    && home_adding == 12'd0 && push == 3'b000 && home_end == 3'b000
                    && drain_token == 3'b000;
 
@@ -529,9 +535,9 @@ module force_cache #(
   // protocol errors
   logic [2:0] overflow;
 
-  // checked on the registered occupancy, so the error shows one cycle after the beat
+  // the occupancy comes from the queue pointers, so the error shows one cycle after the beat
   for (p = 0; p < 3; p++) begin : overflows
-    assign overflow[p] = {1'b0, occupancy[10*p +: 10]} > CREDIT_LIMIT;
+    assign overflow[p] = {2'b0, occupancy[9*p +: 9]} > CREDIT_LIMIT;
   end
 
   always_ff @(posedge clk or posedge rst)

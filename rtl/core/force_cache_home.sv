@@ -6,7 +6,6 @@ module force_cache_home (
 
   input  logic              claim,
   input  logic [1:0]        claim_tag,
-  input  logic [12:0]       claim_address,
 
   input  logic              beat,
   input  logic [1:0]        beat_tag,
@@ -21,7 +20,7 @@ module force_cache_home (
   output logic [1:0]        load_tag,
   output logic [107:0]      load_sum,
   output logic              load_kept,
-  output logic [12:0]       load_address,
+  output logic [1:0]        load_tag_next,
 
   input  logic              written,
   input  logic [1:0]        written_tag,
@@ -34,8 +33,6 @@ module force_cache_home (
 );
 
   logic [3:0]       open;
-  (* no_rw_check *)
-  logic [12:0]      address [0:3];
 
   // one read port, shared by the beats and the load into w, so a load waits for a cycle without a beat
   (* no_rw_check *)
@@ -55,8 +52,10 @@ module force_cache_home (
     return tags[0] ? 2'd0 : tags[1] ? 2'd1 : tags[2] ? 2'd2 : 2'd3;
   endfunction
 
+  assign load_tag_next = lowest(closed_kept[2:0]);
+
   always_ff @(posedge clk)
-    read_tag <= beat_next ? beat_next_tag : lowest(closed_kept[2:0]);
+    read_tag <= beat_next ? beat_next_tag : load_tag_next;
 
   assign load_tag = read_tag;
   assign read_sum = sums[read_tag];
@@ -93,7 +92,6 @@ module force_cache_home (
     end
 
   assign load_sum = read_sum;
-  assign load_address = address[load_tag];
 
   // tag states, first without the clear
   always_comb begin
@@ -153,10 +151,6 @@ module force_cache_home (
       adding <= adding_next;
     end
 
-  always_ff @(posedge clk)
-    if (claim && free[claim_tag])
-      address[claim_tag] <= claim_address;
-
 endmodule
 
 // difference = (keep ? sum : 0) - c, c sign-extended
@@ -176,24 +170,13 @@ module force_cache_home_subtractor (
   assign subtrahend = {{11{c[24]}}, c};
 
 `ifdef SYNTHESIS
-  logic [18:0] carry;
-
-  assign carry[0] = 1'b1;
-
-  for (genvar i = 0; i < 18; i++) begin : cells
-    CCU2C #(
-      .INIT0(16'h9595),
-      .INIT1(16'h9595),
-      .INJECT1_0("NO"),
-      .INJECT1_1("NO")
-    ) slice (
-      .CIN(carry[i]),
-      .A0(subtrahend[2*i]), .B0(sum[2*i]), .C0(keep), .D0(1'b1),
-      .A1(subtrahend[2*i+1]), .B1(sum[2*i+1]), .C1(keep), .D1(1'b1),
-      .S0(difference[2*i]), .S1(difference[2*i+1]),
-      .COUT(carry[i+1])
-    );
-  end
+  force_cache_carry #(.WIDTH(36), .INIT(16'h9595), .CARRY_IN(1'b1)) chain (
+    .a(subtrahend),
+    .b(sum),
+    .c({36{keep}}),
+    .d({36{1'b1}}),
+    .sum(difference)
+  );
 `else
   assign difference = (keep ? sum : 36'd0) - subtrahend;
 `endif

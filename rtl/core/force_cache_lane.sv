@@ -31,12 +31,12 @@ module force_cache_lane (
 
   logic         s0_valid, s1_valid, s2_valid;
   logic [9:0]   s0_word, s1_word, s2_word;
-  logic         s0_zero, s1_zero;
-  logic         s0_take, s1_take, s2_take;
+  logic         s0_zero;
+  logic         s0_take, s1_take;
   logic [2:0]   s0_head, s1_head;
   logic         s0_wide, s1_wide;
   logic [107:0] read_word, operand, sum;
-  logic [107:0] increment, sum_next;
+  logic [107:0] increment_a, increment_b, sum_next;
 
   // pick: sweep, then W, then the head of the pipeline first in the rotating order, then the take
   logic [2:0] head_pick, head_grant;
@@ -101,9 +101,9 @@ module force_cache_lane (
       s2_valid <= s1_valid;
     end
 
-  // k1 and k2 are checked a stage early, in s0 against s1 and s2, so the selects and the sum
-  // register's reset come from flip-flops and not from the word compares
-  logic k1_next, k2_next, k1, k2, forward_load;
+  // k1 and k2 are checked a stage early, in s0 against s1 and s2, so the k2 select and the resets
+  // of the k1 copy and the operand come from flip-flops and not from the word compares
+  logic k1_next, k2_next, k2, forward_load;
 
   assign k1_next = s1_valid && s0_word == s1_word;
   assign k2_next = s2_valid && s0_word == s2_word;
@@ -113,7 +113,8 @@ module force_cache_lane (
   logic [107:0] wide_part;
   logic [224:0] head_part;
   logic [107:0] forward;
-  logic         use_forward;
+  logic [107:0] entry, take_early;
+  logic         operand_clear;
 
   always_ff @(posedge clk) begin
     s0_zero <= issue_sweep || issue_take;
@@ -122,96 +123,126 @@ module force_cache_lane (
     s0_wide <= issue_wide;
 
     s1_word <= s0_word;
-    s1_zero <= s0_zero;
     s1_take <= s0_take;
     s1_head <= s0_head;
     s1_wide <= s0_wide;
-    k1 <= k1_next;
     k2 <= k2_next;
     forward_load <= k1_next && !s0_zero;
+    operand_clear <= k1_next || s0_zero;
 
     s2_word <= s1_word;
-    s2_take <= s1_take;
-    operand <= k2 ? sum : read_word;
+    // the operand is zero for k1, a take and a clear, so the carry cells can or it with the k1 copy
+    operand <= operand_clear ? '0 : entry;
     wide_part <= s1_wide ? issued_value : '0;
     for (int p = 0; p < 3; p++)
       head_part[75*p +: 75] <= s1_head[p] ? issued_c[75*p +: 75] : '0;
 
-    // the k1 copy of the sum is zero unless the next operation takes it, so a take or a clear
-    // adds zero to zero
+    // the k1 copy of the sum is zero unless the next operation takes it
     forward <= forward_load ? sum_next : '0;
-    use_forward <= k1 || s1_zero;
 
     sum <= sum_next;
   end
 
-  // s2: one select and one 36-bit add per axis
+  assign entry = k2 ? sum : read_word;
+
+  // s2: the carry cells add two increment halves to the k1 copy or the operand, so the head sign
+  // needs no or per bit
   always_comb
     for (int axis = 0; axis < 3; axis++) begin
-      increment[36*axis +: 36] = wide_part[36*axis +: 36];
-      for (int p = 0; p < 3; p++)
-        increment[36*axis +: 36] |= {{11{head_part[75*p + 25*axis + 24]}}, head_part[75*p + 25*axis +: 25]};
+      increment_a[36*axis +: 36] = {wide_part[36*axis + 25 +: 11],
+                                    wide_part[36*axis +: 25] | head_part[25*axis +: 25] | head_part[75 + 25*axis +: 25]};
+      increment_b[36*axis +: 36] = {{11{head_part[25*axis + 24] | head_part[75 + 25*axis + 24] | head_part[150 + 25*axis + 24]}},
+                                    head_part[150 + 25*axis +: 25]};
     end
 
   for (genvar axis = 0; axis < 3; axis++) begin : adders
     force_cache_lane_adder adder (
-      .increment(increment[36*axis +: 36]),
+      .increment_a(increment_a[36*axis +: 36]),
+      .increment_b(increment_b[36*axis +: 36]),
       .forward(forward[36*axis +: 36]),
-      .use_forward(use_forward),
       .operand(operand[36*axis +: 36]),
       .sum(sum_next[36*axis +: 36])
     );
   end
 
-  // the read-out value is zero except after a take, so the cache can or the lanes together
-  always_ff @(posedge clk)
-    take_data <= s2_valid && s2_take ? operand : '0;
+  // the read-out value is zero except after a take, so the cache can or the lanes together; it is
+  // taken from the entry in s1, because the operand of a take is zero
+  always_ff @(posedge clk) begin
+    take_early <= s1_valid && s1_take ? entry : '0;
+    take_data <= take_early;
+  end
 
   assign busy = s0_valid || s1_valid || s2_valid;
 
 endmodule
 
-// sum = (use_forward ? forward : operand) + increment
-// For the device the select is placed in the carry cells, whose LUT4 has two inputs spare in an
-// adder: the propagate is increment ^ (use_forward ? forward : operand), and the generate,
-// taken from INIT[3:0] (C and D low), is the increment bit, which equals the other operand whenever
-// the propagate is 0.
+// sum = (increment_a | increment_b) + (forward | operand)
+// For the device both ors are placed in the carry cells, whose LUT4 has two inputs spare in an
+// adder: the propagate is (a | b) ^ (forward | operand), and the generate, taken from INIT[3:0]
+// (C and D low), is a | b, which equals the other addend whenever the propagate is 0.
 /* verilator lint_off DECLFILENAME */
 module force_cache_lane_adder (
-  input  logic [35:0] increment,
+  input  logic [35:0] increment_a,
+  input  logic [35:0] increment_b,
   input  logic [35:0] forward,
-  input  logic        use_forward,
   input  logic [35:0] operand,
   output logic [35:0] sum
 );
 /* verilator lint_on DECLFILENAME */
 
 `ifdef SYNTHESIS
-  logic [18:0] carry;
-
-  assign carry[0] = 1'b0;
-
-  for (genvar i = 0; i < 18; i++) begin : cells
-    CCU2C #(
-      .INIT0(16'h656a),
-      .INIT1(16'h656a),
-      .INJECT1_0("NO"),
-      .INJECT1_1("NO")
-    ) slice (
-      .CIN(carry[i]),
-      .A0(increment[2*i]), .B0(forward[2*i]), .C0(use_forward), .D0(operand[2*i]),
-      .A1(increment[2*i+1]), .B1(forward[2*i+1]), .C1(use_forward), .D1(operand[2*i+1]),
-      .S0(sum[2*i]), .S1(sum[2*i+1]),
-      .COUT(carry[i+1])
-    );
-  end
+  force_cache_carry #(.WIDTH(36), .INIT(16'h111e), .CARRY_IN(1'b0)) chain (
+    .a(increment_a),
+    .b(increment_b),
+    .c(forward),
+    .d(operand),
+    .sum(sum)
+  );
 `else
-  assign sum = (use_forward ? forward : operand) + increment;
+  assign sum = (increment_a | increment_b) + (forward | operand);
 `endif
 
 endmodule
 
 `ifdef SYNTHESIS
+// WIDTH / 2 carry cells with one INIT, bit i on inputs A to D. The generate comes from INIT[3:0],
+// where C and D are low, so INIT must make it the addend that equals the other one whenever the
+// propagate is 0.
+/* verilator lint_off DECLFILENAME */
+module force_cache_carry #(
+  parameter int        WIDTH = 36,
+  parameter bit [15:0] INIT = 16'h0000,
+  parameter bit        CARRY_IN = 1'b0
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] sum
+);
+/* verilator lint_on DECLFILENAME */
+
+  logic [WIDTH/2:0] carry;
+
+  assign carry[0] = CARRY_IN;
+
+  for (genvar i = 0; i < WIDTH / 2; i++) begin : cells
+    CCU2C #(
+      .INIT0(INIT),
+      .INIT1(INIT),
+      .INJECT1_0("NO"),
+      .INJECT1_1("NO")
+    ) slice (
+      .CIN(carry[i]),
+      .A0(a[2*i]), .B0(b[2*i]), .C0(c[2*i]), .D0(d[2*i]),
+      .A1(a[2*i+1]), .B1(b[2*i+1]), .C1(c[2*i+1]), .D1(d[2*i+1]),
+      .S0(sum[2*i]), .S1(sum[2*i+1]),
+      .COUT(carry[i+1])
+    );
+  end
+
+endmodule
+
 // ECP5 carry cell, declared for the reader; synthesis takes the library cell
 (* blackbox *)
 module CCU2C #(

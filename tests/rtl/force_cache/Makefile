@@ -12,9 +12,9 @@ VERILATOR_FLAGS := --cc --exe --build -j 4 -Wall --top-module force_cache -O2 \
 FAULTS := no_k1 no_k2 zero_forward early_drain turn_phase
 no_k1_SED := s/assign k1_next = s1_valid \&\& s0_word == s1_word;/assign k1_next = 0;/
 no_k2_SED := s/assign k2_next = s2_valid \&\& s0_word == s2_word;/assign k2_next = 0;/
-zero_forward_SED := s/use_forward <= k1 || s1_zero;/use_forward <= k1;/
-early_drain_SED := s/ahead\[10\*p +: 10\] <= outstanding_next\[10\*p +: 10\];/ahead[10*p +: 10] <= 0;/
-turn_phase_SED := s/wide_turn <= sweeping ? 3.b001 :/wide_turn <= sweeping ? 2 :/
+zero_forward_SED := s/operand_clear <= k1_next || s0_zero;/operand_clear <= k1_next;/
+early_drain_SED := s/drain_reached\[p\] <= 1.b0;/drain_reached[p] <= 1;/
+turn_phase_SED := s/assign turn_next = sweeping ? 3.b001 :/assign turn_next = sweeping ? 2 :/
 
 .PHONY: test bench faults lint carry ooc clean
 

@@ -78,10 +78,11 @@ launch early_home_end force_cache.sv \
   "assign home_end = in_home_end & {3{!busy}};" "assign home_end = pipe_home_end & {3{!busy}};" \
   ".home_end_tag(in_home_end_tag[2*g +: 2])," ".home_end_tag(pipe_home_end_tag[g]),"
 launch ahead_count force_cache.sv \
-  "ahead[10*p +: 10] <= outstanding_next[10*p +: 10];" "ahead[10*p +: 10] <= outstanding[10*p +: 10];"
+  "drain_target[9*p +: 9] <= write_pointer_next[9*p +: 9];" \
+  "drain_target[9*p +: 9] <= write_pointer_next[9*p +: 9] - {8'd0, push[p]};"
 launch rotation force_cache.sv \
-  "wide_turn <= sweeping ? 3'b001 : {wide_turn[1:0], wide_turn[2]};" \
-  "wide_turn <= sweeping ? 3'b010 : {wide_turn[1:0], wide_turn[2]};"
+  "assign turn_next = sweeping ? 3'b001 : {wide_turn[1:0], wide_turn[2]};" \
+  "assign turn_next = sweeping ? 3'b010 : {wide_turn[1:0], wide_turn[2]};"
 launch take_behind_word force_cache_lane.sv \
   "assign take_ok = take_request && !(s0_valid && s0_match);" "assign take_ok = take_request;"
 launch pop_under_wide force_cache.sv \
