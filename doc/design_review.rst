@@ -541,3 +541,23 @@ README.
        at 2.5 MHz, release rule with a shared tick) and its four planted
        faults; crossing-library and top-level reset tests; pack figures in
        the crossing-reset run record.
+   * - S33
+     - The force cache took 5,685 logic cells out of context against 3,500
+       LUTs in the requirements, while the device sits at 80% of its logic
+       cells and placement does not legalize. Each update queue selected 88
+       bits from its two head slots and kept two 10-bit counters beside its
+       pointers, and the drain kept its own copies of the counts. Each lane engine spent one LUT4 per bit on the sign
+       extension of the head increments, and each home group kept its four
+       addresses in RAM of its own.
+     - medium
+     - The queue reads the wide part of c at the head index in every cycle
+       and selects only 16 bits, its counts and the drain come from its
+       pointers, the home addresses share one RAM, and the lane carry cells
+       OR two increment halves and the zeroed k1 copy and operand. The cache
+       comes to 5,016 logic cells before packing (commit a033a33), 11.8%
+       fewer, short of the 15% aimed at and still above the requirements'
+       3,500 LUTs. The chapter
+       gives the lane adder's floor. The EBR count stays at 57 against 48.
+     - Unit and specification testbenches of the cache with their planted
+       faults, the carry check with a flipped INIT bit, core tests and the
+       top-level short set; out-of-context runs in the force-cache run record.

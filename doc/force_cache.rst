@@ -118,30 +118,37 @@ P        The lane engine picks the update. The update leaves its queue and its
          credit is returned.
 S0       The S0 register drives the lane memory's read address.
 S1       The memory word is read. At the end of the cycle the operand register
-         takes the read word, or the engine's sum register (k2 forwarding).
-S2       The sum is formed, operand + increment, where the operand is the k1
-         copy of the sum in place of the operand register for k1 forwarding.
-         The sum is written into the lane memory at the end of the cycle, into
-         the sum register and, for k1, into the k1 copy.
+         takes the read word, or the engine's sum register (k2 forwarding),
+         or zero for k1 forwarding, a take or a clear.
+S2       The sum is formed, the OR of the k1 copy and the operand register
+         plus the increment. At most one of the two is nonzero. The sum is
+         written into the lane memory at the end of the cycle, into the sum
+         register and, for k1, into the k1 copy.
 S3       The sum register and the k1 copy hold the result for forwarding.
 ======== =========================================================================
 
 Update queues and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each pipeline has one update queue, a FIFO of 512 entries of 88 bits (the
-partner address and c) in three EBRs, followed by two head slots in
-flip-flops. Updates leave a queue in the order they entered it. There is
-no queue per bank, because a pipeline writes at most one update per cycle and
-one memory per pipeline serves all 16 banks.
+Each pipeline has one update queue, a FIFO of 512 entries in three EBRs. An
+entry is split over two memories written at the same index. The narrow memory
+holds the partner address and the top three bits of cz (16 bits) and feeds two
+head slots in flip-flops. The wide memory holds the other 72 bits of c and is
+read in every cycle at the pop pointer, the index of the head, so the c of an
+update picked in cycle n is at the memory output in cycle n + 1 with no select
+of its own. Updates leave a queue in the order they entered it. There is no
+queue per bank, because a pipeline writes at most one update per cycle and one
+memory per pipeline serves all 16 banks.
 
 ======================== ===========================================================
 Queue state              Meaning
 ======================== ===========================================================
-memory part              entries written and not yet read, in order
-read in flight           the entry read from the memory part in the previous cycle
+memory part              entries written and not yet read into the slots, in order
+read in flight           the entry read from the narrow memory in the previous cycle
 head slots               two entries with valid bits, the older valid one is the head
-occupancy                entries in the memory part, in flight and in the slots
+write pointer            index of the next entry to be written
+pop pointer              index of the head, advanced by every pop
+occupancy                write pointer minus pop pointer, modulo 512
 ======================== ===========================================================
 
 In every cycle the queue does the following, all from the state at the start of
@@ -155,8 +162,10 @@ the cycle:
 4. An update in stage I with ``pipe_write`` 1 enters the memory part, where it
    can be read from the next cycle on.
 
-The two slots keep the wide head data off the path of the pop, which only
-moves the slot pointers and the memory read enable.
+The two slots keep the head data off the path of the pop, which only moves the
+slot pointers, the pop pointer and the narrow memory's read enable. The wide
+memory is never written at the index it reads, except when the queue is
+empty, and its output is then not used.
 
 Credits are counted per pipeline. Arbiter p keeps a counter that is set to
 ``CREDITS`` = 96 by reset, issues a pair only when the counter is above zero,
@@ -216,14 +225,14 @@ S1             operation whose memory read is in progress, with its k1 and k2
 S2             operation being added, with its operand register, the k1 copy
                of the sum and four increment registers
 S3             the sum register
-take register  the operand of a take one cycle after its S2, zero otherwise
+take register  the entry read by a take, one cycle after its S2, zero otherwise
 ============== ==================================================================
 
 Several of these registers are kept as one register per source, each zero
 unless its source was picked, so that the value is the OR of the copies and no
 select is needed in front of them. The S0 word has five copies (the sweep or
 W, one per pipeline, and the take), and the S2 increment has four (W and one
-per pipeline, c sign-extended to 36 bits). The cache keeps W in the same way,
+per pipeline, c of 25 bits whose sign is extended in the carry cells). The cache keeps W in the same way,
 with one copy for each group and one for the preload.
 
 An operation picked in cycle n - 1 is in S0 in cycle n. Its memory read is
@@ -237,8 +246,8 @@ because the route to the six EBRs of a lane is long.
 ========== ================================================= ===========================
 Name       Condition                                         Operand used in S2
 ========== ================================================= ===========================
-k1         the operation picked one cycle before it is       k1 copy of the sum,
-           valid with the same lane word (checked in S0      selected in S2
+k1         the operation picked one cycle before it is       k1 copy of the sum, with
+           valid with the same lane word (checked in S0      the operand register zero
            against S1)
 k2         the operation picked two cycles before it is      sum register, taken into
            valid with the same lane word (checked in S0      the operand register at
@@ -248,36 +257,47 @@ none                                                         the word read from 
 
 k1 takes precedence over k2, because the sum of the newer operation already
 contains that of the older one. Both checks are made one stage early and
-registered, so the selects and the reset of the k1 copy come from flip-flops.
-The k1 copy is loaded with the sum at the end of S2 only when the next
-operation is k1 and is not a take or a clear, and is zero otherwise. A take or
-a clear selects the k1 copy and has a zero increment, so it writes zero, and
+registered, so the k2 select and the resets of the k1 copy and the operand
+register come from flip-flops. The k1 copy is loaded with the sum at the end
+of S2 only when the next operation is k1 and is not a take or a clear, and is
+zero otherwise. The operand register is zero for k1, a take and a clear. A
+take or a clear therefore adds a zero increment to zero and writes zero, and
 the zero is forwarded like any other result.
 
-The select of the k1 copy or the operand register is placed in the LUT4 of the
-carry cells (CCU2C), which an inferred adder leaves with two inputs unused, so
-the S2 loop is one 36-bit carry chain and the memory output goes only into the
-operand register. For the carry cell of bit i the LUT4 computes the propagate
-inc[i] ^ (s ? copy[i] : operand[i]) with the increment on input A, the copy on
-B, the select s on C and the operand on D. The generate is taken from
-INIT[3:0], the half of the table with C and D low, which gives inc[i], and
-that is the value of the other addend whenever the propagate is 0 (INIT is
-0x656A). The home subtractors use the same method for the kept bit (see Home
-accumulators). The simulation models use plain adders, and the unit testbench
-proves them equal to the carry cells with the CCU2C model of yosys.
+The S2 add is one 36-bit chain of carry cells (CCU2C) per axis, and the OR of
+the k1 copy and the operand register is placed in their LUT4s, which an
+inferred adder leaves with two inputs unused. The increment enters as two
+halves, a and b, which are never both nonzero and are ORed in the same LUT4.
+For bits 0 to 24 a is the OR of the W copy and the copies of pipelines 0 and 1,
+and b the copy of pipeline 2. For bits 25 to 35 a is the W copy and b the sign
+of the head copies, one OR per axis, so the sign extension needs no LUT per
+bit. For bit i the LUT4 computes the propagate (a[i] | b[i]) ^ (copy[i] |
+operand[i]) with a on input A, b on B, the copy on C and the operand on D
+(INIT 0x111E). The generate is taken from INIT[3:0], the half of the table with
+C and D low, which gives a[i] | b[i], and that is the value of the other addend
+whenever the propagate is 0. The home subtractors use the same chain with
+another INIT (see Home accumulators). The simulation models use plain ORs and
+adders, and the unit testbench proves them equal to the carry cells with the
+CCU2C model of yosys.
 
 A take is never picked directly behind an operation to the same word (rule 4
-above), so the value it reads out is always in its operand register and never
-needs the k1 select.
+above), so the entry it reads out never needs the k1 copy. Its take register
+is loaded from the read word or, for k2, the sum register at the end of S1,
+and then moves through one more register, so it holds the entry one cycle
+after S2 as the operand register did before it was zeroed for takes.
 
 Home accumulators
 -----------------
 
 There are 12 home accumulators, one for each group and tag, each with three
-36-bit sums, a window address and a state. The sums and addresses of a group
-are kept in distributed RAM with one write port and one read port, which the
-group's beats and the load into W share. Each sum has a kept bit, and a sum
-whose bit is 0 reads as zero, so a free accumulator reads as zero. A load into
+36-bit sums, a window address and a state. The sums of a group are kept in
+distributed RAM with one write port and one read port, which the group's beats
+and the load into W share. The addresses of all 12 share one distributed RAM of
+16 words at index 4 g + t, because claims come one at a time and only the group
+whose turn it is can load W. Its read index is registered a cycle ahead, from
+the turn of the next cycle and the lowest tag of that group that will be
+closed. Each sum has a kept bit, and a sum whose bit is 0 reads as zero, so a
+free accumulator reads as zero. A load into
 W and the clear sweep clear only the bit, and the RAM is written by beats
 alone. The bit enters the subtractor of a beat as an AND in its carry cells
 (INIT 0x9595, carry in 1), and the W load as part of its group enable.
@@ -341,27 +361,33 @@ not push the next drain marker before ``drain_done`` of the previous one.
 ======================== ==========================================================
 Register                 Meaning
 ======================== ==========================================================
-``outstanding[p]``       updates of pipeline p in its queue or in S0, S1 and S2
 ``seen[p]``              the drain token of pipeline p has arrived
-``ahead[p]``             updates of pipeline p still to be written for the drain
+``written_pointer[p]``   pop pointer of queue p three cycles before, which counts
+                         the updates of pipeline p written to memory
+``drain_target[p]``      write pointer of queue p after the cycle of its token
+``drain_reached[p]``     ``written_pointer[p]`` has met ``drain_target[p]``
 ``home_pending[p]``      4 bits, tags of group p whose add the drain waits for
 ``drain_id``             identifier of the outstanding drain
 ======================== ==========================================================
 
 When the drain token of pipeline p is in stage I, ``seen[p]`` is set,
-``ahead[p]`` takes the value that ``outstanding[p]`` will have at the end of
-the cycle (counting the beat of the same cycle), and ``home_pending[p]`` takes
-the tags of group p that will be closed or adding at the end of the cycle. After
-that, ``ahead[p]`` counts down once for every update of pipeline p written to
-memory, and a bit of ``home_pending[p]`` clears when its tag becomes free. In a
-cycle in which every ``seen`` bit is set and every ``ahead`` and
+``drain_target[p]`` takes the value that the write pointer of queue p will
+have at the end of the cycle (counting the beat of the same cycle),
+``drain_reached[p]`` is cleared, and ``home_pending[p]`` takes the tags of group
+p that will be closed or adding at the end of the cycle. The updates of p still
+to be written for the drain are then ``drain_target[p]`` minus
+``written_pointer[p]``, until the two meet, after which there are none. A bit of
+``home_pending[p]`` clears when its tag becomes free. In a cycle in which every
+``seen`` bit is set, every pipeline has met its target and every
 ``home_pending`` is zero, the drain has passed, the drain registers are cleared
 and ``drain_done`` is 1 in the next cycle.
 
-Updates of a pipeline are written in queue order, because a queue releases in
-order and every engine has the same latency, so the first ``ahead[p]`` writes
-after the token are exactly the updates that arrived before it. Updates that
-arrive after a token may be written before ``drain_done``.
+An update is written at the end of S2, three cycles after its pop, and updates
+of a pipeline are written in queue order, because a queue releases in order and
+every engine has the same latency. The writes that bring
+``written_pointer[p]`` up to the target are therefore exactly the updates that
+arrived before the token. Updates that arrive after a token may be written
+before ``drain_done``.
 
 A drain waits for no open accumulator, because the claims of the next home
 cell can open tags before the drain token arrives. The sequencer must therefore
@@ -485,15 +511,25 @@ The three queues take 9 EBRs in addition to the 48 of the lane memories. The
 same 96 entries of 88 bits per pipeline in distributed RAM would take about
 2,500 LUTs.
 
-A lane engine takes about 400 LUTs: 108 for the carry cells of the three
-36-bit adders with the k1 select inside them, 108 for the k2 select, 108 for
-the OR of the four increment copies, and the rest for the pick, the OR of the
-S0 word copies and control. The eight engines take about 3,200 LUTs, the three
-home accumulators about 1,100 (186 each in distributed RAM), the queues about
-650, and W, the readout OR of the eight take registers (324), the drain logic
-and the pops the rest, about 5,900 LUTs in all, within the budget of 6,000
-LUTs for the cache. The registers per source trade selects for flip-flops, and
-the cache takes about 9,500 flip-flops.
+Logic cells below count a LUT4 as one, a carry cell as two and a distributed
+RAM cell (TRELLIS_DPR16X4) as four, from yosys synthesis of each part. A lane
+engine takes 378: 108 for the carry cells of the three 36-bit adders with the
+ORs of the increment halves and of the k1 copy and operand inside them, 108 for
+the k2 select, 78 for the ORs of the increment copies (bits 0 to 24 and one
+sign per axis), and the rest for the pick, the OR of the S0 word copies and
+control. The eight engines take 3,024, the three home accumulators 873 (291
+each with their sums in distributed RAM), the three queues 339, and W, the
+shared home addresses, the readout OR of the eight take registers (324), the
+drain logic and the pops the rest, about 5,000 in all. The registers per source trade
+selects for flip-flops, and the cache takes about 9,700 flip-flops.
+
+Each lane adder has seven sources (four increment copies, the read word and
+the two forwarded sums), and the LUT4 of a carry cell can take four of them
+only as the OR of two on each side, because its generate comes from the half
+of the table with C and D low. Merging the other three takes one LUT4 per bit
+on each side, so 216 LUT4s and 54 carry cells per engine are the least this
+structure allows, and the readout OR (three LUT4s per bit for eight sources)
+is in the same position.
 
 Eight lane engines give eight RMWs per cycle against three updates per cycle
 and about one home add per 30 cycles. Each arbiter serves its eight FIFOs in

@@ -136,3 +136,48 @@ The worst path of seed 1 is again the take path of run 10 (the take grant into t
 ## Not checked
 
 The placement picture is `2026-12-21-force-cache-ooc.png`, made from `placement.svg` of run 10 seed 1 by dropping the empty-tile outlines and converting with `rsvg-convert` (Debian package librsvg2-bin, already on the machine), and it was not redrawn for run 15. Timing is out of context only: ports are not timed, and the 120 MHz target is the one margin against the full device. This flow reports no hold figures, so hold was not checked. No full-device placement has been made with this unit. The carry cells were checked against yosys's CCU2C simulation model, not against the silicon, and the Verilator and Icarus testbenches run the plain adders, so a netlist simulation of the cache with the carry cells has not been run. Seed 3 was not run on run 15.
+
+## Second area round
+
+The round started from commit 0775cb2 with the aim of 15% fewer logic cells, where a logic cell is a LUT4, two per CCU2C and four per TRELLIS_DPR16X4, the sum of the logic, carry and RAM LUTs that nextpnr reports before packing. Each part was first synthesized alone (`synth_ecp5 -nowidelut -cmp2softlogic`, `stat`), and the LUT4s of the flat netlist were counted by the net they drive. The round reached 11.8% on commit a033a33 and missed the aim.
+
+```
+yosys -p "read_slang -D SYNTHESIS rtl/core/force_cache_lane.sv --top force_cache_lane; synth_ecp5 -top force_cache_lane -nowidelut -cmp2softlogic; stat"
+flow/ooc.sh force_cache 120 build/s4/ooc_sN N rtl/core/force_cache.sv rtl/core/force_cache_lane.sv rtl/core/force_cache_queue.sv rtl/core/force_cache_home.sv
+```
+
+Both out-of-context series ran three seeds side by side, the first on 0775cb2 and the second on a033a33.
+
+### Where the cells went
+
+In a lane engine, 108 LUT4s formed the OR of the four increment copies, 108 the k2 select and 54 CCU2C the adders, and about 75 LUT4s were pick, word and compare logic. At the top level the readout OR of the eight take registers took 324, the OR of the W copies 108 and the three 88-bit head-slot selects of the queues 255. Each queue also kept 10-bit `stored` and `occupancy` counters, each with two adders, 30 CCU2C per queue, and the top level counted `outstanding` and `ahead` again for the drain.
+
+### Changes
+
+- The queue entry is split. The address and the top three bits of cz (16 bits) go through one EBR and the head slots, and the other 72 bits of c sit in two EBRs that are read in every cycle at the pop pointer. The c of a picked update is at that memory's output in the next cycle, where the top level used to register the head data, so the slot select is 16 bits wide and the EBR count stays at three per queue.
+- The occupancy is the write pointer minus the pop pointer, and `stored_any` is chosen by the late `read` between two pointer compares. The drain takes the write pointer at its token and waits for the pop pointer of three cycles earlier to reach it, with a sticky flag once it has. This removes the `outstanding` and `ahead` counters, and the baseline's failing path on seed 2 (the `stored` adder chain into `stored_any`) with them.
+- The addresses of all 12 home accumulators share one 16-word distributed RAM, since claims come one at a time and only the group whose turn it is loads W. That saves eight DPR16X4 and the 4-way address select.
+- The lane adder's carry cells now compute (a | b) + (copy | operand) with INIT 0x111E. The operand register is reset for k1, a take or a clear, so the select input is no longer needed, and the increment enters as two halves. For bits 25 to 35 the halves are the W copy and one sign per axis, so the sign extension of the heads costs three LUT4s per engine instead of 33. A take reads its entry into a take register at the end of S1 and delays it by one register, so the readout timing at the ports is unchanged. This adds 108 flip-flops per engine.
+- Both hand-written carry chains are one `force_cache_carry` module with the INIT and carry in as parameters. The `carry` target still proves the lane adder and the home subtractor equal to their plain forms with yosys's CCU2C model. With INIT 0x656B in the lane and 0x9591 in the home subtractor, each in a copy of the tree, the proof fails. INIT 0x9594 still proves, because table entry 0 is never read when input D is tied high.
+
+### Results
+
+| Part | Cells before | Cells after | LUT4 | CCU2C | DPR16X4 | FF before | FF after | EBR |
+|---|---|---|---|---|---|---|---|---|
+| lane engine, each | 406 | 378 | 298 to 270 | 54 | 0 | 856 | 961 | 6 |
+| update queue, each | 217 | 113 | 157 to 73 | 30 to 20 | 0 | 236 | 84 | 3 |
+| home accumulators, each group | 306 | 291 | 74 to 75 | 54 | 31 to 27 | 22 | 22 | 0 |
+| top level (W, readout, drain, pops, shared addresses) | 868 | 780 | | | | | | 0 |
+| force cache, flat, as nextpnr reads it | 5,685 | 5,016 | 3,867 to 3,350 | 723 to 663 | 93 to 85 | 9,468 | 9,673 | 57 |
+
+The parts are from per-module synthesis and the top level is the flat total less the parts. The flat row is from the nextpnr log of the out-of-context runs. A flat synthesis with the files in the order of the unit testbench gives 14 LUT4s fewer (5,002 cells), because ABC does not map the two orders alike.
+
+```
+0775cb2                                       a033a33
+Info:     Total LUT4s:      5871/83640   7%   Info:     Total LUT4s:      5186/83640   6%
+Info:         logic LUTs:   3867/83640   4%   Info:         logic LUTs:   3350/83640   4%
+Info:         carry LUTs:   1446/83640   1%   Info:         carry LUTs:   1326/83640   1%
+Info:           RAM LUTs:    372/10455   3%   Info:           RAM LUTs:    340/10455   3%
+Info:          RAMW LUTs:    186/20910   0%   Info:          RAMW LUTs:    170/20910   0%
+Info:      Total DFFs:      9468/83640  11%   Info:      Total DFFs:      9673/83640  11%
+```
