@@ -53,7 +53,7 @@ Later commits change only documents.
 | step time at most 14.29 ms (model, commit d661285) | 11.13 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
 | the whole design fits the device after packing | 67,313 logic cells (80%), 55,140 flip-flops (66%), 194 of 208 EBRs | full-pnr-after-cuts |
-| each core_clk unit at least 120 MHz out of context | force cache 129.1 and 125.7, filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline on seeds 2 and 3 (145.0 and 133.9 MHz) | force-cache-ooc, core-ooc, pipeline-ooc |
+| each core_clk unit at least 120 MHz out of context | force cache 125.1 and 126.0 on seeds 1 and 2 (commit a033a33), filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline on seeds 2 and 3 (145.0 and 133.9 MHz) | force-cache-ooc, core-ooc, pipeline-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
 | SDRAM units at least 133 MHz out of context | controller 140.3 to 145.2, streamer 149.7 to 157.3 MHz on seeds 1 to 3 (commit 02c6501) | mem-ooc |
 | control units out of context | step_control 135.0 and 137.9 MHz (133), mgmt 111.8 and 112.5 MHz (67) | ctrl-ooc |
@@ -87,7 +87,8 @@ Later commits change only documents.
   and management 1,541, 6,023 against the 4,000 of both, after a third round
   of cuts, and the SDRAM controller and streamer 3,593 LUTs against 3,000
   (design review S22, S23). The force
-  cache keeps 57 EBRs against 48.
+  cache comes to 5,016 logic cells against 3,500 LUTs after a second round of
+  cuts (commit a033a33, design review S33) and keeps 57 EBRs against 48.
 - **Design-review rows** marked open in `doc/design_review.rst`, among them
   the energy and virial release not fitting in a tenth more multipliers (V5),
   a lost `DONE` costing a new attempt (V12) and the pipeline tables relying on
