@@ -188,7 +188,7 @@ Info:      Total DFFs:      9468/83640  11%   Info:      Total DFFs:      9673/8
 |---|---|---|
 | 1 | 131.1 | 125.1 |
 | 2 | 114.3 | 126.0 |
-| 3 | 135.4 | (see below) |
+| 3 | 135.4 | not finished |
 
 ```
 ok clk: achieved 125.1 MHz, target 120.0 MHz      a033a33 seed 1
@@ -199,4 +199,4 @@ The baseline, rerun here with the installed nextpnr, failed seed 2 on the queue'
 
 ### Checks and what was not run
 
-On a033a33 the unit testbench passed with its five planted faults caught and the carry proof, the specification testbench passed (50 tests, seeds 1, 7 and 11 and one drawn at random) with all 16 planted faults and four bad inputs caught, and the core tests passed with their five faults caught. The faults whose lines were rewritten follow them: `early_drain` and `ahead_count` now act on the drain target and its flag, `zero_forward` on the operand reset, and `turn_phase` and `rotation` on the turn of the next cycle. The model of the force-cache loop was not run again. No read-modify-write, forwarding or drain step changed its order, and the drain counts the same writes from other registers. Hold is not reported by this flow, and no netlist simulation of the cache with its carry cells was run.
+On a033a33 the unit testbench passed with its five planted faults caught and the carry proof, the specification testbench passed (50 tests, seeds 1, 7 and 11 and one drawn at random) with all 16 planted faults and four bad inputs caught, and the core tests passed with their five faults caught. The faults whose lines were rewritten follow them: `early_drain` and `ahead_count` now act on the drain target and its flag, `zero_forward` on the operand reset, and `turn_phase` and `rotation` on the turn of the next cycle. `make lint`, `make four-state` and the 16 short top-level tests passed, and row 4 of the planted-fault table (`force_cache.sv`) was caught with `scripts/plant.py run --only 4`. The whole `make plant` was still synthesizing the full design when this record was written, and seed 3 of a033a33 was still routing, so neither result is given. The model of the force-cache loop was not run again. No read-modify-write, forwarding or drain step changed its order, and the drain counts the same writes from other registers. Hold is not reported by this flow, and no netlist simulation of the cache with its carry cells was run.
