@@ -53,7 +53,7 @@ Later commits change only documents.
 | step time at most 14.29 ms (model, commit d661285) | 11.13 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
 | the whole design fits the device after packing | 67,313 logic cells (80%), 55,140 flip-flops (66%), 194 of 208 EBRs | full-pnr-after-cuts |
-| each core_clk unit at least 120 MHz out of context | force cache 125.1 and 126.0 on seeds 1 and 2 (commit a033a33), filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline on seeds 2 and 3 (145.0 and 133.9 MHz) | force-cache-ooc, core-ooc, pipeline-ooc |
+| each core_clk unit at least 120 MHz out of context | force cache 125.1 and 126.0 on seeds 1 and 2 (commit a033a33, seed 3 118.6), filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline on seeds 2 and 3 (145.0 and 133.9 MHz) | force-cache-ooc, core-ooc, pipeline-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
 | SDRAM units at least 133 MHz out of context | controller 140.3 to 145.2, streamer 149.7 to 157.3 MHz on seeds 1 to 3 (commit 02c6501) | mem-ooc |
 | control units out of context | step_control 135.0 and 137.9 MHz (133), mgmt 111.8 and 112.5 MHz (67) | ctrl-ooc |

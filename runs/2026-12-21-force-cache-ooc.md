@@ -188,15 +188,18 @@ Info:      Total DFFs:      9468/83640  11%   Info:      Total DFFs:      9673/8
 |---|---|---|
 | 1 | 131.1 | 125.1 |
 | 2 | 114.3 | 126.0 |
-| 3 | 135.4 | not finished |
+| 3 | 135.4 | 118.6 (fail) |
 
 ```
 ok clk: achieved 125.1 MHz, target 120.0 MHz      a033a33 seed 1
 ok clk: achieved 126.0 MHz, target 120.0 MHz      a033a33 seed 2
+FAIL clk: achieved 118.6 MHz, target 120.0 MHz    a033a33 seed 3
 ```
+
+Seed 3 of a033a33 misses 120 MHz by 1.2%, on a path from lane 7's pick through the pop of queue 0 into the read enable of its narrow EBR (8.43 ns, 6.70 ns of it routing). This is the pop path of runs 2 and 8, and it is now the margin of the cache. Each commit passed two of its three seeds.
 
 The baseline, rerun here with the installed nextpnr, failed seed 2 on the queue's `stored` counter (7.95 ns of which 6.25 routing): the adder for `stored + push - 1`, its zero test and the `stored_any` flip-flop. The record of run 15 had 125.7 MHz on that seed. On a033a33 the worst path of seed 1 runs from a registered pop through the queue's `read` into its next state (7.99 ns, 6.34 ns routing), and that of seed 2 from an S0 word copy through the k2 compare into its flip-flop (7.94 ns). The update loop is not the worst path on either seed. The placement of seed 1 of both commits is drawn in `2026-12-21-force-cache-ooc-second.png` with `flow/placement.py`.
 
 ### Checks and what was not run
 
-On a033a33 the unit testbench passed with its five planted faults caught and the carry proof, the specification testbench passed (50 tests, seeds 1, 7 and 11 and one drawn at random) with all 16 planted faults and four bad inputs caught, and the core tests passed with their five faults caught. The faults whose lines were rewritten follow them: `early_drain` and `ahead_count` now act on the drain target and its flag, `zero_forward` on the operand reset, and `turn_phase` and `rotation` on the turn of the next cycle. `make lint`, `make four-state` and the 16 short top-level tests passed, and row 4 of the planted-fault table (`force_cache.sv`) was caught with `scripts/plant.py run --only 4`. The whole `make plant` was still synthesizing the full design when this record was written, and seed 3 of a033a33 was still routing, so neither result is given. The model of the force-cache loop was not run again. No read-modify-write, forwarding or drain step changed its order, and the drain counts the same writes from other registers. Hold is not reported by this flow, and no netlist simulation of the cache with its carry cells was run.
+On a033a33 the unit testbench passed with its five planted faults caught and the carry proof, the specification testbench passed (50 tests, seeds 1, 7 and 11 and one drawn at random) with all 16 planted faults and four bad inputs caught, and the core tests passed with their five faults caught. The faults whose lines were rewritten follow them: `early_drain` and `ahead_count` now act on the drain target and its flag, `zero_forward` on the operand reset, and `turn_phase` and `rotation` on the turn of the next cycle. `make lint`, `make four-state` and the 16 short top-level tests passed, and row 4 of the planted-fault table (`force_cache.sv`) was caught with `scripts/plant.py run --only 4`. The whole `make plant` was still synthesizing the full design when this record was written, so its result is not given. The model of the force-cache loop was not run again. No read-modify-write, forwarding or drain step changed its order, and the drain counts the same writes from other registers. Hold is not reported by this flow, and no netlist simulation of the cache with its carry cells was run.
