@@ -15,9 +15,10 @@ module force_sender
   input  logic [8:0]       frame_total,
   input  logic [6:0]       last_size,
   input  logic             enable,
-  input  logic [23:0]      label,
-  output logic [1:0]       sender_index,
-  input  logic [31:0]      sender_word,
+
+  // words 0 to 6 of a force frame are formed by the reply builder of step_control
+  output logic [3:0]       header_index,
+  output logic [6:0]       header_records,
 
   input  logic             cell_final_valid,
   input  logic [8:0]       cell_final,
@@ -199,7 +200,8 @@ module force_sender
   logic [1:0]  part_next;
   logic        source_fire;
 
-  assign sender_index = header_word[1:0] - 2'd1;
+  assign header_index = header_word;
+  assign header_records = frame_size;
 
   // a frame is looked up in four cycles: ram, its output register, the compare, and the decision
   assign scan_size = scan == frame_last ? last_size : 7'(FRAME_RECORDS);
@@ -243,20 +245,10 @@ module force_sender
   always_comb begin
     source_valid = 1'b0;
     source_last = 1'b0;
-    source_data = record_word;
-    if (send_state == HEADER) begin
+    source_data = send_state == HEADER ? {1'b0, frame_first, 9'd0, frame_size} : record_word;
+    if (send_state == HEADER)
       source_valid = 1'b1;
-      case (header_word)
-        4'd0: source_data = 32'd12 + 32'({frame_size, 3'b000}) + 32'({frame_size, 2'b00});
-        4'd1,
-        4'd2,
-        4'd3,
-        4'd4: source_data = sender_word;
-        4'd5: source_data = {MSG_FORCES, 8'd1, label[23:8]};
-        4'd6: source_data = {label[7:0], 24'd0};
-        default: source_data = {1'b0, frame_first, 9'd0, frame_size};
-      endcase
-    end else if (send_state == RECORDS) begin
+    else if (send_state == RECORDS) begin
       source_valid = arrived_settled > sent_records;
       source_last = sent_records == frame_size - 7'd1 && sent_part == 2'd2;
     end

@@ -1419,7 +1419,6 @@ module step_control
 
   // reply words. The progress fields of DONE and PROGRESS are read as the words leave, which is safe
   // because no message is taken and no attempt starts or ends while a reply waits.
-  logic [1:0] force_word;
   logic [5:0] progress_flags;
 
   assign progress_flags = engine == ENGINE_RUN ? live_flags : step_flags;
@@ -1429,13 +1428,6 @@ module step_control
 
   always_comb
     case (reply_index)
-      4'd0:    reply_word = 32'(reply_length);
-      4'd1,
-      4'd2,
-      4'd3,
-      4'd4:    reply_word = sender_word;
-      4'd5:    reply_word = {reply_type, 8'd1, reply_label[23:8]};
-      4'd6:    reply_word = {reply_label[7:0], 8'd0, reply_seq};
       4'd7:    reply_word = reply_payload[0];
       4'd8:    reply_word = reply_progress ? 32'(progress_flags) : reply_payload[1];
       4'd9:    reply_word = reply_progress ? {first_missing, frames_written} : 32'd0;
@@ -1446,6 +1438,8 @@ module step_control
   // being reset, messages are taken and dropped, so no source waits for the transmitter.
   logic        force_valid, force_ready, force_last;
   logic [31:0] force_data;
+  logic [3:0]  force_index;
+  logic [6:0]  force_records;
   logic [1:0]  owner;
   logic        dropping;
   logic        owner_valid, owner_last, owner_fire;
@@ -1454,11 +1448,37 @@ module step_control
   localparam logic [1:0] OWNER_REPLY = 2'd1;
   localparam logic [1:0] OWNER_FORCES = 2'd2;
 
-  assign sender_address = owner == OWNER_REPLY ? {reply_slot, reply_index[1:0] - 2'd1} : {live_slot, force_word};
+  // words 0 to 6, the length, the destination and the message header, are formed here for replies and
+  // force frames alike
+  logic        owner_reply;
+  logic [3:0]  header_index;
+  logic [10:0] header_length;
+  logic [7:0]  header_type;
+  logic [23:0] header_label;
+
+  assign owner_reply = owner == OWNER_REPLY;
+  assign header_index = owner_reply ? reply_index : force_index;
+  assign header_length = owner_reply ? reply_length
+                       : 11'd12 + 11'({force_records, 3'b000}) + 11'({force_records, 2'b00});
+  assign header_type = owner_reply ? reply_type : MSG_FORCES;
+  assign header_label = owner_reply ? reply_label : live_label;
+
+  always_comb
+    case (header_index)
+      4'd0:    tx_data = 32'(header_length);
+      4'd1,
+      4'd2,
+      4'd3,
+      4'd4:    tx_data = sender_word;
+      4'd5:    tx_data = {header_type, 8'd1, header_label[23:8]};
+      4'd6:    tx_data = {header_label[7:0], 8'd0, owner_reply ? reply_seq : 16'd0};
+      default: tx_data = owner_reply ? reply_word : force_data;
+    endcase
+
+  assign sender_address = {owner_reply ? reply_slot : live_slot, header_index[1:0] - 2'd1};
   assign owner_valid = owner == OWNER_REPLY ? reply_pending : owner == OWNER_FORCES && force_valid;
   assign owner_last = owner == OWNER_REPLY ? reply_index == reply_last_index : force_last;
   assign tx_valid = owner_valid && !dropping && !tx_held;
-  assign tx_data = owner == OWNER_REPLY ? reply_word : force_data;
   assign owner_fire = owner_valid && (dropping || tx_held || tx_ready);
   assign force_ready = owner == OWNER_FORCES && (dropping || tx_held || tx_ready);
 
@@ -1539,9 +1559,8 @@ module step_control
     .frame_total      (frame_total),
     .last_size        (last_size),
     .enable           (engine == ENGINE_RUN),
-    .label            (live_label),
-    .sender_index     (force_word),
-    .sender_word      (sender_word),
+    .header_index     (force_index),
+    .header_records   (force_records),
     .cell_final_valid (cell_final_valid),
     .cell_final       (cell_final),
     .request_valid    (sender_request_valid),
