@@ -350,17 +350,19 @@ module step_control
   logic [6:0]  pass_offset;
   logic [7:0]  pass_byte, ring_byte;
   logic        pass_step, pass_take;
-  logic [9:0]  pass_taken;
-  logic [16:0] pass_room;
+  logic [16:0] pass_next_sum;
   logic [7:0]  pass_next_offset;
   logic [8:0]  frame_total;
   logic [6:0]  last_size;
 
+  // operands of the products: n e and e e on each axis, then NX NY and that times NZ, with NX taken
+  // into cell_total when the header is decoded
   always_comb
     case (geometry_index[2:1])
       2'd0:    {geometry_edge, geometry_grid} = {edge_field[0], grid_field[0]};
       2'd1:    {geometry_edge, geometry_grid} = {edge_field[1], grid_field[1]};
-      default: {geometry_edge, geometry_grid} = {edge_field[2], grid_field[2]};
+      2'd2:    {geometry_edge, geometry_grid} = {edge_field[2], grid_field[2]};
+      default: {geometry_edge, geometry_grid} = {22'd0, cell_total, geometry_index[0] ? grid_field[2] : grid_field[1]};
     endcase
 
   // setup values
@@ -588,6 +590,21 @@ module step_control
 
   assign multiply_sum = {1'b0, product[53:27]} + (product[0] ? {1'b0, multiply_a} : 28'd0);
 
+  // the product has no reset, so that clearing its upper half at the start costs no logic
+  logic multiply_start, multiply_step;
+
+  assign multiply_start = stage == P_GEOMETRY && !multiply_busy;
+  assign multiply_step = stage == P_GEOMETRY && multiply_busy && multiply_count != 0;
+
+  always_ff @(posedge clk)
+    if (multiply_start) begin
+      multiply_a <= geometry_edge[26:0];
+      product <= 54'(geometry_index[0] && geometry_index[2:1] != 2'd3 ? geometry_edge[26:0]
+                                                                      : 27'(geometry_grid[3:0]));
+    end else if (multiply_step)
+      // the multiplier shifts out of the low half as the product shifts in
+      product <= {multiply_sum, product[26:1]};
+
   // step header checks, registered from the header words and the product of each axis
   logic grid_bad, records_bad, axis_bad, multiply_settled;
 
@@ -603,7 +620,9 @@ module step_control
   // cell counts, one byte a cycle from message byte 26, taken from the ring a cycle before
   // they are checked
   assign ring_byte = ring_word[{~pass_lane, 3'b000} +: 8];
-  assign pass_take = stage == P_PASS && ring_valid && !pass_taken[9];
+  // no byte is taken after the one of cell 511, whose step ends the pass
+  assign pass_take = stage == P_PASS && ring_valid && !(pass_step && pass_cell == 10'd511);
+  assign pass_next_sum = pass_sum + 17'(pass_byte);
   assign pass_next_offset = {1'b0, pass_offset} + pass_byte;
 
   always_comb begin
@@ -738,7 +757,6 @@ module step_control
       header_code <= '0;
       last_size <= '0;
       length <= '0;
-      multiply_a <= '0;
       multiply_count <= '0;
       pass_cell <= '0;
       pass_frame <= '0;
@@ -747,7 +765,6 @@ module step_control
       pass_sum <= '0;
       position_first <= '0;
       position_frame <= '0;
-      product <= '0;
       reply_label <= '0;
       reply_length <= '0;
       reply_payload <= '0;
@@ -771,9 +788,7 @@ module step_control
       position_bad <= '0;
       position_beyond <= '0;
       position_left <= '0;
-      pass_taken <= '0;
       pass_step <= 1'b0;
-      pass_room <= '0;
       pass_byte <= '0;
       missing_hit <= 1'b0;
       missing_phase <= '0;
@@ -910,6 +925,7 @@ module step_control
                     edge_field <= {32'd0, {word5[15:0], word6[31:16]}, {word4[15:0], word5[31:16]},
                                    {word3[15:0], word4[31:16]}};
                     geometry_index <= '0;
+                    cell_total <= 10'(word2[11:8]);
                     stage <= P_GEOMETRY;
                   end
                   ENGINE_RUN:
@@ -1051,9 +1067,7 @@ module step_control
             end else begin
               pass_cell <= '0;
               pass_lane <= 2'd2;
-              pass_taken <= '0;
               pass_step <= 1'b0;
-              pass_room <= 17'(header_records);
               pass_sum <= '0;
               pass_frame <= '0;
               pass_offset <= '0;
@@ -1068,26 +1082,16 @@ module step_control
             // box edge n e, then e squared, on each axis
             multiply_busy <= 1'b1;
             multiply_count <= 5'd27;
-            multiply_a <= geometry_edge[26:0];
-            product <= 54'(geometry_index[0] ? geometry_edge[26:0] : 27'(geometry_grid[3:0]));
-            if (geometry_index == 4'd6) begin
-              multiply_a <= 27'(grid_field[0][3:0]);
-              product <= 54'(grid_field[1][3:0]);
-            end else if (geometry_index == 4'd7) begin
-              multiply_a <= 27'(cell_total);
-              product <= 54'(grid_field[2][3:0]);
-            end
-          end else if (multiply_count != 0) begin
-            // the multiplier shifts out of the low half as the product shifts in
+          end else if (multiply_count != 0)
             multiply_count <= multiply_count - 5'd1;
-            product <= {multiply_sum, product[26:1]};
-          end else if (!multiply_settled)
+          else if (!multiply_settled)
             multiply_settled <= 1'b1;
           else begin
             multiply_busy <= 1'b0;
             multiply_settled <= 1'b0;
             geometry_index <= geometry_index + 4'd1;
-            cell_total <= product[9:0];
+            if (geometry_index[2:1] == 2'd3)
+              cell_total <= product[9:0];
             if (axis_bad) begin
               reply_pending <= 1'b1;
               reply_payload[0] <= {ST_BAD_GEOMETRY, 24'd0};
@@ -1100,12 +1104,10 @@ module step_control
           pass_byte <= ring_byte;
           if (pass_take) begin
             pass_lane <= pass_lane + 2'd1;
-            pass_taken <= pass_taken + 10'd1;
           end
           if (pass_step) begin
             pass_cell <= pass_cell + 10'd1;
-            pass_sum <= pass_sum + 17'(pass_byte);
-            pass_room <= pass_room - 17'(pass_byte);
+            pass_sum <= pass_next_sum;
             if (pass_next_offset >= 8'(FRAME_RECORDS)) begin
               pass_frame <= pass_frame + 9'd1;
               pass_offset <= 7'(pass_next_offset - 8'(FRAME_RECORDS));
@@ -1119,7 +1121,7 @@ module step_control
               end else if (pass_cell >= cell_total && pass_byte != 0) begin
                 header_bad <= 1'b1;
                 header_code <= ST_CELL_OUTSIDE;
-              end else if (pass_room < 17'(pass_byte)) begin
+              end else if (pass_next_sum > 17'(header_records)) begin
                 header_bad <= 1'b1;
                 header_code <= ST_COUNT_MISMATCH;
               end

@@ -331,6 +331,16 @@ FAULTS = [
     ("counters count their bumps", "counters", "event_counters.sv",
      "  assign missed = serving && (host_write || host_read) ? 8'd1 << serve : 8'd0;",
      "  assign missed = serving && host_write ? 8'd1 << serve : 8'd0;"),
+    ("header refused CELL_OUTSIDE", "step", "step_control.sv",
+     "cell_total <= 10'(word2[11:8]);", "cell_total <= 10'(word2[3:0]);"),
+    ("header refused CELL_OUTSIDE", "step", "step_control.sv",
+     "{22'd0, cell_total, geometry_index[0] ? grid_field[2] : grid_field[1]};",
+     "{22'd0, cell_total, geometry_index[0] ? grid_field[2] : grid_field[2]};"),
+    ("header accepted", "step", "step_control.sv",
+     "end else if (pass_next_sum > 17'(header_records)) begin",
+     "end else if (pass_next_sum >= 17'(header_records)) begin"),
+    ("cell table written from the header", "step", "step_control.sv",
+     "ring_valid && !(pass_step && pass_cell == 10'd511);", "ring_valid;"),
 ]
 
 BENCHES = {"step": "Vstep_control", "counters": "Vevent_counters", "mgmt": "Vmgmt"}

@@ -886,6 +886,9 @@ int main(int argc, char **argv) {
             {"header refused BAD_RECORDS", [](System &s) { s.records = 32769; }, BAD_RECORDS, 0},
             {"header refused CELL_OVERFULL", [](System &s) { s.counts[13] += 54; s.counts[14] += 60; s.records += 114; }, CELL_OVERFULL, 13},
             {"header refused CELL_OUTSIDE", [](System &s) { s.counts[27] = 1; s.counts[40] = 3; s.records += 4; }, CELL_OUTSIDE, 27},
+            // a 4 x 3 x 5 grid has cells 0 to 59, which pins the product of the three sizes
+            {"header refused CELL_OUTSIDE", [](System &s) { s.nx = 4; s.nz = 5; s.counts[60] = 1; s.records += 1; }, CELL_OUTSIDE, 60},
+            {"header refused CELL_OUTSIDE", [](System &s) { s.nx = 4; s.nz = 5; s.counts[59] = 1; s.counts[100] = 65; s.records += 66; }, CELL_OVERFULL, 100},
             {"header refused COUNT_MISMATCH", [](System &s) { s.records -= 20; }, COUNT_MISMATCH, 25},
             {"header refused COUNT_MISMATCH", [](System &s) { s.records += 1; }, COUNT_MISMATCH, 27},
         };
