@@ -90,17 +90,13 @@ module flash_engine
       shift_in <= '0;
       bit_step <= '0;
       byte_lane <= '0;
-      crc <= '0;
       crc_pending <= '0;
       crc_bits <= '0;
       last_read <= '0;
     end else begin
       transaction_done <= 1'b0;
 
-      // crc one bit a cycle, least significant first, in the eight cycles after each byte. The last
-      // byte is done by the end of the gap, when the transaction is reported done.
       if (crc_bits != 0) begin
-        crc <= {1'b0, crc[31:1]} ^ ((crc[0] ^ crc_pending[0]) ? 32'hEDB88320 : 32'h0);
         crc_pending <= crc_pending >> 1;
         crc_bits <= crc_bits - 4'd1;
       end
@@ -113,7 +109,6 @@ module flash_engine
             data_left <= transaction_count;
             byte_lane <= '0;
             bit_step <= '0;
-            crc <= 32'hFFFF_FFFF;
             spi_select <= 1'b1;
             transaction <= T_HEADER;
           end
@@ -158,6 +153,15 @@ module flash_engine
       endcase
     end
 
+  // crc one bit a cycle, least significant first, in the eight cycles after each byte. The last byte is
+  // done by the end of the gap, when the transaction is reported done. The crc has no reset, so that
+  // setting it at the start of a transaction costs no logic.
+  always_ff @(posedge clk)
+    if (transaction == T_IDLE && transaction_start)
+      crc <= 32'hFFFF_FFFF;
+    else if (crc_bits != 0)
+      crc <= {1'b0, crc[31:1]} ^ ((crc[0] ^ crc_pending[0]) ? 32'hEDB88320 : 32'h0);
+
   // a program takes the next word of the data fifo after every fourth byte
   logic program_pop;
 
@@ -189,6 +193,18 @@ module flash_engine
   assign length_ok = argument[9:0] == 0 && above_sector && within_slot;
 
   assign data_ready = state == S_DRAIN || program_pop;
+
+  // the offset of FLASH_DATA against NEXT, and NEXT against LENGTH, each through one subtraction
+  logic [14:0] offset_difference;
+  logic [12:0] next_difference;
+  logic        offset_at_next, offset_below_next, next_below_length, next_at_length;
+
+  assign offset_difference = {1'b0, argument[23:10]} - {3'b000, next_blocks};
+  assign next_difference = {1'b0, next_blocks} - {1'b0, length_blocks};
+  assign offset_at_next = offset_difference == 0;
+  assign offset_below_next = offset_difference[14];
+  assign next_below_length = next_difference[12];
+  assign next_at_length = next_difference == 0;
 
   // the state that saw a transaction end moves on before it can start another
   logic engine_free;
@@ -295,13 +311,12 @@ module flash_engine
                   code <= FLASH_ERASING;
                 else if (argument[9:0] != 0)
                   code <= FLASH_ORDER;
-                else if (argument[23:10] == {2'b00, next_blocks}
-                         && (update_state == BODY ? next_blocks < length_blocks : next_blocks[11:6] == 0)) begin
+                else if (offset_at_next && (update_state == BODY ? next_below_length : next_blocks[11:6] == 0)) begin
                   page_address <= {next_blocks[10:0], 2'b00};
                   page <= '0;
                   purpose <= FOR_PROGRAM;
                   state <= S_POLL;
-                end else if (!(argument[23:10] < {2'b00, next_blocks} && (update_state == FIRST || argument[23:16] != 0)))
+                end else if (!(offset_below_next && (update_state == FIRST || argument[23:16] != 0)))
                   code <= FLASH_ORDER;
               end
               COMMAND_FLASH_BODY,
@@ -314,7 +329,7 @@ module flash_engine
                 else if (update_state == ERASING)
                   code <= FLASH_ERASING;
                 else if ((command == COMMAND_FLASH_FIRST) != (update_state == FIRST)
-                         || next_blocks != (update_state == FIRST ? 12'd64 : length_blocks))
+                         || (update_state == FIRST ? next_blocks != 12'd64 : !next_at_length))
                   code <= FLASH_ORDER;
                 else begin
                   purpose <= FOR_READ;

@@ -254,6 +254,29 @@ module force_sender
     end
   end
 
+  // the counts of a frame have no reset, so that clearing them costs no logic. No request is made and no
+  // word arrives between frames.
+  always_ff @(posedge clk)
+    if (send_state == SCAN) begin
+      requested <= '0;
+      arrived <= '0;
+      arrived_part <= '0;
+      sent_records <= '0;
+      sent_part <= '0;
+    end else begin
+      if (request_valid && request_ready)
+        requested <= requested + 7'(chunk);
+      if (read_valid) begin
+        arrived_part <= arrived_part == 2'd2 ? 2'd0 : arrived_part + 2'd1;
+        if (arrived_part == 2'd2)
+          arrived <= arrived + 7'd1;
+      end
+      if (source_fire) begin
+        sent_part <= part_next;
+        sent_records <= sent_next;
+      end
+    end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       send_state <= SCAN;
@@ -264,23 +287,11 @@ module force_sender
       scan_first <= '0;
       frames_sent <= '0;
       header_word <= '0;
-      requested <= '0;
-      arrived <= '0;
-      arrived_part <= '0;
-      sent_records <= '0;
-      sent_part <= '0;
       frame_first <= '0;
       frame_size <= '0;
     end else begin
       sent_landing <= sent_write;
       request_gap <= (request_valid && request_ready) || sent_write;
-      if (request_valid && request_ready)
-        requested <= requested + 7'(chunk);
-      if (read_valid) begin
-        arrived_part <= arrived_part == 2'd2 ? 2'd0 : arrived_part + 2'd1;
-        if (arrived_part == 2'd2)
-          arrived <= arrived + 7'd1;
-      end
 
       case (send_state)
         SCAN:
@@ -296,11 +307,6 @@ module force_sender
             frame_first <= scan_first;
             frame_size <= scan_size;
             header_word <= '0;
-            requested <= '0;
-            arrived <= '0;
-            arrived_part <= '0;
-            sent_records <= '0;
-            sent_part <= '0;
             send_state <= HEADER;
           end else if (scan == frame_last) begin
             scan <= '0;
@@ -319,8 +325,6 @@ module force_sender
           end
         default:
           if (source_fire) begin
-            sent_part <= part_next;
-            sent_records <= sent_next;
             if (source_last) begin
               frames_sent <= frames_sent + 16'd1;
               send_state <= SCAN;

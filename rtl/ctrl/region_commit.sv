@@ -74,9 +74,14 @@ module region_commit
     if (state == CRC_READ && read_valid)
       chunk[chunk_received[2:0]] <= read_data;
 
-  // the end of a far list, settled long before the record is checked
-  always_ff @(posedge clk)
-    far_beyond <= far_length != 0 && 20'(far_pointer) + 20'(far_length) > far_words;
+  // the end of a far list, settled long before the record is checked. The words left above the pointer are
+  // compared with the length, which is below 32, so only their low five bits need a compare.
+  logic [20:0] far_room;
+
+  always_ff @(posedge clk) begin
+    far_room <= {1'b0, far_words} - 21'(far_pointer);
+    far_beyond <= far_length != 0 && (far_room[20] || (far_room[19:5] == 0 && far_room[4:0] < far_length));
+  end
 
   // setup block, taken word by word as it is read back
   logic [48:0] new_rc2;
@@ -145,6 +150,48 @@ module region_commit
     endcase
   end
 
+  // the crc and the running counts have no reset, so that clearing them costs no logic. Each is cleared
+  // in a state that comes before its use.
+  always_ff @(posedge clk)
+    case (state)
+      IDLE: begin
+        crc <= 32'hFFFF_FFFF;
+        crc_done <= '0;
+      end
+      CRC_REQUEST: begin
+        chunk_received <= '0;
+        chunk_byte <= '0;
+      end
+      CRC_READ:
+        if (read_valid)
+          chunk_received <= chunk_received + 4'd1;
+      CRC_BYTES: begin
+        crc <= crc32_byte(crc, crc_byte);
+        chunk_byte <= chunk_byte + 5'd1;
+        if (chunk_byte == {chunk_words[2:0] - 3'd1, 2'd3})
+          crc_done <= crc_done + 20'(chunk_words);
+      end
+      CRC_CHECK: begin
+        item <= '0;
+        item_received <= '0;
+        limit_bit <= '0;
+      end
+      ITEM_READ:
+        if (read_valid)
+          item_received <= item_received == item_words - 4'd1 ? 4'd0 : item_received + 4'd1;
+      SETUP_LIMIT:
+        limit_bit <= limit_bit + 6'd1;
+      RECORD_CHECK:
+        far_received <= '0;
+      FAR_READ:
+        if (read_valid)
+          far_received <= far_received + 5'd1;
+      ITEM_NEXT:
+        if (table_ready || !table_valid)
+          item <= item + 16'd1;
+      default: ;
+    endcase
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= IDLE;
@@ -153,19 +200,12 @@ module region_commit
       atom <= '0;
       topo_reason <= '0;
       job <= '0;
-      crc <= '0;
-      crc_done <= '0;
       chunk_words <= '0;
-      chunk_received <= '0;
-      chunk_byte <= '0;
-      item <= '0;
       item_count <= '0;
       item_address <= '0;
       item_words <= '0;
-      item_received <= '0;
       entry <= '0;
       far_length <= '0;
-      far_received <= '0;
       far_pointer <= '0;
       codes_bad <= 1'b0;
       far_bad <= 1'b0;
@@ -183,7 +223,6 @@ module region_commit
       force_shift <= '0;
       scale14_lj <= '0;
       setup_atoms <= '0;
-      limit_bit <= '0;
       limit_passed <= 1'b0;
       limit_at <= 1'b0;
       limit_lower <= 1'b0;
@@ -194,8 +233,6 @@ module region_commit
         IDLE:
           if (start) begin
             job <= region;
-            crc <= 32'hFFFF_FFFF;
-            crc_done <= '0;
             code <= LOAD_OK;
             atom <= '0;
             topo_reason <= '0;
@@ -203,35 +240,20 @@ module region_commit
           end
 
         CRC_REQUEST:
-          if (request_ready) begin
-            chunk_received <= '0;
+          if (request_ready)
             state <= CRC_READ;
-          end
 
         CRC_READ:
-          if (read_valid) begin
-            chunk_received <= chunk_received + 4'd1;
-            if (chunk_received == chunk_words - 4'd1) begin
-              chunk_byte <= '0;
-              state <= CRC_BYTES;
-            end
-          end
+          if (read_valid && chunk_received == chunk_words - 4'd1)
+            state <= CRC_BYTES;
 
-        CRC_BYTES: begin
-          crc <= crc32_byte(crc, crc_byte);
-          chunk_byte <= chunk_byte + 5'd1;
-          if (chunk_byte == {chunk_words[2:0] - 3'd1, 2'd3}) begin
-            crc_done <= crc_done + 20'(chunk_words);
+        CRC_BYTES:
+          if (chunk_byte == {chunk_words[2:0] - 3'd1, 2'd3})
             state <= CRC_CHECK;
-          end
-        end
 
         CRC_CHECK: begin
-          item <= '0;
-          item_received <= '0;
           codes_bad <= 1'b0;
           far_bad <= 1'b0;
-          limit_bit <= '0;
           limit_passed <= 1'b0;
           limit_at <= 1'b0;
           limit_lower <= 1'b0;
@@ -277,7 +299,6 @@ module region_commit
         // each word is checked or kept as it arrives
         ITEM_READ:
           if (read_valid) begin
-            item_received <= item_received + 4'd1;
             if (item_received < 4'd3)
               entry[item_received[1:0]] <= read_data;
             case (item_received)
@@ -305,7 +326,6 @@ module region_commit
                 && (read_data & (read_data >> 1) & 32'h5555_5555) != 0)
               codes_bad <= 1'b1;
             if (item_received == item_words - 4'd1) begin
-              item_received <= '0;
               if (job == 3'(REGION_SETUP))
                 state <= SETUP_LIMIT;
               else if (job == 3'(REGION_STATIC))
@@ -316,7 +336,6 @@ module region_commit
           end
 
         SETUP_LIMIT: begin
-          limit_bit <= limit_bit + 6'd1;
           if (limit_passed)
             limit_upper <= limit_upper || rc2_bit;
           else if (limit_here) begin
@@ -349,7 +368,6 @@ module region_commit
 
         // static record checks, the far length first, then the offset codes and the far entries
         RECORD_CHECK: begin
-          far_received <= '0;
           far_bad <= 1'b0;
           codes_bad <= 1'b0;
           if (far_length > 5'd16 || codes_bad || far_beyond) begin
@@ -369,7 +387,6 @@ module region_commit
 
         FAR_READ:
           if (read_valid) begin
-            far_received <= far_received + 5'd1;
             if (read_data[16:15] == 2'd0 || read_data[16:15] == 2'd3)
               far_bad <= 1'b1;
             if (far_received == far_length - 5'd1) begin
@@ -385,7 +402,6 @@ module region_commit
 
         ITEM_NEXT:
           if (table_ready || !table_valid) begin
-            item <= item + 16'd1;
             item_address <= item_address + 24'(item_words);
             if (item + 16'd1 == item_count)
               state <= FINISH;

@@ -625,6 +625,30 @@ module step_control
   assign pass_next_sum = pass_sum + 17'(pass_byte);
   assign pass_next_offset = {1'b0, pass_offset} + pass_byte;
 
+  // the running counts of the pass have no reset, so that clearing them costs no logic. They are
+  // cleared while the header is checked, which always comes before the pass.
+  always_ff @(posedge clk)
+    if (stage == P_GEOMETRY) begin
+      pass_cell <= '0;
+      pass_lane <= 2'd2;
+      pass_sum <= '0;
+      pass_frame <= '0;
+      pass_offset <= '0;
+    end else if (stage == P_PASS) begin
+      pass_byte <= ring_byte;
+      if (pass_take)
+        pass_lane <= pass_lane + 2'd1;
+      if (pass_step) begin
+        pass_cell <= pass_cell + 10'd1;
+        pass_sum <= pass_next_sum;
+        if (pass_next_offset >= 8'(FRAME_RECORDS)) begin
+          pass_frame <= pass_frame + 9'd1;
+          pass_offset <= 7'(pass_next_offset - 8'(FRAME_RECORDS));
+        end else
+          pass_offset <= pass_next_offset[6:0];
+      end
+    end
+
   always_comb begin
     ring_pop = 1'b0;
     case (stage)
@@ -758,11 +782,6 @@ module step_control
       last_size <= '0;
       length <= '0;
       multiply_count <= '0;
-      pass_cell <= '0;
-      pass_frame <= '0;
-      pass_lane <= '0;
-      pass_offset <= '0;
-      pass_sum <= '0;
       position_first <= '0;
       position_frame <= '0;
       reply_label <= '0;
@@ -789,7 +808,6 @@ module step_control
       position_beyond <= '0;
       position_left <= '0;
       pass_step <= 1'b0;
-      pass_byte <= '0;
       missing_hit <= 1'b0;
       missing_phase <= '0;
       position_seen <= 1'b0;
@@ -1065,12 +1083,7 @@ module step_control
               reply_payload[0] <= {ST_BAD_RECORDS, 24'd0};
               stage <= P_RELEASE;
             end else begin
-              pass_cell <= '0;
-              pass_lane <= 2'd2;
               pass_step <= 1'b0;
-              pass_sum <= '0;
-              pass_frame <= '0;
-              pass_offset <= '0;
               header_bad <= 1'b0;
               ring_go <= 1'b1;
               ring_go_word <= MESSAGE + 9'd6;
@@ -1101,18 +1114,7 @@ module step_control
 
         P_PASS: begin
           pass_step <= pass_take;
-          pass_byte <= ring_byte;
-          if (pass_take) begin
-            pass_lane <= pass_lane + 2'd1;
-          end
           if (pass_step) begin
-            pass_cell <= pass_cell + 10'd1;
-            pass_sum <= pass_next_sum;
-            if (pass_next_offset >= 8'(FRAME_RECORDS)) begin
-              pass_frame <= pass_frame + 9'd1;
-              pass_offset <= 7'(pass_next_offset - 8'(FRAME_RECORDS));
-            end else
-              pass_offset <= pass_next_offset[6:0];
             if (!header_bad) begin
               header_cell <= 16'(pass_cell);
               if (pass_byte > 8'd64) begin

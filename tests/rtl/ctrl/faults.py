@@ -272,12 +272,12 @@ FAULTS = [
     ("body programmed in order", "mgmt", "flash_engine.sv",
      "next_blocks <= next_blocks + 12'd1;", "next_blocks <= next_blocks + 12'd2;"),
     ("repeated data is not programmed again", "mgmt", "flash_engine.sv",
-     "else if (argument[23:10] == {2'b00, next_blocks}", "else if (argument[23:10] <= {2'b00, next_blocks}"),
+     "else if (offset_at_next && (update_state", "else if ((offset_at_next || offset_below_next) && (update_state"),
     ("body read back checked", "mgmt", "flash_engine.sv",
      "end else if (~crc == expected_crc) begin", "end else if (1'b1) begin"),
     ("check of the wrong part refused", "mgmt", "flash_engine.sv",
      "else if ((command == COMMAND_FLASH_FIRST) != (update_state == FIRST)\n"
-     "                         || next_blocks != (update_state == FIRST ? 12'd64 : length_blocks))",
+     "                         || (update_state == FIRST ? next_blocks != 12'd64 : !next_at_length))",
      "else if (1'b0)"),
     ("first sector programmed last", "mgmt", "flash_engine.sv",
      "next_blocks <= 12'd64;\n              state <= S_IDLE;", "next_blocks <= '0;\n              state <= S_IDLE;"),
@@ -299,7 +299,7 @@ FAULTS = [
     ("setup shift fields outside the model refused", "step", "region_commit.sv",
      "&& read_data != 32'd1024;", "&& 1'b0;"),
     ("topology with a far list beyond the far words refused", "step", "region_commit.sv",
-     "20'(far_pointer) + 20'(far_length) > far_words;", "20'(far_pointer) + 20'(far_length) > far_words + 20'd1;"),
+     "far_room[4:0] < far_length));", "far_room[4:0] < far_length - 5'd1));"),
     ("core reset clears the table commits", "step", "step_control.sv",
      "        committed[REGION_TYPE_PAIR[2:0]] <= 1'b0;\n        committed[REGION_TABLE[2:0]] <= 1'b0;\n", ""),
     ("core reset during the table copy leaves it uncommitted", "step", "step_control.sv",
@@ -341,6 +341,12 @@ FAULTS = [
      "end else if (pass_next_sum >= 17'(header_records)) begin"),
     ("cell table written from the header", "step", "step_control.sv",
      "ring_valid && !(pass_step && pass_cell == 10'd511);", "ring_valid;"),
+    ("topology with a far list beyond the far words refused", "step", "region_commit.sv",
+     "(far_room[20] || (far_room[19:5] == 0", "((far_room[19:5] == 0"),
+    ("data out of order refused", "mgmt", "flash_engine.sv",
+     "assign next_below_length = next_difference[12];", "assign next_below_length = 1'b1;"),
+    ("update completes", "mgmt", "flash_engine.sv",
+     "      crc <= 32'hFFFF_FFFF;", "      crc <= 32'hFFFF_FFFE;"),
 ]
 
 BENCHES = {"step": "Vstep_control", "counters": "Vevent_counters", "mgmt": "Vmgmt"}

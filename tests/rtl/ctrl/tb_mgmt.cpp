@@ -552,6 +552,13 @@ int main(int argc, char **argv) {
         check("repeated data is not programmed again", a.code == OK && b.flash.programmed.size() == pages,
               "pages " + std::to_string(b.flash.programmed.size()));
         a = b.data(SECTOR + 1024, image);
+        // the body is complete, so data at NEXT = LENGTH is past the image
+        std::vector<uint8_t> beyond(image);
+        beyond.resize(length + 1024);
+        pages = b.flash.programmed.size();
+        a = b.data(length, beyond);
+        check("data out of order refused", a.code == ORDER && a.next == length && b.flash.programmed.size() == pages,
+              "at LENGTH: code " + std::to_string(a.code) + " next " + hex(a.next));
         a = b.command(0xFF33, crc_of(image, SECTOR, length) ^ 1);
         check("body read back checked", a.code == BAD_CRC && a.open, "code " + std::to_string(a.code));
         a = b.command(0xFF33, crc_of(image, SECTOR, length));

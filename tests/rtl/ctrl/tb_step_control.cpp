@@ -760,6 +760,11 @@ int main(int argc, char **argv) {
         check("topology with a far list beyond the far words refused",
               r.code == LOAD_TOPO_ERROR && r.atom == 35 && value == 2,
               "last word: code " + hex(r.code) + " atom " + std::to_string(r.atom) + " TOPO_ERROR " + hex(value));
+        r = load_region(b, 1, static_records(setup.atoms, -1, -1, -1, 35, far_end + 100));
+        b.read_register(TOPO_ERROR, value);
+        check("topology with a far list beyond the far words refused",
+              r.code == LOAD_TOPO_ERROR && r.atom == 35 && value == 4,
+              "above: code " + hex(r.code) + " atom " + std::to_string(r.atom) + " TOPO_ERROR " + hex(value));
         far = far_entries(setup.atoms);
         r = load_region(b, 2, far);
         r = load_region(b, 1, static_records(setup.atoms));
