@@ -253,6 +253,23 @@ module flash_engine
     endcase
   end
 
+  // counts without a reset, each started in the state or update phase that comes before its use
+  always_ff @(posedge clk) begin
+    if (update_state != ERASING)
+      erase_sector <= '0;
+    else if (state == S_ERASE && transaction_done)
+      erase_sector <= erase_sector + 6'd1;
+    if (state == S_IDLE) begin
+      drain_left <= 9'd256;
+      page <= '0;
+    end else begin
+      if (state == S_DRAIN && data_valid)
+        drain_left <= drain_left - 9'd1;
+      if (state == S_PROGRAM && transaction_done)
+        page <= page + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= S_IDENT;
@@ -266,14 +283,11 @@ module flash_engine
       answer_next <= '0;
       purpose <= FOR_ERASE;
       code <= '0;
-      drain_left <= '0;
-      page <= '0;
       page_address <= '0;
       expected_crc <= '0;
       check_first <= 1'b0;
       pending_command <= '0;
       pending_argument <= '0;
-      erase_sector <= '0;
     end else begin
       command_done <= 1'b0;
       case (state)
@@ -299,11 +313,9 @@ module flash_engine
                   update_state <= ERASING;
                   length_blocks <= argument[21:10];
                   next_blocks <= '0;
-                  erase_sector <= '0;
                   code <= FLASH_ERASING;
                 end
               COMMAND_FLASH_DATA: begin
-                drain_left <= 9'd256;
                 state <= S_DRAIN;
                 if (update_state == CLOSED)
                   code <= result;
@@ -313,7 +325,6 @@ module flash_engine
                   code <= FLASH_ORDER;
                 else if (offset_at_next && (update_state == BODY ? next_below_length : next_blocks[11:6] == 0)) begin
                   page_address <= {next_blocks[10:0], 2'b00};
-                  page <= '0;
                   purpose <= FOR_PROGRAM;
                   state <= S_POLL;
                 end else if (!(offset_below_next && (update_state == FIRST || argument[23:16] != 0)))
@@ -376,15 +387,12 @@ module flash_engine
           end
 
         S_ERASE:
-          if (transaction_done) begin
-            erase_sector <= erase_sector + 6'd1;
+          if (transaction_done)
             state <= S_IDLE;
-          end
 
         S_PROGRAM:
           if (transaction_done) begin
             page_address <= page_address + 13'd1;
-            page <= page + 2'd1;
             state <= S_POLL;
           end
 
@@ -403,11 +411,8 @@ module flash_engine
           end
 
         S_DRAIN:
-          if (data_valid) begin
-            drain_left <= drain_left - 9'd1;
-            if (drain_left == 9'd1)
-              state <= S_ANSWER;
-          end
+          if (data_valid && drain_left == 9'd1)
+            state <= S_ANSWER;
 
         default: begin
           command_done <= 1'b1;

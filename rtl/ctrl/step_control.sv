@@ -193,11 +193,18 @@ module step_control
   assign word5 = head[SENDER_WORDS + 5];
   assign word6 = head[SENDER_WORDS + 6];
 
-  logic [8:0]  head_index;
+  logic [3:0]  head_index;
 
   always_ff @(posedge clk)
-    if (stage == P_HEAD && ring_valid && head_index >= 9'(SENDER_WORDS))
-      head[head_index[3:0]] <= ring_word;
+    if (stage == P_HEAD && ring_valid && head_index >= 4'(SENDER_WORDS))
+      head[head_index] <= ring_word;
+
+  // the counts of a message have no reset, so that their start values cost no logic
+  always_ff @(posedge clk)
+    if (stage == P_IDLE)
+      head_index <= '0;
+    else if (stage == P_HEAD && ring_valid)
+      head_index <= head_index + 4'd1;
 
   // senders in distributed ram, four slots: the message being read, the attempt, the aborter and a
   // spare. A new message takes a slot that neither the attempt nor the aborter holds, so no
@@ -215,7 +222,7 @@ module step_control
   end
 
   always_ff @(posedge clk)
-    if (stage == P_HEAD && ring_valid && head_index < 9'(SENDER_WORDS))
+    if (stage == P_HEAD && ring_valid && head_index < 4'(SENDER_WORDS))
       sender_table[{head_slot, head_index[1:0]}] <= ring_word;
 
   assign sender_word = sender_table[sender_address];
@@ -590,11 +597,24 @@ module step_control
 
   assign multiply_sum = {1'b0, product[53:27]} + (product[0] ? {1'b0, multiply_a} : 28'd0);
 
-  // the product has no reset, so that clearing its upper half at the start costs no logic
+  // the product and the counts of the header checks have no reset, so that clearing the upper half of the
+  // product and loading the counts at the start cost no logic
   logic multiply_start, multiply_step;
 
   assign multiply_start = stage == P_GEOMETRY && !multiply_busy;
   assign multiply_step = stage == P_GEOMETRY && multiply_busy && multiply_count != 0;
+
+  always_ff @(posedge clk)
+    if (stage == P_DECODE)
+      flash_left <= 9'd256;
+    else if (stage == P_FLASH_PUSH && ring_pop && !mgmt_held)
+      flash_left <= flash_left - 9'd1;
+
+  always_ff @(posedge clk)
+    if (multiply_start)
+      multiply_count <= 5'd27;
+    else if (multiply_step)
+      multiply_count <= multiply_count - 5'd1;
 
   always_ff @(posedge clk)
     if (multiply_start) begin
@@ -771,17 +791,14 @@ module step_control
       divide_remainder <= '0;
       divide_step <= '0;
       edge_field <= '0;
-      flash_left <= '0;
       geometry_index <= '0;
       grid_field <= '0;
-      head_index <= '0;
       head_slot <= '0;
       header_bad <= '0;
       header_cell <= '0;
       header_code <= '0;
       last_size <= '0;
       length <= '0;
-      multiply_count <= '0;
       position_first <= '0;
       position_frame <= '0;
       reply_label <= '0;
@@ -894,7 +911,6 @@ module step_control
           end else if (!reply_pending && slot_ready && !read_held) begin
             length <= slot_length;
             slot_lost <= 1'b0;
-            head_index <= '0;
             head_slot <= free_slot;
             ring_go <= 1'b1;
             ring_go_word <= '0;
@@ -904,11 +920,8 @@ module step_control
           end
 
         P_HEAD:
-          if (ring_valid) begin
-            head_index <= head_index + 9'd1;
-            if (head_index == 9'(HEAD_WORDS - 1))
-              stage <= P_LENGTH;
-          end
+          if (ring_valid && head_index == 4'(HEAD_WORDS - 1))
+            stage <= P_LENGTH;
 
         P_LENGTH:
           stage <= P_CHECK;
@@ -1048,7 +1061,6 @@ module step_control
                 request_address <= message_type == MSG_FLASH_BEGIN ? COMMAND_FLASH_BEGIN
                                  : message_type == MSG_FLASH_DATA ? COMMAND_FLASH_DATA
                                  : part_body ? COMMAND_FLASH_BODY : COMMAND_FLASH_FIRST;
-                flash_left <= 9'd256;
                 if (engine != ENGINE_IDLE && engine != ENGINE_UPDATE) begin
                   reply_pending <= 1'b1;
                   reply_payload[0] <= {FLASH_BUSY, 24'd0};
@@ -1094,12 +1106,9 @@ module step_control
           end else if (!multiply_busy) begin
             // box edge n e, then e squared, on each axis
             multiply_busy <= 1'b1;
-            multiply_count <= 5'd27;
-          end else if (multiply_count != 0)
-            multiply_count <= multiply_count - 5'd1;
-          else if (!multiply_settled)
+          end else if (multiply_count == 0 && !multiply_settled)
             multiply_settled <= 1'b1;
-          else begin
+          else if (multiply_count == 0) begin
             multiply_busy <= 1'b0;
             multiply_settled <= 1'b0;
             geometry_index <= geometry_index + 4'd1;
@@ -1341,11 +1350,8 @@ module step_control
         P_FLASH_PUSH:
           if (mgmt_held)
             stage <= P_RELEASE;
-          else if (ring_pop) begin
-            flash_left <= flash_left - 9'd1;
-            if (flash_left == 9'd1)
-              stage <= P_REQUEST;
-          end
+          else if (ring_pop && flash_left == 9'd1)
+            stage <= P_REQUEST;
 
         P_REQUEST:
           if (mgmt_held)
