@@ -358,6 +358,7 @@ module step_control
   logic [7:0]  pass_byte, ring_byte;
   logic        pass_step, pass_take;
   logic [16:0] pass_next_sum;
+  logic        pass_over;
   logic [7:0]  pass_next_offset;
   logic [8:0]  frame_total;
   logic [6:0]  last_size;
@@ -654,6 +655,7 @@ module step_control
       pass_sum <= '0;
       pass_frame <= '0;
       pass_offset <= '0;
+      pass_over <= 1'b0;
     end else if (stage == P_PASS) begin
       pass_byte <= ring_byte;
       if (pass_take)
@@ -661,6 +663,7 @@ module step_control
       if (pass_step) begin
         pass_cell <= pass_cell + 10'd1;
         pass_sum <= pass_next_sum;
+        pass_over <= pass_next_sum > 17'(header_records);
         if (pass_next_offset >= 8'(FRAME_RECORDS)) begin
           pass_frame <= pass_frame + 9'd1;
           pass_offset <= 7'(pass_next_offset - 8'(FRAME_RECORDS));
@@ -1124,17 +1127,20 @@ module step_control
         P_PASS: begin
           pass_step <= pass_take;
           if (pass_step) begin
+            // a sum beyond RECORDS is taken a step late, so it comes first and names the cell before
             if (!header_bad) begin
-              header_cell <= 16'(pass_cell);
-              if (pass_byte > 8'd64) begin
-                header_bad <= 1'b1;
-                header_code <= ST_CELL_OVERFULL;
-              end else if (pass_cell >= cell_total && pass_byte != 0) begin
-                header_bad <= 1'b1;
-                header_code <= ST_CELL_OUTSIDE;
-              end else if (pass_next_sum > 17'(header_records)) begin
+              if (pass_over) begin
                 header_bad <= 1'b1;
                 header_code <= ST_COUNT_MISMATCH;
+              end else begin
+                header_cell <= 16'(pass_cell);
+                if (pass_byte > 8'd64) begin
+                  header_bad <= 1'b1;
+                  header_code <= ST_CELL_OVERFULL;
+                end else if (pass_cell >= cell_total && pass_byte != 0) begin
+                  header_bad <= 1'b1;
+                  header_code <= ST_CELL_OUTSIDE;
+                end
               end
             end
             if (pass_cell == 10'd511)
@@ -1147,6 +1153,8 @@ module step_control
           reply_pending <= 1'b1;
           if (header_bad)
             reply_payload[0] <= {header_code, 8'd0, header_cell};
+          else if (pass_over)
+            reply_payload[0] <= {ST_COUNT_MISMATCH, 8'd0, header_cell};
           else if (pass_sum != 17'(header_records))
             reply_payload[0] <= {ST_COUNT_MISMATCH, 8'd0, 6'd0, cell_total};
           else begin

@@ -337,8 +337,8 @@ FAULTS = [
      "{22'd0, cell_total, geometry_index[0] ? grid_field[2] : grid_field[1]};",
      "{22'd0, cell_total, geometry_index[0] ? grid_field[2] : grid_field[2]};"),
     ("header accepted", "step", "step_control.sv",
-     "end else if (pass_next_sum > 17'(header_records)) begin",
-     "end else if (pass_next_sum >= 17'(header_records)) begin"),
+     "pass_over <= pass_next_sum > 17'(header_records);",
+     "pass_over <= pass_next_sum >= 17'(header_records);"),
     ("cell table written from the header", "step", "step_control.sv",
      "ring_valid && !(pass_step && pass_cell == 10'd511);", "ring_valid;"),
     ("topology with a far list beyond the far words refused", "step", "region_commit.sv",
@@ -347,6 +347,8 @@ FAULTS = [
      "assign next_below_length = next_difference[12];", "assign next_below_length = 1'b1;"),
     ("update completes", "mgmt", "flash_engine.sv",
      "      crc <= 32'hFFFF_FFFF;", "      crc <= 32'hFFFF_FFFE;"),
+    ("header refused COUNT_MISMATCH", "step", "step_control.sv",
+     "          else if (pass_over)\n", "          else if (1'b0)\n"),
 ]
 
 BENCHES = {"step": "Vstep_control", "counters": "Vevent_counters", "mgmt": "Vmgmt"}

@@ -896,6 +896,8 @@ int main(int argc, char **argv) {
             {"header refused CELL_OUTSIDE", [](System &s) { s.nx = 4; s.nz = 5; s.counts[59] = 1; s.counts[100] = 65; s.records += 66; }, CELL_OVERFULL, 100},
             {"header refused COUNT_MISMATCH", [](System &s) { s.records -= 20; }, COUNT_MISMATCH, 25},
             {"header refused COUNT_MISMATCH", [](System &s) { s.records += 1; }, COUNT_MISMATCH, 27},
+            // the sum passes RECORDS at the last cell of the largest grid
+            {"header refused COUNT_MISMATCH", [](System &s) { s.nx = s.ny = s.nz = 8; s.counts[511] = 5; s.records += 4; }, COUNT_MISMATCH, 511},
         };
         uint8_t attempt = 1;
         for (const Case &c : cases) {
