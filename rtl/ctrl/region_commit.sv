@@ -67,7 +67,6 @@ module region_commit
   logic [19:0] crc_left;
   logic [7:0]  crc_byte;
 
-  assign crc_left = words - crc_done;
   assign crc_byte = chunk[chunk_byte[4:2]][{~chunk_byte[1:0], 3'b000} +: 8];
 
   always_ff @(posedge clk)
@@ -157,6 +156,7 @@ module region_commit
       IDLE: begin
         crc <= 32'hFFFF_FFFF;
         crc_done <= '0;
+        crc_left <= words;
       end
       CRC_REQUEST: begin
         chunk_received <= '0;
@@ -168,8 +168,10 @@ module region_commit
       CRC_BYTES: begin
         crc <= crc32_byte(crc, crc_byte);
         chunk_byte <= chunk_byte + 5'd1;
-        if (chunk_byte == {chunk_words[2:0] - 3'd1, 2'd3})
+        if (chunk_byte == {chunk_words[2:0] - 3'd1, 2'd3}) begin
           crc_done <= crc_done + 20'(chunk_words);
+          crc_left <= crc_left - 20'(chunk_words);
+        end
       end
       CRC_CHECK: begin
         item <= '0;
