@@ -139,6 +139,16 @@ synchronously by a ``reset_sync`` on the domain's clock. A request asserts the
 reset at once, and the reset is released 2 + 16 edges after the request goes
 away. Requests come only from flops or filtered status.
 
+A few counts of the control units have no reset. They are the running sums of
+the cell-count pass, the product and step count of the header checks, the word
+index of a message, the read-back CRC and item counts of a load commit, the
+record counts of a force frame, and the read-back CRC and the erase, drain and
+page counts of the flash engine. Each is set by the state or phase that comes
+before its use, so after a reset it is never read before it is set. Its clear
+then uses the flop's own set or reset input instead of a LUT on every bit. The
+four-state run of the top level is the check that none of them reaches a
+control output unknown.
+
 The board reset runs on the oscillator, which never stops. It is asserted at
 power-up and while the button is pressed, and released 2^16 oscillator cycles
 (2.6 ms) later, which also covers button bounce. The PLL lock outputs are

@@ -437,8 +437,11 @@ README.
        arithmetic bring them to 6,887 with 5 EBRs. The management register
        file in LUT RAM, receive increments held in their crossing until they
        are added, flash offsets in 1 KiB blocks, a serial table bound and
-       status words read as they leave bring them to 6,023. Open against the
-       target of 4,000.
+       status words read as they leave bring them to 6,023. One header
+       generator for replies and force frames, counts and CRCs without a
+       reset where their state sets them before use, and fewer compares
+       bring them to 5,743 (``step_control`` 4,257, ``mgmt`` 1,486). Open
+       against the target of 4,000.
      - Control out-of-context record.
    * - S23
      - The SDRAM controller and streamer take 5,038 LUTs against 2,600.

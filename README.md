@@ -56,7 +56,7 @@ Later commits change only documents.
 | each core_clk unit at least 120 MHz out of context | force cache 129.1 and 125.7, filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline on seeds 2 and 3 (145.0 and 133.9 MHz) | force-cache-ooc, core-ooc, pipeline-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
 | SDRAM units at least 133 MHz out of context | controller 140.3 to 145.2, streamer 149.7 to 157.3 MHz on seeds 1 to 3 (commit 02c6501) | mem-ooc |
-| control units out of context | step_control 135.0 and 137.9 MHz (133), mgmt 111.8 and 112.5 MHz (67) | ctrl-ooc |
+| control units out of context | step_control 134.5 and 134.5 MHz (133), mgmt 123.9 and 120.1 MHz (67) | ctrl-ooc |
 | pin and bank plan, every port with ball and I/O standard | 84 port bits, pin check in CI | (CI) |
 | bit-exact RTL against the model, core level | every sum and flag of the reduced systems | core testbench |
 | bit-exact RTL against the model through the RGMII pins | all 16 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift and a reset of each domain alone; `systems`, `flash` and `drift-slow` of the full set | `doc/verification.rst` |
@@ -83,8 +83,8 @@ Later commits change only documents.
   9c1a2fb with the project's block RAM model (design review S27), but the
   pipeline delay lines in RAM came after that run. The reset tests, `f1` and
   `crowded` are not run on the netlist.
-- **Unit area targets missed.** The message engine takes 4,482 logic cells
-  and management 1,541, 6,023 against the 4,000 of both, after a third round
+- **Unit area targets missed.** The message engine takes 4,257 logic cells
+  and management 1,486, 5,743 against the 4,000 of both, after a fourth round
   of cuts, and the SDRAM controller and streamer 3,593 LUTs against 3,000
   (design review S22, S23). The force
   cache keeps 57 EBRs against 48.

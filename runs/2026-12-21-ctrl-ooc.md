@@ -261,3 +261,94 @@ Both units meet their clocks, and the area target is missed a third time: 6,023 
 ### Not checked
 
 In the full fault run of the control testbench, rows 0 to 39 were caught except rows 23 and 40, whose anchors had not followed the rewritten lines of the `DONE` and `PROGRESS` payloads. Both now follow those lines and are caught when planted alone. The rows of the changed lines and the new rows (the `mgmt` counter and flash rows, the serial bound, the poll period and the `event_counters` rows) were planted alone and caught. Rows 41 to 134 of the full run had not finished when this record was written. After the last RTL change, the unit testbenches, `make lint`, `make four-state` and the 16 short top-level tests passed. `make plant`, the top-level netlist runs and the full-device pack were not run. Sharing the header generator of force frames and replies, a serial counter incrementer and a search for the frame index were worked out but not built, at an estimated 70, 65 and 50 cells.
+
+## Shared header words and counts without a reset
+
+This round started from commit 0775cb2, whose `step_control` and `mgmt` are those of c7027e3, at 4,482 and 1,541 cells. Each change below was packed alone with the synthesis of `flow/ooc.sh` (`synth_ecp5 -nowidelut -cmp2softlogic`, then `nextpnr-ecp5 --out-of-context --pack-only`), run through the unit testbenches, and the fault rows of its lines were planted.
+
+Three cuts had been worked out in the last round. One was built as planned. Words 0 to 6 of a force frame (length, destination, type and label) now come from the reply builder of `step_control`, and `force_sender` keeps only FIRST and COUNT and its records, which saved 21 cells against the estimated 70. The search for the frame index was built twice and not kept. Stepping a sum by 121 up to FIRST packed into 4,501 cells and taking 121 from FIRST until nothing is left into 4,499, against 4,482 with the shifting divisor, because the divisor is already a 16-bit subtractor and a shift register and the search adds a frame counter. It would also have taken up to 271 cycles a frame instead of ten. The serial counter incrementer was not built. The 32-bit adder of `event_counters` is 39 cells and its write select 34, so the estimated 65 is close to all that can be saved, before the sequencer that a serial increment needs.
+
+The geometry checks and the cell-count pass already took one multiplier bit and one count byte a cycle, so there was no parallel work left to serialize in them. Their cost was in the load selects and a second running count:
+
+- The multiplicand of the geometry product comes through the axis select, and NX is placed in `cell_total` when the header is decoded, so NX NY and its product with NZ take the same path as the edges.
+- The product, the step counts of the header checks, the word index of a message (now four bits) and the running counts of the pass have no reset. Each is set by the state before its use, and the clear or set then maps to the flop's own reset input instead of a LUT on each bit. The same was done for the read-back CRC and the item and word counts of `region_commit`, the record counts of a force frame in `force_sender`, and the read-back CRC and erase, drain and page counts of `flash_engine`. The clocks chapter lists them.
+- The pass tests the running sum against RECORDS instead of keeping the records left, and stops taking bytes after the byte of cell 511 instead of counting the bytes taken.
+- The far-list bound of `region_commit` compares the words left above the pointer with the length, which is below 32, instead of adding and comparing 20 bits.
+- `flash_engine` takes the FLASH_DATA offset against NEXT, and NEXT against LENGTH, each from one subtraction, where separate equal and less-than compares stood before.
+
+The changes add no cycle to any reply, refusal or commit, so the protocol, register, interface and flash chapters are unchanged. A sum beyond RECORDS is now found a step late, and it is taken ahead of the next cell's own tests, so the first bad cell and its code are those the protocol gives.
+
+| Step | Commit | step_control | mgmt |
+|---|---|---|---|
+| start | 0775cb2 | 4,482 | 1,541 |
+| one header generator for replies and force frames | 840ab8c | 4,461 | |
+| geometry operands, pass without its room and byte counts | b802ced | 4,409 | |
+| counts without a reset, far-list bound, flash subtractions | b343b05 | 4,275 | 1,490 |
+| message, header and flash counts without a reset | 82e7b6d | 4,242 | 1,486 |
+| sum beyond RECORDS registered (timing fix below) | e2280bf | 4,247 | 1,486 |
+
+Alone, `region_commit` went from 843 to 775 cells, `force_sender` from 730 to 619 and `flash_engine` from 628 to 549.
+| words left of the read-back counted down (timing fix below) | 8a94f5c | 4,257 | 1,486 |
+
+The figures below come from `make -C tests/rtl/ctrl ooc SEEDS="1 2"`, with `mgmt` on commit 82e7b6d (no file of `mgmt` changed after it) and `step_control` on 8a94f5c through `flow/ooc.sh` with the same arguments.
+
+| Unit | Commit | LUT4 | CCU2C | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW | DP16KD |
+|---|---|---|---|---|---|---|---|
+| step_control, before | 0775cb2 | 3,148 | 435 | 4,482 | 2,307 | 32 | 4 |
+| step_control, now | 8a94f5c | 2,969 | 417 | 4,257 | 2,320 | 32 | 4 |
+| mgmt, before | 0775cb2 | 1,195 | 116 | 1,541 | 808 | 8 | 0 |
+| mgmt, now | 82e7b6d | 1,136 | 118 | 1,486 | 808 | 8 | 0 |
+| both, before | | 4,343 | 551 | 6,023 | 3,115 | 40 | 4 |
+| both, now | | 4,105 | 535 | 5,743 | 3,128 | 40 | 4 |
+| target | | | | 4,000 | | | |
+
+| Unit | Seed | Fmax | Worst path |
+|---|---|---|---|
+| step_control | 1 | 134.5 MHz | a flop of the message processor through the stage decode to a flop enable, 7.43 ns (1.84 logic, 5.60 routing) |
+| step_control | 2 | 134.5 MHz | the same kind of path, 7.44 ns (1.84 logic, 5.60 routing) |
+| mgmt | 1 | 123.9 MHz | the counts handshake through the counter add to the write data of the register RAM, 8.07 ns (2.86 logic, 5.20 routing) |
+| mgmt | 2 | 120.1 MHz | the bus handshake to the write data of the register RAM, 8.32 ns (2.71 logic, 5.62 routing) |
+
+```
+ok clk: achieved 134.5 MHz, target 133.0 MHz
+ok clk: achieved 134.5 MHz, target 133.0 MHz
+ok clk: achieved 123.9 MHz, target 67.0 MHz
+ok clk: achieved 120.1 MHz, target 67.0 MHz
+```
+
+### Trials
+
+Removal trials, each packing a unit with one part taken out, show where the cells left are. Those of `step_control` were made on 840ab8c (4,461 cells) and those of the parts alone on 0775cb2.
+
+| Part taken out | Unit | Cells saved |
+|---|---|---|
+| geometry checks, with the product and the grid tests | step_control | 317 |
+| the product compare of the geometry checks alone | step_control | 87 |
+| local register read of the setup and geometry words | step_control | 185 |
+| `event_counters` | step_control | 144 |
+| far-list bound | region_commit, 843 | 68 |
+| bit select of the SETUP bound | region_commit | 45 |
+| byte CRC of the read-back | region_commit | 20 |
+| read-back CRC | flash_engine, 628 | 78 |
+| FLASH_DATA offset checks | flash_engine | 74 |
+| load of the byte count of a transaction | flash_engine | 26 |
+
+These set the limits of what was not built. A compare of the geometry product one bit a cycle needs RC2 one bit a cycle, and a 49-way select costs about what the 54-bit compare does. The byte CRC of a commit is only 20 cells, and one bit a cycle would take 32 cycles a word, more than the 0.2 us a word that the host allows a LOAD_COMMIT. A LUT RAM copy of the setup and geometry words must be written both from the SETUP read-back and from the header words, and its output is one more input of the select that stays, so it was left at the last round's estimate of 60 cells.
+
+### Failed runs and fixes
+
+The first run of this round, on 82e7b6d, reached 135.7 MHz on seed 1 and 127.5 MHz on seed 2 of `step_control`. The worst path of seed 2 ran from the count byte of the pass through the running sum and its compare with RECORDS to the enables of the refusal code, 7.84 ns (2.64 logic, 5.20 routing), a chain that the removal of the records-left count had made. The compare now lands in a flop and is taken at the next step, ahead of that cell's own tests, or at the end of the pass (e2280bf). That run reached 135.4 and 129.2 MHz. The worst path of seed 2 then ran from the words done of the read-back through their subtraction from the commit length into the decisions of CRC_CHECK, 7.74 ns (2.36 logic, 5.38 routing). The words left are now counted down in a flop (8a94f5c), and both seeds reached 134.5 MHz.
+
+Two other cuts were built and measured and not kept. A registered read-back byte took `region_commit` from 843 to 880 cells, because the chunk it read from was already in LUT RAM. Clearing the third word of a table entry before a TYPE_PAIR commit, so that the table word needs no select, took it from 775 to 845.
+
+The planted fault that lets FLASH_DATA program at NEXT = LENGTH in the body was missed at first, because no check sent data past the end of the body. The mgmt testbench now does and expects ORDER with NEXT unchanged. The step testbench gained a 4 x 3 x 5 grid, whose refusals pin the product of the three sizes, a sum that passes RECORDS at cell 511 of an 8 x 8 x 8 grid, and a far list that starts above the far words. The fault table grew from 135 to 143 rows, one or more for each new line, and the rows of rewritten lines follow them.
+
+### Target missed
+
+Both units meet their clocks, and the area target is missed a fourth time: 5,743 cells against 4,000, `step_control` 4,257 and `mgmt` 1,486. This round saved 280 cells (4.6%). The trials above show no part left that is both large and cheap to take out. The geometry checks, the local register read and the counters would give about 650 cells together if removed outright, which would move the geometry checks to the host or the core and the setup registers into SDRAM, and each changes what the host sees.
+
+### Checks run and not run
+
+The full fault run of the control testbench on e2280bf caught all 143 rows and saw every check fail. Only `region_commit` changed after it, and its 15 rows were planted again on 8a94f5c and caught. On 8a94f5c the unit testbenches with their Icarus check of `mgmt`, `make lint`, `make four-state` and the 16 short top-level tests passed. A first top-level run failed three tests because the simulator was rebuilt while the RTL changed under it, and the run on the settled tree passed all 16.
+
+The counts without a reset are shown safe only by simulation. Verilator starts every flop at zero, and the four-state run of the top level makes no step, commit or flash access, so it shows that none of them reaches an output after reset while idle, not that each is set before every use. That rests on the state that sets each of them, which the clocks chapter names. `make plant`, the full-device pack, the netlist runs and a third seed were not run, so the whole-device cell count in the README is still that of the last full-device record.
