@@ -90,17 +90,13 @@ module flash_engine
       shift_in <= '0;
       bit_step <= '0;
       byte_lane <= '0;
-      crc <= '0;
       crc_pending <= '0;
       crc_bits <= '0;
       last_read <= '0;
     end else begin
       transaction_done <= 1'b0;
 
-      // crc one bit a cycle, least significant first, in the eight cycles after each byte. The last
-      // byte is done by the end of the gap, when the transaction is reported done.
       if (crc_bits != 0) begin
-        crc <= {1'b0, crc[31:1]} ^ ((crc[0] ^ crc_pending[0]) ? 32'hEDB88320 : 32'h0);
         crc_pending <= crc_pending >> 1;
         crc_bits <= crc_bits - 4'd1;
       end
@@ -113,7 +109,6 @@ module flash_engine
             data_left <= transaction_count;
             byte_lane <= '0;
             bit_step <= '0;
-            crc <= 32'hFFFF_FFFF;
             spi_select <= 1'b1;
             transaction <= T_HEADER;
           end
@@ -158,6 +153,15 @@ module flash_engine
       endcase
     end
 
+  // crc one bit a cycle, least significant first, in the eight cycles after each byte. The last byte is
+  // done by the end of the gap, when the transaction is reported done. The crc has no reset, so that
+  // setting it at the start of a transaction costs no logic.
+  always_ff @(posedge clk)
+    if (transaction == T_IDLE && transaction_start)
+      crc <= 32'hFFFF_FFFF;
+    else if (crc_bits != 0)
+      crc <= {1'b0, crc[31:1]} ^ ((crc[0] ^ crc_pending[0]) ? 32'hEDB88320 : 32'h0);
+
   // a program takes the next word of the data fifo after every fourth byte
   logic program_pop;
 
@@ -189,6 +193,18 @@ module flash_engine
   assign length_ok = argument[9:0] == 0 && above_sector && within_slot;
 
   assign data_ready = state == S_DRAIN || program_pop;
+
+  // the offset of FLASH_DATA against NEXT, and NEXT against LENGTH, each through one subtraction
+  logic [14:0] offset_difference;
+  logic [12:0] next_difference;
+  logic        offset_at_next, offset_below_next, next_below_length, next_at_length;
+
+  assign offset_difference = {1'b0, argument[23:10]} - {3'b000, next_blocks};
+  assign next_difference = {1'b0, next_blocks} - {1'b0, length_blocks};
+  assign offset_at_next = offset_difference == 0;
+  assign offset_below_next = offset_difference[14];
+  assign next_below_length = next_difference[12];
+  assign next_at_length = next_difference == 0;
 
   // the state that saw a transaction end moves on before it can start another
   logic engine_free;
@@ -237,6 +253,23 @@ module flash_engine
     endcase
   end
 
+  // counts without a reset, each started in the state or update phase that comes before its use
+  always_ff @(posedge clk) begin
+    if (update_state != ERASING)
+      erase_sector <= '0;
+    else if (state == S_ERASE && transaction_done)
+      erase_sector <= erase_sector + 6'd1;
+    if (state == S_IDLE) begin
+      drain_left <= 9'd256;
+      page <= '0;
+    end else begin
+      if (state == S_DRAIN && data_valid)
+        drain_left <= drain_left - 9'd1;
+      if (state == S_PROGRAM && transaction_done)
+        page <= page + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       state <= S_IDENT;
@@ -250,14 +283,11 @@ module flash_engine
       answer_next <= '0;
       purpose <= FOR_ERASE;
       code <= '0;
-      drain_left <= '0;
-      page <= '0;
       page_address <= '0;
       expected_crc <= '0;
       check_first <= 1'b0;
       pending_command <= '0;
       pending_argument <= '0;
-      erase_sector <= '0;
     end else begin
       command_done <= 1'b0;
       case (state)
@@ -283,11 +313,9 @@ module flash_engine
                   update_state <= ERASING;
                   length_blocks <= argument[21:10];
                   next_blocks <= '0;
-                  erase_sector <= '0;
                   code <= FLASH_ERASING;
                 end
               COMMAND_FLASH_DATA: begin
-                drain_left <= 9'd256;
                 state <= S_DRAIN;
                 if (update_state == CLOSED)
                   code <= result;
@@ -295,13 +323,11 @@ module flash_engine
                   code <= FLASH_ERASING;
                 else if (argument[9:0] != 0)
                   code <= FLASH_ORDER;
-                else if (argument[23:10] == {2'b00, next_blocks}
-                         && (update_state == BODY ? next_blocks < length_blocks : next_blocks[11:6] == 0)) begin
+                else if (offset_at_next && (update_state == BODY ? next_below_length : next_blocks[11:6] == 0)) begin
                   page_address <= {next_blocks[10:0], 2'b00};
-                  page <= '0;
                   purpose <= FOR_PROGRAM;
                   state <= S_POLL;
-                end else if (!(argument[23:10] < {2'b00, next_blocks} && (update_state == FIRST || argument[23:16] != 0)))
+                end else if (!(offset_below_next && (update_state == FIRST || argument[23:16] != 0)))
                   code <= FLASH_ORDER;
               end
               COMMAND_FLASH_BODY,
@@ -314,7 +340,7 @@ module flash_engine
                 else if (update_state == ERASING)
                   code <= FLASH_ERASING;
                 else if ((command == COMMAND_FLASH_FIRST) != (update_state == FIRST)
-                         || next_blocks != (update_state == FIRST ? 12'd64 : length_blocks))
+                         || (update_state == FIRST ? next_blocks != 12'd64 : !next_at_length))
                   code <= FLASH_ORDER;
                 else begin
                   purpose <= FOR_READ;
@@ -361,15 +387,12 @@ module flash_engine
           end
 
         S_ERASE:
-          if (transaction_done) begin
-            erase_sector <= erase_sector + 6'd1;
+          if (transaction_done)
             state <= S_IDLE;
-          end
 
         S_PROGRAM:
           if (transaction_done) begin
             page_address <= page_address + 13'd1;
-            page <= page + 2'd1;
             state <= S_POLL;
           end
 
@@ -388,11 +411,8 @@ module flash_engine
           end
 
         S_DRAIN:
-          if (data_valid) begin
-            drain_left <= drain_left - 9'd1;
-            if (drain_left == 9'd1)
-              state <= S_ANSWER;
-          end
+          if (data_valid && drain_left == 9'd1)
+            state <= S_ANSWER;
 
         default: begin
           command_done <= 1'b1;

@@ -193,11 +193,18 @@ module step_control
   assign word5 = head[SENDER_WORDS + 5];
   assign word6 = head[SENDER_WORDS + 6];
 
-  logic [8:0]  head_index;
+  logic [3:0]  head_index;
 
   always_ff @(posedge clk)
-    if (stage == P_HEAD && ring_valid && head_index >= 9'(SENDER_WORDS))
-      head[head_index[3:0]] <= ring_word;
+    if (stage == P_HEAD && ring_valid && head_index >= 4'(SENDER_WORDS))
+      head[head_index] <= ring_word;
+
+  // the counts of a message have no reset, so that their start values cost no logic
+  always_ff @(posedge clk)
+    if (stage == P_IDLE)
+      head_index <= '0;
+    else if (stage == P_HEAD && ring_valid)
+      head_index <= head_index + 4'd1;
 
   // senders in distributed ram, four slots: the message being read, the attempt, the aborter and a
   // spare. A new message takes a slot that neither the attempt nor the aborter holds, so no
@@ -215,7 +222,7 @@ module step_control
   end
 
   always_ff @(posedge clk)
-    if (stage == P_HEAD && ring_valid && head_index < 9'(SENDER_WORDS))
+    if (stage == P_HEAD && ring_valid && head_index < 4'(SENDER_WORDS))
       sender_table[{head_slot, head_index[1:0]}] <= ring_word;
 
   assign sender_word = sender_table[sender_address];
@@ -350,17 +357,20 @@ module step_control
   logic [6:0]  pass_offset;
   logic [7:0]  pass_byte, ring_byte;
   logic        pass_step, pass_take;
-  logic [9:0]  pass_taken;
-  logic [16:0] pass_room;
+  logic [16:0] pass_next_sum;
+  logic        pass_over;
   logic [7:0]  pass_next_offset;
   logic [8:0]  frame_total;
   logic [6:0]  last_size;
 
+  // operands of the products: n e and e e on each axis, then NX NY and that times NZ, with NX taken
+  // into cell_total when the header is decoded
   always_comb
     case (geometry_index[2:1])
       2'd0:    {geometry_edge, geometry_grid} = {edge_field[0], grid_field[0]};
       2'd1:    {geometry_edge, geometry_grid} = {edge_field[1], grid_field[1]};
-      default: {geometry_edge, geometry_grid} = {edge_field[2], grid_field[2]};
+      2'd2:    {geometry_edge, geometry_grid} = {edge_field[2], grid_field[2]};
+      default: {geometry_edge, geometry_grid} = {22'd0, cell_total, geometry_index[0] ? grid_field[2] : grid_field[1]};
     endcase
 
   // setup values
@@ -588,6 +598,34 @@ module step_control
 
   assign multiply_sum = {1'b0, product[53:27]} + (product[0] ? {1'b0, multiply_a} : 28'd0);
 
+  // the product and the counts of the header checks have no reset, so that clearing the upper half of the
+  // product and loading the counts at the start cost no logic
+  logic multiply_start, multiply_step;
+
+  assign multiply_start = stage == P_GEOMETRY && !multiply_busy;
+  assign multiply_step = stage == P_GEOMETRY && multiply_busy && multiply_count != 0;
+
+  always_ff @(posedge clk)
+    if (stage == P_DECODE)
+      flash_left <= 9'd256;
+    else if (stage == P_FLASH_PUSH && ring_pop && !mgmt_held)
+      flash_left <= flash_left - 9'd1;
+
+  always_ff @(posedge clk)
+    if (multiply_start)
+      multiply_count <= 5'd27;
+    else if (multiply_step)
+      multiply_count <= multiply_count - 5'd1;
+
+  always_ff @(posedge clk)
+    if (multiply_start) begin
+      multiply_a <= geometry_edge[26:0];
+      product <= 54'(geometry_index[0] && geometry_index[2:1] != 2'd3 ? geometry_edge[26:0]
+                                                                      : 27'(geometry_grid[3:0]));
+    end else if (multiply_step)
+      // the multiplier shifts out of the low half as the product shifts in
+      product <= {multiply_sum, product[26:1]};
+
   // step header checks, registered from the header words and the product of each axis
   logic grid_bad, records_bad, axis_bad, multiply_settled;
 
@@ -603,8 +641,36 @@ module step_control
   // cell counts, one byte a cycle from message byte 26, taken from the ring a cycle before
   // they are checked
   assign ring_byte = ring_word[{~pass_lane, 3'b000} +: 8];
-  assign pass_take = stage == P_PASS && ring_valid && !pass_taken[9];
+  // no byte is taken after the one of cell 511, whose step ends the pass
+  assign pass_take = stage == P_PASS && ring_valid && !(pass_step && pass_cell == 10'd511);
+  assign pass_next_sum = pass_sum + 17'(pass_byte);
   assign pass_next_offset = {1'b0, pass_offset} + pass_byte;
+
+  // the running counts of the pass have no reset, so that clearing them costs no logic. They are
+  // cleared while the header is checked, which always comes before the pass.
+  always_ff @(posedge clk)
+    if (stage == P_GEOMETRY) begin
+      pass_cell <= '0;
+      pass_lane <= 2'd2;
+      pass_sum <= '0;
+      pass_frame <= '0;
+      pass_offset <= '0;
+      pass_over <= 1'b0;
+    end else if (stage == P_PASS) begin
+      pass_byte <= ring_byte;
+      if (pass_take)
+        pass_lane <= pass_lane + 2'd1;
+      if (pass_step) begin
+        pass_cell <= pass_cell + 10'd1;
+        pass_sum <= pass_next_sum;
+        pass_over <= pass_next_sum > 17'(header_records);
+        if (pass_next_offset >= 8'(FRAME_RECORDS)) begin
+          pass_frame <= pass_frame + 9'd1;
+          pass_offset <= 7'(pass_next_offset - 8'(FRAME_RECORDS));
+        end else
+          pass_offset <= pass_next_offset[6:0];
+      end
+    end
 
   always_comb begin
     ring_pop = 1'b0;
@@ -728,26 +794,16 @@ module step_control
       divide_remainder <= '0;
       divide_step <= '0;
       edge_field <= '0;
-      flash_left <= '0;
       geometry_index <= '0;
       grid_field <= '0;
-      head_index <= '0;
       head_slot <= '0;
       header_bad <= '0;
       header_cell <= '0;
       header_code <= '0;
       last_size <= '0;
       length <= '0;
-      multiply_a <= '0;
-      multiply_count <= '0;
-      pass_cell <= '0;
-      pass_frame <= '0;
-      pass_lane <= '0;
-      pass_offset <= '0;
-      pass_sum <= '0;
       position_first <= '0;
       position_frame <= '0;
-      product <= '0;
       reply_label <= '0;
       reply_length <= '0;
       reply_payload <= '0;
@@ -771,10 +827,7 @@ module step_control
       position_bad <= '0;
       position_beyond <= '0;
       position_left <= '0;
-      pass_taken <= '0;
       pass_step <= 1'b0;
-      pass_room <= '0;
-      pass_byte <= '0;
       missing_hit <= 1'b0;
       missing_phase <= '0;
       position_seen <= 1'b0;
@@ -861,7 +914,6 @@ module step_control
           end else if (!reply_pending && slot_ready && !read_held) begin
             length <= slot_length;
             slot_lost <= 1'b0;
-            head_index <= '0;
             head_slot <= free_slot;
             ring_go <= 1'b1;
             ring_go_word <= '0;
@@ -871,11 +923,8 @@ module step_control
           end
 
         P_HEAD:
-          if (ring_valid) begin
-            head_index <= head_index + 9'd1;
-            if (head_index == 9'(HEAD_WORDS - 1))
-              stage <= P_LENGTH;
-          end
+          if (ring_valid && head_index == 4'(HEAD_WORDS - 1))
+            stage <= P_LENGTH;
 
         P_LENGTH:
           stage <= P_CHECK;
@@ -910,6 +959,7 @@ module step_control
                     edge_field <= {32'd0, {word5[15:0], word6[31:16]}, {word4[15:0], word5[31:16]},
                                    {word3[15:0], word4[31:16]}};
                     geometry_index <= '0;
+                    cell_total <= 10'(word2[11:8]);
                     stage <= P_GEOMETRY;
                   end
                   ENGINE_RUN:
@@ -1014,7 +1064,6 @@ module step_control
                 request_address <= message_type == MSG_FLASH_BEGIN ? COMMAND_FLASH_BEGIN
                                  : message_type == MSG_FLASH_DATA ? COMMAND_FLASH_DATA
                                  : part_body ? COMMAND_FLASH_BODY : COMMAND_FLASH_FIRST;
-                flash_left <= 9'd256;
                 if (engine != ENGINE_IDLE && engine != ENGINE_UPDATE) begin
                   reply_pending <= 1'b1;
                   reply_payload[0] <= {FLASH_BUSY, 24'd0};
@@ -1049,14 +1098,7 @@ module step_control
               reply_payload[0] <= {ST_BAD_RECORDS, 24'd0};
               stage <= P_RELEASE;
             end else begin
-              pass_cell <= '0;
-              pass_lane <= 2'd2;
-              pass_taken <= '0;
               pass_step <= 1'b0;
-              pass_room <= 17'(header_records);
-              pass_sum <= '0;
-              pass_frame <= '0;
-              pass_offset <= '0;
               header_bad <= 1'b0;
               ring_go <= 1'b1;
               ring_go_word <= MESSAGE + 9'd6;
@@ -1067,27 +1109,14 @@ module step_control
           end else if (!multiply_busy) begin
             // box edge n e, then e squared, on each axis
             multiply_busy <= 1'b1;
-            multiply_count <= 5'd27;
-            multiply_a <= geometry_edge[26:0];
-            product <= 54'(geometry_index[0] ? geometry_edge[26:0] : 27'(geometry_grid[3:0]));
-            if (geometry_index == 4'd6) begin
-              multiply_a <= 27'(grid_field[0][3:0]);
-              product <= 54'(grid_field[1][3:0]);
-            end else if (geometry_index == 4'd7) begin
-              multiply_a <= 27'(cell_total);
-              product <= 54'(grid_field[2][3:0]);
-            end
-          end else if (multiply_count != 0) begin
-            // the multiplier shifts out of the low half as the product shifts in
-            multiply_count <= multiply_count - 5'd1;
-            product <= {multiply_sum, product[26:1]};
-          end else if (!multiply_settled)
+          end else if (multiply_count == 0 && !multiply_settled)
             multiply_settled <= 1'b1;
-          else begin
+          else if (multiply_count == 0) begin
             multiply_busy <= 1'b0;
             multiply_settled <= 1'b0;
             geometry_index <= geometry_index + 4'd1;
-            cell_total <= product[9:0];
+            if (geometry_index[2:1] == 2'd3)
+              cell_total <= product[9:0];
             if (axis_bad) begin
               reply_pending <= 1'b1;
               reply_payload[0] <= {ST_BAD_GEOMETRY, 24'd0};
@@ -1097,31 +1126,21 @@ module step_control
 
         P_PASS: begin
           pass_step <= pass_take;
-          pass_byte <= ring_byte;
-          if (pass_take) begin
-            pass_lane <= pass_lane + 2'd1;
-            pass_taken <= pass_taken + 10'd1;
-          end
           if (pass_step) begin
-            pass_cell <= pass_cell + 10'd1;
-            pass_sum <= pass_sum + 17'(pass_byte);
-            pass_room <= pass_room - 17'(pass_byte);
-            if (pass_next_offset >= 8'(FRAME_RECORDS)) begin
-              pass_frame <= pass_frame + 9'd1;
-              pass_offset <= 7'(pass_next_offset - 8'(FRAME_RECORDS));
-            end else
-              pass_offset <= pass_next_offset[6:0];
+            // a sum beyond RECORDS is taken a step late, so it comes first and names the cell before
             if (!header_bad) begin
-              header_cell <= 16'(pass_cell);
-              if (pass_byte > 8'd64) begin
-                header_bad <= 1'b1;
-                header_code <= ST_CELL_OVERFULL;
-              end else if (pass_cell >= cell_total && pass_byte != 0) begin
-                header_bad <= 1'b1;
-                header_code <= ST_CELL_OUTSIDE;
-              end else if (pass_room < 17'(pass_byte)) begin
+              if (pass_over) begin
                 header_bad <= 1'b1;
                 header_code <= ST_COUNT_MISMATCH;
+              end else begin
+                header_cell <= 16'(pass_cell);
+                if (pass_byte > 8'd64) begin
+                  header_bad <= 1'b1;
+                  header_code <= ST_CELL_OVERFULL;
+                end else if (pass_cell >= cell_total && pass_byte != 0) begin
+                  header_bad <= 1'b1;
+                  header_code <= ST_CELL_OUTSIDE;
+                end
               end
             end
             if (pass_cell == 10'd511)
@@ -1134,6 +1153,8 @@ module step_control
           reply_pending <= 1'b1;
           if (header_bad)
             reply_payload[0] <= {header_code, 8'd0, header_cell};
+          else if (pass_over)
+            reply_payload[0] <= {ST_COUNT_MISMATCH, 8'd0, header_cell};
           else if (pass_sum != 17'(header_records))
             reply_payload[0] <= {ST_COUNT_MISMATCH, 8'd0, 6'd0, cell_total};
           else begin
@@ -1337,11 +1358,8 @@ module step_control
         P_FLASH_PUSH:
           if (mgmt_held)
             stage <= P_RELEASE;
-          else if (ring_pop) begin
-            flash_left <= flash_left - 9'd1;
-            if (flash_left == 9'd1)
-              stage <= P_REQUEST;
-          end
+          else if (ring_pop && flash_left == 9'd1)
+            stage <= P_REQUEST;
 
         P_REQUEST:
           if (mgmt_held)
@@ -1419,7 +1437,6 @@ module step_control
 
   // reply words. The progress fields of DONE and PROGRESS are read as the words leave, which is safe
   // because no message is taken and no attempt starts or ends while a reply waits.
-  logic [1:0] force_word;
   logic [5:0] progress_flags;
 
   assign progress_flags = engine == ENGINE_RUN ? live_flags : step_flags;
@@ -1429,13 +1446,6 @@ module step_control
 
   always_comb
     case (reply_index)
-      4'd0:    reply_word = 32'(reply_length);
-      4'd1,
-      4'd2,
-      4'd3,
-      4'd4:    reply_word = sender_word;
-      4'd5:    reply_word = {reply_type, 8'd1, reply_label[23:8]};
-      4'd6:    reply_word = {reply_label[7:0], 8'd0, reply_seq};
       4'd7:    reply_word = reply_payload[0];
       4'd8:    reply_word = reply_progress ? 32'(progress_flags) : reply_payload[1];
       4'd9:    reply_word = reply_progress ? {first_missing, frames_written} : 32'd0;
@@ -1446,6 +1456,8 @@ module step_control
   // being reset, messages are taken and dropped, so no source waits for the transmitter.
   logic        force_valid, force_ready, force_last;
   logic [31:0] force_data;
+  logic [3:0]  force_index;
+  logic [6:0]  force_records;
   logic [1:0]  owner;
   logic        dropping;
   logic        owner_valid, owner_last, owner_fire;
@@ -1454,11 +1466,37 @@ module step_control
   localparam logic [1:0] OWNER_REPLY = 2'd1;
   localparam logic [1:0] OWNER_FORCES = 2'd2;
 
-  assign sender_address = owner == OWNER_REPLY ? {reply_slot, reply_index[1:0] - 2'd1} : {live_slot, force_word};
+  // words 0 to 6, the length, the destination and the message header, are formed here for replies and
+  // force frames alike
+  logic        owner_reply;
+  logic [3:0]  header_index;
+  logic [10:0] header_length;
+  logic [7:0]  header_type;
+  logic [23:0] header_label;
+
+  assign owner_reply = owner == OWNER_REPLY;
+  assign header_index = owner_reply ? reply_index : force_index;
+  assign header_length = owner_reply ? reply_length
+                       : 11'd12 + 11'({force_records, 3'b000}) + 11'({force_records, 2'b00});
+  assign header_type = owner_reply ? reply_type : MSG_FORCES;
+  assign header_label = owner_reply ? reply_label : live_label;
+
+  always_comb
+    case (header_index)
+      4'd0:    tx_data = 32'(header_length);
+      4'd1,
+      4'd2,
+      4'd3,
+      4'd4:    tx_data = sender_word;
+      4'd5:    tx_data = {header_type, 8'd1, header_label[23:8]};
+      4'd6:    tx_data = {header_label[7:0], 8'd0, owner_reply ? reply_seq : 16'd0};
+      default: tx_data = owner_reply ? reply_word : force_data;
+    endcase
+
+  assign sender_address = {owner_reply ? reply_slot : live_slot, header_index[1:0] - 2'd1};
   assign owner_valid = owner == OWNER_REPLY ? reply_pending : owner == OWNER_FORCES && force_valid;
   assign owner_last = owner == OWNER_REPLY ? reply_index == reply_last_index : force_last;
   assign tx_valid = owner_valid && !dropping && !tx_held;
-  assign tx_data = owner == OWNER_REPLY ? reply_word : force_data;
   assign owner_fire = owner_valid && (dropping || tx_held || tx_ready);
   assign force_ready = owner == OWNER_FORCES && (dropping || tx_held || tx_ready);
 
@@ -1539,9 +1577,8 @@ module step_control
     .frame_total      (frame_total),
     .last_size        (last_size),
     .enable           (engine == ENGINE_RUN),
-    .label            (live_label),
-    .sender_index     (force_word),
-    .sender_word      (sender_word),
+    .header_index     (force_index),
+    .header_records   (force_records),
     .cell_final_valid (cell_final_valid),
     .cell_final       (cell_final),
     .request_valid    (sender_request_valid),

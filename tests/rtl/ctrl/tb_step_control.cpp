@@ -760,6 +760,11 @@ int main(int argc, char **argv) {
         check("topology with a far list beyond the far words refused",
               r.code == LOAD_TOPO_ERROR && r.atom == 35 && value == 2,
               "last word: code " + hex(r.code) + " atom " + std::to_string(r.atom) + " TOPO_ERROR " + hex(value));
+        r = load_region(b, 1, static_records(setup.atoms, -1, -1, -1, 35, far_end + 100));
+        b.read_register(TOPO_ERROR, value);
+        check("topology with a far list beyond the far words refused",
+              r.code == LOAD_TOPO_ERROR && r.atom == 35 && value == 4,
+              "above: code " + hex(r.code) + " atom " + std::to_string(r.atom) + " TOPO_ERROR " + hex(value));
         far = far_entries(setup.atoms);
         r = load_region(b, 2, far);
         r = load_region(b, 1, static_records(setup.atoms));
@@ -886,8 +891,13 @@ int main(int argc, char **argv) {
             {"header refused BAD_RECORDS", [](System &s) { s.records = 32769; }, BAD_RECORDS, 0},
             {"header refused CELL_OVERFULL", [](System &s) { s.counts[13] += 54; s.counts[14] += 60; s.records += 114; }, CELL_OVERFULL, 13},
             {"header refused CELL_OUTSIDE", [](System &s) { s.counts[27] = 1; s.counts[40] = 3; s.records += 4; }, CELL_OUTSIDE, 27},
+            // a 4 x 3 x 5 grid has cells 0 to 59, which pins the product of the three sizes
+            {"header refused CELL_OUTSIDE", [](System &s) { s.nx = 4; s.nz = 5; s.counts[60] = 1; s.records += 1; }, CELL_OUTSIDE, 60},
+            {"header refused CELL_OUTSIDE", [](System &s) { s.nx = 4; s.nz = 5; s.counts[59] = 1; s.counts[100] = 65; s.records += 66; }, CELL_OVERFULL, 100},
             {"header refused COUNT_MISMATCH", [](System &s) { s.records -= 20; }, COUNT_MISMATCH, 25},
             {"header refused COUNT_MISMATCH", [](System &s) { s.records += 1; }, COUNT_MISMATCH, 27},
+            // the sum passes RECORDS at the last cell of the largest grid
+            {"header refused COUNT_MISMATCH", [](System &s) { s.nx = s.ny = s.nz = 8; s.counts[511] = 5; s.records += 4; }, COUNT_MISMATCH, 511},
         };
         uint8_t attempt = 1;
         for (const Case &c : cases) {
