@@ -39,10 +39,10 @@ expect 0 "cell_mismatch=1" mismatch --system "$work/mismatch.sys"
 sed 's/^grid 3 3 3$/grid 2 3 3/' "$systems/dense-reduced.sys" > "$work/grid2.sys"
 expect 1 "grid outside 3 to 8" grid2 --system "$work/grid2.sys"
 
-# pipeline use on the reduced dense system against the core testbench's dense-steady run (0.845 on
-# commit b886271). The run without the filter stages must fall outside the band, or the check could
-# not see them removed.
-rtl_use=0.845
+# pipeline use on the reduced dense system against the core testbench's dense-steady run (0.882 with
+# the 8-bit coarse filter bound, 0.845 before it). The run without the filter stages must fall outside
+# the band, or the check could not see them removed.
+rtl_use=0.882
 band=0.012
 
 use_near() {

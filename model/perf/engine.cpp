@@ -22,6 +22,12 @@ constexpr int lateReleaseDelay = 6;
 constexpr int pushDelay = 6;
 constexpr int stageSlots = 8;
 
+// coarse filter bound, as FILTER_SHIFT and FILTER_DROP of the bit-exact model
+constexpr int filterShift = 16;
+constexpr int filterBits = 24 - filterShift;
+constexpr int filterDrop = 9;
+constexpr int filterScale = 2 * filterShift - 30;
+
 const int halfShell[entries][3] = {
     {0, 0, 0},
     {1, 0, 0}, {-1, 1, 0}, {0, 1, 0}, {1, 1, 0},
@@ -432,7 +438,7 @@ bool Engine::passes(const Atom& home, const Atom& partner, const int64_t shift[3
     if (offset >= -32 && offset <= 32 && system.codes[home.id * 64 + codeIndex(offset)] == 1)
         return false;
     // the coarse bound of doc/numerics.rst: one's complement magnitude, and squares without their
-    // partial products of weight below 2^8
+    // partial products of weight below 2^filterDrop
     int64_t filterRc2 = (system.rc2 + (int64_t(1) << 30) - 1) >> 30;
     int64_t sum = 0;
     for (int axis = 0; axis < 3; axis++) {
@@ -440,20 +446,20 @@ bool Engine::passes(const Atom& home, const Atom& partner, const int64_t shift[3
         int64_t magnitude = d < 0 ? -d - 1 : d;
         if (magnitude >= (int64_t(1) << 24))
             return false;
-        int64_t bound = magnitude >> 15;
-        if (bound * bound >= filterRc2)
+        int64_t bound = magnitude >> filterShift;
+        if ((bound * bound << filterScale) >= filterRc2)
             return false;
-        for (int i = 0; i < 9; i++) {
+        for (int i = 0; i < filterBits; i++) {
             if (!(bound >> i & 1))
                 continue;
-            if (2 * i >= 8)
+            if (2 * i >= filterDrop)
                 sum += int64_t(1) << (2 * i);
-            for (int j = i + 1; j < 9; j++)
-                if ((bound >> j & 1) && i + j + 1 >= 8)
+            for (int j = i + 1; j < filterBits; j++)
+                if ((bound >> j & 1) && i + j + 1 >= filterDrop)
                     sum += int64_t(1) << (i + j + 1);
         }
     }
-    return sum < filterRc2;
+    return (sum << filterScale) < filterRc2;
 }
 
 // one axis alone at or past the bound, which the filter drops a stage early
@@ -463,8 +469,8 @@ bool Engine::axisFar(const Atom& home, const Atom& partner, const int64_t shift[
     for (int axis = 0; axis < 3; axis++) {
         int64_t d = partner.position[axis] + shift[axis] - home.position[axis];
         int64_t magnitude = d < 0 ? -d - 1 : d;
-        int64_t bound = magnitude >> 15;
-        if (magnitude >= (int64_t(1) << 24) || bound * bound >= filterRc2)
+        int64_t bound = magnitude >> filterShift;
+        if (magnitude >= (int64_t(1) << 24) || (bound * bound << filterScale) >= filterRc2)
             return true;
     }
     return false;

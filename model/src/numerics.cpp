@@ -284,29 +284,31 @@ uint64_t filter_coarse(int64_t d, bool &near)
 uint64_t filter_square(uint64_t a)
 {
     uint64_t square = 0;
-    for (int i = 0; i < 9; i++) {
+    for (int i = 0; i < FILTER_BITS; i++) {
         if (!(a >> i & 1))
             continue;
         if (2 * i >= FILTER_DROP)
             square += uint64_t(1) << (2 * i);
-        for (int j = i + 1; j < 9; j++)
+        for (int j = i + 1; j < FILTER_BITS; j++)
             if ((a >> j & 1) && i + j + 1 >= FILTER_DROP)
                 square += uint64_t(1) << (i + j + 1);
     }
     return square;
 }
 
+// FILTER_RC2 is in units of 2^30 u^2, and a square of a in units of 2^(2 FILTER_SHIFT)
 bool filter_passes(const int64_t d[3], uint64_t filter_rc2)
 {
+    const int scale = 2 * FILTER_SHIFT - 30;
     uint64_t bound = 0;
     for (int axis = 0; axis < 3; axis++) {
         bool near;
         uint64_t coarse = filter_coarse(d[axis], near);
-        if (!near || coarse * coarse >= filter_rc2)
+        if (!near || (coarse * coarse << scale) >= filter_rc2)
             return false;
         bound += filter_square(coarse);
     }
-    return bound < filter_rc2;
+    return (bound << scale) < filter_rc2;
 }
 
 }

@@ -105,14 +105,14 @@ module filter_group #(
 
   assign code_address = {code_phase[1] || code_phase[2], code_phase[0] || code_phase[2]};
 
-  // FILTER_RC2 for the truncated bound of filter_square, as the one's complement of (FILTER_RC2 - 1) >> 8
-  logic [12:0] bound_limit;
+  // FILTER_RC2 for the truncated bound of filter_square, as the one's complement of (FILTER_RC2 - 1) >> 11
+  logic [9:0]  bound_limit;
   logic [18:0] rc2_less;
 
   assign rc2_less = filter_rc2 - 19'd1;
 
   always_ff @(posedge clk)
-    bound_limit <= ~{2'd0, rc2_less[18:8]};
+    bound_limit <= ~{2'd0, rc2_less[18:11]};
 
   // home position less the row's periodic shift, ready with the row register
   logic [2:0][28:0] home_minus;

@@ -19,7 +19,7 @@ module filter_lane #(
 
   // second stage
   input  logic [9:0]        axis_limit,
-  input  logic [12:0]       bound_limit,
+  input  logic [9:0]        bound_limit,
 
   // fourth stage
   input  logic              marker,
@@ -44,18 +44,18 @@ module filter_lane #(
   // displacement and its coarse magnitude. The one's complement of a negative d is |d| - 1, a lower
   // bound of |d|, so one carry chain an axis is enough; d = -2^24 passes as near, and the pipeline
   // finds it out of range.
-  logic [2:0][8:0]  coarse_1;
+  logic [2:0][7:0]  coarse_1;
   logic [2:0][24:0] delta_1;
   logic             near_1, candidate_1;
   logic [2:0]       near_axis;
-  logic [2:0][8:0]  coarse_next;
+  logic [2:0][7:0]  coarse_next;
 
   for (genvar axis = 0; axis < 3; axis++) begin : axes
     logic [29:0] difference, magnitude;
 
     assign difference = {3'd0, partner_position[axis]} - {home_minus[axis][28], home_minus[axis]};
     assign magnitude = difference ^ {30{difference[29]}};
-    assign coarse_next[axis] = magnitude[23:15];
+    assign coarse_next[axis] = magnitude[23:16];
     assign near_axis[axis] = magnitude[29:24] == 6'd0;
 
     always_ff @(posedge clk)
@@ -108,8 +108,9 @@ module filter_lane #(
   logic             excluded_2, pair14_2, candidate_2, released_2;
   logic             far_axis;
 
-  assign far_axis = 10'(coarse_1[0]) >= axis_limit || 10'(coarse_1[1]) >= axis_limit
-                 || 10'(coarse_1[2]) >= axis_limit;
+  // axis_limit is counted in steps of 2^15, the coarse magnitude in steps of 2^16
+  assign far_axis = {1'b0, coarse_1[0], 1'b0} >= axis_limit || {1'b0, coarse_1[1], 1'b0} >= axis_limit
+                 || {1'b0, coarse_1[2], 1'b0} >= axis_limit;
 
   always_ff @(posedge clk) begin
     delta_2 <= delta_1;

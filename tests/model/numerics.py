@@ -173,34 +173,43 @@ def filter_rc2(rc2):
     return -(-rc2 // (1 << 30))
 
 
-FILTER_DROP = 8
+FILTER_SHIFT = 16
+FILTER_BITS = 24 - FILTER_SHIFT
+FILTER_DROP = 9
+# FILTER_RC2 counts 2^30 u^2, a square of the coarse magnitude 2^(2 FILTER_SHIFT) u^2
+FILTER_SCALE = 2 * FILTER_SHIFT - 30
 
 
 def filter_coarse(c):
-    """|c| >> 15 from the one's complement magnitude, |c| - 1 for a negative c, or None past 2^24"""
+    """|c| >> FILTER_SHIFT from the one's complement magnitude, |c| - 1 for a negative c, or None past 2^24"""
     magnitude = -c - 1 if c < 0 else c
-    return magnitude >> 15 if magnitude < 1 << 24 else None
+    return magnitude >> FILTER_SHIFT if magnitude < 1 << 24 else None
 
 
 def filter_square(a):
     """a^2 from the folded partial products, without those of weight below 2^FILTER_DROP"""
     square = 0
-    for i in range(9):
+    for i in range(FILTER_BITS):
         if a >> i & 1:
             if 2 * i >= FILTER_DROP:
                 square += 1 << (2 * i)
-            for j in range(i + 1, 9):
+            for j in range(i + 1, FILTER_BITS):
                 if a >> j & 1 and i + j + 1 >= FILTER_DROP:
                     square += 1 << (i + j + 1)
     return square
 
 
+def filter_bound(coarse):
+    """the truncated sum of squares in units of FILTER_RC2"""
+    return sum(filter_square(a) for a in coarse) << FILTER_SCALE
+
+
 def filter_bound_passes(d, limit):
     """the coarse filter bound against FILTER_RC2 = limit"""
     coarse = [filter_coarse(c) for c in d]
-    if any(a is None or a * a >= limit for a in coarse):
+    if any(a is None or a * a << FILTER_SCALE >= limit for a in coarse):
         return False
-    return sum(filter_square(a) for a in coarse) < limit
+    return filter_bound(coarse) < limit
 
 
 def filter_passes(d, rc2):

@@ -408,18 +408,21 @@ def filter_edge(seed=7, grid=(6, 6, 6), pairs_per_cell=1):
     """pairs whose filter bound is exactly FILTER_RC2 - 1, just inside or outside the cutoff"""
     rnd = random.Random(seed)
 
-    # a = coarse |d| on every axis and the truncated sum of squares of numerics.filter_bound_passes is
-    # M = FILTER_RC2 - 1 with RC2 = M 2^30 + 1. A pair inside the cutoff reaches it only when no partial
-    # product is left out, so there every a is a multiple of 16 and d = a 2^15 >= 0. A pair outside may
-    # have any a whose truncated squares sum to M, and |d| at the top of its coarse step.
-    target = 194 << 8
-    limit = math.isqrt(target) + 1
-    square = [numerics.filter_square(a) for a in range(limit)]
+    # a = coarse |d| on every axis and the bound of numerics.filter_bound_passes is M = FILTER_RC2 - 1
+    # with RC2 = M 2^30 + 1. A pair inside the cutoff reaches it only when no partial product is left
+    # out, so there every a is a multiple of 2^k with 2k >= FILTER_DROP and d = a 2^FILTER_SHIFT >= 0.
+    # A pair outside may have any a whose truncated squares reach M, and |d| at the top of its coarse step.
+    k = (numerics.FILTER_DROP + 1) // 2
+    sum_of_squares = 9
+    target = sum_of_squares << (2 * k + numerics.FILTER_SCALE)
+    limit = math.isqrt(target >> numerics.FILTER_SCALE) + 1
+    square = [numerics.filter_square(a) << numerics.FILTER_SCALE for a in range(limit)]
     by_square = {}
     for c in range(limit):
         by_square.setdefault(square[c], []).append(c)
-    inside_triples = [(16 * a, 16 * b, 16 * c) for a in range(14) for b in range(14) for c in range(14)
-                      if a * a + b * b + c * c == target >> 8]
+    steps = range(1 << (numerics.FILTER_BITS - k))
+    inside_triples = [(a << k, b << k, c << k) for a in steps for b in steps for c in steps
+                      if a * a + b * b + c * c == sum_of_squares]
     outside_triples = [(a, b, c) for a in range(limit) for b in range(limit)
                        for c in by_square.get(target - square[a] - square[b], [])]
     system = System()
@@ -443,10 +446,10 @@ def filter_edge(seed=7, grid=(6, 6, 6), pairs_per_cell=1):
                         order = rnd.sample(range(3), 3)
                         if outside:
                             signs = [rnd.choice((-1, 1)) for _ in range(3)]
-                            d = [s * ((a[k] << 15) + (1 << 15) - (1 if s > 0 else 0))
-                                 for s, k in zip(signs, order)]
+                            d = [s * (((a[axis] + 1) << numerics.FILTER_SHIFT) - (1 if s > 0 else 0))
+                                 for s, axis in zip(signs, order)]
                         else:
-                            d = [a[k] << 15 for k in order]
+                            d = [a[axis] << numerics.FILTER_SHIFT for axis in order]
                         start = [(c + 0.5) * edge + rnd.randrange(-edge // 4, edge // 4)
                                  for c in (x, y, z)]
                         end = [s + v for s, v in zip(start, d)]

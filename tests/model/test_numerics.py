@@ -226,7 +226,7 @@ def test_filter_never_rejects_in_range():
             # a point close to the cutoff sphere, in a random direction
             direction = [rnd.gauss(0, 1) for _ in range(3)]
             norm = sum(v * v for v in direction) ** 0.5 or 1.0
-            radius = rc + rnd.uniform(-1.0, 1.0) * min(rc, 3 * (1 << 15))
+            radius = rc + rnd.uniform(-1.0, 1.0) * min(rc, 3 * (1 << n.FILTER_SHIFT))
             d = [int(round(radius * v / norm)) for v in direction]
             r2 = sum(c * c for c in d)
             if r2 < rc2 and max(abs(c) for c in d) < 1 << 24:
@@ -237,13 +237,13 @@ def test_filter_never_rejects_in_range():
 
 def test_filter_exhaustive_on_small_cutoff():
     # every displacement of a cube around a cutoff whose filter bound is tight
-    rc2 = (3 << 30) + 1
+    rc2 = (12 << 30) + 1
     bound = int(rc2 ** 0.5) + 1
     step = 1 << 11
     rejected_in_range = 0
     for dx in range(-bound, bound + 1, step):
         for dy in range(-bound, bound + 1, step):
-            for dz in (0, 1 << 15, (1 << 15) - 1, 40000):
+            for dz in (0, 1 << 16, (1 << 16) - 1, 80000):
                 d = (dx, dy, dz)
                 if sum(c * c for c in d) < rc2 and not n.filter_passes(d, rc2):
                     rejected_in_range += 1
@@ -251,19 +251,19 @@ def test_filter_exhaustive_on_small_cutoff():
 
 
 def test_filter_square_is_a_close_lower_bound():
-    # the partial products left out weigh at most 769, and the rest is never more than a^2
-    errors = [a * a - n.filter_square(a) for a in range(512)]
-    assert min(errors) == 0 and max(errors) == 769
-    assert n.filter_square(511) == 511 * 511 - 769
+    # the partial products left out weigh at most 2,049, and the rest is never more than a^2
+    errors = [a * a - n.filter_square(a) for a in range(256)]
+    assert min(errors) == 0 and max(errors) == 2049
+    assert n.filter_square(255) == 255 * 255 - 2049
 
 
 def test_filter_check_catches_a_bad_bound():
     # a filter that rounds the bound down instead of up must be caught
     def floor_filter(d, rc2):
-        return sum((abs(c) >> 15) ** 2 for c in d) < rc2 // (1 << 30)
+        return sum((abs(c) >> n.FILTER_SHIFT) ** 2 << n.FILTER_SCALE for c in d) < rc2 // (1 << 30)
 
-    rc2 = (5 << 30) + 7
-    d = (2 << 15, 1 << 15, 0)
+    rc2 = (4 << 30) + 7
+    d = (1 << 16, 0, 0)
     assert sum(c * c for c in d) < rc2
     assert n.filter_passes(d, rc2)
     assert not floor_filter(d, rc2)

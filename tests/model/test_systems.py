@@ -60,7 +60,7 @@ def test_filter_edge_system_reaches_the_bound(prepared):
     inside = outside = 0
     for _, _, d in sysfile.sweep_pairs(system):
         coarse = [n.filter_coarse(c) for c in d]
-        if None not in coarse and sum(n.filter_square(a) for a in coarse) == limit - 1:
+        if None not in coarse and n.filter_bound(coarse) == limit - 1:
             if sum(c * c for c in d) < system.rc2:
                 inside += 1
             else:

@@ -111,8 +111,9 @@ PairResult evaluate_pair(const Setup &setup, const int64_t d[3], int home_type, 
 int32_t saturate_output(int64_t sum, uint32_t &flags);
 
 // coarse filter bound of doc/numerics.rst, Filter bound: true when the pair passes the filter
-constexpr int FILTER_SHIFT = 15;
-constexpr int FILTER_DROP = 8;
+constexpr int FILTER_SHIFT = 16;
+constexpr int FILTER_BITS = 24 - FILTER_SHIFT;
+constexpr int FILTER_DROP = 9;
 uint64_t filter_coarse(int64_t d, bool &near);
 uint64_t filter_square(uint64_t a);
 bool filter_passes(const int64_t d[3], uint64_t filter_rc2);

@@ -13,6 +13,11 @@ file[shift_sign]=filter_group.sv
 expression[shift_sign]='s/2'"'"'b01: offset = -{1'"'"'b0, box\[axis\]};/2'"'"'b01: offset = {1'"'"'b0, box[axis]};/'
 case[shift_sign]=wrap
 
+# the limit of the bound one step too low, which rejects pairs in range
+file[bound_scale]=filter_group.sv
+expression[bound_scale]='s/bound_limit <= ~{2'"'"'d0, rc2_less\[18:11\]};/bound_limit <= ~{3'"'"'d0, rc2_less[18:12]};/'
+case[bound_scale]=dense
+
 file[early_home_end]=arbiter_group.sv
 expression[early_home_end]='s/assign end_complete = &end_reached;/assign end_complete = |end_reached;/'
 case[early_home_end]=dense
