@@ -16,15 +16,16 @@ module filter_fifo (
   output logic          full
 );
 
-  // payload in LUT RAM, read at the head pointer. Its kind bits come from head_kind instead, which
-  // holds them for the entry at the head, so the RAM is 121 bits wide and fits 31 blocks of 4.
+  // payload in LUT RAM, read at the head pointer
   (* no_rw_check *)
-  logic [120:0] payload [0:15];
+  logic [124:0] payload [0:15];
   logic [3:0]   write_pointer, read_pointer, read_next;
 
   always_ff @(posedge clk)
     if (push)
-      payload[write_pointer] <= push_word[120:0];
+      payload[write_pointer] <= push_word;
+
+  assign head_word = payload[read_pointer];
 
   // marker, kind and tag of each entry in a second small RAM, read one entry ahead
   (* no_rw_check *)
@@ -49,7 +50,6 @@ module filter_fifo (
   assign view_valid = popping ? level[1] : head_valid;
   assign view_kind = popping ? next_kind : head_kind;
   assign {view_marker, view_tag, view_drain} = view_kind;
-  assign head_word = {head_kind, payload[read_pointer]};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

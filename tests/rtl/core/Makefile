@@ -43,7 +43,7 @@ RUNS := \
   crossing-reset:dense:--crossing-reset:--stall=0.3:--gap=0.2 \
   naive-reload:dense4:--naive-reload
 
-FAULTS := drop_lane shift_sign bound_scale kind_ahead early_home_end row_end_use held_ignored
+FAULTS := drop_lane shift_sign bound_scale early_home_end row_end_use held_ignored
 
 .PHONY: test bench faults lint ooc utilization clean
 .SECONDARY:

@@ -18,11 +18,6 @@ file[bound_scale]=filter_group.sv
 expression[bound_scale]='s/bound_limit <= ~{2'"'"'d0, rc2_less\[18:11\]};/bound_limit <= ~{3'"'"'d0, rc2_less[18:12]};/'
 case[bound_scale]=dense
 
-# tag and 1-4 bit of the pair taken from the entry behind the head
-file[kind_ahead]=filter_fifo.sv
-expression[kind_ahead]='s/assign head_word = {head_kind, payload\[read_pointer\]};/assign head_word = {next_kind, payload[read_pointer]};/'
-case[kind_ahead]=dense
-
 file[early_home_end]=arbiter_group.sv
 expression[early_home_end]='s/assign end_complete = &end_reached;/assign end_complete = |end_reached;/'
 case[early_home_end]=dense
