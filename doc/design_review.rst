@@ -402,8 +402,8 @@ README.
        complement, and the class codes sit in LUT RAM written at the claim, so
        a lane takes 497 LUTs. The bound stays a lower bound of r2 and passes
        2.55% more pairs than are in range on the full dense system (0.91%
-       before), 7.7% in the worst case, which :doc:`rates` shows still meets
-       the step.
+       before), 7.7% in the worst case, which :doc:`rates` showed still meets
+       the step. Row S33 made the bound coarser again.
      - Full-size accuracy run, no pair in range rejected; core testbench pass
        counts equal to the model; performance model, 10.54 ms.
    * - S19
@@ -541,3 +541,19 @@ README.
        at 2.5 MHz, release rule with a shared tick) and its four planted
        faults; crossing-library and top-level reset tests; pack figures in
        the crossing-reset run record.
+   * - S33
+     - The device sits at 80% of its logic cells and does not place, and the
+       24 filter lanes are the largest overrun of the unit table at 334 LUT4
+       and 81 carry cells each, 198 LUT4 of them in the bound's squares.
+     - high
+     - The coarse magnitude is m >> 16 and the squares leave out partial
+       products of weight below 2^9, so a lane takes 238 LUT4 and 79 carry
+       cells, and a filter group with its arbiter 950 fewer logic cells when
+       placed. The bound stays a lower bound of r2 but passes 18.8% more pairs
+       than are in range on the full dense system, and the step grows from
+       11.13 to 12.25 ms in the performance model, so the use target is now
+       80%. The worst case of :doc:`rates` no longer meets the step.
+     - Full-size accuracy run on every kind, no pair in range rejected; core
+       testbench pass counts equal to the model, with the planted fault
+       ``bound_scale``; performance model, 12.25 ms on the
+       full dense system (commit e1036d3).

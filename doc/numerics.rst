@@ -46,22 +46,26 @@ that the sweep pairs it with and, for each component, the one's complement
 magnitude m = d for d >= 0 and m = -d - 1 = |d| - 1 for d < 0, so the bound
 depends on which atom of a pair is the home atom. A
 pair with m >= 2^24 on any axis is rejected (so d = -2^24 is not, and the
-pipeline finds it out of range), and otherwise a = m >> 15 < 2^9. A pair is
-also rejected when a^2 >= ``FILTER_RC2`` on any one axis. Otherwise it passes
+pipeline finds it out of range), and otherwise a = m >> 16 < 2^8. A pair is
+also rejected when 4 a^2 >= ``FILTER_RC2`` on any one axis. Otherwise it passes
 when
 
-  s(ax) + s(ay) + s(az) < ``FILTER_RC2`` = ceil(``RC2`` / 2^30),
+  4 (s(ax) + s(ay) + s(az)) < ``FILTER_RC2`` = ceil(``RC2`` / 2^30),
 
 where s(a) is the square of a formed from its folded partial products, the bit
 a_i at weight 2^(2i) and a_i a_j at weight 2^(i + j + 1) for i < j, leaving out
-every one of weight below 2^8. So a^2 - 769 <= s(a) <= a^2.
+every one of weight below 2^9. So a^2 - 2,049 <= s(a) <= a^2.
 
-Because (a 2^15)^2 <= d^2 and s(a) <= a^2 for each component, the left side
-times 2^30 is at most r2, so every pair with r2 < ``RC2`` passes. A pair may
-pass up to about sqrt(3) x 2^15 u (0.05 Angstrom) beyond the cutoff from the
-magnitude, and further by the partial products left out, at most 3 x 769 in the
-sum. On the full dense system the filter passes 2.55% more pairs than are in
-range (0.91% with exact squares), and the pipeline removes them.
+Because (a 2^16)^2 <= d^2 and s(a) <= a^2 for each component, the left side
+times 2^30 is at most r2. A pair with r2 < ``RC2`` therefore has a left side
+below ``RC2`` / 2^30 <= ``FILTER_RC2`` and passes. The single-axis rule is safe
+for the same reason, because 4 a^2 >= ``FILTER_RC2`` makes that axis alone give
+d^2 >= ``RC2``. A pair may pass up to about sqrt(3) x 2^16 u (0.11 Angstrom)
+beyond the cutoff from the magnitude, and further by the partial products left
+out, at most 12 x 2,049 in the left side. On the full dense system the filter
+passes 18.8% more pairs than are in range (commit e1036d3), or 1.8% with exact
+squares of the same a, and the pipeline removes them. The cost in step time is
+derived in :doc:`rates`.
 
 Extended single precision
 -------------------------

@@ -23,18 +23,20 @@ candidates per step                          x 24,000                           
 pairs in range per atom                      n (2 pi / 3), half a cutoff sphere       98.2
 pairs in range per step                      x 24,000                                 2.356 M
 in-range share of neighbour candidates       (2 pi / 3) / 13.5                        15.5%
-filter margin on the full dense system       measured, see below                      2.55%
-pairs to the pipelines                       2.356 M x 1.0255                         2.42 M
+filter margin on the full dense system       measured, see below                      18.8%
+pairs to the pipelines                       2.356 M x 1.188                          2.80 M
 ============================================ ======================================== ===========
 
 The filter bound of :doc:`numerics` underestimates each displacement component
-by less than 2^15 u and leaves out at most 3 x 769 of the coarse sum of
-squares, about 3.7% of ``FILTER_RC2`` at this cutoff. The shell of sqrt(3)
-2^15 u (0.054 Angstrom) adds at most 2.1% to the pairs and the dropped partial
-products at most 5.6%, so in the worst case 2.54 M pairs reach the pipelines,
-9.40 ms at full use, which still meets the 14.29 ms step at 70% use. On the full
-dense system the filters pass 2.55% more pairs than are in range, and that
-figure is used below. Excluded pairs with an ID offset within +-32 are dropped
+by less than 2^16 u. At this cutoff a is at most 124, and for such a the partial
+products left out weigh at most 1,409 per axis, so the bound falls short by at most
+12 x 1,409, about 27% of ``FILTER_RC2``. The shell of sqrt(3) 2^16 u
+(0.11 Angstrom) adds at most 4.2% to the pairs and the dropped partial products
+at most 44%, so in the worst case 3.53 M pairs reach the pipelines, 13.07 ms at
+full use, and the 14.29 ms step is not met. That case needs every pair near the
+cutoff to sit where the left-out products are largest. On the full dense system
+the filters pass 18.8% more pairs than are in range, and that figure is used
+below. Excluded pairs with an ID offset within +-32 are dropped
 by the filters and reduce the count (by one pair per atom for water).
 
 Compute phase
@@ -43,16 +45,16 @@ Compute phase
 ============================================ ======================================== ===========
 Quantity                                     Derivation                               Value
 ============================================ ======================================== ===========
-pipeline time at full use                    2.42 M / (3 x 90 MHz)                    8.96 ms
+pipeline time at full use                    2.80 M / (3 x 90 MHz)                    10.37 ms
 rows per revolution, R                       14 cells x ceil(47 / 8)                  84
 stream cycles per home cell                  ceil(47 / 3) R + 47 claims + 1 drain     1,392
 filter stream time                           512 x 1,392 / 90 MHz                     7.92 ms
-pairs offered per stream cycle               2.42 M / (512 x 16 x 84)                 3.52
-compute phase at the 70% use target          8.96 ms / 0.70                           12.80 ms
+pairs offered per stream cycle               2.80 M / (512 x 16 x 84)                 4.07
+compute phase at the 80% use target          10.37 ms / 0.80                          12.96 ms
 ============================================ ======================================== ===========
 
-The pipelines, not the filters, set the length of the compute phase, but the
-stream is only about 12% faster. A cell of 49 atoms or more adds a row to every
+The pipelines, not the filters, set the length of the compute phase, and the
+stream is about 31% faster. A cell of 49 atoms or more adds a row to every
 revolution that includes it, so a spread of cell counts around the mean brings
 the stream time closer to the pipeline time, and a stream stalled by one full
 FIFO starves the other groups. Pipeline use, the pairs issued over three times
@@ -104,12 +106,12 @@ Step time
 ============================================ ======================================== ===========
 Quantity                                     Derivation                               Value
 ============================================ ======================================== ===========
-step at the 70% use target                   0.63 + 12.80 + 0.41 ms                   13.84 ms
-use needed for a 14.29 ms step               8.96 / (14.29 - 0.63 - 0.41)             68%
-head and tail allowed at 70% use             14.29 - 12.80 ms                         1.49 ms
+step at the 80% use target                   0.63 + 12.96 + 0.41 ms                   14.00 ms
+use needed for a 14.29 ms step               10.37 / (14.29 - 0.63 - 0.41)            78%
+head and tail allowed at 80% use             14.29 - 12.96 ms                         1.33 ms
 ============================================ ======================================== ===========
 
-The target for pipeline use is 70%, which leaves 1.49 ms for head and tail
+The target for pipeline use is 80%, which leaves 1.33 ms for head and tail
 against at most 1.04 ms derived here, and the step time must be at most 14.29 ms.
 Both are checked on the full-size dense system by the performance model. The
 host's own time between the last force frame and the next step header is not

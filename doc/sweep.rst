@@ -167,11 +167,11 @@ that cycle.
 Stage  Work
 ====== ================================================================================
 1      d = p_j - (p_i - shift) on each axis, its one's complement magnitude m and
-       m >> 15, the bound m < 2^24, and the class-code index from the ID offset o
+       m >> 16, the bound m < 2^24, and the class-code index from the ID offset o
 2      the class code of the offset from the lane's code RAM, the release of a pair
        whose single axis already reaches ``FILTER_RC2``, and the first half of the
        sum of squares
-3      the bound of :doc:`numerics`, s(ax) + s(ay) + s(az) < ``FILTER_RC2``
+3      the bound of :doc:`numerics`, 4 (s(ax) + s(ay) + s(az)) < ``FILTER_RC2``
 4      the push of a pair record or a marker into the FIFO
 ====== ================================================================================
 
@@ -180,12 +180,13 @@ except on the own cell an atom whose index is k or less. A candidate is dropped
 when m reaches 2^24 on an axis, when its ID offset is within +-32 and the
 class code is excluded, or when it fails the bound. Otherwise a pair record
 (see :doc:`formats`) is pushed with the group's tag, and with ``pair14`` set if
-the class code is scaled 1-4. The single-axis release in stage 2 uses
-``axis_limit``, the least integer whose square is ``FILTER_RC2`` or more, formed
-at the start of the step. It is part of the bound of :doc:`numerics`, because the
-truncated squares of stage 3 alone could pass such a pair, and it frees the
-FIFO's reservation a cycle earlier for most candidates of edge and corner
-cells.
+the class code is scaled 1-4. The single-axis release in stage 2 compares 2a
+with ``axis_limit``, the least integer whose square is ``FILTER_RC2`` or more,
+formed at the start of the step, so it releases exactly the pairs with
+4 a^2 >= ``FILTER_RC2`` on an axis. It is part of the bound of
+:doc:`numerics`, because the truncated squares of stage 3 alone could pass
+such a pair, and it frees the FIFO's reservation a cycle earlier for most
+candidates of edge and corner cells.
 
 Each lane keeps the 64 class codes of its home atom in eight 16 x 4 LUT RAMs,
 of which four words each are used. The group writes 32 code bits a cycle into
@@ -471,7 +472,9 @@ far pool               2 x 1,024 x 17                    2
 slot map               512 cells x 25                    1
 ====================== ================================= =====
 
-The filter FIFOs take 33 LUT RAM blocks of 16 x 4 bits each, 792 in all. The
+The filter FIFOs take 32 LUT RAM blocks of 16 x 4 bits each, 768 in all,
+because the arbiter never reads the marker bit of the payload and synthesis
+removes the block that would hold it. The
 cell table of the streamer gives each cell's first record index, from which
 the streamer and the home gatherer address the position records.
 
@@ -511,10 +514,11 @@ naive-reload     a streamer that breaks the plane 0 rule, which must be reported
                  as a fault
 ================ ==================================================================
 
-Five planted faults, each built into a copy of the unit's RTL, must each make
-its run fail: a filter that drops lane 3, a shift of the wrong sign, a home-end
-token after the first marker of a tag, a row-end cell that retires at its own
-home cell, and a core that ignores ``crossing_held``. ``make -C tests/rtl/core
-ooc`` places and routes a filter group with its arbiter, and the sequencer with
-the window, at 120 MHz on two seeds each, and ``make -C tests/rtl/core
-utilization`` synthesizes each unit alone.
+Six planted faults, each built into a copy of the unit's RTL, must each make
+its run fail: a filter that drops lane 3, a shift of the wrong sign, a bound
+limit one step too low, a home-end token after the first marker of a tag, a
+row-end cell that retires at its own home cell, and a core that ignores
+``crossing_held``. ``make -C tests/rtl/core ooc`` places and routes a filter
+group with its arbiter, and the sequencer with the window, at 120 MHz on two
+seeds each, and ``make -C tests/rtl/core utilization`` synthesizes each unit
+alone.

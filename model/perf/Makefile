@@ -32,7 +32,7 @@ systems: | $(systems)
 	python3 crop.py $(systems)/dense-full.sys 4 $(systems)/dense-cut4.sys
 
 run-full: $(perf) systems | $(results)
-	$(perf) --system $(systems)/dense-full.sys --name dense-full --require-use 0.70 --require-step-ms 14.29 > $(results)/dense-full.txt || { cat $(results)/dense-full.txt; exit 1; }
+	$(perf) --system $(systems)/dense-full.sys --name dense-full --require-use 0.80 --require-step-ms 14.29 > $(results)/dense-full.txt || { cat $(results)/dense-full.txt; exit 1; }
 	$(perf) --system $(systems)/full64-full.sys --name full64-full > $(results)/full64-full.txt
 	$(perf) --system $(systems)/exclusions-full.sys --name exclusions-full > $(results)/exclusions-full.txt
 	$(perf) --system $(systems)/dense-reduced.sys --name dense-reduced > $(results)/dense-reduced.txt

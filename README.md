@@ -41,19 +41,21 @@ The figures below are those of the run records in `runs/`, each of which names
 the commit or tree it was made on. The whole-design packing figures are those
 of commit 7e64893. The tests are those of the CI dry run on commit 13447fe,
 which passed on a clean clone with an empty home directory in 15.1 minutes.
-Later commits change only documents.
+The filter bound became coarser at commit e1036d3, and lint, the model tests,
+the core testbench, the 16 short top-level tests, the four-state run and the
+planted-fault check were repeated on that RTL, not in a CI dry run.
 
 ### Met
 
 | Requirement | Figure | Record |
 |---|---|---|
 | RMS relative force error at most 2e-5, every system kind at full size | 4.1e-7 to 3.5e-6 | accuracy |
-| no pair inside the cutoff rejected | 0 of 2.3 M in range on the dense system | accuracy |
-| pipeline use at least 70% on the full-size dense system (model, commit d661285) | 85.6% | perf-model |
-| step time at most 14.29 ms (model, commit d661285) | 11.13 ms | perf-model |
+| no pair inside the cutoff rejected (commit e1036d3) | 0 on all five kinds at full size, with 18.8% more pairs passed than are in range on the dense system | accuracy |
+| pipeline use at least 80% on the full-size dense system (model, commit e1036d3) | 89.3% | perf-model |
+| step time at most 14.29 ms (model, commit e1036d3) | 12.25 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
 | the whole design fits the device after packing | 67,313 logic cells (80%), 55,140 flip-flops (66%), 194 of 208 EBRs | full-pnr-after-cuts |
-| each core_clk unit at least 120 MHz out of context | force cache 129.1 and 125.7, filter group with arbiter 126.5 to 129.1, sequencing side 126.7 and 133.5 MHz; the pipeline on seeds 2 and 3 (145.0 and 133.9 MHz) | force-cache-ooc, core-ooc, pipeline-ooc |
+| each core_clk unit at least 120 MHz out of context | force cache 129.1 and 125.7, filter group with arbiter 135.0 to 138.0 (commit e1036d3), sequencing side 126.7 and 133.5 MHz; the pipeline on seeds 2 and 3 (145.0 and 133.9 MHz) | force-cache-ooc, core-ooc, pipeline-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
 | SDRAM units at least 133 MHz out of context | controller 140.3 to 145.2, streamer 149.7 to 157.3 MHz on seeds 1 to 3 (commit 02c6501) | mem-ooc |
 | control units out of context | step_control 135.0 and 137.9 MHz (133), mgmt 111.8 and 112.5 MHz (67) | ctrl-ooc |
@@ -93,9 +95,13 @@ Later commits change only documents.
   a lost `DONE` costing a new attempt (V12) and the pipeline tables relying on
   no write during a step (S24).
 - **No full-length Verilator step** has been run, so the full-size rates rest
-  on the performance model. With the filter stages it gives 85.2% use on the
-  reduced dense system against 84.5% in the core testbench (design review
-  S12).
+  on the performance model. With the filter stages it gives 88.2% use on the
+  reduced dense system, as does the core testbench (commit e1036d3, design
+  review S12).
+- **Worst case of the filter bound.** The coarser bound of design review S33
+  passes 18.8% more pairs than are in range on the full dense system, but a
+  system whose pairs near the cutoff all sit where the bound is weakest would
+  pass up to about 50% more and miss the 14.29 ms step (`doc/rates.rst`).
 - Line coverage passes by 0.5 points. The short set never runs the flash
   update or most error and refusal paths, so `flash_engine`, `mgmt` and
   `step_control` are the least covered files.

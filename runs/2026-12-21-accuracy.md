@@ -40,6 +40,44 @@ The filter bound now takes the one's complement magnitude of a negative componen
 
 The exclusions row counts excluded pairs in range among the pairs in range, and the filter drops those within +-32 of ID, so its ratio is not comparable. The one's complement alone adds 2 pairs on the dense system (2,344,418 with exact squares).
 
+## Coarser filter bound
+
+The filter bound now takes a = m >> 16 and leaves out the partial products of its squares below 2^9, compared as four times the sum against `FILTER_RC2` (`doc/numerics.rst`, Filter bound), to cut the filter lanes' LUTs. `make accuracy-full` was run on commit e1036d3 in 24 s of wall time on a shared machine. Every kind passes with the same RMS errors, largest contributions and flags as in the first table, and no pair in range is rejected:
+
+| Kind | Pairs in range | Rejected | Passed before | Passed now | Over the pairs in range |
+|---|---|---|---|---|---|
+| dense | 2,323,165 | 0 | 2,382,305 | 2,759,450 | 18.78% (2.55% before) |
+| full64 | 4,200,747 | 0 | 4,272,518 | 5,194,342 | 23.65% (1.71% before) |
+| cutoff | 52 | 0 | 120 | 124 | |
+| exclusions | 2,325,100 | 0 | 2,384,375 | 2,761,627 | |
+| wrap | 2,147,502 | 0 | 2,202,219 | 2,500,634 | 16.44% (2.55% before) |
+
+```
+candidates=15179395
+filter_passed=2759450
+in_range_reference=2323165
+in_range_rejected=0
+rms_rel=3.484e-06
+```
+
+The bound was chosen among ten, each run through `make -C model accuracy-full` on a copy of the tree with `FILTER_SHIFT` and `FILTER_DROP` changed. None rejected a pair in range on any kind. The dense system passed:
+
+| a | Partial products left out | Passed | Over the pairs in range |
+|---|---|---|---|
+| m >> 15 | below 2^8 (before) | 2,382,305 | 2.55% |
+| m >> 15 | below 2^9 | 2,438,977 | 4.99% |
+| m >> 15 | below 2^10 | 2,516,445 | 8.32% |
+| m >> 15 | below 2^11 | 2,754,076 | 18.55% |
+| m >> 15 | below 2^12 | 2,964,153 | 27.59% |
+| m >> 16 | none | 2,365,958 | 1.84% |
+| m >> 16 | below 2^6 | 2,393,329 | 3.02% |
+| m >> 16 | below 2^7 | 2,439,895 | 5.03% |
+| m >> 16 | below 2^8 | 2,518,250 | 8.40% |
+| m >> 16 | below 2^9 (taken) | 2,759,450 | 18.78% |
+| m >> 16 | below 2^10 | 2,975,820 | 28.09% |
+
+The choice against the LUTs and the step time is in the core record (`2026-12-21-core-ooc.md`, Coarser filter bound). The `filter_edge` system of `tests/model` was rebuilt for the new bound, with inside pairs on multiples of 2^21 u and a cutoff of 6 Angstrom (RC2 = 9 x 2^42 + 1), because a cutoff of 8.2 Angstrom on the same grid brought pairs of neighbouring cells into range and saturated contributions at its force LSB.
+
 ## Table fit
 
 The relative errors printed by `sdm-tablegen` are the same for every kind except Tq, which depends on beta and the cutoff. The table error is that of h0 2^e over the segments below the cutoff. The sampled error is measured at random integer r2 and includes the rounding of the table value and the bits of r2 that the index drops.
@@ -89,6 +127,7 @@ The flags are CONTRIB_SAT, OUT_SAT and CLOSE_CONTACT, the last from the tightly 
 ## Not checked
 
 - Only seed 1 of each kind was run at full size.
+- The zero-rejection figures are those of the generated systems. The worst case of the coarser bound, where every pair near the cutoff sits where the left-out partial products are largest, is bounded in `doc/rates.rst` and not generated.
 - Position and charge quantization are not errors in this measure, because the reference uses the same fixed-point values. The binary32 rounding of C12 and C6 is included.
 - Close contacts were kept out of the generated systems, so the table value below 2^TABLE_EXP was not compared with physical forces.
 - The model has not yet been compared with the RTL.

@@ -169,3 +169,68 @@ The whole core was not routed, so the paths that cross the die in the full devic
 ## Shared home entry select, not taken
 
 Each filter group selected its home atom's entry from the window row, about 589 LUTs when the group is synthesized alone, and the sequencer makes the same selection. A change that gives the groups the sequencer's selected entry was built and passed the core and top-level testbenches with logs identical to the tree before it. Flattened, the whole core fell only from 30,958 to 30,800 LUT4, because Yosys had already merged the three groups' selects with the sequencer's into one, and the sequencing side lost margin (120.5 MHz on seed 2 against 126.7). The change was not taken. Gains quoted unit by unit in this record count a select that the groups share once per group, so they overstate what the device pays for it.
+
+## Coarser filter bound
+
+The whole design packs to 80% of the device's logic cells and the placer does not legalize it, and the 24 filter lanes were the largest overrun against the unit table. A lane synthesized alone (`synth_ecp5 -nowidelut -cmp2softlogic`) took 334 LUT4, 81 CCU2C and 41 TRELLIS_DPR16X4, of which the truncated squares of the bound (`filter_square`) took 198 LUT4 and 7 CCU2C. The bound was therefore made coarser, so that fewer partial products reach its adder tree, with the rule that it stays a lower bound of r2 and that the full dense step stays at or below 12.5 ms in the performance model, a 12% margin below 14.29 ms.
+
+Ten bounds were measured, each on a copy of the tree with `FILTER_SHIFT` and `FILTER_DROP` set in the model, the performance model and the generator, and the lane's widths to match: the lane and `filter_square` synthesized alone, the pairs passed on the full dense system (`make -C model accuracy-full`) and the full dense step (`make -C model/perf run-full`). No bound rejected a pair in range on any of the five kinds.
+
+| a | Partial products left out | Lane LUT4 | Lane CCU2C | `filter_square` LUT4, CCU2C | Over the pairs in range | Step ms |
+|---|---|---|---|---|---|---|
+| m >> 15 | below 2^8 (before) | 334 | 81 | 198, 7 | 2.55% | 11.126 |
+| m >> 15 | below 2^9 | 296 | 80 | 159, 6 | 4.99% | 11.189 |
+| m >> 15 | below 2^10 | 274 | 80 | 135, 6 | 8.32% | 11.420 |
+| m >> 15 | below 2^11 | 239 | 79 | 101, 5 | 18.55% | 12.229 |
+| m >> 15 | below 2^12 | 210 | 78 | 75, 4 | 27.59% | 12.994 |
+| m >> 16 | below 2^6 | 323 | 80 | 185, 6 | 3.02% | 11.120 |
+| m >> 16 | below 2^7 | 290 | 80 | 153, 6 | 5.03% | 11.191 |
+| m >> 16 | below 2^8 | 270 | 80 | 136, 6 | 8.40% | 11.428 |
+| m >> 16 | below 2^9 | 238 | 79 | 101, 5 | 18.78% | 12.247 |
+| m >> 16 | below 2^10 | 207 | 78 | 75, 4 | 28.09% | 13.034 |
+
+Leaving out one more weight of partial products passes about 28% more pairs than are in range and takes 13.0 ms, so the two bounds that save the most within 12.5 ms are m >> 15 without the products below 2^11 and m >> 16 without those below 2^9. Alone they differ by one LUT4. Synthesized as a whole filter group, eight lanes with the group's own logic, they take 2,699 and 2,681 LUT4 and 3,045 and 3,021 flip-flops with 740 CCU2C each, and the 8-bit magnitude needs three fewer flip-flops a lane. The 8-bit bound was taken (commit e1036d3). `FILTER_RC2` keeps its meaning, so the host and `axis_limit` are unchanged, and the lane compares 2a with `axis_limit`.
+
+| Part (synthesized alone) | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF |
+|---|---|---|---|---|
+| `filter_square`, 0775cb2 | 198 | 7 | 0 | 41 |
+| `filter_square`, e1036d3 | 101 | 5 | 0 | 29 |
+| `filter_lane`, 0775cb2 | 334 | 81 | 41 | 351 |
+| `filter_lane`, e1036d3 | 238 | 79 | 41 | 336 |
+| `filter_group`, 0775cb2 | 3,570 | 753 | 328 | 3,130 |
+| `filter_group`, e1036d3 | 2,681 | 740 | 328 | 3,021 |
+
+Over the three groups that is 2,667 LUT4, 39 CCU2C and 327 flip-flops fewer. The cost is in step time and in the worst case, which `doc/rates.rst` now derives: with 2.80 M pairs a step the pipelines must be busy 78% of the compute phase instead of 68%, and a system whose pairs near the cutoff all sit where the bound is weakest would pass about 50% more pairs than are in range and miss the step. The dense, wrap and full64 systems pass 16% to 24% more.
+
+### FIFO payload
+
+Each FIFO stores the four kind bits of an entry both in its payload RAM (`push_word[124:121]`) and in its own kinds RAM. Taking bits 123:121 of the head word from the FIFO's `head_kind` register instead cut the lane alone from 41 to 40 TRELLIS_DPR16X4, and the core testbench passed with every force equal to the model (commit c986143). In the group with its arbiter it saved nothing: the arbiter never reads bit 124, so Yosys had already dropped it, and `ooc_filters` synthesized to 320 TRELLIS_DPR16X4 and 3,257 LUT4 on e1036d3 against 320 and 3,258 with the change. The change was reverted (commit 4fb7176). The payload holds 121 live bits either way and needs 31 blocks, so one block fewer would need a bit taken out of the pair record.
+
+### Out of context
+
+One filter group with its arbiter (`tests/rtl/core/ooc_filters.sv`) was placed and routed through `flow/ooc.sh` at 120 MHz on seeds 1, 2 and 3 side by side, on the RTL of 0775cb2 and of e1036d3, which commit 4fb7176 restores.
+
+| RTL | Seed | Fmax | Worst path |
+|---|---|---|---|
+| 0775cb2 | 1 | 125.4 MHz | a FIFO's `read_next` through the kind RAM and the pick to `chosen_1`, 7.98 ns (2.02 ns logic) |
+| 0775cb2 | 2 | 122.6 MHz | the same, 8.16 ns |
+| 0775cb2 | 3 | 125.1 MHz | the same from another FIFO, 7.99 ns |
+| e1036d3 | 1 | 136.6 MHz | `home_atom` through the own-cell candidate compare to a lane's committed count, 7.32 ns (3.12 ns logic) |
+| e1036d3 | 2 | 138.0 MHz | the same, 7.25 ns |
+| e1036d3 | 3 | 135.0 MHz | a FIFO's `read_next` through the kind RAM and the pick to `chosen_1`, 7.41 ns |
+
+| Placed (`ooc_filters`) | TRELLIS_COMB | TRELLIS_FF | TRELLIS_RAMW |
+|---|---|---|---|
+| 0775cb2 | 7,993 | 5,683 | 320 |
+| e1036d3 | 7,043 | 5,574 | 320 |
+
+```
+ok clk: achieved 136.6 MHz, target 120.0 MHz
+ok clk: achieved 138.0 MHz, target 120.0 MHz
+ok clk: achieved 135.0 MHz, target 120.0 MHz
+Info: 	          TRELLIS_FF:    5574/  83640     6%
+Info: 	        TRELLIS_COMB:    7043/  83640     8%
+Info: 	        TRELLIS_RAMW:     320/  10455     3%
+```
+
+Both sets meet 120 MHz on every seed. The worst path of the old RTL does not pass through the bound, and the same path is 0.6 ns shorter on seed 3 of the new one, so the gain appears to come from shorter routes in a smaller group. The placements took about 7.4 and 5.3 minutes a seed on a machine shared with other jobs. The whole design was not synthesized, packed or placed again for this record, so the device figures in the README are still those of earlier commits, and the sequencing side was not placed again because it is unchanged.

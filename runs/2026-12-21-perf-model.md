@@ -276,3 +276,75 @@ square of one axis bound against `FILTER_RC2`, the arbiter's two-cycle pick
 and credit check, and the group order of the lane engines' queue heads. The
 full-length Verilator step is still not run, so the full-size figures rest on
 the model alone, and the sensitivity table above was not run again.
+
+## Coarser filter bound
+
+The filter bound now takes a = m >> 16 and leaves out the partial products
+below 2^9 (`doc/numerics.rst`, Filter bound), in `Engine::passes` as in the
+bit-exact model. `make perf-full` passed on commit e1036d3, with the pair
+counts of the dense and exclusions systems equal to those of `sdm-model`. The
+dense system passes 2,759,450 pairs instead of 2,382,305, so full use takes
+10.22 ms instead of 8.82 ms. Use rises from 85.6% to 89.3%, because the FIFOs
+run dry less often, and the step grows from 11.126 ms to 12.247 ms, 81.7
+steps per second.
+
+```
+filter_passed=2759450
+head_ms=0.623
+compute_ms=11.440
+tail_ms=0.184
+step_ms=12.247
+pipeline_use=0.8934
+full_use_ms=10.220
+fifo_full_stall_cycles=267578
+idle_stream_advancing=245167
+idle_fifo_full=46321
+idle_no_home_atom=31945
+```
+
+| System | Use d661285 | Use e1036d3 | Step ms d661285 | Step ms e1036d3 |
+|---|---|---|---|---|
+| dense full | 85.6% | 89.3% | 11.126 | 12.247 |
+| full64 full | 80.2% | 82.0% | 20.801 | 24.532 |
+| exclusions full | 85.6% | 89.3% | 11.150 | 12.281 |
+| dense reduced | 85.2% | 88.2% | 0.788 | 0.856 |
+| dense cut 4 x 4 x 4 | 85.4% | 89.4% | 1.582 | 1.715 |
+
+With 2.80 M pairs a step, a use of 70% no longer meets 14.29 ms, so
+`run-full` now requires 80%, the target that `doc/rates.rst` derives, as well
+as the step time.
+
+The core testbench gives 0.882 over 54,725 cycles on `dense-steady` with the
+new bound (commit e1036d3), against 0.845 over 49,041 cycles on commit
+0775cb2, and the model 0.8819, so the band of `check.sh` is now centred on
+0.882. The run without the filter stages gives
+0.9134 and stays outside it, and `make -C model/perf check` passes.
+
+```
+dense-steady: 1260 atoms equal to the model, flags 0, 144764 pairs issued, model 144764, use 0.882 over 54725 cycles
+ok rtl-use: use 0.8819, core testbench 0.882
+ok rtl-use-no-stages: use 0.9134, core testbench 0.882
+```
+
+The bound was chosen among ten, each run through `make -C model/perf
+run-full` on a copy of the tree with the two constants changed. The full dense
+step, against the 12.5 ms that keeps a 12% margin below 14.29 ms:
+
+| a | Partial products left out | Use | Full use ms | Step ms |
+|---|---|---|---|---|
+| m >> 15 | below 2^8 (before) | 85.6% | 8.823 | 11.126 |
+| m >> 15 | below 2^9 | 87.1% | 9.033 | 11.189 |
+| m >> 15 | below 2^10 | 87.9% | 9.320 | 11.420 |
+| m >> 15 | below 2^11 | 89.3% | 10.200 | 12.229 |
+| m >> 15 | below 2^12 | 90.0% | 10.978 | 12.994 |
+| m >> 16 | below 2^6 | 86.0% | 8.864 | 11.120 |
+| m >> 16 | below 2^7 | 87.1% | 9.037 | 11.191 |
+| m >> 16 | below 2^8 | 87.9% | 9.327 | 11.428 |
+| m >> 16 | below 2^9 (taken) | 89.3% | 10.220 | 12.247 |
+| m >> 16 | below 2^10 | 90.1% | 11.022 | 13.034 |
+
+The choice against the LUTs is in the core record (`2026-12-21-core-ooc.md`,
+Coarser filter bound). The step at m >> 16 with partial products below 2^6
+left out is 6 us shorter than before although more pairs pass, which shows the
+size of the model's own scatter. The sensitivity table above was not run
+again, and the worst case of the bound was not modelled.
