@@ -200,7 +200,12 @@ Leaving out one more weight of partial products passes about 28% more pairs than
 | `filter_group`, 0775cb2 | 3,570 | 753 | 328 | 3,130 |
 | `filter_group`, e1036d3 | 2,681 | 740 | 328 | 3,021 |
 
-Over the three groups that is 2,667 LUT4, 39 CCU2C and 327 flip-flops fewer. The cost is in step time and in the worst case, which `doc/rates.rst` now derives: with 2.80 M pairs a step the pipelines must be busy 78% of the compute phase instead of 68%, and a system whose pairs near the cutoff all sit where the bound is weakest would pass about 50% more pairs than are in range and miss the step. The dense, wrap and full64 systems pass 16% to 24% more.
+Over the three groups that is 2,667 LUT4, 39 CCU2C and 327 flip-flops fewer. The whole design, synthesized and packed with `make synth pack`, shrinks by a little more:
+
+| Whole design | LUT4 | CCU2C | TRELLIS_FF | Packed TRELLIS_COMB |
+|---|---|---|---|---|
+| 0775cb2 | 37,594 | 7,708 | 54,525 | 65,776 (78%) |
+| e1036d3 | 34,757 | 7,662 | 54,208 | 62,851 (75%) | The cost is in step time and in the worst case, which `doc/rates.rst` now derives: with 2.80 M pairs a step the pipelines must be busy 78% of the compute phase instead of 68%, and a system whose pairs near the cutoff all sit where the bound is weakest would pass about 50% more pairs than are in range and miss the step. The dense, wrap and full64 systems pass 16% to 24% more.
 
 ### FIFO payload
 
@@ -233,4 +238,4 @@ Info: 	        TRELLIS_COMB:    7043/  83640     8%
 Info: 	        TRELLIS_RAMW:     320/  10455     3%
 ```
 
-Both sets meet 120 MHz on every seed. The worst path of the old RTL does not pass through the bound, and the same path is 0.6 ns shorter on seed 3 of the new one, so the gain appears to come from shorter routes in a smaller group. The placements took about 7.4 and 5.3 minutes a seed on a machine shared with other jobs. The whole design was not synthesized, packed or placed again for this record, so the device figures in the README are still those of earlier commits, and the sequencing side was not placed again because it is unchanged.
+Both sets meet 120 MHz on every seed. The worst path of the old RTL does not pass through the bound, and the same path is 0.6 ns shorter on seed 3 of the new one, so the gain appears to come from shorter routes in a smaller group. The placements took about 7.4 and 5.3 minutes a seed on a machine shared with other jobs. The whole design was packed but not placed for this record, so whether the placer now legalizes it is not known, and the sequencing side was not placed again because it is unchanged.
