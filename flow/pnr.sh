@@ -3,8 +3,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-json=build/synth/sundowner_top.json
-out=build/pnr
+json=${PNR_JSON:-build/synth/sundowner_top.json}
+out=${PNR_OUT:-build/pnr}
+# placer and its options can be changed for a trial run; the record of each trial names them
+placer=${PNR_PLACER:-static}
+extra=${PNR_EXTRA:-}
 seeds=("${@:-1 2 3 4}")
 seeds=(${seeds[@]})
 [ -f "$json" ] || { echo "missing $json, run make synth first"; exit 1; }
@@ -14,7 +17,7 @@ seeds=(${seeds[@]})
 for seed in "${seeds[@]}"; do
   mkdir -p "$out/seed$seed"
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" \
-    --lpf constraints/sundowner.lpf --placer static --router router2 --threads 2 --seed "$seed" \
+    --lpf constraints/sundowner.lpf --placer "$placer" $extra --router router2 --threads 2 --seed "$seed" \
     --report "$out/seed$seed/report.json" --log "$out/seed$seed/pnr.log" \
     --placed-svg "$out/seed$seed/placement.svg" \
     --textcfg "$out/seed$seed/sundowner.config" \

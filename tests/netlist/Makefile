@@ -58,8 +58,12 @@ $(SYNTH): $(RTL) netlist_top.sv
 PLL_DEFAULTS := CLKOP_TRIM_DELAY CLKOP_TRIM_POL CLKOS_TRIM_DELAY CLKOS_TRIM_POL INT_LOCK_STICKY PLL_LOCK_DELAY \
   PLL_LOCK_MODE REFIN_RESET SYNC_ENABLE
 
+# only the files that instantiate those cells are searched, because other cells (MULT18X18D) set GSR
+CELL_RTL := $(shell grep -l -E 'EHXPLLL|IDDRX1F|ODDRX1F' $(RTL))
+
 $(NETLIST): $(SYNTH)
-	! grep -n -w -E '$(subst $() ,|,$(strip $(PLL_DEFAULTS) GSR))' $(RTL)
+	test -n "$(CELL_RTL)"
+	! grep -n -w -E '$(subst $() ,|,$(strip $(PLL_DEFAULTS) GSR))' $(CELL_RTL)
 	yosys -q -l $(BUILD)/unset.log -p "read_verilog $<; setparam $(addprefix -unset ,$(PLL_DEFAULTS)) t:EHXPLLL; \
 	  setparam -unset GSR t:IDDRX1F t:ODDRX1F; write_verilog -noattr $@"
 
