@@ -385,13 +385,13 @@ README.
      - The whole design packs to 87,021 logic cells, 104% of the device, and
        placement fails.
      - high
-     - Area cuts in every unit bring it to 66,819 cells (80%) and 65,821
-       flip-flops (79%), so it fits, but the static placer does not finish
-       legalizing it in 1 hour 47 minutes, because every tile's eight
-       flip-flops share one clock and LSR and the flip-flop fill leaves no room
-       to move. The pipeline delay lines then moved to RAM, 10,681
-       flip-flops fewer after packing, and the second run had not finished
-       legalizing after 55 minutes. Open until a full run places and routes.
+     - Area cuts in every unit bring it to 61,756 logic cells and 1,551 LUT
+       RAM write ports, 77.5% of the LUT sites, and 51,135 flip-flops (commit
+       99752c6). At that fill the static placer legalizes the design on seed 3
+       in about 15 minutes, where at 81% to 84% no seed finished in up to
+       2 hours 17 minutes. The router starts with 122,590 overused wires, and
+       the placer's estimate is about 52 MHz in every domain. Open until a
+       full run routes and meets its clocks.
      - Full-device run records; fit check in CI.
    * - S18
      - A filter lane takes 867 LUTs against 570, half of it in the three

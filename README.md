@@ -39,15 +39,9 @@ control output after reset, is part of CI.
 
 The figures below are those of the run records in `runs/`, each of which names
 the commit or tree it was made on. The whole-design packing figures are those
-of commit 88db3ef. The tests are those of the CI dry run on commit 13447fe,
-which passed on a clean clone with an empty home directory in 15.1 minutes.
-The product registers of the pipeline moved into the multipliers at commit
-9bc362c, and the pipeline timing, the 17 short top-level tests, the pipeline
-and core testbenches, lint and the four-state run were repeated on that change
-(commit 6d63354 for the tests), not in a CI dry run.
-The filter bound became coarser at commit e1036d3, and lint, the model tests,
-the core testbench, the 16 short top-level tests, the four-state run and the
-planted-fault check were repeated on that RTL, not in a CI dry run.
+of commit 99752c6, the last change to the RTL. The tests are those of the CI
+dry run on commit e8cdb13, which passed on a clean clone with an empty home
+directory in 13.9 minutes.
 
 ### Met
 
@@ -58,34 +52,26 @@ planted-fault check were repeated on that RTL, not in a CI dry run.
 | pipeline use at least 80% on the full-size dense system (model, commit e1036d3) | 89.3% | perf-model |
 | step time at most 14.29 ms (model, commit e1036d3) | 12.25 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
-| the whole design fits the device after packing | 67,273 logic cells (80%), 51,849 flip-flops (62%), 194 of 208 EBRs | full-pnr-after-cuts, pipeline-ooc |
-| each core_clk unit at least 120 MHz out of context | force cache 125.1 and 126.0 on seeds 1 and 2 (commit a033a33, seed 3 118.6), filter group with arbiter 135.0 to 138.0 (commit e1036d3), sequencing side 126.7 and 133.5 MHz; the pipeline 158.3, 161.1 and 158.9 MHz on seeds 1 to 3 (commit 9bc362c) | force-cache-ooc, core-ooc, pipeline-ooc |
+| the whole design fits the device after packing (commit 99752c6) | 61,756 logic cells (74%) and 1,551 LUT RAM write ports, 64,858 LUT sites in all (78%); 51,135 flip-flops (61%), 194 of 208 EBRs | full-pnr-placers |
+| core_clk units at least 120 MHz out of context | filter group with arbiter 135.0 to 138.0 MHz (commit e1036d3), sequencing side 126.7 and 133.5 MHz, the pipeline 158.3, 161.1 and 158.9 MHz on seeds 1 to 3 (commit 9bc362c); the force cache on seeds 1 and 2, 125.1 and 126.0 MHz (commit a033a33, seed 3 below, see Open) | core-ooc, pipeline-ooc, force-cache-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
 | SDRAM units at least 133 MHz out of context | controller 140.3 to 145.2, streamer 149.7 to 157.3 MHz on seeds 1 to 3 (commit 02c6501) | mem-ooc |
 | control units out of context | step_control 134.5 and 134.5 MHz (133), mgmt 123.9 and 120.1 MHz (67) | ctrl-ooc |
 | pin and bank plan, every port with ball and I/O standard | 84 port bits, pin check in CI | (CI) |
 | bit-exact RTL against the model, core level | every sum and flag of the reduced systems | core testbench |
 | bit-exact RTL against the model through the RGMII pins | all 17 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift and a reset of each domain alone; `systems`, `flash` and `drift-slow` of the full set | `doc/verification.rst` |
-| line coverage of the RTL by the top-level testbench at least 90% | 90.5% of 5,479 lines (commit 10ad898) | verification-runs |
+| line coverage of the RTL by the top-level testbench at least 90% | 90.7% of 5,516 lines (commit e8cdb13) | verification-runs |
 | no unknown control output after reset (Icarus) | pass | verification-runs |
 | step protocol and force-cache loop model-checked | no error, every planted fault caught | model-step-protocol, model-force-cache |
 
 ### Open
 
-- **Place and route of the whole device.** The design fits after packing,
-  but placement does not finish. On commit 8a8c6f2 the static placer's strict
-  legalisation ran 1 hour 47 minutes on four seeds without finishing, and on
-  commit 7e64893, with 10,681 fewer flip-flops, 55 minutes when the record was
-  last written (`runs/2026-12-21-full-pnr-after-cuts.md`). Commit 88db3ef packs
-  3,291 fewer flip-flops again, and its placement was not tried. No clock of the full
-  device is timed, and the bitstream is not built. The logic at 80% of the
-  device must come down toward the plan's 63%.
+- **Place and route of the whole device.** PNR_STATUS
 - **Netlist smoke test.** `clean` passes on the synthesized netlist of commit
-  9c1a2fb with the project's block RAM model (design review S27), but the
-  pipeline delay lines in RAM and the product registers in the multipliers
-  (commit 9bc362c) came after that run. `tile-check` compares the multiplier
-  cell with its output register against the RTL of `fp_mul18`. The reset
-  tests, `f1` and `crowded` are not run on the netlist.
+  e8cdb13 with the project's models of the block RAM and of the multiplier's
+  output register (design review S27). `tile-check` compares the multiplier
+  model with the RTL of `fp_mul18`, but neither model is checked against the
+  device. The reset tests, `f1` and `crowded` are not run on the netlist.
 - **Unit area targets missed.** The message engine takes 4,257 logic cells
   and management 1,486, 5,743 against the 4,000 of both, after a fourth round
   of cuts, and the SDRAM controller and streamer 3,593 LUTs against 3,000
@@ -103,9 +89,18 @@ planted-fault check were repeated on that RTL, not in a CI dry run.
   passes 18.8% more pairs than are in range on the full dense system, but a
   system whose pairs near the cutoff all sit where the bound is weakest would
   pass up to about 50% more and miss the 14.29 ms step (`doc/rates.rst`).
-- Line coverage passes by 0.5 points. The short set never runs the flash
+- Line coverage passes by 0.7 points. The short set never runs the flash
   update or most error and refusal paths, so `flash_engine`, `mgmt` and
   `step_control` are the least covered files.
+- The force cache misses 120 MHz out of context on seed 3 (118.6 MHz, commit
+  a033a33), on a path from a lane pick through the queue pop into the read
+  enable of the queue's address EBR. Before that round seed 2 missed (114.3
+  MHz) on the queue counter that the round removed.
+- Several counters and CRC registers of the message engine and management
+  have no reset, because every use loads them first (`doc/clocks.rst`). This
+  rests on the state that loads each one. Verilator starts every flip-flop at
+  zero, and the four-state run makes no step, commit or flash access, so no
+  simulation shows an unknown value reaching an output through them.
 - The routed-delay check of the crossings and the hold check are not built.
 - The assembled Ethernet MAC misses 166 MHz on one of eight seeds (150.4 MHz
   on `rx_clk`), on a path inside a crossing.

@@ -391,3 +391,35 @@ verilator build 917 s
   dense: 1260 records equal to the model, flags 0x00, 1 attempt(s)
 PASS clean: 3.837 ms simulated in 2219 s
 ```
+
+## Coverage and netlist smoke test on the RTL of commit 99752c6
+
+Both were run on commit e8cdb13, whose RTL is that of 99752c6 (the coarser
+filter bound, the second force-cache and control area rounds, the product
+registers in the multipliers and the crossing reset tick).
+
+```
+make coverage
+PASS line coverage 90.7% meets the minimum of 90%
+all                                          5003   5516    90.7%      109
+
+make netlist-smoke
+synthesis 689 s
+verilator build 734 s
+  dense: 1260 records equal to the model, flags 0x00, 1 attempt(s)
+PASS clean: 3.909 ms simulated in 2065 s
+```
+
+The netlist has 94,477 cells. Its first run stopped before synthesis, on the
+guard that the RTL sets no parameter which the netlist step takes off the PLL
+and DDR cells: the guard searched every RTL file for `GSR` and found the new
+multiplier instance in `fp_mul18`, which sets it on a cell the step never
+touches. The guard now searches only the files that instantiate `EHXPLLL`,
+`IDDRX1F` or `ODDRX1F`, and the run passed. The block RAM model reported 118
+collisions, in the frame buffers and transmit slots of the MAC, the
+streamer's tables and the pipeline tables, and the forces still equal the
+model's, so no read that met a write reached a checked result. Which of them
+fall in a table load was not traced. The netlist bench still runs `clean` alone, and the
+pipeline multipliers are simulated with the project's model of the
+`MULT18X18D` output register, which `tile-check` compares with the RTL but
+which is not checked against the device.
