@@ -58,8 +58,8 @@ README.
      - The header is checked before any record is written. Each count must be
        at most 64 and the counts must sum to the record count, or the step is
        refused naming the first bad cell. An atom outside its cell is flagged.
-     - Model header tests; top-level test ``f4``, whose refusals pass but
-       whose good step keeps the flag of the step before (open).
+     - Model header tests; top-level test ``f4``, refusals and the good step
+       after them, which passes in the CI dry run of commit e8cdb13.
    * - F5
      - An atom at a cell centre takes up to 1,727 pair terms. A 36-bit sum
        sized for 896 terms wraps silently when most terms share a sign.
@@ -120,7 +120,7 @@ README.
        reset, and steps are refused with a status until the static records and
        far lists are loaded again.
      - Control testbench (commit bits cleared by an sdram reset); top-level
-       test ``reset-sdram`` fails on row V2 (open).
+       test ``reset-sdram``, which passes in the CI dry run of commit e8cdb13.
    * - R3
      - Resetting one side of a toggle crossing drops its toggle at once. If the
        toggle reaches the other side a cycle before the reset does, the running
@@ -290,7 +290,8 @@ README.
        under one of them a soft reset of the rx domain locks the host out.
      - medium
      - A soft reset is a pulse of fixed length, in every chapter.
-     - Control testbench (open).
+     - Management testbench check ``soft reset pulses once``: one pulse of
+       100 cycles for each bit written, none for a bit written again.
    * - V9
      - The readout of retired slots takes 6 cycles an entry, not 4, and the
        last home row retires 40 residences, so the tail is longer than

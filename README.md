@@ -66,7 +66,16 @@ directory in 13.9 minutes.
 
 ### Open
 
-- **Place and route of the whole device.** PNR_STATUS
+- **Place and route of the whole device.** On commit 99752c6, at 77.5% of
+  the LUT sites, the static placer legalized seed 3 in about 15 minutes, where
+  at 81% to 84% no seed finished in up to 2 hours 17 minutes. Seeds 1, 2 and 4
+  were still legalising after 80 minutes, and the router had 97,847 overused
+  wires after three iterations on seed 3 when these figures were taken. The
+  placer estimates about 52 MHz in every domain. In the written placement each
+  domain reset is one fabric net across the die, and the cells of a filter or
+  force-cache lane are spread over most of it, the likely causes, since no
+  critical path was reported (`runs/2026-12-21-full-pnr-placers.md`). No clock
+  of the full device is timed after routing, and the bitstream is not built.
 - **Netlist smoke test.** `clean` passes on the synthesized netlist of commit
   e8cdb13 with the project's models of the block RAM and of the multiplier's
   output register (design review S27). `tile-check` compares the multiplier

@@ -131,7 +131,7 @@ stay far below its clocks. The router takes about 10 minutes an iteration and
 had brought the overused wires from 122,590 to 97,847 in three, so it was not
 expected to finish within the session.
 
-## Why every domain estimates about 52 MHz
+## Where the 52 MHz of every domain may come from
 
 The critical paths are printed only after routing, so the placement was made
 again on seed 3 with `--no-route --write`, which reproduced it exactly (the same
