@@ -389,8 +389,8 @@ README.
      - Area cuts in every unit bring it to 61,756 logic cells and 1,551 LUT
        RAM write ports, 77.5% of the LUT sites, and 51,135 flip-flops (commit
        99752c6). At that fill the static placer legalizes the design on seed 3
-       in about 15 minutes, where at 81% to 84% no seed finished in up to
-       2 hours 17 minutes. The router starts with 122,590 overused wires, and
+       in about 15 minutes and seed 2 in about 80, where at 81% to 84% no
+       seed finished in up to 2 hours 17 minutes. The router starts with 122,590 overused wires, and
        the placer's estimate is about 52 MHz in every domain. Open until a
        full run routes and meets its clocks.
      - Full-device run records; fit check in CI.

@@ -40,8 +40,8 @@ control output after reset, is part of CI.
 The figures below are those of the run records in `runs/`, each of which names
 the commit or tree it was made on. The whole-design packing figures are those
 of commit 99752c6, the last change to the RTL. The tests are those of the CI
-dry run on commit e8cdb13, which passed on a clean clone with an empty home
-directory in 13.9 minutes.
+dry run on commit b845738, which passed on a clean clone with an empty home
+directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
 
 ### Met
 
@@ -66,14 +66,14 @@ directory in 13.9 minutes.
 
 ### Open
 
-- **Place and route of the whole device.** On commit 99752c6, at 77.5% of
-  the LUT sites, the static placer legalized seed 3 in about 15 minutes, where
-  at 81% to 84% no seed finished in up to 2 hours 17 minutes. Seeds 1, 2 and 4
-  were still legalising after 80 minutes, and the router had 97,847 overused
-  wires after three iterations on seed 3 when these figures were taken. The
-  placer estimates about 52 MHz in every domain. In the written placement each
-  domain reset is one fabric net across the die, and the cells of a filter or
-  force-cache lane are spread over most of it, the likely causes, since no
+- **Place and route of the whole device.** On commit 99752c6, at 77.5% of the
+  LUT sites, the static placer legalized seed 3 in about 15 minutes, where at
+  81% to 84% no seed finished in up to 2 hours 17 minutes. Seed 2 took about 80
+  minutes, seeds 1 and 4 had not finished after 95, and the router had 97,847
+  overused wires after three iterations on seed 3 when these figures were taken.
+  The placer estimates about 52 MHz in every domain. In the written placement
+  each domain reset is one fabric net across the die, and the cells of a filter
+  or force-cache lane are spread over most of it, the likely causes, since no
   critical path was reported (`runs/2026-12-21-full-pnr-placers.md`). No clock
   of the full device is timed after routing, and the bitstream is not built.
 - **Netlist smoke test.** `clean` passes on the synthesized netlist of commit

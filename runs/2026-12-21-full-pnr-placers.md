@@ -103,8 +103,9 @@ On the netlist of commit 99752c6, after the filter, force-cache, control,
 memory and crossing-reset cuts and with the pipeline products in the
 multiplier registers, seed 3 finished strict legalisation in about 15 minutes.
 The placer's annealing refinement then took 18 minutes and the router began.
-Seeds 1, 2 and 4 were still legalising after 80 minutes when this record was
-written.
+Seed 2 finished legalising after about 80 minutes and its refinement after 16
+more, and seeds 1 and 4 were still legalising after 95 minutes when this
+record was written.
 
 ```
 Info: Strict legalising 62822 cells...
