@@ -126,6 +126,9 @@ Info:     iter=3 wires=1512979 overused=97847 overuse=107016 archfail=NA
 The picture shows every tile in use at an even density, with the EBR rows as
 white lines.
 
+Seed 2 estimated lower still, from 39.0 MHz on `core_clk` to 44.7 MHz on
+`sdram_clk`, and `mgmt_clk` failed its 50 MHz at 41.0 MHz.
+
 The frequencies are the placer's estimates before routing. For a pipeline
 alone the routed figure was 7% above the estimate, so the routed device would
 stay far below its clocks. The router takes about 10 minutes an iteration and
