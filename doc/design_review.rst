@@ -391,7 +391,7 @@ README.
        99752c6). At that fill the static placer legalizes the design on seed 3
        in about 15 minutes and seed 2 in about 80, where at 81% to 84% no
        seed finished in up to 2 hours 17 minutes. The router starts with 122,590 overused wires, and
-       the placer's estimate is about 52 MHz in every domain. Open until a
+       the placer estimates 39 to 52 MHz in every domain. Open until a
        full run routes and meets its clocks.
      - Full-device run records; fit check in CI.
    * - S18

@@ -71,7 +71,7 @@ directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
   81% to 84% no seed finished in up to 2 hours 17 minutes. Seed 2 took about 80
   minutes, seeds 1 and 4 had not finished after 95, and the router had 97,847
   overused wires after three iterations on seed 3 when these figures were taken.
-  The placer estimates about 52 MHz in every domain. In the written placement
+  The placer estimates 39 to 52 MHz in every domain. In the written placement
   each domain reset is one fabric net across the die, and the cells of a filter
   or force-cache lane are spread over most of it, the likely causes, since no
   critical path was reported (`runs/2026-12-21-full-pnr-placers.md`). No clock
