@@ -390,9 +390,9 @@ README.
        RAM write ports, 77.5% of the LUT sites, and 51,135 flip-flops (commit
        99752c6). At that fill the static placer legalizes the design on seed 3
        in about 15 minutes and seed 2 in about 80, where at 81% to 84% no
-       seed finished in up to 2 hours 17 minutes. The router starts with 122,590 overused wires, and
-       the placer estimates 39 to 52 MHz in every domain. Open until a
-       full run routes and meets its clocks.
+       seed finished in up to 2 hours 17 minutes. The router starts with
+       122,590 overused wires, and the placer estimates 39 to 52 MHz in every
+       domain. Open until a full run routes and meets its clocks.
      - Full-device run records; fit check in CI.
    * - S18
      - A filter lane takes 867 LUTs against 570, half of it in the three
