@@ -185,35 +185,45 @@ module clock_reset #(
   end
 
   // domain resets
+  logic rx_reset_local, tx_reset_local, sdram_reset_local, core_reset_local, mgmt_reset_local;
+
   reset_sync rx_reset_sync (
     .clk     (rx_clk),
     .request (board_reset || !rx_clock_present || soft_reset[0]),
-    .reset   (rx_reset)
+    .reset   (rx_reset_local)
   );
 
   reset_sync tx_reset_sync (
     .clk     (tx_clk),
     .request (board_reset || !lock_synced[1] || soft_reset[1]),
-    .reset   (tx_reset)
+    .reset   (tx_reset_local)
   );
 
   reset_sync sdram_reset_sync (
     .clk     (sdram_clk),
     .request (board_reset || !lock_synced[1] || soft_reset[2]),
-    .reset   (sdram_reset)
+    .reset   (sdram_reset_local)
   );
 
   reset_sync core_reset_sync (
     .clk     (core_clk),
     .request (board_reset || !lock_synced[0] || soft_reset[3]),
-    .reset   (core_reset)
+    .reset   (core_reset_local)
   );
 
   reset_sync mgmt_reset_sync (
     .clk     (mgmt_clk),
     .request (board_reset || !lock_synced[0]),
-    .reset   (mgmt_reset)
+    .reset   (mgmt_reset_local)
   );
+
+  // each domain reset reaches its flops over a global line, because one fabric net to some
+  // 2,000 LSR pins spans the die and its recovery path then sets the clock of the domain
+  DCCA rx_reset_buffer    (.CLKI(rx_reset_local),    .CE(1'b1), .CLKO(rx_reset));
+  DCCA tx_reset_buffer    (.CLKI(tx_reset_local),    .CE(1'b1), .CLKO(tx_reset));
+  DCCA sdram_reset_buffer (.CLKI(sdram_reset_local), .CE(1'b1), .CLKO(sdram_reset));
+  DCCA core_reset_buffer  (.CLKI(core_reset_local),  .CE(1'b1), .CLKO(core_reset));
+  DCCA mgmt_reset_buffer  (.CLKI(mgmt_reset_local),  .CE(1'b1), .CLKO(mgmt_reset));
 
   // crossing time-out ticks, one per domain
   cdc_tick rx_ticker    (.clk(rx_clk),    .tick(rx_tick));

@@ -22,7 +22,7 @@ PARAMETERS := $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -C $(TOP_TESTS)
 # duplicates that Verilator drops
 LIBRARY := $(shell yosys-config --datdir)/ecp5
 CELLS := $(CURDIR)/TRELLIS_IO.v $(CURDIR)/DP16KD.v $(LIBRARY)/cells_sim.v $(CURDIR)/MULT18X18D.v \
-  $(addprefix $(ROOT)/tests/rtl/sim_cells/,DELAYG.v EHXPLLL.v IDDRX1F.v ODDRX1F.v USRMCLK.v)
+  $(addprefix $(ROOT)/tests/rtl/sim_cells/,DCCA.v DELAYG.v EHXPLLL.v IDDRX1F.v ODDRX1F.v USRMCLK.v)
 
 # the model is about 300 MB of C++, so it is compiled without optimization to keep the build short
 VERILATOR_FLAGS := --cc --exe --build -j 4 --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
