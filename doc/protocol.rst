@@ -307,7 +307,7 @@ one counter, named in the table.
      - ``NOT_RUNNING``
    * - ABORT
      - ``ABORTED``
-     - start an abort, no answer
+     - start an abort, then ``ABORTED`` once it has ended
      - ``RX_BUSY``
      - close the update, ``ABORTED``
    * - LOAD_DATA, LOAD_COMMIT
@@ -464,6 +464,16 @@ DOMAIN Clock        Effect besides the abort
                     their reset values and an open flash update is closed
 ====== ============ ===========================================================
 
+Resets of several domains at once abort the attempt once and send one
+``RESET``. With the sdram domain among them (``CONTROL`` written 0xF, or a board
+reset), the message engine restarts and reports its own reset alone, with
+DOMAIN 3 and ``SDRAM_RESET``, and after a board reset that ``RESET`` is dropped
+while the link comes back (``TX_DISCARDED``). Otherwise (0xB) ``RESET`` carries
+the domain that the message engine saw first and ``ABORT_REASON`` gains a bit
+for each domain. A reset of the rx, tx or core domain that comes while an abort
+is already running adds its bit to ``ABORT_REASON`` but starts no second abort,
+and no attempt gets a second ``RESET``.
+
 Load messages
 -------------
 
@@ -517,7 +527,7 @@ Word  Bits    Field         Meaning
 ===== ======= ============= ==================================================
 0     16:0    RC2           bits 48:32 of the squared cutoff, u^2
 1     31:0    RC2           bits 31:0
-2     31:0    TABLE_EXP     k0, two's complement, -64 to 63
+2     31:0    TABLE_EXP     k0, two's complement, -8 to 63
 3     31:0    FORCE_SHIFT   G, two's complement, -1,024 to 1,024
 4     31:0    SCALE14_LJ    binary32
 5     15:0    ATOMS         static records, atom IDs 0 to ATOMS - 1
@@ -557,7 +567,7 @@ CODE   Name         Meaning
 0x03   BAD_RANGE    the words reach beyond the region
 0x04   BAD_CRC      the read-back CRC differs
 0x05   ORDER        STATIC committed before SETUP or FAR
-0x06   BAD_SETUP    ``RC2`` above 2^48 or above 2^(k0 + 8), k0 outside -64 to
+0x06   BAD_SETUP    ``RC2`` above 2^48 or above 2^(k0 + 8), k0 outside -8 to
                     63, G outside -1,024 to 1,024, or ATOMS above 32,768
 0x07   TOPO_ERROR   topology refused, ATOM holds ``TOPO_ERROR_ID``
 ====== ============ ==========================================================

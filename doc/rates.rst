@@ -187,19 +187,17 @@ partial forces       0x00C0000    64 KiB    4,096 x 16 bytes, plane 0 by record
                                             index
 static records       0x0100000    1 MiB     32,768 x 32 bytes, by atom ID
 far lists            0x0200000    2 MiB     524,288 x 4 bytes, by entry index
-tables               0x0400000    64 KiB    function and type-pair tables
-flash staging        0x0800000    4 MiB     an update image before it is
-                                            written to flash
-free                 0x0C00000    52 MiB
+tables               0x0400000    64 KiB    TABLE, TYPE_PAIR and SETUP regions
+free                 0x0800000    56 MiB
 ==================== ============ ========= ==================================
 
 Records of 12 bytes are stored as three words, word 0 first (see
 :doc:`formats`). The far list pointer is 19 bits, so the region holds the
 largest list that can be addressed. The partial-force region holds plane 0
-only, whose records are the first 4,096 at most. The tables take 2,048 function
-entries and 1,024 type-pair entries, each in a 16-byte slot, 48 KiB. An
-uncompressed LFE5U-85F bitstream is 13,294 frames of 1,136 bits, about 1.9 MB,
-so the staging region holds one image with room to spare.
+only, whose records are the first 4,096 at most. The tables region holds TABLE
+(6,144 words, 24 KiB), TYPE_PAIR (2,048 words, 8 KiB) and SETUP (8 words) at the
+word addresses of Step protocol, Load messages, and they end below byte
+0x040C020.
 
 Budget per step
 ~~~~~~~~~~~~~~~

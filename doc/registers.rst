@@ -173,10 +173,12 @@ REASON  Condition                                         Meaning
 ======  ================================================  ===========================
 
 ``ABORT_REASON`` records what aborted attempts since it was last cleared. A bit
-is set by the engine and stays set until the host writes zero to it, so it
-names the domain of every reset that cut a step. It is kept through a reset of
-the sdram domain, whose own bit is set once that reset has ended. The step
-protocol reports the same event in the ``RESET`` status with its domain number.
+is set by the engine and stays set until the host writes zero to it. It names
+the domain of every reset that cut a step, except that a reset of the sdram
+domain together with others sets ``SDRAM_RESET`` alone (see Step protocol, Link
+loss and resets). It is kept through a reset of the sdram domain, whose own bit
+is set once that reset has ended. The step protocol reports the same event in
+the ``RESET`` status with its domain number.
 
 ====  ===========  ===================================================
 Bits  Field        Set when
@@ -222,7 +224,7 @@ CELL_EDGE_X, _Y, _Z     26:0  cell edge, u            step header
 RC2_HIGH                16:0  bits 48:32 of ``RC2``   SETUP word 0
 RC2_LOW                 31:0  bits 31:0 of ``RC2``    SETUP word 1
 FILTER_RC2              18:0  ceil(``RC2`` / 2^30)    computed at the SETUP commit
-TABLE_EXP               31:0  k0, -64 to 63           SETUP word 2
+TABLE_EXP               31:0  k0, -8 to 63            SETUP word 2
 FORCE_SHIFT             31:0  G, -1,024 to 1,024      SETUP word 3
 SCALE14_LJ              31:0  binary32                SETUP word 4
 ATOMS                   15:0  static records loaded   SETUP word 5
