@@ -155,7 +155,9 @@ power-up and while the button is pressed, and released 2^16 oscillator cycles
 synchronized to the oscillator before they are used. The RXC monitor counts
 oscillator cycles between edges of ``rx_clk`` divided by 16. After 1,024 cycles
 (41 us) without an edge, which covers RXC down to 2.5 MHz, it reports the
-receive clock lost and holds the rx domain in reset until RXC returns.
+receive clock lost and holds the rx domain in reset until RXC returns. A receive
+clock lost aborts an attempt held as a reset of the rx domain does
+(``RX_RESET``, and ``RESET`` with DOMAIN 1 once RXC is back).
 
 ======  =================================  ============================
 Domain  Reset requested by                 Soft reset

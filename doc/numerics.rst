@@ -34,9 +34,10 @@ a normal pair.
 
 If any component of d is 2^24 u or more in magnitude, the pair is out of range.
 Otherwise r2 is formed exactly (at most 3 x 2^48, 50 bits) and the pair is in
-range when r2 < ``RC2``. An out-of-range or excluded pair contributes nothing. A
-double-precision evaluation of the same fixed-point positions gives the same
-decision, because every square and their sum are exact in a 53-bit mantissa.
+range when r2 < ``RC2``. An out-of-range or excluded pair contributes nothing
+and sets no flag. A double-precision evaluation of the same fixed-point
+positions gives the same decision, because every square and their sum are exact
+in a 53-bit mantissa.
 
 Filter bound
 ------------

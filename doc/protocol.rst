@@ -146,8 +146,10 @@ Offset Bytes     Field     Meaning
 Frame k holds records 121 k to 121 k + 120, so FIRST is a multiple of 121 and
 COUNT is 121, or less in the last frame of the step. A position frame that
 breaks this rule, or whose FIRST is not below RECORDS, is dropped and counted
-in ``RX_MALFORMED``. Force records are sent in the order of the positions, so
-record i of the forces belongs to record i of the positions.
+in ``RX_MALFORMED``. Only a frame of the attempt held is checked so. A frame
+of another label is counted as the message table gives. Force records are sent
+in the order of the positions, so record i of the forces belongs to record i of
+the positions.
 
 Query and abort
 ~~~~~~~~~~~~~~~
@@ -438,8 +440,9 @@ downshift off. When the PHY reports the link lost, the engine aborts the
 attempt it holds and stays in DOWN until a 1000BASE-T full-duplex link is back,
 then enters IDLE. A message that the engine would send while the link is down
 is dropped and counted in ``TX_DISCARDED``. Loaded regions, registers and
-counters are kept. The host notices the loss only by its timers, and sends the
-step again as a new attempt.
+counters are kept. An open flash update stays open through a loss of link, and
+the engine returns to UPDATE when the link is back. The host notices the loss
+only by its timers, and sends the step again as a new attempt.
 
 A reset of one clock domain alone aborts the attempt held, and the engine sends
 ``RESET`` with the domain number and the label of that attempt once the domain
@@ -552,7 +555,8 @@ because its commit walks the static records of atom IDs 0 to ATOMS - 1 and
 their far lists and applies the topology checks of the Data formats chapter. A
 far length above 16 is found first, then an offset class code of 3, then a far
 list whose pointer plus length exceeds the words of the last FAR commit, then a
-far entry of class 0 or 3.
+far entry of class 0 or 3. The records are checked in ID order, each with these
+checks in this order, and the first failure refuses the commit.
 
 LOAD_ACK echoes SEQ, STEP and ATTEMPT, and carries CODE at offset 8, REGION at
 9 and ATOM (2 bytes) at 10.
@@ -571,6 +575,9 @@ CODE   Name         Meaning
                     63, G outside -1,024 to 1,024, or ATOMS above 32,768
 0x07   TOPO_ERROR   topology refused, ATOM holds ``TOPO_ERROR_ID``
 ====== ============ ==========================================================
+
+A LOAD_DATA or LOAD_COMMIT refused with ``BAD_REGION`` or ``BAD_RANGE`` writes
+nothing and leaves ``REGIONS`` as it was.
 
 The host may keep up to eight LOAD_DATA messages unacknowledged, resends one
 after 4 ms without its acknowledge, and sends LOAD_COMMIT only when every
@@ -633,17 +640,18 @@ in the update is answered ``OK`` with the NEXT it holds. A FLASH_BEGIN with
 another LENGTH starts the update again. During the erase, FLASH_DATA and
 FLASH_CHECK are answered ``ERASING``.
 
-FLASH_DATA at NEXT is programmed, NEXT advances by 1,024 and the answer is
-``OK``. FLASH_DATA below NEXT in the part being written is answered ``OK``
-without programming, so a repeated message is harmless. Any other offset is
-answered ``ORDER`` with NEXT. When NEXT reaches LENGTH, FLASH_CHECK of the body
-reads the body back. A match answers ``OK``, sets NEXT to 0 and opens the first
-sector, and a mismatch answers ``BAD_CRC`` and leaves the update where it was.
-When NEXT reaches 65,536 in the first sector, FLASH_CHECK of the first sector
-reads it back, answers ``DONE`` or ``BAD_CRC``, closes the update and returns
-to IDLE. FLASH_CHECK with another PART, or of the part not being written, is
-answered ``ORDER``. FLASH_DATA and FLASH_CHECK in IDLE are answered with the
-result of the last update, or ``NO_UPDATE``.
+FLASH_DATA at NEXT within the part being written is programmed, NEXT advances
+by 1,024 and the answer is ``OK``. FLASH_DATA below NEXT in the part being
+written is answered ``OK`` without programming, so a repeated message is
+harmless. Any other offset is answered ``ORDER`` with NEXT. When NEXT reaches
+LENGTH, FLASH_CHECK of the body reads the body back. A match answers ``OK``,
+sets NEXT to 0 and opens the first sector, and a mismatch answers ``BAD_CRC``
+and leaves the update where it was. When NEXT reaches 65,536 in the first
+sector, FLASH_CHECK of the first sector reads it back, answers ``DONE`` or
+``BAD_CRC``, closes the update and returns to IDLE. FLASH_CHECK with another
+PART, of the part not being written, or of the part being written before NEXT
+reaches its end, is answered ``ORDER``. FLASH_DATA and FLASH_CHECK in IDLE are
+answered with the result of the last update, or ``NO_UPDATE``.
 
 The engine handles no other message while it programs a FLASH_DATA (about 3 ms)
 or reads back a part for FLASH_CHECK (about 0.6 s for the body of a full slot,

@@ -15,7 +15,8 @@ and are ignored on write. A read of an address that is not in the map is
 answered ``BAD_ADDRESS``, and a write to a read-only register ``READ_ONLY``.
 
 Every register write outside IDLE (in RUN, ABORT or UPDATE) is refused. The
-reply is ``BUSY``, nothing is written, and ``REG_BUSY`` counts the refusal. The
+reply is ``BUSY``, nothing is written, and ``REG_BUSY`` counts the refusal.
+Addresses from 0xFF00 up are answered ``BAD_ADDRESS`` in every state. The
 per-system values are loaded only in IDLE and cross to the core once, with the
 start of a step (see Units and interfaces, Step control), so nothing a step
 uses can change while it runs. An attempt is stopped with the ABORT message,
@@ -79,7 +80,7 @@ domain. ``ABORT_REASON`` and the counters of the sdram domain take theirs only
 at configuration, so that they still report an abort caused by a reset of the
 sdram domain. The other registers of the sdram domain are reset with it.
 Addresses from 0xFF00 up carry the flash commands of the message engine on the
-register bus and are refused ``BAD_ADDRESS`` to the host.
+register bus.
 
 Identification
 --------------
@@ -265,7 +266,8 @@ time does not set its bit. A reset of the mgmt domain leaves the bits alone.
 
 ``TOPO_ERROR`` gives the reason the last STATIC commit was refused, and
 ``TOPO_ERROR_ID`` (bits 14:0) the ID of the atom whose record failed. Both are
-cleared when a STATIC commit starts.
+cleared when a STATIC commit starts. A commit refused with ``ORDER``,
+``BAD_REGION`` or ``BAD_RANGE`` does not start.
 
 ==========  =============================================
 TOPO_ERROR  Refused because
@@ -308,8 +310,9 @@ RX_IGNORED    frames dropped by the MAC for any other reason, ARP requests
 RX_MALFORMED  messages of a bad version, type, length or frame index
 RX_STALE      step messages whose label or state does not match
 RX_BUSY       step messages received during an abort
-RX_FULL       frames refused because the receive frame buffer was full or
-              being reset (``DROP_BUSY``)
+RX_FULL       frames refused with ``DROP_BUSY``, because the receive
+              frame buffer was full or being reset or the reply to an
+              earlier ARP request was still pending
 RX_DUPLICATE  position frames already written
 TX_DISCARDED  messages dropped by the message engine while the link was down
               or the transmit payload FIFO was being reset
@@ -340,8 +343,9 @@ PHY and MDIO
 The mgmt domain owns MDC, MDIO and the PHY reset. ``MDIO_COMMAND`` starts one
 clause 22 access each time its ``TAG`` changes, so writing the same command
 twice does not repeat the access. An access that is still running when
-``MDIO_COMMAND`` changes again is finished first. The access is complete when
-``MDIO_STATUS.TAG`` equals the tag written.
+``MDIO_COMMAND`` changes again is finished first, and the last command written
+meanwhile runs after it. A command replaced before it starts is not run. The
+access is complete when ``MDIO_STATUS.TAG`` equals the tag written.
 
 =============  =====  ===========  =====================================================
 Register       Bits   Field        Meaning
