@@ -66,8 +66,8 @@ close_contact          1      sticky ``CLOSE_CONTACT``
 ====================== ====== ====================================================
 
 The four register inputs are sampled into the pipeline every cycle and must not
-change while a step runs. ``TABLE_EXP`` holds every value that the model
-accepts (-64 to 63) and ``FORCE_SHIFT`` every value from -1,024 to 1,024.
+change while a step runs. ``TABLE_EXP`` holds every value that the commit
+accepts (-8 to 63) and ``FORCE_SHIFT`` every value from -1,024 to 1,024.
 
 Pairs and beats
 ---------------
