@@ -56,7 +56,7 @@ Seeds 2 to 4 were stopped after 40 minutes and seed 1 after 50, at the
 iterations above, because their overuse was rising. The wiring demand of a
 design at 77.5% of its LUT sites and 61% of its flip-flops, against the 46,000
 LUTs the specification plans for, is the likely cause. The next step is area:
-the filter lanes' LUT RAMs (960 of the 1,551) and the units above their
+the filter lanes' LUT RAMs (960 of 1,560 in the record before) and the units above their
 targets.
 
 ## Not checked
