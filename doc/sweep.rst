@@ -512,7 +512,15 @@ crossing-reset   ``crossing_held`` in mid-step, after which the core must become
                  without a done item or a finished word, then the step again
 naive-reload     a streamer that breaks the plane 0 rule, which must be reported
                  as a fault
+grid8            an 8 x 8 x 8 grid of 4,194,304 u cells with three atoms each,
+                 written by ``tests/top/sparse.py``, whose ``FILTER_RC2`` of
+                 16,384 needs an axis limit of 128, with return stalls and load
+                 gaps
 ================ ==================================================================
+
+A run that fails is reported, and the bench fails unless
+``tests/rtl/core/known_misses.txt`` lists the run with its reason. A listed run
+that passes also fails the bench.
 
 Six planted faults, each built into a copy of the unit's RTL, must each make
 its run fail: a filter that drops lane 3, a shift of the wrong sign, a bound

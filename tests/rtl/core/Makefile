@@ -24,8 +24,9 @@ F_wrap := 17
 F_worst := 40
 F_dense4 := 17
 F_crowded := 20
+F_grid8 := 20
 
-SYSTEMS := dense full64 cutoff exclusions wrap worst dense4 crowded
+SYSTEMS := dense full64 cutoff exclusions wrap worst dense4 crowded grid8
 
 # name, system, then testbench options
 RUNS := \
@@ -38,6 +39,7 @@ RUNS := \
   worst:worst:--stall=0.2 \
   dense4:dense4:--stall=0.3:--gap=0.2 \
   crowded:crowded:--crowded-slots \
+  grid8:grid8:--stall=0.3:--gap=0.2 \
   abort:dense:--abort:--stall=0.3:--gap=0.2 \
   reset:exclusions:--reset:--stall=0.2 \
   crossing-reset:dense:--crossing-reset:--stall=0.3:--gap=0.2 \
@@ -50,14 +52,16 @@ FAULTS := drop_lane shift_sign bound_scale early_home_end row_end_use held_ignor
 
 test: bench faults
 
+# every run is reported, and the bench fails on a run that fails unless known_misses.txt lists it
 bench: $(SIM) $(foreach s,$(SYSTEMS),$(CASES)/$(s).txt $(CASES)/$(s).setup)
-	@status=0; for run in $(RUNS); do \
+	@rm -f $(BUILD)/bench.txt; for run in $(RUNS); do \
 	  IFS=: read -r name system options <<< "$$run"; \
 	  $(SIM) --system $(CASES)/$$system.txt --setup $(CASES)/$$system.setup --name $$name --seed $(SEED) \
-	    $${options//[:=]/ } | tee $(BUILD)/run-$$name.log | grep -E '^(PASS|FAIL)|use|abort|reset|status' \
-	    || status=1; \
-	  grep -q '^PASS' $(BUILD)/run-$$name.log || status=1; \
-	done; exit $$status
+	    $${options//[:=]/ } > $(BUILD)/run-$$name.log 2>&1; \
+	  grep -E '^(PASS|FAIL)|use|abort|reset|status' $(BUILD)/run-$$name.log; \
+	  grep -qE '^(PASS|FAIL) ' $(BUILD)/run-$$name.log || echo "FAIL $$name: no result, see run-$$name.log"; \
+	done | tee $(BUILD)/bench.txt
+	@python3 $(ROOT)/scripts/test_summary.py --known-misses known_misses.txt $(BUILD)/bench.txt
 
 $(SIM): $(RTL) tb_core.cpp core.vlt $(MODEL_LIBRARY)
 	mkdir -p $(BUILD)/sim
@@ -76,6 +80,11 @@ $(CASES)/dense4.txt: | $(MODEL_BIN)/sdm-sysgen
 	mkdir -p $(CASES)
 	$(MODEL_BIN)/sdm-sysgen --kind dense --size full --out $(CASES)/dense-full.txt
 	python3 $(ROOT)/model/perf/crop.py $(CASES)/dense-full.txt 4 $@
+
+# an 8 x 8 x 8 grid of 4 Angstrom cells with three atoms each, whose cutoff takes 128 cycles in SETUP
+$(CASES)/grid8.txt: $(ROOT)/tests/top/sparse.py
+	mkdir -p $(CASES)
+	python3 $< --grid 8 8 8 --edge 4194304 --per-cell 3 --out $@
 
 $(CASES)/crowded.txt: $(ROOT)/tests/cases/core_crowded.txt
 	mkdir -p $(CASES)
