@@ -44,6 +44,9 @@ flash model         A 128 Mbit NOR part in single-bit SPI mode with erase and
                     program times, a write-enable latch, status polling, the
                     JEDEC ID, block protection of the upper half, and a
                     configuration read that names the image the device boots.
+                    While it erases or programs it ignores every command but
+                    READ STATUS and leaves MISO undriven, and it reports any
+                    other command as an error.
 SDRAM model         The model of ``tests/rtl/sim_models`` with its timing and
                     refresh checks, sampled on the rising edge of ``sdram_ck``.
                     For the SDRAM reset test it loses the open rows when a
@@ -84,6 +87,9 @@ silence before a query
 host commit and flash check time   4 ms and 1 s        4 ms and 30 ms
 ================================== =================== ========================
 
+The ``flash-button`` test gives the sector erase 1 ms instead, so that the erase
+outlasts the board reset and the start of the mgmt domain after it.
+
 The top level has no parameter for the PHY times of ``mgmt``, so the bench
 moves the policy timer of ``mgmt`` on to shortly before each limit. The
 test-only soft reset requests write the pending bits of ``mgmt`` directly,
@@ -100,75 +106,117 @@ Each test is a make target of ``tests/top`` and one process of the bench.
 adds the longer runs. The systems are the reduced ones of :doc:`model`, a
 3 x 3 x 3 grid with up to 1,728 atoms, each with the force LSB exponent of the
 model's own runs (``dense`` 17, ``full64`` 20, ``cutoff`` 30, ``exclusions``
-17, ``wrap`` 17), and the crowded case of ``tests/cases``.
+17, ``wrap`` 17), and the crowded case of ``tests/cases``. ``tests/top/sparse.py``
+writes two more, each of 150 atoms with the cell edge as cutoff and a force LSB
+exponent of 20: ``sparse`` on 3 x 3 x 3 cells of 5,242,880 u and ``tall`` on
+3 x 3 x 8 cells of 4,194,304 u.
 
-=============== ===============================================================
-Test            What it checks
-=============== ===============================================================
-``clean``       Power-up, the PHY policy, ARP, ``ID``, the five loads and one
-                ``dense`` step equal to the model.
-``repeat``      Three ``dense`` steps in a row, each equal to the model.
-``stalls``      ``exclusions`` then ``wrap``, with position frames shuffled,
-                gaps of 12 to 3,000 bytes, 15% duplicated and 10% dropped, so
-                cells arrive and are swept in a changed order and the host
-                resends after ``PROGRESS``.
-``crowded``     The crowded case, one partner atom reached from all three
-                pipelines.
-``link-drop``   The cable is pulled after five position frames and put back
-                300 us later. The step is taken only from a new attempt, equal
-                to the model, and ``ABORT_REASON`` shows ``LINK_LOST``.
-``drift``       ``dense`` with RXC 100 ppm fast against the transmit clock.
-``f1``          ``full64``, whose last home cell holds 64 atoms, equal to the
-                model, with at least one home atom claimed in that cell while
-                a filter FIFO is nearly full.
-``f4``          A header with a 65-atom cell, counts below and above
-                ``RECORDS`` and a count beyond the grid, each refused with its
-                code and cell, then a step with one atom sent outside its cell
-                (``CELL_MISMATCH`` and forces equal to the model), then a good
-                step equal to the model with zero flags.
-``f5``          ``dense`` at a force LSB of 2^-40, equal to the model, with
-                ``CONTRIB_SAT`` set.
-``f6``          The step of ``f5``, then the host loads ``SETUP`` again with
-                the coarser ``FORCE_SHIFT`` of 2^-17, which must leave
-                ``REGIONS`` at 0x1D, commits ``STATIC`` again and starts a new
-                attempt. Each attempt is equal to the model of its setting.
-``f9``          A 100 Mb/s partner found by parallel detection: the policy
-                writes of registers 9, 4, the downshift register and 0 in that
-                order, no activity on TX while ARP requests arrive, and
-                ``LINK_STATUS`` with ``LINK_UP``, ``SPEED`` 0 and ``REASON`` 6.
-                A gigabit partner then brings the engine up, with
-                ``LINK_STATUS`` 0x0F.
-``load-busy``   ``LOAD_DATA`` and ``LOAD_COMMIT`` of ``TABLE`` and
-                ``TYPE_PAIR``, with every word inverted, sent once after three
-                position frames and once after the first force frame. All
-                eight must be answered ``BUSY`` before the step ends, no
-                pipeline table may be written during the step, the step must
-                equal the model, ``REGIONS`` must read 0x1F, and a second step
-                must equal the model.
-``reset-rx``    RXC stops after five position frames, so the RXC monitor
-                resets the rx domain. A ``QUERY`` starts on the wire in the
-                first RXC period after the release.
-``reset-tx``    A soft reset of the tx domain while force frames leave.
-``reset-sdram`` A soft reset of the sdram domain while positions arrive, with
-                the SDRAM model losing the open rows. The next header is
-                refused with ``NOT_READY``, ``REGIONS`` must read 0 and
-                ``TOPOLOGY_VALID`` clear, and after every region is loaded
-                again the step is equal to the model.
-``reset-core``  A soft reset of the core domain in mid-sweep. The next header
-                is refused with ``NOT_READY`` and ``REGIONS`` must read 0x07,
-                and after the two table regions are loaded again the step is
-                equal to the model.
-``fault``       ``clean`` against a copy of the model's forces with one bit
-                flipped, which must fail on that record.
-``drift-slow``  As ``drift`` with RXC 100 ppm slow (full set).
-``flash``       An update whose first sector is cut, after which the device
-                would boot the golden image, then a complete update read back
-                byte for byte, after which it boots the primary image
-                (full set).
-``systems``     ``dense``, ``full64``, ``cutoff``, ``exclusions``, ``wrap`` and a
-                4 x 4 x 4 grid cut from the full ``dense`` box, one after the
-                other (full set).
-=============== ===============================================================
+================= ===============================================================
+Test              What it checks
+================= ===============================================================
+``clean``         Power-up, the PHY policy, ARP, ``ID``, the five loads and one
+                  ``dense`` step equal to the model.
+``repeat``        Three ``dense`` steps in a row, each equal to the model.
+``stalls``        ``exclusions`` then ``wrap``, with position frames shuffled,
+                  gaps of 12 to 3,000 bytes, 15% duplicated and 10% dropped, so
+                  cells arrive and are swept in a changed order and the host
+                  resends after ``PROGRESS``.
+``crowded``       The crowded case, one partner atom reached from all three
+                  pipelines.
+``link-drop``     The cable is pulled after five position frames and put back
+                  300 us later. The step is taken only from a new attempt, equal
+                  to the model, and ``ABORT_REASON`` shows ``LINK_LOST``.
+``drift``         ``dense`` with RXC 100 ppm fast against the transmit clock.
+``f1``            ``full64``, whose last home cell holds 64 atoms, equal to the
+                  model, with at least one home atom claimed in that cell while
+                  a filter FIFO is nearly full.
+``f4``            A header with a 65-atom cell, counts below and above
+                  ``RECORDS`` and a count beyond the grid, each refused with its
+                  code and cell, then a step with one atom sent outside its cell
+                  (``CELL_MISMATCH`` and forces equal to the model), then a good
+                  step equal to the model with zero flags.
+``f5``            ``dense`` at a force LSB of 2^-40, equal to the model, with
+                  ``CONTRIB_SAT`` set.
+``f6``            The step of ``f5``, then the host loads ``SETUP`` again with
+                  the coarser ``FORCE_SHIFT`` of 2^-17, which must leave
+                  ``REGIONS`` at 0x1D, commits ``STATIC`` again and starts a new
+                  attempt. Each attempt is equal to the model of its setting.
+``f9``            A 100 Mb/s partner found by parallel detection: the policy
+                  writes of registers 9, 4, the downshift register and 0 in that
+                  order, no activity on TX while ARP requests arrive, and
+                  ``LINK_STATUS`` with ``LINK_UP``, ``SPEED`` 0 and ``REASON`` 6.
+                  A gigabit partner then brings the engine up, with
+                  ``LINK_STATUS`` 0x0F.
+``load-busy``     ``LOAD_DATA`` and ``LOAD_COMMIT`` of ``TABLE`` and
+                  ``TYPE_PAIR``, with every word inverted, sent once after three
+                  position frames and once after the first force frame. All
+                  eight must be answered ``BUSY`` before the step ends, no
+                  pipeline table may be written during the step, the step must
+                  equal the model, ``REGIONS`` must read 0x1F, and a second step
+                  must equal the model.
+``reset-rx``      RXC stops after five position frames, so the RXC monitor
+                  resets the rx domain. A ``QUERY`` starts on the wire in the
+                  first RXC period after the release.
+``reset-tx``      A soft reset of the tx domain while force frames leave.
+``reset-sdram``   A soft reset of the sdram domain while positions arrive, with
+                  the SDRAM model losing the open rows. The next header is
+                  refused with ``NOT_READY``, ``REGIONS`` must read 0 and
+                  ``TOPOLOGY_VALID`` clear, and after every region is loaded
+                  again the step is equal to the model.
+``reset-core``    A soft reset of the core domain in mid-sweep. The next header
+                  is refused with ``NOT_READY`` and ``REGIONS`` must read 0x07,
+                  and after the two table regions are loaded again the step is
+                  equal to the model.
+``nz8``           A ``tall`` step, whose ``FILTER_RC2`` of 16,384 needs an axis
+                  limit of 128, above 16, must end with ``DONE`` and equal the
+                  model.
+``abort-load``    ``sparse`` steps stopped while the core loads residences: by
+                  ABORT 32 to 46.4 us after the header, in eight groups of
+                  twelve offsets three core cycles apart, and by a rising
+                  ``CONTROL.SOFT_RESET_TX`` 36 to 40.2 us after it, in two groups
+                  of eight. ``ABORT_REASON`` must show each abort, and the new
+                  attempt after it must equal the model, with ``FLAGS`` and
+                  ``STEP_FLAGS`` those of the model. A last ordinary step must
+                  do the same.
+``header-reset``  A rising ``CONTROL.SOFT_RESET_CORE`` timed so that the core
+                  reset lands 5 to 9 us after a good ``sparse`` header, in 100 ns
+                  steps from 5.8 to 7 us. The header is refused ``NOT_READY``
+                  (or accepted before the reset), ``REGIONS`` must read 0x07, and
+                  after TYPE_PAIR and TABLE are loaded again the same header with
+                  a new label must be accepted and the step equal the model. At
+                  least half of the headers must be refused.
+``flash-button``  ``FLASH_BEGIN`` of 131,072 bytes in IDLE, answered
+                  ``ERASING``, and the button pressed for 4 us, 20 us after the
+                  SECTOR ERASE of sector 0 appears on the pins. No command but
+                  READ STATUS may reach the busy part, READ ID must come after
+                  the erase has ended, and ``FLASH_ID`` must then read 0xEF4018
+                  and ``FLASH_STATE`` 0, after one erase in all.
+``hold-reset``    ``PHY_CONTROL`` written once with ``HOLD_RESET`` set and the
+                  other fields as read. The PHY reset pin must be asserted
+                  within 100 us, held at least 10 us and released, the policy
+                  must run again, a ``QUERY`` repeated at each answer time must
+                  be answered within 1.5 ms of the write, and ``PHY_CONTROL``
+                  must then read its old value.
+``address-write`` Twenty-four rounds, each a write of ``IP_ADDRESS``,
+                  ``MAC_ADDRESS_LOW`` or ``MAC_ADDRESS_HIGH`` amid 1.4 ms of ARP
+                  requests and ``QUERY`` messages with gaps of 12 to 30 bytes, to
+                  the old, the new and a mixed address. Every engine frame must
+                  carry the old or the new address whole, with a right IPv4
+                  header checksum, and never the old after the new. One instant
+                  must separate the probes answered at the old address from
+                  those at the new, so no probe to a mixed address is answered,
+                  and ``RX_FULL`` and ``TX_DISCARDED`` must stay 0.
+``fault``         ``clean`` against a copy of the model's forces with one bit
+                  flipped, which must fail on that record.
+``drift-slow``    As ``drift`` with RXC 100 ppm slow (full set).
+``flash``         An update whose first sector is cut, after which the device
+                  would boot the golden image, then a complete update read back
+                  byte for byte, after which it boots the primary image
+                  (full set).
+``systems``       ``dense``, ``full64``, ``cutoff``, ``exclusions``, ``wrap`` and a
+                  4 x 4 x 4 grid cut from the full ``dense`` box, one after the
+                  other (full set).
+================= ===============================================================
 
 Every reset test requires a ``RESET`` status naming the domain, the domain's
 bit in ``ABORT_REASON`` and a step equal to the model afterwards. Every test
@@ -186,32 +234,43 @@ README. ``make -C tests/top ci``, which CI runs, runs the short set and fails on
 any failure that ``tests/top/known_misses.txt`` does not list with its reason,
 or on a listed one that passes.
 
-=============== ======== ======================================================
-Test            Result   Reason
-=============== ======== ======================================================
-``clean``       pass
-``repeat``      pass
-``stalls``      pass
-``crowded``     pass
-``link-drop``   pass
-``drift``       pass
-``f1``          pass
-``f4``          pass
-``f5``          pass
-``f6``          pass
-``f9``          pass
-``load-busy``   pass
-``reset-rx``    pass
-``reset-tx``    pass     The cut frame fails its FCS at the host, as
-                         :doc:`clocks` states.
-``reset-sdram`` pass
-``reset-core``  pass
-``fault``       pass     The flipped bit is reported on its record.
-``drift-slow``  pass
-``flash``       pass
-``systems``     not run  Not run since the core began clearing its slot map at
-                         every start, which made ``repeat`` pass.
-=============== ======== ======================================================
+================= ======== ======================================================
+Test              Result   Reason
+================= ======== ======================================================
+``clean``         pass
+``repeat``        pass
+``stalls``        pass
+``crowded``       pass
+``link-drop``     pass
+``drift``         pass
+``f1``            pass
+``f4``            pass
+``f5``            pass
+``f6``            pass
+``f9``            pass
+``load-busy``     pass
+``reset-rx``      pass
+``reset-tx``      pass     The cut frame fails its FCS at the host, as
+                           :doc:`clocks` states.
+``reset-sdram``   pass
+``reset-core``    pass
+``nz8``           fail     Listed miss. The step never ends with ``DONE``.
+``abort-load``    fail     Listed miss. ``CORE_FAULT`` from an abort that met a
+                           residence load stays set in every later step.
+``header-reset``  fail     Listed miss. The header after the refused one is
+                           refused ``BAD_GEOMETRY``.
+``flash-button``  fail     Listed miss. READ ID reaches the erasing part, and
+                           ``FLASH_ID`` reads 0xFFFFFF.
+``hold-reset``    fail     Listed miss. The PHY stays in reset, and no
+                           ``QUERY`` is answered.
+``address-write`` fail     Listed miss. Frames leave with a mix of the old and
+                           the new source address.
+``fault``         pass     The flipped bit is reported on its record.
+``drift-slow``    pass
+``flash``         pass
+``systems``       not run  Not run since the core began clearing its slot map at
+                           every start, which made ``repeat`` pass.
+================= ======== ======================================================
 
 Release runs
 ------------

@@ -36,13 +36,15 @@ F_wrap := 17
 F_dense4 := 17
 F_crowded := 20
 F_outside := 17
+F_sparse := 20
+F_tall := 20
 
-SETUPS := dense dense-fine full64 cutoff exclusions wrap dense4 crowded outside
+SETUPS := dense dense-fine full64 cutoff exclusions wrap dense4 crowded outside sparse tall
 CASE_FILES := $(foreach s,$(SETUPS),$(CASES)/$(s).forces)
 
 # the short set runs in CI, one make target each
 SHORT := clean repeat stalls crowded link-drop drift f1 f4 f5 f6 f9 load-busy reset-rx reset-tx reset-sdram \
-  reset-core
+  reset-core nz8 abort-load header-reset flash-button hold-reset address-write
 FULL := $(SHORT) drift-slow flash systems
 
 .PHONY: test ci full bench cases fault $(FULL)
@@ -100,6 +102,15 @@ $(CASES)/dense4.txt: | $(MODEL_BIN)/sdm-sysgen
 $(CASES)/crowded.txt: $(ROOT)/tests/cases/core_crowded.txt
 	mkdir -p $(CASES)
 	cp $< $@
+
+# 150 atoms on 3 x 3 x 3 cells of 5 Angstrom, and on 3 x 3 x 8 cells of 4 Angstrom
+$(CASES)/sparse.txt: sparse.py
+	mkdir -p $(CASES)
+	python3 sparse.py --grid 3 3 3 --edge 5242880 --atoms 150 --out $@
+
+$(CASES)/tall.txt: sparse.py
+	mkdir -p $(CASES)
+	python3 sparse.py --grid 3 3 8 --edge 4194304 --atoms 150 --out $@
 
 $(CASES)/outside.txt: $(CASES)/dense.txt outside.py
 	python3 outside.py $< $@

@@ -53,6 +53,7 @@ void Flash::select(bool cs_n, uint64_t now)
     bytes_in_.clear();
     bits_ = 0;
     output_phase_ = false;
+    ignored_ = false;
     out_bits_ = 0;
   } else if (cs_n && selected_) {
     selected_ = false;
@@ -71,8 +72,15 @@ void Flash::clock_rising(bool mosi, uint64_t now)
   bits_ = 0;
   bytes_in_.push_back(shift_in_);
   command_ = bytes_in_[0];
-  if (bytes_in_.size() == 1 && command_ != READ_STATUS && busy(now))
+  if (bytes_in_.size() == 1 && command_ == READ_ID)
+    id_reads++;
+  // a busy part ignores every command but READ STATUS and leaves MISO undriven
+  if (bytes_in_.size() == 1 && command_ != READ_STATUS && busy(now)) {
     errors.push_back("command " + hex(command_) + " while an erase or program runs");
+    ignored_ = true;
+  }
+  if (ignored_)
+    return;
   if ((command_ == READ && bytes_in_.size() == 4) || (command_ == READ_STATUS && bytes_in_.size() == 1) ||
       (command_ == READ_ID && bytes_in_.size() == 1)) {
     output_phase_ = true;
@@ -80,8 +88,6 @@ void Flash::clock_rising(bool mosi, uint64_t now)
     read_address_ = command_ == READ ? uint32_t(bytes_in_[1]) << 16 | bytes_in_[2] << 8 | bytes_in_[3] : 0;
     if (command_ == READ)
       reads++;
-    if (command_ == READ_ID)
-      id_reads++;
   }
 }
 
@@ -111,7 +117,7 @@ void Flash::command_done(uint64_t now)
   if (bits_ != 0)
     errors.push_back("command " + hex(bytes_in_[0]) + " ended after a partial byte");
   uint8_t command = bytes_in_[0];
-  if (busy(now) && command != READ_STATUS)
+  if (ignored_ || (busy(now) && command != READ_STATUS))
     return;
 
   if (command == WRITE_ENABLE) {

@@ -56,6 +56,7 @@ class Flash {
   bool driving_ = false;
   bool out_bit_ = true;
   bool output_phase_ = false;
+  bool ignored_ = false;
 };
 
 // a test bitstream: 256 bytes of 0xff, the ECP5 preamble, a length, pseudo-random body and a crc

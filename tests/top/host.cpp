@@ -446,6 +446,7 @@ void Host::send_positions(const StepInput& input, uint16_t step, uint8_t attempt
 
 std::optional<Status> Host::send_header(const StepInput& input, uint16_t step, uint8_t attempt)
 {
+  header_sent = bench_.now();
   send(STEP_HEADER, step, attempt, 0, header_body(input));
   auto answer = wait_for(
       [&](const Message& m) { return m.type == STATUS && label_is(m, step, attempt); }, timers.answer);

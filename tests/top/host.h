@@ -36,7 +36,9 @@ enum Register : uint16_t {
   REG_ID = 0x000, REG_CONTROL = 0x010, REG_STATUS = 0x011, REG_LINK_STATUS = 0x012,
   REG_ABORT_REASON = 0x013, REG_STEP_FLAGS = 0x014, REG_FORCE_SHIFT = 0x02a, REG_REGIONS = 0x030,
   REG_RX_STALE = 0x054, REG_RX_BUSY = 0x055, REG_RX_DUPLICATE = 0x057, REG_TX_DISCARDED = 0x058,
-  REG_STEP_ABORTS = 0x059, REG_FLASH_RESULT = 0x063, REG_FLASH_ID = 0x064,
+  REG_STEP_ABORTS = 0x059, REG_FLASH_RESULT = 0x063, REG_FLASH_ID = 0x064, REG_FILTER_RC2 = 0x028,
+  REG_MAC_ADDRESS_HIGH = 0x040, REG_MAC_ADDRESS_LOW = 0x041, REG_IP_ADDRESS = 0x042, REG_RX_FULL = 0x056,
+  REG_FLASH_STATE = 0x060, REG_PHY_CONTROL = 0x070,
 };
 
 constexpr int FRAME_RECORDS = 121;
@@ -162,6 +164,7 @@ class Host {
   // progress of the attempt in flight, for tests that disturb it
   bool accepted = false;
   uint64_t wire_mark = 0;
+  uint64_t header_sent = 0;
   int forces_received = 0;
   uint64_t positions_on_wire() const { return accepted ? bench_.rx.frames_sent - wire_mark : 0; }
   bool verbose = false;

@@ -63,8 +63,10 @@ void Phy::reset_pin(bool reset_n, uint64_t now)
     power_on();
   } else if (reset_n && in_reset_) {
     in_reset_ = false;
-    if (now - reset_low_since > longest_reset)
-      longest_reset = now - reset_low_since;
+    last_reset = now - reset_low_since;
+    released_at = now;
+    if (last_reset > longest_reset)
+      longest_reset = last_reset;
     restart(now);
   }
 }

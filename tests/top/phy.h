@@ -52,6 +52,8 @@ class Phy {
   std::vector<std::string> errors;
   uint64_t reset_low_since = 0;
   uint64_t longest_reset = 0;
+  uint64_t last_reset = 0;
+  uint64_t released_at = 0;
   int resets = 0;
 
  private:

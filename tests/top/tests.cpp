@@ -6,6 +6,7 @@
 #include "sdm/sweep.h"
 #include "verilated.h"
 
+#include <algorithm>
 #include <chrono>
 #include <cstdio>
 #include <cstdlib>
@@ -647,6 +648,515 @@ int test_systems(Bench& bench, Host& host)
   return 0;
 }
 
+// a grid of eight cells in z whose cutoff needs an axis limit above 16
+int test_nz8(Bench& bench, Host& host)
+{
+  Case c = load_case("tall");
+  if (!bring_up(bench, host) || !load(host, c))
+    return 1;
+  auto filter = host.reg_read(REG_FILTER_RC2);
+  if (!filter || filter->value <= 16 * 16)
+    fail("nz8", "FILTER_RC2 " + (filter ? std::to_string(filter->value) : std::string("unanswered")) +
+                    ", wanted above 256 so that the axis limit exceeds 16");
+  compare(c, host.run_step(c.input), "3 x 3 x 8 grid with FILTER_RC2 " + std::to_string(filter ? filter->value : 0));
+  return 0;
+}
+
+// the flags of the step after an abort must be those of the system, with no fault left by the abort
+void expect_clean_step(Host& host, const Case& c, const StepResult& result, const std::string& what)
+{
+  compare(c, result, what);
+  auto flags = host.reg_read(REG_STEP_FLAGS);
+  if (!flags || flags->value != c.expected.flags)
+    fail("flags", what + ": STEP_FLAGS " + (flags ? flags_text(flags->value) : std::string("unanswered")) +
+                      ", model " + flags_text(c.expected.flags));
+}
+
+// aborts that land while the core loads residences, by ABORT and by a reset of the tx domain
+int test_abort_load(Bench& bench, Host& host)
+{
+  Case c = load_case("sparse");
+  if (!bring_up(bench, host) || !load(host, c))
+    return 1;
+  host.timers.silence = 200 * US;
+
+  // the residence loads of this system reach the core from about 32 to 55 us after the header, so each
+  // group of offsets, three core cycles apart, spans the gap between two loads
+  constexpr uint64_t CORE_CYCLE = 11111;
+  auto stopped = [&](uint32_t bit, const std::string& what) {
+    auto reason = host.reg_read(REG_ABORT_REASON);
+    if (reason && (reason->value & bit))
+      return true;
+    fail("abort-load", what + ": ABORT_REASON " + (reason ? flags_text(reason->value) : std::string("unanswered")) +
+                           " does not show the abort");
+    return false;
+  };
+
+  int aborts = 0;
+  for (int group = 0; group < 8; group++)
+    for (int step = 0; step < 12; step++) {
+      uint64_t offset = 32 * US + group * 2 * US + step * 3 * CORE_CYCLE;
+      expect_reply(host.reg_write(REG_ABORT_REASON, 0), 0, "ABORT_REASON cleared");
+      host.header_sent = 0;
+      bool sent = false;
+      host.on_wait = [&] {
+        if (!sent && host.header_sent && bench.now() >= host.header_sent + offset) {
+          sent = true;
+          host.send(ABORT, 0xa5a5, 1, 0, {});
+        }
+      };
+      StepResult result = host.run_step(c.input);
+      host.on_wait = nullptr;
+      std::string what = "ABORT " + std::to_string(offset / NS) + " ns after the header";
+      aborts += stopped(0x10, what);
+      expect_clean_step(host, c, result, what + ", then the new attempt");
+    }
+  note(std::to_string(aborts) + " of 96 ABORT messages stopped an attempt");
+
+  // a rising SOFT_RESET_TX, timed from its write
+  uint64_t asserted = 0, header = 0;
+  bench.on_reset = [&](int domain, bool is, uint64_t now) {
+    if (domain == DOMAIN_TX && is) {
+      asserted = now;
+      header = host.header_sent;
+    }
+  };
+  uint64_t delay = 82 * US;
+  int resets = 0;
+  for (int group = 0; group < 2; group++)
+    for (int step = 0; step < 8; step++) {
+      uint64_t offset = 36 * US + group * 4 * US + step * 3 * CORE_CYCLE;
+      expect_reply(host.reg_write(REG_ABORT_REASON, 0), 0, "ABORT_REASON cleared");
+      expect_reply(host.reg_write(REG_CONTROL, 0), 0, "CONTROL cleared");
+      expect_reply(host.reg_write(REG_CONTROL, 2), 2, "CONTROL.SOFT_RESET_TX");
+      uint64_t written = bench.now();
+      asserted = 0;
+      if (written + delay > bench.now() + offset)
+        bench.run_for(written + delay - offset - bench.now());
+      host.header_sent = 0;
+      StepResult result = host.run_step(c.input);
+      if (!asserted || !header) {
+        fail("abort-load", asserted ? "the tx reset came before the header" : "no tx reset after the write of CONTROL");
+        continue;
+      }
+      delay = asserted - written;
+      std::string what = "tx reset " + std::to_string((asserted - header) / NS) + " ns after the header";
+      resets += stopped(0x02, what);
+      expect_clean_step(host, c, result, what + ", then the new attempt");
+    }
+  bench.on_reset = nullptr;
+  note(std::to_string(resets) + " of 16 tx resets stopped an attempt");
+
+  expect_reply(host.reg_write(REG_CONTROL, 0), 0, "CONTROL cleared");
+  expect_clean_step(host, c, host.run_step(c.input), "an ordinary step after the aborts");
+  return 0;
+}
+
+// a core reset that lands while a good header is in its geometry checks
+int test_header_reset(Bench& bench, Host& host)
+{
+  Case c = load_case("sparse");
+  if (!bring_up(bench, host) || !load(host, c))
+    return 1;
+  uint64_t asserted = 0;
+  bench.on_reset = [&](int domain, bool is, uint64_t now) {
+    if (domain == DOMAIN_CORE && is)
+      asserted = now;
+  };
+
+  // the first trial finds the delay from the write of CONTROL to the reset, and the sweep is finest
+  // where the header's products run
+  uint64_t delay = 82 * US;
+  int refused = 0, trials = 0;
+  std::vector<uint64_t> offsets = {7 * US, 5 * US};
+  for (uint64_t offset = 5800 * NS; offset <= 7000 * NS; offset += 100 * NS)
+    offsets.push_back(offset);
+  offsets.push_back(8 * US);
+  offsets.push_back(9 * US);
+  for (int trial = -1; trial + 1 < int(offsets.size()); trial++) {
+    uint64_t offset = offsets[trial + 1];
+    expect_reply(host.reg_write(REG_CONTROL, 0), 0, "CONTROL cleared");
+    expect_reply(host.reg_write(REG_CONTROL, 8), 8, "CONTROL.SOFT_RESET_CORE");
+    uint64_t written = bench.now();
+    asserted = 0;
+    if (written + delay > bench.now() + offset)
+      bench.run_for(written + delay - offset - bench.now());
+    uint16_t step = ++host.step_number;
+    uint64_t sent = bench.now();
+    auto status = host.send_header(c.input, step, 0);
+    if (!bench.run_until([&] { return asserted != 0; }, 200 * US)) {
+      fail("header-reset", "no core reset after the write of CONTROL");
+      return 1;
+    }
+    delay = asserted - written;
+    std::string what = "core reset " + std::to_string((asserted - sent) / NS) + " ns after the header";
+    if (!bench.run_until([&] { return !bench.in_reset(DOMAIN_CORE); }, 3 * MS))
+      fail("header-reset", what + ": the core stayed in reset");
+    bench.run_for(20 * US);
+    if (trial >= 0) {
+      trials++;
+      if (!status)
+        fail("header-reset", what + ": header not answered");
+      else if (status->code == NOT_READY)
+        refused++;
+      else if (status->code == ACCEPTED)
+        note(what + ": the header was accepted before the reset");
+      else
+        fail("header-reset", what + ": header answered " + flags_text(status->code) + ", wanted NOT_READY");
+    }
+    // an attempt accepted before the reset ends with RESET, which the next header does not wait for
+    auto regions = host.reg_read(REG_REGIONS);
+    if (!regions || regions->value != 0x07)
+      fail("header-reset", what + ": REGIONS " + (regions ? flags_text(regions->value) : std::string("unanswered")) +
+                               ", wanted 0x07");
+    if (!host.load_tables(c.setup))
+      fail("load", what + ": TYPE_PAIR and TABLE not committed again");
+    expect_reply(host.reg_read(REG_REGIONS), 0x1f, "REGIONS after the tables were loaded again");
+    StepResult result = host.run_step(c.input);
+    if (!result.done && result.status.code >= NOT_READY)
+      fail("header-reset", what + ": the same header with a new label answered " + flags_text(result.status.code) +
+                               ", wanted ACCEPTED");
+    else
+      compare(c, result, what + ", the same header with a new label");
+  }
+  bench.on_reset = nullptr;
+  note(std::to_string(refused) + " of " + std::to_string(trials) + " headers refused NOT_READY by the reset");
+  if (refused < trials / 2)
+    fail("header-reset", "the reset met the checks of only " + std::to_string(refused) + " headers");
+  return 0;
+}
+
+// the board button pressed while the flash erases a sector
+int test_flash_button(Bench& bench, Host& host)
+{
+  if (!bring_up(bench, host))
+    return 1;
+  expect_reply(host.reg_read(REG_FLASH_ID), 0xef4018, "FLASH_ID after configuration");
+  Bytes begin;
+  put32(begin, 131072);
+  host.send(FLASH_BEGIN, 0x5a5a, 7, 0x3100, begin);
+  auto answer = host.take_answer(FLASH_ACK, 0x3100, host.timers.answer);
+  if (!answer || answer->bytes.size() < 9 || answer->bytes[8] != 0x02) {
+    fail("flash-button", "FLASH_BEGIN not answered ERASING");
+    return 1;
+  }
+  if (!bench.run_until([&] { return bench.flash.erases > 0; }, 200 * US)) {
+    fail("flash-button", "no SECTOR ERASE on the pins");
+    return 1;
+  }
+  uint64_t erased = bench.now();
+  note("SECTOR ERASE of sector " + std::to_string(bench.flash.erased_sectors[0]) + " at " +
+       std::to_string(erased / NS) + " ns");
+
+  bench.run_for(20 * US);
+  bench.button(true);
+  bench.run_for(4 * US);
+  bench.button(false);
+  int reads_before = bench.flash.id_reads;
+  if (!bench.run_until([&] { return bench.flash.id_reads > reads_before; }, 3 * MS))
+    fail("flash-button", "no READ ID after the board reset");
+  else if (bench.flash.busy(bench.now()))
+    fail("flash-button", "READ ID while the sector erase still runs");
+  else
+    note("READ ID " + std::to_string((bench.now() - erased) / NS) + " ns after the erase command");
+  if (!bench.run_until([&] { return bench.phy.gigabit() && !bench.in_reset(DOMAIN_SDRAM) && !bench.in_reset(DOMAIN_RX); },
+                       2 * MS) || (bench.run_for(20 * US), !host.arp())) {
+    fail("flash-button", "the engine did not answer after the board reset");
+    return 1;
+  }
+  expect_reply(host.reg_read(REG_FLASH_ID), 0xef4018, "FLASH_ID after the board reset");
+  expect_reply(host.reg_read(REG_FLASH_STATE), 0, "FLASH_STATE after the board reset");
+  if (bench.flash.erases != 1)
+    fail("flash-button", std::to_string(bench.flash.erases) + " sector erases, wanted 1");
+  return 0;
+}
+
+// HOLD_RESET written over the link, then a QUERY that must be answered
+int test_hold_reset(Bench& bench, Host& host)
+{
+  if (!bring_up(bench, host))
+    return 1;
+  auto control = host.reg_read(REG_PHY_CONTROL);
+  if (!control) {
+    fail("hold-reset", "PHY_CONTROL not read");
+    return 1;
+  }
+  int resets = bench.phy.resets;
+
+  // the reply may be lost with the link, so the write is sent once
+  Bytes body;
+  put16(body, REG_PHY_CONTROL);
+  put16(body, 0);
+  put32(body, control->value | 1);
+  uint64_t written = bench.now();
+  host.send(REG_WRITE, 0x5a5a, 7, 0x4100, body);
+  if (!bench.run_until([&] { return bench.phy.resets > resets; }, 100 * US)) {
+    fail("hold-reset", "the PHY reset pin was not asserted within 100 us of the write");
+    return 1;
+  }
+
+  // worst case with the simulation settings: an MDIO access in progress (41 us), the reset hold and start
+  // wait (10 us each), the four reads and four writes of the policy (328 us), a poll of five reads that
+  // finds the link still latched low (205 us), the poll period (20 us), the poll that finds it (205 us),
+  // and a QUERY resent after the answer time (200 us). 1.02 ms in all, so 1.5 ms leaves a margin
+  constexpr uint64_t BOUND = 1500 * US;
+  std::optional<Status> answer;
+  uint16_t step = 0x4242;
+  bench.run_until([&] { return !bench.phy.in_reset(); }, BOUND);
+  while (!answer && bench.now() < written + BOUND)
+    answer = host.query(step, 0);
+  if (!answer) {
+    fail("hold-reset", "no answer to QUERY within " + std::to_string(BOUND / US) + " us of the write, PHY " +
+                           (bench.phy.in_reset() ? "still in reset" : "out of reset"));
+    return 1;
+  }
+  note("QUERY answered " + std::to_string((bench.now() - written) / US) + " us after the write");
+  if (bench.phy.resets != resets + 1)
+    fail("hold-reset", std::to_string(bench.phy.resets - resets) + " PHY resets after the write, wanted 1");
+  else if (bench.phy.last_reset < 10 * US)
+    fail("hold-reset", "PHY reset pin held " + std::to_string(bench.phy.last_reset / NS) + " ns");
+  else
+    note("PHY reset pin held " + std::to_string(bench.phy.last_reset / NS) + " ns");
+  check_policy(bench.phy, bench.phy.released_at);
+  expect_reply(host.reg_read(REG_PHY_CONTROL), control->value, "PHY_CONTROL after the requested reset");
+  return 0;
+}
+
+// the local address as the MAC uses it in one frame
+struct Address {
+  Mac mac{};
+  uint32_t ip = 0;
+  bool operator==(const Address& other) const { return mac == other.mac && ip == other.ip; }
+};
+
+uint16_t header_sum(const Bytes& frame, size_t offset)
+{
+  uint32_t sum = 0;
+  for (size_t i = 0; i < 20; i += 2)
+    sum += uint32_t(frame[offset + i]) << 8 | frame[offset + i + 1];
+  while (sum >> 16)
+    sum = (sum & 0xffff) + (sum >> 16);
+  return uint16_t(sum);
+}
+
+// register writes of the local address while queries and ARP requests pass in both directions
+int test_address_write(Bench& bench, Host& host)
+{
+  if (!bring_up(bench, host))
+    return 1;
+
+  // each round changes one register, so exactly two addresses can be in force in it
+  Address old_address{host.engine.mac, host.engine.ip};
+  const Address other{{0x06, 0xac, 0xbb, 0xff, 0xff, 0xfe}, 0x0a57fe37};
+  struct Round {
+    uint16_t reg;
+    int field;
+  };
+  const Round kinds[3] = {{REG_IP_ADDRESS, 2}, {REG_MAC_ADDRESS_LOW, 1}, {REG_MAC_ADDRESS_HIGH, 0}};
+  constexpr int ROUNDS = 24;
+  // about 1.5 ms of traffic at 672 to 816 ns a frame, the write after the first 60 us
+  constexpr int PROBES = 2000;
+  constexpr int WRITE_AT = 90;
+
+  enum Kind { QUERY_OLD, QUERY_NEW, ARP_OLD, QUERY_MIXED_A, ARP_NEW, QUERY_MIXED_B, ARP_MIXED };
+  // half are ARP requests, because an ARP reply carries the source address twice, 16 bytes apart
+  const int pattern[8] = {ARP_OLD, QUERY_OLD, ARP_NEW, QUERY_MIXED_A, ARP_MIXED, QUERY_NEW, ARP_OLD, QUERY_MIXED_B};
+  struct Probe {
+    int kind = 0;
+    Address to;
+    uint64_t start = 0;
+    bool answered = false;
+  };
+
+  int mixed_sent = 0, frames_checked = 0;
+  for (int round = 0; round < ROUNDS; round++) {
+    const Round& change = kinds[round % 3];
+    Address before = old_address, after = old_address;
+    Address mixed_a = old_address, mixed_b = old_address;
+    uint32_t value = 0;
+    if (change.field == 2) {
+      after.ip = before.ip == other.ip ? 0xc0a801c8 : other.ip;
+      mixed_a.ip = (before.ip & 0xffff0000) | (after.ip & 0xffff);
+      mixed_b.ip = (after.ip & 0xffff0000) | (before.ip & 0xffff);
+      value = after.ip;
+    } else {
+      Mac home{0x02, 0x53, 0x44, 0x00, 0x00, 0x01};
+      int first = change.field == 0 ? 0 : 2, count = change.field == 0 ? 2 : 4;
+      bool back = std::equal(before.mac.begin() + first, before.mac.begin() + first + count, other.mac.begin() + first);
+      for (int i = first; i < first + count; i++)
+        after.mac[i] = back ? home[i] : other.mac[i];
+      int half = first + count / 2;
+      for (int i = first; i < first + count; i++) {
+        mixed_a.mac[i] = i < half ? before.mac[i] : after.mac[i];
+        mixed_b.mac[i] = i < half ? after.mac[i] : before.mac[i];
+      }
+      value = change.field == 0 ? uint32_t(after.mac[0]) << 8 | after.mac[1]
+                                : uint32_t(after.mac[2]) << 24 | after.mac[3] << 16 | after.mac[4] << 8 | after.mac[5];
+    }
+
+    // probes, and the write itself, which goes to the address before the change
+    std::vector<Probe> probes(PROBES);
+    std::vector<Bytes> frames;
+    for (int i = 0; i < PROBES; i++) {
+      Probe& probe = probes[i];
+      probe.kind = i == WRITE_AT ? -1 : pattern[i % 8];
+      Endpoint self = host.self;
+      Endpoint engine = host.engine;
+      switch (probe.kind) {
+        case QUERY_NEW: case ARP_NEW: probe.to = after; break;
+        case QUERY_MIXED_A: probe.to = mixed_a; break;
+        case QUERY_MIXED_B: case ARP_MIXED: probe.to = mixed_b; break;
+        default: probe.to = before; break;
+      }
+      engine.mac = probe.to.mac;
+      engine.ip = probe.to.ip;
+      Bytes payload;
+      if (probe.kind == ARP_OLD || probe.kind == ARP_NEW || probe.kind == ARP_MIXED) {
+        // the sender address names the probe, because the reply goes back to it
+        self.ip = 0x0a000000 | uint32_t(i);
+        frames.push_back(arp_request(self, probe.to.ip));
+        mixed_sent += probe.kind == ARP_MIXED;
+        continue;
+      }
+      if (probe.kind == -1) {
+        payload = {REG_WRITE, 1, 0x5a, 0x5a, 7, 0};
+        put16(payload, uint16_t(0x6000 + round));
+        put16(payload, change.reg);
+        put16(payload, 0);
+        put32(payload, value);
+      } else {
+        payload = {QUERY, 1};
+        put16(payload, uint16_t(i));
+        payload.push_back(uint8_t(round));
+        payload.push_back(0);
+        put16(payload, 0);
+      }
+      frames.push_back(udp_frame(self, engine, payload, uint16_t(i)));
+      mixed_sent += probe.kind == QUERY_MIXED_A || probe.kind == QUERY_MIXED_B;
+    }
+
+    // every frame of the engine is checked here, and matched to its probe
+    std::vector<int> carried;
+    int started = 0;
+    bench.rx.on_start = [&] {
+      if (started < PROBES)
+        probes[started].start = bench.now();
+      started++;
+    };
+    bench.on_frame = [&](const Bytes& frame, uint64_t now) {
+      frames_checked++;
+      std::string where = "round " + std::to_string(round) + ", frame at " + std::to_string(now / NS) + " ns: ";
+      if (frame.size() < 64 || crc32(frame) != 0x2144DF1Cu) {
+        fail("address", where + "bad FCS");
+        return;
+      }
+      Address source;
+      std::copy(frame.begin() + 6, frame.begin() + 12, source.mac.begin());
+      Mac destination;
+      std::copy(frame.begin(), frame.begin() + 6, destination.begin());
+      if (destination != host.self.mac) {
+        fail("address", where + "sent to " + mac_text(destination));
+        return;
+      }
+      uint16_t type = get16(frame, 12);
+      int index = -1;
+      if (type == 0x0806) {
+        Mac sender;
+        std::copy(frame.begin() + 22, frame.begin() + 28, sender.begin());
+        source.ip = get32(frame, 28);
+        if (sender != source.mac)
+          fail("address", where + "ARP sender " + mac_text(sender) + " beside source " + mac_text(source.mac));
+        uint32_t target = get32(frame, 38);
+        if (get16(frame, 20) == 2 && target >> 16 == 0x0a00)
+          index = int(target & 0xffff);
+      } else if (type == 0x0800) {
+        source.ip = get32(frame, 26);
+        if (header_sum(frame, 14) != 0xffff)
+          fail("address", where + "IPv4 header checksum wrong for source " + mac_text(source.mac) + " " +
+                              flags_text(source.ip));
+        uint8_t message = frame[42];
+        if (message == STATUS)
+          index = get16(frame, 44);
+        else if (message == REG_REPLY && get16(frame, 48) == 0x6000 + round)
+          index = WRITE_AT;
+      }
+      int state = source == before ? 0 : source == after ? 1 : -1;
+      if (state < 0)
+        fail("address", where + "source " + mac_text(source.mac) + " " + flags_text(source.ip) +
+                            " is neither the old nor the new address");
+      else if (!carried.empty() && state < carried.back())
+        fail("address", where + "the old address after a frame from the new one");
+      carried.push_back(state);
+      if (index < 0 || index >= PROBES || (index == WRITE_AT) != (probes[index].kind == -1)) {
+        fail("address", where + "frame of type " + flags_text(type) + " that no probe asked for");
+        return;
+      }
+      probes[index].answered = true;
+    };
+
+    if (!bench.rx.idle())
+      fail("address", "the receive wire was busy at the start of a round");
+    // random gaps, so that the copy meets each round at another point of a frame
+    std::uniform_int_distribution<int> gap(12, 30);
+    for (const Bytes& frame : frames)
+      bench.rx.send(frame, gap(bench.random));
+    bench.run_until([&] { return started >= PROBES && bench.rx.idle(); }, 3 * MS);
+    bench.run_for(100 * US);
+    bench.rx.on_start = nullptr;
+
+    // one instant must separate the probes that the old address answers from those of the new one
+    auto expected = [&](const Probe& probe, int state) {
+      const Address& in_force = state == 0 ? before : after;
+      bool arp = probe.kind == ARP_OLD || probe.kind == ARP_NEW || probe.kind == ARP_MIXED;
+      return arp ? probe.to.ip == in_force.ip : probe.to == in_force;
+    };
+    std::vector<int> wrong_after(PROBES + 1, 0);
+    for (int i = PROBES - 1; i >= 0; i--)
+      wrong_after[i] = wrong_after[i + 1] + (probes[i].answered != expected(probes[i], 1));
+    int best = -1, best_wrong = PROBES + 1, wrong_before = 0;
+    for (int split = 0; split <= PROBES; split++) {
+      if (wrong_before + wrong_after[split] < best_wrong) {
+        best_wrong = wrong_before + wrong_after[split];
+        best = split;
+      }
+      if (split < PROBES)
+        wrong_before += probes[split].answered != expected(probes[split], 0);
+    }
+    if (best_wrong) {
+      fail("address", "round " + std::to_string(round) + ": " + std::to_string(best_wrong) +
+                          " probes answered against the address in force at their start, at best");
+      int shown = 0;
+      for (int i = 0; i < PROBES && shown < 5; i++)
+        if (probes[i].answered != expected(probes[i], i < best ? 0 : 1)) {
+          shown++;
+          fail("address", "round " + std::to_string(round) + ": probe " + std::to_string(i) + " of kind " +
+                              std::to_string(probes[i].kind) + " started at " + std::to_string(probes[i].start / NS) +
+                              " ns was " + (probes[i].answered ? "answered" : "not answered"));
+        }
+    }
+    if (best == PROBES)
+      fail("address", "round " + std::to_string(round) + ": the new address never took effect");
+    else
+      note("round " + std::to_string(round) + ": register " + flags_text(change.reg) + ", new address from probe " +
+           std::to_string(best) + ", started " + std::to_string((probes[best].start - probes[WRITE_AT].start) / NS) +
+           " ns after the write");
+    old_address = after;
+    host.engine.mac = after.mac;
+    host.engine.ip = after.ip;
+  }
+  bench.on_frame = [&](const Bytes& frame, uint64_t now) { host.receive(frame, now); };
+  note(std::to_string(frames_checked) + " engine frames checked, " + std::to_string(mixed_sent) +
+       " probes sent to a mixed address");
+
+  // frames dropped for a full buffer would make a missing answer meaningless
+  auto full = host.reg_read(REG_RX_FULL);
+  auto discarded = host.reg_read(REG_TX_DISCARDED);
+  if (!full || full->value != 0 || !discarded || discarded->value != 0)
+    fail("address", "RX_FULL " + (full ? std::to_string(full->value) : std::string("unanswered")) +
+                        " and TX_DISCARDED " + (discarded ? std::to_string(discarded->value) : std::string("unanswered")) +
+                        ", wanted 0");
+  return 0;
+}
 }
 
 int main(int argc, char** argv)
@@ -690,6 +1200,9 @@ int main(int argc, char** argv)
     options.phy.partner_gigabit = false;
   if (test == "reset-sdram")
     options.sdram.lose_on_reset = true;
+  // the erase outlasts the board reset and the start of mgmt after it
+  if (test == "flash-button")
+    options.flash.erase_time = 1 * MS;
 
   std::map<std::string, std::function<int(Bench&, Host&)>> tests = {
       {"clean", test_clean},
@@ -711,6 +1224,12 @@ int main(int argc, char** argv)
       {"reset-core", [](Bench& b, Host& h) { return test_reset(b, h, DOMAIN_CORE); }},
       {"flash", test_flash},
       {"systems", test_systems},
+      {"nz8", test_nz8},
+      {"abort-load", test_abort_load},
+      {"header-reset", test_header_reset},
+      {"flash-button", test_flash_button},
+      {"hold-reset", test_hold_reset},
+      {"address-write", test_address_write},
   };
   auto found = tests.find(test);
   if (found == tests.end()) {
@@ -728,7 +1247,8 @@ int main(int argc, char** argv)
     bench.verbose = verbose;
     bench.streams = streams;
     status = found->second(bench, host);
-    final_checks(bench, host, test == "reset-tx" ? 1 : 0);
+    // a tx reset can cut the frame that is leaving, once per reset
+    final_checks(bench, host, test == "reset-tx" ? 1 : test == "abort-load" ? 16 : 0);
     simulated = bench.now();
   } catch (const std::exception& error) {
     fail("testbench", error.what());
