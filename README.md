@@ -87,6 +87,11 @@ directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
   (design review S22, S23). The force
   cache comes to 5,016 logic cells against 3,500 LUTs after a second round of
   cuts (commit a033a33, design review S33) and keeps 57 EBRs against 48.
+- **Listed test misses.** The top-level tests `nz8`, `abort-load`,
+  `header-reset`, `flash-button`, `hold-reset` and `address-write`, and the
+  core testbench run `grid8`, fail on the current RTL. Each is listed with its
+  reason in `tests/top/known_misses.txt` or `tests/rtl/core/known_misses.txt`
+  (`runs/2026-12-23-tests-six-faults.md`).
 - **Design-review rows** marked open in `doc/design_review.rst`, among them
   the energy and virial release not fitting in a tenth more multipliers (V5)
   and a lost `DONE` costing a new attempt (V12).
