@@ -193,7 +193,7 @@ Test              What it checks
                   and ``FLASH_STATE`` 0, after one erase in all.
 ``hold-reset``    ``PHY_CONTROL`` written once with ``HOLD_RESET`` set and the
                   other fields as read. The PHY reset pin must be asserted
-                  within 100 us, held at least 10 us and released, the policy
+                  within 150 us, held at least 10 us and released, the policy
                   must run again, a ``QUERY`` repeated at each answer time must
                   be answered within 1.5 ms of the write, and ``PHY_CONTROL``
                   must then read its old value.

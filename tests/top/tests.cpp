@@ -890,15 +890,16 @@ int test_hold_reset(Bench& bench, Host& host)
   put32(body, control->value | 1);
   uint64_t written = bench.now();
   host.send(REG_WRITE, 0x5a5a, 7, 0x4100, body);
-  if (!bench.run_until([&] { return bench.phy.resets > resets; }, 100 * US)) {
-    fail("hold-reset", "the PHY reset pin was not asserted within 100 us of the write");
+  // the reset may wait for the reply to leave, as a soft reset does (82 us), and for an MDIO access (41 us)
+  if (!bench.run_until([&] { return bench.phy.resets > resets; }, 150 * US)) {
+    fail("hold-reset", "the PHY reset pin was not asserted within 150 us of the write");
     return 1;
   }
 
-  // worst case with the simulation settings: an MDIO access in progress (41 us), the reset hold and start
+  // worst case with the simulation settings: the start of the reset (123 us), the reset hold and start
   // wait (10 us each), the four reads and four writes of the policy (328 us), a poll of five reads that
   // finds the link still latched low (205 us), the poll period (20 us), the poll that finds it (205 us),
-  // and a QUERY resent after the answer time (200 us). 1.02 ms in all, so 1.5 ms leaves a margin
+  // and a QUERY resent after the answer time (200 us). 1.1 ms in all, so 1.5 ms leaves a margin
   constexpr uint64_t BOUND = 1500 * US;
   std::optional<Status> answer;
   uint16_t step = 0x4242;
