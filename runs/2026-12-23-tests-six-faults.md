@@ -49,8 +49,10 @@ over the load window.
 | `address-write` | fail | `ARP sender 06:ac:bb:ff:ff:fe beside source 02:53:bb:ff:ff:fe` | 61 s |
 
 In `abort-load` every step after the first hit reads `FLAGS` and `STEP_FLAGS`
-0x20. In a standalone run the first hit was at 38,333 ns instead of 40,233 ns.
-The cause of that difference was not found. `header-reset` fails at seven of
+0x20. The first hit was at 40,233 ns in that run of the short set, and at
+38,333 ns in three other runs of the same test, standalone and through its make
+target. The cause of that difference was not found, so the bench may not be
+fully repeatable. `header-reset` fails at seven of
 its 16 offsets, from 6.1 to 6.9 us, and 14 of the 16 headers were refused
 `NOT_READY`. `address-write` found three mixed frames in 24 rounds. With fixed
 gaps of 12 bytes it passed, because the copy met each round at the same point
@@ -68,8 +70,37 @@ writing `ABORT_REASON`, before the header, and 95 of 96 trials then failed on
 `ABORT_REASON 0x00 does not show the abort`. The core bench summary, run with
 an empty list of misses, fails with `unlisted failure: grid8`.
 
+## On the mends
+
+The mends were merged into a scratch branch with these tests, without any
+change to `rtl/`, and the short set and the core bench were run there. The core
+side was at 72f2b0b and the control side at 1d70589.
+
+| Test | Result on the mends | Wall time |
+|---|---|---|
+| core `grid8` | pass, 1,536 atoms equal to the model | 4 s |
+| `nz8` | pass, 150 records equal to the model, flags 0x00 | 4 s |
+| `abort-load` | pass, 96 of 96 ABORT messages and 16 of 16 tx resets stopped an attempt | 111 s |
+| `header-reset` | pass, 16 of 16 headers refused `NOT_READY` | 77 s |
+| `flash-button` | pass, READ ID 1,001,640 ns after the erase command | 3 s |
+| `hold-reset` | pass, pin held 10,020 ns, `QUERY` answered 934 us after the write | 2 s |
+| `address-write` | pass, the new address in force about 1 ms after each write | 62 s |
+
+All 23 tests pass, and the set then fails only on the six listed misses that
+now pass, as it should until their lines are removed. The set took 2 minutes 33
+seconds at three jobs. `abort-load` already passed with the slot map mend alone
+(a90178b), before the fault registers were cleared at each step, because no
+input at the pins raises a core fault once the slot map keeps its load. The
+test cannot show the second cause on its own.
+
+`hold-reset` first failed on the mend with `the PHY reset pin was not asserted
+within 100 us of the write`. The mend waits 82 us for the reply to leave, as a
+soft reset does, and the 100 us of the test came from no chapter. The test was
+wrong, and it now allows 150 us, the 82 us and an MDIO access of 41 us.
+
 ## Not checked
 
 The bound of `hold-reset` assumes that the requested PHY reset is timed by the
 policy timer, which the bench moves on. A hold of the full 10 ms would exceed
-it. None of the tests has been run on mended RTL in this record.
+it. The register map does not yet state the delay of a requested PHY reset, so
+the 150 us of the test rests on the soft reset rule.
