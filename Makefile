@@ -7,10 +7,10 @@ RTL := $(sort $(shell find rtl -name '*.sv'))
 # packages first, so every reader sees their declarations
 RTL_ORDERED := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 
-.PHONY: ci lint model-build model-test rtl-test top-test synth pack pincheck plant model full \
+.PHONY: ci lint model-build model-test rtl-test top-test flow-test synth pack pincheck plant model full \
         accuracy-full perf-full pnr
 
-ci: lint model-test rtl-test top-test synth pack pincheck plant four-state
+ci: lint model-test rtl-test top-test flow-test synth pack pincheck plant four-state
 	@echo "ci: every stage passed"
 
 # lint
@@ -37,6 +37,10 @@ rtl-test-%: model-build
 
 top-test: model-build
 	$(MAKE) -C tests/top ci
+
+# the place-and-route verdict on a small design, met, missed and stopped early
+flow-test:
+	$(MAKE) -C tests/flow test
 
 # whole design for the device
 synth: $(BUILD)/synth/$(TOP).json

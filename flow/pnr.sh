@@ -4,6 +4,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 json=${PNR_JSON:-build/synth/sundowner_top.json}
+lpf=${PNR_LPF:-constraints/sundowner.lpf}
 out=${PNR_OUT:-build/pnr}
 # placer and its options can be changed for a trial run; the record of each trial names them
 placer=${PNR_PLACER:-static}
@@ -14,33 +15,45 @@ seeds=(${seeds[@]})
 
 # place and route, two threads a seed for router2. router1 left 86,566 wires overused after
 # two hours on the core alone, where router2 came down to 26,000 in forty minutes.
+declare -A pid
 for seed in "${seeds[@]}"; do
   mkdir -p "$out/seed$seed"
   nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$json" \
-    --lpf constraints/sundowner.lpf --placer "$placer" $extra --router router2 --threads 2 --seed "$seed" \
+    --lpf "$lpf" --placer "$placer" $extra --router router2 --threads 2 --seed "$seed" \
     --report "$out/seed$seed/report.json" --log "$out/seed$seed/pnr.log" \
     --placed-svg "$out/seed$seed/placement.svg" \
     --textcfg "$out/seed$seed/sundowner.config" \
     > "$out/seed$seed/stdout.txt" 2>&1 &
+  pid[$seed]=$!
 done
-wait
 
-# verdict per seed
-passed=()
+# verdict per seed. nextpnr writes the configuration and says it finished normally even when
+# a clock misses, so only its exit status and the report decide. a report left by an earlier
+# run stays in place when nextpnr stops early, and the exit status is what rejects it
+met=()
 for seed in "${seeds[@]}"; do
-  if grep -q "Program finished normally" "$out/seed$seed/pnr.log" 2>/dev/null &&
-     [ -s "$out/seed$seed/sundowner.config" ]; then
-    echo "seed $seed: routed, every clock met"
-    passed+=("$seed")
+  verdict=met
+  wait "${pid[$seed]}"
+  status=$?
+  if [ "$status" -ne 0 ]; then
+    echo "seed $seed: nextpnr exited with status $status"
+    verdict=failed
+  fi
+  python3 flow/fmax_check.py "$out/seed$seed/report.json" --lpf "$lpf" | sed "s/^/seed $seed: /"
+  [ "${PIPESTATUS[0]}" -eq 0 ] || verdict=failed
+  if [ "$verdict" = met ]; then
+    echo "seed $seed: every clock met"
+    met+=("$seed")
   else
     echo "seed $seed: FAILED, see $out/seed$seed/pnr.log"
-    grep -E "ERROR|Max frequency|slack" "$out/seed$seed/pnr.log" | tail -n 12
+    grep -E "ERROR" "$out/seed$seed/pnr.log" 2>/dev/null | tail -n 12
   fi
 done
+echo "hold: not checked, nextpnr-ecp5 0.11.1 gives no hold slack in its report or its log"
 
 committed=${seeds[0]}
-[[ " ${passed[*]} " == *" $committed "* ]] || { echo "committed seed $committed failed"; exit 1; }
-[ "${#passed[@]}" -ge 2 ] || { echo "no second seed met timing"; exit 1; }
+[[ " ${met[*]} " == *" $committed "* ]] || { echo "committed seed $committed failed"; exit 1; }
+[ "${#met[@]}" -ge 2 ] || { echo "no second seed met every clock"; exit 1; }
 
 ecppack --compress "$out/seed$committed/sundowner.config" "$out/sundowner.bit"
 echo "bitstream packed from seed $committed"
