@@ -38,6 +38,8 @@ OPERATORS = {
     "lpf_io_type_33": (r"IO_TYPE=LVCMOS33", "IO_TYPE=LVCMOS25"),
     "lpf_drop_locate": (r"^LOCATE COMP .*;$", ""),
     "lpf_site": (r'SITE "([A-Z]+)(\d+)"', None),
+    "sh_bare_wait": (r'\bwait "[^"]+"', "wait"),
+    "sh_check_to_echo": (r'\bpython3 (\S*check\S*\.py)', r"echo \1"),
 }
 
 # which check a fault in a file is run against
@@ -48,7 +50,13 @@ CHECKS = [
     ("rtl/lib/", "make -C tests/rtl/lib test"),
     ("rtl/net/", "make -C tests/rtl/net test"),
     ("constraints/", "python3 scripts/pincheck.py --netlist $PLANT_ROOT/build/synth/sundowner_top.json"),
+    ("flow/pnr.sh", "make -C tests/flow -j2 test"),
 ]
+
+
+# the shell operators are drawn for flow scripts only, and only they are
+def applies_to(operator, path):
+    return operator.startswith("sh_") == path.endswith(".sh")
 
 
 def check_for(path):
@@ -107,7 +115,7 @@ def draw(count, seed, globs):
                 continue
             occurrence = [t.strip() for t in lines[:index]].count(stripped)
             for operator in OPERATORS:
-                if apply(operator, text) != text:
+                if applies_to(operator, relative) and apply(operator, text) != text:
                     candidates.append((relative, stripped, occurrence, operator))
     rng.shuffle(candidates)
     added = []
