@@ -54,6 +54,7 @@ pack: $(BUILD)/synth/$(TOP).json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< \
 	  --lpf constraints/sundowner.lpf --pack-only --log $(BUILD)/synth/pack.log > /dev/null
 	python3 scripts/fit_check.py $(BUILD)/synth/pack.log --known-misses flow/known_fit_misses.txt
+	python3 scripts/iologic_check.py $(BUILD)/synth/pack.log --pins doc/pins.rst
 
 pincheck: $(BUILD)/synth/$(TOP).json
 	python3 scripts/pincheck.py --netlist $<

@@ -188,8 +188,8 @@ RGMII receive      ``DELAYG`` then ``IDDRX1F`` on RXD and RX_CTL, clocked by RXC
 RGMII transmit     ``ODDRX1F`` on TXD and TX_CTL from ``tx_clk``, and on TXC from
                    the 90 degree ``tx_clk_shifted``
 SDRAM clock        ``ODDRX1F`` from ``sdram_clk``, inverted
-SDRAM command      ``OFS1P3BX`` on CS_N, RAS_N, CAS_N, WE_N and DQM, which
-                   configure to one, and ``OFS1P3DX`` on A, BA and CKE, which
+SDRAM command      ``OFS1P3BX`` on CKE, CS_N, RAS_N, CAS_N, WE_N and DQM,
+                   which configure to one, and ``OFS1P3DX`` on A and BA, which
                    configure to zero
 SDRAM data         ``OFS1P3DX`` output, ``OFS1P3BX`` output enable (high
                    impedance after configuration) and ``IFS1P3DX`` input in each
@@ -202,7 +202,10 @@ at the pins inside the SDRAM's setup window (see Clocks and resets, SDRAM
 clock). They take the values the controller gives for the next edge.
 
 The top level of the shell places 68 I/O logic blocks out of 224: 5 for RGMII
-receive, 6 for RGMII transmit and 57 for the SDRAM.
+receive, 6 for RGMII transmit and 57 for the SDRAM. ``make pack`` counts the
+I/O logic blocks of the packed design by the ports of their pins with
+``scripts/iologic_check.py``, and fails when the SDRAM has fewer than this
+count.
 
 Checking
 --------

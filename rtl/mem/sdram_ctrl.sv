@@ -13,9 +13,7 @@ module sdram_ctrl #(
   parameter int POWER_UP_WAIT    = 20000,
   parameter int INIT_REFRESHES   = 8,
   parameter int CAPTURE_DELAY    = CAS_LATENCY + 1,
-  /* verilator lint_off UNUSEDPARAM */
   parameter bit IO_REGISTERS     = 1'b0
-  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -43,6 +41,7 @@ module sdram_ctrl #(
   output logic [3:0]               sdram_dqm,
   output logic [31:0]              sdram_dq_out,
   output logic                     sdram_dq_oe,
+  output logic [31:0]              sdram_dq_tristate,
   input  logic [31:0]              sdram_dq_in
 );
 
@@ -603,29 +602,9 @@ module sdram_ctrl #(
       end
     end
 
-  // pins. the output registers are never reset, so a reset cannot cut a command short, and the
-  // logic in front of them gives a NOP with DQ released while in reset. out of context there
-  // are no I/O cells to pack them into, so IO_REGISTERS is 0 there and 1 in the device
-  (* syn_useioff = IO_REGISTERS *) logic        cs_n_q, ras_n_q, cas_n_q, we_n_q;
-  (* syn_useioff = IO_REGISTERS *) logic [1:0]  ba_q;
-  (* syn_useioff = IO_REGISTERS *) logic [12:0] a_q;
-  (* syn_useioff = IO_REGISTERS *) logic [3:0]  dqm_q;
-  (* syn_useioff = IO_REGISTERS *) logic [31:0] dq_out_q;
-  (* syn_useioff = IO_REGISTERS *) logic [31:0] dq_in_q;
-  logic                                         dq_oe_q;
-
-  // power-up values, a command inhibit with DQ released and masked
-  initial begin
-    {cs_n_q, ras_n_q, cas_n_q, we_n_q} = 4'hf;
-    ba_q = 2'd0;
-    a_q = 13'd0;
-    dqm_q = 4'hf;
-    dq_out_q = 32'd0;
-    dq_oe_q = 1'b0;
-  end
-
   // the command of the current access and that of the lookahead are encoded apart and chosen last
-  logic [3:0]  command, own_code, ahead_code;
+  logic [3:0]  command, own_code, ahead_code, dqm_next;
+  logic [1:0]  ba_next;
   logic [12:0] address, own_address;
 
   always_comb begin
@@ -656,26 +635,69 @@ module sdram_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    {cs_n_q, ras_n_q, cas_n_q, we_n_q} <= command;
-    ba_q <= issue_mode ? 2'd0 : command_bank;
-    a_q <= address;
-    dqm_q <= write_word || read_word ? 4'h0 : 4'hf;
-    dq_out_q <= write_buffer[buffer_head];
-    dq_oe_q <= write_word;
-    dq_in_q <= sdram_dq_in;
-  end
+  // pins. the pad registers are never reset, so a reset cannot cut a command short, and the
+  // logic in front of them gives a NOP with DQ released while in reset. CKE, the command and DQM
+  // come out of configuration high, as a command inhibit with the bus masked
+  localparam logic [23:0] PINS_AT_CONFIGURATION = {1'b1, 4'hf, 4'hf, 2'd0, 13'd0};
 
-  assign sdram_cke   = 1'b1;
-  assign sdram_cs_n  = cs_n_q;
-  assign sdram_ras_n = ras_n_q;
-  assign sdram_cas_n = cas_n_q;
-  assign sdram_we_n  = we_n_q;
-  assign sdram_ba    = ba_q;
-  assign sdram_a     = a_q;
-  assign sdram_dqm   = dqm_q;
-  assign sdram_dq_out = dq_out_q;
-  assign sdram_dq_oe = dq_oe_q;
+  logic [23:0] pins_next;
+  logic [31:0] dq_in_q;
+
+  assign pins_next = {1'b1, command, dqm_next, ba_next, address};
+  assign ba_next = issue_mode ? 2'd0 : command_bank;
+  assign dqm_next = write_word || read_word ? 4'h0 : 4'hf;
+
+  if (IO_REGISTERS) begin : io_registers
+    // every register is its own primitive in the I/O logic of its pin. keep stops synthesis from
+    // merging the four DQM flops or the 32 tristate flops, which share their input, because a
+    // merged flop drives several pins and cannot be packed into any of them
+    logic [23:0] pins_q;
+    logic [31:0] dq_tristate_q;
+
+    for (genvar i = 0; i < 24; i++) begin : command_pin
+      if (PINS_AT_CONFIGURATION[i]) begin : set_at_configuration
+        (* keep *) OFS1P3BX pad_register (.D(pins_next[i]), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(pins_q[i]));
+      end else begin : clear_at_configuration
+        (* keep *) OFS1P3DX pad_register (.D(pins_next[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(pins_q[i]));
+      end
+    end
+
+    for (genvar i = 0; i < 32; i++) begin : data_pin
+      (* keep *) OFS1P3DX data_register (
+        .D(write_buffer[buffer_head][i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(sdram_dq_out[i]));
+      (* keep *) OFS1P3BX tristate_register (
+        .D(!write_word), .SP(1'b1), .SCLK(clk), .PD(1'b0), .Q(dq_tristate_q[i]));
+      (* keep *) IFS1P3DX capture_register (
+        .D(sdram_dq_in[i]), .SP(1'b1), .SCLK(clk), .CD(1'b0), .Q(dq_in_q[i]));
+    end
+
+    assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dqm, sdram_ba, sdram_a} = pins_q;
+    assign sdram_dq_tristate = dq_tristate_q;
+    assign sdram_dq_oe = !dq_tristate_q[0];
+  end else begin : fabric_registers
+    // out of context there are no I/O cells, so the same registers are fabric flops
+    logic [23:0] pins_q;
+    logic        dq_oe_q;
+    logic [31:0] dq_out_q;
+
+    initial begin
+      pins_q = PINS_AT_CONFIGURATION;
+      dq_oe_q = 1'b0;
+      dq_out_q = 32'd0;
+    end
+
+    always_ff @(posedge clk) begin
+      pins_q <= pins_next;
+      dq_out_q <= write_buffer[buffer_head];
+      dq_oe_q <= write_word;
+      dq_in_q <= sdram_dq_in;
+    end
+
+    assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_dqm, sdram_ba, sdram_a} = pins_q;
+    assign sdram_dq_out = dq_out_q;
+    assign sdram_dq_oe = dq_oe_q;
+    assign sdram_dq_tristate = {32{!dq_oe_q}};
+  end
 
   // read words, captured CAPTURE_DELAY edges after their READ reached the pins
   logic [MARK:0]                        mark;

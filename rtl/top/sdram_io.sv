@@ -10,7 +10,7 @@ module sdram_io (
   input  logic [12:0] a,
   input  logic [3:0]  dqm,
   input  logic [31:0] dq_out,
-  input  logic        dq_oe,
+  input  logic [31:0] dq_tristate,
   output logic [31:0] dq_in,
 
   output logic        sdram_ck,
@@ -34,9 +34,9 @@ module sdram_io (
     .Q    (sdram_ck)
   );
 
-  // the pin registers are those of sdram_ctrl, which nextpnr packs into the I/O logic of these
-  // pins when the controller marks them syn_useioff. a second register stage here would move
-  // every command and the read capture one edge later than the controller counts
+  // the pad registers are those of sdram_ctrl, in the I/O logic of these pins. a second register
+  // stage here would move every command and the read capture one edge later than the controller
+  // counts
   assign sdram_cke   = cke;
   assign sdram_cs_n  = cs_n;
   assign sdram_ras_n = ras_n;
@@ -47,7 +47,7 @@ module sdram_io (
   assign sdram_dqm   = dqm;
 
   for (genvar i = 0; i < 32; i++) begin : data_lane
-    BB pad (.I(dq_out[i]), .T(!dq_oe), .O(dq_in[i]), .B(sdram_dq[i]));
+    BB pad (.I(dq_out[i]), .T(dq_tristate[i]), .O(dq_in[i]), .B(sdram_dq[i]));
   end
 
 endmodule

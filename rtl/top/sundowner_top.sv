@@ -210,40 +210,39 @@ module sundowner_top #(
   logic [1:0]  mem_ba;
   logic [12:0] mem_a;
   logic [3:0]  mem_dqm;
-  logic [31:0] mem_dq_out, mem_dq_in;
+  logic [31:0] mem_dq_out, mem_dq_in, mem_dq_tristate;
 
-  // IO_REGISTERS stays 0 until the four DQM bits are separate registers: yosys merges them into
-  // one flop, and nextpnr then refuses to pack a syn_useioff flop that drives four pins
   sdram_ctrl #(
     .CLIENTS       (CLIENTS),
     .POWER_UP_WAIT (POWER_UP_WAIT),
-    .IO_REGISTERS  (1'b0)
+    .IO_REGISTERS  (1'b1)
   ) memory (
-    .clk             (sdram_clk),
-    .rst             (sdram_reset),
-    .ready           (sdram_ready),
-    .request_valid   (request_valid),
-    .request_ready   (request_ready),
-    .request_write   (request_write),
-    .request_stream  (request_stream),
-    .request_address (request_address),
-    .request_length  (request_length),
-    .write_valid     (write_valid),
-    .write_ready     (write_ready),
-    .write_data      (write_data),
-    .read_valid      (read_valid),
-    .read_data       (read_data),
-    .sdram_cke       (mem_cke),
-    .sdram_cs_n      (mem_cs_n),
-    .sdram_ras_n     (mem_ras_n),
-    .sdram_cas_n     (mem_cas_n),
-    .sdram_we_n      (mem_we_n),
-    .sdram_ba        (mem_ba),
-    .sdram_a         (mem_a),
-    .sdram_dqm       (mem_dqm),
-    .sdram_dq_out    (mem_dq_out),
-    .sdram_dq_oe     (mem_dq_oe),
-    .sdram_dq_in     (mem_dq_in)
+    .clk               (sdram_clk),
+    .rst               (sdram_reset),
+    .ready             (sdram_ready),
+    .request_valid     (request_valid),
+    .request_ready     (request_ready),
+    .request_write     (request_write),
+    .request_stream    (request_stream),
+    .request_address   (request_address),
+    .request_length    (request_length),
+    .write_valid       (write_valid),
+    .write_ready       (write_ready),
+    .write_data        (write_data),
+    .read_valid        (read_valid),
+    .read_data         (read_data),
+    .sdram_cke         (mem_cke),
+    .sdram_cs_n        (mem_cs_n),
+    .sdram_ras_n       (mem_ras_n),
+    .sdram_cas_n       (mem_cas_n),
+    .sdram_we_n        (mem_we_n),
+    .sdram_ba          (mem_ba),
+    .sdram_a           (mem_a),
+    .sdram_dqm         (mem_dqm),
+    .sdram_dq_out      (mem_dq_out),
+    .sdram_dq_oe       (mem_dq_oe),
+    .sdram_dq_tristate (mem_dq_tristate),
+    .sdram_dq_in       (mem_dq_in)
   );
 
   sdram_io sdram (
@@ -257,7 +256,7 @@ module sundowner_top #(
     .a           (mem_a),
     .dqm         (mem_dqm),
     .dq_out      (mem_dq_out),
-    .dq_oe       (mem_dq_oe),
+    .dq_tristate (mem_dq_tristate),
     .dq_in       (mem_dq_in),
     .sdram_ck    (sdram_ck),
     .sdram_cke   (sdram_cke),

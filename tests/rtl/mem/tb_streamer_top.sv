@@ -99,6 +99,7 @@ module tb_streamer_top #(
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0] write_ready_unused;
   logic       force_read_unused;
+  logic [31:0] dq_tristate_unused;
   /* verilator lint_on UNUSEDSIGNAL */
   assign write_ready_unused = write_ready;
   assign force_read_unused = read_valid[3] | read_valid[0];
@@ -107,31 +108,32 @@ module tb_streamer_top #(
     .CLIENTS       (4),
     .POWER_UP_WAIT (POWER_UP_WAIT)
   ) controller (
-    .clk             (clk),
-    .rst             (rst),
-    .ready           (ready),
-    .request_valid   (request_valid),
-    .request_ready   (request_ready),
-    .request_write   (request_write),
-    .request_stream  (request_stream),
-    .request_address (request_address),
-    .request_length  (request_length),
-    .write_valid     (write_valid),
-    .write_ready     (write_ready),
-    .write_data      (write_data),
-    .read_valid      (read_valid),
-    .read_data       (read_data),
-    .sdram_cke       (sdram_cke),
-    .sdram_cs_n      (sdram_cs_n),
-    .sdram_ras_n     (sdram_ras_n),
-    .sdram_cas_n     (sdram_cas_n),
-    .sdram_we_n      (sdram_we_n),
-    .sdram_ba        (sdram_ba),
-    .sdram_a         (sdram_a),
-    .sdram_dqm       (sdram_dqm),
-    .sdram_dq_out    (sdram_dq_out),
-    .sdram_dq_oe     (sdram_dq_oe),
-    .sdram_dq_in     (sdram_dq_in)
+    .clk               (clk),
+    .rst               (rst),
+    .ready             (ready),
+    .request_valid     (request_valid),
+    .request_ready     (request_ready),
+    .request_write     (request_write),
+    .request_stream    (request_stream),
+    .request_address   (request_address),
+    .request_length    (request_length),
+    .write_valid       (write_valid),
+    .write_ready       (write_ready),
+    .write_data        (write_data),
+    .read_valid        (read_valid),
+    .read_data         (read_data),
+    .sdram_cke         (sdram_cke),
+    .sdram_cs_n        (sdram_cs_n),
+    .sdram_ras_n       (sdram_ras_n),
+    .sdram_cas_n       (sdram_cas_n),
+    .sdram_we_n        (sdram_we_n),
+    .sdram_ba          (sdram_ba),
+    .sdram_a           (sdram_a),
+    .sdram_dqm         (sdram_dqm),
+    .sdram_dq_out      (sdram_dq_out),
+    .sdram_dq_oe       (sdram_dq_oe),
+    .sdram_dq_tristate (dq_tristate_unused),
+    .sdram_dq_in       (sdram_dq_in)
   );
 
   streamer dut (
