@@ -101,12 +101,17 @@ not report against pad inputs.
 SDRAM clock
 -----------
 
-The SDRAM clock leaves through an ``ODDRX1F`` clocked by ``sdram_clk`` with
-``D0`` = 0 and ``D1`` = 1, so it is inverted. Its rising edge reaches the SDRAM
-half a period after the command and data launched by the output registers of the
-same clock, through a cell of the same kind. Setup and hold at the SDRAM are
-then both 5 ns less the pin-to-pin skew. The pad registers have no reset (see
-Pins and banks, I/O cells), because a reset that asserted near the SDRAM's
+Every SDRAM pad register is placed in the I/O logic of its pin (see Pins and
+banks, I/O cells). The command, address, DQM, write data and the output enable
+of each DQ pin leave from output registers at the pads, and each read word is
+captured by an input register at its pad. The SDRAM clock leaves through an
+``ODDRX1F`` clocked by ``sdram_clk`` with ``D0`` = 0 and ``D1`` = 1, so it is
+inverted and its rising edge reaches the SDRAM half a period after the command
+launched at the same edge. These cells sit in banks 2 and 3 on the same
+primary clock, so their clock-to-pad delays differ only by the pin skew below.
+No fabric route lies between a pad and its register.
+
+The pad registers have no reset, because a reset that asserted near the SDRAM's
 clock edge would change a command inside its setup window. The controller sends
 NOPs with DQ released while it is in reset.
 
@@ -114,22 +119,43 @@ Read data returns on the following edges. With CAS latency CL, a READ launched
 from the output register at ``sdram_clk`` edge n is captured by the input
 register at edge n + CL + 1.
 
+The budget uses the figures below, with T = 10 ns. The FPGA figures belong in
+the External Switching Characteristics of the ECP5 and ECP5-5G Family Data
+Sheet (I/O register with a primary clock, LVCMOS33, 8 mA, fast slew), which
+could not be consulted. The SDRAM figures are those of the IS42S32160 class
+part of :doc:`rates` (SDRAM). All of them are assumed, and must be confirmed
+against the data sheets and the board layout.
+
 ============================================  ==============  =======
 Figure                                        Value           Source
 ============================================  ==============  =======
-FPGA output register clock to pad (tCO)       3.5 to 5.5 ns   assumed
+FPGA I/O register clock to pad (tCO)          3.5 to 5.5 ns   assumed
 skew between SDRAM pins, board included       0.5 ns          assumed
 board trace, each way                         0.5 to 1.0 ns   assumed
 SDRAM access time from clock, CL = 3 (tAC)    5.4 ns maximum  assumed
 SDRAM output hold (tOH)                       2.5 ns minimum  assumed
 SDRAM input setup and hold (tIS, tIH)         1.5 and 0.8 ns  assumed
-FPGA input register setup and hold (tSU, tH)  0.5 and 1.5 ns  assumed
+FPGA input register setup and hold at the     0.5 and 1.5 ns  assumed
+pad (tSU, tH)
 ============================================  ==============  =======
 
-For this capture edge the setup slack is 1.5 T - tCO - 2 trace - tAC - tSU,
-which is 1.6 ns at the slow corner, and the hold slack is tCO + 2 trace + tOH -
-T/2 - tH, which is 0.5 ns at the fast corner. The hold slack is small and every
-figure in it is assumed, so it must be confirmed with the board delays.
+A command, address, DQM or write-data bit reaches the SDRAM with the clock
+that the same edge launched, apart from the pin skew, so its setup slack is
+T/2 - skew - tIS and its hold slack T/2 - skew - tIH, at either corner. For the
+read capture at edge n + CL + 1 the setup slack is
+1.5 T - tCO - 2 trace - tAC - tSU at the slow corner, and the hold slack is
+tCO + 2 trace + tOH - T/2 - tH at the fast corner.
+
+=================================  ===========  ==========
+Path                               Setup slack  Hold slack
+=================================  ===========  ==========
+command, address, DQM, write data  3.0 ns       3.7 ns
+read capture at n + CL + 1         1.6 ns       0.5 ns
+=================================  ===========  ==========
+
+The read hold slack is small and rests on the minimum tCO and trace, both
+assumed. Every 0.1 ns less of tCO takes 0.1 ns off it, and of the trace 0.2 ns,
+so it must be confirmed with the data sheet and the board delays.
 
 Resets
 ------

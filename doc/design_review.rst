@@ -590,3 +590,36 @@ README.
        testbench pass counts equal to the model, with the planted fault
        ``bound_scale``; performance model, 12.25 ms on the
        full dense system (commit e1036d3).
+   * - S41
+     - ``make pnr`` called a seed met when its log said the program finished
+       normally and its configuration was not empty. nextpnr writes both and
+       then exits 1 when a clock misses, so a registered 18 x 18 multiply at
+       170 MHz against 400 MHz passed, and the bitstream would have been
+       packed from such a seed.
+     - high
+     - ``flow/pnr.sh`` collects each seed's exit status with ``wait`` on its
+       own PID and judges every clock of its report against the
+       ``FREQUENCY`` targets of the constraint file with
+       ``flow/fmax_check.py``. A clock without a target, a missing report or
+       an unread ``FREQUENCY`` line fails. The bitstream is packed only from
+       the committed seed with a second seed met. nextpnr-ecp5 0.11.1 gives
+       no hold slack, and the script says that hold was not checked.
+     - ``make flow-test`` on the multiply (met, missed, missed with
+       ``--timing-allow-fail``, stopped early beside an old passing report,
+       and the report checks); planted faults 5 and 6 (bare ``wait``, report
+       check replaced by ``echo``).
+   * - S42
+     - The SDRAM pad registers were fabric flops, because synthesis merged
+       the four DQM flops into one that cannot be placed at four pins, and
+       the DQ output enable was one fabric flop for 32 pins. Every command
+       and read word then crossed an unbounded route, which could use up the
+       1.6 ns of read setup slack.
+     - high
+     - Every pad register is an I/O register primitive of its own with
+       ``keep``, including one tristate register per DQ pin, and
+       ``IO_REGISTERS`` is 1 in the device. The budget is given once in
+       :doc:`clocks` (SDRAM clock) for registers at the pads. The read hold
+       slack of 0.5 ns rests on assumed figures.
+     - I/O logic count of ``make pack`` (57 SDRAM blocks); memory unit
+       testbenches, top-level short set and four-state run with the
+       primitives' models.

@@ -44,8 +44,8 @@ Parameter            Default  Meaning
 ``INIT_REFRESHES``   8        refreshes before the mode register, assumed
 ``CAPTURE_DELAY``    CL + 1   edges from a READ at the pins to its first word in
                               the input register
-``IO_REGISTERS``     0        1 in the device, so that the pin registers are packed
-                              into the I/O cells
+``IO_REGISTERS``     0        1 in the device, where every pad register is placed
+                              in the I/O logic of its pin
 ==================== ======== ===================================================
 
 The mode register is written with 0x033: burst length 8, sequential bursts,
@@ -60,29 +60,39 @@ Each client has the port of :doc:`units` (SDRAM client port), as one bit or
 one field per client in a packed array. ``read_data`` is shared, and each
 client sees its words on its own ``read_valid``.
 
-==================== ====== ===== ==============================================
-Port                 Width  Dir   Meaning
-==================== ====== ===== ==============================================
-``ready``            1      out   initialization is done and requests are taken
-``sdram_cke``        1      out   held high
-``sdram_cs_n`` ...   1      out   command: ``cs_n``, ``ras_n``, ``cas_n``,
-                                  ``we_n``
-``sdram_ba``         2      out   bank
-``sdram_a``          13     out   row, column with A10, or mode
-``sdram_dqm``        4      out   byte masks, all four driven alike
-``sdram_dq_out``     32     out   write data
-``sdram_dq_oe``      1      out   drive DQ
-``sdram_dq_in``      32     in    DQ as seen at the pins
-==================== ====== ===== ==============================================
+====================== ====== ===== ==============================================
+Port                   Width  Dir   Meaning
+====================== ====== ===== ==============================================
+``ready``              1      out   initialization is done and requests are taken
+``sdram_cke``          1      out   held high
+``sdram_cs_n`` ...     1      out   command: ``cs_n``, ``ras_n``, ``cas_n``,
+                                    ``we_n``
+``sdram_ba``           2      out   bank
+``sdram_a``            13     out   row, column with A10, or mode
+``sdram_dqm``          4      out   byte masks, all four driven alike
+``sdram_dq_out``       32     out   write data
+``sdram_dq_oe``        1      out   drive DQ, for testbenches
+``sdram_dq_tristate``  32     out   release each DQ pin, one register per pin
+``sdram_dq_in``        32     in    DQ as seen at the pins
+====================== ====== ===== ==============================================
 
 Every pin output comes straight from a register that is never reset, so that a
 reset cannot cut a command on the pins short. The logic in front of the
 registers gives a NOP with DQ released and DQM high whenever the controller is
-in reset or initializing, and the registers power up to the same values. DQ is
-read through an input register that is clocked by ``sdram_clk``. The output
-enable is one fabric register for all 32 bits, because this nextpnr does not
-pack a tristate register into the I/O cell. The top level joins
-``sdram_dq_out``, ``sdram_dq_oe`` and ``sdram_dq_in`` into the DQ pins.
+in reset or initializing, and the registers come out of configuration with the
+same values (CKE high). DQ is read through an input register that is clocked by
+``sdram_clk``. The top level joins ``sdram_dq_out``, ``sdram_dq_tristate`` and
+``sdram_dq_in`` into the DQ pins.
+
+With ``IO_REGISTERS`` at 1 each of these registers is an ``OFS1P3BX``,
+``OFS1P3DX`` or ``IFS1P3DX`` primitive of its own, as the pin plan lists them
+(:doc:`pins`, I/O cells), and nextpnr places it in the I/O logic of its pin.
+The primitives carry ``keep``, because the four DQM registers and the 32
+tristate registers have the same input, and a register that synthesis merged
+would drive several pins and could not be placed at any of them. The
+``sdram_dq_oe`` output is then the inverse of the first tristate register and
+is left unconnected in the device. Out of context, with ``IO_REGISTERS`` at 0,
+the same registers are fabric flops.
 
 Commands
 ~~~~~~~~
@@ -170,23 +180,8 @@ shows it, so ``CAPTURE_DELAY`` is CL + 1. Write data is launched with its WRITE.
 Between the last read word and the first written word one edge of the bus is
 left idle.
 
-The figures below are assumed, and must be replaced by the data sheet of the
-part fitted and by the board's trace delays.
-
-============================================ ============== =========
-Item                                         Value          Status
-============================================ ============== =========
-clock to pin of an I/O register, ODDRX1F too 3.0 to 4.5 ns  assumed
-trace, each way                              0.5 ns         assumed
-part setup and hold of its inputs            1.5, 0.8 ns    assumed
-part data out, tAC at CL 3, and hold tOH     5.4, 2.5 ns    assumed
-============================================ ============== =========
-
-With these figures the command reaches the part 5.0 +- 1.5 ns before its
-clock edge and is held 5.0 +- 1.5 ns after it. A read word is valid at the
-FPGA pin from 5.9 ns after a rising edge of ``sdram_clk`` to 1.5 ns after the
-next one, so the capture edge has 4.1 ns of setup and 1.5 ns of hold before
-the input register's own figures are taken off.
+The timing budget of these pins, with its assumed figures, is given in
+:doc:`clocks` (SDRAM clock).
 
 Streamer
 --------
