@@ -89,9 +89,11 @@ With ``IO_REGISTERS`` at 1 each of these registers is an ``OFS1P3BX``,
 (:doc:`pins`, I/O cells), and nextpnr places it in the I/O logic of its pin.
 The primitives carry ``keep``, because the four DQM registers and the 32
 tristate registers have the same input, and a register that synthesis merged
-would drive several pins and could not be placed at any of them. The
-``sdram_dq_oe`` output is then the inverse of the first tristate register and
-is left unconnected in the device. Out of context, with ``IO_REGISTERS`` at 0,
+would drive several pins and could not be placed at any of them. Each
+tristate register holds the inverted enable and drives the ``T`` input of its
+buffer directly, because nextpnr places a register at a pin only when no gate
+lies between them. The ``sdram_dq_oe`` output is then the inverse of the first
+tristate register and is left unconnected in the device. Out of context, with ``IO_REGISTERS`` at 0,
 the same registers are fabric flops.
 
 Commands

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Planted-fault check.
 
-draw: pick lines from the design and constraint files and a fault for each from
+draw: pick lines from the design, constraint and flow files and a fault for each from
 OPERATORS, and append the rows to the fault table.
 run: apply each row to a copy of the tree and run its check, which must fail.
 """

@@ -18,15 +18,16 @@ bash .ci/run
 
 `.ci/run` installs what it needs and calls `make -j6 ci`: Verilator lint of the top
 level, the model tests, the unit testbenches, Yosys synthesis of the whole
-design for the LFE5U-85F, nextpnr packing with the committed LPF, the pin check
-and the planted-fault check. Full-size runs are outside CI:
+design for the LFE5U-85F, nextpnr packing with the committed LPF and a count of
+the SDRAM I/O logic blocks, the pin check, the place-and-route verdict on a
+small routed design and the planted-fault check. Full-size runs are outside CI:
 
 | Target | What it runs |
 |---|---|
 | `make model` | Murphi models of the step protocol and the force-cache loop |
 | `make accuracy-full` | bit-exact model against the double reference, five system kinds at full size |
 | `make perf-full` | cycle-level performance model on the full-size systems |
-| `make pnr` | place and route of the whole design on four seeds, then the bitstream |
+| `make pnr` | place and route of the whole design on four seeds, each judged by nextpnr's exit status and every clock of its report, then the bitstream from the committed seed |
 | `make coverage` | line coverage of the RTL from the top-level testbench's short set |
 | `make netlist-units` | unit testbenches of the Ethernet path, the message engine and mgmt on their netlists |
 | `make netlist-smoke` | the `clean` top-level test on the synthesized netlist |
@@ -39,7 +40,7 @@ control output after reset, is part of CI.
 
 The figures below are those of the run records in `runs/`, each of which names
 the commit or tree it was made on. The whole-design packing figures are those
-of commit 99752c6, the last change to the RTL. The tests are those of the CI
+of commit 6aa86e1, the last change to the RTL. The tests are those of the CI
 dry run on commit b845738, which passed on a clean clone with an empty home
 directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
 
@@ -52,7 +53,8 @@ directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
 | pipeline use at least 80% on the full-size dense system (model, commit e1036d3) | 89.3% | perf-model |
 | step time at most 14.29 ms (model, commit e1036d3) | 12.25 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
-| the whole design fits the device after packing (commit 99752c6) | 61,756 logic cells (74%) and 1,551 LUT RAM write ports, 64,858 LUT sites in all (78%); 51,135 flip-flops (61%), 194 of 208 EBRs | full-pnr-placers |
+| the whole design fits the device after packing (commit 6aa86e1) | 61,807 logic cells (74%) and 1,551 LUT RAM write ports, 64,909 LUT sites in all (78%); 51,050 flip-flops (61%), 194 of 208 EBRs | signoff-flow-and-sdram-io |
+| every SDRAM pad register in the I/O logic of its pin (commit 6aa86e1) | 57 of the pin plan's 57 SDRAM I/O logic blocks, 68 of 224 in all | signoff-flow-and-sdram-io |
 | core_clk units at least 120 MHz out of context | filter group with arbiter 135.0 to 138.0 MHz (commit e1036d3), sequencing side 126.7 and 133.5 MHz, the pipeline 158.3, 161.1 and 158.9 MHz on seeds 1 to 3 (commit 9bc362c); the force cache on seeds 1 and 2, 125.1 and 126.0 MHz (commit a033a33, seed 3 below, see Open) | core-ooc, pipeline-ooc, force-cache-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
 | SDRAM units at least 133 MHz out of context | controller 140.3 to 145.2, streamer 149.7 to 157.3 MHz on seeds 1 to 3 (commit 02c6501) | mem-ooc |
@@ -110,8 +112,13 @@ directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
   rests on the state that loads each one. Verilator starts every flip-flop at
   zero, and the four-state run makes no step, commit or flash access, so no
   simulation shows an unknown value reaching an output through them.
-- The routed-delay check of the crossings and the hold check are not built.
+- The routed-delay check of the crossings is not built. Hold is not checked,
+  because nextpnr-ecp5 0.11.1 gives no hold slack in its report or its log, and
+  `flow/pnr.sh` says so on every run.
 - The assembled Ethernet MAC misses 166 MHz on one of eight seeds (150.4 MHz
   on `rx_clk`), on a path inside a crossing.
-- The SDRAM part's timing figures and the PHY's delay straps are assumed and
-  marked so in `doc/rates.rst`, `doc/clocks.rst` and `doc/memory.rst`.
+- The SDRAM part's timing figures, the FPGA I/O register figures of the SDRAM
+  budget and the PHY's delay straps are assumed and marked so in
+  `doc/rates.rst`, `doc/clocks.rst` and `doc/memory.rst`. The SDRAM read
+  capture keeps 0.5 ns of hold slack on these figures (`doc/clocks.rst`, SDRAM
+  clock).
