@@ -7,10 +7,10 @@ RTL := $(sort $(shell find rtl -name '*.sv'))
 # packages first, so every reader sees their declarations
 RTL_ORDERED := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
 
-.PHONY: ci lint model-build model-test rtl-test top-test synth pack pincheck plant model full \
+.PHONY: ci lint model-build model-test rtl-test top-test flow-test synth pack pincheck plant model full \
         accuracy-full perf-full pnr
 
-ci: lint model-test rtl-test top-test synth pack pincheck plant four-state
+ci: lint model-test rtl-test top-test flow-test synth pack pincheck plant four-state
 	@echo "ci: every stage passed"
 
 # lint
@@ -38,6 +38,10 @@ rtl-test-%: model-build
 top-test: model-build
 	$(MAKE) -C tests/top ci
 
+# the place-and-route verdict on a small design, met, missed and stopped early
+flow-test:
+	$(MAKE) -C tests/flow test
+
 # whole design for the device
 synth: $(BUILD)/synth/$(TOP).json
 $(BUILD)/synth/$(TOP).json: $(RTL)
@@ -50,6 +54,7 @@ pack: $(BUILD)/synth/$(TOP).json
 	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json $< \
 	  --lpf constraints/sundowner.lpf --pack-only --log $(BUILD)/synth/pack.log > /dev/null
 	python3 scripts/fit_check.py $(BUILD)/synth/pack.log --known-misses flow/known_fit_misses.txt
+	python3 scripts/iologic_check.py $(BUILD)/synth/pack.log --pins doc/pins.rst
 
 pincheck: $(BUILD)/synth/$(TOP).json
 	python3 scripts/pincheck.py --netlist $<
