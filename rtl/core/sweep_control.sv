@@ -120,7 +120,7 @@ module sweep_control (
 
   // step registers, with the box and grid products formed by repeated addition
   logic [2:0][26:0] cell_edge;
-  logic [3:0]       setup_step;
+  logic [4:0]       setup_step;
   logic [19:0]      limit_square;
   logic             limit_found;
 
@@ -147,13 +147,18 @@ module sweep_control (
         axis_limit <= axis_limit + 10'd1;
         limit_square <= limit_square + 20'({axis_limit, 1'b1});
       end
-      for (int axis = 0; axis < 3; axis++)
-        if (4'(setup_step) < grid[axis] && setup_step != 4'd0)
-          box[axis] <= box[axis] + {1'b0, cell_edge[axis]};
-      if (setup_step != 4'd0 && setup_step < grid[1])
-        plane_cells <= plane_cells + 7'(grid[0]);
-      if (setup_step >= 4'd8 && setup_step - 4'd8 < grid[2])
-        cell_count <= cell_count + 10'(plane_cells);
+
+      // The products take steps 1 to 15, and setup_step then waits at 16 until axis_limit is found.
+      // Every sum is gated off at 16, because a grid of 8 planes adds its last plane at step 15.
+      if (!setup_step[4]) begin
+        for (int axis = 0; axis < 3; axis++)
+          if (setup_step[3:0] < grid[axis] && setup_step[3:0] != 4'd0)
+            box[axis] <= box[axis] + {1'b0, cell_edge[axis]};
+        if (setup_step[3:0] != 4'd0 && setup_step[3:0] < grid[1])
+          plane_cells <= plane_cells + 7'(grid[0]);
+        if (setup_step[3] && {1'b0, setup_step[2:0]} < grid[2])
+          cell_count <= cell_count + 10'(plane_cells);
+      end
     end
 
   // load stream
@@ -342,8 +347,8 @@ module sweep_control (
               state <= SETUP;
             end
           SETUP: begin
-            if (setup_step != 4'd15)
-              setup_step <= setup_step + 4'd1;
+            if (!setup_step[4])
+              setup_step <= setup_step + 5'd1;
             else if (limit_found)
               state <= WAITING;
           end
