@@ -436,12 +436,15 @@ and waits for its ``drain_done``. The core then clears the force cache and the
 slot map, drops load items and return items meanwhile, lets a readout already
 accepted run to its end with its entries dropped, sends the done item that
 closes the attempt on the return stream, and reports the status with the abort
-bit. Nothing of the aborted attempt remains in the force cache, the slot map or
-the home queue. An abort while no step is held is reported at once, without a
-done item. The streamer must push nothing of an aborted attempt once the abort
-has reached it. Items already in the load FIFO are dropped while the core
-drains and clears, which takes at least 1,024 cycles, so a start item of the
-aborted attempt cannot begin the next step.
+bit. A loaded item that the slot map is still working on is dropped with the
+others, and it is neither checked nor stored, because the slot map reads the
+item at the head of the load stream until it stores it and gives the item up
+when the head is no longer offered. Nothing of the aborted attempt remains in
+the force cache, the slot map or the home queue. An abort while no step is
+held is reported at once, without a done item. The streamer must push nothing
+of an aborted attempt once the abort has reached it. Items already in the load
+FIFO are dropped while the core drains and clears, which takes at least 1,024
+cycles, so a start item of the aborted attempt cannot begin the next step.
 
 The window, home store and far pool write ports are plain memory writes and
 are taken in any state. The streamer writes a slot or a home record only while

@@ -79,12 +79,12 @@ module slot_map (
   logic retire_accept;
 
   assign retire_accept = readout_valid && readout_ready;
-  assign load_write = load_state == STORE && !clearing && !retire_write;
+  assign load_ready = load_state == STORE && !clearing && !retire_write;
+  assign load_write = load_ready && load_valid;
   assign write = clearing || retire_write || load_write;
   assign write_address = clearing ? clear_cell : retire_write ? retire_cell : load_cell;
   assign write_word = clearing || retire_write ? 25'd0
                     : {1'b1, load_upper, load_slot, load_count, last_use[8:0]};
-  assign load_ready = load_write;
 
   logic loaded, retired;
 
@@ -164,7 +164,7 @@ module slot_map (
         CHECK:
           if (load_check) begin
             // exactly one residence of a cell holds a slot at a time
-            if (map_data[24])
+            if (map_data[24] && load_valid)
               fault <= 1'b1;
             load_check <= 1'b0;
             load_state <= TERMS;
@@ -197,6 +197,13 @@ module slot_map (
         default:
           load_state <= WAITING;
       endcase
+
+      // The walk reads its item at the head of the load stream until the store takes it. Leave the
+      // walk when load_valid falls, because the core then drops the item and the head shows another.
+      if (!load_valid) begin
+        load_state <= WAITING;
+        load_check <= 1'b0;
+      end
 
       // scan every cell, one read per free cycle; a hit rewinds the scan to the cell after it
       scan_valid_1 <= scan_read;
