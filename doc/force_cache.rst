@@ -72,6 +72,8 @@ Port                      Width  Dir   Meaning
 ``drain_done``            1      out   a drain has passed, for one cycle
 ``drain_done_id``         8      out   its identifier
 ``clear``                 1      in    clear the cache, one-cycle request
+``flag_clear``            1      in    clear ``protocol_error``, once at the
+                                       start of each step
 ``busy``                  1      out   a clear is pending or running
 ``protocol_error``        1      out   sticky, see Protocol errors
 ========================= ====== ===== ==========================================
@@ -478,8 +480,8 @@ The order of writes to different entries, and between pipelines, is free.
 Protocol errors
 ---------------
 
-``protocol_error`` is set, and stays set until reset, when any of these
-happens. The operation that caused it is otherwise carried out as far as the
+``protocol_error`` is set when any of these happens, and stays set until
+``flag_clear`` or a reset. The operation that caused it is otherwise carried out as far as the
 state allows, so a test can continue. A transfer that the ready signals refuse
 is not an error. Beats, tokens and claims that arrive while ``busy`` is 1 are
 ignored.

@@ -419,7 +419,10 @@ Bit      Status
 ======== ==================================================================
 
 Bits 1 and 4 (``OUT_SAT`` and ``CELL_MISMATCH``) are the streamer's, and bit 7
-is zero. The pipeline flags are cleared when a step is taken.
+is zero. The pipeline flags and the fault registers of the slot map, the
+preparer, the sequencer, the filter groups and the force cache are cleared when
+a step is taken. Bit 6 therefore reports only faults that arose in the step, and
+once set it stays set until the step is reported.
 
 A step is taken only when the core is idle and the force cache and the slot map
 have finished clearing. The core then forms the box edges, the plane and cell

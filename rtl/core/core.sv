@@ -154,6 +154,7 @@ module core #(
       .view_tag(view_tag),
       .nearly_full(nearly_full),
       .block(block[g]),
+      .flag_clear(flag_clear),
       .overflow(overflow[g])
     );
 
@@ -242,6 +243,7 @@ module core #(
     .drain_done(drain_done),
     .drain_done_id(drain_done_id),
     .clear(cache_clear),
+    .flag_clear(flag_clear),
     .busy(cache_busy),
     .protocol_error(protocol_error),
     .readout_request_valid(readout_request_valid),

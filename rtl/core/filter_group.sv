@@ -37,6 +37,7 @@ module filter_group #(
   output logic [7:0][1:0]      view_tag,
   output logic [7:0]           nearly_full,
   output logic                 block,
+  input  logic                 flag_clear,
   output logic                 overflow
 );
 
@@ -206,6 +207,14 @@ module filter_group #(
   end
 
   assign block = |lane_block;
-  assign overflow = |lane_overflow;
+
+  // each lane flags an overflowing push for one cycle, and the group keeps it for the step
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      overflow <= 1'b0;
+    else if (flag_clear)
+      overflow <= 1'b0;
+    else if (lane_overflow != 8'd0)
+      overflow <= 1'b1;
 
 endmodule

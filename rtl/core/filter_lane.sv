@@ -182,8 +182,7 @@ module filter_lane #(
       committed <= committed + {4'd0, reserve} - {4'd0, released_2} - {4'd0, drop_3} - {4'd0, popping};
       block <= committed + {4'd0, reserve} >= 5'd15;
       nearly_full <= committed + {4'd0, reserve} >= 5'(NEARLY_FULL);
-      if (push && full && !popping)
-        overflow <= 1'b1;
+      overflow <= push && full && !popping;
     end
 
 endmodule

@@ -27,6 +27,7 @@ module force_cache #(
   output logic [7:0]        drain_done_id,
 
   input  logic              clear,
+  input  logic              flag_clear,
   output logic              busy,
   output logic              protocol_error,
 
@@ -542,6 +543,8 @@ module force_cache #(
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
+      protocol_error <= 1'b0;
+    else if (flag_clear)
       protocol_error <= 1'b0;
     else if (overflow != 3'b000 || home_error != 3'b000 || drain_error
              || (busy && (in_valid & in_write) != 3'b000)

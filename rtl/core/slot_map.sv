@@ -131,6 +131,7 @@ module slot_map (
       scan_valid_2 <= 1'b0;
       request_pending <= 1'b0;
       residents <= '0;
+      fault <= 1'b0;
     end else begin
       residents <= residents + {7'd0, loaded} - {7'd0, retired};
 

@@ -295,7 +295,9 @@ module sweep_control (
       readouts_open <= readouts_open + {7'd0, readout_started}
                      - {7'd0, readout_valid && readout_ready && readout_last};
 
-      if (fault_in && state != IDLE)
+      // The units clear their faults at the edge after flag_clear, so in that cycle fault_in still
+      // shows those of the last step and is ignored.
+      if (fault_in && state != IDLE && !flag_clear)
         step_fault <= 1'b1;
 
       if (drop_now) begin

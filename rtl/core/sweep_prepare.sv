@@ -115,6 +115,7 @@ module sweep_prepare (
       if (restart) begin
         state <= IDLE;
         ready <= 1'b0;
+        mismatch <= 1'b0;
       end else
         case (state)
           IDLE:

@@ -419,6 +419,7 @@ module sweep_sequencer (
         state <= IDLE;
         group_state <= {FREE, FREE, FREE};
         drained <= '0;
+        fault <= 1'b0;
       end else begin
         if (stop && (state == NEXT || state == CELL || state == END))
           state <= STOPPING;

@@ -22,6 +22,7 @@ module ooc_filters (
   input  logic [7:0][35:0]   row_fields,
   input  logic [1:0]         credit_return,
   input  logic [7:0]         drain_id,
+  input  logic               flag_clear,
   output logic               out_valid,
   output logic [127:0]       out_pair,
   output logic               out_home_end,
@@ -35,7 +36,7 @@ module ooc_filters (
   logic [2:0][27:0]  box_q;
   logic [18:0]       filter_rc2_q;
   logic [9:0]        axis_limit_q;
-  logic              issue_row_q, issue_take_q, issue_own_q, issue_end_q, issue_drain_q, load_home_q;
+  logic              issue_row_q, issue_take_q, issue_own_q, issue_end_q, issue_drain_q, load_home_q, flag_clear_q;
   logic [1:0]        issue_tag_q, issue_end_tag_q, credit_return_q;
   logic [7:0]        issue_lanes_q, drain_id_q;
   logic [2:0]        issue_row_number_q;
@@ -68,6 +69,7 @@ module ooc_filters (
     row_fields_q <= row_fields;
     credit_return_q <= credit_return;
     drain_id_q <= drain_id;
+    flag_clear_q <= flag_clear;
   end
 
   logic [7:0][124:0] head_word;
@@ -83,7 +85,7 @@ module ooc_filters (
     .issue_drain(issue_drain_q), .load_home(load_home_q), .load_atom(load_atom_q), .home_record(home_record_q),
     .row(row_q), .row_fields(row_fields_q), .take(take), .head_word(head_word), .view_valid(view_valid),
     .view_marker(view_marker), .view_drain(view_drain), .view_tag(view_tag), .nearly_full(nearly_full),
-    .block(block_next), .overflow(overflow_next)
+    .block(block_next), .flag_clear(flag_clear_q), .overflow(overflow_next)
   );
 
   arbiter_group arbiter (

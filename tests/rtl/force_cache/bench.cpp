@@ -75,6 +75,7 @@ void Bench::forget_model() {
 void Bench::reset(int cycles) {
   dut->rst = 1;
   dut->clear = 0;
+  dut->flag_clear = 0;
   for (int i = 0; i < cycles; i++) {
     dut->clk = 1;
     dut->eval();

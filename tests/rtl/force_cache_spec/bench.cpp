@@ -77,6 +77,7 @@ void Device::drive(const Inputs& in, bool reset) {
   t.claim_tag = in.claim_tag & 3;
   t.claim_address = in.claim_address & 0x1fff;
   t.clear = in.clear;
+  t.flag_clear = 0;
   t.readout_request_valid = in.readout_request_valid;
   t.readout_slot = in.readout_slot & 0x7f;
   t.readout_ready = in.readout_ready;

@@ -14,7 +14,7 @@ module four_state;
   logic [11:0] tag_free;
   logic        drain_done;
   logic [7:0]  drain_done_id;
-  logic        clear = 0, busy, protocol_error;
+  logic        clear = 0, flag_clear = 0, busy, protocol_error;
   logic        readout_request_valid = 0, readout_request_ready, readout_valid, readout_ready = 1, readout_last;
   logic [6:0]  readout_slot = 0;
   logic [12:0] readout_address;
