@@ -590,3 +590,28 @@ README.
        testbench pass counts equal to the model, with the planted fault
        ``bound_scale``; performance model, 12.25 ms on the
        full dense system (commit e1036d3).
+   * - S35
+     - A step with NZ = 8 never ends. The setup counter waits at its last
+       value until ``axis_limit`` is found, which takes 128 cycles with
+       ``FILTER_RC2`` = 16,384, and the plane sum of the cell count, whose
+       last term falls on that value when NZ is 8, is added again in every
+       cycle of the wait. The cell count then lies far above NX NY NZ, and
+       the slot map and the preparer never reach the last cell.
+     - high
+     - The setup counter runs one step further and waits there, and every
+       sum of the setup is gated off while it waits, so each is formed
+       once.
+     - Top-level test ``nz8`` and core testbench grid 8x8x8.
+   * - S36
+     - An abort that reaches the core while the slot map works on a loaded
+       item drops the item, but the slot map goes on reading the head of the
+       load stream, checks and stores whatever item is then shown, and can
+       raise its fault on a cell it has already stored. The fault registers
+       of the core were cleared only by the core reset, so every later step
+       reported ``CORE_FAULT``.
+     - high
+     - The slot map gives up its item and stores nothing when the item is no
+       longer offered. The fault registers of the slot map, preparer,
+       sequencer, filter groups and force cache are cleared when a step is
+       taken, and the step keeps its fault bit from then on.
+     - Top-level test ``abort-load``.
