@@ -419,7 +419,10 @@ Bit      Status
 ======== ==================================================================
 
 Bits 1 and 4 (``OUT_SAT`` and ``CELL_MISMATCH``) are the streamer's, and bit 7
-is zero. The pipeline flags are cleared when a step is taken.
+is zero. The pipeline flags and the fault registers of the slot map, the
+preparer, the sequencer, the filter groups and the force cache are cleared when
+a step is taken. Bit 6 therefore reports only faults that arose in the step, and
+once set it stays set until the step is reported.
 
 A step is taken only when the core is idle and the force cache and the slot map
 have finished clearing. The core then forms the box edges, the plane and cell
@@ -436,12 +439,15 @@ and waits for its ``drain_done``. The core then clears the force cache and the
 slot map, drops load items and return items meanwhile, lets a readout already
 accepted run to its end with its entries dropped, sends the done item that
 closes the attempt on the return stream, and reports the status with the abort
-bit. Nothing of the aborted attempt remains in the force cache, the slot map or
-the home queue. An abort while no step is held is reported at once, without a
-done item. The streamer must push nothing of an aborted attempt once the abort
-has reached it. Items already in the load FIFO are dropped while the core
-drains and clears, which takes at least 1,024 cycles, so a start item of the
-aborted attempt cannot begin the next step.
+bit. A loaded item that the slot map is still working on is dropped with the
+others, and it is neither checked nor stored, because the slot map reads the
+item at the head of the load stream until it stores it and gives the item up
+when the head is no longer offered. Nothing of the aborted attempt remains in
+the force cache, the slot map or the home queue. An abort while no step is
+held is reported at once, without a done item. The streamer must push nothing
+of an aborted attempt once the abort has reached it. Items already in the load
+FIFO are dropped while the core drains and clears, which takes at least 1,024
+cycles, so a start item of the aborted attempt cannot begin the next step.
 
 The window, home store and far pool write ports are plain memory writes and
 are taken in any state. The streamer writes a slot or a home record only while
