@@ -960,6 +960,9 @@ module step_control
                                    {word3[15:0], word4[31:16]}};
                     geometry_index <= '0;
                     cell_total <= 10'(word2[11:8]);
+                    // a header refused NOT_READY can leave the checks in mid-product
+                    multiply_busy <= 1'b0;
+                    multiply_settled <= 1'b0;
                     stage <= P_GEOMETRY;
                   end
                   ENGINE_RUN:
@@ -1168,7 +1171,12 @@ module step_control
         P_START:
           if (!link_up)
             stage <= P_RELEASE;
-          else if (accept_now) begin
+          else if (committed != 5'b11111) begin
+            // a core reset during the pass clears the table commits after their check
+            reply_pending <= 1'b1;
+            reply_payload[0] <= {ST_NOT_READY, 24'd0};
+            stage <= P_RELEASE;
+          end else if (accept_now) begin
             step_start <= 1'b1;
             core_start <= 1'b1;
             begin_attempt <= 1'b1;

@@ -349,6 +349,10 @@ FAULTS = [
      "      crc <= 32'hFFFF_FFFF;", "      crc <= 32'hFFFF_FFFE;"),
     ("header refused COUNT_MISMATCH", "step", "step_control.sv",
      "          else if (pass_over)\n", "          else if (1'b0)\n"),
+    ("header after a core reset in its checks accepted", "step", "step_control.sv",
+     "                    multiply_busy <= 1'b0;\n                    multiply_settled <= 1'b0;\n", ""),
+    ("header refused NOT_READY after a core reset in its checks", "step", "step_control.sv",
+     "          else if (committed != 5'b11111) begin", "          else if (1'b0) begin"),
 ]
 
 BENCHES = {"step": "Vstep_control", "counters": "Vevent_counters", "mgmt": "Vmgmt"}

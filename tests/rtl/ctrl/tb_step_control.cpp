@@ -1327,6 +1327,38 @@ int main(int argc, char **argv) {
         step++;
     }
 
+    // a core reset that meets a header in its checks or its pass: the header is refused NOT_READY, and the
+    // same header with a new label is accepted once the tables are committed again
+    {
+        Message m;
+        System late = sys;
+        late.counts[0]++;
+        uint64_t sent = b.cycle;
+        b.send(step_header(late, step, 0));
+        bool answered = expect_status(b, step, 0, COUNT_MISMATCH, m);
+        uint64_t latency = b.cycle - sent;
+        check("header after a core reset in its checks accepted", answered && latency > 400, "no COUNT_MISMATCH");
+        step++;
+        int refused = 0, accepted = 0;
+        for (uint64_t offset = 0; offset + 20 < latency; offset += latency / 41) {
+            b.send(step_header(sys, step, 0));
+            b.run(int(offset));
+            b.core_held = true;
+            b.run(4);
+            b.core_held = false;
+            refused += expect_status(b, step, 0, NOT_READY, m);
+            bool loaded = load_region(b, 3, random_words(b.rng, 2048)).code == LOAD_OK
+                       && load_region(b, 4, random_words(b.rng, 6144)).code == LOAD_OK;
+            accepted += loaded && run_step(b, sys, step + 1, 0);
+            b.received.clear();
+            step += 2;
+        }
+        check("header refused NOT_READY after a core reset in its checks", refused == 41 || refused == 42,
+              std::to_string(refused) + " refused");
+        check("header after a core reset in its checks accepted", accepted == refused,
+              std::to_string(accepted) + " of " + std::to_string(refused) + " accepted");
+    }
+
     // a reset of the sdram domain: the topology must be loaded again
     {
         Message m;
@@ -1370,6 +1402,7 @@ int main(int argc, char **argv) {
     }
 
     int result = report({
+        "header refused NOT_READY after a core reset in its checks", "header after a core reset in its checks accepted",
         "header refused NOT_READY", "load and commit", "commit order", "commit bad crc", "load data written in order",
         "topology with 17 far partners refused", "topology with a class code of 3 refused",
         "topology with a far entry of class 0 refused", "load range and region checks", "setup checked at its commit",
