@@ -181,10 +181,12 @@ module flash_engine
   logic [15:0] pending_command;
   logic [31:0] pending_argument;
   logic [5:0]  erase_sector;
+  logic        identified;
 
   localparam logic [1:0] FOR_ERASE = 2'd0;
   localparam logic [1:0] FOR_PROGRAM = 2'd1;
   localparam logic [1:0] FOR_READ = 2'd2;
+  localparam logic [1:0] FOR_IDENT = 2'd3;
 
   // bounds against the sector and the slot, both powers of two, taken from the address bits
   logic length_ok, above_sector, within_slot;
@@ -272,7 +274,8 @@ module flash_engine
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      state <= S_IDENT;
+      state <= S_POLL;
+      identified <= 1'b0;
       update_state <= CLOSED;
       length_blocks <= '0;
       next_blocks <= '0;
@@ -281,7 +284,7 @@ module flash_engine
       command_done <= 1'b0;
       answer_code <= '0;
       answer_next <= '0;
-      purpose <= FOR_ERASE;
+      purpose <= FOR_IDENT;
       code <= '0;
       page_address <= '0;
       expected_crc <= '0;
@@ -294,6 +297,7 @@ module flash_engine
         S_IDENT:
           if (transaction_done) begin
             flash_id <= last_read;
+            identified <= 1'b1;
             state <= S_IDLE;
           end
 
@@ -352,6 +356,9 @@ module flash_engine
               default:
                 code <= FLASH_ORDER;
             endcase
+          end else if (!identified) begin
+            purpose <= FOR_IDENT;
+            state <= S_POLL;
           end else if (update_state == ERASING) begin
             // the erase runs between commands, sector 0 first
             purpose <= FOR_ERASE;
@@ -362,10 +369,13 @@ module flash_engine
         S_POLL:
           if (transaction_done) begin
             if (last_read[0]) begin
-              // an erase that is still running lets the next message in
-              if (purpose == FOR_ERASE)
+              // a reset can fall in the middle of an erase, so the identification waits between
+              // messages as the erase does
+              if (purpose == FOR_ERASE || purpose == FOR_IDENT)
                 state <= S_IDLE;
-            end else if (purpose == FOR_ERASE && {erase_sector, 6'd0} >= length_blocks) begin
+            end else if (purpose == FOR_IDENT)
+              state <= S_IDENT;
+            else if (purpose == FOR_ERASE && {erase_sector, 6'd0} >= length_blocks) begin
               update_state <= BODY;
               next_blocks <= 12'd64;
               state <= S_IDLE;

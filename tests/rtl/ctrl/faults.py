@@ -353,6 +353,10 @@ FAULTS = [
      "                    multiply_busy <= 1'b0;\n                    multiply_settled <= 1'b0;\n", ""),
     ("header refused NOT_READY after a core reset in its checks", "step", "step_control.sv",
      "          else if (committed != 5'b11111) begin", "          else if (1'b0) begin"),
+    ("flash id read after a reset during an erase", "mgmt", "flash_engine.sv",
+     "      state <= S_POLL;\n      identified <= 1'b0;", "      state <= S_IDENT;\n      identified <= 1'b0;"),
+    ("flash id read after a reset during an erase", "mgmt", "flash_engine.sv",
+     "            end else if (purpose == FOR_IDENT)\n              state <= S_IDENT;", "            end else if (1'b0)\n              state <= S_IDENT;"),
 ]
 
 BENCHES = {"step": "Vstep_control", "counters": "Vevent_counters", "mgmt": "Vmgmt"}

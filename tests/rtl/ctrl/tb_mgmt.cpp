@@ -162,6 +162,9 @@ struct Flash {
 
     uint8_t respond(size_t index) {
         uint8_t opcode = bytes[0];
+        // a busy part answers only READ STATUS, and MISO stays high
+        if (busy && opcode != 0x05)
+            return 0xFF;
         if (opcode == 0x9F && index >= 1 && index <= 3)
             return uint8_t(JEDEC_ID >> (8 * (3 - index)));
         if (opcode == 0x05 && index >= 1)
@@ -594,6 +597,28 @@ int main(int argc, char **argv) {
               std::to_string(b.flash.refused_while_busy) + " refused");
     }
 
+    // a reset in the middle of a sector erase: the identification waits until the part is free
+    {
+        int refused = b.flash.refused_while_busy;
+        size_t erases = b.flash.erased.size();
+        b.command(0xFF30, SECTOR + 2048);
+        b.run_until([&] { return b.flash.erased.size() > erases; }, 20000);
+        b.run(200);
+        bool erasing = b.flash.busy > 0;
+        dut->rst = 1;
+        b.run(3);
+        dut->rst = 0;
+        b.run(20);
+        check("flash id read after a reset during an erase", erasing && b.read(0x064) == 0,
+              "FLASH_ID " + hex(b.read(0x064)) + " while the part erases");
+        b.run_until([&] { return b.flash.busy == 0; }, 20000);
+        b.run(2000);
+        value = b.read(0x064);
+        check("flash id read after a reset during an erase", value == JEDEC_ID && b.flash.refused_while_busy == refused
+              && b.read(0x060) == 0, "FLASH_ID " + hex(value) + ", " + std::to_string(b.flash.refused_while_busy - refused)
+              + " commands sent to the busy part");
+    }
+
     // the largest increments offered in every cycle from the first cycle after a reset, through the fill
     // and host reads
     {
@@ -632,7 +657,8 @@ int main(int argc, char **argv) {
         "repeated data is not programmed again", "body read back checked", "check of the wrong part refused",
         "first sector programmed last", "update completes", "check after the update gives its result",
         "closed update leaves no image", "golden image never addressed", "no command while the flash is busy",
-        "counters take an increment every cycle from reset"});
+        "counters take an increment every cycle from reset",
+        "flash id read after a reset during an erase"});
     printf("cycles %llu\n", (unsigned long long)b.cycle);
     delete dut;
     return result;
