@@ -71,7 +71,8 @@ module mgmt
   logic [3:0]  control;
   logic [15:0] mac_high;
   logic [31:0] mac_low, ip_address;
-  logic [31:0] phy_control, phy_downshift, mdio_command, mdio_data, mdio_status;
+  logic [31:0] mdio_command, mdio_data, mdio_status;
+  logic        phy_reset_requested;
   logic [7:0]  link_status;
 
   // flash engine
@@ -163,11 +164,16 @@ module mgmt
       7'h11: read_value = {20'd0, domain_resets, 2'd0, rx_clock_present, plls_locked, update_state != 2'd0,
                              link_gigabit, 2'd0};
       7'h12: read_value = 32'(link_status);
-      7'h40, 7'h41, 7'h42, 7'h50, 7'h51, 7'h52, 7'h56, 7'h70, 7'h71, 7'h72, 7'h73: begin
+      7'h40, 7'h41, 7'h42, 7'h50, 7'h51, 7'h52, 7'h56, 7'h72, 7'h73: begin
         stored = 1'b1;
         writable = 1'b1;
       end
       7'h43: read_value = 32'(UDP_PORT_NUMBER);
+      7'h70: begin
+        read_value = {19'd0, PHY_ADDRESS, 6'd0, 1'b1, phy_reset_requested};
+        writable = 1'b1;
+      end
+      7'h71: read_value = {DOWNSHIFT_MASK, 11'd0, DOWNSHIFT_REGISTER};
       7'h60: read_value = 32'(update_state);
       7'h61: read_value = 32'(update_length);
       7'h62: read_value = 32'(update_next);
@@ -188,6 +194,11 @@ module mgmt
 
   assign register_write = bus_access && request_write && read_code == REG_OK;
 
+  // a write answers with the value written, and PHY_CONTROL also with its fixed fields
+  logic [31:0] write_answer;
+  assign write_answer = request_value & write_mask(register_address)
+                      | (register_address == 7'h70 ? {read_value[31:1], 1'b0} : 32'd0);
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       bus <= BUS_IDLE;
@@ -199,9 +210,8 @@ module mgmt
           if (request_valid && request_address >= COMMAND_SPACE)
             bus <= BUS_FLASH;
           else if (bus_access) begin
-            // a write answers with the value that was written
             answer_valid <= 1'b1;
-            answer_data <= {read_code, register_write ? request_value & write_mask(register_address) : read_value};
+            answer_data <= {read_code, register_write ? write_answer : read_value};
             bus <= BUS_ANSWER;
           end
         BUS_FLASH:
@@ -222,15 +232,14 @@ module mgmt
     case (address)
       7'h10: return 32'h0000_000F;
       7'h40: return 32'h0000_FFFF;
-      7'h70: return 32'h0000_1F03;
-      7'h71: return 32'hFFFF_001F;
+      7'h70: return 32'h0000_0001;
       7'h72: return 32'hFF01_1F1F;
       7'h73: return 32'h0000_FFFF;
       default: return 32'hFFFF_FFFF;
     endcase
   endfunction
 
-  // word 0 to 2 network, 4 to 7 phy and mdio, 8 to 10 and 14 counters
+  // word 0 to 2 network, 6 and 7 mdio, 8 to 10 and 14 counters
   function automatic logic [3:0] word_index(input logic [6:0] address);
     return {address[4] && !address[5], address[2] || address[5], address[1:0]};
   endfunction
@@ -240,8 +249,6 @@ module mgmt
       4'd0: return 32'h0000_0253;
       4'd1: return 32'h4400_0001;
       4'd2: return 32'hC0A8_01C8;
-      4'd4: return {19'd0, PHY_ADDRESS, 8'h02};
-      4'd5: return {DOWNSHIFT_MASK, 11'd0, DOWNSHIFT_REGISTER};
       default: return '0;
     endcase
   endfunction
@@ -350,8 +357,6 @@ module mgmt
       mac_high <= 16'h0253;
       mac_low <= 32'h4400_0001;
       ip_address <= 32'hC0A8_01C8;
-      phy_control <= {19'd0, PHY_ADDRESS, 8'h02};
-      phy_downshift <= {DOWNSHIFT_MASK, 11'd0, DOWNSHIFT_REGISTER};
       mdio_command <= '0;
       mdio_data <= '0;
       mdio_requested <= 1'b0;
@@ -366,8 +371,6 @@ module mgmt
           7'h40: mac_high <= request_value[15:0];
           7'h41: mac_low <= request_value;
           7'h42: ip_address <= request_value;
-          7'h70: phy_control <= request_value & 32'h0000_1F03;
-          7'h71: phy_downshift <= request_value & 32'hFFFF_001F;
           7'h72: begin
             mdio_command <= request_value & 32'hFF01_1F1F;
             if (request_value[31:24] != mdio_command[31:24])
@@ -416,15 +419,19 @@ module mgmt
 
   // phy policy: reset, settle, advertise 1000BASE-T full duplex only, downshift off, restart,
   // then read the link every poll period
-  typedef enum logic [3:0] {Q_RESET, Q_WAIT, Q_READ, Q_WRITE, Q_POLL, Q_IDLE, Q_HOST} policy_t;
+  typedef enum logic [3:0] {Q_RESET, Q_WAIT, Q_READ, Q_WRITE, Q_POLL, Q_IDLE, Q_HOST, Q_DELAY} policy_t;
 
   policy_t     policy;
   logic [2:0]  policy_step;
   logic [2:0]  poll_index;
-  // the timer counts the reset hold, the start wait and the poll period, so it takes the widest
-  localparam int POLICY_CYCLES = PHY_START_CYCLES > POLL_CYCLES
-                                 ? (PHY_START_CYCLES > PHY_RESET_CYCLES ? PHY_START_CYCLES : PHY_RESET_CYCLES)
-                                 : (POLL_CYCLES > PHY_RESET_CYCLES ? POLL_CYCLES : PHY_RESET_CYCLES);
+  // the timer counts the reset hold, the start wait, the poll period and the delay of a requested reset,
+  // so it takes the widest
+  function automatic int longest(input int a, input int b);
+    return a > b ? a : b;
+  endfunction
+
+  localparam int POLICY_CYCLES = longest(longest(PHY_RESET_CYCLES, PHY_START_CYCLES),
+                                         longest(POLL_CYCLES, SOFT_RESET_DELAY));
 
   logic [$clog2(POLICY_CYCLES + 1)-1:0] policy_timer;
   logic [15:0] read_back;
@@ -446,9 +453,9 @@ module mgmt
         step_value = (read_back & ~16'h01FF) | 16'h0001;
       end
       3'd2: begin
-        step_register = phy_downshift[4:0];
-        step_value = read_back & ~phy_downshift[31:16];
-        step_skip = phy_downshift[31:16] == 0;
+        step_register = DOWNSHIFT_REGISTER;
+        step_value = read_back & ~DOWNSHIFT_MASK;
+        step_skip = DOWNSHIFT_MASK == 0;
       end
       3'd3: begin
         step_register = 5'd0;
@@ -474,7 +481,7 @@ module mgmt
   always_comb begin
     mdio_start = 1'b0;
     mdio_write = 1'b0;
-    mdio_phy = phy_control[12:8];
+    mdio_phy = PHY_ADDRESS;
     mdio_register = policy == Q_POLL ? poll_register : step_register;
     mdio_write_data = step_value;
     case (policy)
@@ -498,6 +505,7 @@ module mgmt
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       policy <= Q_RESET;
+      phy_reset_requested <= 1'b0;
       policy_step <= '0;
       poll_index <= '0;
       policy_timer <= '0;
@@ -513,11 +521,14 @@ module mgmt
     end else begin
       policy_timer <= policy_timer + 1'b1;
       case (policy)
+        Q_DELAY:
+          if (policy_timer >= $bits(policy_timer)'(SOFT_RESET_DELAY) && !mdio_busy) begin
+            policy_timer <= '0;
+            policy <= Q_RESET;
+          end
         Q_RESET: begin
           polled <= 1'b0;
-          if (phy_control[0])
-            policy_timer <= '0;
-          else if (policy_timer == $bits(policy_timer)'(PHY_RESET_CYCLES)) begin
+          if (policy_timer == $bits(policy_timer)'(PHY_RESET_CYCLES)) begin
             policy_timer <= '0;
             policy <= Q_WAIT;
           end
@@ -526,10 +537,8 @@ module mgmt
           if (policy_timer == $bits(policy_timer)'(PHY_START_CYCLES)) begin
             policy_step <= '0;
             poll_index <= '0;
-            if (phy_control[1])
-              policy <= Q_READ;
-            else
-              policy <= Q_POLL;
+            phy_reset_requested <= 1'b0;
+            policy <= Q_READ;
           end
         Q_READ:
           if (step_skip) begin
@@ -577,9 +586,12 @@ module mgmt
           end
       endcase
 
-      // holding the phy in reset starts the policy again when it is released
-      if (phy_control[0] && policy != Q_RESET && !mdio_busy) begin
-        policy <= Q_RESET;
+      // HOLD_RESET asks for one phy reset, which starts after the reply to its write has left and
+      // ends by itself, so the host cannot lose its only path to the engine
+      if (register_write && register_address == 7'h70 && request_value[0])
+        phy_reset_requested <= 1'b1;
+      if (phy_reset_requested && policy != Q_DELAY && policy != Q_RESET && policy != Q_WAIT && !mdio_busy) begin
+        policy <= Q_DELAY;
         policy_timer <= '0;
       end
     end
@@ -614,7 +626,7 @@ module mgmt
       full_duplex = status_4[6] && status_5[6];
     end
 
-    if (!polled || phy_control[0])
+    if (!polled)
       reason = 4'd1;
     else if (!link_up) begin
       if (!negotiated)

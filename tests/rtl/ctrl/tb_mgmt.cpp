@@ -340,6 +340,17 @@ struct Bench {
         return code;
     }
 
+    // one host mdio access through MDIO_COMMAND with a new tag, waited for through MDIO_STATUS
+    uint8_t mdio_tag = 0x40;
+    uint32_t mdio_status_word = 0;
+    void mdio(bool write_access, int reg, uint16_t data_value) {
+        mdio_tag++;
+        write(0x073, data_value);
+        write(0x072, uint32_t(mdio_tag) << 24 | (write_access ? 1u << 16 : 0) | PHY_ADDRESS << 8 | reg);
+        run_until([&] { mdio_status_word = read(0x074); return (mdio_status_word >> 24) == mdio_tag; }, 100000);
+    }
+    uint16_t mdio_value() const { return uint16_t(mdio_status_word); }
+
     struct FlashAnswer { uint8_t code; uint32_t next; bool open; bool answered; };
 
     FlashAnswer command(uint16_t command, uint32_t argument, int limit = 4000000) {
@@ -422,12 +433,57 @@ int main(int argc, char **argv) {
               std::to_string(starts.size()) + " polls, shortest gap " + std::to_string(shortest));
     }
 
+    // HOLD_RESET: one phy reset that starts after the reply has left and ends by itself, then the policy
+    {
+        size_t writes_before = b.phy.writes.size();
+        // written after the last read of a poll has ended, so no mdio access delays the reset
+        int polls = b.phy.register_accesses[10];
+        b.run_until([&] { return b.phy.register_accesses[10] != polls; }, 4 * POLL_CYCLES);
+        b.run(200);
+        uint8_t answer_code = 0xFF;
+        uint32_t answer = 0;
+        b.access(true, 0x070, 0xFFFFFFFF, answer_code, answer);
+        check("HOLD_RESET starts one phy reset", answer_code == 0 && answer == uint32_t(PHY_ADDRESS << 8 | 3),
+              "reply " + hex(answer));
+        uint64_t written = b.cycle;
+        value = b.read(0x070);
+        check("HOLD_RESET starts one phy reset", value == uint32_t(PHY_ADDRESS << 8 | 3) && !dut->phy_reset
+              && dut->link_gigabit, "PHY_CONTROL " + hex(value) + " before the reset");
+        b.run_until([&] { return dut->phy_reset; }, 2000);
+        uint64_t asserted = b.cycle;
+        value = b.read(0x070);
+        check("HOLD_RESET starts one phy reset", value == uint32_t(PHY_ADDRESS << 8 | 3) && !dut->link_gigabit
+              && (b.read(0x012) >> 4 & 15) == 1, "PHY_CONTROL " + hex(value) + " in the reset");
+        b.run_until([&] { return !dut->phy_reset; }, 2000);
+        uint64_t released = b.cycle;
+        b.run_until([&] { return b.read(0x070) == uint32_t(PHY_ADDRESS << 8 | 2); }, 2000);
+        uint64_t cleared = b.cycle;
+        bool timed = asserted - written >= 50 && asserted - written < 60 && released - asserted == 201
+                     && cleared - released >= 300 && cleared - released < 340;
+        check("HOLD_RESET starts one phy reset", timed, "pin after " + std::to_string(asserted - written)
+              + ", held " + std::to_string(released - asserted) + ", bit clear " + std::to_string(cleared - released)
+              + " cycles after the release");
+        bool linked_again = b.run_until([&] { return dut->link_gigabit; }, 200000);
+        bool policy_again = false;
+        for (size_t k = writes_before; k < b.phy.writes.size(); k++)
+            policy_again |= b.phy.writes[k].first == 9;
+        check("HOLD_RESET starts one phy reset", linked_again && policy_again && !dut->phy_reset,
+              "no gigabit link after the reset");
+        check("PHY_CONTROL and PHY_DOWNSHIFT fixed fields", b.read(0x070) == uint32_t(PHY_ADDRESS << 8 | 2)
+              && b.write(0x071, 0) == 3 && b.read(0x071) == uint32_t(0x0010 << 16 | DOWNSHIFT_REGISTER),
+              "PHY_DOWNSHIFT " + hex(b.read(0x071)));
+        // a write of zero starts nothing
+        b.write(0x070, 0);
+        b.run(1000);
+        check("HOLD_RESET starts one phy reset", !dut->phy_reset && dut->link_gigabit, "reset after a write of 0");
+    }
+
     // no gigabit link: each reason
     struct LinkCase { const char *name; Phy::Partner partner; bool policy; bool rxc; uint32_t status; };
     LinkCase cases[] = {
         {"100 Mb/s port without negotiation gives reason 6", Phy::FAST_FIXED, true, true, 0x61},
         {"100 Mb/s partner gives reason 4 under the policy", Phy::FAST_NEGOTIATING, true, true, 0x40},
-        {"100 Mb/s link without the policy gives reason 6", Phy::FAST_NEGOTIATING, false, true, 0x6D},
+        {"100 Mb/s link after a host MDIO write gives reason 6", Phy::FAST_NEGOTIATING, false, true, 0x6D},
         {"no partner gives reason 2", Phy::NONE, true, true, 0x20},
         {"gigabit link without RXC gives reason 7", Phy::GIGABIT, true, false, 0x7F},
         {"gigabit link reported", Phy::GIGABIT, true, true, 0x0F},
@@ -435,10 +491,14 @@ int main(int argc, char **argv) {
     for (const LinkCase &c : cases) {
         b.phy.partner = c.partner;
         dut->rx_clock_present = c.rxc;
-        b.write(0x070, (PHY_ADDRESS << 8) | (c.policy ? 2 : 0) | 1);
-        b.run(600);
-        check("phy held in reset by HOLD_RESET", dut->phy_reset && (b.read(0x012) >> 4 & 15) == 1, "reset pin");
-        b.write(0x070, (PHY_ADDRESS << 8) | (c.policy ? 2 : 0));
+        b.write(0x070, 1);
+        b.run_until([&] { return b.read(0x070) == uint32_t(PHY_ADDRESS << 8 | 2); }, 20000);
+        if (!c.policy) {
+            // the host opens the advertisement again and restarts negotiation itself
+            b.mdio(false, 4, 0);
+            b.mdio(true, 4, b.mdio_value() | 0x01E0);
+            b.mdio(true, 0, 0x1340);
+        }
         b.run(20000);
         value = b.read(0x012);
         check(c.name, value == c.status && dut->link_gigabit == (c.status == 0x0F),
@@ -645,8 +705,9 @@ int main(int argc, char **argv) {
         "phy held in reset after mgmt reset", "link status reason while the policy runs", "gigabit link reported",
         "policy advertises 1000BASE-T full duplex only", "policy turns downshift off", "policy restarts auto-negotiation",
         "mdio frames well formed", "poll period from POLL_CYCLES", "100 Mb/s port without negotiation gives reason 6",
-        "100 Mb/s partner gives reason 4 under the policy", "100 Mb/s link without the policy gives reason 6",
-        "no partner gives reason 2", "gigabit link without RXC gives reason 7", "phy held in reset by HOLD_RESET",
+        "100 Mb/s partner gives reason 4 under the policy", "100 Mb/s link after a host MDIO write gives reason 6",
+        "no partner gives reason 2", "gigabit link without RXC gives reason 7", "HOLD_RESET starts one phy reset",
+        "PHY_CONTROL and PHY_DOWNSHIFT fixed fields",
         "host mdio write", "host mdio read", "same tag starts no access", "identification registers",
         "network reset values", "read in the first cycle after reset",
         "counter write wins over the increment of its cycle", "unknown address refused", "read-only register refused", "reserved bits read as zero",
