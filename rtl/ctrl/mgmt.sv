@@ -40,8 +40,10 @@ module mgmt
   input  logic [3:0]  domain_resets,
   output logic [3:0]  soft_reset,
   output logic        link_gigabit,
-  output logic [47:0] local_mac,
-  output logic [31:0] local_ip,
+  output logic        address_valid,
+  input  logic        address_ready,
+  output logic [47:0] address_mac,
+  output logic [31:0] address_ip,
   output logic [15:0] local_port,
 
   output logic        phy_reset,
@@ -347,9 +349,12 @@ module mgmt
     end
 
   // flop copies of the words that the logic uses
-  logic [1:0] address_changed;
+  logic        address_waiting;
   logic [$clog2(ADDRESS_DELAY + 1)-1:0] address_timer;
-  logic       mdio_requested;
+  logic        mdio_requested;
+
+  assign address_mac = {mac_high, mac_low};
+  assign address_ip = ip_address;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -360,10 +365,9 @@ module mgmt
       mdio_command <= '0;
       mdio_data <= '0;
       mdio_requested <= 1'b0;
-      address_changed <= '0;
+      address_waiting <= 1'b0;
       address_timer <= '0;
-      local_mac <= 48'h02_53_44_00_00_01;
-      local_ip <= 32'hC0A8_01C8;
+      address_valid <= 1'b1;
     end else begin
       if (register_write)
         case (register_address)
@@ -382,17 +386,19 @@ module mgmt
       if (mdio_host_start)
         mdio_requested <= 1'b0;
 
-      // the mac takes a new address only after the reply to its write has left from the old one
+      // the mac is offered a new address only after the reply to its write has left from the old one
+      if (address_valid && address_ready)
+        address_valid <= 1'b0;
       if (register_write && (register_address == 7'h40 || register_address == 7'h41
                              || register_address == 7'h42)) begin
-        address_changed <= 2'd1;
+        address_waiting <= 1'b1;
         address_timer <= '0;
-      end else if (address_changed != 0) begin
+        address_valid <= 1'b0;
+      end else if (address_waiting) begin
         address_timer <= address_timer + 1'b1;
         if (address_timer == $bits(address_timer)'(ADDRESS_DELAY)) begin
-          local_mac <= {mac_high, mac_low};
-          local_ip <= ip_address;
-          address_changed <= '0;
+          address_valid <= 1'b1;
+          address_waiting <= 1'b0;
         end
       end
     end

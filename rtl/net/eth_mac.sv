@@ -15,8 +15,13 @@ module eth_mac (
   output logic        txctl_rise,
   output logic        txctl_fall,
 
-  input  logic [47:0] local_mac,
-  input  logic [31:0] local_ip,
+  input  logic        address_clk,
+  input  logic        address_rst,
+  input  logic        address_tick,
+  input  logic        address_valid,
+  output logic        address_ready,
+  input  logic [47:0] address_mac,
+  input  logic [31:0] address_ip,
   input  logic [15:0] local_port,
 
   input  logic        read_clk,
@@ -48,6 +53,62 @@ module eth_mac (
   output logic        tx_length_error
 );
 
+  // local addresses, one word held on address_clk and copied by each side between frames. The word
+  // changes only when both handshakes are idle, so it is settled before either toggle arrives.
+  logic        rx_address_ready, tx_address_ready, rx_address_held, tx_address_held;
+  logic        rx_address_valid, tx_address_valid;
+  logic [1:0]  rx_address_unused, tx_address_unused;
+  logic        address_again, address_offer;
+  logic [79:0] address_word;
+  logic [47:0] rx_mac, tx_mac;
+  logic [31:0] rx_ip, tx_ip;
+  logic        receiving, sending, rx_address_open, tx_address_open;
+
+  assign rx_address_open = !receiving;
+  assign tx_address_open = !sending;
+  assign address_ready = rx_address_ready && tx_address_ready;
+  assign address_offer = address_valid || address_again;
+
+  // a crossing reset can lose the word in flight, so the word held is sent again
+  always_ff @(posedge address_clk or posedge address_rst)
+    if (address_rst)
+      address_again <= 1'b0;
+    else if (rx_address_held || tx_address_held)
+      address_again <= 1'b1;
+    else if (address_ready)
+      address_again <= 1'b0;
+
+  always_ff @(posedge address_clk)
+    if (address_valid && address_ready)
+      address_word <= {address_mac, address_ip};
+
+  cdc_handshake #(.WIDTH(1)) rx_address_crossing (
+    .source_clk(address_clk), .source_rst(address_rst), .source_tick(address_tick),
+    .source_valid(address_offer && tx_address_ready), .source_ready(rx_address_ready), .source_data(1'b0),
+    .source_held(rx_address_held),
+    .destination_clk(rx_clk), .destination_rst(rx_rst), .destination_tick(rx_tick),
+    .destination_valid(rx_address_valid), .destination_ready(rx_address_open), .destination_data(rx_address_unused[0]),
+    .destination_held(rx_address_unused[1])
+  );
+
+  cdc_handshake #(.WIDTH(1)) tx_address_crossing (
+    .source_clk(address_clk), .source_rst(address_rst), .source_tick(address_tick),
+    .source_valid(address_offer && rx_address_ready), .source_ready(tx_address_ready), .source_data(1'b0),
+    .source_held(tx_address_held),
+    .destination_clk(tx_clk), .destination_rst(tx_rst), .destination_tick(tx_tick),
+    .destination_valid(tx_address_valid), .destination_ready(tx_address_open), .destination_data(tx_address_unused[0]),
+    .destination_held(tx_address_unused[1])
+  );
+
+  // the copies keep their address through a reset of their own domain
+  always_ff @(posedge rx_clk)
+    if (rx_address_valid && rx_address_open)
+      {rx_mac, rx_ip} <= address_word;
+
+  always_ff @(posedge tx_clk)
+    if (tx_address_valid && tx_address_open)
+      {tx_mac, tx_ip} <= address_word;
+
   // receive
   logic [7:0]  rx_data;
   logic        rx_dv;
@@ -77,7 +138,7 @@ module eth_mac (
   eth_rx eth_rx (
     .clk(rx_clk), .rst(rx_rst),
     .rx_data, .rx_dv, .rx_er,
-    .local_mac, .local_ip, .local_port,
+    .local_mac(rx_mac), .local_ip(rx_ip), .local_port, .receiving,
     .frame_start, .payload_valid, .payload_data, .payload_last,
     .slot_free(space), .slot_lost(lost), .commit, .commit_length,
     .arp_request, .arp_mac(arp_request_mac), .arp_ip(arp_request_ip), .arp_busy(!arp_ready),
@@ -132,7 +193,7 @@ module eth_mac (
 
   eth_tx eth_tx (
     .clk(tx_clk), .rst(tx_rst),
-    .local_mac, .local_ip, .local_port,
+    .local_mac(tx_mac), .local_ip(tx_ip), .local_port, .sending,
     .source_valid(request_valid), .source_ready(request_ready), .source_data(request_data),
     .source_held(request_held),
     .arp_pending, .arp_mac, .arp_ip, .arp_done,

@@ -11,6 +11,7 @@ module eth_rx
   input  logic [47:0]                local_mac,
   input  logic [31:0]                local_ip,
   input  logic [15:0]                local_port,
+  output logic                       receiving,
 
   output logic                       frame_start,
   output logic                       payload_valid,
@@ -73,6 +74,7 @@ module eth_rx
   assign in_frame = state == FRAME && dv;
   assign frame_end = state == FRAME && !dv;
   assign junk_end = !dv && (state == JUNK || state == PREAMBLE);
+  assign receiving = state == FRAME;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)

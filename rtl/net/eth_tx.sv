@@ -7,6 +7,7 @@ module eth_tx
   input  logic [47:0] local_mac,
   input  logic [31:0] local_ip,
   input  logic [15:0] local_port,
+  output logic        sending,
 
   input  logic        source_valid,
   output logic        source_ready,
@@ -189,6 +190,7 @@ module eth_tx
   // requests cannot hold the payload back
   assign start_arp = phase == IDLE && arp_waiting && !(last_arp && full[send_slot]);
   assign start_payload = phase == IDLE && full[send_slot] && !start_arp;
+  assign sending = phase != IDLE;
   assign read_address = phase == PREAMBLE && !index[2] ? {send_slot, 7'h7f, index[1:0]} : {send_slot, send_word};
 
   always_ff @(posedge clk or posedge rst)

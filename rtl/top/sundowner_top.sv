@@ -88,9 +88,10 @@ module sundowner_top #(
     .rgmii_tx_ctl   (rgmii_tx_ctl)
   );
 
-  // network addresses, static while no frame passes
-  logic [47:0] local_mac;
-  logic [31:0] local_ip;
+  // network addresses, mgmt_clk
+  logic        address_valid, address_ready;
+  logic [47:0] address_mac;
+  logic [31:0] address_ip;
   logic [15:0] local_port;
 
   // ethernet
@@ -135,8 +136,13 @@ module sundowner_top #(
     .txd_fall        (txd_fall),
     .txctl_rise      (txctl_rise),
     .txctl_fall      (txctl_fall),
-    .local_mac       (local_mac),
-    .local_ip        (local_ip),
+    .address_clk     (mgmt_clk),
+    .address_rst     (mgmt_reset),
+    .address_tick    (mgmt_tick),
+    .address_valid   (address_valid),
+    .address_ready   (address_ready),
+    .address_mac     (address_mac),
+    .address_ip      (address_ip),
     .local_port      (local_port),
     .read_clk        (sdram_clk),
     .read_rst        (sdram_reset),
@@ -582,8 +588,10 @@ module sundowner_top #(
     .domain_resets          (status_synced[3:0]),
     .soft_reset             (soft_reset),
     .link_gigabit           (link_gigabit),
-    .local_mac              (local_mac),
-    .local_ip               (local_ip),
+    .address_valid          (address_valid),
+    .address_ready          (address_ready),
+    .address_mac            (address_mac),
+    .address_ip             (address_ip),
     .local_port             (local_port),
     .phy_reset              (phy_reset),
     .mdc                    (mdio_clock),

@@ -245,7 +245,7 @@ FAULTS = [
     ("identification registers", "mgmt", "mgmt.sv",
      "7'h01: read_value = 32'h0001_0000;", "7'h01: read_value = 32'h0001_0001;"),
     ("network reset values", "mgmt", "mgmt.sv",
-     "local_mac <= 48'h02_53_44_00_00_01;", "local_mac <= 48'h02_53_44_00_00_02;"),
+     "mac_low <= 32'h4400_0001;", "mac_low <= 32'h4400_0002;"),
     ("unknown address refused", "mgmt", "mgmt.sv",
      "default: read_code = REG_BAD_ADDRESS;", "default: read_code = REG_OK;"),
     ("read-only register refused", "mgmt", "mgmt.sv",
@@ -366,6 +366,8 @@ FAULTS = [
      "      state <= S_POLL;\n      identified <= 1'b0;", "      state <= S_IDENT;\n      identified <= 1'b0;"),
     ("flash id read after a reset during an erase", "mgmt", "flash_engine.sv",
      "            end else if (purpose == FOR_IDENT)\n              state <= S_IDENT;", "            end else if (1'b0)\n              state <= S_IDENT;"),
+    ("address reaches the mac after the reply", "mgmt", "mgmt.sv",
+     "      if (address_valid && address_ready)\n        address_valid <= 1'b0;\n", ""),
 ]
 
 BENCHES = {"step": "Vstep_control", "counters": "Vevent_counters", "mgmt": "Vmgmt"}

@@ -251,6 +251,11 @@ struct Bench {
     bool last_soft[4] = {};
     // words of receive increments, offered through the word handshake in order
     std::deque<uint32_t> counts_queue;
+    // the address crossing of the mac takes a word when it is free
+    uint64_t taken_mac = 0;
+    uint32_t taken_ip = 0;
+    int addresses_taken = 0;
+    bool address_free = true;
 
     explicit Bench(Vmgmt *d) : dut(d) {}
 
@@ -262,8 +267,14 @@ struct Bench {
         bool line = phy.drive ? phy.out : dut->mdio_drive ? dut->mdio_out : true;
         dut->mdio_in = line;
         dut->flash_in = flash.out ? 2 : 0;
+        dut->address_ready = address_free;
         dut->clk = 0;
         dut->eval();
+        if (dut->address_valid && dut->address_ready && !dut->rst) {
+            taken_mac = dut->address_mac;
+            taken_ip = dut->address_ip;
+            addresses_taken++;
+        }
         if (dut->flash_valid && dut->flash_ready)
             flash_fifo.pop_front();
         if (dut->counts_valid && dut->counts_ready)
@@ -528,8 +539,8 @@ int main(int argc, char **argv) {
         check("identification registers", b.read(0x000) == 0x53444D44 && b.read(0x001) == 0x00010000, "ID");
         check("network reset values", b.read(0x040) == 0x0253 && b.read(0x041) == 0x44000001
               && b.read(0x042) == 0xC0A801C8 && b.read(0x043) == 0x5344, "addresses");
-        check("network reset values", dut->local_mac == 0x025344000001ull && dut->local_ip == 0xC0A801C8
-              && dut->local_port == 0x5344, "ports");
+        check("network reset values", b.addresses_taken == 1 && b.taken_mac == 0x025344000001ull
+              && b.taken_ip == 0xC0A801C8 && dut->local_port == 0x5344, "ports");
         // an unused address below 0x080, one above it, and one whose bits 6:0 name MAC_LOW
         for (uint16_t address : {0x005, 0x099, 0x0C1}) {
             b.read(address, &code);
@@ -537,12 +548,19 @@ int main(int argc, char **argv) {
         }
         check("read-only register refused", b.write(0x000, 1) == 3 && b.write(0x064, 1) == 3, "write to ID");
         check("reserved bits read as zero", b.write(0x040, 0xFFFFFFFF) == 0 && b.read(0x040) == 0xFFFF, "MAC high");
+        // the word is offered only when the delay has run after the last write, and held until taken
+        b.address_free = false;
         b.write(0x041, 0x11223344);
         b.write(0x042, 0x0A000001);
-        check("address reaches the mac after the reply", dut->local_mac == 0x025344000001ull, "changed at once");
+        check("address reaches the mac after the reply", !dut->address_valid, "offered at once");
         b.run(200);
-        check("address reaches the mac after the reply", dut->local_mac == 0xFFFF11223344ull
-              && dut->local_ip == 0x0A000001, "mac " + hex(dut->local_mac));
+        check("address reaches the mac after the reply", dut->address_valid && b.addresses_taken == 1,
+              "not offered after the delay");
+        b.address_free = true;
+        b.run(2);
+        b.run(20);
+        check("address reaches the mac after the reply", b.addresses_taken == 2 && !dut->address_valid
+              && b.taken_mac == 0xFFFF11223344ull && b.taken_ip == 0x0A000001, "mac " + hex(b.taken_mac));
         b.write(0x040, 0x0253);
         b.counts_queue = {0x03020105, 0x01000000};
         b.run(20);

@@ -16,8 +16,9 @@ module tb_mgmt_four_state;
   logic [31:0] counts = '0;
   logic [3:0]  soft_reset;
   logic        link_gigabit;
-  logic [47:0] local_mac;
-  logic [31:0] local_ip;
+  logic        address_valid;
+  logic [47:0] address_mac;
+  logic [31:0] address_ip;
   logic [15:0] local_port;
   logic        phy_reset, mdc, mdio_out, mdio_drive;
   logic        flash_clock, flash_select;
@@ -53,8 +54,10 @@ module tb_mgmt_four_state;
     .domain_resets    (4'd0),
     .soft_reset       (soft_reset),
     .link_gigabit     (link_gigabit),
-    .local_mac        (local_mac),
-    .local_ip         (local_ip),
+    .address_valid    (address_valid),
+    .address_ready    (1'b1),
+    .address_mac      (address_mac),
+    .address_ip       (address_ip),
     .local_port       (local_port),
     .phy_reset        (phy_reset),
     .mdc              (mdc),
@@ -75,8 +78,9 @@ module tb_mgmt_four_state;
   int reads = 0;
 
   // outputs that the control domains and the pins see
-  logic [104:0] outputs;
-  assign outputs = {request_ready, answer_valid, flash_ready, soft_reset, link_gigabit, local_mac, local_ip,
+  logic [105:0] outputs;
+  assign outputs = {request_ready, answer_valid, flash_ready, soft_reset, link_gigabit, address_valid, address_mac,
+                    address_ip,
                     phy_reset, mdc, mdio_out, mdio_drive, flash_clock, flash_select, flash_out, flash_drive,
                     leds};
 

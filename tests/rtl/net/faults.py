@@ -97,6 +97,10 @@ FAULTS = [
      "      frames_sent <= '0;\n", ""),
     ("reset source alone", "eth_tx.sv",
      "      if (source_held)\n        taken <= '0;\n      else if (take) begin", "      if (take) begin"),
+    ("address taken between frames", "eth_mac.sv",
+     "assign rx_address_open = !receiving;", "assign rx_address_open = 1'b1;"),
+    ("address taken between frames", "eth_mac.sv",
+     "assign tx_address_open = !sending;", "assign tx_address_open = 1'b1;"),
 ]
 
 

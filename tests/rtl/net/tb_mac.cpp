@@ -59,12 +59,10 @@ class Bench {
     Bench(int argc, char **argv) {
         context->commandArgs(argc, argv);
         dut = std::make_unique<Veth_mac>(context.get());
-        dut->local_mac = LOCAL_MAC.value();
-        dut->local_ip = LOCAL_IP;
         dut->local_port = LOCAL_PORT;
-        dut->rx_rst = dut->tx_rst = dut->read_rst = dut->source_rst = 1;
+        dut->rx_rst = dut->tx_rst = dut->read_rst = dut->source_rst = dut->address_rst = 1;
         run_for(200000);
-        dut->rx_rst = dut->tx_rst = dut->read_rst = dut->source_rst = 0;
+        dut->rx_rst = dut->tx_rst = dut->read_rst = dut->source_rst = dut->address_rst = 0;
         run_for(100000);
     }
 
@@ -111,6 +109,14 @@ class Bench {
     Bytes reader_payload;
     uint64_t delivered = 0;
 
+    // address side, offered as mgmt offers it: one word at a time, held until taken
+    bool address_pending = true;
+    bool address_transfer = false;
+    Mac address_mac = LOCAL_MAC;
+    uint32_t address_ip = LOCAL_IP;
+    // payloads of delivered frames, recorded instead of matched when set
+    std::vector<Bytes> *record = nullptr;
+
     // transmit side
     std::deque<uint32_t> source_words;
     bool source_transfer = false;
@@ -132,6 +138,7 @@ class Bench {
     Clock rx_clock{4000, 4000, false};
     Clock tx_clock{4001, 4001, false};
     Clock read_clock{5000, 5000, false};
+    Clock address_clock{10000, 10000, false};
 
     void run_for(uint64_t ps) {
         uint64_t end = now + ps;
@@ -191,12 +198,13 @@ class Bench {
     }
 
     void step() {
-        uint64_t t = std::min({rx_clock.next, tx_clock.next, read_clock.next});
+        uint64_t t = std::min({rx_clock.next, tx_clock.next, read_clock.next, address_clock.next});
         now = t;
         // the block ram model of the netlist run tells collisions apart by time
         Verilated::threadContextp()->time(now);
-        bool rx_rise = false, tx_rise = false, read_rise = false;
-        for (auto [clock, rise] : {std::pair{&rx_clock, &rx_rise}, {&tx_clock, &tx_rise}, {&read_clock, &read_rise}})
+        bool rx_rise = false, tx_rise = false, read_rise = false, address_rise = false;
+        for (auto [clock, rise] : {std::pair{&rx_clock, &rx_rise}, {&tx_clock, &tx_rise}, {&read_clock, &read_rise},
+                                   {&address_clock, &address_rise}})
             if (clock->next == t) {
                 clock->level = !clock->level;
                 clock->next += clock->half;
@@ -206,6 +214,7 @@ class Bench {
         dut->tx_clk = tx_clock.level;
         dut->read_clk = read_clock.level;
         dut->source_clk = read_clock.level;
+        dut->address_clk = address_clock.level;
         dut->eval();
 
         // crossing ticks, one edge in 256 as the top level makes them
@@ -215,6 +224,8 @@ class Bench {
             dut->tx_tick = ++tx_clock.edges % 256 == 0;
         if (read_rise)
             dut->read_tick = dut->source_tick = ++read_clock.edges % 256 == 0;
+        if (address_rise)
+            dut->address_tick = ++address_clock.edges % 256 == 0;
 
         if (rx_rise)
             rx_edge();
@@ -224,7 +235,28 @@ class Bench {
             read_edge();
             source_edge();
         }
+        if (address_rise)
+            address_edge();
         dut->eval();
+    }
+
+    void address_edge() {
+        if (address_transfer)
+            address_pending = false;
+        dut->address_valid = address_pending;
+        dut->address_mac = address_mac.value();
+        dut->address_ip = address_ip;
+        dut->eval();
+        address_transfer = address_pending && dut->address_ready;
+    }
+
+    // a new address once the last one has been taken
+    void offer_address(const Mac &mac, uint32_t ip) {
+        while (address_pending)
+            step();
+        address_mac = mac;
+        address_ip = ip;
+        address_pending = true;
     }
 
     void rx_edge() {
@@ -340,6 +372,10 @@ class Bench {
         dut->release_slot = 1;
         reader_state = 2;
         delivered++;
+        if (record) {
+            record->push_back(reader_payload);
+            return;
+        }
         if (optional.erase(reader_payload))
             return;
         if (expected.empty()) {
@@ -841,6 +877,63 @@ int main(int argc, char **argv) {
               std::to_string(replies) + " replies and " + std::to_string(next) + " payload frames");
     }
 
+    // the address changes 40 times while short frames pass both ways. Each received frame carries the MAC
+    // address of one side and the IPv4 address of the other, so only a copy taken inside a frame can pass
+    // it, and each sent frame must carry one whole address with its checksum.
+    {
+        const Mac NEW_MAC = mac_of(0x02AA000000FEull);
+        const uint32_t NEW_IP = 0xC0A801FE;
+        std::vector<Bytes> got;
+        std::set<Bytes> crossed;
+        bench.record = &got;
+        bench.tx_frames.clear();
+        bool fresh = false;
+        for (int round = 0; round < 40; round++) {
+            for (int i = 0; i < 8; i++) {
+                Bytes p = bench.random_bytes(18 + random() % 20);
+                bool old_mac = i % 2 == 0;
+                bench.send(bench.udp(p, {}, old_mac ? LOCAL_MAC : NEW_MAC, old_mac ? NEW_IP : LOCAL_IP));
+                crossed.insert(p);
+            }
+            for (int i = 0; i < 2; i++) {
+                Bytes payload = bench.random_bytes(18 + random() % 40);
+                bench.queue_source(payload, uint32_t(payload.size()), bench.random_destination());
+            }
+            bench.run_for(8000 * (random() % 400));
+            fresh = !fresh;
+            bench.offer_address(fresh ? NEW_MAC : LOCAL_MAC, fresh ? NEW_IP : LOCAL_IP);
+        }
+        bench.offer_address(LOCAL_MAC, LOCAL_IP);
+        bench.settle();
+        bool none = std::none_of(got.begin(), got.end(), [&](const Bytes &p) { return crossed.count(p) != 0; });
+        check("address taken between frames", none, "a frame with the MAC and IPv4 addresses of different sides taken");
+        int whole = 0, with_new = 0;
+        for (const TxFrame &t : bench.tx_frames) {
+            Bytes f;
+            std::string why;
+            if (!strip_preamble(t, f, why) || f.size() < 46)
+                continue;
+            Mac source{{f[6], f[7], f[8], f[9], f[10], f[11]}};
+            uint32_t ip = get32(f, 26);
+            bool one = (source == LOCAL_MAC && ip == LOCAL_IP) || (source == NEW_MAC && ip == NEW_IP);
+            whole += one && ones_sum(Bytes(f.begin() + 14, f.begin() + 34)) == 0xFFFF && fcs_good(f);
+            with_new += source == NEW_MAC;
+        }
+        check("address taken between frames", whole == int(bench.tx_frames.size()) && with_new > 0
+              && with_new < whole, std::to_string(bench.tx_frames.size() - whole) + " frames with a mixed address of "
+              + std::to_string(bench.tx_frames.size()) + ", " + std::to_string(with_new) + " with the new one");
+        bench.record = nullptr;
+        bench.tx_frames.clear();
+
+        // frames to the address in force are taken again
+        auto before = bench.counters();
+        Bytes p = bench.random_bytes(100);
+        bench.send(bench.udp(p));
+        bench.expected.push_back(p);
+        bench.settle();
+        expect_counts(bench, before, {{FRAMES_GOOD, 1}}, {{FRAMES_GOOD, "address taken between frames"}});
+    }
+
     // a reset of the receive domain in mid-frame, with frames held in the ring
     {
         bench.delivery_check = "reset rx alone";
@@ -974,6 +1067,6 @@ int main(int argc, char **argv) {
         "arp reply", "arp reply pending", "arp reply between payload frames", "tx preamble", "tx fcs",
         "tx padding", "tx ethernet header", "tx ipv4 header", "tx ipv4 checksum", "tx udp header", "tx payload",
         "tx gap", "tx length refused", "tx frame counter", "tx back-to-back at line rate", "tx quiet after drops", "bench settles", "reset rx alone", "reset read alone", "reset tx alone",
-        "reset source alone",
+        "reset source alone", "address taken between frames",
     });
 }

@@ -5,6 +5,8 @@ module tb_xcheck;
   logic rx_clk = 1'b0;
   logic tx_clk = 1'b0;
   logic read_clk = 1'b0;
+  logic address_clk = 1'b0;
+  logic address_rst = 1'b1;
   logic rx_rst = 1'b1;
   logic tx_rst = 1'b1;
   logic read_rst = 1'b1;
@@ -15,12 +17,14 @@ module tb_xcheck;
   always #4.000 rx_clk = !rx_clk;
   always #4.001 tx_clk = !tx_clk;
   always #5.000 read_clk = !read_clk;
+  always #10.000 address_clk = !address_clk;
 
-  logic rx_tick, tx_tick, read_tick;
+  logic rx_tick, tx_tick, read_tick, address_tick;
 
   cdc_tick rx_ticker (.clk(rx_clk), .tick(rx_tick));
   cdc_tick tx_ticker (.clk(tx_clk), .tick(tx_tick));
   cdc_tick read_ticker (.clk(read_clk), .tick(read_tick));
+  cdc_tick address_ticker (.clk(address_clk), .tick(address_tick));
 
   logic [3:0]  txd_rise;
   logic [3:0]  txd_fall;
@@ -37,11 +41,13 @@ module tb_xcheck;
   logic [15:0] counter_value;
   logic [15:0] tx_frames;
   logic        tx_length_error;
+  logic        address_ready;
 
   eth_mac dut (
     .rx_clk, .rx_rst, .rx_tick, .rxd_rise(4'd0), .rxd_fall(4'd0), .rxctl_rise(1'b0), .rxctl_fall(1'b0),
     .tx_clk, .tx_rst, .tx_tick, .txd_rise, .txd_fall, .txctl_rise, .txctl_fall,
-    .local_mac(48'h02_53_44_00_00_01), .local_ip(32'hc0a8_01c8), .local_port(16'h5344),
+    .address_clk, .address_rst, .address_tick, .address_valid(1'b1), .address_ready,
+    .address_mac(48'h02_53_44_00_00_01), .address_ip(32'hc0a8_01c8), .local_port(16'h5344),
     .read_clk, .read_rst, .read_tick, .slot_ready, .slot_length, .read_address(9'd0), .read_data, .release_slot(1'b0),
     .read_held,
     .source_clk(read_clk), .source_rst, .source_tick(read_tick), .source_valid(1'b0), .source_ready, .source_data(32'd0), .source_held,
@@ -59,7 +65,7 @@ module tb_xcheck;
     end
 
   always @(posedge read_clk)
-    if (checking && (^{slot_ready, read_held, source_ready, source_held}) === 1'bx) begin
+    if (checking && (^{slot_ready, read_held, source_ready, source_held, address_ready}) === 1'bx) begin
       if (failures == 0)
         $display("FAIL xcheck: unknown read or source output at %0t", $time);
       failures++;
@@ -80,6 +86,7 @@ module tb_xcheck;
       read_rst <= 1'b0;
       source_rst <= 1'b0;
     end
+    @(posedge address_clk) address_rst <= 1'b0;
     // the outcome counters are cleared by a walk over their sixteen words
     #200;
     checking = 1'b1;
