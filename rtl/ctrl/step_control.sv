@@ -851,6 +851,13 @@ module step_control
       if (read_held && stage != P_IDLE)
         slot_lost <= 1'b1;
 
+      // a header refused NOT_READY can leave the checks in mid-product, so the next one must not find
+      // the product running
+      if (stage != P_GEOMETRY) begin
+        multiply_busy <= 1'b0;
+        multiply_settled <= 1'b0;
+      end
+
       // frame index of FIRST_MISSING
       missing_hit <= missing_frame < 10'(frame_total) && (missing_bypass ? missing_bypass_bit : arrival_missing);
       missing_phase <= missing_phase == 2'd2 ? 2'd0 : missing_phase + 2'd1;
@@ -960,9 +967,6 @@ module step_control
                                    {word3[15:0], word4[31:16]}};
                     geometry_index <= '0;
                     cell_total <= 10'(word2[11:8]);
-                    // a header refused NOT_READY can leave the checks in mid-product
-                    multiply_busy <= 1'b0;
-                    multiply_settled <= 1'b0;
                     stage <= P_GEOMETRY;
                   end
                   ENGINE_RUN:
@@ -1154,7 +1158,11 @@ module step_control
         P_PASS_END: begin
           stage <= P_RELEASE;
           reply_pending <= 1'b1;
-          if (header_bad)
+          // a core reset during the pass clears the table commits after their check. One that starts
+          // later is still running at the start, and the step it meets is aborted.
+          if (committed != 5'b11111)
+            reply_payload[0] <= {ST_NOT_READY, 24'd0};
+          else if (header_bad)
             reply_payload[0] <= {header_code, 8'd0, header_cell};
           else if (pass_over)
             reply_payload[0] <= {ST_COUNT_MISMATCH, 8'd0, header_cell};
@@ -1171,12 +1179,7 @@ module step_control
         P_START:
           if (!link_up)
             stage <= P_RELEASE;
-          else if (committed != 5'b11111) begin
-            // a core reset during the pass clears the table commits after their check
-            reply_pending <= 1'b1;
-            reply_payload[0] <= {ST_NOT_READY, 24'd0};
-            stage <= P_RELEASE;
-          end else if (accept_now) begin
+          else if (accept_now) begin
             step_start <= 1'b1;
             core_start <= 1'b1;
             begin_attempt <= 1'b1;
