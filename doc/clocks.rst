@@ -333,8 +333,9 @@ ARP request                  rx_clk, tx_clk        ``cdc_handshake``, 80 bits  d
                                                                                (16 ns)
 transmit payload             sdram_clk, tx_clk     ``cdc_fifo``, 16 words      Gray pointer bits each within
                                                                                8.0 ns, the smaller period
-local addresses              mgmt_clk, rx_clk and  none, written only while    none, a false path
-                             tx_clk                no frame passes
+local addresses              mgmt_clk, rx_clk and  ``cdc_handshake`` to each,  data within 2 periods of the
+                             tx_clk                no data bits, one 80-bit    destination clock (16 ns)
+                                                   word held on mgmt_clk
 window banks, home store,    sdram_clk, core_clk   dual-clock EBR, read only   covered by the load stream
 far pool                                           after the load event
 load stream                  sdram_clk, core_clk   ``cdc_fifo``                pointer bits within 10.0 ns

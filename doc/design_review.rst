@@ -590,3 +590,52 @@ README.
        testbench pass counts equal to the model, with the planted fault
        ``bound_scale``; performance model, 12.25 ms on the
        full dense system (commit e1036d3).
+   * - S37
+     - A core reset that cleared the TYPE_PAIR and TABLE commits while a step
+       header was in its geometry checks had the header refused
+       ``NOT_READY``, but left the product of the checks running. The next
+       good header then judged the stale product as its first box edge and
+       was refused ``BAD_GEOMETRY``. The same reset during the cell-count
+       pass let the header be accepted without its tables.
+     - medium
+     - The product flags are cleared whenever the message engine is outside
+       the geometry checks, and a header is accepted only while every region
+       is committed, so the reset gives ``NOT_READY`` and the next header is
+       accepted.
+     - Top-level test ``header-reset`` (open); message engine testbench
+       sweep of a core reset over 41 offsets of a header, with two planted
+       faults.
+   * - S38
+     - After a board reset during a sector erase, ``READ ID`` reached the
+       flash while it was still busy, so ``FLASH_ID`` read 0xFFFFFF until the
+       next reset.
+     - low
+     - After a reset the flash engine polls the write-in-progress bit
+       between messages, as during an erase, and sends ``READ ID`` once it
+       is clear.
+     - Top-level test ``flash-button`` (open); management testbench reset
+       200 cycles into an erase, with two planted faults.
+   * - S39
+     - ``HOLD_RESET`` written over the network held the PHY in reset until
+       the button, because no message could reach the engine to clear it. A
+       cleared ``POLICY``, a wrong ``PHY_ADDRESS`` or a ``CLEAR_MASK`` of the
+       host could end the same way after a PHY reset.
+     - high
+     - ``HOLD_RESET`` requests one PHY reset that starts 82 us after the
+       write and ends by itself, followed by the PHY policy. ``POLICY`` reads
+       1, and ``PHY_ADDRESS`` and ``PHY_DOWNSHIFT`` are read-only build
+       settings.
+     - Top-level test ``hold-reset`` (open); management testbench checks of
+       the request, its timing and the fixed fields, with four planted
+       faults.
+   * - S40
+     - The address registers reached ``eth_rx`` and ``eth_tx`` on their
+       clocks without a synchronizer, copied on mgmt_clk whatever the MAC was
+       doing. A frame that met the copy could be dropped or sent with bytes
+       of both addresses and a checksum of either.
+     - medium
+     - The address crosses to rx_clk and tx_clk through two toggle
+       handshakes with the word held on mgmt_clk, and each side takes it
+       only between frames, so every frame uses one whole address.
+     - Top-level test ``address-write`` (open); MAC testbench check of 40
+       address changes while frames pass both ways, with two planted faults.

@@ -22,7 +22,7 @@ Module                Clock        Contents
 ``eth_tx``            tx           transmit slots, frame builder, FCS, gap,
                                    ARP reply arbitration
 ``rgmii_tx``          tx           transmit signals at the I/O cell boundary
-``eth_mac``           all four     the above and their crossings
+``eth_mac``           all five     the above and their crossings
 ===================== ============ ===========================================
 
 The I/O cells (IDDRX1F, ODDRX1F) belong to the top level. ``rgmii_rx`` takes
@@ -33,15 +33,16 @@ cells on ``tx_clk``, so neither module depends on a device primitive.
 Clocks
 ------
 
-============== ======= ========================================================
-Clock          MHz     Use
-============== ======= ========================================================
-``rx_clk``     125     PHY RXC, receive path and the write side of the ring
-``tx_clk``     125     PLL, transmit slots and frame builder
-``read_clk``   100     ``sdram_clk`` in the system, read side of the ring
-``source_clk`` 100     ``sdram_clk`` in the system, write side of the request
-                       FIFO
-============== ======= ========================================================
+=============== ======= ========================================================
+Clock           MHz     Use
+=============== ======= ========================================================
+``rx_clk``      125     PHY RXC, receive path and the write side of the ring
+``tx_clk``      125     PLL, transmit slots and frame builder
+``read_clk``    100     ``sdram_clk`` in the system, read side of the ring
+``source_clk``  100     ``sdram_clk`` in the system, write side of the request
+                        FIFO
+``address_clk`` 50      ``mgmt_clk`` in the system, source of the local addresses
+=============== ======= ========================================================
 
 Every reset is asserted asynchronously and released on an edge of its own
 clock.
@@ -61,10 +62,12 @@ Port                Width Clock  Meaning
 ``txd_fall``        4     tx     TXD for the falling edge, high nibble
 ``txctl_rise``      1     tx     TX_CTL for the rising edge, TX_EN
 ``txctl_fall``      1     tx     TX_CTL for the falling edge, TX_EN xor TX_ER
-``local_mac``       48    static own MAC address, first byte on the wire in
+``address_valid``   1     addr.  a new local address is offered
+``address_ready``   1     addr.  the address is taken at this edge
+``address_mac``     48    addr.  own MAC address, first byte on the wire in
                                  bits 47:40
-``local_ip``        32    static own IPv4 address
-``local_port``      16    static own UDP port
+``address_ip``      32    addr.  own IPv4 address
+``local_port``      16    static own UDP port, a constant
 ``slot_ready``      1     read   a received payload is offered
 ``slot_length``     11    read   its length in bytes, 0 to 1,472
 ``slot_mac``        48    read   source MAC address of its frame
@@ -86,9 +89,28 @@ Port                Width Clock  Meaning
 ``tx_length_error`` 1     tx     a request longer than 1,472 bytes was dropped
 =================== ===== ====== ============================================
 
-The address inputs are not synchronized. They must come from registers that
-change only while no frame is received or sent, because a frame that meets a
-change can be dropped or sent with a mix of the old and the new address.
+Local addresses
+---------------
+
+``eth_mac`` keeps the word of its MAC and IPv4 address in one register on
+``address_clk``, which it loads when ``address_valid`` and ``address_ready``
+are both high. Two toggle handshakes carry the change to ``rx_clk`` and
+``tx_clk``. They start together and only when both are idle, so the word
+stays still from the toggle until both sides have taken it. Each side then
+copies the word into its own register between frames. ``eth_rx`` takes it
+outside a frame, before it compares the destination of the next one, and
+``eth_tx`` takes it while idle, before it starts a frame. The header bytes
+and the IPv4 checksum of a frame therefore always come from one address,
+either the old one or the new one. A frame received or sent when the change
+arrives keeps the old address to its end, which is at most one frame time
+(12.3 us).
+
+``address_ready`` is low while either handshake is busy or held. The copies
+have no reset, so a reset of ``rx_clk`` or ``tx_clk`` keeps the address in
+force. After a reset of either crossing the held word is sent again, because
+the change in flight may have been lost. The source must offer its address
+once after its own reset, because the copies hold no valid address after
+configuration until the first word arrives.
 
 Receive
 -------
@@ -276,7 +298,9 @@ ring data              rx     read   dual-clock EBR, a word is read only after
                                      the commit pointer that covers it
 ARP request            rx     tx     toggle handshake carrying 80 bits
 transmit requests      source tx     Gray-pointer FIFO, 16 words
-local addresses        mgmt   rx, tx static, see Ports
+local addresses        addr.  rx, tx two toggle handshakes carrying no data, the
+                                     word held on the source clock, see Local
+                                     addresses
 ====================== ====== ====== ===========================================
 
 All of them come from the crossing library and are listed with their routed
@@ -336,6 +360,11 @@ ARP                             reply bytes, a request refused while a reply
 transmitted frames              preamble, FCS, padding, headers, checksum,
                                 payload, identification, gap of at least 12
                                 and exactly 12 when frames wait
+address changes                 40 changes while short frames pass both
+                                ways, no received frame taken whose MAC and
+                                IPv4 destinations belong to different
+                                addresses, every sent frame with one whole
+                                address and a good checksum
 resets                          each of the four resets alone in mid-traffic,
                                 and an access in the first cycle after it
 unknown outputs                 a four-state run in Icarus, every control output

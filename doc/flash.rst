@@ -122,8 +122,11 @@ erase or program at or above 0x200000 cannot be issued.
 The erase runs one sector at a time between messages, so the engine answers
 ``ERASING`` to every flash message while it runs. An ABORT closes the update
 after the sector in progress, and the flash finishes that erase on its own.
-Before every WRITE ENABLE and every READ the engine polls the write-in-progress
-bit until it is clear, so no command reaches the flash while it is busy.
+Before every WRITE ENABLE, every READ and the READ ID that follows a reset, the
+engine polls the write-in-progress bit until it is clear, so no command reaches
+the flash while it is busy. A reset can fall in an erase, so after a reset the
+engine repeats the poll between messages, as it does during an erase, and sends
+READ ID once the bit is clear. ``FLASH_ID`` reads 0 until then.
 
 The engine drives the flash in single-bit SPI mode 0 through ``USRMCLK``, with
 SCK at 25 MHz (half of ``mgmt_clk``). MOSI changes while SCK is low, and MISO is
@@ -153,7 +156,7 @@ SECTOR ERASE  0xD8  one 64 KiB sector of the primary slot
 PAGE PROGRAM  0x02  one 256-byte page of the primary slot
 READ          0x03  read-back for FLASH_CHECK
 READ STATUS   0x05  poll the write-in-progress bit
-READ ID       0x9F  FLASH_ID after configuration
+READ ID       0x9F  FLASH_ID after each mgmt reset
 ============  ====  =====================================
 
 Write protection
@@ -176,8 +179,8 @@ PHY policy
 ----------
 
 The engine supports only 1000BASE-T full duplex. After the mgmt domain leaves
-reset, and after every PHY reset while ``PHY_CONTROL.POLICY`` is set, the mgmt
-unit sets the PHY over MDIO (clause 22) at ``PHY_CONTROL.PHY_ADDRESS``.
+reset, and after every PHY reset that ``PHY_CONTROL.HOLD_RESET`` requests, the
+mgmt unit sets the PHY over MDIO (clause 22) at ``PHY_CONTROL.PHY_ADDRESS``.
 
 ====  ==========================  ==========================  =====================================
 Step  Register                    Write                       Effect

@@ -10,7 +10,9 @@ Register bus). The host reaches both with the REG_READ and REG_WRITE messages
 of the step protocol, whose ADDRESS is the word address in the table below.
 
 No register has a side effect on read, and a write stores its value and nothing
-more, so a request that is sent twice does no harm. Reserved bits read as zero
+more, so a request that is sent twice does no harm. The exceptions are the soft
+resets of ``CONTROL`` and the PHY reset that ``PHY_CONTROL.HOLD_RESET``
+requests, and a repeated write starts neither of them again. Reserved bits read as zero
 and are ignored on write. A read of an address that is not in the map is
 answered ``BAD_ADDRESS``, and a write to a read-only register ``READ_ONLY``.
 
@@ -68,7 +70,7 @@ Address  Name              Access  Reset value    Group           Domain
 0x063    FLASH_RESULT      R       0x0000_0006    flash           mgmt
 0x064    FLASH_ID          R       read at start  flash           mgmt
 0x070    PHY_CONTROL       RW      build setting  PHY             mgmt
-0x071    PHY_DOWNSHIFT     RW      build setting  PHY             mgmt
+0x071    PHY_DOWNSHIFT     R       build setting  PHY             mgmt
 0x072    MDIO_COMMAND      RW      0              PHY             mgmt
 0x073    MDIO_DATA         RW      0              PHY             mgmt
 0x074    MDIO_STATUS       R       0              PHY             mgmt
@@ -284,9 +286,13 @@ first byte on the wire in bits 15:8, and ``MAC_ADDRESS_LOW`` the other four.
 ``IP_ADDRESS`` holds the IPv4 address, first byte in bits 31:24. The reset
 values give 02:53:44:00:00:01 and 192.168.1.200. ``UDP_PORT`` reads the fixed
 port 21316. A write to an address register is answered from the old address.
-The new value reaches the MAC 1 ms (50,000 mgmt_clk cycles) after the write, by
-which time the reply has left. A frame that passes at that moment can meet a mix
-of the old and new address and be dropped.
+The three registers are offered to the MAC together 1 ms (50,000 mgmt_clk
+cycles) after the last write to any of them, by which time the reply has left,
+so a MAC address written as two words within 1 ms reaches the MAC whole. The
+receive and transmit sides each take the new address between frames, a few
+cycles after it is offered or at the end of the frame in progress (see
+Ethernet, Local addresses). Every frame is received and sent with either the
+old address or the new one, never a mix.
 
 Counters
 --------
@@ -329,7 +335,8 @@ FLASH_LENGTH  23:0  LENGTH of the open or last update, bytes
 FLASH_NEXT    23:0  NEXT, the offset the engine expects
 FLASH_RESULT  7:0   ``DONE`` or ``BAD_CRC`` from the check of the first sector
                     of the last update, ``NO_UPDATE`` (6) after configuration
-FLASH_ID      23:0  JEDEC manufacturer and device ID, read after configuration
+FLASH_ID      23:0  JEDEC manufacturer and device ID, read after each mgmt reset
+                    once the flash is free, 0 until then
 ============  ====  ===================================================================
 
 PHY and MDIO
@@ -344,11 +351,12 @@ twice does not repeat the access. An access that is still running when
 =============  =====  ===========  =====================================================
 Register       Bits   Field        Meaning
 =============  =====  ===========  =====================================================
-PHY_CONTROL    0      HOLD_RESET   keeps the PHY reset pin asserted while set
-PHY_CONTROL    1      POLICY       apply the PHY policy after every PHY reset (see Flash
-                                   and PHY, PHY policy)
+PHY_CONTROL    0      HOLD_RESET   write 1 to request one PHY reset, reads 1 until it has
+                                   ended
+PHY_CONTROL    1      POLICY       reads 1, the PHY policy follows every PHY reset (see
+                                   Flash and PHY, PHY policy), writes ignored
 PHY_CONTROL    12:8   PHY_ADDRESS  MDIO address of the PHY for the policy and the link
-                                   report
+                                   report, read-only
 PHY_DOWNSHIFT  4:0    REGISTER     vendor register that holds the downshift enable
 PHY_DOWNSHIFT  31:16  CLEAR_MASK   bits the policy clears in that register, zero for no
                                    write
@@ -361,11 +369,25 @@ MDIO_STATUS    15:0   DATA         value read by the last completed access
 MDIO_STATUS    31:24  TAG          tag of the last completed access
 =============  =====  ===========  =====================================================
 
-The reset values of ``PHY_CONTROL.PHY_ADDRESS`` and of ``PHY_DOWNSHIFT`` are
-build settings of the mgmt unit for the PHY fitted on the board. They cannot
-come from the host, because the host can reach the engine only over a gigabit
-link that the policy must first set up. ``HOLD_RESET`` resets to 0 and
-``POLICY`` to 1. A write that sets ``HOLD_RESET`` takes effect when the MDIO
-access in progress ends, at most 41 us later. Host accesses run between the
-polls of the link report, and ``MDIO_STATUS.DATA`` is meaningful only after a
-read.
+``PHY_CONTROL.PHY_ADDRESS`` and ``PHY_DOWNSHIFT`` hold build settings of the
+mgmt unit for the PHY fitted on the board and cannot be written, and ``POLICY``
+always reads 1. They cannot come from the host, because the host can reach the
+engine only over a gigabit link that the policy must first set up, and a wrong
+value written over that link would stop it for good. ``HOLD_RESET`` resets to
+0 and ``POLICY`` to 1.
+
+A write of 1 to ``HOLD_RESET`` requests one PHY reset, which ends by itself. A
+reset held for as long as the bit was set would cut the host's only path to the
+engine, as Control explains for the soft resets. The reset pin is asserted
+4,096 mgmt_clk cycles (82 us) after the write, so that the reply leaves first,
+and later by the rest of an MDIO access that runs at the time of the write (at
+most 41 us). The pin is held for 10 ms and released, and the 50 ms wait and the
+rest of the PHY policy follow (see Flash and PHY, PHY policy). ``HOLD_RESET``
+reads 1 from the write until the end of the 50 ms wait and 0 after it. A write
+of 0 does nothing, and a write of 1 while the reset runs starts no second one.
+The reply to the write carries the written bit and the fixed fields. The link
+goes down when the pin is asserted, and the host can reach the engine again once
+the PHY has negotiated a 1000BASE-T full-duplex link and a poll has reported it.
+
+Host accesses run between the polls of the link report, and
+``MDIO_STATUS.DATA`` is meaningful only after a read.

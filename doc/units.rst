@@ -182,6 +182,8 @@ register answer            mgmt           sdram          word handshake
 flash data                 sdram          mgmt           Gray-pointer FIFO in EBR
 link state                 mgmt           sdram          two-flop synchronizer
 receive counters           rx             mgmt           word handshake
+local addresses            mgmt           rx, tx         toggle handshakes,
+                                                         word held in the MAC
 ========================== ============== ============== =====================
 
 The routed-delay bound of each crossing is given in :doc:`clocks`.

@@ -50,7 +50,7 @@ eth_tx_CLOCKS = clk
 rx_frame_buffer_FILES = $(RTL)/rx_frame_buffer.sv $(LIB)
 rx_frame_buffer_CLOCKS = write_clk read_clk
 eth_mac_FILES = $(SOURCES)
-eth_mac_CLOCKS = rx_clk tx_clk read_clk source_clk
+eth_mac_CLOCKS = rx_clk tx_clk read_clk source_clk address_clk
 RUNS = $(foreach u,$(UNITS),$(foreach s,$(SEEDS),$(OOC)/$(u)/seed$(s)/fmax.txt))
 
 .PHONY: ooc
