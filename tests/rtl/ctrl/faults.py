@@ -184,7 +184,7 @@ FAULTS = [
      "assign first_part = {1'b0, info_count} < room ? info_count : room[6:0];",
      "assign first_part = info_count;"),
     ("no step started by a refused header", "step", "step_control.sv",
-     "          if (header_bad)\n", "          if (1'b0)\n"),
+     "          else if (header_bad)\n", "          else if (1'b0)\n"),
     ("force frames go to the host of the attempt", "step", "step_control.sv",
      "{owner_reply ? reply_slot : live_slot, header_index[1:0] - 2'd1};",
      "{owner_reply ? reply_slot : abort_slot, header_index[1:0] - 2'd1};"),

@@ -39,7 +39,7 @@ control output after reset, is part of CI.
 
 The figures below are those of the run records in `runs/`, each of which names
 the commit or tree it was made on. The whole-design packing figures are those
-of commit 99752c6, the last change to the RTL. The tests are those of the CI
+of commit a307ca8, the last change to the RTL. The tests are those of the CI
 dry run on commit b845738, which passed on a clean clone with an empty home
 directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
 
@@ -52,11 +52,11 @@ directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
 | pipeline use at least 80% on the full-size dense system (model, commit e1036d3) | 89.3% | perf-model |
 | step time at most 14.29 ms (model, commit e1036d3) | 12.25 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
-| the whole design fits the device after packing (commit 99752c6) | 61,756 logic cells (74%) and 1,551 LUT RAM write ports, 64,858 LUT sites in all (78%); 51,135 flip-flops (61%), 194 of 208 EBRs | full-pnr-placers |
+| the whole design fits the device after packing (commit a307ca8) | 61,903 logic cells (74%) and 1,551 LUT RAM write ports, 65,005 LUT sites in all (78%); 51,329 flip-flops (61%), 194 of 208 EBRs | full-pnr-placers, ctrl-four-faults |
 | core_clk units at least 120 MHz out of context | filter group with arbiter 135.0 to 138.0 MHz (commit e1036d3), sequencing side 126.7 and 133.5 MHz, the pipeline 158.3, 161.1 and 158.9 MHz on seeds 1 to 3 (commit 9bc362c); the force cache on seeds 1 and 2, 125.1 and 126.0 MHz (commit a033a33, seed 3 below, see Open) | core-ooc, pipeline-ooc, force-cache-ooc |
-| Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
+| Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC with the address crossing on 3 of 4 seeds (see Open) | net-ooc, ctrl-four-faults |
 | SDRAM units at least 133 MHz out of context | controller 140.3 to 145.2, streamer 149.7 to 157.3 MHz on seeds 1 to 3 (commit 02c6501) | mem-ooc |
-| control units out of context | step_control 134.5 and 134.5 MHz (133), mgmt 123.9 and 120.1 MHz (67) | ctrl-ooc |
+| control units out of context | step_control 135.9 and 134.7 MHz (133), mgmt 112.5 and 121.9 MHz (67) | ctrl-ooc, ctrl-four-faults |
 | pin and bank plan, every port with ball and I/O standard | 84 port bits, pin check in CI | (CI) |
 | bit-exact RTL against the model, core level | every sum and flag of the reduced systems | core testbench |
 | bit-exact RTL against the model through the RGMII pins | all 17 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift and a reset of each domain alone; `systems`, `flash` and `drift-slow` of the full set | `doc/verification.rst` |
@@ -111,7 +111,12 @@ directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
   zero, and the four-state run makes no step, commit or flash access, so no
   simulation shows an unknown value reaching an output through them.
 - The routed-delay check of the crossings and the hold check are not built.
-- The assembled Ethernet MAC misses 166 MHz on one of eight seeds (150.4 MHz
-  on `rx_clk`), on a path inside a crossing.
+- The assembled Ethernet MAC with the address crossing misses 166 MHz on seed
+  3 of four (162.4 MHz on `tx_clk`), on the read pointer of the transmit
+  request FIFO, which has no new cells. Before the crossing it missed on one
+  of eight seeds (150.4 MHz on `rx_clk`), also inside a crossing.
+- The top-level tests `header-reset`, `flash-button`, `hold-reset` and
+  `address-write` of design review rows S37 to S40 are not yet written, so
+  those mends are checked only by the unit testbenches.
 - The SDRAM part's timing figures and the PHY's delay straps are assumed and
   marked so in `doc/rates.rst`, `doc/clocks.rst` and `doc/memory.rst`.
