@@ -168,8 +168,8 @@ mgmt    board reset, core PLL out of lock  none
 ======  =================================  ============================
 
 The management domain has no soft reset, because its reset would clear the
-register that requested it. A soft reset bit holds its domain in reset for as
-long as it is set.
+register that requested it. A soft reset bit that rises resets its domain once,
+for 65,536 mgmt_clk cycles (see Register map, Control).
 
 A reset of one domain alone in mid-step aborts the step. The abort is reported
 in ``ABORT_REASON`` (see Register map, Status) with a bit that names the domain,
