@@ -57,7 +57,7 @@ moved into the reply that `P_PASS_END` already writes, seed 1 reached 135.9 MHz.
     make -C tests/rtl/ctrl ooc SEEDS="1 2" UNITS="step_control mgmt"
     make -C tests/rtl/net ooc SEEDS=1 UNITS="eth_mac eth_rx eth_tx"
     make -C tests/rtl/net ooc SEEDS="2 3 4" UNITS=eth_mac
-    make pack
+    make pack pincheck plant
 
 The "before" runs were made the same way on an export of commit fefe768.
 
@@ -75,7 +75,7 @@ MAC plant run caught all 45 faults, and 43 checks were seen to fail. The mgmt
 check "100 Mb/s link without the policy gives reason 6" needed a cleared
 `POLICY` and became "100 Mb/s link after a host MDIO write gives reason 6".
 
-`make lint` and `make four-state` pass. The short top-level set passed all 17
+`make lint`, `make four-state`, the pin check and the four CI plants pass. The short top-level set passed all 17
 tests, in 1 min 54 s on three jobs, on the tree before the timing change of
 `step_control` (commit 1d70589), and again on commit a307ca8. The commit test in
 `P_PASS_END` changed the text of the existing plant "no step started by a
