@@ -196,8 +196,8 @@ mgmt    board reset, core PLL out of lock  none
 ======  =================================  ============================
 
 The management domain has no soft reset, because its reset would clear the
-register that requested it. A soft reset bit resets its domain once when it
-rises (see Register map, Control).
+register that requested it. A soft reset bit that rises resets its domain once,
+for 65,536 mgmt_clk cycles (see Register map, Control).
 
 A reset of one domain alone in mid-step aborts the step. The abort is reported
 in ``ABORT_REASON`` (see Register map, Status) with a bit that names the domain,
@@ -361,8 +361,9 @@ ARP request                  rx_clk, tx_clk        ``cdc_handshake``, 80 bits  d
                                                                                (16 ns)
 transmit payload             sdram_clk, tx_clk     ``cdc_fifo``, 16 words      Gray pointer bits each within
                                                                                8.0 ns, the smaller period
-local addresses              mgmt_clk, rx_clk and  none, written only while    none, a false path
-                             tx_clk                no frame passes
+local addresses              mgmt_clk, rx_clk and  ``cdc_handshake`` to each,  data within 2 periods of the
+                             tx_clk                no data bits, one 80-bit    destination clock (16 ns)
+                                                   word held on mgmt_clk
 window banks, home store,    sdram_clk, core_clk   dual-clock EBR, read only   covered by the load stream
 far pool                                           after the load event
 load stream                  sdram_clk, core_clk   ``cdc_fifo``                pointer bits within 10.0 ns

@@ -162,6 +162,9 @@ struct Flash {
 
     uint8_t respond(size_t index) {
         uint8_t opcode = bytes[0];
+        // a busy part answers only READ STATUS, and MISO stays high
+        if (busy && opcode != 0x05)
+            return 0xFF;
         if (opcode == 0x9F && index >= 1 && index <= 3)
             return uint8_t(JEDEC_ID >> (8 * (3 - index)));
         if (opcode == 0x05 && index >= 1)
@@ -248,6 +251,11 @@ struct Bench {
     bool last_soft[4] = {};
     // words of receive increments, offered through the word handshake in order
     std::deque<uint32_t> counts_queue;
+    // the address crossing of the mac takes a word when it is free
+    uint64_t taken_mac = 0;
+    uint32_t taken_ip = 0;
+    int addresses_taken = 0;
+    bool address_free = true;
 
     explicit Bench(Vmgmt *d) : dut(d) {}
 
@@ -259,8 +267,14 @@ struct Bench {
         bool line = phy.drive ? phy.out : dut->mdio_drive ? dut->mdio_out : true;
         dut->mdio_in = line;
         dut->flash_in = flash.out ? 2 : 0;
+        dut->address_ready = address_free;
         dut->clk = 0;
         dut->eval();
+        if (dut->address_valid && dut->address_ready && !dut->rst) {
+            taken_mac = dut->address_mac;
+            taken_ip = dut->address_ip;
+            addresses_taken++;
+        }
         if (dut->flash_valid && dut->flash_ready)
             flash_fifo.pop_front();
         if (dut->counts_valid && dut->counts_ready)
@@ -336,6 +350,17 @@ struct Bench {
         access(true, address, value, code, result);
         return code;
     }
+
+    // one host mdio access through MDIO_COMMAND with a new tag, waited for through MDIO_STATUS
+    uint8_t mdio_tag = 0x40;
+    uint32_t mdio_status_word = 0;
+    void mdio(bool write_access, int reg, uint16_t data_value) {
+        mdio_tag++;
+        write(0x073, data_value);
+        write(0x072, uint32_t(mdio_tag) << 24 | (write_access ? 1u << 16 : 0) | PHY_ADDRESS << 8 | reg);
+        run_until([&] { mdio_status_word = read(0x074); return (mdio_status_word >> 24) == mdio_tag; }, 100000);
+    }
+    uint16_t mdio_value() const { return uint16_t(mdio_status_word); }
 
     struct FlashAnswer { uint8_t code; uint32_t next; bool open; bool answered; };
 
@@ -419,12 +444,57 @@ int main(int argc, char **argv) {
               std::to_string(starts.size()) + " polls, shortest gap " + std::to_string(shortest));
     }
 
+    // HOLD_RESET: one phy reset that starts after the reply has left and ends by itself, then the policy
+    {
+        size_t writes_before = b.phy.writes.size();
+        // written after the last read of a poll has ended, so no mdio access delays the reset
+        int polls = b.phy.register_accesses[10];
+        b.run_until([&] { return b.phy.register_accesses[10] != polls; }, 4 * POLL_CYCLES);
+        b.run(200);
+        uint8_t answer_code = 0xFF;
+        uint32_t answer = 0;
+        b.access(true, 0x070, 0xFFFFFFFF, answer_code, answer);
+        check("HOLD_RESET starts one phy reset", answer_code == 0 && answer == uint32_t(PHY_ADDRESS << 8 | 3),
+              "reply " + hex(answer));
+        uint64_t written = b.cycle;
+        value = b.read(0x070);
+        check("HOLD_RESET starts one phy reset", value == uint32_t(PHY_ADDRESS << 8 | 3) && !dut->phy_reset
+              && dut->link_gigabit, "PHY_CONTROL " + hex(value) + " before the reset");
+        b.run_until([&] { return dut->phy_reset; }, 2000);
+        uint64_t asserted = b.cycle;
+        value = b.read(0x070);
+        check("HOLD_RESET starts one phy reset", value == uint32_t(PHY_ADDRESS << 8 | 3) && !dut->link_gigabit
+              && (b.read(0x012) >> 4 & 15) == 1, "PHY_CONTROL " + hex(value) + " in the reset");
+        b.run_until([&] { return !dut->phy_reset; }, 2000);
+        uint64_t released = b.cycle;
+        b.run_until([&] { return b.read(0x070) == uint32_t(PHY_ADDRESS << 8 | 2); }, 2000);
+        uint64_t cleared = b.cycle;
+        bool timed = asserted - written >= 50 && asserted - written < 60 && released - asserted == 201
+                     && cleared - released >= 300 && cleared - released < 340;
+        check("HOLD_RESET starts one phy reset", timed, "pin after " + std::to_string(asserted - written)
+              + ", held " + std::to_string(released - asserted) + ", bit clear " + std::to_string(cleared - released)
+              + " cycles after the release");
+        bool linked_again = b.run_until([&] { return dut->link_gigabit; }, 200000);
+        bool policy_again = false;
+        for (size_t k = writes_before; k < b.phy.writes.size(); k++)
+            policy_again |= b.phy.writes[k].first == 9;
+        check("HOLD_RESET starts one phy reset", linked_again && policy_again && !dut->phy_reset,
+              "no gigabit link after the reset");
+        check("PHY_CONTROL and PHY_DOWNSHIFT fixed fields", b.read(0x070) == uint32_t(PHY_ADDRESS << 8 | 2)
+              && b.write(0x071, 0) == 3 && b.read(0x071) == uint32_t(0x0010 << 16 | DOWNSHIFT_REGISTER),
+              "PHY_DOWNSHIFT " + hex(b.read(0x071)));
+        // a write of zero starts nothing
+        b.write(0x070, 0);
+        b.run(1000);
+        check("HOLD_RESET starts one phy reset", !dut->phy_reset && dut->link_gigabit, "reset after a write of 0");
+    }
+
     // no gigabit link: each reason
     struct LinkCase { const char *name; Phy::Partner partner; bool policy; bool rxc; uint32_t status; };
     LinkCase cases[] = {
         {"100 Mb/s port without negotiation gives reason 6", Phy::FAST_FIXED, true, true, 0x61},
         {"100 Mb/s partner gives reason 4 under the policy", Phy::FAST_NEGOTIATING, true, true, 0x40},
-        {"100 Mb/s link without the policy gives reason 6", Phy::FAST_NEGOTIATING, false, true, 0x6D},
+        {"100 Mb/s link after a host MDIO write gives reason 6", Phy::FAST_NEGOTIATING, false, true, 0x6D},
         {"no partner gives reason 2", Phy::NONE, true, true, 0x20},
         {"gigabit link without RXC gives reason 7", Phy::GIGABIT, true, false, 0x7F},
         {"gigabit link reported", Phy::GIGABIT, true, true, 0x0F},
@@ -432,10 +502,14 @@ int main(int argc, char **argv) {
     for (const LinkCase &c : cases) {
         b.phy.partner = c.partner;
         dut->rx_clock_present = c.rxc;
-        b.write(0x070, (PHY_ADDRESS << 8) | (c.policy ? 2 : 0) | 1);
-        b.run(600);
-        check("phy held in reset by HOLD_RESET", dut->phy_reset && (b.read(0x012) >> 4 & 15) == 1, "reset pin");
-        b.write(0x070, (PHY_ADDRESS << 8) | (c.policy ? 2 : 0));
+        b.write(0x070, 1);
+        b.run_until([&] { return b.read(0x070) == uint32_t(PHY_ADDRESS << 8 | 2); }, 20000);
+        if (!c.policy) {
+            // the host opens the advertisement again and restarts negotiation itself
+            b.mdio(false, 4, 0);
+            b.mdio(true, 4, b.mdio_value() | 0x01E0);
+            b.mdio(true, 0, 0x1340);
+        }
         b.run(20000);
         value = b.read(0x012);
         check(c.name, value == c.status && dut->link_gigabit == (c.status == 0x0F),
@@ -465,8 +539,8 @@ int main(int argc, char **argv) {
         check("identification registers", b.read(0x000) == 0x53444D44 && b.read(0x001) == 0x00010000, "ID");
         check("network reset values", b.read(0x040) == 0x0253 && b.read(0x041) == 0x44000001
               && b.read(0x042) == 0xC0A801C8 && b.read(0x043) == 0x5344, "addresses");
-        check("network reset values", dut->local_mac == 0x025344000001ull && dut->local_ip == 0xC0A801C8
-              && dut->local_port == 0x5344, "ports");
+        check("network reset values", b.addresses_taken == 1 && b.taken_mac == 0x025344000001ull
+              && b.taken_ip == 0xC0A801C8 && dut->local_port == 0x5344, "ports");
         // an unused address below 0x080, one above it, and one whose bits 6:0 name MAC_LOW
         for (uint16_t address : {0x005, 0x099, 0x0C1}) {
             b.read(address, &code);
@@ -474,12 +548,19 @@ int main(int argc, char **argv) {
         }
         check("read-only register refused", b.write(0x000, 1) == 3 && b.write(0x064, 1) == 3, "write to ID");
         check("reserved bits read as zero", b.write(0x040, 0xFFFFFFFF) == 0 && b.read(0x040) == 0xFFFF, "MAC high");
+        // the word is offered only when the delay has run after the last write, and held until taken
+        b.address_free = false;
         b.write(0x041, 0x11223344);
         b.write(0x042, 0x0A000001);
-        check("address reaches the mac after the reply", dut->local_mac == 0x025344000001ull, "changed at once");
+        check("address reaches the mac after the reply", !dut->address_valid, "offered at once");
         b.run(200);
-        check("address reaches the mac after the reply", dut->local_mac == 0xFFFF11223344ull
-              && dut->local_ip == 0x0A000001, "mac " + hex(dut->local_mac));
+        check("address reaches the mac after the reply", dut->address_valid && b.addresses_taken == 1,
+              "not offered after the delay");
+        b.address_free = true;
+        b.run(2);
+        b.run(20);
+        check("address reaches the mac after the reply", b.addresses_taken == 2 && !dut->address_valid
+              && b.taken_mac == 0xFFFF11223344ull && b.taken_ip == 0x0A000001, "mac " + hex(b.taken_mac));
         b.write(0x040, 0x0253);
         b.counts_queue = {0x03020105, 0x01000000};
         b.run(20);
@@ -594,6 +675,28 @@ int main(int argc, char **argv) {
               std::to_string(b.flash.refused_while_busy) + " refused");
     }
 
+    // a reset in the middle of a sector erase: the identification waits until the part is free
+    {
+        int refused = b.flash.refused_while_busy;
+        size_t erases = b.flash.erased.size();
+        b.command(0xFF30, SECTOR + 2048);
+        b.run_until([&] { return b.flash.erased.size() > erases; }, 20000);
+        b.run(200);
+        bool erasing = b.flash.busy > 0;
+        dut->rst = 1;
+        b.run(3);
+        dut->rst = 0;
+        b.run(20);
+        check("flash id read after a reset during an erase", erasing && b.read(0x064) == 0,
+              "FLASH_ID " + hex(b.read(0x064)) + " while the part erases");
+        b.run_until([&] { return b.flash.busy == 0; }, 20000);
+        b.run(2000);
+        value = b.read(0x064);
+        check("flash id read after a reset during an erase", value == JEDEC_ID && b.flash.refused_while_busy == refused
+              && b.read(0x060) == 0, "FLASH_ID " + hex(value) + ", " + std::to_string(b.flash.refused_while_busy - refused)
+              + " commands sent to the busy part");
+    }
+
     // the largest increments offered in every cycle from the first cycle after a reset, through the fill
     // and host reads
     {
@@ -620,8 +723,9 @@ int main(int argc, char **argv) {
         "phy held in reset after mgmt reset", "link status reason while the policy runs", "gigabit link reported",
         "policy advertises 1000BASE-T full duplex only", "policy turns downshift off", "policy restarts auto-negotiation",
         "mdio frames well formed", "poll period from POLL_CYCLES", "100 Mb/s port without negotiation gives reason 6",
-        "100 Mb/s partner gives reason 4 under the policy", "100 Mb/s link without the policy gives reason 6",
-        "no partner gives reason 2", "gigabit link without RXC gives reason 7", "phy held in reset by HOLD_RESET",
+        "100 Mb/s partner gives reason 4 under the policy", "100 Mb/s link after a host MDIO write gives reason 6",
+        "no partner gives reason 2", "gigabit link without RXC gives reason 7", "HOLD_RESET starts one phy reset",
+        "PHY_CONTROL and PHY_DOWNSHIFT fixed fields",
         "host mdio write", "host mdio read", "same tag starts no access", "identification registers",
         "network reset values", "read in the first cycle after reset",
         "counter write wins over the increment of its cycle", "unknown address refused", "read-only register refused", "reserved bits read as zero",
@@ -632,7 +736,8 @@ int main(int argc, char **argv) {
         "repeated data is not programmed again", "body read back checked", "check of the wrong part refused",
         "first sector programmed last", "update completes", "check after the update gives its result",
         "closed update leaves no image", "golden image never addressed", "no command while the flash is busy",
-        "counters take an increment every cycle from reset"});
+        "counters take an increment every cycle from reset",
+        "flash id read after a reset during an erase"});
     printf("cycles %llu\n", (unsigned long long)b.cycle);
     delete dut;
     return result;

@@ -56,9 +56,9 @@ directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
 | the whole design fits the device after packing (commit 6aa86e1) | 61,807 logic cells (74%) and 1,551 LUT RAM write ports, 64,909 LUT sites in all (78%); 51,050 flip-flops (61%), 194 of 208 EBRs | signoff-flow-and-sdram-io |
 | every SDRAM pad register in the I/O logic of its pin (commit 6aa86e1) | 57 of the pin plan's 57 SDRAM I/O logic blocks, 68 of 224 in all | signoff-flow-and-sdram-io |
 | core_clk units at least 120 MHz out of context | filter group with arbiter 135.0 to 138.0 MHz (commit e1036d3), sequencing side 126.7 and 133.5 MHz, the pipeline 158.3, 161.1 and 158.9 MHz on seeds 1 to 3 (commit 9bc362c); the force cache on seeds 1 and 2, 125.1 and 126.0 MHz (commit a033a33, seed 3 below, see Open) | core-ooc, pipeline-ooc, force-cache-ooc |
-| Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC on 7 of 8 seeds | net-ooc |
+| Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC with the address crossing on 3 of 4 seeds (see Open) | net-ooc, ctrl-four-faults |
 | SDRAM units at least 133 MHz out of context | controller 140.3 to 145.2, streamer 149.7 to 157.3 MHz on seeds 1 to 3 (commit 02c6501) | mem-ooc |
-| control units out of context | step_control 134.5 and 134.5 MHz (133), mgmt 123.9 and 120.1 MHz (67) | ctrl-ooc |
+| control units out of context | step_control 135.9 and 134.7 MHz (133), mgmt 112.5 and 121.9 MHz (67) | ctrl-ooc, ctrl-four-faults |
 | pin and bank plan, every port with ball and I/O standard | 84 port bits, pin check in CI | (CI) |
 | bit-exact RTL against the model, core level | every sum and flag of the reduced systems | core testbench |
 | bit-exact RTL against the model through the RGMII pins | all 17 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift and a reset of each domain alone; `systems`, `flash` and `drift-slow` of the full set | `doc/verification.rst` |
@@ -89,11 +89,6 @@ directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
   (design review S22, S23). The force
   cache comes to 5,016 logic cells against 3,500 LUTs after a second round of
   cuts (commit a033a33, design review S33) and keeps 57 EBRs against 48.
-- **Listed test misses.** The top-level tests `nz8`, `abort-load`,
-  `header-reset`, `flash-button`, `hold-reset` and `address-write`, and the
-  core testbench run `grid8`, fail on the current RTL. Each is listed with its
-  reason in `tests/top/known_misses.txt` or `tests/rtl/core/known_misses.txt`
-  (`runs/2026-12-23-tests-six-faults.md`).
 - **Design-review rows** marked open in `doc/design_review.rst`, among them
   the energy and virial release not fitting in a tenth more multipliers (V5)
   and a lost `DONE` costing a new attempt (V12).
@@ -120,8 +115,10 @@ directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
 - The routed-delay check of the crossings is not built. Hold is not checked,
   because nextpnr-ecp5 0.11.1 gives no hold slack in its report or its log, and
   `flow/pnr.sh` says so on every run.
-- The assembled Ethernet MAC misses 166 MHz on one of eight seeds (150.4 MHz
-  on `rx_clk`), on a path inside a crossing.
+- The assembled Ethernet MAC with the address crossing misses 166 MHz on seed
+  3 of four (162.4 MHz on `tx_clk`), on the read pointer of the transmit
+  request FIFO, which has no new cells. Before the crossing it missed on one
+  of eight seeds (150.4 MHz on `rx_clk`), also inside a crossing.
 - The SDRAM part's timing figures, the FPGA I/O register figures of the SDRAM
   budget and the PHY's delay straps are assumed and marked so in
   `doc/rates.rst`, `doc/clocks.rst` and `doc/memory.rst`. The SDRAM read
