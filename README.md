@@ -40,9 +40,9 @@ control output after reset, is part of CI.
 
 The figures below are those of the run records in `runs/`, each of which names
 the commit or tree it was made on. The whole-design packing figures are those
-of commit 6aa86e1, the last change to the RTL. The tests are those of the CI
-dry run on commit b845738, which passed on a clean clone with an empty home
-directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
+of commit 5a3a331, the last change to the RTL. The tests are those of the CI
+dry run on commit 5a3a331, which passed on a clean clone with an empty home
+directory in 6.0 minutes.
 
 ### Met
 
@@ -53,31 +53,31 @@ directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
 | pipeline use at least 80% on the full-size dense system (model, commit e1036d3) | 89.3% | perf-model |
 | step time at most 14.29 ms (model, commit e1036d3) | 12.25 ms | perf-model |
 | multipliers at most 138 | 129 MULT18X18D | pipeline-ooc |
-| the whole design fits the device after packing (commit 6aa86e1) | 61,807 logic cells (74%) and 1,551 LUT RAM write ports, 64,909 LUT sites in all (78%); 51,050 flip-flops (61%), 194 of 208 EBRs | signoff-flow-and-sdram-io |
-| every SDRAM pad register in the I/O logic of its pin (commit 6aa86e1) | 57 of the pin plan's 57 SDRAM I/O logic blocks, 68 of 224 in all | signoff-flow-and-sdram-io |
-| core_clk units at least 120 MHz out of context | filter group with arbiter 135.0 to 138.0 MHz (commit e1036d3), sequencing side 126.7 and 133.5 MHz, the pipeline 158.3, 161.1 and 158.9 MHz on seeds 1 to 3 (commit 9bc362c); the force cache on seeds 1 and 2, 125.1 and 126.0 MHz (commit a033a33, seed 3 below, see Open) | core-ooc, pipeline-ooc, force-cache-ooc |
+| the whole design fits the device after packing (commit 5a3a331) | 61,835 logic cells (74%) and 1,551 LUT RAM write ports, 64,937 LUT sites in all (78%); 51,248 flip-flops (61%), 194 of 208 EBRs | (CI) |
+| every SDRAM pad register in the I/O logic of its pin (commit 5a3a331) | 57 of the pin plan's 57 SDRAM I/O logic blocks, 68 of 224 in all | (CI), signoff-flow-and-sdram-io |
+| core_clk units at least 120 MHz out of context | filter group with arbiter 129.8 and 134.6 MHz, sequencing side 124.2 and 135.9 MHz on seeds 1 and 2, the force cache 127.7, 135.9 and 132.3 MHz on seeds 1 to 3 (commit 41e24a6); the pipeline 158.3, 161.1 and 158.9 MHz on seeds 1 to 3 (commit 9bc362c) | core-setup-and-abort, pipeline-ooc |
 | Ethernet modules at least 166 MHz out of context | 181.5 to 210.5 MHz per module; the assembled MAC with the address crossing on 3 of 4 seeds (see Open) | net-ooc, ctrl-four-faults |
 | SDRAM units at least 133 MHz out of context | controller 140.3 to 145.2, streamer 149.7 to 157.3 MHz on seeds 1 to 3 (commit 02c6501) | mem-ooc |
 | control units out of context | step_control 135.9 and 134.7 MHz (133), mgmt 112.5 and 121.9 MHz (67) | ctrl-ooc, ctrl-four-faults |
 | pin and bank plan, every port with ball and I/O standard | 84 port bits, pin check in CI | (CI) |
-| bit-exact RTL against the model, core level | every sum and flag of the reduced systems | core testbench |
-| bit-exact RTL against the model through the RGMII pins | all 17 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift and a reset of each domain alone; `systems`, `flash` and `drift-slow` of the full set | `doc/verification.rst` |
+| bit-exact RTL against the model, core level | every sum and flag of the reduced systems and of an 8 x 8 x 8 grid | core testbench |
+| bit-exact RTL against the model through the RGMII pins | all 23 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift, a reset of each domain alone, an 8-plane grid and aborts across residence loads; `systems`, `flash` and `drift-slow` of the full set | `doc/verification.rst`, tests-six-faults |
 | line coverage of the RTL by the top-level testbench at least 90% | 90.7% of 5,516 lines (commit e8cdb13) | verification-runs |
 | no unknown control output after reset (Icarus) | pass | verification-runs |
 | step protocol and force-cache loop model-checked | no error, every planted fault caught | model-step-protocol, model-force-cache |
 
 ### Open
 
-- **Place and route of the whole device.** On commit 99752c6, at 77.5% of the
-  LUT sites, the static placer legalized seed 3 in about 15 minutes, where at
-  81% to 84% no seed finished in up to 2 hours 17 minutes. Seed 2 took about 80
-  minutes, seeds 1 and 4 had not finished after 95, and the router had 97,847
-  overused wires after three iterations on seed 3 when these figures were taken.
-  The placer estimates 39 to 52 MHz in every domain. In the written placement
-  each domain reset is one fabric net across the die, and the cells of a filter
-  or force-cache lane are spread over most of it, the likely causes, since no
-  critical path was reported (`runs/2026-12-21-full-pnr-placers.md`). No clock
-  of the full device is timed after routing, and the bitstream is not built.
+- **Place and route of the whole device.** With each domain reset on a
+  global line (commit 0356342) the static placer legalizes all four seeds and
+  the router starts about 8 minutes in, where before only two of four seeds
+  legalized, after 15 and 80 minutes. The placer estimates `core_clk` at 46
+  to 62 MHz against 90, and router2 does not converge: its overused wires
+  fall for three or four iterations and then rise again, from 67,174 at best
+  to 82,548 after eight on seed 1. At 77.5% of the LUT sites the wiring
+  demand is the likely cause, and the next step is area
+  (`runs/2026-12-23-full-pnr-reset-globals.md`). No clock of the full device
+  is timed after routing, and the bitstream is not built.
 - **Netlist smoke test.** `clean` passes on the synthesized netlist of commit
   e8cdb13 with the project's models of the block RAM and of the multiplier's
   output register (design review S27). `tile-check` compares the multiplier
@@ -103,10 +103,6 @@ directory in 12.3 minutes (and on e8cdb13 in 13.9 minutes).
 - Line coverage passes by 0.7 points. The short set never runs the flash
   update or most error and refusal paths, so `flash_engine`, `mgmt` and
   `step_control` are the least covered files.
-- The force cache misses 120 MHz out of context on seed 3 (118.6 MHz, commit
-  a033a33), on a path from a lane pick through the queue pop into the read
-  enable of the queue's address EBR. Before that round seed 2 missed (114.3
-  MHz) on the queue counter that the round removed.
 - Several counters and CRC registers of the message engine and management
   have no reset, because every use loads them first (`doc/clocks.rst`). This
   rests on the state that loads each one. Verilator starts every flip-flop at
