@@ -13,8 +13,9 @@ No register has a side effect on read, and a write stores its value and nothing
 more, so a request that is sent twice does no harm. The exceptions are the soft
 resets of ``CONTROL``, which start only on a rising bit, and the PHY reset that
 ``PHY_CONTROL.HOLD_RESET`` requests, which a repeated write does not start
-again while it runs. Reserved bits read as zero and are ignored on write. A read of an address that is not in the map is
-answered ``BAD_ADDRESS``, and a write to a read-only register ``READ_ONLY``.
+again while it runs. Reserved bits read as zero and are ignored on write. A
+read of an address that is not in the map is answered ``BAD_ADDRESS``, and a
+write to a read-only register ``READ_ONLY``.
 
 Every register write outside IDLE (in RUN, ABORT or UPDATE) is refused. The
 reply is ``BUSY``, nothing is written, and ``REG_BUSY`` counts the refusal.
