@@ -52,7 +52,9 @@ In `abort-load` every step after the first hit reads `FLAGS` and `STEP_FLAGS`
 0x20. The first hit was at 40,233 ns in that run of the short set, and at
 38,333 ns in three other runs of the same test, standalone and through its make
 target. The cause of that difference was not found, so the bench may not be
-fully repeatable. `header-reset` fails at seven of
+fully repeatable. Two standalone runs of `abort-load` on the merged mends
+(commit 5a3a331), started side by side, later gave identical logs, so the
+difference was not reproduced. `header-reset` fails at seven of
 its 16 offsets, from 6.1 to 6.9 us, and 14 of the 16 headers were refused
 `NOT_READY`. `address-write` found three mixed frames in 24 rounds. With fixed
 gaps of 12 bytes it passed, because the copy met each round at the same point
