@@ -341,8 +341,9 @@ Clock crossings
 
 Every signal that crosses between clocks uses one of the primitives above. The
 rows come from the units (see Units and interfaces, Crossings, and Ethernet,
-Crossings) and from the top level. The routed-delay bound of each crossing is
-checked after routing against the delays in nextpnr's cross-domain path report.
+Crossings) and from the top level. The routed-delay bound of each crossing
+applies to its paths in nextpnr's cross-domain report after routing. No routed
+run of the whole device exists yet, so no bound has been checked.
 A Gray pointer bound keeps the bits of one pointer step apart by less than one
 period of either clock. A handshake bound keeps the data settled before the
 toggle has passed the destination's synchronizer. Rows are added as the units
