@@ -79,10 +79,12 @@ directory in 6.0 minutes.
   (`runs/2026-12-23-full-pnr-reset-globals.md`). No clock of the full device
   is timed after routing, and the bitstream is not built.
 - **Netlist smoke test.** `clean` passes on the synthesized netlist of commit
-  e8cdb13 with the project's models of the block RAM and of the multiplier's
-  output register (design review S27). `tile-check` compares the multiplier
-  model with the RTL of `fp_mul18`, but neither model is checked against the
-  device. The reset tests, `f1` and `crowded` are not run on the netlist.
+  5a3a331, with its SDRAM pad registers as I/O primitives and its reset
+  buffers, in 600 s, using the project's models of the block RAM and of the
+  multiplier's output register (design review S27). `tile-check` compares the
+  multiplier model with the RTL of `fp_mul18`, but neither model is checked
+  against the device. The reset tests, `f1` and `crowded` are not run on the
+  netlist.
 - **Unit area targets missed.** The message engine takes 4,257 logic cells
   and management 1,486, 5,743 against the 4,000 of both, after a fourth round
   of cuts, and the SDRAM controller and streamer 3,593 LUTs against 3,000
