@@ -62,7 +62,7 @@ directory in 6.0 minutes.
 | pin and bank plan, every port with ball and I/O standard | 84 port bits, pin check in CI | (CI) |
 | bit-exact RTL against the model, core level | every sum and flag of the reduced systems and of an 8 x 8 x 8 grid | core testbench |
 | bit-exact RTL against the model through the RGMII pins | all 23 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift, a reset of each domain alone, an 8-plane grid and aborts across residence loads; `systems`, `flash` and `drift-slow` of the full set | `doc/verification.rst`, tests-six-faults |
-| line coverage of the RTL by the top-level testbench at least 90% | 90.7% of 5,516 lines (commit e8cdb13) | verification-runs |
+| line coverage of the RTL by the top-level testbench at least 90% | 93.4% of 5,550 lines, short set (commit 5a3a331) | `make coverage` |
 | no unknown control output after reset (Icarus) | pass | verification-runs |
 | step protocol and force-cache loop model-checked | no error, every planted fault caught | model-step-protocol, model-force-cache |
 
@@ -102,9 +102,9 @@ directory in 6.0 minutes.
   passes 18.8% more pairs than are in range on the full dense system, but a
   system whose pairs near the cutoff all sit where the bound is weakest would
   pass up to about 50% more and miss the 14.29 ms step (`doc/rates.rst`).
-- Line coverage passes by 0.7 points. The short set never runs the flash
-  update or most error and refusal paths, so `flash_engine`, `mgmt` and
-  `step_control` are the least covered files.
+- The short set runs only the start of a flash update and few error and
+  refusal paths, so `flash_engine` (69.4%), `mgmt` (83.7%) and
+  `step_control` (85.9%) are among the least covered files.
 - Several counters and CRC registers of the message engine and management
   have no reset, because every use loads them first (`doc/clocks.rst`). This
   rests on the state that loads each one. Verilator starts every flip-flop at
