@@ -62,7 +62,7 @@ directory in 6.0 minutes.
 | pin and bank plan, every port with ball and I/O standard | 84 port bits, pin check in CI | (CI) |
 | bit-exact RTL against the model, core level | every sum and flag of the reduced systems and of an 8 x 8 x 8 grid | core testbench |
 | bit-exact RTL against the model through the RGMII pins | all 23 short top-level tests, with stalls, the crowded partner, link loss and resend, 100 ppm drift, a reset of each domain alone, an 8-plane grid and aborts across residence loads; `systems`, `flash` and `drift-slow` of the full set | `doc/verification.rst`, tests-six-faults |
-| line coverage of the RTL by the top-level testbench at least 90% | 93.4% of 5,550 lines, short set (commit 5a3a331) | `make coverage` |
+| line coverage of the RTL by the top-level testbench at least 90% | 93.4% of 5,550 lines, short set (commit 5a3a331) | release-checks |
 | no unknown control output after reset (Icarus) | pass | verification-runs |
 | step protocol and force-cache loop model-checked | no error, every planted fault caught | model-step-protocol, model-force-cache |
 
