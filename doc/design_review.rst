@@ -677,11 +677,12 @@ README.
        ``flow/fmax_check.py``. A clock without a target, a missing report or
        an unread ``FREQUENCY`` line fails. The bitstream is packed only from
        the committed seed with a second seed met. nextpnr-ecp5 0.11.1 gives
-       no hold slack, and the script says that hold was not checked.
+       no hold slack but logs each hold violation as an error, and a seed
+       with such a line fails.
      - ``make flow-test`` on the multiply (met, missed, missed with
        ``--timing-allow-fail``, stopped early beside an old passing report,
-       and the report checks); planted faults 5 and 6 (bare ``wait``, report
-       check replaced by ``echo``).
+       a hold error added to the log, and the report checks); planted faults
+       5 and 6 (bare ``wait``, report check replaced by ``echo``).
    * - S42
      - The SDRAM pad registers were fabric flops, because synthesis merged
        the four DQM flops into one that cannot be placed at four pins, and

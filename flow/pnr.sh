@@ -41,6 +41,13 @@ for seed in "${seeds[@]}"; do
   fi
   python3 flow/fmax_check.py "$out/seed$seed/report.json" --lpf "$lpf" | sed "s/^/seed $seed: /"
   [ "${PIPESTATUS[0]}" -eq 0 ] || verdict=failed
+
+  # nextpnr prints hold violations only when it finds some, as errors that also set its status
+  hold=$(grep -c "Hold/min time violation for" "$out/seed$seed/pnr.log" 2>/dev/null)
+  if [ "${hold:-0}" -ne 0 ]; then
+    echo "seed $seed: $hold hold violations in the log"
+    verdict=failed
+  fi
   if [ "$verdict" = met ]; then
     echo "seed $seed: every clock met"
     met+=("$seed")
@@ -49,7 +56,7 @@ for seed in "${seeds[@]}"; do
     grep -E "ERROR" "$out/seed$seed/pnr.log" 2>/dev/null | tail -n 12
   fi
 done
-echo "hold: not checked, nextpnr-ecp5 0.11.1 gives no hold slack in its report or its log"
+echo "hold: violations only, nextpnr-ecp5 0.11.1 reports no hold slack"
 
 committed=${seeds[0]}
 [[ " ${met[*]} " == *" $committed "* ]] || { echo "committed seed $committed failed"; exit 1; }

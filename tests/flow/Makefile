@@ -5,9 +5,9 @@ CASES := $(ROOT)/tests/cases/flow_mult18
 NETLIST := $(BUILD)/mult18.json
 PNR := PNR_JSON=$(NETLIST) $(ROOT)/flow/pnr.sh
 
-.PHONY: test met missed allow-fail stale report-checks
+.PHONY: test met missed allow-fail stale hold report-checks
 
-test: met missed allow-fail stale report-checks
+test: met missed allow-fail stale hold report-checks
 	@echo "flow: every verdict as expected"
 
 $(NETLIST): $(CASES)/mult18.sv
@@ -55,6 +55,19 @@ stale: met
 	grep -q "^seed 1: FAILED" $(BUILD)/stale.txt
 	test ! -e $(BUILD)/stale/sundowner.bit
 	@echo "ok   stale: an early stop fails the seed despite an old passing report"
+
+# the met run with a hold error added to its log; nextpnr's status and report both pass it
+hold: $(NETLIST)
+	rm -rf $(BUILD)/hold $(BUILD)/hold-bin
+	mkdir -p $(BUILD)/hold-bin
+	cp $(CASES)/hold_nextpnr.sh $(BUILD)/hold-bin/nextpnr-ecp5
+	! REAL_NEXTPNR=$$(command -v nextpnr-ecp5) PATH=$(BUILD)/hold-bin:$$PATH \
+	  PNR_LPF=$(CASES)/met.lpf PNR_OUT=$(BUILD)/hold $(PNR) 1 2 > $(BUILD)/hold.txt 2>&1
+	! grep -q "nextpnr exited" $(BUILD)/hold.txt
+	grep -q "^seed 1: 1 hold violations in the log" $(BUILD)/hold.txt
+	grep -q "^seed 1: FAILED" $(BUILD)/hold.txt
+	test ! -e $(BUILD)/hold/sundowner.bit
+	@echo "ok   hold: a hold error in the log fails the seed"
 
 # the report of the met run against targets that do not fit it, each of which must fail
 report-checks: met

@@ -110,9 +110,12 @@ directory in 6.0 minutes.
   rests on the state that loads each one. Verilator starts every flip-flop at
   zero, and the four-state run makes no step, commit or flash access, so no
   simulation shows an unknown value reaching an output through them.
-- The routed-delay check of the crossings is not built. Hold is not checked,
-  because nextpnr-ecp5 0.11.1 gives no hold slack in its report or its log, and
-  `flow/pnr.sh` says so on every run.
+- The routed-delay check of the crossings is not built. Hold is judged only
+  by its violations: nextpnr-ecp5 0.11.1 logs each hold violation it finds as
+  an error, which sets its exit status, and `flow/pnr.sh` also fails a seed on
+  any such line, but the report gives no hold slack, so no hold margin is
+  known. No real hold violation has been produced to see nextpnr raise one;
+  the flow test adds the line to a log by hand.
 - The assembled Ethernet MAC with the address crossing misses 166 MHz on seed
   3 of four (162.4 MHz on `tx_clk`), on the read pointer of the transmit
   request FIFO, which has no new cells. Before the crossing it missed on one

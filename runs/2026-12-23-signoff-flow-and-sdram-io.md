@@ -21,6 +21,15 @@ report, an unread `FREQUENCY` line or a clock without a target fails. nextpnr
 `critical_paths`, `fmax` and `utilization`) or to the log, so the script
 prints that the hold check was not run.
 
+A later reading of nextpnr's timing code showed that it does analyse hold and
+logs each violation it finds as `Hold/min time violation for clock ...`, an
+error that sets its exit status, while printing nothing when there is none.
+The verdict therefore also fails a seed on any such line of its log, and the
+flow test `hold` runs the met case through a wrapper that adds the line to the
+log with nextpnr's own exit status, 0. It fails with the log check taken out
+of `pnr.sh` and passes with it. No design here has produced a real hold
+violation, so nextpnr's own raising of one has not been seen.
+
 The small design is a registered 18 x 18 multiply with three pins
 (`tests/cases/flow_mult18`), routed with the options of `pnr.sh` on the
 LFE5U-85F. At 400 MHz, seed 1:
