@@ -179,6 +179,7 @@ mgmt_TOP := mgmt
 mgmt_SOURCES := $(call read,$(CTRL_TESTS),MGMT_SOURCES)
 mgmt_PARAMETERS := $(call read,$(CTRL_TESTS),MGMT_TIMES)
 mgmt_BENCH := $(CTRL_TESTS)/tb_mgmt.cpp
+mgmt_DEFINES := -CFLAGS -DPOLL_CYCLES=$(call read,$(CTRL_TESTS),MGMT_POLL)
 
 UNIT_FLAGS := --cc --exe --build -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -I$(LIBRARY) \
   -CFLAGS "-std=c++17 -O1"
@@ -200,7 +201,7 @@ $(UNIT)/%/netlist.v: $$($$*_SOURCES)
 
 $(UNIT)/%/result: $(UNIT)/%/netlist.v DP16KD.v $$($$*_BENCH) $$($$*_HEADERS) $(ROOT)/tests/rtl/common/checks.h
 	rm -f $@
-	verilator $(UNIT_FLAGS) --top-module $($*_TOP) -Mdir $(UNIT)/$*/model -o bench \
+	verilator $(UNIT_FLAGS) $($*_DEFINES) --top-module $($*_TOP) -Mdir $(UNIT)/$*/model -o bench \
 	  $(CURDIR)/DP16KD.v $(LIBRARY)/cells_sim.v $< $($*_BENCH) > $(UNIT)/$*/model.build.log 2>&1 || \
 	  { tail -20 $(UNIT)/$*/model.build.log; exit 1; }
 	$(UNIT)/$*/model/bench > $(UNIT)/$*/model.log 2>&1 || { grep -v '^ok' $(UNIT)/$*/model.log | head -20; exit 1; }
@@ -208,7 +209,7 @@ $(UNIT)/%/result: $(UNIT)/%/netlist.v DP16KD.v $$($$*_BENCH) $$($$*_HEADERS) $(R
 	if grep -q '^ *[0-9]* *DP16KD$$' $(UNIT)/$*/stat.txt; then \
 	  grep -q "MODDUP: $(LIBRARY)/cells_sim.v:[0-9:]* Duplicate declaration of module: 'DP16KD'" \
 	    $(UNIT)/$*/model.build.log || exit 1; \
-	  verilator $(UNIT_FLAGS) --top-module $($*_TOP) -Mdir $(UNIT)/$*/library -o bench \
+	  verilator $(UNIT_FLAGS) $($*_DEFINES) --top-module $($*_TOP) -Mdir $(UNIT)/$*/library -o bench \
 	    $(LIBRARY)/cells_sim.v $< $($*_BENCH) > $(UNIT)/$*/library.build.log 2>&1 || exit 1; \
 	  ! $(UNIT)/$*/library/bench > $(UNIT)/$*/library.log 2>&1 || exit 1; \
 	  echo "unit-$*: $($*_TOP) netlist passes its testbench, and fails it with the library's black box ram" > $@.partial; \
