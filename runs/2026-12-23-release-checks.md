@@ -38,6 +38,18 @@ because whole-design synthesis took under 5 minutes on this machine, against
 about 11 before. The machine's load during the earlier runs was not recorded,
 so the cause is not known.
 
-Not run: the netlist smoke test of any test but `clean`, the netlist unit
-testbenches (`make netlist-units`), the full-size accuracy and performance
-runs, whose inputs this round did not change, and the Murphi models.
+`make netlist-units` first stopped at the compile of the mgmt bench, which
+reads the poll period `POLL_CYCLES` from a define that only the RTL bench's
+Makefile gave. The define has been in the bench since the control units' area
+round, so the unit runs had not built since then. With the define passed from
+the same setting (commit 8373239) all three pass:
+
+```
+unit-net: eth_mac netlist passes its testbench, and fails it with the library's black box ram
+unit-step: step_control netlist passes its testbench, and fails it with the library's black box ram
+unit-mgmt: mgmt netlist passes its testbench, and has no block ram
+```
+
+Not run: the netlist smoke test of any test but `clean`, the full-size
+accuracy and performance runs, whose inputs this round did not change, and the
+Murphi models.
