@@ -163,7 +163,10 @@ Resets
 Each domain has its own active-high reset, asserted asynchronously and released
 synchronously by a ``reset_sync`` on the domain's clock. A request asserts the
 reset at once, and the reset is released 2 + 16 edges after the request goes
-away. Requests come only from flops or filtered status.
+away. Requests come only from flops or filtered status. Each reset leaves
+``clock_reset`` through a ``DCCA`` onto a global line, because as a fabric net
+to more than 2,000 LSR pins it spans the die and its recovery path then sets
+the domain's clock.
 
 A few counts of the control units have no reset. They are the running sums of
 the cell-count pass, the product and step count of the header checks, the word
