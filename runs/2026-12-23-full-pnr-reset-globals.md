@@ -12,6 +12,8 @@ multipliers.
 ```
 make synth                                   # commit 0356342
 PNR_JSON=build/pnr-dcca/input.json PNR_OUT=build/pnr-dcca flow/pnr.sh 1 2 3 4
+nextpnr-ecp5 ... --seed 3 --router2-heatmap heat    # commit 5a3a331, options of pnr.sh
+nextpnr-ecp5 ... --seed 2 --router2-alt-weights     # commit 5a3a331
 ```
 
 The static placer, router2 with two threads a seed and the committed LPF were
@@ -58,6 +60,49 @@ design at 77.5% of its LUT sites and 61% of its flip-flops, against the 46,000
 LUTs the specification plans for, is the likely cause. The next step is area:
 the filter lanes' LUT RAMs (960 of 1,560 in the record before) and the units above their
 targets.
+
+## The netlist of the mends
+
+The same run on the netlist of commit 5a3a331, with the SDRAM pad registers
+in the I/O logic and the address crossing, has 63,073 cells to legalise
+against 62,803. Seeds 1 and 4 had not finished strict legalisation after 75
+and 25 minutes. Seed 3 legalised, its annealing refinement took 395 s, and
+its estimates were 75.0 (tx), 73.0 (rx), 61.5 (sdram), 44.4 (core) and 60.5
+(mgmt) MHz. Seed 2 was run with `--router2-alt-weights`, to see whether the
+router's cost weights change the rise of overuse. It started lower but rose
+from the first iteration, so it was stopped:
+
+```
+seed 2, alternate weights: iter=1 overused=86762  iter=2 overused=95800  iter=3 overused=99485
+seed 3:                    iter=1 overused=112620 iter=2 overused=84142  iter=3 overused=75255
+```
+
+## Where the router is congested
+
+Seed 3 ran with `--router2-heatmap`. After its third iteration the wires
+bound to two or more nets are mostly on the span-2 and span-6 tracks, of
+which 65% to 70% are in use, and on the wires inside the tiles
+(`WIRE_TYPE_NONE`):
+
+| Wire type | Used | Overused |
+|---|---|---|
+| V02 | 134,871 | 17,906 |
+| H06 | 66,529 | 14,406 |
+| tile-internal | 413,973 | 14,090 |
+| H02 | 134,773 | 8,846 |
+| V06 | 62,910 | 7,198 |
+| H01 | 35,340 | 5,379 |
+| V01 | 28,876 | 3,886 |
+
+Summed by net, the force cache takes 27% of the congested wire uses, against
+about 8% of the logic: 22.1% in its lanes, where the read-modify-write
+datapath of each lane (`head_part`, `sum_next`, `forward`, `operand`, `entry`,
+`read_word`, `sum`) leads, and 4.5% in the issued words that go to every lane
+(`issued_c`, `issued_value`). The three pipelines follow with 26.8% and the
+three filter groups with 15.3%. The force cache's lanes are therefore the
+first place to floorplan or narrow, before a general cut of area. Where on the
+die the congestion lies was not worked out, because the orientation of the
+heatmap's coordinate file was not checked.
 
 ## Not checked
 
