@@ -75,8 +75,11 @@ directory in 6.0 minutes.
   to 62 MHz against 90, and router2 does not converge: its overused wires
   fall for three or four iterations and then rise again, from 67,174 at best
   to 82,548 after eight on seed 1. At 77.5% of the LUT sites the wiring
-  demand is the likely cause, and the next step is area
-  (`runs/2026-12-23-full-pnr-reset-globals.md`). No clock of the full device
+  demand is the likely cause. The router's heatmap on the netlist of 5a3a331
+  puts 27% of the congested wire uses on the force cache, which holds about
+  8% of the logic, so its lanes come first, then area
+  (`runs/2026-12-23-full-pnr-reset-globals.md`). On that netlist two of four
+  seeds had not legalised after 25 and 75 minutes. No clock of the full device
   is timed after routing, and the bitstream is not built.
 - **Netlist smoke test.** `clean` passes on the synthesized netlist of commit
   5a3a331, with its SDRAM pad registers as I/O primitives and its reset
