@@ -68,19 +68,19 @@ directory in 6.0 minutes.
 
 ### Open
 
-- **Place and route of the whole device.** With each domain reset on a
-  global line (commit 0356342) the static placer legalizes all four seeds and
-  the router starts about 8 minutes in, where before only two of four seeds
-  legalized, after 15 and 80 minutes. The placer estimates `core_clk` at 46
-  to 62 MHz against 90, and router2 does not converge: its overused wires
-  fall for three or four iterations and then rise again, from 67,174 at best
-  to 82,548 after eight on seed 1. At 77.5% of the LUT sites the wiring
-  demand is the likely cause. The router's heatmap on the netlist of 5a3a331
-  puts 27% of the congested wire uses on the force cache, which holds about
-  8% of the logic, so its lanes come first, then area
+- **Place and route of the whole device.** With each domain reset on a global
+  line (commit 0356342) the static placer legalizes all four seeds and the
+  router starts about 8 minutes in, where before only two of four seeds
+  legalized, after 15 and 80 minutes. The placer estimates `core_clk` at 46 to
+  62 MHz against 90, and router2 does not converge: its overused wires fall
+  for three or four iterations and then rise again, from 67,174 at best to
+  82,548 after eight on seed 1. At 77.5% of the LUT sites the wiring demand is
+  the likely cause. The router's heatmap on the netlist of 5a3a331 puts 27% of
+  the congested wire uses on the force cache, which holds about 8% of the
+  logic, so its lanes come first, then area
   (`runs/2026-12-23-full-pnr-reset-globals.md`). On that netlist two of four
-  seeds had not legalised after 25 and 75 minutes. No clock of the full device
-  is timed after routing, and the bitstream is not built.
+  seeds were still legalising 25 and 80 minutes after their start. No clock of
+  the full device is timed after routing, and the bitstream is not built.
 - **Netlist smoke test.** `clean` passes on the synthesized netlist of commit
   5a3a331, with its SDRAM pad registers as I/O primitives and its reset
   buffers, in 600 s, using the project's models of the block RAM and of the

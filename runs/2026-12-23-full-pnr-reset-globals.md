@@ -65,8 +65,8 @@ targets.
 
 The same run on the netlist of commit 5a3a331, with the SDRAM pad registers
 in the I/O logic and the address crossing, has 63,073 cells to legalise
-against 62,803. Seeds 1 and 4 had not finished strict legalisation after 75
-and 25 minutes. Seed 3 legalised, its annealing refinement took 395 s, and
+against 62,803. Seeds 1 and 4 were still in strict legalisation 80 and 25
+minutes after their start. Seed 3 legalised, its annealing refinement took 395 s, and
 its estimates were 75.0 (tx), 73.0 (rx), 61.5 (sdram), 44.4 (core) and 60.5
 (mgmt) MHz. Seed 2 was run with `--router2-alt-weights`, to see whether the
 router's cost weights change the rise of overuse. It started lower but rose
