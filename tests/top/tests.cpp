@@ -672,6 +672,19 @@ void expect_clean_step(Host& host, const Case& c, const StepResult& result, cons
                       ", model " + flags_text(c.expected.flags));
 }
 
+// a rising soft reset bit, written so that its reset, delay after the write, lands offset after
+// the next message; returns the time of the write
+uint64_t pulse_soft_reset(Bench& bench, Host& host, uint32_t bit, const std::string& what, uint64_t delay,
+                          uint64_t offset)
+{
+  expect_reply(host.reg_write(REG_CONTROL, 0), 0, "CONTROL cleared");
+  expect_reply(host.reg_write(REG_CONTROL, bit), bit, what);
+  uint64_t written = bench.now();
+  if (delay > offset)
+    bench.run_for(delay - offset);
+  return written;
+}
+
 // aborts that land while the core loads residences, by ABORT and by a reset of the tx domain
 int test_abort_load(Bench& bench, Host& host)
 {
@@ -727,12 +740,8 @@ int test_abort_load(Bench& bench, Host& host)
     for (int step = 0; step < 8; step++) {
       uint64_t offset = 36 * US + group * 4 * US + step * 3 * CORE_CYCLE;
       expect_reply(host.reg_write(REG_ABORT_REASON, 0), 0, "ABORT_REASON cleared");
-      expect_reply(host.reg_write(REG_CONTROL, 0), 0, "CONTROL cleared");
-      expect_reply(host.reg_write(REG_CONTROL, 2), 2, "CONTROL.SOFT_RESET_TX");
-      uint64_t written = bench.now();
       asserted = 0;
-      if (written + delay > bench.now() + offset)
-        bench.run_for(written + delay - offset - bench.now());
+      uint64_t written = pulse_soft_reset(bench, host, 2, "CONTROL.SOFT_RESET_TX", delay, offset);
       host.header_sent = 0;
       StepResult result = host.run_step(c.input);
       if (!asserted || !header) {
@@ -775,12 +784,8 @@ int test_header_reset(Bench& bench, Host& host)
   offsets.push_back(9 * US);
   for (int trial = -1; trial + 1 < int(offsets.size()); trial++) {
     uint64_t offset = offsets[trial + 1];
-    expect_reply(host.reg_write(REG_CONTROL, 0), 0, "CONTROL cleared");
-    expect_reply(host.reg_write(REG_CONTROL, 8), 8, "CONTROL.SOFT_RESET_CORE");
-    uint64_t written = bench.now();
     asserted = 0;
-    if (written + delay > bench.now() + offset)
-      bench.run_for(written + delay - offset - bench.now());
+    uint64_t written = pulse_soft_reset(bench, host, 8, "CONTROL.SOFT_RESET_CORE", delay, offset);
     uint16_t step = ++host.step_number;
     uint64_t sent = bench.now();
     auto status = host.send_header(c.input, step, 0);
