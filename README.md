@@ -41,8 +41,8 @@ control output after reset, is part of CI.
 The figures below are those of the run records in `runs/`, each of which names
 the commit or tree it was made on. The whole-design packing figures are those
 of commit 5a3a331, the last change to the RTL. The tests are those of the CI
-dry run on commit 40fab48, which passed on a clean clone with an empty home
-directory in 6.5 minutes. The commits after it change documents only.
+dry run on commit 55863e0, which passed on a clean clone with an empty home
+directory in 5.8 minutes.
 
 ### Met
 
